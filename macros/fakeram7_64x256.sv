@@ -1,0 +1,25 @@
+// Behavioural model of the 64x256 fakeram macro, which the kit ships as an empty stub
+module fakeram7_64x256 (
+  output reg [255:0] rd_out,
+  input [5:0] addr_in,
+  input we_in,
+  input [255:0] wd_in,
+  input clk,
+  input ce_in
+);
+
+  reg [255:0] mem [0:63];
+
+  // Read data is undefined after a cycle without an access, as in the kit's other fakeram models
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule

@@ -1,0 +1,2 @@
+include = "signoff/pfs_lane.limits.toml"
+design = "designs/pfs_lane.json"
