@@ -1,0 +1,270 @@
+// The fold engine sweeps a sorted batch through a resident list, one chunk of eight keys
+// per pass, from chunk 0 to chunk 7. A pass takes two cycles in the merger, so two
+// contexts take turns and the merger starts a pass every cycle. Each pass keeps the low
+// half as the new chunk and carries the high half on, and the carry left after chunk 7
+// falls off the list. Two batches of one query run as a chain: the first context passes
+// its merged chunks through the relay register to the second, which writes them back.
+module pfs_merge_fold #(
+  parameter int WIDTH = 39,
+  parameter int COLLECTORS = 2
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+  input  logic head_valid,
+  input  logic [$clog2(COLLECTORS)-1:0] head_index,
+  input  logic [2:0] head_qid,
+  input  logic head_empty,
+  input  logic second_valid,
+  input  logic [$clog2(COLLECTORS)-1:0] second_index,
+  input  logic [2:0] second_qid,
+  input  logic close_valid,
+  input  logic [2:0] close_qid,
+  input  logic head_resident,
+  input  logic head_slot,
+  output logic pop_one,
+  output logic pop_two,
+  output logic consume_valid,
+  output logic [$clog2(COLLECTORS)-1:0] consume_index,
+  input  logic [7:0][WIDTH-1:0] consume_keys,
+  output logic release_valid,
+  output logic [$clog2(COLLECTORS)-1:0] release_index,
+  input  logic [1:0][7:0][WIDTH-1:0] head_keys,
+  output logic read_valid,
+  output logic read_slot,
+  output logic write_valid,
+  output logic write_slot,
+  output logic [7:0][WIDTH-1:0] write_keys,
+  output logic launch_valid,
+  output logic launch_slot,
+  output logic [1:0] slot_active,
+  output logic [1:0] context_busy,
+  output logic [1:0][2:0] context_qid,
+  output logic pass_valid,
+  output logic [2:0] pass_qid,
+  output logic free_context,
+  output logic both_free,
+  input  logic [7:0][pfs_pkg::DIST_W-1:0] limit_distances,
+  output logic last_valid,
+  output logic [2:0] last_qid,
+  output logic [WIDTH-1:0] last_key,
+  output logic thr_valid,
+  output logic [2:0] thr_qid,
+  output logic [23:0] thr_value
+);
+
+  localparam int DIST_W = pfs_pkg::DIST_W;
+  localparam int INDEX_W = $clog2(COLLECTORS);
+  localparam int TAG_W = 8;
+
+  logic phase;
+  logic [1:0] busy;
+  logic [1:0] skip;
+  logic [1:0] first;
+  logic [1:0][2:0] pass;
+  logic [1:0] from_relay;
+  logic [1:0] to_relay;
+  logic [1:0] slot;
+  logic [1:0][2:0] qid;
+  logic [1:0][INDEX_W-1:0] index;
+
+  logic here_free;
+  logic chain;
+  logic launch;
+  logic discard;
+  logic issue;
+  logic issue_first;
+  logic issue_from_relay;
+  logic issue_to_relay;
+  logic issue_slot;
+  logic [2:0] issue_pass;
+  logic [2:0] issue_qid;
+  logic [INDEX_W-1:0] issue_index;
+
+  logic [7:0][WIDTH-1:0] carry_keys;
+  logic [7:0][WIDTH-1:0] relay_keys;
+  logic [7:0][WIDTH-1:0] merge_carry;
+  logic [7:0][WIDTH-1:0] merge_chunk;
+  logic out_valid;
+  logic [7:0][WIDTH-1:0] out_low;
+  logic [7:0][WIDTH-1:0] out_high;
+  logic [TAG_W-1:0] out_tag;
+  logic out_to_relay;
+  logic out_slot;
+  logic [2:0] out_pass;
+  logic [2:0] out_qid;
+
+  // Context turn
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase <= 1'b0;
+    end else begin
+      phase <= ~phase;
+    end
+  end
+
+  // Launch
+  // A sweep starts only on a list with nothing in flight, so the ring starts at chunk 0.
+  // We hold a launch for one cycle when a second batch of the same query is closing, so
+  // that the two run as a chain.
+  for (genvar s = 0; s < 2; s++) begin : g_active
+    assign slot_active[s] = (busy[0] & (slot[0] == s)) | (busy[1] & (slot[1] == s))
+                          | (out_valid & (out_slot == s));
+  end
+
+  assign here_free = ~busy[phase];
+  assign free_context = ~(&busy);
+  assign both_free = ~(|busy);
+  assign chain = second_valid & (second_qid == head_qid) & both_free;
+  assign launch = head_valid & ~head_empty & head_resident & ~slot_active[head_slot] & here_free
+                & ~(close_valid & (close_qid == head_qid) & both_free & ~chain);
+  assign discard = head_valid & head_empty;
+  assign pop_one = (launch & ~chain) | discard;
+  assign pop_two = launch & chain;
+  assign release_valid = discard;
+  assign release_index = head_index;
+  assign launch_valid = launch;
+  assign launch_slot = head_slot;
+
+  // Pass issue
+  assign issue = launch | (busy[phase] & ~skip[phase]);
+  assign issue_first = launch | first[phase];
+  assign issue_from_relay = ~launch & from_relay[phase];
+  assign issue_to_relay = launch ? chain : to_relay[phase];
+  assign issue_slot = launch ? head_slot : slot[phase];
+  assign issue_pass = launch ? 3'd0 : pass[phase];
+  assign issue_qid = launch ? head_qid : qid[phase];
+  assign issue_index = launch ? head_index : index[phase];
+
+  assign consume_valid = issue & issue_first;
+  assign consume_index = issue_index;
+  assign read_valid = issue & ~issue_from_relay;
+  assign read_slot = issue_slot;
+
+  assign merge_carry = issue_first ? consume_keys : carry_keys;
+  assign merge_chunk = issue_from_relay ? relay_keys : head_keys[issue_slot];
+
+  pfs_bitonic_merge16 #(
+    .WIDTH(WIDTH),
+    .TAG_W(TAG_W)
+  ) u_merge (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .in_valid(issue),
+    .in_carry(merge_carry),
+    .in_chunk(merge_chunk),
+    .in_tag({issue_to_relay, issue_slot, issue_pass, issue_qid}),
+    .out_valid(out_valid),
+    .out_low(out_low),
+    .out_high(out_high),
+    .out_tag(out_tag)
+  );
+
+  // Contexts
+  // The second context of a chain skips its first turn, so each of its passes comes
+  // three cycles after the pass of the first context that fills the relay.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 2'b00;
+      skip <= 2'b00;
+    end else begin
+      if (issue) begin
+        busy[phase] <= issue_pass != 3'd7;
+      end
+      if (launch & chain) begin
+        busy[~phase] <= 1'b1;
+        skip[~phase] <= 1'b1;
+      end
+      if (busy[phase] & skip[phase]) begin
+        skip[phase] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      first[phase] <= 1'b0;
+      pass[phase] <= issue_pass + 3'd1;
+    end
+    if (launch) begin
+      from_relay[phase] <= 1'b0;
+      to_relay[phase] <= chain;
+      slot[phase] <= head_slot;
+      qid[phase] <= head_qid;
+    end
+    if (launch & chain) begin
+      first[~phase] <= 1'b1;
+      pass[~phase] <= 3'd0;
+      from_relay[~phase] <= 1'b1;
+      to_relay[~phase] <= 1'b0;
+      slot[~phase] <= head_slot;
+      qid[~phase] <= head_qid;
+      index[~phase] <= second_index;
+    end
+  end
+
+  assign context_busy = busy;
+  assign context_qid = qid;
+  assign pass_valid = out_valid;
+  assign pass_qid = out_qid;
+
+  // Carry and relay
+  // Each value is used by its own context in the very next cycle, so one carry register
+  // serves both contexts.
+  logic carry_clk;
+  logic relay_clk;
+
+  assign {out_to_relay, out_slot, out_pass, out_qid} = out_tag;
+
+  pfs_clock_gate u_carry_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(out_valid),
+    .scan_en(scan_en),
+    .gated_clk(carry_clk)
+  );
+
+  always_ff @(posedge carry_clk) begin
+    carry_keys <= out_high;
+  end
+
+  pfs_clock_gate u_relay_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(out_valid & out_to_relay),
+    .scan_en(scan_en),
+    .gated_clk(relay_clk)
+  );
+
+  always_ff @(posedge relay_clk) begin
+    relay_keys <= out_low;
+  end
+
+  // Write back
+  assign write_valid = out_valid & ~out_to_relay;
+  assign write_slot = out_slot;
+  assign write_keys = out_low;
+
+  assign last_valid = write_valid & (out_pass == 3'd7);
+  assign last_qid = out_qid;
+  assign last_key = out_low[7];
+
+  // Threshold
+  // A list only improves, so a changed 64th distance is never empty and the list is full.
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      thr_valid <= 1'b0;
+      thr_qid <= 3'd0;
+      thr_value <= '1;
+    end else begin
+      thr_valid <= last_valid & (last_key[WIDTH-1 -: DIST_W] != limit_distances[out_qid]);
+      if (last_valid) begin
+        thr_qid <= out_qid;
+        thr_value <= {1'b0, last_key[WIDTH-1 -: DIST_W]};
+      end
+    end
+  end
+
+endmodule

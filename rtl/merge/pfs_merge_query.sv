@@ -1,0 +1,270 @@
+// Per-query bookkeeping: where each list lives, which lanes have ended, and what is next.
+// A list is empty, stored in the heap SRAMs or resident in one of the two slots. When the
+// batch at the head of the closed queue needs a list that is not resident, the mover
+// brings it in and evicts an idle slot. A query that has ended and has nothing left in
+// flight is stored if resident and then handed to the result stream.
+module pfs_merge_query #(
+  parameter int WIDTH = 39,
+  parameter int COLLECTORS = 2
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic start_valid,
+  input  logic [2:0] start_qid,
+  input  logic end_valid,
+  input  logic [2:0] end_qid,
+  input  logic [1:0] end_lane,
+  input  logic window_valid,
+  input  logic [2:0] window_qid,
+  input  logic [15:0] window_row,
+  input  logic last_valid,
+  input  logic [2:0] last_qid,
+  input  logic [WIDTH-1:0] last_key,
+  input  logic [COLLECTORS-1:0] collector_used,
+  input  logic [COLLECTORS-1:0][2:0] collector_qid,
+  input  logic pick_valid,
+  input  logic [2:0] pick_qid,
+  input  logic [1:0] context_busy,
+  input  logic [1:0][2:0] context_qid,
+  input  logic pass_valid,
+  input  logic [2:0] pass_qid,
+  input  logic [1:0] slot_active,
+  input  logic wait_needs_list,
+  input  logic [2:0] wait_qid,
+  output logic [7:0] query_ended,
+  output logic [7:0][WIDTH-1:0] limit_keys,
+  output logic [7:0] list_resident,
+  output logic [7:0] list_slot,
+  output logic job_start,
+  output logic job_slot,
+  output logic job_store,
+  output logic [2:0] job_store_qid,
+  output logic [15:0] job_window,
+  output logic job_load,
+  output logic job_clear,
+  output logic [2:0] job_load_qid,
+  input  logic job_busy,
+  input  logic job_done,
+  input  logic launch_valid,
+  input  logic launch_slot,
+  output logic out_start,
+  output logic [2:0] out_qid,
+  output logic out_null,
+  input  logic out_busy,
+  input  logic out_done,
+  input  logic [2:0] out_done_qid
+);
+
+  localparam logic [1:0] LIST_EMPTY = 2'd0;
+  localparam logic [1:0] LIST_STORED = 2'd1;
+  localparam logic [1:0] LIST_RESIDENT = 2'd2;
+
+  logic [7:0] active;
+  logic [7:0][3:0] ends;
+  logic [7:0][1:0] where;
+  logic [7:0] home;
+  logic [7:0][WIDTH-1:0] last_keys;
+  logic [7:0][15:0] windows;
+  logic [1:0] owned;
+  logic [1:0][2:0] owner;
+  logic recent_slot;
+
+  logic job_slot_q;
+  logic [7:0] pending;
+  logic [7:0] finished;
+  logic [7:0] flush_ready;
+  logic [7:0] out_ready;
+
+  // Work in flight per query
+  always_comb begin
+    pending = '0;
+    for (int i = 0; i < COLLECTORS; i++) begin
+      pending[collector_qid[i]] = pending[collector_qid[i]] | collector_used[i];
+    end
+    pending[pick_qid] = pending[pick_qid] | pick_valid;
+    pending[pass_qid] = pending[pass_qid] | pass_valid;
+    for (int c = 0; c < 2; c++) begin
+      pending[context_qid[c]] = pending[context_qid[c]] | context_busy[c];
+    end
+  end
+
+  for (genvar q = 0; q < 8; q++) begin : g_query
+    assign query_ended[q] = ends[q] == 4'hf;
+    assign finished[q] = active[q] & query_ended[q] & ~pending[q];
+    assign flush_ready[q] = finished[q] & (where[q] == LIST_RESIDENT);
+    assign out_ready[q] = finished[q] & (where[q] != LIST_RESIDENT);
+  end
+
+  assign limit_keys = last_keys;
+
+  // Resident lists
+  // A list under a mover job is not resident for the fold, even before the job ends.
+  for (genvar q = 0; q < 8; q++) begin : g_resident
+    assign list_slot[q] = home[q];
+    assign list_resident[q] = (where[q] == LIST_RESIDENT) & ~(job_busy & (job_slot_q == home[q]));
+  end
+
+  // Mover jobs, a finished list first, then the waiting batch's list
+  logic flush_valid;
+  logic [2:0] flush_qid;
+  logic [1:0] slot_idle;
+  logic [1:0] slot_spare;
+  logic victim_valid;
+  logic victim;
+  logic swap_valid;
+
+  always_comb begin
+    flush_valid = 1'b0;
+    flush_qid = 3'd0;
+    for (int q = 7; q >= 0; q--) begin
+      if (flush_ready[q]) begin
+        flush_valid = 1'b1;
+        flush_qid = 3'(q);
+      end
+    end
+  end
+
+  // We evict an idle slot, preferring one that holds no list, then one whose query has
+  // nothing in flight, then the one used least recently.
+  for (genvar s = 0; s < 2; s++) begin : g_slot
+    assign slot_idle[s] = ~slot_active[s];
+    assign slot_spare[s] = slot_idle[s] & (~owned[s] | ~pending[owner[s]]);
+  end
+
+  always_comb begin
+    victim_valid = |slot_idle;
+    if (slot_idle[0] && !owned[0]) begin
+      victim = 1'b0;
+    end else if (slot_idle[1] && !owned[1]) begin
+      victim = 1'b1;
+    end else if (slot_spare[~recent_slot]) begin
+      victim = ~recent_slot;
+    end else if (slot_spare[recent_slot]) begin
+      victim = recent_slot;
+    end else if (slot_idle[~recent_slot]) begin
+      victim = ~recent_slot;
+    end else begin
+      victim = recent_slot;
+    end
+  end
+
+  assign swap_valid = wait_needs_list & (where[wait_qid] != LIST_RESIDENT) & victim_valid;
+  assign job_start = ~job_busy & (flush_valid | swap_valid);
+
+  always_comb begin
+    if (flush_valid) begin
+      job_slot = home[flush_qid];
+      job_store = 1'b1;
+      job_store_qid = flush_qid;
+      job_load = 1'b0;
+      job_clear = 1'b0;
+    end else begin
+      job_slot = victim;
+      job_store = owned[victim];
+      job_store_qid = owner[victim];
+      job_load = where[wait_qid] == LIST_STORED;
+      job_clear = where[wait_qid] == LIST_EMPTY;
+    end
+  end
+
+  assign job_window = windows[job_store_qid];
+  assign job_load_qid = wait_qid;
+
+  logic job_filling;
+  logic [2:0] job_store_qid_q;
+  logic [2:0] job_load_qid_q;
+  logic job_store_q;
+
+  always_ff @(posedge clk) begin
+    if (job_start) begin
+      job_slot_q <= job_slot;
+      job_store_q <= job_store;
+      job_store_qid_q <= job_store_qid;
+      job_load_qid_q <= job_load_qid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      job_filling <= 1'b0;
+    end else if (job_start) begin
+      job_filling <= ~flush_valid;
+    end
+  end
+
+  // Result order is free, so the lowest finished id goes first.
+  always_comb begin
+    out_start = 1'b0;
+    out_qid = 3'd0;
+    for (int q = 7; q >= 0; q--) begin
+      if (out_ready[q] && !out_busy) begin
+        out_start = 1'b1;
+        out_qid = 3'(q);
+      end
+    end
+  end
+
+  assign out_null = where[out_qid] == LIST_EMPTY;
+
+  // Query state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active <= '0;
+      ends <= '0;
+      where <= '0;
+      owned <= 2'b00;
+      recent_slot <= 1'b0;
+    end else begin
+      for (int q = 0; q < 8; q++) begin
+        if (start_valid && start_qid == 3'(q)) begin
+          ends[q] <= 4'h0;
+        end else if (end_valid && end_qid == 3'(q)) begin
+          ends[q] <= ends[q] | (4'd1 << end_lane);
+        end
+      end
+      if (start_valid) begin
+        active[start_qid] <= 1'b1;
+        where[start_qid] <= LIST_EMPTY;
+      end
+      if (out_done) begin
+        active[out_done_qid] <= 1'b0;
+      end
+      if (launch_valid) begin
+        recent_slot <= launch_slot;
+      end
+      if (job_done) begin
+        if (job_store_q) begin
+          where[job_store_qid_q] <= LIST_STORED;
+        end
+        if (job_filling) begin
+          where[job_load_qid_q] <= LIST_RESIDENT;
+          owned[job_slot_q] <= 1'b1;
+        end else begin
+          owned[job_slot_q] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (job_done && job_filling) begin
+      home[job_load_qid_q] <= job_slot_q;
+      owner[job_slot_q] <= job_load_qid_q;
+    end
+  end
+
+  // 64th key and row window of each query
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < 8; q++) begin
+      if (start_valid && start_qid == 3'(q)) begin
+        last_keys[q] <= '1;
+      end else if (last_valid && last_qid == 3'(q)) begin
+        last_keys[q] <= last_key;
+      end
+    end
+    if (window_valid) begin
+      windows[window_qid] <= window_row;
+    end
+  end
+
+endmodule
