@@ -392,7 +392,7 @@ module pfs_lane
   logic [1:0][127:0] bank_data;
   logic second_landed;
   logic reader_idle;
-  logic [2:0] landing_count;
+  logic [$clog2(LANDING_DEPTH + 1)-1:0] landing_count;
   logic next_query;
   logic [THR_W-1:0] threshold;
   logic distance_busy;
@@ -510,7 +510,7 @@ module pfs_lane
   logic latency_watch;
   logic [4:0] latency_age;
 
-  assign unloaded_start = second_landed && reader_idle && !distance_busy && candidates_idle && landing_count <= 3'd1;
+  assign unloaded_start = second_landed && reader_idle && !distance_busy && candidates_idle && landing_count <= 1;
 
   always_ff @(posedge clk) begin
     if (!lane_rst_n) begin

@@ -20,7 +20,7 @@ package pfs_pkg;
   localparam int STAT_SEL_W = 3;
 
   // Buffer depths on each lane boundary, shared by both sides of each credit loop
-  localparam int LANDING_DEPTH = 4;
+  localparam int LANDING_DEPTH = 8;
   localparam int ATTR_DEPTH = 8;
   localparam int GATHER_DEPTH = 4;
   localparam int CAND_DEPTH = 4;

@@ -1,9 +1,8 @@
 // The tile buffer lands gather returns by slot and reads each landed slot's words for the distance
-// unit. Word w of slot s lies in bank w[0] at row {s, w[2:1]}, so reads alternate banks and a landing
-// write takes the bank that the read leaves free. Writes have priority, and while the landing FIFO
-// holds two or more beats they take both banks and the read waits. A slot is queued for reading once
-// its second beat is in the landing FIFO, and because beats drain in order, no word is read before it
-// is written.
+// unit. Word w of slot s lies in bank w[0] at row {s, w[2:1]}, and each bank writes on its own the
+// oldest landing FIFO beat that still has a word for it, in the cycles the reader leaves free. Once
+// the FIFO holds LANDING_DEPTH - 2 beats the writes take both banks and bank reads wait. A slot whose
+// two beats are still untouched in the FIFO is read straight from there and never written.
 module pfs_lane_tile_buffer
   import pfs_pkg::*;
 #(
@@ -34,12 +33,26 @@ module pfs_lane_tile_buffer
   output logic [1:0][127:0] bank_data,
   output logic second_landed,
   output logic reader_idle,
-  output logic [2:0] landing_count
+  output logic [$clog2(LANDING_DEPTH + 1)-1:0] landing_count
 );
 
   localparam int ITEMS = 128 / DSQ_LANES;
   localparam int INDEX_W = $clog2(ITEMS);
   localparam int PTR_W = $clog2(LANDING_DEPTH);
+  localparam int COUNT_W = $clog2(LANDING_DEPTH + 1);
+  localparam int WRITE_FIRST_AT = LANDING_DEPTH - 2;
+
+  // Oldest set entry, counting from the FIFO head, with a found bit on top
+  function automatic logic [PTR_W:0] oldest(logic [LANDING_DEPTH-1:0] candidate, logic [PTR_W-1:0] head);
+    logic [PTR_W:0] choice;
+    choice = '0;
+    for (int age = LANDING_DEPTH - 1; age >= 0; age--) begin
+      if (candidate[head + PTR_W'(age)]) begin
+        choice = {1'b1, head + PTR_W'(age)};
+      end
+    end
+    return choice;
+  endfunction
 
   assign land_valid = dist_valid && dist_kind == KIND_RETURN;
   assign second_landed = land_valid && land_accept && dist_beat;
@@ -47,10 +60,16 @@ module pfs_lane_tile_buffer
   // Landing FIFO
   logic [PTR_W-1:0] write_ptr;
   logic [PTR_W-1:0] read_ptr;
-  logic [PTR_W:0] count;
-  logic [SLOT_W-1:0] entry_slot [LANDING_DEPTH];
+  logic [PTR_W-1:0] newest;
+  logic [COUNT_W-1:0] count;
+  logic [LANDING_DEPTH-1:0] entry_valid;
   logic [LANDING_DEPTH-1:0] entry_second;
   logic [LANDING_DEPTH-1:0] entry_drop;
+  logic [LANDING_DEPTH-1:0] entry_direct;
+  logic [LANDING_DEPTH-1:0] entry_read;
+  logic [LANDING_DEPTH-1:0][SLOT_W-1:0] entry_slot;
+  // Words written of each beat, indexed {bank, entry}
+  logic [1:0] written [2 * LANDING_DEPTH];
   logic [511:0] entry_data [LANDING_DEPTH];
   logic pop;
 
@@ -74,15 +93,6 @@ module pfs_lane_tile_buffer
     assign entry_data[e] = data;
   end
 
-  // A refused beat still takes an entry and frees it in turn, which keeps credit returns to one per cycle.
-  always_ff @(posedge clk) begin
-    if (land_valid) begin
-      entry_slot[write_ptr] <= dist_slot;
-      entry_second[write_ptr] <= dist_beat;
-      entry_drop[write_ptr] <= !land_accept;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ptr <= '0;
@@ -96,77 +106,112 @@ module pfs_lane_tile_buffer
       if (pop) begin
         read_ptr <= read_ptr + 1'b1;
       end
-      count <= count + (PTR_W + 1)'(land_valid) - (PTR_W + 1)'(pop);
+      count <= count + COUNT_W'(land_valid) - COUNT_W'(pop);
       dist_land_free <= pop;
     end
   end
 
-  assign landing_count = 3'(count);
+  assign newest = write_ptr - 1'b1;
+  assign landing_count = count;
 
-  logic head_valid;
-  logic head_drop;
-  logic head_second;
-  logic [SLOT_W-1:0] head_slot;
-  logic [511:0] head_data;
+  // Entry status
+  logic [LANDING_DEPTH-1:0] live;
+  logic [LANDING_DEPTH-1:0] untouched;
+  logic [LANDING_DEPTH-1:0] done;
+  logic [LANDING_DEPTH-1:0] whole;
+  logic [1:0][LANDING_DEPTH-1:0] pending;
 
-  assign head_valid = count != 0;
-  assign head_drop = entry_drop[read_ptr];
-  assign head_second = entry_second[read_ptr];
-  assign head_slot = entry_slot[read_ptr];
-  assign head_data = entry_data[read_ptr];
+  always_comb begin
+    for (int e = 0; e < LANDING_DEPTH; e++) begin
+      live[e] = entry_valid[e] && !entry_drop[e];
+      pending[0][e] = live[e] && !entry_direct[e] && written[{1'b0, PTR_W'(e)}] != 2'd2;
+      pending[1][e] = live[e] && !entry_direct[e] && written[{1'b1, PTR_W'(e)}] != 2'd2;
+      untouched[e] = live[e] && !entry_direct[e] && written[{1'b0, PTR_W'(e)}] == 2'd0 && written[{1'b1, PTR_W'(e)}] == 2'd0;
+      if (entry_drop[e]) begin
+        done[e] = 1'b1;
+      end else if (entry_direct[e]) begin
+        done[e] = entry_read[e];
+      end else begin
+        done[e] = written[{1'b0, PTR_W'(e)}] == 2'd2 && written[{1'b1, PTR_W'(e)}] == 2'd2;
+      end
+    end
+  end
 
-  // Ready-slot queue
-  logic [SLOT_W-1:0] ready_slot [NUM_SLOTS];
-  logic [SLOT_W-1:0] ready_write_ptr;
-  logic [SLOT_W-1:0] ready_read_ptr;
+  // The top forwards a return's two beats together, so only a second beat whose first beat sits
+  // in the entry before it is looked at for a read from the FIFO.
+  always_comb begin
+    for (int e = 0; e < LANDING_DEPTH; e++) begin
+      logic [PTR_W-1:0] prior;
+
+      prior = PTR_W'(e) - 1'b1;
+      whole[e] = entry_second[e] && untouched[e] && untouched[prior] && !entry_second[prior] && entry_slot[prior] == entry_slot[e];
+    end
+  end
+
+  // Entries free in order, one per cycle, to match the one-bit credit return.
+  assign pop = entry_valid[read_ptr] && done[read_ptr];
+
+  // Bank write choice
+  logic [1:0] write_found;
+  logic [1:0][PTR_W-1:0] write_entry;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      {write_found[b], write_entry[b]} = oldest(pending[b], read_ptr);
+    end
+  end
+
+  // Reader choice
+  logic whole_found;
+  logic [PTR_W-1:0] whole_entry;
   logic [SLOT_W:0] ready_count;
+  logic [SLOT_W-1:0] ready_read_ptr;
+  logic [SLOT_W-1:0] ready_slot [NUM_SLOTS];
+  logic read_active;
+  logic slot_done;
   logic load;
+  logic load_direct;
 
-  always_ff @(posedge clk) begin
-    if (second_landed) begin
-      ready_slot[ready_write_ptr] <= dist_slot;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ready_write_ptr <= '0;
-      ready_read_ptr <= '0;
-      ready_count <= '0;
-    end else begin
-      if (second_landed) begin
-        ready_write_ptr <= ready_write_ptr + 1'b1;
-      end
-      if (load) begin
-        ready_read_ptr <= ready_read_ptr + 1'b1;
-      end
-      ready_count <= ready_count + (SLOT_W + 1)'(second_landed) - (SLOT_W + 1)'(load);
-    end
-  end
-
-  assign lookup_slot = ready_slot[ready_read_ptr];
+  assign {whole_found, whole_entry} = oldest(whole, read_ptr);
+  assign load = (whole_found || ready_count != 0) && reserve_ready && (!read_active || slot_done);
+  assign load_direct = load && whole_found;
+  assign reserve = load;
+  assign lookup_slot = whole_found ? entry_slot[whole_entry] : ready_slot[ready_read_ptr];
+  assign reader_idle = !read_active && ready_count == 0 && whole == '0;
 
   // Reader
-  logic read_active;
+  logic read_direct;
   logic read_query;
+  logic [PTR_W-1:0] read_entry;
   logic [SLOT_W-1:0] read_slot;
   logic [INDEX_W-1:0] read_item;
   logic [2:0] read_word;
+  logic [PTR_W-1:0] read_beat_entry;
   logic read_bank;
   logic word_start;
+  logic [LANDING_DEPTH-1:0] word_pending;
+  logic bank_turn;
   logic bank_read;
   logic fire;
-  logic slot_done;
+  logic beat_finished;
 
   assign read_word = read_item[INDEX_W-1 -: 3];
   assign read_bank = read_word[0];
+  assign read_beat_entry = read_word[2] ? read_entry : read_entry - 1'b1;
   assign word_start = ITEMS == 8 || !read_item[0];
-  assign bank_read = read_active && word_start && count < 2;
-  assign fire = read_active && (!word_start || count < 2);
+
+  // A slot read from the banks may still have words in the FIFO, so each word waits for its write.
+  always_comb begin
+    for (int e = 0; e < LANDING_DEPTH; e++) begin
+      word_pending[e] = (read_bank ? pending[1][e] : pending[0][e]) && entry_slot[e] == read_slot && entry_second[e] == read_word[2] && (read_word[1] || written[{read_bank, PTR_W'(e)}] == 2'd0);
+    end
+  end
+
+  assign bank_turn = count < COUNT_W'(WRITE_FIRST_AT) && word_pending == '0;
+  assign bank_read = read_active && !read_direct && word_start && bank_turn;
+  assign fire = read_active && (!word_start || read_direct || bank_turn);
   assign slot_done = fire && read_item == INDEX_W'(ITEMS - 1);
-  assign load = ready_count != 0 && reserve_ready && (!read_active || slot_done);
-  assign reserve = load;
-  assign reader_idle = !read_active && ready_count == 0;
+  assign beat_finished = fire && read_direct && read_item[INDEX_W-2:0] == '1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -182,6 +227,8 @@ module pfs_lane_tile_buffer
     if (load) begin
       read_slot <= lookup_slot;
       read_query <= lookup_query;
+      read_direct <= whole_found;
+      read_entry <= whole_entry;
       read_item <= '0;
     end else if (fire) begin
       read_item <= read_item + 1'b1;
@@ -208,23 +255,31 @@ module pfs_lane_tile_buffer
   end
 
   // Banks
-  logic [1:0][1:0] written;
   logic [1:0] write;
   logic [1:0] bank_read_done;
+  logic [1:0] direct_capture;
+  logic [PTR_W-1:0] direct_entry;
+  logic [1:0] direct_word;
+  logic [511:0] direct_beat;
+  logic [127:0] direct_data;
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     logic reading;
-    logic [1:0] written_after;
+    logic [PTR_W-1:0] target;
+    logic half;
+    logic [511:0] target_data;
     logic [7:0] address;
     logic [127:0] wdata;
     logic [127:0] rdata;
     logic data_clk;
 
     assign reading = bank_read && read_bank == 1'(b);
-    assign write[b] = head_valid && !head_drop && written[b] != 2'd2 && !reading;
-    assign written_after = written[b] + 2'(write[b]);
-    assign address = write[b] ? {head_slot, head_second, written[b][0]} : {read_slot, read_word[2:1]};
-    assign wdata = head_data[256 * written[b][0] + 128 * b +: 128];
+    assign write[b] = write_found[b] && !reading;
+    assign target = write_entry[b];
+    assign half = written[{1'(b), target}][0];
+    assign target_data = entry_data[target];
+    assign address = write[b] ? {entry_slot[target], entry_second[target], half} : {read_slot, read_word[2:1]};
+    assign wdata = target_data[256 * half + 128 * b +: 128];
 
     pfs_sram_256x128 u_sram (
       .clk(clk),
@@ -237,18 +292,18 @@ module pfs_lane_tile_buffer
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        written[b] <= '0;
         bank_read_done[b] <= 1'b0;
+        direct_capture[b] <= 1'b0;
       end else begin
-        written[b] <= pop ? 2'd0 : written_after;
         bank_read_done[b] <= reading;
+        direct_capture[b] <= fire && read_direct && word_start && read_bank == 1'(b);
       end
     end
 
     pfs_clock_gate u_data_gate (
       .clk(clk),
       .rst_n(rst_n),
-      .enable(bank_read_done[b]),
+      .enable(bank_read_done[b] || direct_capture[b]),
       .scan_en(scan_en),
       .gated_clk(data_clk)
     );
@@ -256,15 +311,137 @@ module pfs_lane_tile_buffer
     logic [127:0] held;
 
     always_ff @(posedge data_clk) begin
-      held <= rdata;
+      held <= direct_capture[b] ? direct_data : rdata;
     end
 
     assign bank_data[b] = held;
   end
 
-  assign pop = head_valid && (head_drop || (g_bank[0].written_after == 2'd2 && g_bank[1].written_after == 2'd2));
+  // Word taken from the FIFO, one cycle after its read like a bank word
+  always_ff @(posedge clk) begin
+    if (fire && read_direct && word_start) begin
+      direct_entry <= read_beat_entry;
+      direct_word <= read_word[1:0];
+    end
+  end
+
+  assign direct_beat = entry_data[direct_entry];
+  assign direct_data = direct_beat[128 * direct_word +: 128];
+
+  // Entry updates
+  logic [LANDING_DEPTH-1:0] touched_now;
+
+  always_comb begin
+    for (int e = 0; e < LANDING_DEPTH; e++) begin
+      touched_now[e] = untouched[e] && ((write[0] && write_entry[0] == PTR_W'(e)) || (write[1] && write_entry[1] == PTR_W'(e)));
+    end
+  end
+
+  // A refused beat still takes an entry and frees it in turn, which keeps credit returns to one per cycle.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < LANDING_DEPTH; e++) begin
+      if (land_valid && write_ptr == PTR_W'(e)) begin
+        entry_slot[e] <= dist_slot;
+        entry_second[e] <= dist_beat;
+        entry_drop[e] <= !land_accept;
+        entry_direct[e] <= 1'b0;
+        entry_read[e] <= 1'b0;
+        written[{1'b0, PTR_W'(e)}] <= 2'd0;
+        written[{1'b1, PTR_W'(e)}] <= 2'd0;
+      end else begin
+        if (load_direct && (whole_entry == PTR_W'(e) || whole_entry - 1'b1 == PTR_W'(e))) begin
+          entry_direct[e] <= 1'b1;
+        end
+        if (beat_finished && read_beat_entry == PTR_W'(e)) begin
+          entry_read[e] <= 1'b1;
+        end
+        for (int b = 0; b < 2; b++) begin
+          if (write[b] && write_entry[b] == PTR_W'(e)) begin
+            written[{1'(b), PTR_W'(e)}] <= written[{1'(b), PTR_W'(e)}] + 2'd1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < LANDING_DEPTH; e++) begin
+      if (!rst_n) begin
+        entry_valid[e] <= 1'b0;
+      end else if (land_valid && write_ptr == PTR_W'(e)) begin
+        entry_valid[e] <= 1'b1;
+      end else if (pop && read_ptr == PTR_W'(e)) begin
+        entry_valid[e] <= 1'b0;
+      end
+    end
+  end
+
+  // Ready-slot queue
+  // A slot joins the queue when its second beat lands, unless it is then whole in the FIFO. A whole
+  // slot joins later, in the cycle a write first touches it. Both can happen in one cycle, so the
+  // queue takes two slots per cycle.
+  logic [SLOT_W-1:0] ready_write_ptr;
+  logic arrival_push;
+  logic touch_push;
+  logic [SLOT_W-1:0] touch_slot;
+  logic [LANDING_DEPTH-1:0] touch_hit;
+  logic stays_whole;
+  logic queue_pop;
+
+  always_comb begin
+    for (int e = 0; e < LANDING_DEPTH; e++) begin
+      logic [PTR_W-1:0] prior;
+
+      prior = PTR_W'(e) - 1'b1;
+      touch_hit[e] = whole[e] && touched_now[prior] && !(load_direct && whole_entry == PTR_W'(e));
+    end
+  end
+
+  always_comb begin
+    touch_slot = '0;
+    for (int e = 0; e < LANDING_DEPTH; e++) begin
+      if (touch_hit[e]) begin
+        touch_slot = touch_slot | entry_slot[e];
+      end
+    end
+  end
+
+  assign touch_push = touch_hit != '0;
+  assign stays_whole = untouched[newest] && !touched_now[newest] && !entry_second[newest] && entry_slot[newest] == dist_slot;
+  assign arrival_push = second_landed && !stays_whole;
+  assign queue_pop = load && !whole_found;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < NUM_SLOTS; i++) begin
+      if (touch_push && ready_write_ptr == SLOT_W'(i)) begin
+        ready_slot[i] <= touch_slot;
+      end else if (arrival_push && ready_write_ptr + SLOT_W'(touch_push) == SLOT_W'(i)) begin
+        ready_slot[i] <= dist_slot;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_write_ptr <= '0;
+      ready_read_ptr <= '0;
+      ready_count <= '0;
+    end else begin
+      ready_write_ptr <= ready_write_ptr + SLOT_W'(touch_push) + SLOT_W'(arrival_push);
+      if (queue_pop) begin
+        ready_read_ptr <= ready_read_ptr + 1'b1;
+      end
+      ready_count <= ready_count + (SLOT_W + 1)'(touch_push) + (SLOT_W + 1)'(arrival_push) - (SLOT_W + 1)'(queue_pop);
+    end
+  end
 
   // The top sends a return beat only against a landing credit
-  assert property (@(posedge clk) disable iff (!rst_n) !(land_valid && count == (PTR_W + 1)'(LANDING_DEPTH)));
+  assert property (@(posedge clk) disable iff (!rst_n) !(land_valid && count == COUNT_W'(LANDING_DEPTH)));
+
+  // Every queued slot is a distinct landed slot
+  assert property (@(posedge clk) disable iff (!rst_n) ready_count + (SLOT_W + 1)'(touch_push) + (SLOT_W + 1)'(arrival_push) <= (SLOT_W + 1)'(NUM_SLOTS));
+
+  // A beat read from the FIFO stays in its entry until its last word is taken
+  assert property (@(posedge clk) disable iff (!rst_n) !(fire && read_direct && !(live[read_beat_entry] && entry_slot[read_beat_entry] == read_slot && entry_second[read_beat_entry] == read_word[2])));
 
 endmodule
