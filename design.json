@@ -1,26 +1,83 @@
 {
   "top": "pfs_engine",
-  "files": ["rtl/pfs_pkg.sv", "rtl/common/*.sv", "rtl/lane/*.sv", "rtl/pfs_lane.sv", "rtl/merge/*.sv", "rtl/top/*.sv", "rtl/pfs_engine.sv"],
+  "files": [
+    "rtl/pfs_pkg.sv",
+    "rtl/common/*.sv",
+    "rtl/lane/*.sv",
+    "rtl/pfs_lane.sv",
+    "rtl/merge/*.sv",
+    "rtl/top/*.sv",
+    "rtl/pfs_engine.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "pfs_tb",
-    "files": ["tb/*.sv"],
+    "files": [
+      "tb/*.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload +seed=1"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=outstanding +seed=2",
+      "+test=overtake +seed=3",
+      "+test=falling +seed=4",
+      "+test=isolated +seed=5",
+      "+test=core_reset +seed=6",
+      "+test=ring_reset +seed=7",
+      "+test=ranges +seed=8",
+      "+test=gaps +seed=9",
+      "+test=bunched +seed=10",
+      "+test=back_to_back +seed=11",
+      "+test=ring +seed=12"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/pfs_model.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_256x32", "fakeram7_64x256"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/pfs_engine/config.mk", "sdc": ["constraints/pfs_engine.func.sdc"]},
-  "goal": {"figure": "distance_interval_at_16_lanes", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/pfs_engine/config.mk",
+    "sdc": [
+      "constraints/pfs_engine.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "distance_interval_at_16_lanes",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

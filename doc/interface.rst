@@ -1,7 +1,7 @@
 Interface
 =========
 
-The engine ``pfs_engine`` has two clock domains. Everything on the west vector, attribute and gather ports and on the east result port runs on ``clk`` (SDC clock ``core_clk``, 943 ps) and is reset by ``rst_n``. The control ring runs on ``ring_clk`` (``ring_clk``, 10 ns) and is reset by ``ring_rst_n``. The two clocks are asynchronous. Both resets are active low, asynchronous at the pins and synchronized inside the engine, so their effect starts and ends two clock edges after the pin changes.
+The engine ``pfs_engine`` has two clock domains. Everything on the west vector, attribute and gather ports and on the east result port runs on ``clk`` (SDC clock ``core_clk``, 943 ps) and is reset by ``rst_n``. The control ring runs on ``ring_clk`` (``ring_clk``, 10 ns) and is reset by ``ring_rst_n``. The two clocks are asynchronous. Both resets are active low, asynchronous at the pins and synchronized inside the engine, so their effect starts and ends a few clock edges after the pin changes (the Resets section gives the count).
 
 Every input is sampled on the rising edge of its clock and every output is driven from a register. A transfer on a valid/ready port happens on a rising edge where both are high. Bit 0 is the least significant bit of every field, and an INT8 value is two's complement.
 
@@ -166,7 +166,7 @@ All other bits are ignored. Row *r* of the scan range passes when ``first <= r <
 Outstanding queries
 ~~~~~~~~~~~~~~~~~~~
 
-A query is outstanding from the transfer of its descriptor to the transfer of its result list's ``m_res_tlast``. The host keeps at most 8 queries outstanding and gives each outstanding query its own id. A descriptor whose id is still outstanding is a protocol error: the engine drops the descriptor and the two vector beats after it and counts one in ``ERR_QUERY``. The engine holds the descriptor and vector of every outstanding query, so ``s_vec_tready`` never waits on query progress and a query packet never blocks the returns behind it. A new query with an id becomes legal in the cycle after the ``m_res_tlast`` transfer of the earlier query with that id.
+A query is outstanding from the transfer of its descriptor to the transfer of its result list's ``m_res_tlast``. The host keeps at most 8 queries outstanding and gives each outstanding query its own id. A descriptor whose id is still outstanding is a protocol error: the engine drops the descriptor, the two vector beats after it and the query's attribute beats, and counts one in ``ERR_QUERY``. The attribute beats of a dropped query are recognized by their place in descriptor order, so they are dropped even though they carry a live query's id. The engine holds the descriptor and vector of every outstanding query, so ``s_vec_tready`` never waits on query progress and a query packet never blocks the returns behind it. A new query with an id becomes legal in the cycle after the ``m_res_tlast`` transfer of the earlier query with that id.
 
 ``s_vec_tready`` is driven from a register and depends only on the engine's own buffers. It drops when the input buffer is full. The input buffer drains returns at one beat per cycle unless the target lane's landing buffer is full, and drains query beats into the query buffer at one beat every two cycles.
 
@@ -268,9 +268,9 @@ Writes to read-only registers are ignored and answered with opcode 2. Counters a
 Resets
 ------
 
-While ``rst_n`` is asserted, and until its synchronizer releases it, ``s_vec_tready`` and ``s_attr_ready`` are low and ``m_gather_valid`` and ``m_res_tvalid`` are low. Every query, slot, candidate, list and core counter is cleared, and the gather credit counter is loaded from ``GATHER_DEPTH`` when the reset releases. The ring goes on forwarding and executing packets, and answers core registers with opcode 3. In the first cycle after release the ready outputs may be high and a transfer in that cycle is taken normally.
+While ``rst_n`` is asserted, and until its synchronizer releases it, ``s_vec_tready`` and ``s_attr_ready`` are low and ``m_gather_valid`` and ``m_res_tvalid`` are low. The readies fall no later than the clock edge at which the logic behind them enters reset, so a beat is either taken before the reset or not at all, and they rise no earlier than the first edge after that logic has left reset. Each reset takes effect on the third rising edge of its own clock after the pin falls and ends on the third rising edge after the pin rises. Every query, slot, candidate, list and core counter is cleared, and the gather credit counter is loaded from ``GATHER_DEPTH`` when the reset releases. The ring goes on forwarding and executing packets, and answers core registers with opcode 3. In the first cycle after release the ready outputs may be high and a transfer in that cycle is taken normally.
 
-While ``ring_rst_n`` is asserted, ``ring_out_valid`` is low, packets are neither forwarded nor executed, and the ring registers return to their reset values. The core runs on with the gather depth it loaded at its own last reset release. A packet whose bytes straddle the release of ``ring_rst_n`` is dropped whole. The first packet that starts after release is handled normally.
+While ``ring_rst_n`` is asserted, ``ring_out_valid`` is low, packets are neither forwarded nor executed, and the ring registers return to their reset values. The core runs on with the gather depth it loaded at its own last reset release. At power-up, ``ring_rst_n`` must be asserted for at least 4 ring cycles before ``rst_n`` is released, so that the core loads the reset value of ``GATHER_DEPTH`` and not an unknown one. A packet whose bytes straddle the release of ``ring_rst_n`` is dropped whole. The first packet that starts after release is handled normally.
 
 Cases where requests meet
 -------------------------
@@ -285,7 +285,7 @@ Cases where requests meet
    * - two queries in one lane
      - each lane holds two query vectors and tags every slot with one, so their returns interleave freely; a lane starts a third query only after it finishes the first
    * - ninth outstanding query
-     - dropped with its vector beats and counted in ``ERR_QUERY``; queries in flight are unaffected
+     - dropped with its vector beats and attribute beats and counted in ``ERR_QUERY``; queries in flight are unaffected
    * - return for a slot that waits for no row
      - dropped in the lane and counted in ``STALE_RETURNS``
    * - equal distances
@@ -372,6 +372,6 @@ Every lane port is on the lane's south edge and is registered inside the lane. E
      - 1, 2, 2
      - the lane's two scan chains
 
-The top delivers every query to every lane, in the order of the descriptors: the descriptor, then the vector's first and second halves, as three beats that need not be consecutive. A lane whose rows miss the scan range ends the query at once with a ``cand_end``. A lane sends a query's ``cand_end`` after its last candidate of that query, frees the query register in the same cycle, and never sends a candidate of a query after its ``cand_end``.
+The top delivers every query to every lane, in the order of the descriptors: the descriptor, then the vector's first and second halves, as three beats that need not be consecutive. A lane whose rows miss the scan range ends the query with a ``cand_end`` as soon as both vector halves have arrived. A lane frees a query register only after both of its vector halves have arrived, so the next query's descriptor never overtakes them. A lane sends a query's ``cand_end`` after its last candidate of that query, frees the query register in the same cycle, and never sends a candidate of a query after its ``cand_end``.
 
 A lane resets its threshold entry for a query id to all ones when that query's descriptor arrives. It passes a distance to the merge unit when the distance is at most the entry, and the merge unit compares it again against the full key of the list's 64th entry. The threshold is the distance of the 64th entry of a full list, and all ones before.

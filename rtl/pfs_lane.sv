@@ -497,7 +497,7 @@ module pfs_lane
     .passed_rows(passed_rows),
     .distance_done(score_valid),
     .candidate_sent(cand_valid && !cand_end),
-    .stale_return(land_valid && !land_accept),
+    .stale_return(land_valid && !land_accept && dist_beat_q),
     .stat_value(stat_value)
   );
 

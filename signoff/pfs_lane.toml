@@ -1,2 +1,12 @@
 include = "signoff/pfs_lane.limits.toml"
 design = "designs/pfs_lane.json"
+
+# SRAM macros
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"

@@ -1,0 +1,104 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, by working concrete cases through it. Findings R1 to R12 came from that review, and S1 to S4 from a second reading of the plan. S5 and S6 came from the reference model and the specification's derivations. Every fix except the open one is in the specification and the Interface document. Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - All query slots are full and the next descriptor waits with ``s_vec_tready`` low. The returns that would finish the queries in flight queue behind it, so nothing ever completes.
+     - serious
+     - At most 8 queries outstanding, each with its own id. The query buffer holds all of them, so a query beat is never refused. A descriptor whose id is outstanding is dropped with its vector and attribute beats and counted in ``ERR_QUERY``.
+     - ``+test=outstanding``
+   * - R2
+     - Lane 1 gives slot 27 to the last row of query 2 and slot 28 to the first row of query 3. Slot 28 returns first and would be scored against query 2's vector, or would wait behind slot 27.
+     - serious
+     - Two query registers per lane, every slot tagged with its register, no third query started before the first is finished.
+     - ``+test=overtake``
+   * - R3
+     - Folding a batch of 8 into a full list through the single-port heaps costs about 64 cycles, 0.125 candidates per cycle against up to 0.5 arriving while a list fills.
+     - serious
+     - A candidate FIFO of 16 in each lane, folds starting at the first changed chunk, and resident lists (S3). The specification states the merge bound.
+     - ``+test=workload`` (pass fraction, cycles per distance), ``+test=falling``
+   * - R4
+     - Two returns for lane 0 back to back find both tile banks busy. Lane 0's ready drops and stalls the shared return stream for every lane.
+     - serious
+     - A landing FIFO per lane with credits counted in the top, each beat's words split over both banks, reads alternating banks, and the schedule in the specification. The rate it reaches is S5.
+     - ``+test=workload``, ``+test=bunched``
+   * - R5
+     - The words take 128 / ``DSQ_LANES`` cycles, so 8 lanes give 27 cycles against the 20 allowed.
+     - serious
+     - ``DSQ_LANES`` is fixed at 16 by the latency target, and the 8 to 16 range scales the rate only. The specification keeps the per-stage table, which sums to 19 in the RTL.
+     - RTL assertion in the lane, ``+test=isolated``
+   * - R6
+     - At full rate a vector landing behind others waits 8 cycles for each one ahead and can exceed 20.
+     - serious
+     - The latency is defined for a vector whose lane has no earlier vector waiting, and the loaded figure is reported beside it. Holding ``s_vec_tready`` until a lane is idle would cut the rate.
+     - ``+test=isolated``, loaded latency of ``+test=workload``
+   * - R7
+     - With gathers outstanding, a core reset alone frees every slot and zeroes the credits. An old return for lane 0 slot 5 lands on the row that slot 5 now holds, and old credit pulses count twice or are lost.
+     - serious
+     - The gather fabric is reset with ``rst_n``, the credit counter is loaded from ``GATHER_DEPTH`` at release, returns for slots not waiting are dropped and counted, and no port takes a transfer in reset.
+     - ``+test=core_reset``, ``+test=ring_reset``
+   * - R8
+     - Beside a 47 um query buffer in a 52 um spine only about 920 tracks remain for about 970 signals, and the heaps leave a similar cut.
+     - serious
+     - The spine is sized from its wires to 65 um with at least 18 um clear beside each macro, and the gather arbiter moves to the middle so that only the winning request runs west.
+     - placement and global route of the top, with the congestion map and overflow in its run record
+   * - R9
+     - A register behind a clock gate whose enable is low during reset never sees its synchronous reset.
+     - serious
+     - Every clock-gate enable is forced on while its domain's reset is asserted.
+     - four-state reset simulation, gate-level simulation from random starts
+   * - R10
+     - A query whose range misses a lane gives that lane no attribute beats, so it never ends the query, and unwritten bitmap words keep an earlier query's bits.
+     - serious
+     - The descriptor carries the scan range, a lane with no rows in it ends the query at once, every bitmap word of the range is written, and a query with no survivor returns one null entry.
+     - ``+test=ranges``
+   * - R11
+     - The SRAM pins lie on one vertical M4 edge, so an unrotated macro on a lane's west edge faces the core boundary.
+     - minor
+     - East macros R0, west macros MY, the two ID-list halves back to back facing outward.
+     - floorplan check of macro orientation
+   * - R12
+     - A ready travelling back from lane 3 to the west port does not fit the 380 ps output budget.
+     - minor
+     - The top counts each lane's free landing entries, so ``s_vec_tready`` comes from a register in the west column.
+     - placed timing of the west ports
+   * - S1
+     - A lane busy with two queries receives a third. Its vector overwrites a query register still in use, or, if the lane held its ready low, it blocks the returns that would free that register.
+     - serious
+     - The lane returns a ``dist_query_free`` credit for each freed query register, and the top sends a query's descriptor and vector to a lane only against it.
+     - ``+test=back_to_back``, ``+test=workload``
+   * - S2
+     - Reads that start on a vector's first beat mix two vectors when the second beat comes late and the slot still holds an older row.
+     - serious
+     - A slot's reads start only once its second beat is in the landing FIFO, and no word is read before it is written.
+     - ``+test=gaps``
+   * - S3
+     - Folding through the single-port heaps gives about 0.125 candidates per cycle, against about 0.3 for back-to-back queries of 256 survivors and 0.5 for steadily falling distances.
+     - serious
+     - The lists being merged are held in two resident slots in registers, one chunk per merger pass, and whole lists are swapped through the heaps.
+     - ``+test=back_to_back``, ``+test=falling``
+   * - S4
+     - Returns bunched on one lane fill its landing FIFO and stall the return stream for every lane, and at full rate no bank cycle is spare.
+     - serious
+     - Landing writes take both banks while the FIFO holds two or more beats, so a backlog waits in the tile buffer.
+     - ``+test=bunched``, ``+test=workload``
+   * - S5
+     - With random return order at 16 difference-square lanes, almost every return puts two beats into the 4-beat landing FIFO, and the writes take a quarter of the reader's cycles. The model gives 2.68 cycles per distance against 2.0, and 3.15 for runs of three returns per lane.
+     - serious
+     - Open. The model reaches 2.01 (2.03 for runs of three) with a landing FIFO of 8 beats, writes taking both banks only at 6 beats, each bank writing the oldest beat with a word for it, and a slot still whole in the FIFO read straight from it. That changes ``LANDING_DEPTH`` and the lane's tile buffer.
+     - ``+test=workload`` (cycles per distance), ``+test=bunched``, the model's rates
+   * - S6
+     - A ring write to ``GATHER_DEPTH`` within one ring cycle of the core reset release can be sampled with some bits old and some new, giving a credit count above the fabric's depth.
+     - minor
+     - None in the design, since the register is static in use. The specification forbids the write in that window.
+     - not tested

@@ -1,0 +1,14 @@
+PFS scan engine documents
+=========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - document
+     - contents
+   * - Interface
+     - ports, streams, registers, resets and the outcome where requests meet, as seen at the engine's pins
+   * - Specification
+     - units, rates, latency, clocks, resets, floorplan, power and test
+   * - Design review
+     - findings against the plan, their fixes and the runs that cover them

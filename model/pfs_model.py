@@ -1,0 +1,994 @@
+#!/usr/bin/env python3
+"""Reference model of the PFS scan engine: result lists, tile-buffer schedule and merge rate."""
+
+import argparse
+import random
+import sys
+from collections import deque
+from dataclasses import dataclass, field
+
+# Sizes
+DIMS = 128
+LIST_SIZE = 64
+CHUNK = 8
+NUM_LANES = 4
+ROWS_PER_LANE = 16384
+SLOTS = 64
+LANDING_DEPTH = 4
+DIST_BITS = 23
+NULL_WORD = (1 << 64) - 1
+EMPTY_KEY = (1 << 55) - 1
+
+# Descriptor fields
+DESC_QID_LSB = 0
+DESC_ENABLE_LSB = 8
+DESC_WINDOW_LSB = 16
+DESC_FIRST_LSB = 32
+DESC_LAST_LSB = 48
+DESC_TEST_LSB = 64
+DESC_TEST_STRIDE = 96
+
+KIND_DESC = 0
+KIND_QVEC = 1
+KIND_RETURN = 2
+
+
+def field_of(word, lsb, width):
+    return (word >> lsb) & ((1 << width) - 1)
+
+
+def to_int8(byte):
+    return byte - 256 if byte & 0x80 else byte
+
+
+@dataclass
+class Test:
+    mask: int = 0
+    low: int = 0
+    high: int = 0
+
+
+@dataclass
+class Query:
+    qid: int
+    first: int
+    last: int
+    window: int = 0
+    enables: int = 0
+    tests: list = field(default_factory=lambda: [Test() for _ in range(4)])
+    vector: list = field(default_factory=lambda: [0] * DIMS)
+
+
+# Vector stream encoding
+
+def pack_descriptor(query):
+    word = (query.qid & 7) << DESC_QID_LSB
+    word |= (query.enables & 0xF) << DESC_ENABLE_LSB
+    word |= (query.window & 0xFFFF) << DESC_WINDOW_LSB
+    word |= (query.first & 0xFFFF) << DESC_FIRST_LSB
+    word |= (query.last & 0xFFFF) << DESC_LAST_LSB
+    for index, test in enumerate(query.tests):
+        base = DESC_TEST_LSB + DESC_TEST_STRIDE * index
+        word |= (test.mask & 0xFFFFFFFF) << base
+        word |= (test.low & 0xFFFFFFFF) << (base + 32)
+        word |= (test.high & 0xFFFFFFFF) << (base + 64)
+    return word
+
+
+def unpack_descriptor(word, vector_beats=None):
+    tests = []
+    for index in range(4):
+        base = DESC_TEST_LSB + DESC_TEST_STRIDE * index
+        tests.append(Test(field_of(word, base, 32), field_of(word, base + 32, 32), field_of(word, base + 64, 32)))
+    query = Query(qid=field_of(word, DESC_QID_LSB, 3),
+                  first=field_of(word, DESC_FIRST_LSB, 16),
+                  last=field_of(word, DESC_LAST_LSB, 16),
+                  window=field_of(word, DESC_WINDOW_LSB, 16),
+                  enables=field_of(word, DESC_ENABLE_LSB, 4),
+                  tests=tests)
+    if vector_beats is not None:
+        query.vector = unpack_vector(vector_beats)
+    return query
+
+
+def pack_vector(vector):
+    beats = [0, 0]
+    for dim, value in enumerate(vector):
+        beats[dim // 64] |= (value & 0xFF) << (8 * (dim % 64))
+    return beats
+
+
+def unpack_vector(beats):
+    return [to_int8(field_of(beats[dim // 64], 8 * (dim % 64), 8)) for dim in range(DIMS)]
+
+
+def query_packet(query):
+    """Beats of a query packet as (tdata, tuser, tlast)."""
+    halves = pack_vector(query.vector)
+    return [(pack_descriptor(query), KIND_DESC << 8, 0),
+            (halves[0], KIND_QVEC << 8, 0),
+            (halves[1], KIND_QVEC << 8, 1)]
+
+
+def return_packet(lane, slot, vector):
+    user = (KIND_RETURN << 8) | (lane << 6) | slot
+    halves = pack_vector(vector)
+    return [(halves[0], user, 0), (halves[1], user, 1)]
+
+
+def attribute_beats(query, attribute_of):
+    """Attribute beats of a query as (data, user); none for an empty range."""
+    if query.last < query.first:
+        return []
+    first_beat = query.first // 8
+    last_beat = query.last // 8
+    beats = []
+    for beat in range(first_beat, last_beat + 1):
+        data = 0
+        for j in range(8):
+            data |= (attribute_of(8 * beat + j) & 0xFFFFFFFF) << (32 * j)
+        user = (query.qid << 14) | (beat << 1) | int(beat == last_beat)
+        beats.append((data, user))
+    return beats
+
+
+# Function
+
+def row_passes(query, row, attribute):
+    if not query.first <= row <= query.last:
+        return False
+    for index, test in enumerate(query.tests):
+        if query.enables >> index & 1:
+            value = attribute & test.mask
+            if not test.low <= value <= test.high:
+                return False
+    return True
+
+
+def distance(query_vector, row_vector):
+    return sum((a - b) * (a - b) for a, b in zip(query_vector, row_vector))
+
+
+def survivors(query, attribute_of):
+    if query.last < query.first:
+        return []
+    return [row for row in range(query.first, query.last + 1) if row_passes(query, row, attribute_of(row))]
+
+
+def result_list(query, attribute_of, vector_of):
+    """The query's list as (distance, row ID) pairs, nearest first; empty when nothing survives."""
+    entries = []
+    for row in survivors(query, attribute_of):
+        row_id = (query.window << 16) | row
+        entries.append((distance(query.vector, vector_of(row_id)), row_id))
+    entries.sort()
+    return entries[:LIST_SIZE]
+
+
+def result_beats(query, attribute_of, vector_of):
+    """The query's result stream as (tdata, tuser, tlast), the null entry included."""
+    entries = result_list(query, attribute_of, vector_of)
+    if not entries:
+        return [(NULL_WORD, query.qid, 1)]
+    beats = []
+    for index, (dist, row_id) in enumerate(entries):
+        beats.append(((dist << 32) | row_id, query.qid, int(index == len(entries) - 1)))
+    return beats
+
+
+def lane_of_row(row):
+    return row // ROWS_PER_LANE
+
+
+def threshold_after(entries):
+    """Threshold value that the lanes hold for a list: the 64th distance of a full list, else all ones."""
+    if len(entries) < LIST_SIZE:
+        return (1 << 24) - 1
+    return entries[LIST_SIZE - 1][0]
+
+
+# Tile buffer
+
+class LandingBeat:
+    def __init__(self, slot, beat):
+        self.slot = slot
+        self.beat = beat
+        self.pending = [[4 * beat, 4 * beat + 2], [4 * beat + 1, 4 * beat + 3]]
+        self.unread = 0
+
+    def untouched(self):
+        return len(self.pending[0]) + len(self.pending[1]) == 4
+
+    def done(self):
+        return not self.pending[0] and not self.pending[1] and not self.unread
+
+
+class TileBuffer:
+    """One lane's landing FIFO, the two single-port banks and the word reader.
+
+    Word w of slot s lies in bank w[0]. While the landing FIFO holds write_priority_at beats or
+    more, the writes take both banks and the reader waits. With fifo_reads the reader takes a
+    slot whose beats are still whole in the FIFO straight from it, and those beats are never written.
+    """
+
+    def __init__(self, dsq_lanes=16, write_priority_at=2, fifo_reads=False, head_only=True):
+        self.cycles_per_word = 16 // dsq_lanes
+        self.write_priority_at = write_priority_at
+        self.fifo_reads = fifo_reads
+        self.head_only = head_only
+        self.direct = None
+        self.fifo = []
+        self.written = {}
+        self.ready = deque()
+        self.current = None
+        self.next_word = 0
+        self.next_read = 0
+        self.first_read = {}
+        self.last_read = {}
+        self.finished = []
+        self.read_cycles = 0
+        self.stall_cycles = 0
+        self.hazards = []
+
+    def step(self, cycle, arrival=None):
+        """Run one cycle; arrival is the (slot, beat) in the lane input register. Returns (bank ops, freed)."""
+        ops = [None, None]
+        entries = len(self.fifo)
+
+        # reader request
+        wanted = None
+        direct_read = False
+        if self.current is not None and cycle >= self.next_read:
+            if self.direct is not None:
+                direct_read = True
+            else:
+                written_at = self.written.get((self.current, self.next_word))
+                if written_at is not None and written_at < cycle:
+                    wanted = self.next_word & 1
+                elif entries < self.write_priority_at:
+                    self.hazards.append((cycle, self.current, self.next_word))
+
+        # bank grant
+        if direct_read or (wanted is not None and entries < self.write_priority_at):
+            slot = self.current
+            word = self.next_word
+            if direct_read:
+                self.direct[word // 4].unread -= 1
+            else:
+                ops[wanted] = ("R", slot, word)
+            self.first_read.setdefault(slot, cycle)
+            self.read_cycles += 1
+            self.next_word += 1
+            self.next_read = cycle + self.cycles_per_word
+            if self.next_word == 8:
+                self.last_read[slot] = cycle
+                self.finished.append((slot, cycle))
+                self.current = None
+                self.direct = None
+        elif wanted is not None:
+            self.stall_cycles += 1
+
+        # the reader loads its next slot in the cycle before its first read
+        if self.current is None and self.ready:
+            self._pick()
+            self.next_read = max(self.next_read, cycle + 1)
+
+        # landing writes
+        for bank in (0, 1):
+            if ops[bank] is not None:
+                continue
+            for entry in self.fifo[:1] if self.head_only else self.fifo:
+                if entry.pending[bank]:
+                    word = entry.pending[bank].pop(0)
+                    self.written[(entry.slot, word)] = cycle
+                    ops[bank] = ("W", entry.slot, word)
+                    break
+
+        freed = 0
+        while self.fifo and self.fifo[0].done():
+            self.fifo.pop(0)
+            freed += 1
+
+        # arrival from the lane input register
+        if arrival is not None:
+            slot, beat = arrival
+            for word in range(4 * beat, 4 * beat + 4):
+                self.written.pop((slot, word), None)
+            if beat == 0:
+                self.first_read.pop(slot, None)
+                self.last_read.pop(slot, None)
+            self.fifo.append(LandingBeat(slot, beat))
+            if beat == 1:
+                self.ready.append(slot)
+        return ops, freed
+
+    def _pick(self):
+        """Next slot for the reader; with fifo_reads a slot still whole in the landing FIFO goes first."""
+        choice = 0
+        beats = None
+        if self.fifo_reads:
+            for index, slot in enumerate(self.ready):
+                found = [entry for entry in self.fifo if entry.slot == slot]
+                if len(found) == 2 and all(entry.untouched() for entry in found):
+                    choice = index
+                    beats = sorted(found, key=lambda entry: entry.beat)
+                    break
+        self.current = self.ready[choice]
+        del self.ready[choice]
+        self.next_word = 0
+        self.direct = beats
+        if beats:
+            for entry in beats:
+                entry.pending = [[], []]
+                entry.unread = 4
+
+
+def format_op(op):
+    if op is None:
+        return ""
+    kind, slot, word = op
+    return f"{'read' if kind == 'R' else 'write'} s{slot} w{word}"
+
+
+def bank_schedule(arrivals, cycles):
+    """Trace of one lane; arrivals maps a cycle to the (slot, beat) in the lane input register."""
+    tile = TileBuffer()
+    rows = []
+    for cycle in range(cycles):
+        arrival = arrivals.get(cycle)
+        fifo = " ".join(f"s{entry.slot}.{entry.beat}" for entry in tile.fifo)
+        ops, _ = tile.step(cycle, arrival)
+        rows.append((cycle, f"s{arrival[0]}.{arrival[1]}" if arrival else "", fifo, format_op(ops[0]), format_op(ops[1])))
+    return rows, tile
+
+
+def schedule_example():
+    """Two returns for one lane back to back, then a return with a gap between its beats."""
+    arrivals = {0: (5, 0), 1: (5, 1), 2: (9, 0), 3: (9, 1), 5: (12, 0), 11: (12, 1)}
+    return bank_schedule(arrivals, 36)
+
+
+def isolated_read_window(gap=0):
+    """First and last read cycle of a lone vector, counted from its second beat in the lane input register."""
+    arrivals = {0: (3, 0), 1 + gap: (3, 1)}
+    _, tile = bank_schedule(arrivals, 40)
+    return tile.first_read[3] - (1 + gap), tile.last_read[3] - (1 + gap)
+
+
+# Engine return stream
+
+class Fabric:
+    """Gather fabric: a random latency per request, then returns in random or lane-bunched order."""
+
+    def __init__(self, rng, order, run_length, latency):
+        self.rng = rng
+        self.order = order
+        self.run_length = run_length
+        self.latency = latency
+        self.in_flight = []
+        self.ready = []
+        self.last_lane = None
+        self.run = 0
+        self.beats = deque()
+
+    def request(self, cycle, lane, slot):
+        low, high = self.latency
+        self.in_flight.append((cycle + self.rng.randint(low, high), lane, slot))
+
+    def next_beat(self, cycle):
+        still = []
+        for item in self.in_flight:
+            (self.ready if item[0] <= cycle else still).append(item)
+        self.in_flight = still
+        if not self.beats and self.ready:
+            self.ready.sort()
+            choice = 0
+            if self.order == "bunched":
+                same = [i for i, item in enumerate(self.ready) if item[1] == self.last_lane]
+                if same and self.run < self.run_length:
+                    choice = same[0]
+                else:
+                    other = [i for i, item in enumerate(self.ready) if item[1] != self.last_lane]
+                    choice = other[0] if other else 0
+            _, lane, slot = self.ready.pop(choice)
+            self.run = self.run + 1 if lane == self.last_lane else 1
+            self.last_lane = lane
+            self.beats.extend([(lane, slot, 0), (lane, slot, 1)])
+        return self.beats[0] if self.beats else None
+
+
+def return_stream_rate(order="random", dsq_lanes=16, cycles=24000, warmup=4000, seed=1,
+                       run_length=3, fabric_depth=32, latency=(16, 48), input_depth=4, write_priority_at=2,
+                       fifo_reads=False, landing_depth=LANDING_DEPTH, head_only=True):
+    """Cycles per distance of the whole engine when every lane has survivors to spare."""
+    rng = random.Random(seed)
+    fabric = Fabric(rng, order, run_length, latency)
+    tiles = [TileBuffer(dsq_lanes, write_priority_at, fifo_reads, head_only) for _ in range(NUM_LANES)]
+    free_slots = [deque(range(SLOTS)) for _ in range(NUM_LANES)]
+    land_credit = [landing_depth] * NUM_LANES
+    credit_return = deque()
+    in_transit = deque()
+    input_buffer = deque()
+    fabric_credit = fabric_depth
+    credit_back = deque()
+    next_lane = 0
+    distances = 0
+    head_blocked = 0
+    finished_seen = [0] * NUM_LANES
+    slot_release = deque()
+
+    for cycle in range(cycles):
+        # credits and slots coming back
+        while credit_return and credit_return[0][0] <= cycle:
+            land_credit[credit_return.popleft()[1]] += 1
+        while credit_back and credit_back[0] <= cycle:
+            credit_back.popleft()
+            fabric_credit += 1
+        while slot_release and slot_release[0][0] <= cycle:
+            _, lane, slot = slot_release.popleft()
+            free_slots[lane].append(slot)
+
+        # gather arbiter, one request a cycle
+        for offset in range(NUM_LANES):
+            lane = (next_lane + offset) % NUM_LANES
+            if free_slots[lane] and fabric_credit:
+                fabric.request(cycle, lane, free_slots[lane].popleft())
+                fabric_credit -= 1
+                next_lane = (lane + 1) % NUM_LANES
+                break
+
+        # the fabric offers one beat a cycle into the input buffer
+        if len(input_buffer) < input_depth:
+            beat = fabric.next_beat(cycle)
+            if beat is not None:
+                input_buffer.append(fabric.beats.popleft())
+                if beat[2] == 1:
+                    credit_back.append(cycle + 2)
+
+        # input buffer head goes to its lane against the landing credit
+        if input_buffer:
+            lane, slot, beat = input_buffer[0]
+            if land_credit[lane]:
+                land_credit[lane] -= 1
+                input_buffer.popleft()
+                in_transit.append((cycle + 2, lane, slot, beat))
+            else:
+                head_blocked += 1
+
+        # lanes
+        arrivals = [None] * NUM_LANES
+        while in_transit and in_transit[0][0] == cycle:
+            _, lane, slot, beat = in_transit.popleft()
+            arrivals[lane] = (slot, beat)
+        for lane, tile in enumerate(tiles):
+            _, freed = tile.step(cycle, arrivals[lane])
+            # dist_land_free is registered in the lane and counted at the end of the next cycle
+            for _ in range(freed):
+                credit_return.append((cycle + 2, lane))
+            while finished_seen[lane] < len(tile.finished):
+                slot, done_at = tile.finished[finished_seen[lane]]
+                finished_seen[lane] += 1
+                slot_release.append((done_at + 6, lane, slot))
+                if done_at >= warmup:
+                    distances += 1
+
+    window = cycles - warmup
+    per_distance = window / max(distances, 1)
+    return {"order": order, "dsq_lanes": dsq_lanes, "cycles_per_distance": per_distance,
+            "scaled": per_distance * dsq_lanes / 16, "head_blocked": head_blocked / cycles,
+            "read_stall": sum(tile.stall_cycles for tile in tiles) / (NUM_LANES * cycles),
+            "hazards": sum(len(tile.hazards) for tile in tiles)}
+
+
+# Merge unit
+
+def fold_passes(entries, batch):
+    """First and last chunk that a sorted batch changes in a sorted list, and the list after it."""
+    padded = entries + [EMPTY_KEY] * (LIST_SIZE - len(entries))
+    smallest = batch[0]
+    start = next((k for k in range(8) if padded[8 * k + 7] > smallest), 8)
+    merged = sorted(entries + batch)[:LIST_SIZE]
+    end = min(7, (len(entries) + len(batch) + CHUNK - 1) // CHUNK - 1)
+    return start, end, merged
+
+
+def bitonic_merge16(carry, chunk):
+    """16-input bitonic merger on two sorted runs of 8: returns the lower and the upper 8."""
+    values = list(chunk) + list(reversed(carry))
+    span = 8
+    while span:
+        for base in range(0, 16, 2 * span):
+            for i in range(base, base + span):
+                if values[i] > values[i + span]:
+                    values[i], values[i + span] = values[i + span], values[i]
+        span //= 2
+    return values[:8], values[8:]
+
+
+def bitonic_sort8(batch):
+    values = list(batch) + [EMPTY_KEY] * (8 - len(batch))
+    size = 2
+    while size <= 8:
+        span = size // 2
+        while span:
+            for i in range(8):
+                partner = i ^ span
+                if partner > i:
+                    ascending = (i & size) == 0
+                    if (values[i] > values[partner]) == ascending:
+                        values[i], values[partner] = values[partner], values[i]
+            span //= 2
+        size *= 2
+    return values
+
+
+def fold_chunks(entries, batch):
+    """Fold a batch into a list chunk by chunk, as the merger does; returns the list and the passes."""
+    padded = entries + [EMPTY_KEY] * (LIST_SIZE - len(entries))
+    carry = bitonic_sort8(batch)
+    start = next((k for k in range(8) if padded[8 * k + 7] > carry[0]), 8)
+    passes = 0
+    for k in range(start, 8):
+        if carry[0] == EMPTY_KEY:
+            break
+        low, carry = bitonic_merge16(carry, padded[8 * k:8 * k + 8])
+        padded[8 * k:8 * k + 8] = low
+        passes += 1
+    return [key for key in padded if key != EMPTY_KEY], passes
+
+
+class Batch:
+    def __init__(self, query, chunks, ready_at, sequence):
+        self.query = query
+        self.chunks = chunks
+        self.issued = {}
+        self.ready_at = ready_at
+        self.sequence = sequence
+        self.last_issue = None
+
+
+class MergeUnit:
+    """Fold engine with resident list slots, a pipelined merger and list swaps through the heaps."""
+
+    def __init__(self, pass_cycles=2, wavefront=False, resident=2, sort_cycles=3, swap_half=32):
+        self.pass_cycles = pass_cycles
+        self.wavefront = wavefront
+        self.resident_slots = resident
+        self.sort_cycles = sort_cycles
+        self.swap_half = swap_half
+        self.lists = {}
+        self.pending = {}
+        self.resident = []
+        self.stored = set()
+        self.swap_until = -1
+        self.swapping = None
+        self.batches = []
+        self.sequence = 0
+        self.folded = 0
+        self.passes = 0
+        self.threshold_log = []
+        self.held = {}
+        self.generation = {}
+
+    def accept(self, query, key):
+        entries = self.lists.setdefault(query, [])
+        if len(entries) == LIST_SIZE and key >= entries[-1]:
+            return False
+        self.pending.setdefault(query, []).append(key)
+        return True
+
+    def busy(self, query):
+        return any(batch.query == query for batch in self.batches)
+
+    def _swap(self, cycle):
+        if cycle < self.swap_until:
+            return
+        if self.swapping is not None:
+            self.resident.append(self.swapping)
+            self.swapping = None
+        waiting = [q for q, keys in self.pending.items() if keys and q not in self.resident]
+        if not waiting:
+            return
+        query = min(waiting, key=lambda q: -len(self.pending[q]))
+        if len(self.resident) >= self.resident_slots:
+            idle = [q for q in self.resident
+                    if not self.busy(q) and not self.pending.get(q) and self.held.get(q, -1) < cycle]
+            if not idle:
+                return
+            self.resident.remove(idle[0])
+            self.stored.add(idle[0])
+            cost = 2 * self.swap_half
+        else:
+            cost = self.swap_half if query in self.stored else 1
+        self.swapping = query
+        self.swap_until = cycle + cost
+
+    def _form(self, cycle):
+        for query in self.resident:
+            keys = self.pending.get(query)
+            if not keys:
+                continue
+            in_flight = [b for b in self.batches if b.query == query]
+            if any(not b.issued for b in in_flight):
+                continue
+
+            # a part batch closes only when its query would otherwise leave the merger idle
+            if len(keys) < CHUNK and in_flight:
+                continue
+            batch_keys = sorted(keys[:CHUNK])
+            del keys[:CHUNK]
+            entries = self.lists[query]
+            start, end, merged = fold_passes(entries, batch_keys)
+            changed = len(merged) == LIST_SIZE and (len(entries) < LIST_SIZE or merged[-1] != entries[-1])
+            self.lists[query] = merged
+            self.folded += len(batch_keys)
+            chunks = list(range(start, end + 1)) if start <= end else []
+            batch = Batch(query, chunks, cycle + self.sort_cycles, self.sequence)
+            batch.threshold = merged[-1] // (1 << 32) if changed else None
+            self.sequence += 1
+            self.batches.append(batch)
+
+    def _issue(self, cycle):
+        for batch in sorted(self.batches, key=lambda b: b.sequence):
+            if batch.ready_at > cycle or not batch.chunks:
+                continue
+            if batch.last_issue is not None and batch.last_issue > cycle - self.pass_cycles:
+                continue
+            chunk = batch.chunks[0]
+            blocked = False
+            for older in self.batches:
+                if older.query != batch.query or older.sequence >= batch.sequence:
+                    continue
+                if not self.wavefront:
+                    blocked = True
+                elif chunk in older.chunks:
+                    blocked = True
+                elif chunk in older.issued and older.issued[chunk] > cycle - self.pass_cycles:
+                    blocked = True
+            if blocked:
+                continue
+            batch.issued[chunk] = cycle
+            batch.last_issue = cycle
+            batch.chunks.pop(0)
+            self.passes += 1
+            return
+
+    def _retire(self, cycle):
+        keep = []
+        for batch in self.batches:
+            done = not batch.chunks and (batch.last_issue is None or batch.last_issue <= cycle - self.pass_cycles)
+            if done and batch.ready_at <= cycle:
+                if batch.threshold is not None:
+                    self.threshold_log.append((cycle + 4, batch.query, batch.threshold, self.generation.get(batch.query, 0)))
+            else:
+                keep.append(batch)
+        self.batches = keep
+
+    def step(self, cycle):
+        self._retire(cycle)
+        self._swap(cycle)
+        self._form(cycle)
+        self._issue(cycle)
+
+    def idle(self, query):
+        return not self.pending.get(query) and not self.busy(query)
+
+    def release(self, query, cycle):
+        """Stream the finished list out of its slot, then free the id."""
+        self.held[query] = cycle + max(1, len(self.lists.get(query, [])))
+        self.lists[query] = []
+        self.stored.discard(query)
+        self.generation[query] = self.generation.get(query, 0) + 1
+
+
+def fold_capacity(pattern, candidates=4096, pass_cycles=2, wavefront=False, seed=1):
+    """Candidates folded per cycle with a backlog that never runs dry."""
+    rng = random.Random(seed)
+    merge = MergeUnit(pass_cycles=pass_cycles, wavefront=wavefront)
+    queries = [0, 1] if pattern.startswith("interleaved") else [0]
+    for query in queries:
+        merge.lists[query] = sorted(rng.random() for _ in range(LIST_SIZE))
+    next_key = {query: merge.lists[query][0] for query in queries}
+    supplied = 0
+    cycle = 0
+    while supplied < candidates or merge.batches or any(merge.pending.values()):
+        for query in queries:
+            while supplied < candidates and len(merge.pending.get(query, [])) < 2 * CHUNK:
+                # a passing candidate of a random query has a uniform rank in the full list
+                if pattern.endswith("random"):
+                    key = rng.uniform(0.0, merge.lists[query][-1])
+                else:
+                    next_key[query] -= 1.0
+                    key = next_key[query]
+                merge.accept(query, key)
+                supplied += 1
+        merge.step(cycle)
+        cycle += 1
+    return candidates / cycle
+
+
+def merge_stream_rate(pattern, survivors=2048, queries=4, pass_cycles=2, wavefront=False, seed=1,
+                      candidate_buffer=80, ways=2, shape="falling"):
+    """Cycles per distance when distances reach the merge unit at one every two cycles."""
+    rng = random.Random(seed)
+    merge = MergeUnit(pass_cycles=pass_cycles, wavefront=wavefront)
+    if pattern == "interleaved":
+        streams = [(q, survivors) for q in range(ways)]
+        order = [i % ways for i in range(ways * survivors)]
+    else:
+        streams = [(q % 8, survivors) for q in range(queries)]
+        order = [i // survivors for i in range(queries * survivors)]
+    falling = {index: (1 << 23) - 1 for index in range(len(streams))}
+    threshold = {}
+    buffer = deque()
+    cycle = 0
+    produced = 0
+    candidates = 0
+    remaining = {index: count for index, (_, count) in enumerate(streams)}
+    released = set()
+    log_seen = 0
+    due = 0
+    while produced < len(order) or buffer or merge.batches or any(merge.pending.values()):
+        while log_seen < len(merge.threshold_log) and merge.threshold_log[log_seen][0] <= cycle:
+            # the hardware's latency puts an old update ahead of the next descriptor with that id
+            _, query, value, generation = merge.threshold_log[log_seen]
+            if generation == merge.generation.get(query, 0):
+                threshold[query] = value
+            log_seen += 1
+
+        # one distance every two cycles at most, held back by a full candidate buffer
+        if produced < len(order) and cycle >= due and len(buffer) < candidate_buffer:
+            index = order[produced]
+            query = streams[index][0]
+            if pattern == "falling" or (pattern == "interleaved" and shape == "falling"):
+                falling[index] -= rng.randint(1, 3)
+                dist = falling[index]
+            else:
+                dist = rng.getrandbits(DIST_BITS)
+            if dist <= threshold.get(query, (1 << 24) - 1):
+                buffer.append((query, dist << 32 | produced))
+                candidates += 1
+            produced += 1
+            remaining[index] -= 1
+            due = cycle + 2
+
+        # merge input, one candidate per lane a cycle
+        for _ in range(NUM_LANES):
+            if not buffer:
+                break
+            query, key = buffer[0]
+            if len(merge.pending.get(query, [])) >= 2 * CHUNK:
+                break
+            buffer.popleft()
+            merge.accept(query, key)
+
+        # finished queries stream out and free their ids
+        for index, (query, _) in enumerate(streams):
+            if remaining[index] == 0 and index not in released and merge.idle(query):
+                if not any(q == query for q, _ in buffer):
+                    merge.release(query, cycle)
+                    threshold.pop(query, None)
+                    released.add(index)
+        merge.step(cycle)
+        cycle += 1
+    total = len(order)
+    return {"pattern": pattern, "cycles_per_distance": cycle / total,
+            "candidates_per_cycle": candidates / cycle, "pass_fraction": candidates / total}
+
+
+# Latency
+
+LATENCY_STAGES = [
+    ("input buffer entry", 1),
+    ("spine register", 1),
+    ("lane input register", 1),
+    ("landing FIFO, first beat's last words", 1),
+    ("eight words", 8),
+    ("SRAM access, bank data register", 1),
+    ("difference magnitude", 1),
+    ("square", 1),
+    ("carry-save tree", 1),
+    ("accumulate and compare", 1),
+    ("lane output register", 1),
+    ("top candidate buffer, taken by the merge unit", 1),
+]
+
+THRESHOLD_STAGES = [
+    ("merge threshold register", 1),
+    ("spine register", 1),
+    ("lane input register", 1),
+    ("lane threshold entry", 1),
+]
+
+
+def latency_total(stages):
+    return sum(cycles for _, cycles in stages)
+
+
+# Self-test
+
+def fixed_attribute(row):
+    return (row * 2654435761) & 0xFFFFFFFF
+
+
+def fixed_vector(row_id):
+    generator = random.Random(row_id)
+    return [generator.randint(-128, 127) for _ in range(DIMS)]
+
+
+def self_test():
+    failures = []
+
+    def check(name, got, expected):
+        if got != expected:
+            failures.append(f"{name}: got {got}, expected {expected}")
+
+    # descriptor and vector encoding
+    query = Query(qid=5, first=100, last=40000, window=0x1234, enables=0b1010,
+                  tests=[Test(1, 2, 3), Test(0xFF00, 0x1000, 0x8000), Test(7, 8, 9), Test(0xF, 0, 7)],
+                  vector=[(d * 37) % 256 - 128 for d in range(DIMS)])
+    halves = pack_vector(query.vector)
+    again = unpack_descriptor(pack_descriptor(query), halves)
+    check("descriptor round trip", (again.qid, again.first, again.last, again.window, again.enables),
+          (5, 100, 40000, 0x1234, 0b1010))
+    check("test 1 fields", (again.tests[1].mask, again.tests[1].low, again.tests[1].high), (0xFF00, 0x1000, 0x8000))
+    check("vector round trip", again.vector, query.vector)
+    check("dimension 64 in beat 1 bits 7:0", halves[1] & 0xFF, query.vector[64] & 0xFF)
+    check("last row field", pack_descriptor(query) >> 48 & 0xFFFF, 40000)
+    check("query packet kinds and tlast", [(b[1], b[2]) for b in query_packet(query)], [(0, 0), (256, 0), (256, 1)])
+    check("return packet tuser", [(b[1], b[2]) for b in return_packet(2, 37, query.vector)], [(677, 0), (677, 1)])
+
+    # distances
+    check("largest distance", distance([-128] * DIMS, [127] * DIMS), 8323200)
+    check("largest distance fits 23 bits", distance([-128] * DIMS, [127] * DIMS) < 1 << DIST_BITS, True)
+    check("unit distance", distance([0] * DIMS, [1] * DIMS), 128)
+
+    # predicate
+    plain = Query(qid=0, first=10, last=20, enables=1, tests=[Test(0xF, 2, 5)] + [Test() for _ in range(3)])
+    check("range and mask test", [r for r in range(30) if row_passes(plain, r, r)],
+          [r for r in range(10, 21) if 2 <= (r & 0xF) <= 5])
+    check("disabled test ignored", row_passes(Query(qid=0, first=0, last=9), 3, 0xFFFFFFFF), True)
+    check("empty range", survivors(Query(qid=0, first=9, last=8), fixed_attribute), [])
+
+    # ordering by distance then row ID, and the null entry
+    vectors = {0x10005: [2] * DIMS, 0x10003: [2] * DIMS, 0x10004: [1] * DIMS}
+    tie = Query(qid=2, first=3, last=5, window=1)
+    check("ties by row ID", result_list(tie, fixed_attribute, vectors.__getitem__),
+          [(128, 0x10004), (512, 0x10003), (512, 0x10005)])
+    check("null entry", result_beats(Query(qid=6, first=5, last=4), fixed_attribute, fixed_vector),
+          [(NULL_WORD, 6, 1)])
+
+    # a known list across the lane 0 and lane 1 boundary: even rows pass, distance 128 ((row mod 7) - 3) squared
+    known = Query(qid=1, first=16380, last=16579, window=2, enables=1, vector=[0] * DIMS,
+                  tests=[Test(1, 0, 0)] + [Test() for _ in range(3)])
+    stepped = lambda row_id: [(row_id & 0xFFFF) % 7 - 3] * DIMS
+    entries = result_list(known, lambda row: row, stepped)
+    check("known list length", len(entries), 64)
+    check("known list first entry", entries[0], (0, 0x20000 + 16390))
+    check("known list 64th entry", entries[-1], (512, 0x20000 + 16528))
+    check("known list threshold", threshold_after(entries), 512)
+    check("known list survivors", len(survivors(known, lambda row: row)), 100)
+    beats = result_beats(known, lambda row: row, stepped)
+    check("tlast on the last entry only", [b[2] for b in beats], [0] * 63 + [1])
+    check("result word", beats[0][0], 0x20000 + 16390)
+
+    # attribute beats and lane ownership
+    attr = attribute_beats(Query(qid=3, first=13, last=30), fixed_attribute)
+    check("attribute beat indices", [a[1] >> 1 & 0x1FFF for a in attr], [1, 2, 3])
+    check("attribute last flag", [a[1] & 1 for a in attr], [0, 0, 1])
+    check("lane of row 16384", lane_of_row(16384), 1)
+
+    # bitonic merger against a plain sort
+    rng = random.Random(7)
+    for trial in range(300):
+        entries = sorted(rng.getrandbits(20) for _ in range(rng.randint(0, 64)))
+        batch = [rng.getrandbits(20) for _ in range(rng.randint(1, 8))]
+        folded, passes = fold_chunks(entries, batch)
+        if folded != sorted(entries + batch)[:LIST_SIZE]:
+            failures.append(f"fold trial {trial} differs from a sort")
+            break
+        start, end, _ = fold_passes(entries, sorted(batch))
+        if passes != max(0, end - start + 1):
+            failures.append(f"fold trial {trial}: {passes} passes, chunk range {start}..{end}")
+            break
+    full = list(range(100, 164))
+    check("falling batch passes", fold_chunks(full, list(range(8)))[1], 8)
+    check("batch into the last chunk", fold_chunks(full, [160])[1], 1)
+
+    # tile-buffer schedule of a lone vector
+    check("lone vector read window", isolated_read_window(0), (2, 9))
+    check("lone vector after a gap", isolated_read_window(6), (2, 9))
+    rows, tile = schedule_example()
+    check("back-to-back returns, last reads", (tile.last_read[5], tile.last_read[9]), (17, 25))
+    check("gap return, last read", tile.last_read[12], 33)
+    written = set()
+    for cycle, _, _, bank0, bank1 in rows:
+        if bank0.startswith("read") and bank1.startswith("read"):
+            failures.append(f"cycle {cycle}: two reads")
+        for op in (bank0, bank1):
+            if op.startswith("read") and op.split(" ", 1)[1] not in written:
+                failures.append(f"cycle {cycle}: {op} before its write")
+        written.update(op.split(" ", 1)[1] for op in (bank0, bank1) if op.startswith("write"))
+
+    # latency budgets
+    check("vector latency", latency_total(LATENCY_STAGES), 19)
+    check("threshold latency", latency_total(THRESHOLD_STAGES), 4)
+
+    # rates that the specification quotes
+    check("falling fold rate", round(fold_capacity("falling", candidates=2048), 2), 0.5)
+    check("two falling queries", round(fold_capacity("interleaved falling", candidates=2048), 2), 1.0)
+    as_built = return_stream_rate("random", 16)
+    check("random returns, landing FIFO of 4", round(as_built["cycles_per_distance"], 2), 2.68)
+    check("no word read before it is written", as_built["hazards"], 0)
+    variant = return_stream_rate("random", 16, landing_depth=8, write_priority_at=6, fifo_reads=True, head_only=False)
+    check("random returns, landing FIFO of 8", round(variant["cycles_per_distance"], 2), 2.01)
+
+    for line in failures:
+        print("FAIL", line)
+    print("self-test", "failed" if failures else "passed", f"({len(failures)} failures)")
+    return 1 if failures else 0
+
+
+def print_schedule():
+    rows, _ = schedule_example()
+    print(f"{'cycle':>5}  {'input reg':<10} {'landing FIFO':<18} {'bank 0':<14} {'bank 1':<14}")
+    for cycle, arrival, fifo, bank0, bank1 in rows:
+        print(f"{cycle:>5}  {arrival:<10} {fifo:<18} {bank0:<14} {bank1:<14}")
+
+
+def print_rates():
+    print("lone vector: first and last read, cycles after its second beat is in the lane input register",
+          isolated_read_window(0))
+    print("vector latency", latency_total(LATENCY_STAGES), "threshold latency", latency_total(THRESHOLD_STAGES))
+    print()
+    print("return stream, cycles per distance (scaled to 16 lanes)")
+    variants = (("landing FIFO 4, both banks at 2 beats", {}),
+                ("landing FIFO 8, both banks at 6 beats, oldest-beat writes, direct reads",
+                 {"landing_depth": 8, "write_priority_at": 6, "fifo_reads": True, "head_only": False}))
+    for name, options in variants:
+        print(f"  {name}")
+        for order, run in (("random", 0), ("bunched", 3), ("bunched", 8)):
+            for dsq in (16, 8):
+                result = return_stream_rate(order, dsq, run_length=run, **options)
+                label = order if order == "random" else f"{order} by {run}"
+                print(f"    {label:<12} DSQ_LANES {dsq:>2}: {result['cycles_per_distance']:.3f}"
+                      f" ({result['scaled']:.3f}), stream blocked {100 * result['head_blocked']:.1f}% of cycles")
+    print()
+    print("merge fold capacity, candidates per cycle")
+    for wavefront in (False, True):
+        for pattern in ("random", "falling", "interleaved random", "interleaved falling"):
+            rate = fold_capacity(pattern, wavefront=wavefront)
+            print(f"  {pattern:<20} {'overlapped' if wavefront else 'one batch a query'}: {rate:.3f}")
+    print()
+    print("merge unit fed one distance every two cycles")
+    for name, args in (("random, 2048 survivors", ("random", 2048, 2)),
+                       ("falling, 2048 survivors", ("falling", 2048, 1)),
+                       ("random, 256 survivors back to back", ("random", 256, 16)),
+                       ("two interleaved falling queries", ("interleaved", 1024, 2, "falling")),
+                       ("three interleaved falling queries", ("interleaved", 1024, 3, "falling")),
+                       ("three interleaved random queries", ("interleaved", 1024, 3, "random"))):
+        if args[0] == "interleaved":
+            result = merge_stream_rate(args[0], survivors=args[1], ways=args[2], shape=args[3])
+        else:
+            result = merge_stream_rate(args[0], survivors=args[1], queries=args[2])
+        print(f"  {name:<36} {result['cycles_per_distance']:.3f} cycles per distance,"
+              f" {result['candidates_per_cycle']:.3f} candidates per cycle, pass fraction {result['pass_fraction']:.3f}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--self-test", action="store_true")
+    parser.add_argument("--schedule", action="store_true", help="print the bank schedule example")
+    parser.add_argument("--rates", action="store_true", help="print the rate figures")
+    args = parser.parse_args()
+    if args.schedule:
+        print_schedule()
+    if args.rates:
+        print_rates()
+    if args.self_test or not (args.schedule or args.rates):
+        return self_test()
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,1986 @@
+`timescale 1ns/1ps
+
+// Self-checking top-level testbench of the PFS scan engine
+module pfs_tb;
+
+  localparam int LANE_ROWS = 16384;
+  localparam int LIST_SIZE = 64;
+  localparam logic [63:0] NULL_ENTRY = '1;
+
+  localparam logic [1:0] KIND_DESC = 2'd0;
+  localparam logic [1:0] KIND_QVEC = 2'd1;
+  localparam logic [1:0] KIND_RETURN = 2'd2;
+  localparam logic [1:0] KIND_RESERVED = 2'd3;
+
+  localparam logic [7:0] REG_ID = 8'h00;
+  localparam logic [7:0] REG_GATHER_DEPTH = 8'h04;
+  localparam logic [7:0] REG_STATUS = 8'h10;
+  localparam logic [7:0] REG_ERR_QUERY = 8'h14;
+  localparam logic [7:0] REG_ERR_KIND = 8'h18;
+
+  localparam int STAT_ROWS = 0;
+  localparam int STAT_SURVIVORS = 1;
+  localparam int STAT_DISTANCES = 2;
+  localparam int STAT_CANDIDATES = 3;
+  localparam int STAT_STALE = 4;
+
+  localparam int CORE_RUNNING = 0;
+  localparam int CORE_IN_RESET = 1;
+  localparam int CORE_UNKNOWN = 2;
+
+  // Row data families, chosen by the upper byte of the window
+  localparam logic [7:0] FAMILY_FALLING = 8'hF0;
+  localparam logic [7:0] FAMILY_TIES = 8'hF1;
+
+  localparam int ORDER_RANDOM = 0;
+  localparam int ORDER_FIFO = 1;
+  localparam int ORDER_BUNCHED = 2;
+
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_BURSTS = 2;
+  localparam int READY_HOLD = 3;
+
+  localparam int VEC_IDLE = 0;
+  localparam int VEC_QUERY = 1;
+  localparam int VEC_RETURN = 2;
+  localparam int VEC_RAW = 3;
+
+  // Ports
+  logic clk;
+  logic rst_n;
+  logic ring_clk;
+  wire ring_rst_n;
+  logic [511:0] s_vec_tdata;
+  logic [9:0] s_vec_tuser;
+  logic s_vec_tlast;
+  logic s_vec_tvalid;
+  wire s_vec_tready;
+  logic [255:0] s_attr_data;
+  logic [16:0] s_attr_user;
+  logic s_attr_valid;
+  wire s_attr_ready;
+  wire [39:0] m_gather_data;
+  wire m_gather_valid;
+  logic m_gather_credit;
+  wire [63:0] m_res_tdata;
+  wire [2:0] m_res_tuser;
+  wire m_res_tlast;
+  wire m_res_tvalid;
+  logic m_res_tready;
+  wire [7:0] ring_in_data;
+  wire ring_in_valid;
+  wire [7:0] ring_out_data;
+  wire ring_out_valid;
+  logic scan_en;
+  logic [10:0] scan_in;
+  wire [10:0] scan_out;
+
+  pfs_engine dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .s_vec_tdata(s_vec_tdata),
+    .s_vec_tuser(s_vec_tuser),
+    .s_vec_tlast(s_vec_tlast),
+    .s_vec_tvalid(s_vec_tvalid),
+    .s_vec_tready(s_vec_tready),
+    .s_attr_data(s_attr_data),
+    .s_attr_user(s_attr_user),
+    .s_attr_valid(s_attr_valid),
+    .s_attr_ready(s_attr_ready),
+    .m_gather_data(m_gather_data),
+    .m_gather_valid(m_gather_valid),
+    .m_gather_credit(m_gather_credit),
+    .m_res_tdata(m_res_tdata),
+    .m_res_tuser(m_res_tuser),
+    .m_res_tlast(m_res_tlast),
+    .m_res_tvalid(m_res_tvalid),
+    .m_res_tready(m_res_tready),
+    .ring_in_data(ring_in_data),
+    .ring_in_valid(ring_in_valid),
+    .ring_out_data(ring_out_data),
+    .ring_out_valid(ring_out_valid),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  pfs_ring_agent ring (
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in_data(ring_in_data),
+    .ring_in_valid(ring_in_valid),
+    .ring_out_data(ring_out_data),
+    .ring_out_valid(ring_out_valid)
+  );
+
+  // Data of every row, a fixed function of its row ID
+  class row_data;
+
+    static function logic [63:0] mix(logic [63:0] value);
+      logic [63:0] x;
+      x = value + 64'h9E37_79B9_7F4A_7C15;
+      x = (x ^ (x >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+      x = (x ^ (x >> 27)) * 64'h94D0_49BB_1331_11EB;
+      return x ^ (x >> 31);
+    endfunction
+
+    static function logic [31:0] attribute(logic [31:0] row);
+      logic [63:0] hash;
+      if (row[31:28] == 4'hF)
+        return row;
+      hash = mix({32'hA77B_0D1E, row});
+      return hash[31:0];
+    endfunction
+
+    // Falling rows have a squared norm that drops with the row's offset in its 2,048-row block
+    static function logic [1023:0] falling_vector(logic [31:0] row);
+      logic [1023:0] vector;
+      int unsigned remaining;
+      int unsigned low;
+      int unsigned high;
+      int unsigned middle;
+
+      vector = '0;
+      remaining = 1500000 - (int'(row[10:0]) * 4 + int'(row[15:14])) * 16;
+      for (int d = 0; d < 128 && remaining != 0; d++) begin
+        low = 0;
+        high = 127;
+        while (low < high) begin
+          middle = (low + high + 1) / 2;
+          if (middle * middle <= remaining)
+            low = middle;
+          else
+            high = middle - 1;
+        end
+        vector[8*d +: 8] = low[7:0];
+        remaining -= low * low;
+      end
+      return vector;
+    endfunction
+
+    static function logic [1023:0] vector(logic [31:0] row);
+      logic [1023:0] value;
+      logic [31:0] base;
+
+      if (row[31:24] == FAMILY_FALLING)
+        return falling_vector(row);
+      base = row;
+      if (row[31:24] == FAMILY_TIES)
+        base[1:0] = 2'b00;
+      for (int w = 0; w < 16; w++)
+        value[64*w +: 64] = mix({base, 32'(w)} ^ 64'h3C6E_F372_FE94_F82B);
+      return value;
+    endfunction
+
+    static function logic [22:0] distance(logic [1023:0] query, logic [1023:0] row);
+      int unsigned sum;
+      int difference;
+      sum = 0;
+      for (int d = 0; d < 128; d++) begin
+        difference = int'($signed(query[8*d +: 8])) - int'($signed(row[8*d +: 8]));
+        sum += difference * difference;
+      end
+      return sum[22:0];
+    endfunction
+
+    static function logic [255:0] attribute_beat(logic [15:0] window, int beat);
+      logic [255:0] data;
+      for (int j = 0; j < 8; j++)
+        data[32*j +: 32] = attribute({window, 16'(beat * 8 + j)});
+      return data;
+    endfunction
+
+  endclass
+
+  // Query and its expected result
+  class query_c;
+    int serial;
+    logic [2:0] qid;
+    logic [3:0] enables;
+    logic [15:0] window;
+    logic [15:0] first;
+    logic [15:0] last;
+    logic [31:0] mask [4];
+    logic [31:0] low [4];
+    logic [31:0] high [4];
+    logic [1023:0] vector;
+    logic [511:0] junk;
+    logic [63:0] expected [$];
+    int survivors;
+    int survivors_lane [4];
+    int rows_lane [4];
+    int beat_rows_lane [4];
+    bit waiting [logic [31:0]];
+    int returns_due;
+    bit ninth;
+    int fixed_id;
+    bit attr_lead;
+    bit measure_attr;
+    longint desc_cycle;
+    longint previous_tlast;
+    longint last_return_cycle;
+    longint first_valid_cycle;
+    int result_index;
+
+    function void use_test(int index, logic [31:0] test_mask, logic [31:0] test_low, logic [31:0] test_high);
+      enables[index] = 1'b1;
+      mask[index] = test_mask;
+      low[index] = test_low;
+      high[index] = test_high;
+    endfunction
+
+    function bit passes(logic [31:0] attr);
+      for (int i = 0; i < 4; i++)
+        if (enables[i] && ((attr & mask[i]) < low[i] || (attr & mask[i]) > high[i]))
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
+    // Reference result
+    function void prepare();
+      logic [63:0] keys [$];
+      logic [31:0] row;
+      int lane;
+
+      expected.delete();
+      waiting.delete();
+      survivors = 0;
+      for (int n = 0; n < 4; n++) begin
+        survivors_lane[n] = 0;
+        rows_lane[n] = 0;
+        beat_rows_lane[n] = 0;
+      end
+      if (last >= first) begin
+        for (int r = int'(first); r <= int'(last); r++) begin
+          row = {window, 16'(r)};
+          lane = r / LANE_ROWS;
+          rows_lane[lane]++;
+          if (passes(row_data::attribute(row))) begin
+            survivors++;
+            survivors_lane[lane]++;
+            waiting[row] = 1'b1;
+            keys.push_back({9'd0, row_data::distance(vector, row_data::vector(row)), row});
+          end
+        end
+        for (int b = int'(first) / 8; b <= int'(last) / 8; b++)
+          beat_rows_lane[b * 8 / LANE_ROWS] += 8;
+      end
+      keys.sort();
+      for (int i = 0; i < keys.size() && i < LIST_SIZE; i++)
+        expected.push_back(keys[i]);
+      if (keys.size() == 0)
+        expected.push_back(NULL_ENTRY);
+    endfunction
+
+    function logic [511:0] descriptor();
+      logic [511:0] beat;
+      beat = junk;
+      beat[2:0] = qid;
+      beat[11:8] = enables;
+      beat[31:16] = window;
+      beat[47:32] = first;
+      beat[63:48] = last;
+      for (int i = 0; i < 4; i++) begin
+        beat[64 + 96*i +: 32] = mask[i];
+        beat[96 + 96*i +: 32] = low[i];
+        beat[128 + 96*i +: 32] = high[i];
+      end
+      return beat;
+    endfunction
+
+  endclass
+
+  // Queries drawn from the run's seed
+  class stimulus;
+    logic [63:0] state;
+    int serial;
+    bit window_used [logic [15:0]];
+
+    function new(int seed);
+      state = row_data::mix(64'(seed) ^ 64'h7E57_0000_0000_0001);
+      serial = 0;
+    endfunction
+
+    function logic [31:0] random();
+      logic [63:0] hash;
+      state = state + 64'h9E37_79B9_7F4A_7C15;
+      hash = row_data::mix(state);
+      return hash[31:0];
+    endfunction
+
+    function int range(int low, int high);
+      return low + int'(random() % 32'(high - low + 1));
+    endfunction
+
+    function logic [15:0] fresh_window();
+      logic [15:0] window;
+      do
+        window = 16'(random() % 32'hF000);
+      while (window_used.exists(window));
+      return window;
+    endfunction
+
+    function query_c make(logic [15:0] window, int first, int last);
+      query_c q;
+      q = new();
+      q.serial = serial++;
+      q.window = window;
+      q.first = 16'(first);
+      q.last = 16'(last);
+      q.enables = 4'd0;
+      for (int i = 0; i < 4; i++) begin
+        q.mask[i] = random();
+        q.low[i] = random();
+        q.high[i] = random();
+      end
+      for (int w = 0; w < 32; w++)
+        q.vector[32*w +: 32] = random();
+      for (int w = 0; w < 16; w++)
+        q.junk[32*w +: 32] = random();
+      q.ninth = 1'b0;
+      q.fixed_id = -1;
+      q.attr_lead = 1'b0;
+      q.measure_attr = 1'b0;
+      q.desc_cycle = 0;
+      q.previous_tlast = 0;
+      q.last_return_cycle = 0;
+      q.first_valid_cycle = 0;
+      q.result_index = 0;
+      q.returns_due = 0;
+      return q;
+    endfunction
+
+    // Test on a 5-bit field of the attribute that passes count values out of 32
+    function void use_fraction(query_c q, int index, int shift, int count);
+      int start;
+      start = range(0, 32 - count);
+      q.use_test(index, 32'h1F << shift, 32'(start) << shift, 32'(start + count - 1) << shift);
+    endfunction
+
+    // Query over a row range with survivors drawn from two attribute fields
+    function query_c range_query(int first, int last, int count, int second_count);
+      query_c q;
+      int shift;
+      q = make(fresh_window(), first, last);
+      shift = 5 * range(0, 2);
+      use_fraction(q, range(0, 1), shift, count);
+      use_fraction(q, range(2, 3), shift + 15, second_count);
+      return q;
+    endfunction
+
+    // Same, over a given number of rows placed at random inside one lane
+    function query_c lane_query(int lane, int rows, int count, int second_count);
+      int first;
+      first = lane * LANE_ROWS + range(0, LANE_ROWS - rows);
+      return range_query(first, first + rows - 1, count, second_count);
+    endfunction
+
+  endclass
+
+  typedef struct {
+    logic [1:0] lane;
+    logic [5:0] slot;
+    logic [31:0] row;
+    longint due;
+    int serial;
+  } request_t;
+
+  typedef struct {
+    logic [511:0] data;
+    logic [9:0] user;
+    logic last;
+    bit stale;
+    bit reserved_kind;
+  } raw_beat_t;
+
+  // Run settings
+  string test_name;
+  int seed;
+  real period_ns;
+  real step_delay;
+  longint cycle_limit;
+  int stall_limit;
+
+  // Clock and reset state
+  longint cycle;
+  logic [2:0] core_history;
+  logic core_reset_request;
+  bit core_checking;
+  longint release_cycle;
+  longint first_ready_cycle;
+
+  // Random streams
+  stimulus stim;
+  logic [63:0] drive_state;
+
+  // Scoreboard
+  query_c outstanding [8];
+  logic [7:0] busy;
+  query_c by_window [logic [15:0]];
+  query_c to_issue [$];
+  query_c vec_queue [$];
+  query_c attr_queue [$];
+  int list_qid;
+  longint tlast_cycle [8];
+  int errors;
+  int completed_queries;
+
+  // Expected core registers since the last core reset
+  int rows_expected [4];
+  int beat_rows_expected [4];
+  int survivors_expected [4];
+  int distances_expected [4];
+  int stale_expected [4];
+  int err_query_expected;
+  int err_kind_expected;
+  int candidates_min;
+
+  // Vector stream driver
+  int vec_kind;
+  int vec_index;
+  int vec_gap;
+  query_c vec_query;
+  request_t vec_return;
+  logic [1023:0] vec_return_vector;
+  raw_beat_t raw_queue [$];
+  int query_first_pct;
+  int query_gap_pct;
+  int return_gap_pct;
+  int return_gap_min;
+  int return_gap_max;
+
+  // Attribute stream driver
+  query_c attr_query;
+  int attr_beat;
+  int attr_gap;
+  int attr_gap_pct;
+  int attr_lead_pct;
+  longint attr_log [$];
+
+  // Gather fabric model
+  request_t pending [$];
+  logic [63:0] slot_busy [4];
+  int in_flight;
+  int max_in_flight;
+  int credits_owed;
+  int credit_pct;
+  int engine_credits;
+  int return_order;
+  int latency_min;
+  int latency_max;
+  int hold_serial;
+  int bunch_lane;
+  int bunch_left;
+  int bunch_length;
+  bit measure_returns;
+  longint return_log [$];
+  int overtake_early;
+  int overtake_late;
+  int overtake_lane;
+  int overtakes;
+  int pending_at_descriptor;
+
+  // Result stream
+  int ready_mode;
+  int ready_pct;
+  int ready_run;
+  bit hold_results;
+
+  // Sampled outputs, as seen at the coming edge
+  logic vec_ready_seen;
+  logic attr_ready_seen;
+  logic gather_valid_seen;
+  logic [39:0] gather_data_seen;
+  logic res_valid_seen;
+  logic [63:0] res_data_seen;
+  logic [2:0] res_user_seen;
+  logic res_last_seen;
+  int idle_cycles;
+  bit check_pending;
+  longint distances_total;
+  longint candidates_total;
+
+  event core_tick;
+
+
+
+
+
+  // Random numbers
+
+  function automatic logic [31:0] drive_random();
+    logic [63:0] hash;
+    drive_state = drive_state + 64'h9E37_79B9_7F4A_7C15;
+    hash = row_data::mix(drive_state);
+    return hash[31:0];
+  endfunction
+
+  function automatic int drive_range(int low, int high);
+    return low + int'(drive_random() % 32'(high - low + 1));
+  endfunction
+
+  function automatic bit drive_chance(int percent);
+    return drive_random() % 100 < 32'(percent);
+  endfunction
+
+  // Failures and figures
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 30)
+      $display("BENCH FAIL cycle %0d: %s", cycle, message);
+    if (errors >= 200) begin
+      $display("BENCH FAIL: stopped after %0d errors", errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic void figure(string name, real value);
+    $display("FIGURE %s %0.3f", name, value);
+  endfunction
+
+  // Cycles per event over the middle half of a log
+  function automatic real middle_rate(longint log [$]);
+    int first;
+    int last;
+    if (log.size() < 8)
+      return 0.0;
+    first = log.size() / 4;
+    last = log.size() * 3 / 4;
+    return real'(log[last] - log[first]) / real'(last - first);
+  endfunction
+
+  // Scoreboard updates
+
+  function automatic bit id_queued(int id);
+    foreach (vec_queue[i])
+      if (!vec_queue[i].ninth && vec_queue[i].qid == 3'(id))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic int free_id();
+    for (int id = 0; id < 8; id++)
+      if (!busy[id] && !id_queued(id))
+        return id;
+    return -1;
+  endfunction
+
+  function automatic int queued_queries();
+    int count;
+    count = 0;
+    foreach (vec_queue[i])
+      if (!vec_queue[i].ninth)
+        count++;
+    return count;
+  endfunction
+
+  function automatic void query_accepted(query_c q);
+    if (busy[q.qid]) begin
+      if (!q.ninth)
+        fail($sformatf("testbench sent query %0d with id %0d still outstanding", q.serial, q.qid));
+      err_query_expected++;
+      q.desc_cycle = cycle;
+      return;
+    end
+    if (q.ninth)
+      fail($sformatf("query %0d was meant to reuse an outstanding id, but id %0d is free", q.serial, q.qid));
+    busy[q.qid] = 1'b1;
+    outstanding[q.qid] = q;
+    by_window[q.window] = q;
+    q.desc_cycle = cycle;
+    q.previous_tlast = tlast_cycle[q.qid];
+    pending_at_descriptor = pending.size();
+    for (int n = 0; n < 4; n++) begin
+      rows_expected[n] += q.rows_lane[n];
+      beat_rows_expected[n] += q.beat_rows_lane[n];
+      survivors_expected[n] += q.survivors_lane[n];
+    end
+    candidates_min += (q.survivors < LIST_SIZE) ? q.survivors : LIST_SIZE;
+  endfunction
+
+  function automatic void query_finished(query_c q);
+    busy[q.qid] = 1'b0;
+    outstanding[q.qid] = null;
+    by_window.delete(q.window);
+    stim.window_used.delete(q.window);
+    tlast_cycle[q.qid] = cycle;
+    completed_queries++;
+  endfunction
+
+  function automatic void result_transfer();
+    query_c q;
+    int index;
+    logic [63:0] wanted;
+
+    if (list_qid < 0) begin
+      q = outstanding[res_user_seen];
+      if (q == null) begin
+        fail($sformatf("result entry %h for id %0d, which is not outstanding", res_data_seen, res_user_seen));
+        return;
+      end
+      if (q.waiting.num() != 0 || q.returns_due != 0)
+        fail($sformatf("list of query %0d starts with %0d rows not requested and %0d returns not sent",
+                       q.serial, q.waiting.num(), q.returns_due));
+      list_qid = int'(res_user_seen);
+    end else if (int'(res_user_seen) != list_qid) begin
+      fail($sformatf("entry for id %0d inside the list of id %0d", res_user_seen, list_qid));
+    end
+    q = outstanding[list_qid];
+    index = q.result_index;
+    if (index >= q.expected.size()) begin
+      fail($sformatf("query %0d (id %0d) has an extra entry %h", q.serial, q.qid, res_data_seen));
+    end else begin
+      wanted = q.expected[index];
+      if (res_data_seen != wanted)
+        fail($sformatf("query %0d (id %0d) entry %0d is distance %0d row %h, expected distance %0d row %h",
+                       q.serial, q.qid, index, res_data_seen[63:32], res_data_seen[31:0],
+                       wanted[63:32], wanted[31:0]));
+      if (res_last_seen != (index == q.expected.size() - 1))
+        fail($sformatf("query %0d (id %0d) entry %0d of %0d has tlast %0d", q.serial, q.qid, index,
+                       q.expected.size(), res_last_seen));
+    end
+    q.result_index++;
+    if (res_last_seen) begin
+      list_qid = -1;
+      query_finished(q);
+    end
+  endfunction
+
+  function automatic void gather_request();
+    logic [1:0] lane;
+    logic [5:0] slot;
+    logic [31:0] row;
+    request_t request;
+    query_c q;
+
+    lane = gather_data_seen[39:38];
+    slot = gather_data_seen[37:32];
+    row = gather_data_seen[31:0];
+    request.serial = -1;
+    if (engine_credits <= 0)
+      fail($sformatf("gather request for row %h with no credit left", row));
+    engine_credits--;
+    if (row[15:14] != lane)
+      fail($sformatf("gather request for row %h names lane %0d", row, lane));
+    q = by_window.exists(row[31:16]) ? by_window[row[31:16]] : null;
+    if (q == null || !q.waiting.exists(row)) begin
+      fail($sformatf("gather request for row %h, which no outstanding query waits for", row));
+    end else begin
+      q.waiting.delete(row);
+      q.returns_due++;
+      request.serial = q.serial;
+    end
+    if (slot_busy[lane][slot])
+      fail($sformatf("lane %0d slot %0d requested again before its return", lane, slot));
+    if (core_history[0] == 1'b0)
+      return;
+    request.lane = lane;
+    request.slot = slot;
+    request.row = row;
+    request.due = cycle + longint'(drive_range(latency_min, latency_max));
+    pending.push_back(request);
+    slot_busy[lane][slot] = 1'b1;
+    in_flight++;
+    if (in_flight > max_in_flight)
+      max_in_flight = in_flight;
+  endfunction
+
+  function automatic void return_accepted(request_t request);
+    query_c q;
+    slot_busy[request.lane][request.slot] = 1'b0;
+    in_flight--;
+    credits_owed++;
+    distances_expected[request.lane]++;
+    if (by_window.exists(request.row[31:16])) begin
+      q = by_window[request.row[31:16]];
+      if (q.serial == request.serial) begin
+        q.returns_due--;
+        q.last_return_cycle = cycle;
+      end
+    end
+    if (measure_returns)
+      return_log.push_back(cycle);
+    if (request.serial == overtake_late && int'(request.lane) == overtake_lane)
+      foreach (pending[i])
+        if (pending[i].serial == overtake_early && int'(pending[i].lane) == overtake_lane) begin
+          overtakes++;
+          break;
+        end
+  endfunction
+
+  // Vector stream
+
+  function automatic void vec_transfer();
+    raw_beat_t beat;
+    case (vec_kind)
+      VEC_QUERY: begin
+        if (vec_index == 0)
+          query_accepted(vec_query);
+        vec_index++;
+        if (vec_index == 3)
+          vec_kind = VEC_IDLE;
+        else if (drive_chance(query_gap_pct))
+          vec_gap = drive_range(1, 6);
+      end
+      VEC_RETURN: begin
+        vec_index++;
+        if (vec_index == 2) begin
+          return_accepted(vec_return);
+          vec_kind = VEC_IDLE;
+        end else if (drive_chance(return_gap_pct)) begin
+          vec_gap = drive_range(return_gap_min, return_gap_max);
+        end
+      end
+      VEC_RAW: begin
+        beat = raw_queue.pop_front();
+        if (beat.reserved_kind)
+          err_kind_expected++;
+        if (beat.stale && beat.last)
+          stale_expected[beat.user[7:6]]++;
+        if (beat.last)
+          vec_kind = VEC_IDLE;
+      end
+      default: fail("vector beat accepted while the testbench presented none");
+    endcase
+  endfunction
+
+  function automatic bit pick_return();
+    int choices [$];
+    int lane_choices [$];
+    int choice;
+
+    foreach (pending[i])
+      if (pending[i].due <= cycle && pending[i].serial != hold_serial)
+        choices.push_back(i);
+    if (choices.size() == 0)
+      return 1'b0;
+    choice = choices[0];
+    if (return_order == ORDER_RANDOM) begin
+      choice = choices[drive_range(0, choices.size() - 1)];
+    end else if (return_order == ORDER_BUNCHED) begin
+      for (int step = 0; step < 5 && lane_choices.size() == 0; step++) begin
+        if (step > 0 || bunch_left == 0) begin
+          bunch_lane = (bunch_lane + 1) % 4;
+          bunch_left = bunch_length;
+        end
+        foreach (choices[i])
+          if (int'(pending[choices[i]].lane) == bunch_lane)
+            lane_choices.push_back(choices[i]);
+      end
+      choice = lane_choices[drive_range(0, lane_choices.size() - 1)];
+      bunch_left--;
+    end
+    vec_return = pending[choice];
+    pending.delete(choice);
+    vec_return_vector = row_data::vector(vec_return.row);
+    return 1'b1;
+  endfunction
+
+  function automatic void drive_vec(bit fired);
+    bit query_ready;
+    logic [31:0] noise;
+
+    if (s_vec_tvalid && !fired)
+      return;
+    s_vec_tvalid = 1'b0;
+    if (core_history[0] == 1'b0)
+      return;
+    if (vec_gap > 0) begin
+      vec_gap--;
+      return;
+    end
+
+    // Next packet
+    if (vec_kind == VEC_IDLE) begin
+      query_ready = vec_queue.size() > 0 && (vec_queue[0].ninth || !busy[vec_queue[0].qid]);
+      if (raw_queue.size() > 0) begin
+        vec_kind = VEC_RAW;
+      end else if (query_ready && drive_chance(query_first_pct)) begin
+        vec_kind = VEC_QUERY;
+      end else if (pick_return()) begin
+        vec_kind = VEC_RETURN;
+      end else if (query_ready) begin
+        vec_kind = VEC_QUERY;
+      end
+      if (vec_kind == VEC_QUERY)
+        vec_query = vec_queue.pop_front();
+      vec_index = 0;
+      if (vec_kind == VEC_IDLE)
+        return;
+    end
+
+    // Present the beat
+    s_vec_tvalid = 1'b1;
+    case (vec_kind)
+      VEC_QUERY: begin
+        noise = drive_random();
+        s_vec_tuser = {(vec_index == 0) ? KIND_DESC : KIND_QVEC, noise[7:0]};
+        s_vec_tlast = (vec_index == 2);
+        if (vec_index == 0)
+          s_vec_tdata = vec_query.descriptor();
+        else if (vec_index == 1)
+          s_vec_tdata = vec_query.vector[511:0];
+        else
+          s_vec_tdata = vec_query.vector[1023:512];
+      end
+      VEC_RETURN: begin
+        s_vec_tuser = {KIND_RETURN, vec_return.lane, vec_return.slot};
+        s_vec_tlast = (vec_index == 1);
+        s_vec_tdata = (vec_index == 0) ? vec_return_vector[511:0] : vec_return_vector[1023:512];
+      end
+      default: begin
+        s_vec_tuser = raw_queue[0].user;
+        s_vec_tlast = raw_queue[0].last;
+        s_vec_tdata = raw_queue[0].data;
+      end
+    endcase
+  endfunction
+
+  // Attribute stream
+
+  function automatic void attr_transfer();
+    if (attr_query == null) begin
+      fail("attribute beat accepted while the testbench presented none");
+      return;
+    end
+    if (attr_query.measure_attr)
+      attr_log.push_back(cycle);
+    attr_beat++;
+    if (attr_beat > int'(attr_query.last) / 8)
+      attr_query = null;
+    else if (drive_chance(attr_gap_pct))
+      attr_gap = drive_range(1, 4);
+  endfunction
+
+  function automatic void drive_attr(bit fired);
+    query_c q;
+
+    if (s_attr_valid && !fired)
+      return;
+    s_attr_valid = 1'b0;
+    if (core_history[0] == 1'b0)
+      return;
+    if (attr_gap > 0) begin
+      attr_gap--;
+      return;
+    end
+    if (attr_query == null) begin
+      if (attr_queue.size() == 0)
+        return;
+      q = attr_queue[0];
+      if (!q.attr_lead && q.desc_cycle == 0)
+        return;
+      attr_query = attr_queue.pop_front();
+      attr_beat = int'(attr_query.first) / 8;
+    end
+    s_attr_valid = 1'b1;
+    s_attr_data = row_data::attribute_beat(attr_query.window, attr_beat);
+    s_attr_user = {attr_query.qid, 13'(attr_beat), attr_beat == int'(attr_query.last) / 8};
+  endfunction
+
+  // Credits and result backpressure
+
+  function automatic void drive_credit();
+    m_gather_credit = 1'b0;
+    if (core_history[0] == 1'b1 && credits_owed > 0 && drive_chance(credit_pct)) begin
+      m_gather_credit = 1'b1;
+      credits_owed--;
+    end
+  endfunction
+
+  function automatic void drive_ready();
+    case (ready_mode)
+      READY_ALWAYS: m_res_tready = 1'b1;
+      READY_RANDOM: m_res_tready = drive_chance(ready_pct);
+      READY_BURSTS: begin
+        if (ready_run == 0) begin
+          m_res_tready = !m_res_tready;
+          ready_run = m_res_tready ? drive_range(1, 40) : drive_range(1, 60);
+        end
+        ready_run--;
+      end
+      default: m_res_tready = 1'b0;
+    endcase
+  endfunction
+
+  // Resets
+
+  function automatic void flush_west();
+    foreach (to_issue[i])
+      stim.window_used.delete(to_issue[i].window);
+    foreach (vec_queue[i])
+      stim.window_used.delete(vec_queue[i].window);
+    foreach (attr_queue[i])
+      stim.window_used.delete(attr_queue[i].window);
+    to_issue.delete();
+    vec_queue.delete();
+    attr_queue.delete();
+    raw_queue.delete();
+    pending.delete();
+    vec_kind = VEC_IDLE;
+    vec_gap = 0;
+    s_vec_tvalid = 1'b0;
+    attr_query = null;
+    attr_gap = 0;
+    s_attr_valid = 1'b0;
+    for (int n = 0; n < 4; n++)
+      slot_busy[n] = '0;
+    in_flight = 0;
+    credits_owed = 0;
+    m_gather_credit = 1'b0;
+    release_cycle = 0;
+    first_ready_cycle = 0;
+  endfunction
+
+  function automatic void clear_core();
+    for (int id = 0; id < 8; id++)
+      if (outstanding[id] != null) begin
+        stim.window_used.delete(outstanding[id].window);
+        outstanding[id] = null;
+      end
+    busy = '0;
+    by_window.delete();
+    list_qid = -1;
+    for (int n = 0; n < 4; n++) begin
+      rows_expected[n] = 0;
+      beat_rows_expected[n] = 0;
+      survivors_expected[n] = 0;
+      distances_expected[n] = 0;
+      stale_expected[n] = 0;
+    end
+    err_query_expected = 0;
+    err_kind_expected = 0;
+    candidates_min = 0;
+    engine_credits = (ring.gather_depth == 8'd0) ? 256 : int'(ring.gather_depth);
+  endfunction
+
+  function automatic bit work_pending();
+    return busy != 8'd0 || to_issue.size() > 0 || vec_queue.size() > 0 || attr_queue.size() > 0 || attr_query != null ||
+           pending.size() > 0 || raw_queue.size() > 0 || vec_kind != VEC_IDLE;
+  endfunction
+
+  // One core cycle, run just after the rising edge
+  task automatic core_step();
+    bit vec_fire;
+    bit attr_fire;
+    bit res_fire;
+    bit gather_seen;
+    logic res_valid_now;
+
+    cycle++;
+    core_history = {core_history[1:0], rst_n};
+    if (core_history[2] == 1'b0)
+      core_checking = 1'b1;
+
+    // Transfers at this edge
+    vec_fire = s_vec_tvalid && vec_ready_seen;
+    attr_fire = s_attr_valid && attr_ready_seen;
+    res_fire = res_valid_seen && m_res_tready;
+    gather_seen = gather_valid_seen;
+    if (core_checking) begin
+      if (res_fire)
+        result_transfer();
+      if (vec_fire)
+        vec_transfer();
+      if (attr_fire)
+        attr_transfer();
+      if (gather_seen)
+        gather_request();
+      if (m_gather_credit)
+        engine_credits++;
+    end
+
+    // Reset of the west side and of the core
+    if (core_history[0] == 1'b0 && core_history[1] == 1'b1)
+      flush_west();
+    if (core_history[2] == 1'b0)
+      clear_core();
+    if (core_history[1:0] == 2'b01)
+      release_cycle = cycle;
+
+    // Outputs for the coming edge
+    res_valid_now = m_res_tvalid;
+    if (core_checking) begin
+      // Readies must already be low at the edge where the reset takes effect, the valids one edge later
+      if (core_history[2:1] != 2'b11 && (s_vec_tready || s_attr_ready))
+        fail($sformatf("core reset in effect, but s_vec_tready %0d s_attr_ready %0d", s_vec_tready, s_attr_ready));
+      if (core_history[2] == 1'b0 && (m_gather_valid || m_res_tvalid))
+        fail($sformatf("core reset in effect, but m_gather_valid %0d m_res_tvalid %0d", m_gather_valid, m_res_tvalid));
+      if (core_history == 3'b111 && res_valid_seen && !m_res_tready &&
+          (!m_res_tvalid || m_res_tdata != res_data_seen || m_res_tuser != res_user_seen ||
+           m_res_tlast != res_last_seen))
+        fail("result entry changed while m_res_tready was low");
+      if (core_history == 3'b111 && res_valid_now && busy == 8'd0)
+        fail($sformatf("m_res_tvalid high with no query outstanding (data %h)", m_res_tdata));
+      if (core_history == 3'b111 && res_valid_now && list_qid < 0 && busy != 8'd0) begin
+        if (outstanding[m_res_tuser] == null)
+          fail($sformatf("list offered for id %0d, which is not outstanding", m_res_tuser));
+        else if (outstanding[m_res_tuser].waiting.num() != 0 || outstanding[m_res_tuser].returns_due != 0)
+          fail($sformatf("list of id %0d offered before all of its returns arrived", m_res_tuser));
+        else if (outstanding[m_res_tuser].first_valid_cycle == 0)
+          outstanding[m_res_tuser].first_valid_cycle = cycle;
+      end
+      if (first_ready_cycle == 0 && release_cycle != 0 && (s_vec_tready || s_attr_ready))
+        first_ready_cycle = cycle + 1;
+    end
+    vec_ready_seen = s_vec_tready;
+    attr_ready_seen = s_attr_ready;
+    gather_valid_seen = m_gather_valid;
+    gather_data_seen = m_gather_data;
+    res_valid_seen = res_valid_now;
+    res_data_seen = m_res_tdata;
+    res_user_seen = m_res_tuser;
+    res_last_seen = m_res_tlast;
+
+    // Inputs for the coming edge
+    drive_vec(vec_fire);
+    drive_attr(attr_fire);
+    drive_credit();
+    drive_ready();
+    rst_n = core_reset_request;
+
+    // Watchdogs
+    if (vec_fire || attr_fire || res_fire || gather_seen || !work_pending() || hold_results)
+      idle_cycles = 0;
+    else
+      idle_cycles++;
+    if (idle_cycles > stall_limit) begin
+      fail($sformatf("no transfer on any core port for %0d cycles with work pending", stall_limit));
+      $display("BENCH FAIL: watchdog");
+      $finish;
+    end
+    if (cycle > cycle_limit) begin
+      fail($sformatf("run exceeded %0d cycles", cycle_limit));
+      $display("BENCH FAIL: watchdog");
+      $finish;
+    end
+    -> core_tick;
+  endtask
+
+  // Clocks
+  initial begin
+    int period_ps;
+    period_ns = 0.943;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    step_delay = real'(period_ps / 10) / 1000.0;
+    clk = 1'b0;
+    forever begin
+      #(real'(period_ps - period_ps / 2) / 1000.0);
+      clk = 1'b1;
+      #(real'(period_ps / 2) / 1000.0);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    #3.3;
+    forever begin
+      #5.0;
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  initial begin
+    forever begin
+      @(posedge clk);
+      #(step_delay);
+      core_step();
+    end
+  end
+
+  // Test helpers
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(core_tick);
+  endtask
+
+  task automatic wait_idle();
+    while (work_pending() || credits_owed > 0 || in_flight > 0 || s_vec_tvalid || s_attr_valid)
+      @(core_tick);
+    wait_cycles(20);
+  endtask
+
+  // Queue a query; the issuer gives it the next free id, or the one asked for
+  function automatic void issue(query_c q);
+    q.prepare();
+    stim.window_used[q.window] = 1'b1;
+    to_issue.push_back(q);
+  endfunction
+
+  // A query reusing an outstanding id is the deliberate ninth
+  function automatic void issue_with_id(query_c q, int id, bit ninth);
+    q.fixed_id = id;
+    q.ninth = ninth;
+    issue(q);
+  endfunction
+
+  initial begin
+    query_c q;
+    forever begin
+      @(core_tick);
+      while (to_issue.size() > 0) begin
+        q = to_issue[0];
+        if (q.fixed_id < 0 && (queued_queries() + $countones(busy) >= 8 || free_id() < 0))
+          break;
+        void'(to_issue.pop_front());
+        q.qid = 3'((q.fixed_id < 0) ? free_id() : q.fixed_id);
+        q.attr_lead = q.fixed_id < 0 && drive_range(0, 99) < attr_lead_pct;
+        vec_queue.push_back(q);
+        if (q.last >= q.first)
+          attr_queue.push_back(q);
+      end
+    end
+  end
+
+  function automatic void queue_raw(logic [1:0] kind, logic [1:0] lane, logic [5:0] slot, int beats, bit stale);
+    raw_beat_t beat;
+    for (int b = 0; b < beats; b++) begin
+      for (int w = 0; w < 16; w++)
+        beat.data[32*w +: 32] = stim.random();
+      beat.user = {kind, lane, slot};
+      beat.last = (b == beats - 1);
+      beat.stale = stale;
+      beat.reserved_kind = (kind == KIND_RESERVED);
+      raw_queue.push_back(beat);
+    end
+  endfunction
+
+  // Ring access
+
+  function automatic logic [7:0] lane_counter(int lane, int index);
+    return 8'(8'h40 + 8'h20 * lane + 4 * index);
+  endfunction
+
+  task automatic ring_access(input logic [1:0] opcode, input logic [5:0] hop, input logic [7:0] address,
+                             input logic [31:0] data, input int core_state, output logic [47:0] response);
+    int id;
+    ring.post({opcode, hop}, address, data, core_state, 0, id);
+    ring.collect(id, response);
+  endtask
+
+  task automatic read_register(input logic [7:0] address, output logic [31:0] value);
+    logic [47:0] response;
+    ring_access(2'd0, 6'd0, address, stim.random(), CORE_RUNNING, response);
+    value = response[47:16];
+  endtask
+
+  task automatic write_register(input logic [7:0] address, input logic [31:0] value);
+    logic [47:0] response;
+    ring_access(2'd1, 6'd0, address, value, CORE_RUNNING, response);
+  endtask
+
+  task automatic expect_register(input logic [7:0] address, input logic [31:0] wanted, input string name);
+    logic [31:0] value;
+    read_register(address, value);
+    if (value != wanted)
+      fail($sformatf("%s reads %0d (%h), expected %0d", name, value, value, wanted));
+  endtask
+
+  // Lane counters against the scoreboard; gives the totals for the pass fraction
+  task automatic check_counters(output longint distances_total, output longint candidates_total);
+    int ids [$];
+    int id;
+    logic [47:0] response;
+    logic [31:0] value [4][5];
+
+    // Post all twenty reads back to back, then collect them
+    for (int n = 0; n < 4; n++)
+      for (int s = 0; s < 5; s++) begin
+        ring.post({2'd0, 6'd0}, lane_counter(n, s), stim.random(), CORE_RUNNING, 0, id);
+        ids.push_back(id);
+      end
+    foreach (ids[i]) begin
+      ring.collect(ids[i], response);
+      value[i / 5][i % 5] = response[47:16];
+    end
+
+    distances_total = 0;
+    candidates_total = 0;
+    for (int n = 0; n < 4; n++) begin
+      if (value[n][STAT_ROWS] != 32'(rows_expected[n]) && value[n][STAT_ROWS] != 32'(beat_rows_expected[n]))
+        fail($sformatf("lane %0d rows tested is %0d, expected %0d rows in range or %0d rows in beats",
+                       n, value[n][STAT_ROWS], rows_expected[n], beat_rows_expected[n]));
+      if (value[n][STAT_SURVIVORS] != 32'(survivors_expected[n]))
+        fail($sformatf("lane %0d survivors is %0d, expected %0d", n, value[n][STAT_SURVIVORS], survivors_expected[n]));
+      if (value[n][STAT_DISTANCES] != 32'(distances_expected[n]))
+        fail($sformatf("lane %0d distances is %0d, expected %0d", n, value[n][STAT_DISTANCES], distances_expected[n]));
+      if (value[n][STAT_CANDIDATES] > value[n][STAT_DISTANCES])
+        fail($sformatf("lane %0d sent %0d candidates from %0d distances", n, value[n][STAT_CANDIDATES],
+                       value[n][STAT_DISTANCES]));
+      if (value[n][STAT_STALE] != 32'(stale_expected[n]))
+        fail($sformatf("lane %0d STALE_RETURNS is %0d, expected %0d", n, value[n][STAT_STALE], stale_expected[n]));
+      distances_total += value[n][STAT_DISTANCES];
+      candidates_total += value[n][STAT_CANDIDATES];
+    end
+    if (candidates_total < candidates_min)
+      fail($sformatf("lanes sent %0d candidates, but the lists need at least %0d", candidates_total, candidates_min));
+  endtask
+
+  // Register checks run in one process, because the simulator compiles every call site of a task separately
+  task automatic check_core_registers();
+    check_pending = 1'b1;
+    wait (!check_pending);
+  endtask
+
+  initial begin
+    check_pending = 1'b0;
+    forever begin
+      wait (check_pending);
+      expect_register(REG_ERR_QUERY, 32'(err_query_expected), "ERR_QUERY");
+      expect_register(REG_ERR_KIND, 32'(err_kind_expected), "ERR_KIND");
+      expect_register(REG_STATUS, {24'd0, busy}, "STATUS");
+      check_counters(distances_total, candidates_total);
+      check_pending = 1'b0;
+    end
+  end
+
+  task automatic core_reset(input int length);
+    core_reset_request = 1'b0;
+    wait_cycles(length);
+    core_reset_request = 1'b1;
+    wait_cycles(1);
+  endtask
+
+  // Runs
+
+  // Sustained stream of full scans, then an attribute-bound full scan
+  task automatic run_workload();
+    query_c stream [$];
+    query_c q;
+    int queries;
+    real loaded;
+
+    queries = 3;
+    void'($value$plusargs("queries=%d", queries));
+    return_order = ORDER_RANDOM;
+    latency_min = 4;
+    latency_max = 40;
+    ready_mode = READY_RANDOM;
+    ready_pct = 90;
+    query_gap_pct = 10;
+    attr_gap_pct = 0;
+    attr_lead_pct = 50;
+
+    // The fabric offers a return beat in every cycle here, so the figure measures the engine and not
+    // the fabric. Gaps inside returns have their own run.
+    return_gap_pct = 0;
+
+    // Distance-bound stream
+    measure_returns = 1'b1;
+    for (int i = 0; i < queries; i++) begin
+      q = stim.range_query(stim.range(0, 63), 65535 - stim.range(0, 63), 3, 28);
+      if (stim.range(0, 1) == 1)
+        q.use_test(2 + (q.enables[2] ? 1 : 0), 32'h0, 32'h0, stim.random());
+      stream.push_back(q);
+      issue(q);
+    end
+    wait_idle();
+    measure_returns = 1'b0;
+
+    // Attribute-bound scan at low selectivity
+    q = stim.range_query(0, 65535, 1, 8);
+    q.measure_attr = 1'b1;
+    issue(q);
+    wait_idle();
+
+    loaded = 0.0;
+    foreach (stream[i])
+      if (real'(stream[i].first_valid_cycle - stream[i].last_return_cycle) > loaded)
+        loaded = real'(stream[i].first_valid_cycle - stream[i].last_return_cycle);
+    check_core_registers();
+    figure("cycles_per_distance", middle_rate(return_log));
+    figure("dsq_lanes", 16.0);
+    figure("attr_rows_per_cycle", attr_log.size() < 256 ? 0.0 :
+           8.0 * real'(attr_log.size() - 128) / real'(attr_log[attr_log.size() - 65] - attr_log[63]));
+    figure("candidate_pass_fraction", distances_total == 0 ? 0.0 : real'(candidates_total) / real'(distances_total));
+    figure("loaded_latency_cycles", loaded);
+  endtask
+
+  // Eight queries held outstanding with returns pending, a ninth, and an id reused at once
+  task automatic run_outstanding();
+    query_c first_eight [$];
+    query_c q;
+    query_c reuse;
+    bit returns_done;
+    int id;
+
+    return_order = ORDER_RANDOM;
+    latency_min = 40;
+    latency_max = 300;
+    query_first_pct = 100;
+    ready_mode = READY_HOLD;
+    hold_results = 1'b1;
+
+    for (int i = 0; i < 8; i++) begin
+      q = stim.lane_query((i % 2 == 0) ? 0 : (i / 2) % 3 + 1, stim.range(512, 1024), 2, 16);
+      first_eight.push_back(q);
+      if (i == 7)
+        while (pending.size() < 4)
+          @(core_tick);
+      issue(q);
+    end
+    while (busy != 8'hFF)
+      @(core_tick);
+    if (pending_at_descriptor == 0)
+      fail("no gather return was pending when the eighth query arrived");
+
+    // Ninth outstanding query, sent while returns are pending, with attribute beats for the lane of id 5
+    q = stim.lane_query(int'(outstanding[5].first) / LANE_ROWS, 512, 4, 32);
+    issue_with_id(q, 5, 1'b1);
+    while (to_issue.size() > 0 || vec_queue.size() > 0 || vec_kind == VEC_QUERY)
+      @(core_tick);
+    if (pending.size() == 0)
+      fail("no gather return was pending behind the ninth query");
+
+    do begin
+      @(core_tick);
+      returns_done = in_flight == 0 && pending.size() == 0;
+      foreach (first_eight[i])
+        returns_done &= first_eight[i].waiting.num() == 0 && first_eight[i].returns_due == 0;
+    end while (!returns_done);
+    wait_cycles(300);
+    if (!res_valid_seen)
+      fail("no result is offered after every return of eight queries arrived");
+    expect_register(REG_STATUS, 32'hFF, "STATUS with eight queries outstanding");
+    expect_register(REG_ERR_QUERY, 32'd1, "ERR_QUERY after the ninth query");
+
+    // Release the results and reuse the first id to finish in the next cycle
+    ready_mode = READY_RANDOM;
+    ready_pct = 70;
+    hold_results = 1'b0;
+    while (list_qid < 0)
+      @(core_tick);
+    id = list_qid;
+    reuse = stim.lane_query(0, stim.range(512, 1024), 2, 16);
+    issue_with_id(reuse, id, 1'b0);
+    wait_idle();
+    if (reuse.desc_cycle != reuse.previous_tlast + 1)
+      fail($sformatf("descriptor reusing id %0d went in at cycle %0d, tlast of the earlier list was at %0d",
+                     id, reuse.desc_cycle, reuse.previous_tlast));
+    check_core_registers();
+  endtask
+
+  // A later query's returns overtake an earlier query's in the same lane
+  task automatic overtake_round(int lane, bit across);
+    query_c early;
+    query_c late;
+    int base;
+    int start;
+
+    // Either both inside the lane, or both across its boundary with the next lane
+    base = across ? (lane + 1) * LANE_ROWS - 256 : lane * LANE_ROWS + 64 * stim.range(0, 100);
+    do begin
+      early = stim.range_query(base, base + 511, 1, 32);
+      early.prepare();
+    end while (early.survivors < 4 || early.survivors > 14 || early.survivors_lane[lane] == 0);
+    do begin
+      late = across ? stim.range_query(base - 128, base + 639, 1, 21) : stim.range_query(base + 4096, base + 4607, 1, 32);
+      late.prepare();
+    end while (late.survivors < 4 || late.survivors > 14 || late.survivors_lane[lane] == 0);
+    overtake_early = early.serial;
+    overtake_late = late.serial;
+    overtake_lane = lane;
+    overtakes = 0;
+    hold_serial = early.serial;
+    issue(early);
+    issue(late);
+    start = int'(cycle);
+    while (!(late.desc_cycle != 0 && late.waiting.num() == 0 && late.returns_due == 0) && cycle < start + 5000)
+      @(core_tick);
+    hold_serial = -1;
+    wait_idle();
+    if (overtakes == 0)
+      fail($sformatf("no return of query %0d overtook a return of query %0d in lane %0d", late.serial,
+                     early.serial, lane));
+  endtask
+
+  task automatic run_overtake();
+    return_order = ORDER_RANDOM;
+    latency_min = 2;
+    latency_max = 30;
+    overtake_round(0, 1'b0);
+    overtake_round(2, 1'b0);
+    overtake_round(0, 1'b1);
+    return_gap_pct = 50;
+    overtake_round(1, 1'b0);
+    check_core_registers();
+  endtask
+
+  // Distances that keep falling, so nearly every distance is a candidate
+  task automatic run_falling();
+    query_c q;
+
+    return_order = ORDER_FIFO;
+    latency_min = 12;
+    latency_max = 12;
+    q = stim.make({FAMILY_FALLING, 8'(stim.random())}, LANE_ROWS - 2048, LANE_ROWS + 2047);
+    q.vector = '0;
+    q.use_test(1, 32'h7, 32'h0, 32'h0);
+    measure_returns = 1'b1;
+    issue(q);
+    wait_idle();
+    measure_returns = 1'b0;
+    check_core_registers();
+    figure("falling_cycles_per_distance", middle_rate(return_log));
+    figure("falling_pass_fraction", distances_total == 0 ? 0.0 : real'(candidates_total) / real'(distances_total));
+  endtask
+
+  // One survivor at a time, then a few queued in one lane
+  task automatic run_isolated();
+    int rows [$] = '{5, 63, 64, 1000, 16383, 16384 + 77, 32768 + 5000, 65535, 8191, 4100};
+    query_c q;
+    real worst;
+    real queued;
+
+    return_order = ORDER_FIFO;
+    latency_min = 8;
+    latency_max = 8;
+    worst = 0.0;
+    foreach (rows[i]) begin
+      q = stim.make(stim.fresh_window(), rows[i], rows[i]);
+      issue(q);
+      wait_idle();
+      if (real'(q.first_valid_cycle - q.last_return_cycle) > worst)
+        worst = real'(q.first_valid_cycle - q.last_return_cycle);
+    end
+
+    // Four vectors for lane 0 sent back to back
+    q = stim.make(stim.fresh_window(), 200, 203);
+    hold_serial = q.serial;
+    issue(q);
+    while (q.desc_cycle == 0 || q.waiting.num() != 0)
+      @(core_tick);
+    wait_cycles(20);
+    hold_serial = -1;
+    wait_idle();
+    queued = real'(q.first_valid_cycle - q.last_return_cycle);
+    check_core_registers();
+    figure("isolated_latency_cycles", worst);
+    figure("queued_latency_cycles", queued);
+  endtask
+
+  // Core reset in mid-traffic, a stale return and the first access after release
+  task automatic run_core_reset();
+    query_c q;
+    request_t stale;
+    logic [47:0] response;
+    int ids [3];
+    int start;
+    bit found;
+
+    return_order = ORDER_RANDOM;
+    latency_min = 20;
+    latency_max = 120;
+    ready_mode = READY_BURSTS;
+    attr_lead_pct = 50;
+
+    // Traffic with a list on its way out and returns pending in lane 0
+    ready_mode = READY_HOLD;
+    hold_results = 1'b1;
+    do begin
+      q = stim.range_query(2 * LANE_ROWS + 64, 2 * LANE_ROWS + 1023, 2, 16);
+      q.prepare();
+    end while (q.survivors < 4 || q.survivors > 40);
+    issue(q);
+    issue(stim.range_query(LANE_ROWS - 4096, LANE_ROWS + 4095, 4, 32));
+    issue(stim.range_query(3 * LANE_ROWS + 5000, 3 * LANE_ROWS + 7000, 2, 32));
+    start = int'(cycle);
+    found = 1'b0;
+    while (!found && cycle < start + 30000) begin
+      @(core_tick);
+      if (res_valid_seen)
+        foreach (pending[i])
+          found |= pending[i].lane == 2'd0;
+    end
+    ready_mode = READY_ALWAYS;
+    while (list_qid < 0 && cycle < start + 30000)
+      @(core_tick);
+    ready_mode = READY_HOLD;
+    found = 1'b0;
+    foreach (pending[i])
+      if (!found && pending[i].lane == 2'd0) begin
+        stale = pending[i];
+        found = 1'b1;
+      end
+    if (!found || list_qid < 0)
+      fail("never saw a list in progress with a lane 0 return pending");
+
+    // Ring packets while the core is in reset
+    core_reset_request = 1'b0;
+    wait_cycles(60);
+    ring.post({2'd0, 6'd0}, REG_ERR_QUERY, 32'h1234_5678, CORE_IN_RESET, 0, ids[0]);
+    ring.post({2'd1, 6'd0}, lane_counter(0, STAT_STALE), 32'h0BAD_F00D, CORE_IN_RESET, 0, ids[1]);
+    ring.post({2'd0, 6'd0}, REG_ID, 32'h0, CORE_IN_RESET, 0, ids[2]);
+    for (int i = 0; i < 3; i++)
+      ring.collect(ids[i], response);
+    ring.wait_cycles(10);
+
+    // Stale return and attributes ready for the first cycle after release
+    ready_mode = READY_BURSTS;
+    hold_results = 1'b0;
+    queue_raw(KIND_RETURN, stale.lane, stale.slot, 2, 1'b1);
+    attr_lead_pct = 100;
+    issue(stim.lane_query(0, 1024, 2, 32));
+    core_reset_request = 1'b1;
+    wait_idle();
+    figure("reset_to_ready_cycles", real'(first_ready_cycle - release_cycle));
+    check_core_registers();
+
+    // Second reset with a new gather depth, a descriptor first after release
+    write_register(REG_GATHER_DEPTH, 32'd9);
+    issue(stim.range_query(2 * LANE_ROWS + 100, 3 * LANE_ROWS + 3000, 4, 32));
+    wait_cycles(1500);
+    core_reset_request = 1'b0;
+    wait_cycles(100);
+    latency_min = 150;
+    latency_max = 250;
+    attr_lead_pct = 100;
+    issue(stim.lane_query(0, 1024, 4, 32));
+    core_reset_request = 1'b1;
+    max_in_flight = 0;
+    wait_idle();
+    if (max_in_flight != 9)
+      fail($sformatf("%0d gathers in flight after reset with GATHER_DEPTH 9", max_in_flight));
+    check_core_registers();
+
+    // Back to the default depth, and a return for a slot never allocated
+    write_register(REG_GATHER_DEPTH, 32'd32);
+    core_reset(5);
+    latency_min = 20;
+    latency_max = 120;
+    queue_raw(KIND_RETURN, 2'd3, 6'(stim.range(0, 63)), 2, 1'b1);
+    issue(stim.lane_query(0, 1024, 2, 32));
+    wait_idle();
+    check_core_registers();
+  endtask
+
+  // Ring reset in mid-traffic; the core keeps its gather depth
+  task automatic run_ring_reset();
+    logic [47:0] response;
+    int ids [4];
+    int id;
+
+    return_order = ORDER_RANDOM;
+    latency_min = 60;
+    latency_max = 200;
+    write_register(REG_GATHER_DEPTH, 32'd12);
+    core_reset(5);
+
+    issue(stim.range_query(LANE_ROWS - 1024, LANE_ROWS + 1023, 3, 32));
+    issue(stim.range_query(3 * LANE_ROWS - 1024, 3 * LANE_ROWS + 1023, 3, 32));
+    wait_cycles(400);
+    for (int i = 0; i < 4; i++)
+      ring.post({2'd0, 6'(i)}, REG_STATUS, stim.random(), CORE_UNKNOWN, 0, ids[i]);
+    ring.wait_cycles(8);
+
+    // Reset with packets in flight, and a packet sent entirely inside it
+    ring.set_reset(1'b0);
+    for (int i = 0; i < 4; i++)
+      ring.collect(ids[i], response);
+    ring.post({2'd0, 6'd0}, REG_ID, 32'h0, CORE_RUNNING, 0, id);
+    ring.collect(id, response);
+    ring.wait_cycles(10);
+
+    // First packet right after release reads the reset value of GATHER_DEPTH
+    max_in_flight = 0;
+    ring.post_with_release({2'd0, 6'd0}, REG_GATHER_DEPTH, 32'h0, -3, ids[0]);
+    ring.post({2'd0, 6'd0}, REG_STATUS, 32'h0, CORE_RUNNING, 0, ids[1]);
+    ring.post({2'd0, 6'd3}, REG_ID, 32'h0, CORE_RUNNING, 0, ids[2]);
+    for (int i = 0; i < 3; i++)
+      ring.collect(ids[i], response);
+
+    // Packet straddling the next release, then one after a gap
+    ring.set_reset(1'b0);
+    ring.wait_cycles(6);
+    ring.post_with_release({2'd1, 6'd0}, REG_GATHER_DEPTH, 32'd77, 1, ids[0]);
+    ring.post({2'd0, 6'd0}, REG_GATHER_DEPTH, 32'h0, CORE_RUNNING, 1, ids[1]);
+    for (int i = 0; i < 2; i++)
+      ring.collect(ids[i], response);
+
+    wait_idle();
+    if (max_in_flight != 12)
+      fail($sformatf("%0d gathers in flight after the ring reset, the core loaded 12", max_in_flight));
+    write_register(REG_GATHER_DEPTH, 32'd32);
+    core_reset(5);
+    latency_min = 2;
+    latency_max = 60;
+    issue(stim.lane_query(0, 1024, 2, 32));
+    wait_idle();
+    check_core_registers();
+  endtask
+
+  // Scan ranges at their edges, lists of every length, ties and reserved beats
+  task automatic run_ranges();
+    query_c q;
+    logic [15:0] window;
+
+    return_order = ORDER_RANDOM;
+    latency_min = 2;
+    latency_max = 60;
+    attr_lead_pct = 70;
+
+    // Bits left set in lane 0, then a range that cuts those words
+    q = stim.make({FAMILY_TIES, 8'h01}, 128, 511);
+    q.use_test(0, 32'h1, 32'h0, 32'h0);
+    issue(q);
+    wait_idle();
+    q = stim.range_query(128 + 17, 448 + 40, 2, 32);
+    issue(q);
+    q = stim.range_query(130, 133, 32, 32);
+    issue(q);
+    wait_idle();
+
+    // One row in each of two lanes, an empty range and no survivor
+    issue(stim.make(stim.fresh_window(), LANE_ROWS - 1, LANE_ROWS));
+    issue(stim.make(stim.fresh_window(), 5000, 4999));
+    q = stim.make(stim.fresh_window(), 2000, 2500);
+    q.use_test(3, 32'hFFFF_FFFF, 32'h10, 32'h0F);
+    issue(q);
+    issue(stim.make(stim.fresh_window(), 0, 0));
+    wait_idle();
+
+    // Ranges inside one lane and at the last row
+    issue(stim.range_query(3 * LANE_ROWS + 100, 3 * LANE_ROWS + 700, 2, 32));
+    issue(stim.range_query(2 * LANE_ROWS + 640, 2 * LANE_ROWS + 703, 32, 32));
+    issue(stim.range_query(65535 - 100, 65535, 4, 32));
+    issue(stim.range_query(LANE_ROWS + 8, LANE_ROWS + 519, 2, 32));
+    wait_idle();
+
+    // Exactly 64 and 65 survivors, and ties at the 64th place
+    window = {FAMILY_TIES, 8'h02};
+    issue(stim.make(window, 1000, 1063));
+    issue(stim.make({FAMILY_TIES, 8'h03}, 2 * LANE_ROWS + 7, 2 * LANE_ROWS + 71));
+    q = stim.make({FAMILY_TIES, 8'h04}, 3000, 3127);
+    q.vector = row_data::vector({FAMILY_TIES, 8'h04, 16'd3040});
+    q.use_test(2, 32'h3, 32'h0, 32'h2);
+    issue(q);
+    wait_idle();
+
+    // Each test alone, unsigned bounds and a test with no mask bits
+    for (int i = 0; i < 4; i++) begin
+      q = stim.make(stim.fresh_window(), 4096 + 512 * i, 4096 + 512 * i + 255);
+      stim.use_fraction(q, i, 5 * i + 2, 4);
+      issue(q);
+    end
+    q = stim.make(stim.fresh_window(), 6000, 6300);
+    q.use_test(2, 32'hF000_0000, 32'h8000_0000, 32'hF000_0000);
+    q.use_test(0, 32'h0, 32'h0, 32'h0);
+    issue(q);
+    q = stim.make(stim.fresh_window(), 7000, 7300);
+    q.use_test(1, 32'hF000_0000, 32'h0000_0000, 32'h7FFF_FFFF);
+    stim.use_fraction(q, 3, 7, 16);
+    issue(q);
+    wait_idle();
+
+    // Reserved kind beats, and a return for a slot of an idle lane
+    queue_raw(KIND_RESERVED, 2'(stim.random()), 6'(stim.random()), 1, 1'b0);
+    queue_raw(KIND_RESERVED, 2'(stim.random()), 6'(stim.random()), 2, 1'b0);
+    queue_raw(KIND_RETURN, 2'd3, 6'd17, 2, 1'b1);
+    issue(stim.lane_query(0, 512, 2, 32));
+    wait_idle();
+    check_core_registers();
+  endtask
+
+  // Gaps inside every return, in query packets and on the attribute stream
+  task automatic run_gaps();
+    return_order = ORDER_RANDOM;
+    latency_min = 2;
+    latency_max = 40;
+    return_gap_pct = 100;
+    return_gap_min = 10;
+    return_gap_max = 16;
+    query_gap_pct = 60;
+    attr_gap_pct = 30;
+    attr_lead_pct = 50;
+    ready_mode = READY_RANDOM;
+    ready_pct = 30;
+    for (int i = 0; i < 6; i++)
+      issue(stim.lane_query(0, 320, 5, 32));
+    issue(stim.range_query(LANE_ROWS - 1024, LANE_ROWS + 1023, 1, 32));
+    wait_idle();
+    ready_mode = READY_BURSTS;
+    return_gap_pct = 50;
+    for (int i = 0; i < 4; i++)
+      issue(stim.lane_query(i, 320, 5, 32));
+    wait_idle();
+    check_core_registers();
+  endtask
+
+  // Returns bunched by lane, three at a time and then eight
+  task automatic run_bunched();
+    return_order = ORDER_BUNCHED;
+    bunch_length = 3;
+    latency_min = 30;
+    latency_max = 40;
+    measure_returns = 1'b1;
+    issue(stim.range_query(LANE_ROWS - 4096, LANE_ROWS + 4095, 4, 32));
+    issue(stim.range_query(3 * LANE_ROWS - 4096, 3 * LANE_ROWS + 4095, 4, 32));
+    wait_idle();
+    figure("bunched_cycles_per_distance", middle_rate(return_log));
+    return_log.delete();
+    bunch_length = 8;
+    issue(stim.range_query(LANE_ROWS - 4096, LANE_ROWS + 4095, 4, 32));
+    issue(stim.range_query(3 * LANE_ROWS - 4096, 3 * LANE_ROWS + 4095, 4, 32));
+    wait_idle();
+    measure_returns = 1'b0;
+    figure("bunched_long_cycles_per_distance", middle_rate(return_log));
+    check_core_registers();
+  endtask
+
+  // Back-to-back queries of about 256 survivors each
+  task automatic run_back_to_back();
+    int center;
+    return_order = ORDER_RANDOM;
+    latency_min = 4;
+    latency_max = 40;
+    measure_returns = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      center = (i % 2 == 0) ? LANE_ROWS : 3 * LANE_ROWS;
+      issue(stim.range_query(center - 1024, center + 1023, 4, 32));
+    end
+    wait_idle();
+    measure_returns = 1'b0;
+    figure("back_to_back_cycles_per_distance", middle_rate(return_log));
+    check_core_registers();
+  endtask
+
+  // Registers, hop counts, unmapped addresses and gather depth
+  task automatic run_ring();
+    logic [7:0] unmapped [$] = '{8'h01, 8'h08, 8'h0C, 8'h1C, 8'h20, 8'h3C, 8'h54, 8'h5C, 8'h74, 8'h94,
+                                 8'hB4, 8'hC0, 8'hFC, 8'hFF, 8'h12};
+    logic [7:0] core_registers [$];
+    logic [47:0] response;
+    int ids [$];
+    int id;
+
+    return_order = ORDER_RANDOM;
+    latency_min = 2;
+    latency_max = 60;
+    core_registers = '{REG_STATUS, REG_ERR_QUERY, REG_ERR_KIND};
+    for (int n = 0; n < 4; n++)
+      for (int s = 0; s < 5; s++)
+        core_registers.push_back(lane_counter(n, s));
+
+    // Ring registers and writes that must be ignored
+    expect_register(REG_ID, 32'h5046_5331, "ID");
+    expect_register(REG_GATHER_DEPTH, 32'd32, "GATHER_DEPTH");
+    write_register(REG_ID, stim.random());
+    expect_register(REG_ID, 32'h5046_5331, "ID after a write");
+    foreach (core_registers[i])
+      write_register(core_registers[i], stim.random() | 32'h1);
+    check_core_registers();
+
+    // Unmapped addresses, back to back
+    foreach (unmapped[i]) begin
+      ring.post({2'(i % 2), 6'd0}, unmapped[i], stim.random(), CORE_RUNNING, 0, id);
+      ids.push_back(id);
+    end
+
+    // Hop counts and responses passing through, with a write that must not execute
+    for (int hop = 1; hop < 64; hop += 6) begin
+      ring.post({2'(hop % 4), 6'(hop)}, REG_GATHER_DEPTH, 32'd3, CORE_RUNNING, 0, id);
+      ids.push_back(id);
+    end
+    for (int op = 2; op < 4; op++) begin
+      ring.post({2'(op), 6'd0}, REG_GATHER_DEPTH, 32'd5, CORE_RUNNING, stim.range(0, 2), id);
+      ids.push_back(id);
+    end
+    foreach (ids[i])
+      ring.collect(ids[i], response);
+    ids.delete();
+    expect_register(REG_GATHER_DEPTH, 32'd32, "GATHER_DEPTH after forwarded writes");
+
+    // Counters with traffic
+    issue(stim.lane_query(0, 1024, 2, 32));
+    issue(stim.lane_query(2, 1000, 2, 32));
+    queue_raw(KIND_RESERVED, 2'd1, 6'd2, 1, 1'b0);
+    wait_idle();
+    check_core_registers();
+
+    // Core registers while the core is in reset, ring registers still served
+    core_reset_request = 1'b0;
+    wait_cycles(60);
+    foreach (core_registers[i]) begin
+      ring.post({2'(i % 2), 6'd0}, core_registers[i], stim.random(), CORE_IN_RESET, 0, id);
+      ids.push_back(id);
+    end
+    ring.post({2'd1, 6'd0}, REG_GATHER_DEPTH, 32'd5, CORE_IN_RESET, 0, id);
+    ids.push_back(id);
+    ring.post({2'd0, 6'd0}, REG_ID, 32'h0, CORE_IN_RESET, 0, id);
+    ids.push_back(id);
+    foreach (ids[i])
+      ring.collect(ids[i], response);
+    ids.delete();
+    ring.wait_cycles(10);
+    core_reset_request = 1'b1;
+    wait_cycles(10);
+
+    // Depth 5 loaded at that release, then 0 taken as 256
+    latency_min = 300;
+    latency_max = 400;
+    max_in_flight = 0;
+    issue(stim.lane_query(0, 256, 4, 32));
+    wait_idle();
+    if (max_in_flight != 5)
+      fail($sformatf("%0d gathers in flight with GATHER_DEPTH 5", max_in_flight));
+    write_register(REG_GATHER_DEPTH, 32'd0);
+    expect_register(REG_GATHER_DEPTH, 32'd0, "GATHER_DEPTH written with 0");
+    core_reset(5);
+    max_in_flight = 0;
+    latency_min = 600;
+    latency_max = 700;
+    for (int n = 0; n < 4; n++)
+      issue(stim.lane_query(n, 320, 4, 32));
+    wait_idle();
+    if (max_in_flight <= 32)
+      fail($sformatf("only %0d gathers in flight with GATHER_DEPTH 0 (256 credits)", max_in_flight));
+    write_register(REG_GATHER_DEPTH, 32'd32);
+    core_reset(5);
+    latency_min = 2;
+    latency_max = 60;
+    issue(stim.lane_query(0, 1024, 2, 32));
+    wait_idle();
+    check_core_registers();
+  endtask
+
+  // Start-up values
+  initial begin
+    test_name = "workload";
+    seed = 1;
+    cycle_limit = 400000;
+    stall_limit = 20000;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cycle_limit=%d", cycle_limit));
+    stim = new(seed);
+    drive_state = row_data::mix(64'(seed) ^ 64'hD71E_0000_0000_0002);
+
+    rst_n = 1'b0;
+    core_reset_request = 1'b0;
+    s_vec_tdata = '0;
+    s_vec_tuser = '0;
+    s_vec_tlast = 1'b0;
+    s_vec_tvalid = 1'b0;
+    s_attr_data = '0;
+    s_attr_user = '0;
+    s_attr_valid = 1'b0;
+    m_gather_credit = 1'b0;
+    m_res_tready = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    cycle = 0;
+    core_history = 3'b111;
+    core_checking = 1'b0;
+    release_cycle = 0;
+    first_ready_cycle = 0;
+    busy = '0;
+    for (int id = 0; id < 8; id++) begin
+      outstanding[id] = null;
+      tlast_cycle[id] = 0;
+    end
+    list_qid = -1;
+    errors = 0;
+    completed_queries = 0;
+    for (int n = 0; n < 4; n++) begin
+      rows_expected[n] = 0;
+      beat_rows_expected[n] = 0;
+      survivors_expected[n] = 0;
+      distances_expected[n] = 0;
+      stale_expected[n] = 0;
+      slot_busy[n] = '0;
+    end
+    err_query_expected = 0;
+    err_kind_expected = 0;
+    candidates_min = 0;
+    vec_kind = VEC_IDLE;
+    vec_index = 0;
+    vec_gap = 0;
+    vec_query = null;
+    query_first_pct = 50;
+    query_gap_pct = 20;
+    return_gap_pct = 10;
+    return_gap_min = 1;
+    return_gap_max = 4;
+    attr_query = null;
+    attr_beat = 0;
+    attr_gap = 0;
+    attr_gap_pct = 10;
+    attr_lead_pct = 30;
+    in_flight = 0;
+    max_in_flight = 0;
+    credits_owed = 0;
+    credit_pct = 90;
+    engine_credits = 32;
+    return_order = ORDER_RANDOM;
+    latency_min = 4;
+    latency_max = 40;
+    hold_serial = -1;
+    bunch_lane = 3;
+    bunch_left = 0;
+    bunch_length = 3;
+    measure_returns = 1'b0;
+    overtake_early = -1;
+    overtake_late = -1;
+    overtake_lane = -1;
+    overtakes = 0;
+    pending_at_descriptor = 0;
+    ready_mode = READY_ALWAYS;
+    ready_pct = 100;
+    ready_run = 0;
+    hold_results = 1'b0;
+    vec_ready_seen = 1'b0;
+    attr_ready_seen = 1'b0;
+    gather_valid_seen = 1'b0;
+    gather_data_seen = '0;
+    res_valid_seen = 1'b0;
+    res_data_seen = '0;
+    res_user_seen = '0;
+    res_last_seen = 1'b0;
+    idle_cycles = 0;
+
+    // Power-on reset, with the ring reset held at least four ring cycles before the core's release
+    ring.wait_cycles(6);
+    core_reset_request = 1'b1;
+    wait_cycles(10);
+    ring.set_reset(1'b1);
+    ring.wait_cycles(4);
+
+    case (test_name)
+      "workload": run_workload();
+      "outstanding": run_outstanding();
+      "overtake": run_overtake();
+      "falling": run_falling();
+      "isolated": run_isolated();
+      "core_reset": run_core_reset();
+      "ring_reset": run_ring_reset();
+      "ranges": run_ranges();
+      "gaps": run_gaps();
+      "bunched": run_bunched();
+      "back_to_back": run_back_to_back();
+      "ring": run_ring();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    // Closing checks
+    wait_idle();
+    ring.wait_idle();
+    if (completed_queries == 0)
+      fail("no query completed");
+    errors += ring.errors;
+    figure("cycles", real'(cycle));
+    figure("queries", real'(completed_queries));
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+endmodule
