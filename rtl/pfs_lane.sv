@@ -156,7 +156,6 @@ module pfs_lane
   logic [1:0][NUM_TESTS-1:0][31:0] query_high;
   logic [1:0][LOCAL_ROW_W-1:0] query_first_row;
   logic [1:0][LOCAL_ROW_W-1:0] query_last_row;
-  logic [1:0] query_empty;
   logic [1:0][DIMS*8-1:0] query_vector;
   logic new_query;
   logic [QID_W-1:0] new_query_id;
@@ -206,7 +205,6 @@ module pfs_lane
     .query_high(query_high),
     .query_first_row(query_first_row),
     .query_last_row(query_last_row),
-    .query_empty(query_empty),
     .query_vector(query_vector),
     .new_query(new_query),
     .new_query_id(new_query_id),
@@ -256,7 +254,6 @@ module pfs_lane
     .query_high(query_high),
     .query_first_row(query_first_row),
     .query_last_row(query_last_row),
-    .query_empty(query_empty),
     .fetching(fetching),
     .fetch_query(fetch_query),
     .fetch_word(fetch_word),
@@ -290,7 +287,6 @@ module pfs_lane
     .query_fetched(query_fetched),
     .query_first_row(query_first_row),
     .query_last_row(query_last_row),
-    .query_empty(query_empty),
     .query_window(query_window),
     .fill_ready(fill_ready),
     .fetching(fetching),

@@ -17,7 +17,6 @@ module pfs_lane_compactor
   input  logic [1:0] query_fetched,
   input  logic [1:0][LOCAL_ROW_W-1:0] query_first_row,
   input  logic [1:0][LOCAL_ROW_W-1:0] query_last_row,
-  input  logic [1:0] query_empty,
   input  logic [1:0][ROW_W-GLOBAL_ROW_W-1:0] query_window,
   input  logic fill_ready,
   output logic fetching,
@@ -44,14 +43,12 @@ module pfs_lane_compactor
   logic start_ready;
   logic fetch_last;
   logic fetch_read;
-  logic empty_token;
   logic k1_free;
 
   assign start_ready = query_loaded[fetch_query] && !query_fetched[fetch_query] && !fetching;
   assign fetch_last = fetch_word == word_of(query_last_row[fetch_query]);
   assign fetch_read = fetching && words_ready != 0 && !bitmap_write && k1_free;
-  assign empty_token = start_ready && query_empty[fetch_query] && k1_free;
-  assign fetch_finished = (fetch_read && fetch_last) || empty_token;
+  assign fetch_finished = fetch_read && fetch_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -60,7 +57,7 @@ module pfs_lane_compactor
       fetch_query <= 1'b0;
     end else begin
       words_ready <= words_ready + 9'(bitmap_write) - 9'(fetch_read);
-      if (start_ready && !query_empty[fetch_query]) begin
+      if (start_ready) begin
         fetching <= 1'b1;
       end else if (fetch_read && fetch_last) begin
         fetching <= 1'b0;
@@ -94,7 +91,6 @@ module pfs_lane_compactor
 
   // Read in flight
   logic k1_valid;
-  logic k1_zero;
   logic k1_last;
   logic k1_query;
   logic [7:0] k1_word;
@@ -103,13 +99,12 @@ module pfs_lane_compactor
     if (!rst_n) begin
       k1_valid <= 1'b0;
     end else begin
-      k1_valid <= fetch_read || empty_token;
+      k1_valid <= fetch_read;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fetch_read || empty_token) begin
-      k1_zero <= empty_token;
+    if (fetch_read) begin
       k1_last <= fetch_finished;
       k1_query <= fetch_query;
       k1_word <= fetch_word;
@@ -119,7 +114,6 @@ module pfs_lane_compactor
   // SRAM output register
   logic k2_clk;
   logic k2_valid;
-  logic k2_zero;
   logic k2_last;
   logic k2_query;
   logic [7:0] k2_word;
@@ -131,7 +125,7 @@ module pfs_lane_compactor
   pfs_clock_gate u_k2_gate (
     .clk(clk),
     .rst_n(rst_n),
-    .enable(k1_valid && !k1_zero),
+    .enable(k1_valid),
     .scan_en(scan_en),
     .gated_clk(k2_clk)
   );
@@ -152,7 +146,6 @@ module pfs_lane_compactor
 
   always_ff @(posedge clk) begin
     if (k1_valid) begin
-      k2_zero <= k1_zero;
       k2_last <= k1_last;
       k2_query <= k1_query;
       k2_word <= k1_word;
@@ -236,7 +229,7 @@ module pfs_lane_compactor
   always_ff @(posedge clk) begin
     if (loop_load) begin
       remaining <= k2_data;
-      has_bits <= !k2_zero && k2_data != '0;
+      has_bits <= k2_data != '0;
       loop_end <= k2_last;
       loop_query <= k2_query;
       loop_word <= k2_word;

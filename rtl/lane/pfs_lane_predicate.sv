@@ -21,7 +21,6 @@ module pfs_lane_predicate
   input  logic [1:0][NUM_TESTS-1:0][31:0] query_high,
   input  logic [1:0][LOCAL_ROW_W-1:0] query_first_row,
   input  logic [1:0][LOCAL_ROW_W-1:0] query_last_row,
-  input  logic [1:0] query_empty,
   input  logic fetching,
   input  logic fetch_query,
   input  logic [7:0] fetch_word,
@@ -54,8 +53,8 @@ module pfs_lane_predicate
   assign head_last = head_beat == beat_of(query_last_row[current_query]);
   assign overwrite_hazard = fetching && fetch_query != current_query && head_word >= fetch_word && head_word <= word_of(query_last_row[fetch_query]);
 
-  assign pop = query_ready && !query_empty[current_query] && head_valid && !overwrite_hazard;
-  assign finished = query_ready && (query_empty[current_query] || (pop && head_last));
+  assign pop = query_ready && head_valid && !overwrite_hazard;
+  assign finished = pop && head_last;
 
   // Beat register
   logic p1_clk;

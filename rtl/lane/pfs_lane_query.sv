@@ -1,7 +1,8 @@
 // The lane holds two query registers, so that slots of two consecutive queries can be scored
 // side by side. Queries are loaded into the registers alternately, and each unit walks them in the
 // same order and marks its progress here. The oldest query ends once it is compacted and has no ID
-// left to issue and no slot in use, and its register is freed when its end leaves the lane.
+// left to issue and no slot in use, and its register is freed when its end leaves the lane. A query
+// whose range misses the lane takes no register and ends as soon as its vector has passed.
 module pfs_lane_query
   import pfs_pkg::*;
 (
@@ -33,7 +34,6 @@ module pfs_lane_query
   output logic [1:0][NUM_TESTS-1:0][31:0] query_high,
   output logic [1:0][LOCAL_ROW_W-1:0] query_first_row,
   output logic [1:0][LOCAL_ROW_W-1:0] query_last_row,
-  output logic [1:0] query_empty,
   output logic [1:0][DIMS*8-1:0] query_vector,
   output logic new_query,
   output logic [QID_W-1:0] new_query_id,
@@ -51,12 +51,21 @@ module pfs_lane_query
   logic descriptor_beat;
   logic vector_beat;
   logic vector_done;
+  logic skipping;
+  logic load_vector;
+  logic [QID_W-1:0] skip_next_id;
+  logic [1:0] skip_valid;
+  logic [1:0][QID_W-1:0] skip_id;
+  logic skip_end;
+  logic skip_pick;
+  logic skip_slot;
 
   assign load_select = load_query ? 2'b10 : 2'b01;
   assign end_select = end_query ? 2'b10 : 2'b01;
   assign descriptor_beat = dist_valid && dist_kind == KIND_DESC;
   assign vector_beat = dist_valid && dist_kind == KIND_QVEC;
   assign vector_done = vector_beat && dist_beat;
+  assign load_vector = vector_done && !skipping;
 
   // Lane part of the scan range
   logic [GLOBAL_ROW_W-1:0] first_row;
@@ -90,13 +99,12 @@ module pfs_lane_query
     logic [NUM_TESTS-1:0][31:0] high;
     logic [LOCAL_ROW_W-1:0] first;
     logic [LOCAL_ROW_W-1:0] last;
-    logic empty;
     logic [1:0][511:0] vector;
 
     pfs_clock_gate u_descriptor_gate (
       .clk(clk),
       .rst_n(rst_n),
-      .enable(descriptor_beat && load_select[q]),
+      .enable(descriptor_beat && !lane_empty && load_select[q]),
       .scan_en(scan_en),
       .gated_clk(descriptor_clk)
     );
@@ -107,7 +115,6 @@ module pfs_lane_query
       enable <= dist_data[DESC_ENABLE_LSB +: NUM_TESTS];
       first <= lane_first_row;
       last <= lane_last_row;
-      empty <= lane_empty;
       for (int test = 0; test < NUM_TESTS; test++) begin
         mask[test] <= dist_data[DESC_TEST_LSB + DESC_TEST_STRIDE * test + TEST_MASK_OFS +: 32];
         low[test] <= dist_data[DESC_TEST_LSB + DESC_TEST_STRIDE * test + TEST_LO_OFS +: 32];
@@ -119,7 +126,7 @@ module pfs_lane_query
       pfs_clock_gate u_gate (
         .clk(clk),
         .rst_n(rst_n),
-        .enable(vector_beat && dist_beat == 1'(h) && load_select[q]),
+        .enable(vector_beat && !skipping && dist_beat == 1'(h) && load_select[q]),
         .scan_en(scan_en),
         .gated_clk(half_clk[h])
       );
@@ -141,7 +148,6 @@ module pfs_lane_query
     assign query_high[q] = high;
     assign query_first_row[q] = first;
     assign query_last_row[q] = last;
-    assign query_empty[q] = empty;
     assign query_vector[q] = vector;
   end
 
@@ -155,14 +161,14 @@ module pfs_lane_query
       query_fetched <= '0;
       query_compacted <= '0;
     end else begin
-      if (vector_done) begin
+      if (load_vector) begin
         load_query <= !load_query;
       end
-      if (end_accept) begin
+      if (end_accept && !skip_end) begin
         end_query <= !end_query;
       end
       for (int q = 0; q < 2; q++) begin
-        if (descriptor_beat && load_select[q]) begin
+        if (descriptor_beat && !lane_empty && load_select[q]) begin
           query_predicated[q] <= 1'b0;
           query_fetched[q] <= 1'b0;
           query_compacted[q] <= 1'b0;
@@ -176,21 +182,58 @@ module pfs_lane_query
         if (compaction_finished && compaction_query == 1'(q)) begin
           query_compacted[q] <= 1'b1;
         end
-        if (vector_done && load_select[q]) begin
+        if (load_vector && load_select[q]) begin
           query_loaded[q] <= 1'b1;
         end
-        if (end_accept && end_select[q]) begin
+        if (end_accept && !skip_end && end_select[q]) begin
           query_loaded[q] <= 1'b0;
         end
       end
     end
   end
 
-  // Oldest query ends
-  assign end_request = query_loaded[end_query] && query_compacted[end_query] && !ids_pending[end_query] && !slots_busy[end_query];
-  assign end_query_id = query_id[end_query];
+  // Queries that miss the lane
+  // Each one holds a query credit until its end leaves, so at most two wait here.
+  assign skip_end = skip_valid != '0;
+  assign skip_pick = !skip_valid[0];
+  assign skip_slot = skip_valid[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skipping <= 1'b0;
+      skip_valid <= '0;
+    end else begin
+      if (descriptor_beat) begin
+        skipping <= lane_empty;
+      end
+      for (int e = 0; e < 2; e++) begin
+        if (end_accept && skip_end && skip_pick == 1'(e)) begin
+          skip_valid[e] <= 1'b0;
+        end
+        if (vector_done && skipping && skip_slot == 1'(e)) begin
+          skip_valid[e] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (descriptor_beat) begin
+      skip_next_id <= new_query_id;
+    end
+    for (int e = 0; e < 2; e++) begin
+      if (vector_done && skipping && skip_slot == 1'(e)) begin
+        skip_id[e] <= skip_next_id;
+      end
+    end
+  end
+
+  // Query ends, skipped queries first
+  assign end_request = skip_end || (query_loaded[end_query] && query_compacted[end_query] && !ids_pending[end_query] && !slots_busy[end_query]);
+  assign end_query_id = skip_end ? skip_id[skip_pick] : query_id[end_query];
 
   // The top sends a query only against a free register
-  assert property (@(posedge clk) disable iff (!rst_n) !(descriptor_beat && query_loaded[load_query]));
+  assert property (@(posedge clk) disable iff (!rst_n) !(descriptor_beat && !lane_empty && query_loaded[load_query]));
+  assert property (@(posedge clk) disable iff (!rst_n) !(vector_done && skipping && skip_valid == 2'b11));
 
 endmodule

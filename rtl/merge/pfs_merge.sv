@@ -29,7 +29,9 @@ module pfs_merge (
 
   // A list key is {distance, row[15:0]}, all ones when the entry is empty.
   localparam int KEY_W = pfs_pkg::DIST_W + pfs_pkg::GLOBAL_ROW_W;
-  localparam int COLLECTORS = 2;
+  // Each lane can send candidates of a different query, so we keep a batch open for each of four
+  // queries. Fewer collectors block lanes behind a list swap.
+  localparam int COLLECTORS = 4;
   localparam int INDEX_W = $clog2(COLLECTORS);
 
   logic end_valid;
