@@ -2,7 +2,10 @@
   "top": "pfs_lane",
   "files": [
     "rtl/pfs_pkg.sv",
-    "rtl/common/*.sv",
+    "rtl/common/pfs_clock_gate.sv",
+    "rtl/common/pfs_sram_256x128.sv",
+    "rtl/common/pfs_sram_256x64.sv",
+    "rtl/common/pfs_sram_256x32.sv",
     "rtl/lane/*.sv",
     "rtl/pfs_lane.sv"
   ],
@@ -22,6 +25,9 @@
   "bench": {
     "top": "pfs_tb",
     "files": [
+      "rtl/common/pfs_sync.sv",
+      "rtl/common/pfs_reset_sync.sv",
+      "rtl/common/pfs_sram_64x256.sv",
       "rtl/merge/*.sv",
       "rtl/top/*.sv",
       "rtl/pfs_engine.sv",

@@ -166,7 +166,7 @@ All other bits are ignored. Row *r* of the scan range passes when ``first <= r <
 Outstanding queries
 ~~~~~~~~~~~~~~~~~~~
 
-A query is outstanding from the transfer of its descriptor to the transfer of its result list's ``m_res_tlast``. The host keeps at most 8 queries outstanding and gives each outstanding query its own id. A descriptor whose id is still outstanding is a protocol error: the engine drops the descriptor, the two vector beats after it and the query's attribute beats, and counts one in ``ERR_QUERY``. The attribute beats of a dropped query are recognized by their place in descriptor order, so they are dropped even though they carry a live query's id. The engine holds the descriptor and vector of every outstanding query, so ``s_vec_tready`` never waits on query progress and a query packet never blocks the returns behind it. A new query with an id becomes legal in the cycle after the ``m_res_tlast`` transfer of the earlier query with that id.
+A query is outstanding from the transfer of its descriptor to the transfer of its result list's ``m_res_tlast``. The host keeps at most 8 queries outstanding and gives each outstanding query its own id. A descriptor whose id is still outstanding is a protocol error: the engine drops the descriptor, the two vector beats after it and the query's attribute beats, and counts one in ``ERR_QUERY``. The attribute beats of a dropped query are recognized by their place in descriptor order, so they are dropped even though they carry a live query's id. The engine holds the descriptor and vector of every outstanding query, so ``s_vec_tready`` never waits on query progress and a query packet never blocks the returns behind it. The one exception is a protocol error: once 15 dropped queries of one id are waiting for their attribute beats, a further duplicate of that id holds ``s_vec_tready`` low until attribute beats arrive. A new query with an id becomes legal in the cycle after the ``m_res_tlast`` transfer of the earlier query with that id.
 
 ``s_vec_tready`` is driven from a register and depends only on the engine's own buffers. It drops when the input buffer is full. The input buffer drains returns at one beat per cycle unless the target lane's landing buffer is full, and drains query beats into the query buffer at one beat every two cycles.
 
@@ -268,9 +268,9 @@ Writes to read-only registers are ignored and answered with opcode 2. Counters a
 Resets
 ------
 
-While ``rst_n`` is asserted, and until its synchronizer releases it, ``s_vec_tready`` and ``s_attr_ready`` are low and ``m_gather_valid`` and ``m_res_tvalid`` are low. The readies fall no later than the clock edge at which the logic behind them enters reset, so a beat is either taken before the reset or not at all, and they rise no earlier than the first edge after that logic has left reset. Each reset takes effect on the third rising edge of its own clock after the pin falls and ends on the third rising edge after the pin rises. Every query, slot, candidate, list and core counter is cleared, and the gather credit counter is loaded from ``GATHER_DEPTH`` when the reset releases. The ring goes on forwarding and executing packets, and answers core registers with opcode 3. In the first cycle after release the ready outputs may be high and a transfer in that cycle is taken normally.
+While ``rst_n`` is asserted, and until its synchronizer releases it, ``s_vec_tready`` and ``s_attr_ready`` are low and ``m_gather_valid`` and ``m_res_tvalid`` are low. Counting the first rising edge of its own clock that samples the pin low as edge 1, a reset clears the logic at edge 4 and holds it there while the pin stays low. Counting the first edge that samples the pin high as edge 1, the logic runs normally from edge 4. The readies and valids are low at every edge at which the logic is in reset, so a beat is either taken before the reset, and then discarded by it, or not at all. The first transfer after a reset can happen at edge 4 after release. Every query, slot, candidate, list and core counter is cleared, and the gather credit counter is loaded from ``GATHER_DEPTH`` when the reset releases. The ring goes on forwarding and executing packets, and answers core registers with opcode 3. In the first cycle after release the ready outputs may be high and a transfer in that cycle is taken normally.
 
-While ``ring_rst_n`` is asserted, ``ring_out_valid`` is low, packets are neither forwarded nor executed, and the ring registers return to their reset values. The core runs on with the gather depth it loaded at its own last reset release. At power-up, ``ring_rst_n`` must be asserted for at least 4 ring cycles before ``rst_n`` is released, so that the core loads the reset value of ``GATHER_DEPTH`` and not an unknown one. A packet whose bytes straddle the release of ``ring_rst_n`` is dropped whole. The first packet that starts after release is handled normally.
+While ``ring_rst_n`` is asserted, ``ring_out_valid`` is low, packets are neither forwarded nor executed, and the ring registers return to their reset values. The core runs on with the gather depth it loaded at its own last reset release. At power-up, ``ring_rst_n`` must be asserted for at least 5 ring cycles before ``rst_n`` is released, so that the core loads the reset value of ``GATHER_DEPTH`` and not an unknown one. Each assertion of ``rst_n`` must last at least 4 core cycles, so that the lanes, which enter and leave reset two cycles after the top, see it too. A packet whose bytes straddle the release of ``ring_rst_n`` is dropped whole. The first packet that starts after release is handled normally.
 
 Cases where requests meet
 -------------------------
@@ -326,7 +326,7 @@ Every lane port is on the lane's south edge and is registered inside the lane. E
    * - ``dist_land_free``
      - out
      - 1
-     - a landing buffer entry (depth ``LANDING_DEPTH``) was freed, for return beats
+     - a landing buffer entry (depth ``LANDING_DEPTH``) is free for a return beat; the lane may send it up to 4 cycles before the entry empties, as long as no beat sent against it can arrive earlier
    * - ``dist_query_free``
      - out
      - 1

@@ -406,7 +406,7 @@ module pfs_tb;
 
   // Clock and reset state
   longint cycle;
-  logic [2:0] core_history;
+  logic [3:0] core_history;
   logic core_reset_request;
   bit core_checking;
   longint release_cycle;
@@ -972,8 +972,8 @@ module pfs_tb;
     logic res_valid_now;
 
     cycle++;
-    core_history = {core_history[1:0], rst_n};
-    if (core_history[2] == 1'b0)
+    core_history = {core_history[2:0], rst_n};
+    if (core_history[3] == 1'b0)
       core_checking = 1'b1;
 
     // Transfers at this edge
@@ -997,7 +997,7 @@ module pfs_tb;
     // Reset of the west side and of the core
     if (core_history[0] == 1'b0 && core_history[1] == 1'b1)
       flush_west();
-    if (core_history[2] == 1'b0)
+    if (core_history[3] == 1'b0)
       clear_core();
     if (core_history[1:0] == 2'b01)
       release_cycle = cycle;
@@ -1005,18 +1005,18 @@ module pfs_tb;
     // Outputs for the coming edge
     res_valid_now = m_res_tvalid;
     if (core_checking) begin
-      // Readies must already be low at the edge where the reset takes effect, the valids one edge later
-      if (core_history[2:1] != 2'b11 && (s_vec_tready || s_attr_ready))
+      // Readies and valids must be low from the edge where the reset clears the logic
+      if (core_history[2] == 1'b0 && (s_vec_tready || s_attr_ready))
         fail($sformatf("core reset in effect, but s_vec_tready %0d s_attr_ready %0d", s_vec_tready, s_attr_ready));
       if (core_history[2] == 1'b0 && (m_gather_valid || m_res_tvalid))
         fail($sformatf("core reset in effect, but m_gather_valid %0d m_res_tvalid %0d", m_gather_valid, m_res_tvalid));
-      if (core_history == 3'b111 && res_valid_seen && !m_res_tready &&
+      if (core_history == 4'b1111 && res_valid_seen && !m_res_tready &&
           (!m_res_tvalid || m_res_tdata != res_data_seen || m_res_tuser != res_user_seen ||
            m_res_tlast != res_last_seen))
         fail("result entry changed while m_res_tready was low");
-      if (core_history == 3'b111 && res_valid_now && busy == 8'd0)
+      if (core_history == 4'b1111 && res_valid_now && busy == 8'd0)
         fail($sformatf("m_res_tvalid high with no query outstanding (data %h)", m_res_tdata));
-      if (core_history == 3'b111 && res_valid_now && list_qid < 0 && busy != 8'd0) begin
+      if (core_history == 4'b1111 && res_valid_now && list_qid < 0 && busy != 8'd0) begin
         if (outstanding[m_res_tuser] == null)
           fail($sformatf("list offered for id %0d, which is not outstanding", m_res_tuser));
         else if (outstanding[m_res_tuser].waiting.num() != 0 || outstanding[m_res_tuser].returns_due != 0)
@@ -1876,7 +1876,7 @@ module pfs_tb;
     scan_in = '0;
 
     cycle = 0;
-    core_history = 3'b111;
+    core_history = 4'b1111;
     core_checking = 1'b0;
     release_cycle = 0;
     first_ready_cycle = 0;

@@ -72,6 +72,7 @@ module pfs_lane_tile_buffer
   logic [1:0] written [2 * LANDING_DEPTH];
   logic [511:0] entry_data [LANDING_DEPTH];
   logic pop;
+  logic credit;
 
   for (genvar e = 0; e < LANDING_DEPTH; e++) begin : g_entry
     logic entry_clk;
@@ -107,7 +108,7 @@ module pfs_lane_tile_buffer
         read_ptr <= read_ptr + 1'b1;
       end
       count <= count + COUNT_W'(land_valid) - COUNT_W'(pop);
-      dist_land_free <= pop;
+      dist_land_free <= credit;
     end
   end
 
@@ -328,6 +329,86 @@ module pfs_lane_tile_buffer
   assign direct_beat = entry_data[direct_entry];
   assign direct_data = direct_beat[128 * direct_word +: 128];
 
+  // Early landing credits
+  // A credit goes back before its entry pops when the pop is certain to come first. A credit decided
+  // in cycle X passes dist_land_free, the top's pulse register, its credit counter, the spine register
+  // and our input register, so a beat sent against it reaches land_valid in cycle X + CREDIT_LOOP at
+  // the earliest. The entry must pop by cycle X + POP_LIMIT, and count then stays below LANDING_DEPTH
+  // at every land_valid.
+  // We bound the pop cycle of each entry from the head. A bank is read at most every other cycle and
+  // otherwise writes its oldest pending word, so S pending words of a bank are written within 2S
+  // cycles. A beat read from the FIFO takes one item per cycle. An untouched entry can still become
+  // part of a whole slot read at an unknown time, so it and every entry behind it wait.
+  localparam int CREDIT_LOOP = 5;
+  localparam int POP_LIMIT = CREDIT_LOOP - 1;
+  localparam int AHEAD_W = $clog2(POP_LIMIT + 2);
+  localparam int BOUND_W = $clog2(4 * (POP_LIMIT + 1) + ITEMS + POP_LIMIT + 1);
+
+  // Entries credited but not yet popped
+  logic [AHEAD_W-1:0] ahead;
+  logic [POP_LIMIT:0] early_safe;
+  logic head_credit;
+  logic early;
+
+  always_comb begin
+    logic [BOUND_W-1:0] words [2];
+    logic [BOUND_W-1:0] own;
+    logic [BOUND_W-1:0] bound;
+    logic blocked;
+
+    words[0] = '0;
+    words[1] = '0;
+    bound = '0;
+    blocked = 1'b0;
+    for (int j = 0; j <= POP_LIMIT; j++) begin
+      logic [PTR_W-1:0] e;
+
+      e = read_ptr + PTR_W'(j);
+      for (int b = 0; b < 2; b++) begin
+        if (pending[b][e]) begin
+          words[b] = words[b] + BOUND_W'(2'd2 - written[{1'(b), e}]);
+        end
+      end
+
+      if (entry_drop[e] || (entry_direct[e] && entry_read[e])) begin
+        own = '0;
+      end else if (entry_direct[e]) begin
+        own = BOUND_W'(e == read_entry ? ITEMS : ITEMS / 2) - BOUND_W'(read_item);
+      end else begin
+        own = 2 * (words[0] > words[1] ? words[0] : words[1]);
+      end
+
+      blocked = blocked || !entry_valid[e] || untouched[e];
+      if (j > 0 && bound + 1'b1 > own) begin
+        bound = bound + 1'b1;
+      end else begin
+        bound = own;
+      end
+      early_safe[j] = !blocked && bound <= BOUND_W'(POP_LIMIT);
+    end
+  end
+
+  // Credit choice, the popping head first
+  always_comb begin
+    early = 1'b0;
+    for (int j = 0; j <= POP_LIMIT; j++) begin
+      if (ahead == AHEAD_W'(j)) begin
+        early = early_safe[j] && !head_credit;
+      end
+    end
+  end
+
+  assign head_credit = pop && ahead == '0;
+  assign credit = head_credit || early;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ahead <= '0;
+    end else begin
+      ahead <= ahead + AHEAD_W'(early) - AHEAD_W'(pop && ahead != '0);
+    end
+  end
+
   // Entry updates
   logic [LANDING_DEPTH-1:0] touched_now;
 
@@ -437,6 +518,31 @@ module pfs_lane_tile_buffer
 
   // The top sends a return beat only against a landing credit
   assert property (@(posedge clk) disable iff (!rst_n) !(land_valid && count == COUNT_W'(LANDING_DEPTH)));
+
+  // Every early credit is followed by its pop within POP_LIMIT cycles
+  logic [LANDING_DEPTH-1:0] early_entry;
+  logic [LANDING_DEPTH-1:0][AHEAD_W-1:0] cycles_left;
+
+  for (genvar e = 0; e < LANDING_DEPTH; e++) begin : g_deadline
+    logic popped;
+
+    assign popped = pop && read_ptr == PTR_W'(e);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        early_entry[e] <= 1'b0;
+      end else if (early && read_ptr + PTR_W'(ahead) == PTR_W'(e)) begin
+        early_entry[e] <= 1'b1;
+        cycles_left[e] <= AHEAD_W'(POP_LIMIT - 1);
+      end else if (popped) begin
+        early_entry[e] <= 1'b0;
+      end else if (early_entry[e]) begin
+        cycles_left[e] <= cycles_left[e] - 1'b1;
+      end
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n) !(early_entry[e] && cycles_left[e] == '0 && !popped));
+  end
 
   // Every queued slot is a distinct landed slot
   assert property (@(posedge clk) disable iff (!rst_n) ready_count + (SLOT_W + 1)'(touch_push) + (SLOT_W + 1)'(arrival_push) <= (SLOT_W + 1)'(NUM_SLOTS));

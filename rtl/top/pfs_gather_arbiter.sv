@@ -1,0 +1,157 @@
+// Gather request path from the lanes to the west gather port.
+// Each lane's requests wait in their own small buffer, and a round-robin arbiter in the middle of the
+// spine takes one per cycle while the fabric has a credit. The winner then runs west through one more
+// register to the port register.
+module pfs_gather_arbiter
+  import pfs_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic early_rst_n,
+  input  logic scan_en,
+
+  input  logic [NUM_LANES-1:0] gather_valid,
+  input  logic [NUM_LANES-1:0][SLOT_W-1:0] gather_slot,
+  input  logic [NUM_LANES-1:0][ROW_W-1:0] gather_row,
+  output logic [NUM_LANES-1:0] gather_free,
+
+  input  logic [8:0] credit_start,
+
+  output logic [39:0] m_gather_data,
+  output logic m_gather_valid,
+  input  logic m_gather_credit
+);
+
+  localparam int REQUEST_W = SLOT_W + ROW_W;
+
+  logic [NUM_LANES-1:0] head_valid;
+  logic [REQUEST_W-1:0] head_data [NUM_LANES];
+  logic [NUM_LANES-1:0] grant;
+
+  // Request buffers
+  for (genvar n = 0; n < NUM_LANES; n++) begin : g_buffer
+    pfs_credit_fifo #(
+      .WIDTH(REQUEST_W),
+      .DEPTH(GATHER_DEPTH)
+    ) u_fifo (
+      .clk(clk),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .in_valid(gather_valid[n]),
+      .in_data({gather_slot[n], gather_row[n]}),
+      .head_valid(head_valid[n]),
+      .head_data(head_data[n]),
+      .pop(grant[n]),
+      .free(gather_free[n])
+    );
+  end
+
+  // Fabric credits
+  logic credit_port_q;
+  logic credit_spine_q;
+  logic [8:0] credit_q;
+  logic credit_available;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_port_q <= 1'b0;
+      credit_spine_q <= 1'b0;
+    end else begin
+      credit_port_q <= m_gather_credit;
+      credit_spine_q <= credit_port_q;
+    end
+  end
+
+  assign credit_available = (credit_q != 9'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_q <= credit_start;
+    end else begin
+      credit_q <= credit_q - 9'(grant != '0) + 9'(credit_spine_q);
+    end
+  end
+
+  // Round-robin arbiter
+  logic [LANE_W-1:0] round_robin_q;
+  logic [LANE_W-1:0] winner;
+  logic winner_valid;
+
+  always_comb begin
+    winner = round_robin_q;
+    winner_valid = 1'b0;
+    for (int step = NUM_LANES - 1; step >= 0; step--) begin
+      if (head_valid[round_robin_q + LANE_W'(step)]) begin
+        winner = round_robin_q + LANE_W'(step);
+        winner_valid = 1'b1;
+      end
+    end
+  end
+
+  for (genvar n = 0; n < NUM_LANES; n++) begin : g_grant
+    assign grant[n] = winner_valid && credit_available && (winner == LANE_W'(n));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      round_robin_q <= '0;
+    end else if (grant != '0) begin
+      round_robin_q <= winner + LANE_W'(1);
+    end
+  end
+
+  // Arbiter register in the spine
+  logic arbiter_clk;
+  logic arbiter_valid_q;
+  logic [39:0] arbiter_data_q;
+
+  pfs_clock_gate u_arbiter_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(grant != '0),
+    .scan_en(scan_en),
+    .gated_clk(arbiter_clk)
+  );
+
+  always_ff @(posedge arbiter_clk) begin
+    arbiter_data_q <= {winner, head_data[winner]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arbiter_valid_q <= 1'b0;
+    end else begin
+      arbiter_valid_q <= (grant != '0);
+    end
+  end
+
+  // Port register in the west column
+  logic port_clk;
+  logic port_valid_q;
+  logic [39:0] port_data_q;
+
+  pfs_clock_gate u_port_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(arbiter_valid_q),
+    .scan_en(scan_en),
+    .gated_clk(port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_data_q <= arbiter_data_q;
+  end
+
+  // The port valid drops with the early reset, so no request leaves on the edge that resets the arbiter.
+  always_ff @(posedge clk) begin
+    if (!early_rst_n) begin
+      port_valid_q <= 1'b0;
+    end else begin
+      port_valid_q <= arbiter_valid_q;
+    end
+  end
+
+  assign m_gather_valid = port_valid_q;
+  assign m_gather_data = port_data_q;
+
+endmodule
