@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started, by working concrete cases through it. Findings R1 to R12 came from that review, and S1 to S4 from a second reading of the plan. S5 and S6 came from the reference model and the specification's derivations. Every fix except the open one is in the specification and the Interface document. Bench runs are named by their ``+test`` argument.
+The plan was reviewed against the requirements before design work started, by working concrete cases through it. Findings R1 to R12 came from that review, and S1 to S4 from a second reading of the plan. S5 and S6 came from the reference model and the specification's derivations, and S7 to S9 from the unit benches and the top-level bench. Every fix except the open one is in the specification and the Interface document. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +35,7 @@ The plan was reviewed against the requirements before design work started, by wo
    * - R5
      - The words take 128 / ``DSQ_LANES`` cycles, so 8 lanes give 27 cycles against the 20 allowed.
      - serious
-     - ``DSQ_LANES`` is fixed at 16 by the latency target, and the 8 to 16 range scales the rate only. The specification keeps the per-stage table, which sums to 19 in the RTL.
+     - ``DSQ_LANES`` is fixed at 16 by the latency target, and the 8 to 16 range scales the rate only. The specification keeps the per-stage table, which sums to exactly 20 in the RTL.
      - RTL assertion in the lane, ``+test=isolated``
    * - R6
      - At full rate a vector landing behind others waits 8 cycles for each one ahead and can exceed 20.
@@ -85,20 +85,35 @@ The plan was reviewed against the requirements before design work started, by wo
    * - S3
      - Folding through the single-port heaps gives about 0.125 candidates per cycle, against about 0.3 for back-to-back queries of 256 survivors and 0.5 for steadily falling distances.
      - serious
-     - The lists being merged are held in two resident slots in registers, one chunk per merger pass, and whole lists are swapped through the heaps.
+     - Fixed by resident lists. Two list slots of chunk registers, sorted batches built by insertion in four collectors, and two fold contexts that start a merger pass every cycle (0.68 and 0.80 candidates per cycle in the unit bench). The bench still measures back_to_back at 2.34 and falling at 3.57 cycles per distance, both above 2.0. The falling run uses lanes 0 and 1 only, so it cannot go below 4.0 in its window, and its 3.57 includes the filling of the list slot.
      - ``+test=back_to_back``, ``+test=falling``
    * - S4
      - Returns bunched on one lane fill its landing FIFO and stall the return stream for every lane, and at full rate no bank cycle is spare.
      - serious
-     - Landing writes take both banks while the FIFO holds two or more beats, so a backlog waits in the tile buffer.
+     - Open together with S5. Landing writes take both banks only at 6 beats, so a backlog waits in the tile buffer, and bunching is measured at 2.28 (runs of 3) and 2.94 (runs of 8) cycles per distance. The remaining stalls are on landing credits while returns bunch on one lane.
      - ``+test=bunched``, ``+test=workload``
    * - S5
-     - With random return order at 16 difference-square lanes, almost every return puts two beats into the 4-beat landing FIFO, and the writes take a quarter of the reader's cycles. The model gives 2.68 cycles per distance against 2.0, and 3.15 for runs of three returns per lane.
+     - With random return order at 16 difference-square lanes, almost every return puts two beats into the 4-beat landing FIFO, and the writes take a quarter of the reader's cycles. The bench measured 2.695 cycles per distance against 2.0.
      - serious
-     - Open. The model reaches 2.01 (2.03 for runs of three) with a landing FIFO of 8 beats, writes taking both banks only at 6 beats, each bank writing the oldest beat with a word for it, and a slot still whole in the FIFO read straight from it. That changes ``LANDING_DEPTH`` and the lane's tile buffer.
+     - Open. A landing FIFO of 8 beats, writes taking both banks only at 6 beats, each bank writing the oldest beat with a word for it, and a slot still whole in the FIFO read straight from it gave 2.067. Landing credits returned up to 4 cycles early gave 2.016. A landing FIFO of 16 measured 2.001 but costs 4,096 flip-flops per lane.
      - ``+test=workload`` (cycles per distance), ``+test=bunched``, the model's rates
    * - S6
      - A ring write to ``GATHER_DEPTH`` within one ring cycle of the core reset release can be sampled with some bits old and some new, giving a credit count above the fabric's depth.
      - minor
      - None in the design, since the register is static in use. The specification forbids the write in that window.
      - not tested
+   * - S7
+     - Three queries that insert heavily at once force a list swap through the heaps for almost every batch, about 64 cycles each, and the merge unit drops to 0.21 to 0.25 candidates per cycle.
+     - minor
+     - None. It needs lanes working on three queries with most distances passing, which happens only while lists fill or in steadily falling data. The specification states the rate.
+     - merge unit bench, ``+test=back_to_back``
+   * - S8
+     - If ``rst_n`` is released while ``ring_rst_n`` has not yet reset the ring registers, the core loads an unknown ``GATHER_DEPTH`` as its gather credits.
+     - serious
+     - The Interface document requires ``ring_rst_n`` to be asserted for at least 5 ring cycles before ``rst_n`` is released at power-up.
+     - ``+test=core_reset``, ``+test=ring_reset`` and the four-state reset simulation follow that order
+   * - S9
+     - The lanes enter and leave reset two cycles after the top, so a ``rst_n`` pulse shorter than that clears the top but not the lanes.
+     - serious
+     - The Interface document requires every assertion of ``rst_n`` to last at least 4 core cycles.
+     - ``+test=core_reset``

@@ -11,4 +11,8 @@ PFS scan engine documents
    * - Specification
      - units, rates, latency, clocks, resets, floorplan, power and test
    * - Design review
-     - findings against the plan, their fixes and the runs that cover them
+     - findings against the plan and the later design, their fixes and the runs that cover them
+   * - Verification
+     - the testbench, its runs, the figures they measure and the findings they cover
+   * - Integration notes
+     - clocks, reset sequencing, port budgets, test modes, power and hand-off for the chip integrator

@@ -10,7 +10,7 @@ Data flow
 
 A query arrives on the vector stream as a descriptor beat and two vector beats. The top writes all three into the query buffer, which has room for all eight queries that the host may keep outstanding, so a query packet is never refused and never blocks the gather returns queued behind it. The top then delivers the query to every lane in descriptor order over the distribution bus. Each lane holds two query registers and returns a ``dist_query_free`` credit when it frees one, and the top sends a query only against that credit.
 
-Attribute beats carry 8 rows each and go to the lane that owns their rows. The lane's predicate unit tests every row against the scan range and the enabled range-and-mask tests, and writes one 64-bit pass word per 8 beats into its selection bitmap. Every word of the lane's part of the range is written, so no bit of an earlier query survives. A lane whose rows miss the range ends the query as soon as it holds both vector halves.
+Attribute beats carry 8 rows each and go to the lane that owns their rows. The lane's predicate unit tests every row against the scan range and the enabled range-and-mask tests, and writes one 64-bit pass word per 8 beats into its selection bitmap. Every word of the lane's part of the range is written, so no bit of an earlier query survives. A lane whose rows miss the range takes no query register for it and ends the query as soon as both vector halves have arrived.
 
 The compactor reads the bitmap, turns set bits into 32-bit row IDs in ascending order and fills one half of the ping-pong ID list while the gather issuer drains the other half. The issuer allocates one of 64 tile-buffer slots for each ID and sends a gather request, tagged with lane and slot. The gather arbiter in the middle of the spine takes the lanes round robin and passes the winner west to the credited gather port.
 
@@ -42,7 +42,7 @@ Units
      - allocator of 64 slots, request register
    * - lane
      - tile buffer
-     - landing FIFO (``LANDING_DEPTH`` beats), two ``fakeram_256x128`` banks, ready-slot queue
+     - landing FIFO of ``LANDING_DEPTH`` = 8 beats with reads straight from it and early credits, two ``fakeram_256x128`` banks, ready-slot queue
    * - lane
      - distance
      - two query registers of 1,024 bits, ``DSQ_LANES`` difference-square lanes, adder tree, accumulator
@@ -51,19 +51,19 @@ Units
      - 8 threshold entries of 24 bits, compare, candidate FIFO of 16
    * - top
      - ingress
-     - west input registers, input buffer, packet decode, query id check
+     - west input buffers of 2 beats with registered readies, packet decode, query id check, attribute steering
    * - top
      - query buffer
      - one ``fakeram7_64x256`` holding 8 queries of 6 rows
    * - top
      - distribution
-     - 512-bit bus with a register under each lane, per-lane landing, query and attribute credits
+     - 512-bit bus into one shared spine register with a valid per lane, per-lane landing, query and attribute credits, registered credit and end pulses
    * - top
      - gather arbiter
      - per-lane request buffers, round-robin arbiter, fabric credit counter
    * - top
      - merge
-     - candidate buffers, batch collector, 8-input bitonic sorter, 16-input bitonic merger, two resident list slots, two ``fakeram_256x64`` heaps, threshold register
+     - candidate buffers, lane arbiter, four sorted batch collectors, 16-input bitonic merger with two fold contexts, two resident list slots, two ``fakeram_256x64`` heaps, result reader, threshold register
    * - top
      - result
      - east output register
@@ -83,21 +83,20 @@ The attribute stream carries one beat of 8 rows per cycle, and a lane's predicat
 
 The return stream carries one 512-bit beat per cycle, half a vector, so the engine can compute at most one distance every two cycles. A lane with 16 difference-square lanes reads one 128-bit word (16 dimensions) per cycle and needs 8 cycles per distance, so four lanes match the return stream exactly. In general a lane needs 128 / ``DSQ_LANES`` cycles per distance and the engine needs 32 / ``DSQ_LANES`` cycles per distance, which gives 4 cycles at 8 lanes. The bench reports cycles per distance scaled by ``DSQ_LANES`` / 16, and the specification's target for that figure is 2.0.
 
-The distance rate holds only while every lane has landed vectors to work on, that is, while survivors are spread over all four lanes' row ranges. A single query feeds its attribute beats to one lane after another, so the lanes overlap their distance work across consecutive queries, and each lane holds two of them for that reason. The rate also depends on the tile buffer and the merge unit keeping up, and both run with no margin at 16 difference-square lanes.
+The distance rate holds only while every lane has landed vectors to work on, that is, while survivors are spread over all four lanes' row ranges. A single query feeds its attribute beats to one lane after another, so the lanes overlap their distance work across consecutive queries, and each lane holds two of them for that reason. The rate also depends on the tile buffer and the merge unit keeping up, and the tile buffer runs with almost no margin at 16 difference-square lanes.
 
 Tile-buffer schedule
 ~~~~~~~~~~~~~~~~~~~~
 
-Each slot holds 8 words of 128 bits. Word *w* of slot *s* lies in bank *w*\[0\] at row {*s*, *w*\[2:1\]}, so each 512-bit beat puts two words into each bank, and reads of words 0 to 7 in order alternate between the banks. Both banks are single ported. A vector needs 8 word writes and 8 word reads, so at the full rate both banks are busy in every cycle. The bank schedule follows these rules:
+Each slot holds 8 words of 128 bits. Word *w* of slot *s* lies in bank *w*\[0\] at row {*s*, *w*\[2:1\]}, so each 512-bit beat puts two words into each bank, and reads of words 0 to 7 in order alternate between the banks. Both banks are single ported. A vector needs 8 word writes and 8 word reads, so at the full rate both banks are busy in almost every cycle. The landing FIFO holds ``LANDING_DEPTH`` = 8 beats, and the schedule follows these rules:
 
-1. A slot becomes ready for reading once its second beat is in the landing FIFO. No word is read before the cycle after it was written.
-2. While the landing FIFO holds fewer than two beats, the reader takes the bank of its next word and the landing write uses the other bank.
-3. While the landing FIFO holds two or more beats, the writes take both banks and the reader waits. A lane that falls behind then loses its own read cycles, and its backlog waits in the tile buffer rather than in the landing FIFO, whose filling would stall the shared return stream.
-4. Both banks write the beat at the head of the FIFO, two words each. A beat leaves the FIFO, and its ``dist_land_free`` pulse is sent, when all four of its words are written.
+1. A slot joins the ready queue when its second beat lands. A word is read only after it has been written, in a later cycle.
+2. Each bank writes, on its own, the oldest beat in the FIFO that still has a word for it, in every cycle that the reader leaves the bank free.
+3. While the FIFO holds 6 beats or more, the writes take both banks and bank reads wait. Below that the reader takes the bank of its next word.
+4. A slot whose two beats are still untouched and adjacent in the FIFO is read straight from the FIFO, one word per cycle, and its beats are never written. The reader takes such a slot ahead of the ready queue.
+5. Beats leave the FIFO in order, one per cycle. A landing credit (``dist_land_free``) may be sent up to 4 cycles before its entry leaves, when the lane can bound the leaving cycle from the words still to be written or read, because a beat sent against the credit needs 5 cycles to land (lane output register, the top's pulse register, its counter, the spine register and the lane input register).
 
-The reader loads a slot from the ready queue in the cycle before its first read, or in the cycle of the previous slot's last read. Rule 1 then follows from the others, because a slot's first beat has left the FIFO before its reads can start, and the words of its second beat are written while its first four words are read. The model checks it in every cycle.
-
-The table shows lane 0 receiving two returns back to back (slots 5 and 9) and then a return for slot 12 whose two beats are six cycles apart. Each row shows the beat in the lane input register and the FIFO contents at the start of the cycle, with a FIFO entry written as slot.beat.
+The reader loads a slot in the cycle before its first read, or in the cycle of the previous slot's last read, so slots are read back to back. The table shows lane 0 receiving three returns back to back (slots 5, 9 and 14) and then a return for slot 12 whose beats are six cycles apart. Each row gives the beat in the lane input register and the FIFO at the start of the cycle, with an entry written as slot.beat. The RTL gives the same bank operations and credits for this sequence.
 
 .. list-table::
    :header-rows: 1
@@ -107,8 +106,12 @@ The table shows lane 0 receiving two returns back to back (slots 5 and 9) and th
      - landing FIFO
      - bank 0
      - bank 1
+     - read from the FIFO
+     - credit
    * - 0
      - s5 beat 0
+     -
+     -
      -
      -
      -
@@ -117,168 +120,212 @@ The table shows lane 0 receiving two returns back to back (slots 5 and 9) and th
      - s5.0
      - write s5 w0
      - write s5 w1
+     -
+     -
    * - 2
      - s9 beat 0
      - s5.0 s5.1
      - write s5 w2
      - write s5 w3
+     -
+     - yes
    * - 3
      - s9 beat 1
-     - s5.1 s9.0
-     - write s5 w4
+     - s5.0 s5.1 s9.0
+     - read s5 w0
      - write s5 w5
+     -
+     -
    * - 4
-     -
+     - s14 beat 0
      - s5.1 s9.0 s9.1
-     - write s5 w6
-     - write s5 w7
-   * - 5
-     - s12 beat 0
-     - s9.0 s9.1
-     - write s9 w0
-     - write s9 w1
-   * - 6
+     - write s5 w4
+     - read s5 w1
      -
-     - s9.0 s9.1 s12.0
-     - write s9 w2
-     - write s9 w3
+     - yes
+   * - 5
+     - s14 beat 1
+     - s5.1 s9.0 s9.1 s14.0
+     - read s5 w2
+     - write s5 w7
+     -
+     -
+   * - 6
+     - s12 beat 0
+     - s5.1 s9.0 s9.1 s14.0 s14.1
+     - write s5 w6
+     - read s5 w3
+     -
+     -
    * - 7
      -
-     - s9.1 s12.0
-     - write s9 w4
-     - write s9 w5
+     - s5.1 s9.0 s9.1 s14.0 s14.1 s12.0
+     - write s9 w0
+     - write s9 w1
+     -
+     -
    * - 8
      -
-     - s9.1 s12.0
-     - write s9 w6
-     - write s9 w7
+     - s9.0 s9.1 s14.0 s14.1 s12.0
+     - read s5 w4
+     - write s9 w3
+     -
+     - yes
    * - 9
      -
-     - s12.0
-     - read s5 w0
-     - write s12 w1
+     - s9.0 s9.1 s14.0 s14.1 s12.0
+     - write s9 w2
+     - read s5 w5
+     -
+     -
    * - 10
      -
-     - s12.0
-     - write s12 w0
-     - read s5 w1
+     - s9.0 s9.1 s14.0 s14.1 s12.0
+     - read s5 w6
+     - write s9 w5
+     -
+     -
    * - 11
-     - s12 beat 1
-     - s12.0
-     - read s5 w2
-     - write s12 w3
+     -
+     - s9.1 s14.0 s14.1 s12.0
+     - write s9 w4
+     - read s5 w7
+     -
+     - yes
    * - 12
-     -
-     - s12.0 s12.1
-     - write s12 w2
-     -
+     - s12 beat 1
+     - s9.1 s14.0 s14.1 s12.0
+     - write s9 w6
+     - write s9 w7
+     - s14 w0
+     - yes
    * - 13
      -
-     - s12.1
-     - write s12 w4
-     - read s5 w3
+     - s9.1 s14.0 s14.1 s12.0 s12.1
+     - write s12 w0
+     - write s12 w1
+     - s14 w1
+     -
    * - 14
      -
-     - s12.1
-     - read s5 w4
-     - write s12 w5
+     - s14.0 s14.1 s12.0 s12.1
+     - write s12 w2
+     - write s12 w3
+     - s14 w2
+     -
    * - 15
      -
-     - s12.1
-     - write s12 w6
-     - read s5 w5
+     - s14.0 s14.1 s12.0 s12.1
+     - write s12 w4
+     - write s12 w5
+     - s14 w3
+     -
    * - 16
      -
-     - s12.1
-     - read s5 w6
+     - s14.0 s14.1 s12.0 s12.1
+     - write s12 w6
      - write s12 w7
+     - s14 w4
+     - yes
    * - 17
      -
+     - s14.1 s12.0 s12.1
      -
      -
-     - read s5 w7
+     - s14 w5
+     - yes
+   * - 18
+     -
+     - s14.1 s12.0 s12.1
+     -
+     -
+     - s14 w6
+     - yes
+   * - 19
+     -
+     - s14.1 s12.0 s12.1
+     -
+     -
+     - s14 w7
+     -
+   * - 20
+     -
+     - s14.1 s12.0 s12.1
+     - read s9 w0
+     -
+     -
+     -
 
-Slot 5 is ready in cycle 2 but waits until cycle 9, because the FIFO holds two or more beats until slot 9 is written. In cycle 12 the second beat of slot 12 arrives and the read of slot 5 waits one more cycle, while bank 1 stays idle because the head beat has no word left for it. Slot 9 is then read in cycles 18 to 25 and slot 12 in cycles 26 to 33. The gap inside the return of slot 12 costs nothing here. Had slot 12 been ready first, its reads would still have waited for its second beat (rule 1), so a gap of any length between a return's beats never mixes two vectors.
+Slot 5 is read from the banks from cycle 3, as soon as its words are written. In cycle 7 the FIFO holds 6 beats, so both banks write slot 9 and the read of slot 5 waits one cycle. Slot 14 is still whole when slot 5 finishes, so it is read from the FIFO in cycles 12 to 19 while the banks write slots 9 and 12, and slot 9 follows in cycles 20 to 27 and slot 12 in cycles 28 to 35. The gap inside the return of slot 12 costs nothing, and because a read waits for its word (rule 1), a gap of any length between a return's beats never mixes two vectors.
 
-A lone vector is read in the 2nd to the 9th cycle after its second beat is in the lane input register. When its beats arrive back to back, the cycle in between goes to the remaining words of the first beat, since the FIFO then holds both beats. When the first beat came earlier, the reader uses that cycle to load the slot.
+A lone vector is read in the 2nd to the 9th cycle after its second beat is in the lane input register, whether or not its beats came together. Its first beat is already being written when the second one lands, so it is read from the banks.
 
 Return order and the landing FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The landing FIFO holds ``LANDING_DEPTH`` = 4 beats, and a landing credit takes 5 cycles to go round (three out to the FIFO and two back to the top's counter), on top of the time a beat spends in the FIFO. The reference model runs the four lanes, the input buffer, the arbiter and a gather fabric of 32 credits with a latency of 16 to 48 cycles, and gives the cycles per distance below, with every lane backlogged. Returns bunched by *n* come back in runs of *n* returns for one lane.
+The reference model runs this schedule in the committed top (input buffer of 2 beats with a registered ready, one bus beat per cycle, a 5-cycle landing credit loop) with every lane backlogged and a gather fabric of 32 credits and 16 to 48 cycles of latency. Returns bunched by *n* come back in runs of *n* returns for one lane. The workload run of the bench gives the figures in the last column.
 
 .. list-table::
    :header-rows: 1
 
-   * - return order
-     - ``DSQ_LANES`` 16, as specified
-     - 16, with the changes below
-     - 8, as specified (scaled)
-   * - random
-     - 2.68
+   * - tile buffer
+     - random
+     - bunched by 3
+     - bunched by 8
+     - bench workload
+   * - landing FIFO of 4, both banks at 2 beats, head beat only
+     - 3.11
+     - 2.81
+     - 2.82
+     - 2.695
+   * - landing FIFO of 8, rules 1 to 4
      - 2.01
-     - 2.17
-   * - bunched by 3
-     - 3.15
-     - 2.03
-     - 2.18
-   * - bunched by 8
-     - 3.63
-     - 2.95
-     - 2.17
+     - 2.10
+     - 3.24
+     - 2.067
+   * - the same with early credits (rule 5), as committed
+     - 2.01
+     - 2.02
+     - 2.94
+     - 2.016
+   * - landing FIFO of 16, both banks at 14 beats
+     - 2.00
+     - 2.00
+     - 2.00
+     - 2.001
 
-With the landing FIFO of 4 beats the engine does not reach one distance every two cycles at 16 difference-square lanes. A return's two beats arrive together, so almost every return puts two beats into the FIFO, rule 3 takes the reader's bank for two or three cycles, and the lane loses about a quarter of its read cycles (the model counts 26%). Raising the threshold of rule 3 alone makes the FIFO fill and stall the shared stream instead, and the best threshold (3 beats) still gives 2.42. The second column is the change that the model finds sufficient: a landing FIFO of 8 beats, writes taking both banks only at 6 beats, each bank writing the oldest beat that still has a word for it, and a reader that takes a slot whose two beats are still whole in the FIFO straight from the FIFO, so that such a vector uses no bank cycle. It costs 2,048 more flip-flops per lane and a select of one word out of the FIFO's 32 in front of the difference-square lanes. This change is open (Design review, finding S5). Long runs for one lane are bound by the lane's landing rate of one beat every two cycles, whatever the buffering, so the rate holds only while returns are spread over the lanes.
+The model's first row is for the first tile buffer placed in the committed top, and it is worse than the figure of 2.68 that the earlier model gave for that buffer and than the bench's 2.695. The model does not see the gain of the early credit for random order, which the bench does (2.067 to 2.016). With the committed schedule the remaining loss in the workload comes from stalls on landing credits while returns bunch on one lane. A landing FIFO of 16 removes it (2.001 in the bench), at a cost of 4,096 more flip-flops per lane, so we leave the target open (Design review, finding S5). Long runs for one lane are bound by that lane's landing rate, so the rate holds only while returns are spread over the lanes.
 
 Merge unit
 ~~~~~~~~~~
 
-Every row of a query shares the query's window as the upper half of its row ID, so the merge unit keeps the window once per query and a list entry is the 39-bit key {distance, row ID\[15:0\]}. An empty entry is all ones and sorts last. The merge unit takes candidates from the four candidate buffers and first compares each against the full key of its list's 64th entry. A candidate of a full list whose key is not smaller is dropped, which also removes candidates that a lane passed on a stale threshold.
+Every row of a query shares the query's window as the upper half of its row ID, so the merge unit keeps the window once per query and stores a list entry as the 39-bit key {distance, row ID\[15:0\]}. An empty entry is all ones and sorts last.
 
-Candidates are collected per query into batches of up to 8. A batch closes when it holds 8, or earlier when its query would otherwise leave the merger idle. The 8-input bitonic sorter (6 compare-exchange levels) sorts the batch, padding it with empty entries. The 16-input bitonic merger (4 levels) then folds the sorted batch into the list one chunk of 8 entries at a time. The first pass takes the first chunk whose last entry is greater than the batch's smallest key. Each pass merges the carry (the batch at first) with the chunk, keeps the lower 8 in the chunk and carries the upper 8 on, and the fold stops when the carry is all empty or after chunk 7. For example, a batch whose smallest key falls between entries 20 and 21 of a full list starts at chunk 2 and takes 6 passes.
+The unit takes one candidate per cycle from the four candidate buffers, round robin over the lanes. At entry each candidate is compared with the full key of its list's 64th entry, and a candidate of a full list whose key is not smaller is dropped, which also removes candidates that a lane passed on a stale threshold. The others are inserted in order into their query's batch in one of four batch collectors, so a batch is sorted as it fills. A batch closes at 8 keys, or earlier when its query would otherwise leave the merger idle, and closed batches wait in closing order.
 
-Lists being merged are held in registers, in two resident list slots of 64 entries (4,992 flip-flops). The other queries' lists are kept in the two heap SRAMs, with entry *e* of query *q* in heap *e*\[0\] at row {*q*, *e*\[5:1\]}, so a whole list moves in 32 cycles and a swap (store one list and load another) takes 64. A swap evicts a slot with no fold in progress, and the other slot goes on folding meanwhile.
+A list being folded is resident in one of two list slots. Each slot is a ring of eight chunk registers of 8 keys, read at chunk 0. A batch sweeps the whole list, chunk 0 to chunk 7, through the 16-input bitonic merger (4 compare-exchange levels in 2 register stages). Each pass keeps the lower 8 keys as the new chunk and carries the upper 8 on, the merged chunk goes back into the ring, and the carry left after chunk 7 falls off the list. For example, a batch of 8 keys into a full list takes 8 passes, whatever the keys. A pass takes 2 cycles, so two fold contexts take turns and the merger starts a pass in every cycle. Two batches of one query run as a chain, the second context taking the first one's merged chunks, so one query can use the merger fully.
 
-At two compare-exchange levels per cycle a merger pass takes 2 cycles, and the next pass of the same batch needs the whole carry of the one before. The merger therefore serves two batches at once, each reading a chunk every other cycle. A batch may start on a list that another batch is still folding if it trails that batch by two chunks, since every chunk it reads has then been written back. A full list never empties the carry, so a batch whose first pass is chunk *s* takes 8 − *s* passes. This gives the bounds below, in candidates per cycle, beside the model's fold rate with a backlog that never runs dry.
+Lists of other queries wait in the two heap SRAMs, with entry *e* of query *q* in heap *e*\[0\] at row {*q*, *e*\[5:1\]}. When the next batch needs a list that is not resident, the mover stores an idle slot's list and loads the new one, two entries per cycle, which costs about 64 cycles. Finished lists always leave from the heap SRAMs, so a resident list is stored before it is sent. The threshold broadcast carries ``{1'b0, distance}`` of the 64th entry and is sent only when that distance changes.
+
+The fold rate is not modelled for this design. The unit bench measured these rates, which are unit-bench figures with a backlog of candidates and no lanes:
 
 .. list-table::
    :header-rows: 1
 
    * - case
-     - bound
-     - model
+     - candidates per cycle
      - need
-   * - one query, steadily falling distances (every batch starts at chunk 0), one batch at a time
-     - 8 / (8 passes × 2 cycles) = 0.50
-     - 0.50
-     - 0.50
-   * - the same, with the next batch trailing the one ahead
-     - 1.00
-     - 1.00
-     - 0.50
-   * - one random query, batches of 8 (about 7.5 passes), one batch at a time
-     - 0.53
-     - 0.54
-     - 0.50 while the list fills, then 0.07 at 2,048 survivors
-   * - the same, with the next batch trailing the one ahead
-     - 1.00
-     - 1.05
-     - as above
-   * - two interleaved queries (passes of two lists alternate)
-     - 1.00
-     - 1.00 falling, 1.08 random
-     - 0.50
-   * - back-to-back random queries of 256 survivors
-     - 0.53
-     -
-     - 0.31
-   * - the plan's fold through the heap SRAMs (64 entries read and written per batch)
-     - 0.125
-     -
-     - 0.31 to 0.50
+   * - one query
+     - 0.68
+     - 0.5 while a list fills, then the pass fraction times 0.5
+   * - two interleaved queries
+     - 0.80
+     - 0.5
+   * - three queries inserting heavily at once
+     - 0.21 to 0.25
+     - 0.5
 
-A passing candidate of a random query has a uniform rank in the list, so the smallest of 8 lies in chunk 0 with a probability of 1 − (7/8)\ :sup:`8` = 0.66. Fed one distance every two cycles, and with one batch per list at a time, the model keeps 2.00 cycles per distance for a random query of 2,048 survivors (pass fraction 0.14), 2.00 for back-to-back queries of 256 survivors (pass fraction 0.63) and 2.02 for steadily falling distances. Three queries whose candidates interleave force swaps, and three falling queries at once drop to 2.36 cycles per distance. That case needs lanes working on three different queries with every distance a candidate, so we accept it.
-
-The threshold broadcast carries ``{1'b0, distance}`` of the new 64th entry and is registered straight out of the fold that changes it.
+Three queries that all insert at once force a list swap through the heaps for almost every batch, and each swap costs about 64 cycles (Design review, finding S7). In the engine this needs lanes on three different queries with most distances passing, which happens only while lists fill or in steadily falling data.
 
 Latency
 -------
@@ -286,7 +333,7 @@ Latency
 Vector latency
 ~~~~~~~~~~~~~~
 
-The specification's latency runs from the cycle in which a vector's last beat is taken on the west port (cycle 0) to the cycle in which its candidate is taken by the merge unit. It is defined for a vector whose lane has no earlier vector waiting and no other return landing while it is read. Each vector waiting ahead of it in the lane adds 8 cycles, and each beat that lands during its reads while the FIFO holds two or more beats adds up to 2 (as slot 5 shows above). The workload run reports the loaded figure beside this one. The table follows the RTL.
+The specification's latency runs from the cycle in which a vector's last beat is taken on the west port (cycle 0) to the cycle in which the merge unit takes its candidate. It is defined for a vector whose lane has no earlier vector waiting and no other return landing while it is read. Each vector waiting ahead of it in the lane adds 8 cycles. The bench's latency figures run further, to the first result entry, and include the merge and the list output. The table follows the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -294,54 +341,57 @@ The specification's latency runs from the cycle in which a vector's last beat is
    * - stage
      - cycles
      - cycle
-   * - input buffer entry, decoded at the head in the same cycle
+   * - west input buffer entry, decoded at its head
      - 1
      - 1
-   * - spine register under the lane
+   * - shared spine register
      - 1
      - 2
    * - lane input register
      - 1
      - 3
-   * - landing FIFO, remaining words of the first beat
+   * - landing FIFO, slot in the ready queue
      - 1
      - 4
    * - eight words, one read per cycle
      - 8
      - 5 to 12
-   * - SRAM access of the last word, bank data register
+   * - SRAM output of the last word
      - 1
      - 13
-   * - difference magnitude
+   * - bank data register
      - 1
      - 14
-   * - square
+   * - difference magnitude
      - 1
      - 15
-   * - carry-save tree
+   * - square
      - 1
      - 16
-   * - accumulate and compare, into the lane output register when the candidate FIFO is empty
+   * - carry-save tree, accumulate and compare
      - 1
      - 17
    * - lane output register (``cand_valid``)
      - 1
      - 18
-   * - top candidate buffer, taken by the merge unit
+   * - top candidate buffer, lane arbiter
      - 1
      - 19
+   * - registered ready, taken by the merge unit
+     - 1
+     - 20
    * - total
-     - 19
+     - 20
      -
 
-This leaves one cycle of the 20 allowed. The plan counted 18, with reads starting on the first beat, which the rule that reads wait for the second beat forbids (Design review, finding S2), and without the lane's boundary registers. The figure holds only while a candidate that finds the lane's candidate FIFO empty goes straight to the lane output register, and while the merge unit takes a candidate in the cycle it is offered. A stage added at timing closure uses up the spare cycle, and a second one must be paid for elsewhere in this table. With ``DSQ_LANES`` below 16 the eight words take 128 / ``DSQ_LANES`` cycles, so only 16 lanes meet the target. The lane asserts its share of the bound: a slot whose second beat arrives while the reader, the distance unit and the candidate FIFO are idle reaches its compare 14 cycles after that beat is in the lane input register (cycle 17 above), unless another return beat lands in the meantime.
+The total meets the 20-cycle target with no cycle to spare. The lane's own share is 15 cycles, from the second beat in its input register to ``cand_valid``, and the lane asserts it. A stage added at timing closure must be paid for elsewhere in this table, and the merge unit's registered ready is the first candidate, since its arbiter could decide on the buffer heads in the same cycle. With ``DSQ_LANES`` below 16 the eight words take 128 / ``DSQ_LANES`` cycles, so only 16 lanes meet the target.
 
 Threshold latency
 ~~~~~~~~~~~~~~~~~
 
-A heap update reaches every lane's compare in 4 cycles, which is the limit. In cycle 0 the fold writes the new 64th entry. The merge unit's threshold register holds the new value in cycle 1, the spine register in cycle 2 and the lane input register in cycle 3, and the lane's threshold entry is written at the end of cycle 3, so a compare in cycle 4 uses it. A candidate compared against the old value in the meantime is dropped at the merge input.
+A heap update reaches every lane's compare within 4 cycles, which is the target. In cycle 0 the fold writes the chunk that holds the new 64th entry. The fold's threshold register holds the new value in cycle 1, the top's threshold register under the lanes in cycle 2 and the lane input register in cycle 3, and the lane's threshold entry and its compare register are written at the end of cycle 3, so a compare in cycle 4 uses it. A candidate compared against the old value in the meantime is dropped at the merge input.
 
-The lane resets a query id's threshold entry to all ones when that query's descriptor arrives. The last threshold update of an earlier query with the same id always arrives before that descriptor, because the list must first be streamed out and the host must see its ``m_res_tlast`` before it sends the new descriptor, and that takes longer than the 3 cycles of the threshold path.
+The lane resets a query id's threshold entry to all ones when that query's descriptor arrives. The last threshold update of an earlier query with the same id always arrives before that descriptor, because the list must first be streamed out and the host must see its ``m_res_tlast`` before it sends the new descriptor.
 
 Clocks and crossings
 --------------------
@@ -371,7 +421,7 @@ Each lane builds its own clock tree from its south ``clk`` pin. The top's tree f
      - structure
      - constraint
    * - ``rst_n`` into the core
-     - two-stage synchronizer on ``core_clk`` and one more stage, the port readies and valids taken from the second
+     - three-stage synchronizer on ``core_clk``, the port readies and valids cleared from the second stage and the logic from the third
      - ``set_max_delay`` 943 ps to the first stage, no hold check
    * - ``ring_rst_n`` into the ring
      - the same on ``ring_clk``
@@ -396,9 +446,11 @@ The acknowledge toggle copies the request toggle once the core has read the regi
 Resets
 ------
 
-Each reset acts in its own domain only. The synchronizers are clocked, so both clocks must run while a reset is asserted. The port readies and valids are taken one stage ahead of the logic's reset, so they drop one edge before the logic behind them enters reset, and a beat is either taken before the reset or not at all (Interface, section "Resets", gives the edges).
+Each reset acts in its own domain only, and the synchronizers are clocked, so both clocks must run while a reset is asserted. Each reset pin enters a three-stage synchronizer in its own domain. The second stage clears the port readies and valids and the third clears the logic, so the readies and valids are already low at the edge that clears the logic, and a beat is either taken before the reset or not at all (Interface, section "Resets", gives the edges).
 
-While ``rst_n`` is asserted the core clears its state as listed, and its ports accept nothing and offer nothing (Interface, section "Resets"). The lanes receive the synchronized reset through a register in the top and another in the lane, so they leave reset two cycles after the top. A beat taken in the first cycle that ``s_vec_tready`` is high reaches a lane input register three cycles later, after the lane has left reset.
+While ``rst_n`` is asserted the core clears its state as listed, and its ports accept nothing and offer nothing. The lanes receive the synchronized reset through a register in the top and another in the lane, so they enter and leave reset two cycles after the top. For that reason a pulse on ``rst_n`` must last at least 4 core cycles. A beat taken in the first cycle that ``s_vec_tready`` is high reaches a lane input register at the first edge at which the lane runs.
+
+At power-up ``ring_rst_n`` must be asserted for at least 5 ring cycles before ``rst_n`` is released, because the core loads its gather credits from the ring's ``GATHER_DEPTH`` register at its reset release and that register must hold its reset value by then.
 
 .. list-table::
    :header-rows: 1
@@ -434,12 +486,44 @@ Area and floorplan
 Cell and SRAM area
 ~~~~~~~~~~~~~~~~~~
 
-The plan sized the design from estimated cell counts, with the mean placed cell area taken as 0.15 um\ :sup:`2`. That assumes about a quarter of the cells are scan flops (``SDFHx1`` is 0.365 um\ :sup:`2`) and the rest average 0.08 um\ :sup:`2` (two-input gates are 0.058 to 0.087 um\ :sup:`2` in the kit's LEF). A first synthesis of the RTL has since replaced the estimates. It maps each level flat to the kit's RVT cells at SS with Yosys and its default ABC script, before scan insertion, with the lanes and SRAMs as black boxes in the top's count. The flow's own synthesis will move these figures, and the table keeps room for it. The SRAM sizes are those of the kit's LEF files.
+The plan sized the design from estimated cell counts. Synthesis has since replaced the estimates, and the table marks what each figure is and which run gave it. The Yosys counts map each level flat with Yosys and its default ABC script before scan insertion. The flow's counts come from the flow's own synthesis (``-noabc``, three threshold voltages), which gives more and smaller cells. The SRAM sizes are those of the kit's LEF files.
 
 .. list-table::
    :header-rows: 1
 
-   * - item
+   * - level
+     - estimate
+     - synthesis figure
+     - run
+   * - lane
+     - 26,000 cells
+     - 42,702 mapped cells, 12,654 flip-flops
+     - Yosys, first RTL
+   * - lane
+     -
+     - 53,231 cells
+     - flow synthesis, first RTL
+   * - lane
+     -
+     - about 51,000 mapped cells
+     - Yosys, after the tile-buffer change
+   * - lane
+     -
+     - 68,465 cells, 14,800 flip-flops
+     - flow synthesis, after the tile-buffer change
+   * - top, its own logic
+     - 16,000 cells
+     - about 12,100 generic cells, plus about 31,800 in the merge unit
+     - Yosys generic cells, committed RTL
+   * - top, its own logic
+     -
+     - 57,153 cells, 13,439 flip-flops
+     - flow synthesis with the lanes as black boxes
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
      - size (um)
      - area (um\ :sup:`2`)
      - per lane
@@ -465,39 +549,12 @@ The plan sized the design from estimated cell counts, with the mean placed cell 
      -
      - 1
 
-.. list-table::
-   :header-rows: 1
-
-   * - level
-     - cells, estimate
-     - cells, first synthesis
-     - flip-flops, first synthesis
-     - cell area with scan flops
-     - SRAM area
-     - cells, flow synthesis
-   * - lane
-     - 26,000
-     - 42,702
-     - 12,654
-     - 6,977 um\ :sup:`2`
-     - 4,213.4 um\ :sup:`2`
-     -
-   * - top, its own logic
-     - 16,000
-     - 64,576
-     - 18,191
-     - 9,954 um\ :sup:`2`
-     - 2,960.6 um\ :sup:`2`
-     -
-
-The cell area with scan flops is the mapped area plus 0.075 um\ :sup:`2` for each flop, the difference between ``DFFHQNx1`` and ``SDFHx1``. Both levels are well above their estimates. The lane is dominated by its registers (the attribute buffer, two query registers, the landing FIFO and the boundary registers), and the top by the merge unit's resident lists and pipelines, its input buffer and one 522-bit spine register under each lane. Note that the top's count is above 1.5 times the 32,000 cells that the sign-off size check plans for it.
-
-At the 54% starting utilization, with macros counted, a lane needs (6,977 + 4,213.4) / 0.54 = 20,723 um\ :sup:`2`. With the estimate it would have been (3,900 + 4,213.4) / 0.54 = 15,025 um\ :sup:`2`, or 99 × 152 um. We choose the lane's height so that the die comes out twice as wide as it is tall. With the four lanes, three 5 um channels and the 20 um west column across, and the 65 um spine below, 20 + 4 × *W* + 15 = 2 × (*H* + 65) and *W* × *H* = 20,723 um\ :sup:`2` give *H* = 181 um. We make the lane 114 × 182 um. The top's own cells then fill 36% of the spine and the west column with its macros, so its area is set by the spine's wires and not by its cells.
+Both levels are well above their estimates. The lane is dominated by its registers (the attribute buffer, two query registers, the landing FIFO and the boundary registers), and the top by the merge unit's resident lists and collectors. Note that the top's flow count is above 1.5 times the 32,000 cells that the sign-off size check plans for it.
 
 Lane floorplan
 ~~~~~~~~~~~~~~
 
-The SRAM pins all lie on M4 along one vertical edge, so the macros are never rotated. Macros on the east edge are placed R0 with their pins facing west into the logic, and macros on the west edge are mirrored (MY) so that their pins face east. The macros stand in two columns, flush with the north and side edges of the core. The west column holds tile bank 0 over the bitmap (126 um), and the east column holds tile bank 1 over the two ID-list halves (168 um). That leaves 56 um and 14 um of logic under the columns, down to the south pin edge. The east column fits only because the lane is taller than the estimate made it, since 168 um would not have fitted in 152.
+The SRAM pins all lie on M4 along one vertical edge, so the macros are never rotated. Macros on the east edge are placed R0 with their pins facing west into the logic, and macros on the west edge are mirrored (MY) so that their pins face east. The macros stand in two columns, flush with the north and side edges of the core. The west column holds both tile banks (168 um), where the landing FIFO writes them beside the ``dist_`` pins, and the east column holds the two ID-list halves over the bitmap (126 um), next to the compactor and the issuer.
 
 .. list-table::
    :header-rows: 1
@@ -510,50 +567,50 @@ The SRAM pins all lie on M4 along one vertical edge, so the macros are never rot
      - tile bank 0
      - west, first
      - MY
-   * - ``fakeram_256x64``
-     - bitmap
-     - west, second
-     - MY
    * - ``fakeram_256x128``
      - tile bank 1
+     - west, second
+     - MY
+   * - ``fakeram7_256x32``
+     - ID list half 0
      - east, first
      - R0
    * - ``fakeram7_256x32``
-     - ID list half 0
+     - ID list half 1
      - east, second
      - R0
-   * - ``fakeram7_256x32``
-     - ID list half 1
+   * - ``fakeram_256x64``
+     - bitmap
      - east, third
      - R0
 
-The lane has 969 pins, all on its south edge. On 114 um that is a mean pitch of 118 nm, so the pins alternate between M3 (36 nm pitch) and M5 (48 nm pitch), which leaves at least 4.9 tracks per pin on each layer. They are grouped in the order in which the spine reaches them, from west to east: ``dist_``, ``attr_``, ``gather_``, ``cand_``, ``thr_``, ``cfg_``, ``stat_`` and ``scan_``, with ``clk`` at the centre and ``rst_n`` beside it.
+The lane's core height is a multiple of 8 rows (2.16 um), which puts the columns' origins on the M4 pin grid, and its width gives 54% utilization with the scan flops counted. The lane pins are all on the south edge, alternating between M3 and M5. They are grouped in the order in which the spine reaches them, from west to east: ``dist_``, ``attr_``, ``gather_``, ``cand_``, ``thr_``, ``cfg_``, ``stat_`` and ``scan_``, with ``clk`` at the centre and ``rst_n`` beside it.
 
 Die
 ~~~
 
-The die is a row of four lanes along the north edge above a spine that belongs to the top, with a narrow top column along the west edge.
+The die is a row of four lanes along the north edge above a spine that belongs to the top, with a narrow top column along the west edge. The sizes below are the trial floorplan's, taken from the flow's synthesis after the tile-buffer change. The outline is set at RTL freeze and never grows afterwards.
 
 .. list-table::
    :header-rows: 1
 
    * - region
-     - size (um)
+     - size (um), trial floorplan
      - contents
    * - west column
-     - 20 × 247
+     - 20 wide
      - west pins, input buffers, gather port register, ring entry
    * - lanes
-     - 114 × 182 each
-     - four R0 instances west to east along the north edge, plain channels of 5 um between them (at most 12 um)
+     - core 127.332 × 207.36 each
+     - four R0 instances west to east along the north edge, plain channels of at least 5 um between them (at most 12 um)
    * - spine
-     - 471 × 65
-     - query buffer at the west end, a distribution register under each lane, gather arbiter and counter-read mux in the middle, merge unit and heaps under the lane 1 and lane 2 boundary, result egress and ring exit at the east end
+     - 65 high
+     - query buffer at the west end, the shared spine register in the middle with the gather arbiter and counter-read mux, merge unit and heaps under the lane 1 and lane 2 boundary, result egress and ring exit at the east end
    * - die
-     - 491 × 247
-     - 20 + 4 × 114 + 3 × 5 wide, 182 + 65 high, an aspect ratio of 1.99
+     - 567.108 × 281.07
+     - about twice as wide as it is tall
 
-The outline is set from these figures at RTL freeze, after the flow's synthesis, and it never grows afterwards. No top-level signal crosses a lane, and the channels hold only the supply grid. The merge unit holds most of the top's cells in about 150 um of spine, where some 850 spine wires pass over it on M4 and M6, so its region is the first place to look for congestion in the top's placement run.
+No top-level signal crosses a lane, and the channels hold only the supply grid. The merge unit holds most of the top's cells in the middle of the spine, where the spine wires pass over it on M4 and M6, so its region is the first place to look for congestion in the top's placement run.
 
 Spine height
 ~~~~~~~~~~~~
@@ -665,7 +722,7 @@ Every lane port is registered inside the lane, and the top's spine wire, repeate
      - about 140 ps
      - 175 ps of 343 ps
 
-The top's side of the same paths has 600 ps, less its own clock-to-output and uncertainty, for wire and repeaters. Its longest run is from the input buffer in the west column to the spine register under lane 3, about 420 um, and that path has the whole cycle. The longest path out of a lane is a credit pulse (``dist_land_free``, ``dist_query_free`` or ``attr_free``) from lane 3 to its counter in the west column, over the same distance but within the 600 ps. The lane ports are timed with the same driver and load as the top's west ports.
+The top's side of the same paths has 600 ps, less its own clock-to-output and uncertainty, for wire and repeaters. The bus runs from the input buffer in the west column to the shared spine register in the middle of the spine, and from there to the input registers of the outer lanes, about 250 um each, and each of those paths has the whole cycle. The longest path out of a lane is a credit pulse (``dist_land_free``, ``dist_query_free`` or ``attr_free``) from lane 3 to its counter in the west column, over the same distance but within the 600 ps. The lane ports are timed with the same driver and load as the top's west ports.
 
 Test and modes
 --------------
@@ -693,10 +750,10 @@ Both modes use the same netlist. Each level has one SDC per mode, arranged by cl
 Reference model
 ---------------
 
-The reference model computes each query's result list from the descriptor, the attributes and the row vectors as the Interface document defines it, and runs the cycle models of the tile buffer and the merge unit from which this specification's rates are taken.
+The reference model computes each query's result list from the descriptor, the attributes and the row vectors as the Interface document defines it, and runs the cycle model of the tile buffer from which this specification's return-stream rates are taken. Its fold model of the merge unit predates the resident-list design, so the merge rates above are the unit bench's.
 
 .. code-block:: sh
 
    python3 model/pfs_model.py --self-test   # known answers, exits non-zero on a failure
    python3 model/pfs_model.py --schedule    # the bank schedule example above
-   python3 model/pfs_model.py --rates       # cycles per distance and fold rates
+   python3 model/pfs_model.py --rates       # return-stream cycles per distance and latency counts

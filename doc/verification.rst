@@ -66,10 +66,8 @@ Checks
      - every entry equals the reference (distance, row ID, query id), ``m_res_tlast`` is on the last entry only, lists never interleave, a list is never offered before all of its query's returns were taken, no entry is offered for an id that is not outstanding, and the entry holds while ``m_res_tready`` is low
    * - ``m_gather_*``
      - a request needs a credit, names the lane that owns its row, asks for a survivor of an outstanding query that was not requested yet, and never reuses a slot whose return is still due
-   * - ``s_vec_tready``, ``s_attr_ready``
-     - low at the edge where a core reset takes effect and until the third edge after ``rst_n`` rises
-   * - ``m_gather_valid``, ``m_res_tvalid``
-     - low from one edge after the reset takes effect until the third edge after ``rst_n`` rises
+   * - ``s_vec_tready``, ``s_attr_ready``, ``m_gather_valid``, ``m_res_tvalid``
+     - low at every edge at which the core logic is in reset, from edge 4 after ``rst_n`` is first sampled low to edge 3 after it is first sampled high
    * - ``ring_out_*``
      - every byte leaves exactly 12 ring cycles after it entered, with the hop count, opcode and data that the interface gives, nothing leaves when no byte is due, and nothing leaves while the ring is in reset
    * - ``ERR_QUERY``, ``ERR_KIND``, ``STATUS``
@@ -82,7 +80,7 @@ A run fails on the first watchdog: no transfer on any core port for 20,000 cycle
 Timing conventions
 ~~~~~~~~~~~~~~~~~~
 
-Edges are counted from the pin change. A reset pin that falls between edges 0 and 1 takes effect at edge 3, and one that rises between edges 0 and 1 ends at edge 3. The first cycle after a reset ends is therefore the transfer at edge 4, and that is where the reset runs put their first access. A ring byte that the engine samples at edge *t* must be on ``ring_out_*`` at edge *t* + 12.
+Edges are counted as the Interface document's section "Resets" counts them. The first edge that samples a reset pin low is edge 1, and the logic is cleared at edge 4. The first edge that samples it high is edge 1, and the first transfer after the reset can happen at edge 4, which is where the reset runs put their first access. The bench asserts ``ring_rst_n`` for more than 5 ring cycles before it first releases ``rst_n``, and every ``rst_n`` pulse lasts at least 4 core cycles. A ring byte that the engine samples at edge *t* must be on ``ring_out_*`` at edge *t* + 12.
 
 Runs
 ----
@@ -97,8 +95,8 @@ The sign-off command runs the bench once for each entry below, in ``design.json`
      - what it does and checks
      - covers
    * - ``+test=workload +seed=1``
-     - three full-range scans of about 5,400 survivors each, returns in random order after 4 to 40 cycles, then a full-range scan at 1/128 selectivity with the attribute stream held valid. Prints the figures below and reads the lane counters.
-     - R3, R4, R6, rates
+     - three full-range scans of about 5,400 survivors each, returns in random order after 4 to 40 cycles with a return beat offered in every cycle and no gap inside a return, so the figure measures the engine and not the fabric, then a full-range scan at 1/128 selectivity with the attribute stream held valid. Prints the figures below and reads the lane counters.
+     - R3, R4, R6, S1, S4, S5, rates
    * - ``+test=outstanding +seed=2``
      - eight queries kept outstanding with ``m_res_tready`` held low and returns pending when the eighth arrives, a ninth with a live id and its attribute beats, ``STATUS`` = ``0xFF`` and ``ERR_QUERY`` = 1, then an id reused in the cycle after its ``m_res_tlast``
      - R1
@@ -107,13 +105,13 @@ The sign-off command runs the bench once for each entry below, in ``design.json`
      - R2
    * - ``+test=falling +seed=4``
      - a falling-family query over lanes 0 and 1 with 512 survivors returned in request order, so nearly every distance is a candidate
-     - R3
+     - R3, S3
    * - ``+test=isolated +seed=5``
      - ten single-row queries across all lanes, each alone in the engine, then four rows of lane 0 returned back to back
      - R5, R6
    * - ``+test=core_reset +seed=6``
      - the core reset while a list is part-way out and lane 0 has returns pending, ring reads of core and ring registers during the reset, a stale return and an attribute beat ready for the first cycle after release, a second reset that loads ``GATHER_DEPTH`` = 9 with a descriptor as the first access, then a return for a slot that was never allocated
-     - R7, R9
+     - R7, R9, S8, S9
    * - ``+test=ring_reset +seed=7``
      - the ring reset while the core runs at a gather depth of 12 and packets are in flight, a packet sent wholly inside the reset, a ``GATHER_DEPTH`` read in the first cycle after release, then a packet straddling a second release
      - R7
@@ -122,13 +120,13 @@ The sign-off command runs the bench once for each entry below, in ``design.json`
      - R10
    * - ``+test=gaps +seed=9``
      - ten or more idle cycles inside every return, gaps in query packets and on the attribute stream, ``m_res_tready`` high 30% of the time and then in bursts. Lane 0 queries of about 50 survivors, so slots are reused and every distance reaches a list.
-     - R4, return gaps
+     - R4, S2, return gaps
    * - ``+test=bunched +seed=10``
      - two pairs of 8,192-row queries over lanes 0 and 1 and lanes 2 and 3, returns bunched by lane in runs of 3 and then 8
-     - R4
+     - R4, S4
    * - ``+test=back_to_back +seed=11``
      - eight queries of about 256 survivors, alternating between the two lane pairs, returns in random order
-     - R3
+     - R3, S1, S3, S7
    * - ``+test=ring +seed=12``
      - every register read and written, 15 unmapped addresses, hop counts from 1 to 61 on all four opcodes, packets back to back, every core register during a core reset, and ``GATHER_DEPTH`` values 5 and 0 loaded at a core reset
      - ring, R7
@@ -224,6 +222,53 @@ The runs print these ``FIGURE`` lines. The sign-off goals take the first three f
    * - ``cycles``, ``queries``
      - length of the run and the number of lists checked
 
+Results
+~~~~~~~
+
+These figures come from ``signoff run signoff/pfs_engine.toml --only lock,design,bench`` at commit 5567624, in which every run passes at both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - result
+     - target
+   * - ``cycles_per_distance``
+     - 2.016
+     - at most 2.0, not met
+   * - ``attr_rows_per_cycle``
+     - 8.0
+     - 8
+   * - ``candidate_pass_fraction``
+     - 0.077
+     -
+   * - ``loaded_latency_cycles``
+     - 637
+     -
+   * - ``isolated_latency_cycles``
+     - 111
+     -
+   * - ``queued_latency_cycles``
+     - 132
+     -
+   * - ``back_to_back_cycles_per_distance``
+     - 2.34
+     -
+   * - ``bunched_cycles_per_distance``
+     - 2.28
+     -
+   * - ``bunched_long_cycles_per_distance``
+     - 2.94
+     -
+   * - ``falling_cycles_per_distance``
+     - 3.57
+     - none, since two lanes give at best 4.0 in its window and the figure includes the filling of the list slot
+   * - ``falling_pass_fraction``
+     - 1.0
+     -
+
+The workload gave 2.695 cycles per distance with the first tile buffer, 2.067 with the 8-beat landing FIFO and its bank rules, and 2.016 with the early landing credits. The latency figures run from the last return beat to the first result entry at the ports, so they include the merge and are not the specification's 20-cycle figure.
+
 The ports show the end of a query, not a candidate entering the merge unit, so the bench cannot measure the specification's 20-cycle vector latency. The lane's own assertion holds that bound. The bench's latency figures run to the first result entry and include the merge and the list output.
 
 Readings of the interface
@@ -234,7 +279,7 @@ A few points are not fixed by the interface, and the bench takes them as follows
 - The rows-tested counter may count the rows in range or every row of the lane's attribute beats. Both are accepted.
 - A write is answered with the data it carried, for read-only registers too. ``GATHER_DEPTH`` is only written with values below 256, so its unused upper bits are never read back.
 - The null entry is all ones in both fields, the distance field's bits 63 to 55 included.
-- A stale return is one packet, so it adds one to ``STALE_RETURNS``, not one per beat.
+- A stale return is one packet, so it adds one to ``STALE_RETURNS``, on its second beat, not one per beat.
 - Packets that straddle a ring reset release are followed by an idle cycle before the next packet. With no gap the engine could not tell where the next packet starts.
 
 Running
@@ -247,3 +292,8 @@ From the repository root:
    signoff run signoff/pfs_engine.toml --only design,bench --out build/bench
 
 A run repeats with another seed by changing ``+seed``. The data and the reference do not depend on the seed, only the queries, latencies, gaps and backpressure do.
+
+Coverage of the review
+----------------------
+
+Findings R8, R11 and R12 are covered by the placement runs and the floorplan check, and R9 also by the four-state reset simulation, not by the bench. S6 is not tested. S7 is measured by the merge unit's own bench, and the top-level bench sees it only through ``+test=back_to_back``. Every other finding is covered by the runs named in the table above.

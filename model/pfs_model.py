@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Reference model of the PFS scan engine: result lists, tile-buffer schedule and merge rate."""
+"""Reference model of the PFS scan engine: result lists, tile-buffer schedule, return-stream rate and fold rate."""
 
 import argparse
 import random
@@ -14,7 +14,7 @@ CHUNK = 8
 NUM_LANES = 4
 ROWS_PER_LANE = 16384
 SLOTS = 64
-LANDING_DEPTH = 4
+LANDING_DEPTH = 8
 DIST_BITS = 23
 NULL_WORD = (1 << 64) - 1
 EMPTY_KEY = (1 << 55) - 1
@@ -189,138 +189,213 @@ def threshold_after(entries):
 
 # Tile buffer
 
+CREDIT_LOOP = 5
+POP_LIMIT = CREDIT_LOOP - 1
+
+
+@dataclass
+class Schedule:
+    """Options of the tile-buffer schedule; the defaults are the RTL's."""
+    landing_depth: int = LANDING_DEPTH
+    write_first_at: int = LANDING_DEPTH - 2
+    oldest_writes: bool = True
+    fifo_reads: bool = True
+    early_credit: bool = True
+
+
+# The tile buffer before the landing FIFO grew, for comparison
+FIRST_SCHEDULE = Schedule(landing_depth=4, write_first_at=2, oldest_writes=False, fifo_reads=False, early_credit=False)
+
+
 class LandingBeat:
     def __init__(self, slot, beat):
         self.slot = slot
         self.beat = beat
-        self.pending = [[4 * beat, 4 * beat + 2], [4 * beat + 1, 4 * beat + 3]]
-        self.unread = 0
+        self.written = [0, 0]
+        self.direct = False
+        self.read = False
 
     def untouched(self):
-        return len(self.pending[0]) + len(self.pending[1]) == 4
+        return not self.direct and self.written == [0, 0]
+
+    def pending(self, bank):
+        return not self.direct and self.written[bank] != 2
 
     def done(self):
-        return not self.pending[0] and not self.pending[1] and not self.unread
+        return self.read if self.direct else self.written == [2, 2]
 
 
 class TileBuffer:
-    """One lane's landing FIFO, the two single-port banks and the word reader.
+    """One lane's landing FIFO, the two single-port banks and the word reader, cycle by cycle.
 
-    Word w of slot s lies in bank w[0]. While the landing FIFO holds write_priority_at beats or
-    more, the writes take both banks and the reader waits. With fifo_reads the reader takes a
-    slot whose beats are still whole in the FIFO straight from it, and those beats are never written.
+    Word w of slot s lies in bank w[0] at row {s, w[2:1]}. Everything a cycle decides is taken from
+    the state at its start, and the state is updated at its end, as in the RTL.
     """
 
-    def __init__(self, dsq_lanes=16, write_priority_at=2, fifo_reads=False, head_only=True):
-        self.cycles_per_word = 16 // dsq_lanes
-        self.write_priority_at = write_priority_at
-        self.fifo_reads = fifo_reads
-        self.head_only = head_only
-        self.direct = None
+    def __init__(self, dsq_lanes=16, schedule=None):
+        self.items = 128 // dsq_lanes
+        self.schedule = schedule or Schedule()
         self.fifo = []
-        self.written = {}
+        self.words = {}
         self.ready = deque()
-        self.current = None
-        self.next_word = 0
-        self.next_read = 0
+        self.active = False
+        self.slot = None
+        self.direct = False
+        self.item = 0
+        self.ahead = 0
         self.first_read = {}
         self.last_read = {}
         self.finished = []
-        self.read_cycles = 0
         self.stall_cycles = 0
         self.hazards = []
 
-    def step(self, cycle, arrival=None):
-        """Run one cycle; arrival is the (slot, beat) in the lane input register. Returns (bank ops, freed)."""
-        ops = [None, None]
-        entries = len(self.fifo)
+    def _whole(self):
+        """Entry index of the oldest slot whose two beats are untouched and adjacent in the FIFO."""
+        if not self.schedule.fifo_reads:
+            return None
+        for index in range(1, len(self.fifo)):
+            first, second = self.fifo[index - 1], self.fifo[index]
+            if (second.beat == 1 and first.beat == 0 and first.slot == second.slot
+                    and first.untouched() and second.untouched()):
+                return index
+        return None
 
-        # reader request
-        wanted = None
-        direct_read = False
-        if self.current is not None and cycle >= self.next_read:
-            if self.direct is not None:
-                direct_read = True
-            else:
-                written_at = self.written.get((self.current, self.next_word))
-                if written_at is not None and written_at < cycle:
-                    wanted = self.next_word & 1
-                elif entries < self.write_priority_at:
-                    self.hazards.append((cycle, self.current, self.next_word))
-
-        # bank grant
-        if direct_read or (wanted is not None and entries < self.write_priority_at):
-            slot = self.current
-            word = self.next_word
-            if direct_read:
-                self.direct[word // 4].unread -= 1
-            else:
-                ops[wanted] = ("R", slot, word)
-            self.first_read.setdefault(slot, cycle)
-            self.read_cycles += 1
-            self.next_word += 1
-            self.next_read = cycle + self.cycles_per_word
-            if self.next_word == 8:
-                self.last_read[slot] = cycle
-                self.finished.append((slot, cycle))
-                self.current = None
-                self.direct = None
-        elif wanted is not None:
-            self.stall_cycles += 1
-
-        # the reader loads its next slot in the cycle before its first read
-        if self.current is None and self.ready:
-            self._pick()
-            self.next_read = max(self.next_read, cycle + 1)
-
-        # landing writes
-        for bank in (0, 1):
-            if ops[bank] is not None:
+    def _early_safe(self):
+        """Entries from the head whose pop is certain within POP_LIMIT cycles."""
+        safe = []
+        words = [0, 0]
+        bound = 0
+        blocked = False
+        for j in range(POP_LIMIT + 1):
+            entry = self.fifo[j] if j < len(self.fifo) else None
+            if entry is None:
+                blocked = True
+                safe.append(False)
                 continue
-            for entry in self.fifo[:1] if self.head_only else self.fifo:
-                if entry.pending[bank]:
-                    word = entry.pending[bank].pop(0)
-                    self.written[(entry.slot, word)] = cycle
-                    ops[bank] = ("W", entry.slot, word)
+            for bank in (0, 1):
+                if entry.pending(bank):
+                    words[bank] += 2 - entry.written[bank]
+            if entry.direct and entry.read:
+                own = 0
+            elif entry.direct:
+                second = self.direct and self.fifo.index(entry) == self.read_entry
+                own = (self.items if second else self.items // 2) - self.item
+            else:
+                own = 2 * max(words)
+            blocked = blocked or entry.untouched()
+            bound = bound + 1 if j > 0 and bound + 1 > own else own
+            safe.append(not blocked and bound <= POP_LIMIT)
+        return safe
+
+    def step(self, cycle, arrival=None):
+        """Run one cycle; arrival is the (slot, beat) in the lane input register. Returns (bank ops, credit)."""
+        ops = [None, None]
+        count = len(self.fifo)
+
+        # pop and credit
+        pop = bool(self.fifo) and self.fifo[0].done()
+        head_credit = pop and self.ahead == 0
+        early = False
+        if self.schedule.early_credit and not head_credit and self.ahead <= POP_LIMIT:
+            early = self._early_safe()[self.ahead]
+        credit = head_credit or early
+
+        # reader
+        word = self.item * 8 // self.items
+        bank = word & 1
+        word_start = self.items == 8 or self.item % 2 == 0
+        bank_turn = count < self.schedule.write_first_at
+        if self.active and not self.direct:
+            beat = self.words_entry(self.slot, word >> 2)
+            if beat is not None and beat.pending(bank) and (word & 2 or beat.written[bank] == 0):
+                bank_turn = False
+        fire = self.active and (not word_start or self.direct or bank_turn)
+        if self.active and not fire:
+            self.stall_cycles += 1
+        bank_read = fire and word_start and not self.direct
+        if fire and word_start:
+            if bank_read:
+                ops[bank] = ("R", self.slot, word)
+                if self.words.get((self.slot, word), cycle) >= cycle:
+                    self.hazards.append((cycle, self.slot, word))
+            self.first_read.setdefault(self.slot, cycle)
+        slot_done = fire and self.item == self.items - 1
+
+        # reader load, a slot whole in the FIFO first
+        whole = self._whole()
+        load = (whole is not None or bool(self.ready)) and (not self.active or slot_done)
+
+        # bank writes, the oldest beat with a word for the bank
+        for write_bank in (0, 1):
+            if ops[write_bank] is not None:
+                continue
+            candidates = self.fifo if self.schedule.oldest_writes else self.fifo[:1]
+            for entry in candidates:
+                if entry.pending(write_bank):
+                    half = entry.written[write_bank]
+                    ops[write_bank] = ("W", entry.slot, 4 * entry.beat + 2 * half + write_bank, entry)
                     break
 
-        freed = 0
-        while self.fifo and self.fifo[0].done():
+        # end of cycle
+        touched = set()
+        for write_bank in (0, 1):
+            if ops[write_bank] is not None and ops[write_bank][0] == "W":
+                entry = ops[write_bank][3]
+                if entry.untouched():
+                    touched.add(id(entry))
+                entry.written[write_bank] += 1
+                self.words[(entry.slot, ops[write_bank][2])] = cycle
+                ops[write_bank] = ops[write_bank][:3]
+        if fire:
+            if self.direct and self.item % (self.items // 2) == self.items // 2 - 1:
+                self.fifo[self.read_entry - (1 if self.item < self.items // 2 else 0)].read = True
+            self.item += 1
+            if slot_done:
+                self.last_read[self.slot] = cycle
+                self.finished.append((self.slot, cycle))
+                self.active = False
+        # a whole slot that a write touches joins the ready queue
+        for index in range(1, len(self.fifo)):
+            first, second = self.fifo[index - 1], self.fifo[index]
+            if (id(first) in touched and second.beat == 1 and first.beat == 0 and first.slot == second.slot
+                    and second.untouched() and not (load and whole == index)):
+                self.ready.append(second.slot)
+        if load:
+            if whole is not None:
+                self.slot = self.fifo[whole].slot
+                self.read_entry = whole
+                self.direct = True
+                self.fifo[whole].direct = True
+                self.fifo[whole - 1].direct = True
+            else:
+                self.slot = self.ready.popleft()
+                self.direct = False
+            self.active = True
+            self.item = 0
+        if pop:
             self.fifo.pop(0)
-            freed += 1
-
-        # arrival from the lane input register
+            if self.direct:
+                self.read_entry -= 1
+            self.ahead -= 1 if self.ahead else 0
+        if early:
+            self.ahead += 1
         if arrival is not None:
             slot, beat = arrival
-            for word in range(4 * beat, 4 * beat + 4):
-                self.written.pop((slot, word), None)
-            if beat == 0:
-                self.first_read.pop(slot, None)
-                self.last_read.pop(slot, None)
+            newest = self.fifo[-1] if self.fifo else None
+            stays_whole = (self.schedule.fifo_reads and beat == 1 and newest is not None and newest.beat == 0
+                           and newest.slot == slot and newest.untouched() and id(newest) not in touched)
+            for old in range(4 * beat, 4 * beat + 4):
+                self.words.pop((slot, old), None)
             self.fifo.append(LandingBeat(slot, beat))
-            if beat == 1:
+            if beat == 1 and not stays_whole:
                 self.ready.append(slot)
-        return ops, freed
+        return ops, int(credit)
 
-    def _pick(self):
-        """Next slot for the reader; with fifo_reads a slot still whole in the landing FIFO goes first."""
-        choice = 0
-        beats = None
-        if self.fifo_reads:
-            for index, slot in enumerate(self.ready):
-                found = [entry for entry in self.fifo if entry.slot == slot]
-                if len(found) == 2 and all(entry.untouched() for entry in found):
-                    choice = index
-                    beats = sorted(found, key=lambda entry: entry.beat)
-                    break
-        self.current = self.ready[choice]
-        del self.ready[choice]
-        self.next_word = 0
-        self.direct = beats
-        if beats:
-            for entry in beats:
-                entry.pending = [[], []]
-                entry.unread = 4
+    def words_entry(self, slot, beat):
+        for entry in self.fifo:
+            if entry.slot == slot and entry.beat == beat:
+                return entry
+        return None
 
 
 def format_op(op):
@@ -330,22 +405,24 @@ def format_op(op):
     return f"{'read' if kind == 'R' else 'write'} s{slot} w{word}"
 
 
-def bank_schedule(arrivals, cycles):
+def bank_schedule(arrivals, cycles, schedule=None):
     """Trace of one lane; arrivals maps a cycle to the (slot, beat) in the lane input register."""
-    tile = TileBuffer()
+    tile = TileBuffer(schedule=schedule)
     rows = []
     for cycle in range(cycles):
         arrival = arrivals.get(cycle)
         fifo = " ".join(f"s{entry.slot}.{entry.beat}" for entry in tile.fifo)
-        ops, _ = tile.step(cycle, arrival)
-        rows.append((cycle, f"s{arrival[0]}.{arrival[1]}" if arrival else "", fifo, format_op(ops[0]), format_op(ops[1])))
+        reader = f"s{tile.slot} w{tile.item * 8 // tile.items}" if tile.active and tile.direct else ""
+        ops, credit = tile.step(cycle, arrival)
+        rows.append((cycle, f"s{arrival[0]}.{arrival[1]}" if arrival else "", fifo,
+                     format_op(ops[0]), format_op(ops[1]), reader, credit))
     return rows, tile
 
 
 def schedule_example():
-    """Two returns for one lane back to back, then a return with a gap between its beats."""
-    arrivals = {0: (5, 0), 1: (5, 1), 2: (9, 0), 3: (9, 1), 5: (12, 0), 11: (12, 1)}
-    return bank_schedule(arrivals, 36)
+    """Three returns for one lane back to back, then a return with a gap between its beats."""
+    arrivals = {0: (5, 0), 1: (5, 1), 2: (9, 0), 3: (9, 1), 4: (14, 0), 5: (14, 1), 6: (12, 0), 12: (12, 1)}
+    return bank_schedule(arrivals, 40)
 
 
 def isolated_read_window(gap=0):
@@ -397,18 +474,20 @@ class Fabric:
         return self.beats[0] if self.beats else None
 
 
-def return_stream_rate(order="random", dsq_lanes=16, cycles=24000, warmup=4000, seed=1,
-                       run_length=3, fabric_depth=32, latency=(16, 48), input_depth=4, write_priority_at=2,
-                       fifo_reads=False, landing_depth=LANDING_DEPTH, head_only=True):
+def return_stream_rate(order="random", dsq_lanes=16, cycles=24000, warmup=4000, seed=1, run_length=3,
+                       fabric_depth=32, latency=(16, 48), input_depth=2, schedule=None):
     """Cycles per distance of the whole engine when every lane has survivors to spare."""
+    schedule = schedule or Schedule()
     rng = random.Random(seed)
     fabric = Fabric(rng, order, run_length, latency)
-    tiles = [TileBuffer(dsq_lanes, write_priority_at, fifo_reads, head_only) for _ in range(NUM_LANES)]
+    tiles = [TileBuffer(dsq_lanes, schedule) for _ in range(NUM_LANES)]
     free_slots = [deque(range(SLOTS)) for _ in range(NUM_LANES)]
-    land_credit = [landing_depth] * NUM_LANES
+    land_credit = [schedule.landing_depth] * NUM_LANES
     credit_return = deque()
     in_transit = deque()
     input_buffer = deque()
+    captured = None
+    ready = True
     fabric_credit = fabric_depth
     credit_back = deque()
     next_lane = 0
@@ -437,13 +516,10 @@ def return_stream_rate(order="random", dsq_lanes=16, cycles=24000, warmup=4000, 
                 next_lane = (lane + 1) % NUM_LANES
                 break
 
-        # the fabric offers one beat a cycle into the input buffer
-        if len(input_buffer) < input_depth:
-            beat = fabric.next_beat(cycle)
-            if beat is not None:
-                input_buffer.append(fabric.beats.popleft())
-                if beat[2] == 1:
-                    credit_back.append(cycle + 2)
+        # a beat taken at the last edge is at the input buffer's head in this cycle
+        if captured is not None:
+            input_buffer.append(captured)
+            captured = None
 
         # input buffer head goes to its lane against the landing credit
         if input_buffer:
@@ -451,9 +527,19 @@ def return_stream_rate(order="random", dsq_lanes=16, cycles=24000, warmup=4000, 
             if land_credit[lane]:
                 land_credit[lane] -= 1
                 input_buffer.popleft()
+                # spine register, then the lane input register
                 in_transit.append((cycle + 2, lane, slot, beat))
             else:
                 head_blocked += 1
+
+        # the fabric offers a beat in every cycle it has one, taken while the registered ready is high
+        if ready:
+            beat = fabric.next_beat(cycle)
+            if beat is not None:
+                captured = fabric.beats.popleft()
+                if beat[2] == 1:
+                    credit_back.append(cycle + 2)
+        ready = len(input_buffer) + int(ready) <= input_depth - 1
 
         # lanes
         arrivals = [None] * NUM_LANES
@@ -461,10 +547,10 @@ def return_stream_rate(order="random", dsq_lanes=16, cycles=24000, warmup=4000, 
             _, lane, slot, beat = in_transit.popleft()
             arrivals[lane] = (slot, beat)
         for lane, tile in enumerate(tiles):
-            _, freed = tile.step(cycle, arrivals[lane])
-            # dist_land_free is registered in the lane and counted at the end of the next cycle
-            for _ in range(freed):
-                credit_return.append((cycle + 2, lane))
+            _, credit = tile.step(cycle, arrivals[lane])
+            # dist_land_free, the top's pulse register, then the counter
+            if credit:
+                credit_return.append((cycle + CREDIT_LOOP - 2, lane))
             while finished_seen[lane] < len(tile.finished):
                 slot, done_at = tile.finished[finished_seen[lane]]
                 finished_seen[lane] += 1
@@ -779,23 +865,24 @@ def merge_stream_rate(pattern, survivors=2048, queries=4, pass_cycles=2, wavefro
 # Latency
 
 LATENCY_STAGES = [
-    ("input buffer entry", 1),
-    ("spine register", 1),
+    ("input buffer entry, decoded at its head", 1),
+    ("shared spine register", 1),
     ("lane input register", 1),
-    ("landing FIFO, first beat's last words", 1),
+    ("landing FIFO, slot queued", 1),
     ("eight words", 8),
-    ("SRAM access, bank data register", 1),
+    ("SRAM output of the last word", 1),
+    ("bank data register", 1),
     ("difference magnitude", 1),
     ("square", 1),
-    ("carry-save tree", 1),
-    ("accumulate and compare", 1),
+    ("carry-save tree, accumulate and compare", 1),
     ("lane output register", 1),
-    ("top candidate buffer, taken by the merge unit", 1),
+    ("top candidate buffer, lane arbiter", 1),
+    ("registered ready, taken by the merge unit", 1),
 ]
 
 THRESHOLD_STAGES = [
-    ("merge threshold register", 1),
-    ("spine register", 1),
+    ("fold threshold register", 1),
+    ("top threshold register", 1),
     ("lane input register", 1),
     ("lane threshold entry", 1),
 ]
@@ -899,29 +986,25 @@ def self_test():
     check("lone vector read window", isolated_read_window(0), (2, 9))
     check("lone vector after a gap", isolated_read_window(6), (2, 9))
     rows, tile = schedule_example()
-    check("back-to-back returns, last reads", (tile.last_read[5], tile.last_read[9]), (17, 25))
-    check("gap return, last read", tile.last_read[12], 33)
-    written = set()
-    for cycle, _, _, bank0, bank1 in rows:
+    check("example, last reads", tile.last_read, {5: 11, 14: 19, 9: 27, 12: 35})
+    check("example, landing credits", [row[0] for row in rows if row[6]], [2, 4, 8, 11, 12, 16, 17, 18])
+    check("example, no word read before it is written", tile.hazards, [])
+    for cycle, _, _, bank0, bank1, _, _ in rows:
         if bank0.startswith("read") and bank1.startswith("read"):
             failures.append(f"cycle {cycle}: two reads")
-        for op in (bank0, bank1):
-            if op.startswith("read") and op.split(" ", 1)[1] not in written:
-                failures.append(f"cycle {cycle}: {op} before its write")
-        written.update(op.split(" ", 1)[1] for op in (bank0, bank1) if op.startswith("write"))
 
     # latency budgets
-    check("vector latency", latency_total(LATENCY_STAGES), 19)
+    check("vector latency", latency_total(LATENCY_STAGES), 20)
     check("threshold latency", latency_total(THRESHOLD_STAGES), 4)
 
     # rates that the specification quotes
     check("falling fold rate", round(fold_capacity("falling", candidates=2048), 2), 0.5)
     check("two falling queries", round(fold_capacity("interleaved falling", candidates=2048), 2), 1.0)
-    as_built = return_stream_rate("random", 16)
-    check("random returns, landing FIFO of 4", round(as_built["cycles_per_distance"], 2), 2.68)
-    check("no word read before it is written", as_built["hazards"], 0)
-    variant = return_stream_rate("random", 16, landing_depth=8, write_priority_at=6, fifo_reads=True, head_only=False)
-    check("random returns, landing FIFO of 8", round(variant["cycles_per_distance"], 2), 2.01)
+    committed = return_stream_rate("random", 16)
+    check("random returns", round(committed["cycles_per_distance"], 2), 2.01)
+    check("no word read before it is written", committed["hazards"], 0)
+    deeper = return_stream_rate("random", 16, schedule=Schedule(landing_depth=16, write_first_at=14))
+    check("random returns, landing FIFO of 16", round(deeper["cycles_per_distance"], 2), 2.00)
 
     for line in failures:
         print("FAIL", line)
@@ -931,9 +1014,9 @@ def self_test():
 
 def print_schedule():
     rows, _ = schedule_example()
-    print(f"{'cycle':>5}  {'input reg':<10} {'landing FIFO':<18} {'bank 0':<14} {'bank 1':<14}")
-    for cycle, arrival, fifo, bank0, bank1 in rows:
-        print(f"{cycle:>5}  {arrival:<10} {fifo:<18} {bank0:<14} {bank1:<14}")
+    print(f"{'cycle':>5}  {'input reg':<10} {'landing FIFO':<28} {'bank 0':<14} {'bank 1':<14} {'from FIFO':<10} credit")
+    for cycle, arrival, fifo, bank0, bank1, direct, credit in rows:
+        print(f"{cycle:>5}  {arrival:<10} {fifo:<28} {bank0:<14} {bank1:<14} {direct:<10} {credit}")
 
 
 def print_rates():
@@ -942,14 +1025,15 @@ def print_rates():
     print("vector latency", latency_total(LATENCY_STAGES), "threshold latency", latency_total(THRESHOLD_STAGES))
     print()
     print("return stream, cycles per distance (scaled to 16 lanes)")
-    variants = (("landing FIFO 4, both banks at 2 beats", {}),
-                ("landing FIFO 8, both banks at 6 beats, oldest-beat writes, direct reads",
-                 {"landing_depth": 8, "write_priority_at": 6, "fifo_reads": True, "head_only": False}))
-    for name, options in variants:
+    variants = (("landing FIFO 4, both banks at 2 beats, head-only writes", FIRST_SCHEDULE),
+                ("landing FIFO 8, no early credit", Schedule(early_credit=False)),
+                ("landing FIFO 8, early credit", Schedule()),
+                ("landing FIFO 16, early credit", Schedule(landing_depth=16, write_first_at=14)))
+    for name, schedule in variants:
         print(f"  {name}")
         for order, run in (("random", 0), ("bunched", 3), ("bunched", 8)):
             for dsq in (16, 8):
-                result = return_stream_rate(order, dsq, run_length=run, **options)
+                result = return_stream_rate(order, dsq, run_length=run, schedule=schedule)
                 label = order if order == "random" else f"{order} by {run}"
                 print(f"    {label:<12} DSQ_LANES {dsq:>2}: {result['cycles_per_distance']:.3f}"
                       f" ({result['scaled']:.3f}), stream blocked {100 * result['head_blocked']:.1f}% of cycles")
