@@ -1,6 +1,20 @@
 include = "signoff/pfs_lane.limits.toml"
 design = "designs/pfs_lane.json"
 
+[files]
+synth = "build/pfs_lane/results/asap7/pfs_lane/base/1_2_yosys.v"
+odb = "build/pfs_lane/results/asap7/pfs_lane/base/6_final.odb"
+gds = "build/pfs_lane/results/asap7/pfs_lane/base/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/pfs_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pfs_lane.shift.sdc"]
+
 # SRAM macros
 [[macro]]
 name = "fakeram_256x128"
@@ -15,3 +29,27 @@ name = "fakeram7_256x32"
 [[macro]]
 name = "fakeram7_64x256"
 model = ["macros/fakeram7_64x256.sv"]
+
+# Lane port budgets, derived in the specification from the top's spine share of the cycle
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after synthesis"

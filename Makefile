@@ -1,0 +1,155 @@
+# PFS scan engine: flow, test and sign-off targets
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+BUILD ?= build
+
+.PHONY: all test ci-flow signoff
+all: lane-place
+
+# ORFS for one level
+# DONT_USE_CELLS goes on the command line, since the platform overwrites it. DFFHQx4 has no scan twin.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
+pfs_lane_rtl = rtl/pfs_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/lane/*.sv)) rtl/pfs_lane.sv
+pfs_engine_rtl = $(pfs_lane_rtl) $(sort $(wildcard rtl/merge/*.sv)) $(sort $(wildcard rtl/top/*.sv)) rtl/pfs_engine.sv
+
+orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS='$(DONT_USE)' VERILOG_FILES='$($(1)_rtl)' PFS_LANE_VIEWS=$(BUILD)/pfs_lane/views
+
+results = $(BUILD)/$(1)/results/asap7/$(1)/base
+
+# Stage inputs
+# A stage runs again when the hash of its inputs, and of the stage before it, changes. File dates don't count.
+pfs_lane_synth_files = $(pfs_lane_rtl) constraints/pfs_lane.*.sdc flow/pfs_lane/flow.sdc flow/pfs_lane/config.mk flow/common/asap7.mk
+pfs_lane_floorplan_files = flow/common/scan.tcl flow/pfs_lane/floorplan.tcl flow/pfs_lane/pins.tcl flow/pfs_lane/pdn.tcl flow/pfs_lane/setup.tcl
+pfs_lane_place_files = flow/pfs_lane/place.tcl flow/common/report.tcl
+pfs_lane_views_files = flow/pfs_lane/views.tcl
+pfs_lane_cts_files = flow/common/cts.tcl
+pfs_lane_route_files =
+pfs_lane_final_files =
+pfs_engine_synth_files = $(pfs_engine_rtl) constraints/pfs_engine.*.sdc flow/pfs_engine/flow.sdc flow/pfs_engine/synth.tcl \
+  flow/pfs_engine/config.mk flow/common/asap7.mk
+pfs_engine_floorplan_files = $(BUILD)/pfs_lane/views/* flow/common/scan.tcl flow/pfs_engine/floorplan.tcl flow/pfs_engine/pins.tcl \
+  flow/pfs_engine/pdn.tcl flow/pfs_engine/setup.tcl
+pfs_engine_place_files = flow/pfs_engine/place.tcl flow/common/report.tcl
+pfs_engine_cts_files = flow/common/cts.tcl
+pfs_engine_route_files =
+pfs_engine_final_files =
+
+hash_of = $(shell { echo '$(1)'; cat $(sort $(wildcard $(2))) /dev/null; } | sha256sum | cut -c1-16)
+define stage_hashes
+$(1)_synth_hash := $$(call hash_of,$(DONT_USE),$$($(1)_synth_files))
+$(1)_floorplan_hash := $$(call hash_of,$$($(1)_synth_hash),$$($(1)_floorplan_files))
+$(1)_place_hash := $$(call hash_of,$$($(1)_floorplan_hash),$$($(1)_place_files))
+$(1)_global_place_hash := $$($(1)_place_hash)
+$(1)_views_hash := $$(call hash_of,$$($(1)_place_hash),$$($(1)_views_files))
+$(1)_cts_hash := $$(call hash_of,$$($(1)_place_hash),$$($(1)_cts_files))
+$(1)_route_hash := $$(call hash_of,$$($(1)_cts_hash),$$($(1)_route_files))
+$(1)_final_hash := $$(call hash_of,$$($(1)_route_hash),$$($(1)_final_files))
+endef
+$(eval $(call stage_hashes,pfs_lane))
+$(eval $(call stage_hashes,pfs_engine))
+
+# Run commands for one stage of a level, unless its stamp holds the current hash
+# $(1) level, $(2) stage, $(3) commands
+run_stage = @stamp=$(BUILD)/$(1)/stamps/$(2); \
+  if [ "$$(cat $$stamp 2>/dev/null)" = "$($(1)_$(2)_hash)" ]; then \
+    echo "$(1) $(2) is up to date"; \
+  else \
+    rm -f $$stamp && mkdir -p $(BUILD)/$(1)/stamps && \
+    $(3) && \
+    echo $($(1)_$(2)_hash) > $$stamp; \
+  fi
+
+# Lane partition
+.PHONY: lane-synth lane-floorplan lane-global-place lane-place lane-views lane-cts lane-route lane-final
+lane-synth:
+	$(call run_stage,pfs_lane,synth,$(call orfs,pfs_lane) do-yosys-canonicalize do-yosys do-1_synth)
+lane-floorplan: lane-synth
+	$(call run_stage,pfs_lane,floorplan,$(call orfs,pfs_lane) do-floorplan)
+lane-global-place: lane-floorplan
+	$(call run_stage,pfs_lane,global_place,$(call orfs,pfs_lane) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+lane-place: lane-global-place
+	$(call run_stage,pfs_lane,place,$(call orfs,pfs_lane) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+lane-cts: lane-place
+	$(call run_stage,pfs_lane,cts,$(call orfs,pfs_lane) do-cts)
+lane-route: lane-cts
+	$(call run_stage,pfs_lane,route,$(call orfs,pfs_lane) do-route)
+lane-final: lane-route
+	$(call run_stage,pfs_lane,final,$(call orfs,pfs_lane) do-finish)
+
+# Lane views for the top, from the placed lane, one corner to a session
+lane_view = $(call orfs,pfs_lane) run RUN_SCRIPT=flow/pfs_lane/views.tcl RUN_LOG_NAME_STEM=views_$(1) \
+  CORNERS=$(1) PFS_VIEWS=$(BUILD)/pfs_lane/views
+lane-views: lane-place
+	$(call run_stage,pfs_lane,views,mkdir -p $(BUILD)/pfs_lane/views && $(call lane_view,slow) && $(call lane_view,fast))
+
+# Engine
+# Its netlist keeps the lanes as black boxes. The stages from the floorplan on read the lane views, and run
+# in a fresh make so that their hashes see the views just written.
+.PHONY: engine-synth engine-floorplan engine-place engine-cts engine-route engine-final
+.PHONY: run-engine-floorplan run-engine-place run-engine-cts run-engine-route run-engine-final
+engine-synth:
+	$(call run_stage,pfs_engine,synth,$(call orfs,pfs_engine) do-yosys-canonicalize do-yosys)
+engine-floorplan engine-place engine-cts engine-route engine-final: engine-synth lane-views
+	@$(MAKE) --no-print-directory run-$@
+run-engine-floorplan:
+	$(call run_stage,pfs_engine,floorplan,$(call orfs,pfs_engine) do-1_synth do-floorplan)
+run-engine-place: run-engine-floorplan
+	$(call run_stage,pfs_engine,place,$(call orfs,pfs_engine) do-place)
+run-engine-cts: run-engine-place
+	$(call run_stage,pfs_engine,cts,$(call orfs,pfs_engine) do-cts)
+run-engine-route: run-engine-cts
+	$(call run_stage,pfs_engine,route,$(call orfs,pfs_engine) do-route)
+run-engine-final: run-engine-route
+	$(call run_stage,pfs_engine,final,$(call orfs,pfs_engine) do-finish)
+
+# Floorplan and scan checks of the placed levels
+# LANE_STAGE picks the lane database that the checks read: global-place for CI, place otherwise.
+# lane-check-broken runs the check on a copy with one SRAM turned, and passes only if the check fails.
+LANE_STAGE ?= place
+lane_odb_place = 3_place.odb
+lane_odb_global-place = 3_3_place_gp.odb
+lane_odb = $(call results,pfs_lane)/$(lane_odb_$(LANE_STAGE))
+check = $(call orfs,$(1)) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check PFS_CHECK_ODB=$(2)
+.PHONY: lane-check lane-check-broken engine-check
+lane-check: lane-$(LANE_STAGE)
+	$(call check,pfs_lane,$(lane_odb))
+engine-check: engine-place
+	$(call check,pfs_engine,$(call results,pfs_engine)/3_place.odb)
+lane-check-broken: lane-$(LANE_STAGE)
+	$(call orfs,pfs_lane) run RUN_SCRIPT=tests/cases/turned_sram.tcl RUN_LOG_NAME_STEM=turned_sram \
+	  PFS_CHECK_ODB=$(lane_odb) PFS_BROKEN_ODB=$(BUILD)/pfs_lane/turned_sram.odb
+	@if $(call check,pfs_lane,$(BUILD)/pfs_lane/turned_sram.odb) > $(BUILD)/pfs_lane/turned_sram.log 2>&1; then \
+	  echo "FAIL: the floorplan check passed a lane with a turned SRAM"; exit 1; \
+	fi; \
+	if ! grep "FAIL east macro .* is MY, not R0" $(BUILD)/pfs_lane/turned_sram.log; then \
+	  echo "FAIL: the floorplan check failed the turned lane without finding the turned SRAM"; exit 1; \
+	fi; \
+	echo "The floorplan check failed the lane with a turned SRAM, as it must."
+
+# Tests and sign-off
+test:
+	@status=0; \
+	signoff run signoff/pfs_lane.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/pfs_lane.test || status=1; \
+	signoff run signoff/pfs_engine.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/pfs_engine.test || status=1; \
+	exit $$status
+
+# CI: the lane through global placement and the top synthesized, then the checks side by side
+.PHONY: lane-early engine-early
+lane-early: lane-$(LANE_STAGE)
+	signoff run signoff/pfs_lane.toml --early $(lane_odb)
+engine-early: engine-synth
+	signoff run signoff/pfs_engine.toml --early $(call results,pfs_engine)/1_2_yosys.v
+ci-flow:
+	$(MAKE) --no-print-directory -j2 LANE_STAGE=global-place lane-global-place engine-synth
+	$(MAKE) --no-print-directory -j4 LANE_STAGE=global-place lane-check lane-check-broken lane-early engine-early
+
+signoff: lane-final engine-final
+	signoff run signoff/pfs_lane.toml
+	signoff run signoff/pfs_engine.toml

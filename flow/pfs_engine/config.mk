@@ -1,0 +1,41 @@
+# pfs_engine, the top level with four hardened lanes
+
+export DESIGN_NAME = pfs_engine
+export PFS_FLOW = flow
+include $(PFS_FLOW)/common/asap7.mk
+
+# Sources
+export VERILOG_FILES ?= rtl/pfs_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/lane/*.sv)) rtl/pfs_lane.sv \
+  $(sort $(wildcard rtl/merge/*.sv)) $(sort $(wildcard rtl/top/*.sv)) rtl/pfs_engine.sv
+export SDC_FILE = $(PFS_FLOW)/pfs_engine/flow.sdc
+export PFS_SDC = $(SDC_FILE)
+export LAYER_PARASITICS_FILE = $(PFS_FLOW)/pfs_engine/setup.tcl
+
+# Macros: the top's SRAMs, and the lane as a hardened block whose views come from its own run
+# Synthesis keeps the lane a black box from its RTL ports, so the netlist needs no lane view. The lane's SRAM
+# views are read there too, since the lane RTL must still elaborate.
+PFS_LANE_VIEWS ?= build/pfs_lane/views
+TOP_SRAMS = fakeram7_64x256 fakeram_256x64
+LANE_SRAMS = fakeram_256x128 fakeram7_256x32
+export SYNTH_BLACKBOXES = pfs_lane
+export SYNTH_CANONICALIZE_TCL = $(PFS_FLOW)/pfs_engine/synth.tcl
+export ADDITIONAL_LEFS = $(foreach m,$(TOP_SRAMS),$(PLATFORM_DIR)/lef/$(m).lef) $(PFS_LANE_VIEWS)/pfs_lane.lef
+export ADDITIONAL_LIBS = $(foreach m,$(TOP_SRAMS) $(LANE_SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(foreach m,$(TOP_SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) $(PFS_LANE_VIEWS)/pfs_lane_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach m,$(TOP_SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) $(PFS_LANE_VIEWS)/pfs_lane_fast.lib
+
+# Floorplan
+# Four lanes of 131.652 x 211.68 um along the north edge, 5.292 um apart and the last flush with the east core
+# edge, east of a 20.3 um west column and over a 65 um spine: 2.02 times as wide as it is tall.
+# The row halo of 3 um leaves no row in the channels.
+export CORE_AREA = 2.16 2.16 564.948 278.91
+export DIE_AREA = 0 0 567.108 281.07
+export MAX_ROUTING_LAYER = M7
+export FOOTPRINT_TCL = $(PFS_FLOW)/pfs_engine/pins.tcl
+export MACRO_PLACEMENT_TCL = $(PFS_FLOW)/pfs_engine/floorplan.tcl
+export MACRO_ROWS_HALO_X = 3
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(PFS_FLOW)/pfs_engine/pdn.tcl
+
+# Placement
+export POST_GLOBAL_PLACE_TCL = $(PFS_FLOW)/pfs_engine/place.tcl

@@ -1,0 +1,11 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+lane_place_1,pfs_lane,detailed placement (DPL-0033),,,,,,
+lane_place_2,pfs_lane,place,-8.52,-14.37,-9.85,,,12722
+lane_place_3,pfs_lane,place,9.21,0.00,-9.35,,,12711
+engine_synthesis_1,pfs_engine,synthesis (netlist refused by STA-0171),,,,,,
+engine_synthesis_2,pfs_engine,synthesis,,,,,,10720
+lane_place_4,pfs_lane,place,-218.88,-66421.68,-8.44,,,14875
+engine_place_1,pfs_engine,place (constraint check failed on the resets),-2162.40,-4584942.50,1.34,,,105031
+ci_global_place_test,pfs_lane,global placement without routability mode (397 s against 478 s),,,,,,
+lane_place_5,pfs_lane,place,-219.63,-124542.27,-8.51,,,14887
+engine_place_2,pfs_engine,place,-730.86,-1648037.62,1.31,,,124506
