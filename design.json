@@ -60,6 +60,7 @@
   "spec": "doc/specification.rst",
   "model": "model/pfs_model.py",
   "macros": [
+    "pfs_lane",
     "fakeram_256x128",
     "fakeram_256x64",
     "fakeram7_256x32",
