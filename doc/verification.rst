@@ -73,7 +73,7 @@ Checks
    * - ``ERR_QUERY``, ``ERR_KIND``, ``STATUS``
      - equal to the bench's count once the engine is idle
    * - lane counters
-     - survivors, distances and ``STALE_RETURNS`` exact, candidates no more than distances, and the four lanes' candidates at least the sum of min(64, survivors) over the queries
+     - survivors, distances and ``STALE_RETURNS`` exact, candidates no more than distances, and the four lanes' candidates at least the sum of min(64, survivors) over the queries. The threshold case in ``+test=falling`` also bounds them from above.
 
 A run fails on the first watchdog: no transfer on any core port for 20,000 cycles while work is pending, or a run longer than 400,000 cycles. Nothing is judged before a reset has acted, because gate-level runs start from random register states.
 
@@ -98,16 +98,16 @@ The sign-off command runs the bench once for each entry below, in ``design.json`
      - three full-range scans of about 5,400 survivors each, returns in random order after 4 to 40 cycles with a return beat offered in every cycle and no gap inside a return, so the figure measures the engine and not the fabric, then a full-range scan at 1/128 selectivity with the attribute stream held valid. Prints the figures below and reads the lane counters.
      - R3, R4, R6, S1, S4, S5, rates
    * - ``+test=outstanding +seed=2``
-     - eight queries kept outstanding with ``m_res_tready`` held low and returns pending when the eighth arrives, a ninth with a live id and its attribute beats, ``STATUS`` = ``0xFF`` and ``ERR_QUERY`` = 1, then an id reused in the cycle after its ``m_res_tlast``
+     - eight queries kept outstanding with ``m_res_tready`` held low and returns pending when the eighth arrives, a ninth with a live id and its attribute beats, ``STATUS`` = ``0xFF`` and ``ERR_QUERY`` = 1, then an id reused in the cycle after its ``m_res_tlast``, then ``STATUS`` read twice while two null lists wait at the port
      - R1
    * - ``+test=overtake +seed=3``
-     - two queries in one lane whose later returns are all sent while the earlier ones are held back, in lanes 0, 2 and 1, and once across the lane 0 and 1 boundary. Fails unless an overtaking return was seen.
+     - two queries in one lane whose later returns are all sent while the earlier ones are held back, in lanes 0, 2 and 1, and once across the lane 0 and 1 boundary, each with a third query in the lane behind the held returns. Fails unless an overtaking return was seen.
      - R2
    * - ``+test=falling +seed=4``
-     - a falling-family query over lanes 0 and 1 with 512 survivors returned in request order, so nearly every distance is a candidate
+     - a falling-family query over lanes 0 and 1 with 512 survivors returned in request order, so nearly every distance is a candidate, then one 88-row query in lane 0 for each query id whose farther rows are returned after its list is full
      - R3, S3
    * - ``+test=isolated +seed=5``
-     - ten single-row queries across all lanes, each alone in the engine, then four rows of lane 0 returned back to back
+     - ten single-row queries across all lanes, each alone in the engine, then four rows of lane 0 returned back to back, then 64 queries of 1 to 64 rows in lane 0 at a gather depth of 64, each with its last return held
      - R5, R6
    * - ``+test=core_reset +seed=6``
      - the core reset while a list is part-way out and lane 0 has returns pending, ring reads of core and ring registers during the reset, a stale return and an attribute beat ready for the first cycle after release, a second reset that loads ``GATHER_DEPTH`` = 9 with a descriptor as the first access, then a return for a slot that was never allocated
@@ -116,7 +116,7 @@ The sign-off command runs the bench once for each entry below, in ``design.json`
      - the ring reset while the core runs at a gather depth of 12 and packets are in flight, a packet sent wholly inside the reset, a ``GATHER_DEPTH`` read in the first cycle after release, then a packet straddling a second release
      - R7
    * - ``+test=ranges +seed=8``
-     - scan ranges at their edges, lists of every length, ties at the 64th place, each test alone, unsigned bounds, reserved-kind beats and a stale return to an idle lane (cases below)
+     - scan ranges at their edges, lists of every length, ties at the 64th place, each test alone, unsigned bounds, every attribute bit in every lane, reserved-kind beats and a stale return to an idle lane (cases below)
      - R10
    * - ``+test=gaps +seed=9``
      - ten or more idle cycles inside every return, gaps in query packets and on the attribute stream, ``m_res_tready`` high 30% of the time and then in bursts. Lane 0 queries of about 50 survivors, so slots are reused and every distance reaches a list.
@@ -174,6 +174,21 @@ Directed cases
    * - outstanding
      - descriptor for an id in the cycle after that id's ``m_res_tlast``
      - taken in that cycle
+   * - outstanding
+     - two null lists whose ids differ only in bit 2, held at the port with ``m_res_tready`` low, then ``m_res_tready`` high for one cycle
+     - ``STATUS`` shows both ids while both are held and exactly the other id after the one transfer
+   * - overtake
+     - a third query in the lane while the first query's returns are held
+     - the lists stay exact, because the lane starts the third query only after the first has finished
+   * - falling
+     - for each query id, 88 rows in lane 0 with no test, the 64 rows of the list returned first and the other 24 after a pause of 200 cycles
+     - lane 0's candidates counter grows by at most 88 minus half the rows farther than the 64th
+   * - isolated
+     - for 1 to 64 rows in an idle lane 0, every return but the one for the highest slot in use, then two single-row queries, then the held return after 300 cycles
+     - no list is offered while its return is held, and the lists stay exact
+   * - ranges
+     - 128 rows of a ties window in each lane, with an exact test on the attribute's upper half and a range test on its lower half
+     - every row passes, so a flipped attribute bit from bit 7 upwards drops a row in any buffer entry
    * - core_reset
      - ring reads of ``ERR_QUERY`` and a counter while the core is in reset
      - opcode 3 with the data bytes unchanged, ``ID`` still answered
@@ -281,6 +296,59 @@ A few points are not fixed by the interface, and the bench takes them as follows
 - The null entry is all ones in both fields, the distance field's bits 63 to 55 included.
 - A stale return is one packet, so it adds one to ``STALE_RETURNS``, on its second beat, not one per beat.
 - Packets that straddle a ring reset release are followed by an idle cycle before the next packet. With no gap the engine could not tell where the next packet starts.
+- The interface gives no time by which a full list's 64th distance reaches the lanes. The merge unit can hold a few candidates until more arrive, so the threshold case allows up to half of the farther rows through instead of none.
+- Slots are not assigned in a fixed order, so the slot case holds whichever slot is the highest in use. It reaches every slot only while an idle lane hands out its lowest free slot first.
+
+Mutants
+-------
+
+The sign-off command's mutant check draws 30 mutants over all modules and 20 more in control logic at each level, and runs all twelve runs on each. These checks were written for mutants that the rest of the bench misses:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - mutant
+     - caught by
+   * - ``STATUS`` bit cleared for the wrong id when a list ends
+     - ``STATUS`` read in ``+test=outstanding`` while two lists whose ids differ in bit 2 are held, and again after one of them leaves
+   * - a list ended before its ``m_res_tlast`` transfer
+     - the same reads, because the id must stay outstanding while its last entry is held
+   * - a threshold entry that is never updated, or updated by other ids
+     - the threshold case of ``+test=falling``, run once for every query id
+   * - a flipped bit of an attribute buffer entry
+     - the ties-window queries of ``+test=ranges``, which pass every row through an exact test of the attribute
+
+These mutants still survive, and no run shows them at the ports. With them the bench catches 23 of the 30 lane mutants and 25 of the 30 engine mutants over all modules, short of the 26 that the check needs at each level. The control-logic draws pass at both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - mutant
+     - reason
+   * - clock of one candidate FIFO entry's gate inverted (lane threshold unit)
+     - the entry is written half a cycle early, but it is never read in the cycle it is written, so nothing changes at the ports
+   * - skipped-query end takes the first skip entry's id (lane query unit)
+     - the second skip entry is only used while the first waits, which needs both query registers free and the candidate FIFO blocked. Every item in that FIFO belongs to a query that holds a register, so this cannot happen.
+   * - one slot left out of the lane's busy-slot test
+     - the slot case of ``+test=isolated`` holds the last return in every slot with two queries behind it, and the lists stay exact. Something else holds the query's end as well, which we have not traced.
+   * - tile buffer bank choice, second-beat flag, ready-slot write address, whole-slot search and early landing credits
+     - not analysed yet
+   * - distance compare with bit 10 of the partial sum forced
+     - drops a row only when its distance lies less than 1,024 below a threshold that has already settled. The merge unit can hold candidates back, so no run places a list row that close yet.
+   * - ring response to a read that is in the core handshake when the core reset starts
+     - the interface does not fix the opcode for a read that starts before the reset and ends inside it, so the bench accepts both
+   * - reset of the lane's predicate-done flags inverted
+     - the flag is read only for the register that the predicate works on, and the predicate leaves a register once it has finished it
+   * - merge unit's early close for a chained batch
+     - changes only when a batch closes, so it shows in the rate figures and not in any list
+   * - merge collector's blocked test that ignores a granted candidate
+     - not analysed yet
+   * - id list pending test that ignores the half's query
+     - a query can end early only when its row IDs wait for credits while none of its slots is busy. A run with credits returned at 3% per cycle did not reach that state.
+   * - bit 27 of a lane's candidates counter
+     - needs 2^27 candidates, far beyond any run
 
 Running
 -------

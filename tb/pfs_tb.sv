@@ -472,6 +472,7 @@ module pfs_tb;
   int latency_min;
   int latency_max;
   int hold_serial;
+  bit held_rows [logic [31:0]];
   int bunch_lane;
   int bunch_left;
   int bunch_length;
@@ -754,7 +755,7 @@ module pfs_tb;
     int choice;
 
     foreach (pending[i])
-      if (pending[i].due <= cycle && pending[i].serial != hold_serial)
+      if (pending[i].due <= cycle && pending[i].serial != hold_serial && !held_rows.exists(pending[i].row))
         choices.push_back(i);
     if (choices.size() == 0)
       return 1'b0;
@@ -1364,12 +1365,40 @@ module pfs_tb;
       fail($sformatf("descriptor reusing id %0d went in at cycle %0d, tlast of the earlier list was at %0d",
                      id, reuse.desc_cycle, reuse.previous_tlast));
     check_core_registers();
+
+    // Two null lists held at the port, with ids that differ in bit 2 only
+    ready_mode = READY_HOLD;
+    hold_results = 1'b1;
+    id = stim.range(0, 3);
+    q = stim.make(stim.fresh_window(), 5000, 4999);
+    issue_with_id(q, id, 1'b0);
+    q = stim.make(stim.fresh_window(), 2000, 2500);
+    q.use_test(3, 32'hFFFF_FFFF, 32'h10, 32'h0F);
+    issue_with_id(q, id + 4, 1'b0);
+    while (busy != ((8'd1 << id) | (8'd16 << id)) || !res_valid_seen)
+      @(core_tick);
+    wait_cycles(300);
+    expect_register(REG_STATUS, {24'd0, busy}, "STATUS with two null lists held");
+
+    // One transfer, then STATUS again with the other list held
+    ready_mode = READY_ALWAYS;
+    @(core_tick);
+    ready_mode = READY_HOLD;
+    wait_cycles(300);
+    if ($countones(busy) != 1)
+      fail("a single cycle of m_res_tready did not finish exactly one null list");
+    expect_register(REG_STATUS, {24'd0, busy}, "STATUS after one of two null lists");
+    ready_mode = READY_ALWAYS;
+    hold_results = 1'b0;
+    wait_idle();
+    check_core_registers();
   endtask
 
   // A later query's returns overtake an earlier query's in the same lane
   task automatic overtake_round(int lane, bit across);
     query_c early;
     query_c late;
+    query_c third;
     int base;
     int start;
 
@@ -1383,6 +1412,10 @@ module pfs_tb;
       late = across ? stim.range_query(base - 128, base + 639, 1, 21) : stim.range_query(base + 4096, base + 4607, 1, 32);
       late.prepare();
     end while (late.survivors < 4 || late.survivors > 14 || late.survivors_lane[lane] == 0);
+    do begin
+      third = across ? stim.range_query(base, base + 511, 1, 32) : stim.range_query(base + 8192, base + 8703, 1, 32);
+      third.prepare();
+    end while (third.survivors < 4 || third.survivors > 14 || third.survivors_lane[lane] == 0);
     overtake_early = early.serial;
     overtake_late = late.serial;
     overtake_lane = lane;
@@ -1390,9 +1423,15 @@ module pfs_tb;
     hold_serial = early.serial;
     issue(early);
     issue(late);
+    issue(third);
     start = int'(cycle);
     while (!(late.desc_cycle != 0 && late.waiting.num() == 0 && late.returns_due == 0) && cycle < start + 5000)
       @(core_tick);
+
+    // A third query in the lane must wait for the held returns of the first
+    while (third.desc_cycle == 0 && cycle < start + 5000)
+      @(core_tick);
+    wait_cycles(300);
     hold_serial = -1;
     wait_idle();
     if (overtakes == 0)
@@ -1429,6 +1468,54 @@ module pfs_tb;
     check_core_registers();
     figure("falling_cycles_per_distance", middle_rate(return_log));
     figure("falling_pass_fraction", distances_total == 0 ? 0.0 : real'(candidates_total) / real'(distances_total));
+
+    // Threshold of every query id
+    return_order = ORDER_RANDOM;
+    latency_min = 4;
+    latency_max = 40;
+    for (int id = 0; id < 8; id++)
+      threshold_round(id);
+    check_core_registers();
+  endtask
+
+  // Threshold entry of one query id in lane 0.
+  // The 64 rows of the list go back first and the 24 others only after a pause. The merge unit may
+  // still hold a few rows of the list when the others arrive, so the threshold can lag and we only
+  // require that the lane drops at least half of the rows farther than the 64th.
+  task automatic threshold_round(int id);
+    query_c q;
+    bit listed [logic [31:0]];
+    logic [22:0] threshold;
+    logic [31:0] start_count;
+    logic [31:0] end_count;
+    int farther;
+    int passing;
+
+    read_register(lane_counter(0, STAT_CANDIDATES), start_count);
+    q = stim.make(stim.fresh_window(), 300 + 100 * id, 387 + 100 * id);
+    issue_with_id(q, id, 1'b0);
+    threshold = q.expected[LIST_SIZE - 1][54:32];
+    foreach (q.expected[i])
+      listed[q.expected[i][31:0]] = 1'b1;
+    farther = 0;
+    foreach (q.waiting[row])
+      if (!listed.exists(row)) begin
+        held_rows[row] = 1'b1;
+        if (row_data::distance(q.vector, row_data::vector(row)) > threshold)
+          farther++;
+      end
+    passing = q.survivors - farther / 2;
+
+    while (q.desc_cycle == 0 || q.waiting.num() != 0 || in_flight != held_rows.num())
+      @(core_tick);
+    wait_cycles(200);
+    held_rows.delete();
+    wait_idle();
+
+    read_register(lane_counter(0, STAT_CANDIDATES), end_count);
+    if (end_count - start_count > 32'(passing))
+      fail($sformatf("lane 0 sent %0d candidates of %0d rows for id %0d, %0d of them farther than the 64th",
+                     end_count - start_count, q.survivors, id, farther));
   endtask
 
   // One survivor at a time, then a few queued in one lane
@@ -1437,6 +1524,7 @@ module pfs_tb;
     query_c q;
     real worst;
     real queued;
+    logic [5:0] last_slot;
 
     return_order = ORDER_FIFO;
     latency_min = 8;
@@ -1460,7 +1548,34 @@ module pfs_tb;
     hold_serial = -1;
     wait_idle();
     queued = real'(q.first_valid_cycle - q.last_return_cycle);
+
+    // The last return of a query held back in each of the 64 slots of lane 0, while two single-row
+    // queries follow it into the lane. The second of them must wait for the held return.
+    // Every request of a query is held until the last one is made, which takes a credit per slot.
+    write_register(REG_GATHER_DEPTH, 32'd64);
+    core_reset(5);
+    for (int count = 1; count <= 64; count++) begin
+      q = stim.make(stim.fresh_window(), 2048, 2047 + count);
+      hold_serial = q.serial;
+      issue(q);
+      while (q.desc_cycle == 0 || q.waiting.num() != 0)
+        @(core_tick);
+      last_slot = 0;
+      foreach (pending[i])
+        if (pending[i].slot >= last_slot)
+          last_slot = pending[i].slot;
+      foreach (pending[i])
+        if (pending[i].slot == last_slot)
+          held_rows[pending[i].row] = 1'b1;
+      hold_serial = -1;
+      issue(stim.make(stim.fresh_window(), 4096 + count, 4096 + count));
+      issue(stim.make(stim.fresh_window(), 8192 + count, 8192 + count));
+      wait_cycles(300);
+      held_rows.delete();
+      wait_idle();
+    end
     check_core_registers();
+    write_register(REG_GATHER_DEPTH, 32'd32);
     figure("isolated_latency_cycles", worst);
     figure("queued_latency_cycles", queued);
   endtask
@@ -1676,6 +1791,18 @@ module pfs_tb;
     q.use_test(1, 32'hF000_0000, 32'h0000_0000, 32'h7FFF_FFFF);
     stim.use_fraction(q, 3, 7, 16);
     issue(q);
+    wait_idle();
+
+    // Attribute bits in every buffer entry of each lane.
+    // The attribute of a ties row is its row ID, so the two tests pass every row of the range, and a
+    // flipped bit from bit 7 upwards drops a row.
+    for (int n = 0; n < 4; n++) begin
+      window = {FAMILY_TIES, 8'h10 + 8'(n)};
+      q = stim.make(window, n * LANE_ROWS + 1024, n * LANE_ROWS + 1151);
+      q.use_test(0, 32'hFFFF_0000, {window, 16'h0}, {window, 16'h0});
+      q.use_test(1, 32'h0000_FFFF, 32'(n * LANE_ROWS + 1024), 32'(n * LANE_ROWS + 1151));
+      issue(q);
+    end
     wait_idle();
 
     // Reserved kind beats, and a return for a slot of an idle lane
