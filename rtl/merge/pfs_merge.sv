@@ -78,8 +78,8 @@ module pfs_merge (
   logic [1:0] slot_active;
   logic [1:0] context_busy;
   logic [1:0][2:0] context_qid;
-  logic pass_valid;
-  logic [2:0] pass_qid;
+  logic [2:0] pass_valid;
+  logic [2:0][2:0] pass_qid;
   logic free_context;
   logic both_free;
   logic last_valid;

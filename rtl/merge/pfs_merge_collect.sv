@@ -61,6 +61,7 @@ module pfs_merge_collect #(
   logic [1:0] grant_lane;
   logic [INDEX_W-1:0] grant_target;
   logic grant_fresh;
+  logic grant_candidate;
   logic pick_candidate;
 
   logic [COLLECTORS-1:0][3:0] count;
@@ -88,12 +89,14 @@ module pfs_merge_collect #(
   logic [COLLECTORS-1:0] close_pick;
   logic [INDEX_W-1:0] close_index;
   logic [COLLECTORS-1:0] closing;
+  logic alloc_waiting;
   logic alloc_blocked;
   logic [INDEX_W-1:0] pick_target;
 
   // A collector waits for its granted and picked candidates before it closes. A lane
   // blocked for want of a collector closes one only while no closed batch waits, which
-  // keeps batches from closing small ahead of a list swap.
+  // keeps batches from closing small ahead of a list swap. The block is registered, so
+  // that no lane input reaches the close and, through it, the fold's launch.
   for (genvar i = 0; i < COLLECTORS; i++) begin : g_close
     assign filling[i] = collector_used[i] & ~collector_closed[i];
     assign blocked[i] = (pick_valid & (pick_target == INDEX_W'(i)))
@@ -143,7 +146,7 @@ module pfs_merge_collect #(
   end
 
   always_comb begin
-    alloc_blocked = 1'b0;
+    alloc_waiting = 1'b0;
     for (int lane = 0; lane < 4; lane++) begin
       lane_hit[lane] = 1'b0;
       lane_target[lane] = free_index;
@@ -161,9 +164,17 @@ module pfs_merge_collect #(
           can_go[lane] = !closing[lane_target[lane]] && count[lane_target[lane]] != 4'd8;
         end else begin
           can_go[lane] = free_valid;
-          alloc_blocked = alloc_blocked | !free_valid;
+          alloc_waiting = alloc_waiting | !free_valid;
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alloc_blocked <= 1'b0;
+    end else begin
+      alloc_blocked <= alloc_waiting;
     end
   end
 
@@ -215,6 +226,14 @@ module pfs_merge_collect #(
   assign allocate = reserve & ~lane_hit[pick_lane];
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_candidate <= 1'b0;
+    end else begin
+      grant_candidate <= reserve;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (reserve) begin
       grant_target <= target;
       grant_fresh <= allocate;
@@ -222,7 +241,9 @@ module pfs_merge_collect #(
   end
 
   // Events of the granted head
-  assign pick_candidate = grant_valid & ~grant_end;
+  // A granted head is still valid in the next cycle, so a reserved candidate is a granted
+  // one and the close logic needs no lane input.
+  assign pick_candidate = grant_candidate;
   assign end_valid = grant_valid & grant_end;
   assign end_qid = grant_qid;
   assign end_lane = grant_lane;
@@ -231,8 +252,19 @@ module pfs_merge_collect #(
   assign window_row = grant_row[31:16];
 
   // Pick register
+  // The 64th key and the collector's keys are taken in the grant cycle, so the insertion
+  // compares registers only. A key that the pick in front inserts into the same collector
+  // is taken from its insertion. A fresh collector starts empty.
   logic [WIDTH-1:0] pick_key;
-  logic pick_fresh;
+  logic [WIDTH-1:0] pick_limit;
+  logic pick_started;
+  logic [7:0][WIDTH-1:0] pick_base;
+  logic [7:0][WIDTH-1:0] insert_keys;
+  logic [7:0][WIDTH-1:0] base_keys;
+
+  assign base_keys = grant_fresh ? {8{EMPTY}}
+                   : (pick_valid & (pick_target == grant_target)) ? insert_keys
+                   : collector_keys[grant_target];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -246,34 +278,45 @@ module pfs_merge_collect #(
     if (pick_candidate) begin
       pick_qid <= grant_qid;
       pick_key <= {grant_dist, grant_row[15:0]};
+      pick_limit <= limit_keys[grant_qid];
+      pick_started <= start_valid & (start_qid == grant_qid);
+      pick_base <= base_keys;
       pick_target <= grant_target;
-      pick_fresh <= grant_fresh;
     end
   end
 
   // Ordered insertion
-  // The 64th key may be a few folds old, which only lets more candidates through. In the
-  // cycle of a query's start its table entry is still the old query's, so nothing drops.
-  // A dropped candidate is inserted as an empty key, which still clears a fresh collector.
+  // The 64th key may be a few folds old, which only lets more candidates through. While a
+  // query starts, its table entry is still the old query's, so nothing drops. A dropped
+  // candidate leaves the keys as they are, and a fresh collector then holds empty keys.
+  logic under_limit;
   logic drop;
-  logic [WIDTH-1:0] insert_key;
-  logic [7:0][WIDTH-1:0] base_keys;
+  logic [7:0] less;
   logic [7:0] below;
-  logic [7:0][WIDTH-1:0] insert_keys;
 
-  assign drop = ~(start_valid & (start_qid == pick_qid)) & (pick_key >= limit_keys[pick_qid]);
-  assign insert_key = drop ? EMPTY : pick_key;
-  assign base_keys = pick_fresh ? {8{EMPTY}} : collector_keys[pick_target];
+  pfs_merge_less #(.WIDTH(WIDTH)) u_limit (
+    .a(pick_key),
+    .b(pick_limit),
+    .less(under_limit)
+  );
+
+  assign drop = ~(start_valid & (start_qid == pick_qid)) & ~pick_started & ~under_limit;
 
   for (genvar j = 0; j < 8; j++) begin : g_insert
-    assign below[j] = insert_key < base_keys[j];
+    pfs_merge_less #(.WIDTH(WIDTH)) u_less (
+      .a(pick_key),
+      .b(pick_base[j]),
+      .less(less[j])
+    );
+
+    assign below[j] = ~drop & less[j];
 
     if (j == 0) begin : g_first
-      assign insert_keys[j] = below[j] ? insert_key : base_keys[j];
+      assign insert_keys[j] = below[j] ? pick_key : pick_base[j];
     end else begin : g_next
-      assign insert_keys[j] = below[j - 1] ? base_keys[j - 1]
-                            : below[j] ? insert_key
-                            : base_keys[j];
+      assign insert_keys[j] = below[j - 1] ? pick_base[j - 1]
+                            : below[j] ? pick_key
+                            : pick_base[j];
     end
   end
 

@@ -1,9 +1,11 @@
 // The fold engine sweeps a sorted batch through a resident list, one chunk of eight keys
-// per pass, from chunk 0 to chunk 7. A pass takes two cycles in the merger, so two
-// contexts take turns and the merger starts a pass every cycle. Each pass keeps the low
-// half as the new chunk and carries the high half on, and the carry left after chunk 7
-// falls off the list. Two batches of one query run as a chain: the first context passes
-// its merged chunks through the relay register to the second, which writes them back.
+// per pass, from chunk 0 to chunk 7. A context issues a pass every other cycle, the keys
+// of the pass are selected in the next cycle, and the carry comes back from the merger
+// just in time for the context's next selection. Two contexts take turns, so the merger
+// starts a pass every cycle. Each pass keeps the low half as the new chunk and carries the
+// high half on, and the carry left after chunk 7 falls off the list. Two batches of one
+// query run as a chain: the first context passes its merged chunks through the relay
+// register to the second, which writes them back.
 module pfs_merge_fold #(
   parameter int WIDTH = 39,
   parameter int COLLECTORS = 2
@@ -40,8 +42,8 @@ module pfs_merge_fold #(
   output logic [1:0] slot_active,
   output logic [1:0] context_busy,
   output logic [1:0][2:0] context_qid,
-  output logic pass_valid,
-  output logic [2:0] pass_qid,
+  output logic [2:0] pass_valid,
+  output logic [2:0][2:0] pass_qid,
   output logic free_context,
   output logic both_free,
   input  logic [7:0][pfs_pkg::DIST_W-1:0] limit_distances,
@@ -81,10 +83,18 @@ module pfs_merge_fold #(
   logic [2:0] issue_qid;
   logic [INDEX_W-1:0] issue_index;
 
-  logic [7:0][WIDTH-1:0] carry_keys;
   logic [7:0][WIDTH-1:0] relay_keys;
   logic [7:0][WIDTH-1:0] merge_carry;
   logic [7:0][WIDTH-1:0] merge_chunk;
+  logic select_valid;
+  logic select_first;
+  logic select_from_relay;
+  logic select_slot;
+  logic [2:0] select_qid;
+  logic [INDEX_W-1:0] select_index;
+  logic [TAG_W-1:0] select_tag;
+  logic first_valid;
+  logic [2:0] first_qid;
   logic out_valid;
   logic [7:0][WIDTH-1:0] out_low;
   logic [7:0][WIDTH-1:0] out_high;
@@ -105,11 +115,13 @@ module pfs_merge_fold #(
 
   // Launch
   // A sweep starts only on a list with nothing in flight, so the ring starts at chunk 0.
+  // The last pass of a sweep may still be in the merger, because its write lands when the
+  // new sweep reads chunk 0, one place lower as the ring moves.
   // We hold a launch for one cycle when a second batch of the same query is closing, so
   // that the two run as a chain.
   for (genvar s = 0; s < 2; s++) begin : g_active
     assign slot_active[s] = (busy[0] & (slot[0] == s)) | (busy[1] & (slot[1] == s))
-                          | (out_valid & (out_slot == s));
+                          | (select_valid & (select_slot == s));
   end
 
   assign here_free = ~busy[phase];
@@ -136,13 +148,37 @@ module pfs_merge_fold #(
   assign issue_qid = launch ? head_qid : qid[phase];
   assign issue_index = launch ? head_index : index[phase];
 
-  assign consume_valid = issue & issue_first;
-  assign consume_index = issue_index;
-  assign read_valid = issue & ~issue_from_relay;
-  assign read_slot = issue_slot;
+  // Key selection
+  // The issue is registered before it steers the 624 key bits, which keeps the lane
+  // arbitration and the launch decision out of the merger's input paths.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select_valid <= 1'b0;
+    end else begin
+      select_valid <= issue;
+    end
+  end
 
-  assign merge_carry = issue_first ? consume_keys : carry_keys;
-  assign merge_chunk = issue_from_relay ? relay_keys : head_keys[issue_slot];
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      select_first <= issue_first;
+      select_from_relay <= issue_from_relay;
+      select_slot <= issue_slot;
+      select_qid <= issue_qid;
+      select_index <= issue_index;
+      select_tag <= {issue_to_relay, issue_slot, issue_pass, issue_qid};
+    end
+  end
+
+  assign consume_valid = select_valid & select_first;
+  assign consume_index = select_index;
+  assign read_valid = select_valid & ~select_from_relay;
+  assign read_slot = select_slot;
+
+  // The pass that leaves the merger in this cycle belongs to the context selecting now, so
+  // its high half goes straight back in as the carry.
+  assign merge_carry = select_first ? consume_keys : out_high;
+  assign merge_chunk = select_from_relay ? relay_keys : head_keys[select_slot];
 
   pfs_bitonic_merge16 #(
     .WIDTH(WIDTH),
@@ -151,19 +187,27 @@ module pfs_merge_fold #(
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .in_valid(issue),
+    .in_valid(select_valid),
     .in_carry(merge_carry),
     .in_chunk(merge_chunk),
-    .in_tag({issue_to_relay, issue_slot, issue_pass, issue_qid}),
+    .in_tag(select_tag),
+    .first_valid(first_valid),
     .out_valid(out_valid),
     .out_low(out_low),
     .out_high(out_high),
     .out_tag(out_tag)
   );
 
+  // Query of the pass in the merger's first stage
+  always_ff @(posedge clk) begin
+    if (select_valid) begin
+      first_qid <= select_qid;
+    end
+  end
+
   // Contexts
-  // The second context of a chain skips its first turn, so each of its passes comes
-  // three cycles after the pass of the first context that fills the relay.
+  // The second context of a chain skips its first turn, so each of its passes is selected
+  // one cycle after the pass of the first context that fills the relay leaves the merger.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 2'b00;
@@ -206,28 +250,13 @@ module pfs_merge_fold #(
 
   assign context_busy = busy;
   assign context_qid = qid;
-  assign pass_valid = out_valid;
-  assign pass_qid = out_qid;
+  assign pass_valid = {out_valid, first_valid, select_valid};
+  assign pass_qid = {out_qid, first_qid, select_qid};
 
-  // Carry and relay
-  // Each value is used by its own context in the very next cycle, so one carry register
-  // serves both contexts.
-  logic carry_clk;
+  // Relay
   logic relay_clk;
 
   assign {out_to_relay, out_slot, out_pass, out_qid} = out_tag;
-
-  pfs_clock_gate u_carry_gate (
-    .clk(clk),
-    .rst_n(rst_n),
-    .enable(out_valid),
-    .scan_en(scan_en),
-    .gated_clk(carry_clk)
-  );
-
-  always_ff @(posedge carry_clk) begin
-    carry_keys <= out_high;
-  end
 
   pfs_clock_gate u_relay_gate (
     .clk(clk),

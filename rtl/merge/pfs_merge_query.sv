@@ -26,8 +26,8 @@ module pfs_merge_query #(
   input  logic [2:0] pick_qid,
   input  logic [1:0] context_busy,
   input  logic [1:0][2:0] context_qid,
-  input  logic pass_valid,
-  input  logic [2:0] pass_qid,
+  input  logic [2:0] pass_valid,
+  input  logic [2:0][2:0] pass_qid,
   input  logic [1:0] slot_active,
   input  logic wait_needs_list,
   input  logic [2:0] wait_qid,
@@ -82,9 +82,11 @@ module pfs_merge_query #(
       pending[collector_qid[i]] = pending[collector_qid[i]] | collector_used[i];
     end
     pending[pick_qid] = pending[pick_qid] | pick_valid;
-    pending[pass_qid] = pending[pass_qid] | pass_valid;
     for (int c = 0; c < 2; c++) begin
       pending[context_qid[c]] = pending[context_qid[c]] | context_busy[c];
+    end
+    for (int p = 0; p < 3; p++) begin
+      pending[pass_qid[p]] = pending[pass_qid[p]] | pass_valid[p];
     end
   end
 

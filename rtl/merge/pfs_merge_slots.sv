@@ -44,8 +44,8 @@ module pfs_merge_slots #(
 
     // Chunks on their way through the merger leave holes at the top of the ring. A write
     // that meets a read lands one place lower, because the ring moves down in that edge.
-    // A chain has at most two chunks in flight at a write, so only chunks 5 to 7 take
-    // merged keys.
+    // A chain writes in the cycles between its reads with at most three chunks in flight,
+    // and a single sweep writes with one, so only chunks 5 to 7 take merged keys.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         in_flight <= 2'd0;
@@ -58,6 +58,9 @@ module pfs_merge_slots #(
     assign write_at[0] = write_here & (write_position == 3'd5);
     assign write_at[1] = write_here & (write_position == 3'd6);
     assign write_at[2] = write_here & (write_position == 3'd7);
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !write_here || (in_flight != 2'd0 && write_position >= 3'd5));
 
     // Lower chunks only ever shift
     pfs_clock_gate u_low_gate (
