@@ -110,7 +110,7 @@ run-engine-final: run-engine-route
 	$(call run_stage,pfs_engine,final,$(call orfs,pfs_engine) do-finish)
 
 # Floorplan and scan checks of the placed levels
-# LANE_STAGE picks the lane database that the checks read: global-place for CI, place otherwise.
+# LANE_STAGE picks the lane database that the checks read: place by default, global-place for a quick look.
 # lane-check-broken runs the check on a copy with one SRAM turned, and passes only if the check fails.
 LANE_STAGE ?= place
 lane_odb_place = 3_place.odb
@@ -140,15 +140,17 @@ test:
 	signoff run signoff/pfs_engine.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/pfs_engine.test || status=1; \
 	exit $$status
 
-# CI: the lane through global placement and the top synthesized, then the checks side by side
+# CI: the lane through global and detailed placement and the top synthesized, then the checks side by side
+# The checks read the legalized lane: before detailed placement, cells still overlap the soft keep-outs
+# and stand off the rails, which the check rightly fails.
 .PHONY: lane-early engine-early
 lane-early: lane-$(LANE_STAGE)
 	signoff run signoff/pfs_lane.toml --early $(lane_odb)
 engine-early: engine-synth
 	signoff run signoff/pfs_engine.toml --early $(call results,pfs_engine)/1_2_yosys.v
 ci-flow:
-	$(MAKE) --no-print-directory -j2 LANE_STAGE=global-place lane-global-place engine-synth
-	$(MAKE) --no-print-directory -j4 LANE_STAGE=global-place lane-check lane-check-broken lane-early engine-early
+	$(MAKE) --no-print-directory -j2 lane-place engine-synth
+	$(MAKE) --no-print-directory -j4 lane-check lane-check-broken lane-early engine-early
 
 signoff: lane-final engine-final
 	signoff run signoff/pfs_lane.toml
