@@ -117,3 +117,13 @@ The plan was reviewed against the requirements before design work started, by wo
      - serious
      - The Interface document requires every assertion of ``rst_n`` to last at least 4 core cycles.
      - ``+test=core_reset``
+   * - S10
+     - A candidate taken by the merge unit can wait in a batch collector, with no time limit, until more candidates of its query arrive or the fold engine idles. After a list fills, lane 0 had sent only 57 to 60 of its 64 closest rows 200 to 300 cycles later, so the lanes' thresholds lag, and the candidate reaches the bitonic network later than the latency table says.
+     - serious
+     - Open. A batch should close after a fixed number of cycles; the latency table counts to the merge unit's input, which the candidate does reach in time.
+     - ``+test=falling`` (threshold of every query id), ``+test=isolated``
+   * - S11
+     - The mapping step spreads every path of the merge unit to within about 40 ps of the slowest one, because its delay script ignores the clock target, so the unit alone stays about 170 ps short of 943 ps after global placement however far its pipeline is cut.
+     - serious
+     - Open. The flow must give the mapping step a real delay target, or map the merge unit on its own.
+     - placement of the merge unit alone and of the top (runs/)

@@ -100,3 +100,70 @@ write-data pins (50 ps of hold), which repair after the tree will buffer.
    :width: 200
 
 Not yet checked: the tree, routing, and timing with extracted parasitics. The picture is of the fourth run.
+
+Closing the tile buffer's paths
+-------------------------------
+
+The tile-buffer changes for rate (an 8-beat landing FIFO with independent bank writes, reads from the FIFO and
+early landing credits) took the lane from +9.2 ps to −277.9 ps. The failing endpoints fell into six groups, each
+fixed in the RTL without a new pipeline stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - endpoints
+     - worst slack
+     - fix
+   * - bank write data and address
+     - 271
+     - −278 ps
+     - each bank's oldest-entry choice is a one-hot register chosen a cycle ahead, checked against the direct search by an assertion
+   * - ready-slot queue
+     - about 400
+     - −202 ps
+     - pushes staged in a register and written a cycle later, the queue head reading the stage meanwhile
+   * - early landing credit
+     - few
+     - −216 ps
+     - the serial bound chain unrolled into parallel tests of each entry's own bound
+   * - statistics counters
+     - few
+     - −171 ps
+     - events registered before the 32-bit adds
+   * - predicate ``passed_rows``
+     - few
+     - −168 ps
+     - 32-bit compares built as byte compares merged in a tree
+   * - threshold candidate FIFO
+     - 928
+     - −99 ps
+     - the FIFO item built from ``score_valid`` instead of the late pass result
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - cells
+     - placed area
+   * - lane_place_5 (before)
+     - −219.6 ps
+     - −124.5 ns
+     - −8.5 ps
+     - 68,465
+     - 14,887 um\ :sup:`2`
+   * - lane_place_7 (after)
+     - −23.3 ps
+     - −80 ps
+     - −9.0 ps
+     - 68,113
+     - 14,711 um\ :sup:`2` (56%)
+
+Only the predicate still fails, on six ``passed_rows`` endpoints (−23 to −2 ps), where the two-query bound select
+fans out through about 315 ps of buffers before the compare tree. Registering the selected query's test fields when
+the beat is taken would fix it for about 416 flip-flops. A run on nearly the same RTL (lane_place_6) read −0.7 ps,
+so placement moves this figure by about 20 ps. SLVT is 4.5% of cells. The bench figures are unchanged
+(2.016 cycles per distance), and the lane's counters now update one cycle after their events.

@@ -42,6 +42,24 @@ module pfs_lane_predicate
     return 8'(row >> 6);
   endfunction
 
+  // Unsigned value >= bound, from byte compares merged as a tree to keep the carry chains short
+  function automatic logic at_least(logic [31:0] value, logic [31:0] bound);
+    logic [3:0] greater;
+    logic [3:0] equal;
+    logic [1:0] half_greater;
+    logic [1:0] half_equal;
+
+    for (int i = 0; i < 4; i++) begin
+      greater[i] = value[8 * i +: 8] > bound[8 * i +: 8];
+      equal[i] = value[8 * i +: 8] == bound[8 * i +: 8];
+    end
+    for (int i = 0; i < 2; i++) begin
+      half_greater[i] = greater[2 * i + 1] || (equal[2 * i + 1] && greater[2 * i]);
+      half_equal[i] = equal[2 * i + 1] && equal[2 * i];
+    end
+    return half_greater[1] || (half_equal[1] && (half_greater[0] || half_equal[0]));
+  endfunction
+
   // Next beat
   logic query_ready;
   logic [7:0] head_word;
@@ -119,7 +137,7 @@ module pfs_lane_predicate
       logic [31:0] masked;
 
       assign masked = attribute & test_mask[test];
-      assign test_pass[test] = !test_enable[test] || (masked >= test_low[test] && masked <= test_high[test]);
+      assign test_pass[test] = !test_enable[test] || (at_least(masked, test_low[test]) && at_least(test_high[test], masked));
     end
 
     assign pass[row] = in_range[row] && &test_pass;

@@ -21,6 +21,10 @@ module pfs_lane_stats
   logic [31:0] stale_returns;
   logic [3:0] tested_count;
   logic [3:0] passed_count;
+  logic tested_valid_q;
+  logic [3:0] tested_count_q;
+  logic [3:0] passed_count_q;
+  logic stale_return_q;
 
   always_comb begin
     tested_count = '0;
@@ -31,6 +35,23 @@ module pfs_lane_stats
     end
   end
 
+  // Row counts and the stale return are registered ahead of the 32-bit adds, which delays those
+  // counters by a cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tested_valid_q <= 1'b0;
+      stale_return_q <= 1'b0;
+    end else begin
+      tested_valid_q <= tested_valid;
+      stale_return_q <= stale_return;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tested_count_q <= tested_count;
+    passed_count_q <= passed_count;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rows_tested <= '0;
@@ -39,9 +60,9 @@ module pfs_lane_stats
       candidates <= '0;
       stale_returns <= '0;
     end else begin
-      if (tested_valid) begin
-        rows_tested <= rows_tested + 32'(tested_count);
-        survivors <= survivors + 32'(passed_count);
+      if (tested_valid_q) begin
+        rows_tested <= rows_tested + 32'(tested_count_q);
+        survivors <= survivors + 32'(passed_count_q);
       end
       if (distance_done) begin
         distances <= distances + 1'b1;
@@ -49,7 +70,7 @@ module pfs_lane_stats
       if (candidate_sent) begin
         candidates <= candidates + 1'b1;
       end
-      if (stale_return) begin
+      if (stale_return_q) begin
         stale_returns <= stale_returns + 1'b1;
       end
     end

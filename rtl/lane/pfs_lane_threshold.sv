@@ -105,14 +105,17 @@ module pfs_lane_threshold
   logic push;
   logic pop;
 
+  // The item is built from score_valid and not from the late compare result. A query end waits
+  // for a cycle without a score, and the entry at write_ptr is written whenever an item could be
+  // pushed, because it is free then and only push moves the pointer.
   assign used = (PTR_W + 2)'(count) + (PTR_W + 2)'(in_flight);
   assign new_candidate = score_valid && score_pass;
-  assign end_accept = end_request && !new_candidate && used < (PTR_W + 2)'(FIFO_DEPTH);
+  assign end_accept = end_request && !score_valid && used < (PTR_W + 2)'(FIFO_DEPTH);
   assign item_valid = new_candidate || end_accept;
-  assign item.is_end = !new_candidate;
-  assign item.qid = new_candidate ? score_query_id : end_query_id;
-  assign item.row = new_candidate ? score_row : '0;
-  assign item.distance = new_candidate ? score_distance : '0;
+  assign item.is_end = !score_valid;
+  assign item.qid = score_valid ? score_query_id : end_query_id;
+  assign item.row = score_valid ? score_row : '0;
+  assign item.distance = score_valid ? score_distance : '0;
   assign head = entry[read_ptr];
   assign from_fifo = count != 0;
   assign send = credit != 0 && (from_fifo || item_valid);
@@ -130,7 +133,7 @@ module pfs_lane_threshold
     pfs_clock_gate u_gate (
       .clk(clk),
       .rst_n(rst_n),
-      .enable(push && write_ptr == PTR_W'(e)),
+      .enable((score_valid || end_accept) && write_ptr == PTR_W'(e)),
       .scan_en(scan_en),
       .gated_clk(entry_clk)
     );

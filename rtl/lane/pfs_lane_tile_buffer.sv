@@ -42,16 +42,21 @@ module pfs_lane_tile_buffer
   localparam int COUNT_W = $clog2(LANDING_DEPTH + 1);
   localparam int WRITE_FIRST_AT = LANDING_DEPTH - 2;
 
-  // Oldest set entry, counting from the FIFO head, with a found bit on top
-  function automatic logic [PTR_W:0] oldest(logic [LANDING_DEPTH-1:0] candidate, logic [PTR_W-1:0] head);
-    logic [PTR_W:0] choice;
-    choice = '0;
-    for (int age = LANDING_DEPTH - 1; age >= 0; age--) begin
-      if (candidate[head + PTR_W'(age)]) begin
-        choice = {1'b1, head + PTR_W'(age)};
-      end
+  // Oldest set entry, counting from the FIFO head, as a one-hot word
+  function automatic logic [LANDING_DEPTH-1:0] oldest(logic [LANDING_DEPTH-1:0] candidate, logic [PTR_W-1:0] head);
+    logic [LANDING_DEPTH-1:0] behind_head;
+    logic [LANDING_DEPTH-1:0] from_head;
+    logic [LANDING_DEPTH-1:0] search;
+    logic [LANDING_DEPTH-1:0] below;
+
+    behind_head = (LANDING_DEPTH'(1) << head) - 1'b1;
+    from_head = candidate & ~behind_head;
+    search = from_head != '0 ? from_head : candidate;
+    below = search << 1;
+    for (int span = 1; span < LANDING_DEPTH; span = 2 * span) begin
+      below = below | (below << span);
     end
-    return choice;
+    return search & ~below;
   endfunction
 
   assign land_valid = dist_valid && dist_kind == KIND_RETURN;
@@ -153,12 +158,34 @@ module pfs_lane_tile_buffer
   assign pop = entry_valid[read_ptr] && done[read_ptr];
 
   // Bank write choice
+  // Each bank's oldest pending entry is chosen a cycle ahead from the next state of the FIFO, which
+  // keeps the search off the 128-bit write data path. The current choice stays unless its last word is
+  // written or a FIFO read takes it, and otherwise the next oldest entry or a newly landed beat follows.
+  logic [1:0][LANDING_DEPTH-1:0] write_choice;
   logic [1:0] write_found;
-  logic [1:0][PTR_W-1:0] write_entry;
+  logic [LANDING_DEPTH-1:0] landing;
+  logic [LANDING_DEPTH-1:0] whole_choice;
+  logic [LANDING_DEPTH-1:0] direct_pair;
+  logic [1:0] write_last;
+
+  assign whole_choice = oldest(whole, read_ptr);
+
+  always_comb begin
+    for (int e = 0; e < LANDING_DEPTH; e++) begin
+      landing[e] = land_valid && land_accept && write_ptr == PTR_W'(e);
+      direct_pair[e] = whole_choice[e] || whole_choice[PTR_W'(e) + 1'b1];
+    end
+  end
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      {write_found[b], write_entry[b]} = oldest(pending[b], read_ptr);
+      write_found[b] = write_choice[b] != '0;
+      write_last[b] = 1'b0;
+      for (int e = 0; e < LANDING_DEPTH; e++) begin
+        if (write_choice[b][e] && written[{1'(b), PTR_W'(e)}] == 2'd1) begin
+          write_last[b] = 1'b1;
+        end
+      end
     end
   end
 
@@ -168,16 +195,26 @@ module pfs_lane_tile_buffer
   logic [SLOT_W:0] ready_count;
   logic [SLOT_W-1:0] ready_read_ptr;
   logic [SLOT_W-1:0] ready_slot [NUM_SLOTS];
+  logic [SLOT_W-1:0] ready_head;
   logic read_active;
   logic slot_done;
   logic load;
   logic load_direct;
 
-  assign {whole_found, whole_entry} = oldest(whole, read_ptr);
+  always_comb begin
+    whole_entry = '0;
+    for (int e = 0; e < LANDING_DEPTH; e++) begin
+      if (whole_choice[e]) begin
+        whole_entry = whole_entry | PTR_W'(e);
+      end
+    end
+  end
+
+  assign whole_found = whole != '0;
   assign load = (whole_found || ready_count != 0) && reserve_ready && (!read_active || slot_done);
   assign load_direct = load && whole_found;
   assign reserve = load;
-  assign lookup_slot = whole_found ? entry_slot[whole_entry] : ready_slot[ready_read_ptr];
+  assign lookup_slot = whole_found ? entry_slot[whole_entry] : ready_head;
   assign reader_idle = !read_active && ready_count == 0 && whole == '0;
 
   // Reader
@@ -266,9 +303,7 @@ module pfs_lane_tile_buffer
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     logic reading;
-    logic [PTR_W-1:0] target;
-    logic half;
-    logic [511:0] target_data;
+    logic [7:0] write_address;
     logic [7:0] address;
     logic [127:0] wdata;
     logic [127:0] rdata;
@@ -276,11 +311,23 @@ module pfs_lane_tile_buffer
 
     assign reading = bank_read && read_bank == 1'(b);
     assign write[b] = write_found[b] && !reading;
-    assign target = write_entry[b];
-    assign half = written[{1'(b), target}][0];
-    assign target_data = entry_data[target];
-    assign address = write[b] ? {entry_slot[target], entry_second[target], half} : {read_slot, read_word[2:1]};
-    assign wdata = target_data[256 * half + 128 * b +: 128];
+
+    // Word select from the registered choice
+    always_comb begin
+      write_address = '0;
+      wdata = '0;
+      for (int e = 0; e < LANDING_DEPTH; e++) begin
+        logic half;
+
+        half = written[{1'(b), PTR_W'(e)}][0];
+        if (write_choice[b][e]) begin
+          write_address = write_address | {entry_slot[e], entry_second[e], half};
+          wdata = wdata | entry_data[e][256 * half + 128 * b +: 128];
+        end
+      end
+    end
+
+    assign address = write[b] ? write_address : {read_slot, read_word[2:1]};
 
     pfs_sram_256x128 u_sram (
       .clk(clk),
@@ -318,6 +365,33 @@ module pfs_lane_tile_buffer
     assign bank_data[b] = held;
   end
 
+  // Next write choice
+  for (genvar b = 0; b < 2; b++) begin : g_choice
+    logic [LANDING_DEPTH-1:0] others;
+    logic [LANDING_DEPTH-1:0] after_write;
+    logic [LANDING_DEPTH-1:0] after_direct;
+    logic keep;
+
+    assign others = pending[b] & ~write_choice[b];
+    assign after_write = oldest(others, read_ptr);
+    assign after_direct = oldest(others & ~direct_pair, read_ptr);
+    assign keep = write_found[b] && !(write[b] && write_last[b]) && !(load_direct && (write_choice[b] & direct_pair) != '0);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_choice[b] <= '0;
+      end else if (keep) begin
+        write_choice[b] <= write_choice[b];
+      end else if (load_direct) begin
+        write_choice[b] <= after_direct != '0 ? after_direct : landing;
+      end else begin
+        write_choice[b] <= after_write != '0 ? after_write : landing;
+      end
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n) write_choice[b] == oldest(pending[b], read_ptr));
+  end
+
   // Word taken from the FIFO, one cycle after its read like a bank word
   always_ff @(posedge clk) begin
     if (fire && read_direct && word_start) begin
@@ -350,41 +424,46 @@ module pfs_lane_tile_buffer
   logic head_credit;
   logic early;
 
+  // The serial bound (the larger of the entry's own bound and one more than the bound ahead of it)
+  // is unrolled, so entry j is safe when every entry i up to j has an own bound of at most
+  // POP_LIMIT - j + i. This keeps the check to a few levels after the word counts.
   always_comb begin
-    logic [BOUND_W-1:0] words [2];
-    logic [BOUND_W-1:0] own;
-    logic [BOUND_W-1:0] bound;
+    logic [1:0][POP_LIMIT:0][1:0] remaining;
+    logic [1:0][BOUND_W-1:0] words;
+    logic [BOUND_W-1:0] direct_left;
+    logic [POP_LIMIT:0][POP_LIMIT:0] own_within;
     logic blocked;
 
-    words[0] = '0;
-    words[1] = '0;
-    bound = '0;
     blocked = 1'b0;
     for (int j = 0; j <= POP_LIMIT; j++) begin
       logic [PTR_W-1:0] e;
 
       e = read_ptr + PTR_W'(j);
       for (int b = 0; b < 2; b++) begin
-        if (pending[b][e]) begin
-          words[b] = words[b] + BOUND_W'(2'd2 - written[{1'(b), e}]);
+        remaining[b][j] = pending[b][e] ? 2'd2 - written[{1'(b), e}] : 2'd0;
+        words[b] = '0;
+        for (int i = 0; i <= j; i++) begin
+          words[b] = words[b] + BOUND_W'(remaining[b][i]);
+        end
+      end
+      direct_left = BOUND_W'(e == read_entry ? ITEMS : ITEMS / 2) - BOUND_W'(read_item);
+
+      // own_within[j][k]: the entry's own bound is at most k
+      for (int k = 0; k <= POP_LIMIT; k++) begin
+        if (entry_drop[e] || (entry_direct[e] && entry_read[e])) begin
+          own_within[j][k] = 1'b1;
+        end else if (entry_direct[e]) begin
+          own_within[j][k] = direct_left <= BOUND_W'(k);
+        end else begin
+          own_within[j][k] = words[0] <= BOUND_W'(k / 2) && words[1] <= BOUND_W'(k / 2);
         end
       end
 
-      if (entry_drop[e] || (entry_direct[e] && entry_read[e])) begin
-        own = '0;
-      end else if (entry_direct[e]) begin
-        own = BOUND_W'(e == read_entry ? ITEMS : ITEMS / 2) - BOUND_W'(read_item);
-      end else begin
-        own = 2 * (words[0] > words[1] ? words[0] : words[1]);
-      end
-
       blocked = blocked || !entry_valid[e] || untouched[e];
-      if (j > 0 && bound + 1'b1 > own) begin
-        bound = bound + 1'b1;
-      end else begin
-        bound = own;
+      early_safe[j] = !blocked;
+      for (int i = 0; i <= j; i++) begin
+        early_safe[j] = early_safe[j] && own_within[i][POP_LIMIT - j + i];
       end
-      early_safe[j] = !blocked && bound <= BOUND_W'(POP_LIMIT);
     end
   end
 
@@ -414,7 +493,7 @@ module pfs_lane_tile_buffer
 
   always_comb begin
     for (int e = 0; e < LANDING_DEPTH; e++) begin
-      touched_now[e] = untouched[e] && ((write[0] && write_entry[0] == PTR_W'(e)) || (write[1] && write_entry[1] == PTR_W'(e)));
+      touched_now[e] = untouched[e] && ((write[0] && write_choice[0][e]) || (write[1] && write_choice[1][e]));
     end
   end
 
@@ -437,7 +516,7 @@ module pfs_lane_tile_buffer
           entry_read[e] <= 1'b1;
         end
         for (int b = 0; b < 2; b++) begin
-          if (write[b] && write_entry[b] == PTR_W'(e)) begin
+          if (write[b] && write_choice[b][e]) begin
             written[{1'(b), PTR_W'(e)}] <= written[{1'(b), PTR_W'(e)}] + 2'd1;
           end
         end
@@ -460,7 +539,8 @@ module pfs_lane_tile_buffer
   // Ready-slot queue
   // A slot joins the queue when its second beat lands, unless it is then whole in the FIFO. A whole
   // slot joins later, in the cycle a write first touches it. Both can happen in one cycle, so the
-  // queue takes two slots per cycle.
+  // queue takes two slots per cycle. The pushes are staged in a register and written a cycle later,
+  // and the head reads the stage until then, so a slot can still be loaded in the cycle after its push.
   logic [SLOT_W-1:0] ready_write_ptr;
   logic arrival_push;
   logic touch_push;
@@ -468,13 +548,18 @@ module pfs_lane_tile_buffer
   logic [LANDING_DEPTH-1:0] touch_hit;
   logic stays_whole;
   logic queue_pop;
+  logic stage_first;
+  logic stage_second;
+  logic [SLOT_W-1:0] stage_ptr;
+  logic [SLOT_W-1:0] stage_first_slot;
+  logic [SLOT_W-1:0] stage_second_slot;
 
   always_comb begin
     for (int e = 0; e < LANDING_DEPTH; e++) begin
       logic [PTR_W-1:0] prior;
 
       prior = PTR_W'(e) - 1'b1;
-      touch_hit[e] = whole[e] && touched_now[prior] && !(load_direct && whole_entry == PTR_W'(e));
+      touch_hit[e] = whole[e] && touched_now[prior] && !(load_direct && whole_choice[e]);
     end
   end
 
@@ -492,15 +577,34 @@ module pfs_lane_tile_buffer
   assign arrival_push = second_landed && !stays_whole;
   assign queue_pop = load && !whole_found;
 
+  // Push stage
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_first <= 1'b0;
+      stage_second <= 1'b0;
+    end else begin
+      stage_first <= touch_push || arrival_push;
+      stage_second <= touch_push && arrival_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_ptr <= ready_write_ptr;
+    stage_first_slot <= touch_push ? touch_slot : dist_slot;
+    stage_second_slot <= dist_slot;
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < NUM_SLOTS; i++) begin
-      if (touch_push && ready_write_ptr == SLOT_W'(i)) begin
-        ready_slot[i] <= touch_slot;
-      end else if (arrival_push && ready_write_ptr + SLOT_W'(touch_push) == SLOT_W'(i)) begin
-        ready_slot[i] <= dist_slot;
+      if (stage_first && stage_ptr == SLOT_W'(i)) begin
+        ready_slot[i] <= stage_first_slot;
+      end else if (stage_second && stage_ptr + 1'b1 == SLOT_W'(i)) begin
+        ready_slot[i] <= stage_second_slot;
       end
     end
   end
+
+  assign ready_head = stage_first && ready_read_ptr == stage_ptr ? stage_first_slot : ready_slot[ready_read_ptr];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
