@@ -72,3 +72,22 @@ with more than 500 ps to spare.
 
 The picture is of the second run. Not yet run: the top's tree, with the lanes' insertion delay, routing and the
 early sign-off run with the lanes' views.
+
+Placement after the merge unit's pipelining
+-------------------------------------------
+
+The top was placed again (run engine_place_3) with the lanes of run lane_place_7 and the merge unit after its
+pipelining, on the same die and floorplan. Its own synthesis grew from 57,244 to 62,836 cells, because the merger
+now has an input register and four-key compare blocks. Setup improved from −730.9 ps to −328.5 ps, and TNS from
+−1,648 ns to −1,173 ns. Every failing endpoint is still in the merge unit, now at the chunk writes of the resident
+list slots:
+
+.. code-block:: text
+
+   u_merge.u_slots.g_slot[0].chunk7_keys[12]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  885.89 1214.41 -328.52 (VIOLATED)
+   u_merge.u_slots.g_slot[1].chunk5_keys[12]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  886.10 1213.39 -327.29 (VIOLATED)
+
+The merge unit alone, placed in a small floorplan of its own, read −167 ps on the same paths, so about 160 ps of this
+comes from placing it in the spine beside the heaps, whose column is also where the global route overflows
+(engine_global_route.rst). The ring crossings and reset bounds keep over 500 ps of slack. The picture above is
+still the first placement's; this run's layout differs only inside the spine.

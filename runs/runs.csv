@@ -15,3 +15,5 @@ lane_place_6,pfs_lane,place (tile-buffer choices a cycle ahead; counters and pre
 lane_place_7,pfs_lane,place (as lane_place_6 plus the candidate FIFO built from score_valid),-23.30,-80.00,-9.00,,,14711
 merge_alone_1,pfs_merge,global placement of the merge unit alone before pipelining,-753.00,-2356000.00,,,,
 merge_alone_2,pfs_merge,global placement of the merge unit alone after pipelining,-167.00,-314000.00,,,,
+engine_synthesis_3,pfs_engine,synthesis after the merge unit's pipelining (62836 cells),,,,,,11400
+engine_place_3,pfs_engine,place (lanes of lane_place_7; merge unit pipelined),-328.52,-1173260.62,,,,125019

@@ -4,7 +4,7 @@
 
 ![Placed top level: four lanes along the north edge over the spine, query buffer and heaps in the spine](runs/engine_place.png)
 
-The picture is the top's first placement (run `engine_place_2`), with the lanes as hardened blocks.
+The picture is the top's first placement (run `engine_place_2`), with the lanes as hardened blocks; the later run `engine_place_3` differs only inside the spine.
 
 ## Status
 
@@ -17,12 +17,12 @@ The design is **not signed off**. This is the trial netlist: the RTL of both lev
 | at most 20 cycles, last west beat to the merge unit's input | 20 by count of the RTL's stages; the lane's share (15) is held by an assertion in every run | doc/specification.rst, bench | ca33876 |
 | heap update to every lane's compare within 4 cycles | 4 by count of the RTL's stages | doc/specification.rst | ca33876 |
 | lane about 26,000 cells (estimate) | 53,231 at the first synthesis, 68,113 now | `lane_outline`, `lane_place_7` | ca33876 for `lane_place_7` |
-| top about 16,000 cells of its own (estimate) | 57,244 at the first synthesis | `engine_synthesis_2` | before cfbd4ee |
-| setup at SS, placed, within about 5% of 943 ps | lane −23.3 ps; top −730.9 ps before the merge unit's pipelining, whose unit alone went from −753 ps to −167 ps | `lane_place_7`, `engine_place_2`, `merge_alone_2` | ca33876, before cfbd4ee |
+| top about 16,000 cells of its own (estimate) | 57,244 at the first synthesis, 62,836 now | `engine_synthesis_2`, `engine_synthesis_3` | before cfbd4ee, f36e2c8 |
+| setup at SS, placed, within about 5% of 943 ps | lane −23.3 ps (TNS −0.08 ns); top −328.5 ps (TNS −1,173 ns), all in the merge unit's list slots | `lane_place_7`, `engine_place_3` | ca33876, f36e2c8 |
 | SLVT at most 28% of cells | lane 4.5%, top 10.9% | `lane_place_7`, `engine_place_2` | ca33876, before cfbd4ee |
 | lane starting utilization 54% | 54.0%, 56% after placement | `lane_place_5`, `lane_place_7` | ca33876 |
 | plain channels at most 12 um | 5.3 um | `engine_place_2` | before cfbd4ee |
-| outline about twice as wide as tall | 567.108 x 281.07 um trial outline (2.02 to 1) | `engine_place_2` | before cfbd4ee |
+| outline about twice as wide as tall | 567.108 x 281.07 um trial outline (2.02 to 1), 80% of the core used with the lanes counted | `engine_place_3` | f36e2c8 |
 | spine routes (review finding R8) | global route overflows by 22,372, 19,988 of it at the heap column | `engine_grt_2` | before cfbd4ee |
 | west ports 380 ps, east 470 ps | every port meets its budget at placement; on routed wires `m_gather_credit` misses by 70 ps | `engine_grt_2` | before cfbd4ee |
 | static IR drop 1% lane, 2% top | not run yet | | |
@@ -44,7 +44,7 @@ Closed:
 Open:
 - Mutants: the last full runs caught 23 of 30 at the lane and 25 of 30 at the top, against 26 needed; doc/verification.rst lists each survivor and why it survives.
 - Rate: 2.016 cycles per distance against 2.0; back-to-back queries of 256 survivors give 2.319, returns bunched in runs of eight per lane 2.94, and a query whose distances fall steadily 3.57 (doc/design_review.rst, S3 to S5 and S7). A candidate can wait in a merge collector with no time limit (S10).
-- The top's placed timing (the merge unit, S11), its cell count against the sign-off size bar (57,244 against 48,000), the spine's congestion at the heap column (R8), the placement of the ready registers in the west column (R12), and the outline, which is still the trial floorplan's.
+- The top's placed timing (−328.5 ps, the merge unit's list slots, S11), its cell count against the sign-off size bar (62,836 against 48,000), the spine's congestion at the heap column (R8), the placement of the ready registers in the west column (R12), and the outline, which is still the trial floorplan's.
 - Clock tree, routing, GDS, views for the chip top, and every sign-off check after placement.
 
 ## Tools
