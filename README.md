@@ -14,8 +14,8 @@ The design is **not signed off**. This is the trial netlist: the RTL of both lev
 | --- | --- | --- | --- |
 | one distance every 2 cycles at 16 difference-square lanes | 2.016 cycles per distance | bench `+test=workload` (`make test`) | ca33876 |
 | 8 attribute rows per cycle | 8.0 | bench `+test=workload` | ca33876 |
-| at most 20 cycles, last west beat to the merge unit's input | 20 by count of the RTL's stages; the lane's share (15) is held by an assertion in every run | doc/specification.rst, bench | ca33876 |
-| heap update to every lane's compare within 4 cycles | 4 by count of the RTL's stages | doc/specification.rst | ca33876 |
+| at most 20 cycles, last west beat to the merge unit's input | 20 by count of the RTL's stages; the lane's share (15) is held by an assertion in every run | Specification, section Latency; bench | ca33876 |
+| heap update to every lane's compare within 4 cycles | 4 by count of the RTL's stages | Specification, section Latency | ca33876 |
 | lane about 26,000 cells (estimate) | 53,231 at the first synthesis, 68,113 now | `lane_outline`, `lane_place_7` | ca33876 for `lane_place_7` |
 | top about 16,000 cells of its own (estimate) | 57,244 at the first synthesis, 62,836 now | `engine_synthesis_2`, `engine_synthesis_3` | before cfbd4ee, f36e2c8 |
 | setup at SS, placed, within about 5% of 943 ps | lane −23.3 ps (TNS −0.08 ns); top −328.5 ps (TNS −1,173 ns), all in the merge unit's list slots | `lane_place_7`, `engine_place_3` | ca33876, f36e2c8 |
@@ -35,15 +35,15 @@ runs/runs.csv holds every recorded run, and each .rst in runs/ tells what a deci
 ## What is closed and what is open
 
 Closed:
-- The interface (doc/interface.rst), the specification with its derived sizes, rates, bank schedule, merge bound and latency table (doc/specification.rst), the review table with findings R1 to R12 and S1 to S9 (doc/design_review.rst), the test plan (doc/verification.rst) and the integration notes (doc/integration.rst).
+- In doc/: the Interface, the Specification with its derived sizes, rates, bank schedule, merge bound and latency table, the Design review table with findings R1 to R12 and S1 to S11, the Verification test plan and the Integration notes.
 - The reference model (model/pfs_model.py), whose self-test passes.
 - The RTL of both levels at full size, with SRAMs, clock gates and synchronizers behind wrappers, and the 64x256 macro model that the kit does not ship.
 - The testbench: twelve runs, all passing at both levels, coverage above 90% of lines and branches at both levels.
 - Constraints by mode and level, the flow library of both levels through placement, the floorplan check (seen to fail on a lane with a turned SRAM), and CI.
 
 Open:
-- Mutants: the last full runs caught 23 of 30 at the lane and 25 of 30 at the top, against 26 needed; doc/verification.rst lists each survivor and why it survives.
-- Rate: 2.016 cycles per distance against 2.0; back-to-back queries of 256 survivors give 2.319, returns bunched in runs of eight per lane 2.94, and a query whose distances fall steadily 3.57 (doc/design_review.rst, S3 to S5 and S7). A candidate can wait in a merge collector with no time limit (S10).
+- Mutants: the last full runs caught 23 of 30 at the lane and 25 of 30 at the top, against 26 needed; the Verification test plan lists each survivor and why it survives.
+- Rate: 2.016 cycles per distance against 2.0; back-to-back queries of 256 survivors give 2.319, returns bunched in runs of eight per lane 2.94, and a query whose distances fall steadily 3.57 (Design review, S3 to S5 and S7). A candidate can wait in a merge collector with no time limit (S10).
 - The top's placed timing (−328.5 ps, the merge unit's list slots, S11), its cell count against the sign-off size bar (62,836 against 48,000), the spine's congestion at the heap column (R8), the placement of the ready registers in the west column (R12), and the outline, which is still the trial floorplan's.
 - Clock tree, routing, GDS, views for the chip top, and every sign-off check after placement.
 
