@@ -78,7 +78,69 @@ Timing ECO
 Results
 -------
 
-{{TABLE}}
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - overflow
+     - router violations
+     - cell area
+   * - lane_cts_1
+     - tree, SRAMs on a register leaf
+     - +0.22 ps
+     - 0
+     - −84.09 ps
+     -
+     -
+     - 16,482 um²
+   * - lane_cts_2
+     - tree, SRAMs on buffers of their own
+     - +0.23 ps
+     - 0
+     - −48.29 ps
+     -
+     -
+     - 16,452 um²
+   * - lane_grt_1
+     - global route, no hold repair
+     - −2.04 ps
+     - −5.35 ps
+     - −56.61 ps
+     - 0
+     -
+     - 16,456 um²
+   * - lane_grt_2
+     - hold repaired, routed again
+     - −67.66 ps
+     - −376.57 ps
+     - −16.53 ps
+     - 0
+     -
+     - 17,025 um²
+   * - lane_grt_3
+     - then setup repaired
+     - −9.86 ps
+     - −12.14 ps
+     - −16.96 ps
+     - 0
+     -
+     - 17,025 um²
+   * - lane_final_1
+     - detailed route and finish
+     - −19.21 ps
+     - −86.35 ps
+     - −8.00 ps
+     - 0
+     - 3
+     - 17,025 um²
+{{ECO ROW}}
+
+The cell area includes the SRAMs (4,213 um²) and is taken from the flow's design-area report. The core is
+26,404 um², so the finished lane fills 64% of it.
 
 .. image:: lane_route.png
    :width: 300
