@@ -142,3 +142,13 @@ The plan was reviewed against the requirements before design work started, by wo
      - minor
      - The bench's last-fold rounds in ``+test=falling`` reach such a compare. A check of the list order after every fold in the merge unit would find it earlier.
      - ``+test=falling``
+   * - S15
+     - The flow leaves ``scan_en`` free, so hold is repaired on shift paths as well as functional ones. With the top's registers clocked over a spread of about 500 ps after its first tree, full hold repair at the top found 14,730 failing endpoints and stopped at the resizer's limit of 15,406 buffers.
+     - serious
+     - Open. The spread of the top's tree is the cause, and a tree balanced to the routed lane's views is the fix. Shift paths between neighbouring flops of one leaf need little repair.
+     - the top's tree and route records (runs/), hold in the ``shift`` mode of the top's sign-off run
+   * - S16
+     - The plan's spine of 40 um covers the distribution and attribute buses but not the merge unit's own wiring across the heap column, and the first global routes of the top overflowed by about 20,000 at that column.
+     - serious
+     - The lanes now stand 99.9 um above the core's south edge (Specification, floorplan), at the cost of a die 10% larger than the trial's.
+     - the top's global route (runs/)

@@ -16,3 +16,5 @@ PFS scan engine documents
      - the testbench, its runs, the figures they measure and the findings they cover
    * - Integration notes
      - clocks, reset sequencing, port budgets, test modes, power and hand-off for the chip integrator
+   * - Measurements across the levels
+     - the project's own scripts for flat timing, clock arrival by level, utilization, channels and latency

@@ -589,26 +589,26 @@ The lane's core height is a multiple of 8 rows (2.16 um), which puts the columns
 Die
 ~~~
 
-The die is a row of four lanes along the north edge above a spine that belongs to the top, with a narrow top column along the west edge. The sizes below are the trial floorplan's, taken from the flow's synthesis after the tile-buffer change. The outline is set at RTL freeze and never grows afterwards.
+The die is a row of four lanes along the north edge above a spine that belongs to the top, with a top column along the west edge. The lane's core follows from the 54% starting utilization, the die's width from four lanes and three channels of 5.292 um (the limit is 12 um) beside the west column, and its height from the lane and the spine below. The outline is set at RTL freeze and never grows afterwards.
 
 .. list-table::
    :header-rows: 1
 
    * - region
-     - size (um), trial floorplan
+     - size (um)
      - contents
    * - west column
-     - 20 wide
+     - 69.552 wide
      - west pins, input buffers, gather port register, ring entry
    * - lanes
      - core 127.332 × 207.36 each
-     - four R0 instances west to east along the north edge, plain channels of at least 5 um between them (at most 12 um)
+     - four R0 instances west to east along the north edge, plain channels of 5.292 um between them (at most 12 um)
    * - spine
-     - 65 high
+     - 99.9 high (370 rows)
      - query buffer at the west end, the shared spine register in the middle with the gather arbiter and counter-read mux, merge unit and heaps under the lane 1 and lane 2 boundary, result egress and ring exit at the east end
    * - die
-     - 567.108 × 281.07
-     - about twice as wide as it is tall
+     - 616.356 × 315.9 (194,707 um²)
+     - 1.95 times as wide as it is tall
 
 No top-level signal crosses a lane, and the channels hold only the supply grid. The merge unit holds most of the top's cells in the middle of the spine, where the spine wires pass over it on M4 and M6, so its region is the first place to look for congestion in the top's placement run.
 
@@ -639,7 +639,7 @@ The spine's height is set by the wires that run along it past the query buffer, 
    * - total
      - 927
 
-The spine routes east-west on M4 (48 nm pitch, 20.8 tracks per um) and M6 (64 nm pitch, 15.6 tracks per um), and we allow 70% of the tracks for signals. The SRAMs obstruct M1 to M4 only, so M6 stays free over the query buffer. A spine of height *H* beside the 46.8 um query buffer then offers 0.7 × ((*H* − 46.8) × 36.5 + 46.8 × 15.6) tracks, and 927 signals need *H* ≥ 63.1 um. We make the spine 65 um high, which leaves 18.2 um of clear height beside the query buffer and 23 um beside the heaps, and about 5% spare tracks at the query buffer. Every spine macro keeps at least 18 um of clear height beside it.
+The spine routes east-west on M4 (48 nm pitch, 20.8 tracks per um) and M6 (64 nm pitch, 15.6 tracks per um), and we allow 70% of the tracks for signals. The SRAMs obstruct M1 to M4 only, so M6 stays free over the query buffer. A spine of height *H* beside the 46.8 um query buffer then offers 0.7 × ((*H* − 46.8) × 36.5 + 46.8 × 15.6) tracks, and 927 signals need *H* ≥ 63.1 um. That count leaves out the merge unit's own wiring. The merge unit spreads over both sides of the two 42 um heaps, and 1,608 nets have pins on both sides of the heap column, so at the heaps the spine must carry them above the macros too. A spine of 65 um overflowed the global route by 22,372 and one of 82.08 um by 18,651, about 300 tracks at every cut across the heap column, or 7 um of spine (Design review, S16). We make the spine 99.9 um high (370 rows), which leaves 57.9 um of clear height over the heaps and 53.1 um beside the query buffer, with margin for the detailed router. Every spine macro keeps at least 18 um of clear height beside it.
 
 Top-level pins
 ~~~~~~~~~~~~~~

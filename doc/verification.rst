@@ -424,6 +424,19 @@ From the repository root:
 
 A run repeats with another seed by changing ``+seed``. The data and the reference do not depend on the seed, only the queries, latencies, gaps and backpressure do.
 
+Assertions
+~~~~~~~~~~
+
+The RTL carries five concurrent assertions: the gather credits never exceed ``GATHER_DEPTH``, the attribute buffer and the landing FIFO are never written when full, each tile bank writes the oldest beat it needs, and a scored distance reaches the compare within its cycle count. The sign-off bench is built by Verilator without ``--assert``, so it does not evaluate them. ``make bench-assert`` builds the same bench with assertions on and runs its twelve runs, and fails on any failed assertion. ``make bench-assert-broken`` runs it on a copy of the RTL whose credit bound is one too low and passes only if the issue unit's assertion fires, which it does in every run. Both are part of ``make test``. The runs use the top-level bench only, so the lane's assertions are exercised through the four lanes of the engine, not by the lane's own sign-off bench.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- The kit's SRAM models OR each write into the old word. The sign-off bench and ``scripts/latency.py`` use copies that write the word, and the scan shift and reset simulations use models of their own, so no run here uses the kit's models as shipped.
+- The bench prints the ``dsq_lanes`` figure as a constant of 16. ``scripts/latency.py`` reads ``DSQ_LANES`` from the RTL and fails if the two differ, but the bench itself would not notice a change of the parameter.
+- ``GATHER_DEPTH`` crosses from the ring clock to the core clock as a static value (Design review, S6). No simulation writes it within a ring cycle of the core's reset release.
+- Shift-mode hold repair at the top is large, because the flow leaves ``scan_en`` free so that shift paths are repaired too (Design review, S15).
+
 Coverage of the review
 ----------------------
 
