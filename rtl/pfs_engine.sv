@@ -136,7 +136,8 @@ module pfs_engine
   logic write_grant;
   logic query_done;
   logic [QID_W-1:0] query_done_qid;
-  logic return_valid;
+  logic return_ready;
+  logic [NUM_LANES-1:0] land_ready;
   logic [LANE_W-1:0] return_lane;
   logic [SLOT_W-1:0] return_slot;
   logic return_beat;
@@ -170,7 +171,8 @@ module pfs_engine
     .write_grant(write_grant),
     .query_done(query_done),
     .query_done_qid(query_done_qid),
-    .return_valid(return_valid),
+    .land_ready(land_ready),
+    .return_ready(return_ready),
     .return_lane(return_lane),
     .return_slot(return_slot),
     .return_beat(return_beat),
@@ -212,7 +214,7 @@ module pfs_engine
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
-    .return_valid(return_valid),
+    .return_ready(return_ready),
     .return_lane(return_lane),
     .return_slot(return_slot),
     .return_beat(return_beat),
@@ -233,6 +235,7 @@ module pfs_engine
     .end_valid(end_valid_q),
     .end_qid(end_qid_q),
     .attr_allowed(attr_allowed),
+    .land_ready(land_ready),
     .dist_valid(dist_valid),
     .dist_kind(dist_kind),
     .dist_beat(dist_beat),

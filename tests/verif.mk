@@ -92,3 +92,33 @@ reset-x-broken: $(VERIF)/cells.v
 	@$(call reset_fault,gate,FAIL clock gate u_lane0.u_threshold.u_port_gate )
 	@$(call reset_fault,reset,FAIL u_lane0.cand_valid )
 	@echo "The reset check failed the copies with an unforced clock gate and with an unreset count, as it must."
+
+# Attribute steering alone
+# The limit of 15 waiting dropped groups per id, with the last drop still in the ingress's report register,
+# and the order of kept and dropped groups. steer-drops-broken runs the test on a copy whose limit ignores
+# that register, and passes only if the test fails.
+steer_sources = rtl/pfs_pkg.sv rtl/common/pfs_clock_gate.sv rtl/top/pfs_input_buffer.sv
+# $(1) folder, $(2) steering source
+steer_test = mkdir -p $(1) && \
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --build-jobs 4 --top-module steer_tb \
+    -Mdir $(1)/obj -o steer_tb $(steer_sources) $(2) tests/steer/steer_tb.sv > $(1)/build.log && \
+  $(1)/obj/steer_tb
+steer_broken = $(VERIF)/steer_broken
+
+.PHONY: steer-drops steer-drops-broken
+steer-drops:
+	$(call steer_test,$(VERIF)/steer,rtl/top/pfs_attr_steer.sv)
+steer-drops-broken:
+	@mkdir -p $(steer_broken)
+	@sed "s/^\(    assign group_drop_full\[q\] = \).*/\1kept_q[q] ? (drops_after_q[q] == '1) : (drops_before_q[q] == '1);/" \
+	  rtl/top/pfs_attr_steer.sv > $(steer_broken)/pfs_attr_steer.sv
+	@if cmp -s rtl/top/pfs_attr_steer.sv $(steer_broken)/pfs_attr_steer.sv; then \
+	  echo "FAIL: the fault could not be planted in the steering's limit"; exit 1; \
+	fi
+	@if { $(call steer_test,$(steer_broken),$(steer_broken)/pfs_attr_steer.sv); } > $(steer_broken).log 2>&1; then \
+	  echo "FAIL: the steering test passed a limit that ignores the report register"; exit 1; \
+	fi; \
+	if ! grep "^FAIL id 3 full is 0 while drop 15" $(steer_broken).log; then \
+	  echo "FAIL: the steering test failed the broken limit without finding it"; exit 1; \
+	fi; \
+	echo "The steering test failed the copy whose limit ignores the report register, as it must."

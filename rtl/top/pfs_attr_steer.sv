@@ -2,7 +2,8 @@
 // Each beat goes to the lane that owns its rows (beat index bits 12 and 11) against that lane's
 // attribute credit, and only once the lane holds the beat's query. Beats leave in arrival order
 // through one spine register with a valid per lane. The beats of a query whose descriptor was dropped
-// are found by their place in descriptor order and discarded here.
+// are found by their place in descriptor order and discarded here. The send decision is made for both
+// buffer entries at once and picked by the head index, and it reads only registers.
 module pfs_attr_steer
   import pfs_pkg::*;
 (
@@ -33,11 +34,15 @@ module pfs_attr_steer
   localparam int DROP_COUNT_W = 4;
   localparam int CREDIT_W = $clog2(ATTR_DEPTH + 1);
 
+  localparam int DEPTH = 2;
+
   logic head_valid;
-  logic [272:0] head;
+  logic head_index;
+  logic head_index_copy;
+  logic [DEPTH-1:0][272:0] entries;
   logic [QID_W-1:0] head_qid;
-  logic [BEAT_W-1:0] head_beat;
-  logic [LANE_W-1:0] head_lane;
+  logic [LOCAL_BEAT_W-1:0] head_beat;
+  logic [255:0] head_data;
   logic head_last;
   logic [CREDIT_W-1:0] credit_q [NUM_LANES];
   logic send;
@@ -46,7 +51,7 @@ module pfs_attr_steer
 
   pfs_input_buffer #(
     .WIDTH(273),
-    .DEPTH(2)
+    .DEPTH(DEPTH)
   ) u_buffer (
     .clk(clk),
     .rst_n(rst_n),
@@ -56,15 +61,28 @@ module pfs_attr_steer
     .in_valid(s_attr_valid),
     .in_ready(s_attr_ready),
     .head_valid(head_valid),
-    .head_data(head),
+    .head_index(head_index),
+    .head_index_copy(head_index_copy),
+    .entries(entries),
     .pop(pop)
   );
 
-  // Head fields
-  assign head_qid = head[272:270];
-  assign head_beat = head[269:257];
-  assign head_last = head[256];
-  assign head_lane = head_beat[BEAT_W-1 -: LANE_W];
+  // Entry fields
+  logic [DEPTH-1:0][QID_W-1:0] entry_qid;
+  logic [DEPTH-1:0][LANE_W-1:0] entry_lane;
+  logic [DEPTH-1:0] entry_last;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_field
+    assign entry_qid[i] = entries[i][272:270];
+    assign entry_lane[i] = entries[i][256 + BEAT_W -: LANE_W];
+    assign entry_last[i] = entries[i][256];
+  end
+
+  assign head_qid = entry_qid[head_index];
+  assign head_beat = entries[head_index][257 +: LOCAL_BEAT_W];
+  assign head_data[127:0] = entries[head_index][127:0];
+  assign head_data[255:128] = entries[head_index_copy][255:128];
+  assign head_last = entry_last[head_index];
 
   // Query groups by id.
   // The attribute beats of one id arrive as the groups of its descriptors in order: groups of dropped
@@ -73,11 +91,7 @@ module pfs_attr_steer
   logic [NUM_QUERIES-1:0] kept_q;
   logic [DROP_COUNT_W-1:0] drops_before_q [NUM_QUERIES];
   logic [DROP_COUNT_W-1:0] drops_after_q [NUM_QUERIES];
-  logic head_kept;
   logic head_dropped;
-
-  assign head_dropped = head_valid && (drops_before_q[head_qid] != '0);
-  assign head_kept = head_valid && !head_dropped && kept_q[head_qid];
 
   for (genvar q = 0; q < NUM_QUERIES; q++) begin : g_group
     logic new_keep;
@@ -110,15 +124,35 @@ module pfs_attr_steer
       end
     end
 
-    // A further duplicate of this id waits at the ingress while its count is full.
-    assign group_drop_full[q] = kept_q[q] ? (drops_after_q[q] == '1) : (drops_before_q[q] == '1);
+    // A further duplicate of this id waits at the ingress while its count is full. The group reports come
+    // through a register, so a drop arriving now is counted as if it were already in.
+    logic [DROP_COUNT_W-1:0] count;
+
+    assign count = kept_q[q] ? drops_after_q[q] : drops_before_q[q];
+    assign group_drop_full[q] = !new_keep && ((count == '1) || (new_drop && (count == DROP_COUNT_W'(2 ** DROP_COUNT_W - 2))));
   end
 
   // Send or discard the head beat
   logic [NUM_LANES*NUM_QUERIES-1:0] allowed;
+  logic [DEPTH-1:0] entry_dropped;
+  logic [DEPTH-1:0] entry_sendable;
 
   assign allowed = attr_allowed;
-  assign send = head_kept && (credit_q[head_lane] != '0) && allowed[{head_lane, head_qid}];
+
+  logic [DEPTH-1:0][NUM_LANES-1:0] entry_send_to;
+  logic [NUM_LANES-1:0] send_to;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_decide
+    assign entry_dropped[i] = drops_before_q[entry_qid[i]] != '0;
+    assign entry_sendable[i] = !entry_dropped[i] && kept_q[entry_qid[i]] && (credit_q[entry_lane[i]] != '0) && allowed[{entry_lane[i], entry_qid[i]}];
+    for (genvar n = 0; n < NUM_LANES; n++) begin : g_lane
+      assign entry_send_to[i][n] = entry_sendable[i] && (entry_lane[i] == LANE_W'(n));
+    end
+  end
+
+  assign head_dropped = head_valid && entry_dropped[head_index];
+  assign send = head_valid && entry_sendable[head_index];
+  assign send_to = head_valid ? entry_send_to[head_index] : '0;
   assign discard = head_dropped;
   assign pop = send || discard;
 
@@ -128,7 +162,7 @@ module pfs_attr_steer
       if (!rst_n) begin
         credit_q[n] <= CREDIT_W'(ATTR_DEPTH);
       end else begin
-        credit_q[n] <= credit_q[n] - CREDIT_W'(send && (head_lane == LANE_W'(n))) + CREDIT_W'(attr_free[n]);
+        credit_q[n] <= credit_q[n] - CREDIT_W'(send_to[n]) + CREDIT_W'(attr_free[n]);
       end
     end
   end
@@ -140,27 +174,27 @@ module pfs_attr_steer
   logic [LOCAL_BEAT_W-1:0] beat_q;
   logic [255:0] data_q;
 
+  // The gate opens for any beat at the head, not only one that is sent, so that its enable comes from
+  // the buffer's registers. A beat loaded but not sent has no valid and the lanes ignore it.
   pfs_clock_gate u_gate (
     .clk(clk),
     .rst_n(rst_n),
-    .enable(send),
+    .enable(head_valid),
     .scan_en(scan_en),
     .gated_clk(spine_clk)
   );
 
   always_ff @(posedge spine_clk) begin
     qid_q <= head_qid;
-    beat_q <= head_beat[LOCAL_BEAT_W-1:0];
-    data_q <= head[255:0];
+    beat_q <= head_beat;
+    data_q <= head_data;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_q <= '0;
     end else begin
-      for (int n = 0; n < NUM_LANES; n++) begin
-        valid_q[n] <= send && (head_lane == LANE_W'(n));
-      end
+      valid_q <= send_to;
     end
   end
 

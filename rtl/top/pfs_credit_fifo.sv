@@ -1,4 +1,7 @@
-// Small FIFO on a credit loop, where the sender only writes against a credit and every pop returns one
+// Small FIFO on a credit loop, where the sender only writes against a credit and every pop returns one.
+// The oldest entry sits in its own head register, so that the reader sees a register and no read mux,
+// and the other DEPTH - 1 entries form a ring behind it. A beat written into an empty FIFO goes straight
+// to the head and can leave in the next cycle.
 module pfs_credit_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 4
@@ -14,24 +17,40 @@ module pfs_credit_fifo #(
   output logic free
 );
 
-  localparam int INDEX_W = $clog2(DEPTH);
-  localparam int COUNT_W = $clog2(DEPTH + 1);
+  localparam int RING = DEPTH - 1;
+  localparam int INDEX_W = (RING > 1) ? $clog2(RING) : 1;
+  localparam int COUNT_W = $clog2(RING + 1);
 
+  logic head_valid_q;
+  logic [WIDTH-1:0] head_q;
   logic [INDEX_W-1:0] write_index_q;
   logic [INDEX_W-1:0] read_index_q;
-  logic [COUNT_W-1:0] count_q;
+  logic [COUNT_W-1:0] ring_count_q;
   logic free_q;
-  logic [WIDTH-1:0] entry [DEPTH];
+  logic [WIDTH-1:0] entry [RING];
 
-  // Entries
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+  // Moves
+  logic head_open;
+  logic ring_empty;
+  logic ring_read;
+  logic ring_write;
+  logic head_load;
+
+  assign head_open = !head_valid_q || pop;
+  assign ring_empty = (ring_count_q == '0);
+  assign ring_read = head_open && !ring_empty;
+  assign ring_write = in_valid && !(head_open && ring_empty);
+  assign head_load = ring_read || (head_open && in_valid);
+
+  // Ring entries
+  for (genvar i = 0; i < RING; i++) begin : g_entry
     logic entry_clk;
     logic [WIDTH-1:0] value_q;
 
     pfs_clock_gate u_gate (
       .clk(clk),
       .rst_n(rst_n),
-      .enable(in_valid && (write_index_q == INDEX_W'(i))),
+      .enable(ring_write && (write_index_q == INDEX_W'(i))),
       .scan_en(scan_en),
       .gated_clk(entry_clk)
     );
@@ -43,27 +62,46 @@ module pfs_credit_fifo #(
     assign entry[i] = value_q;
   end
 
-  // Pointers
+  // Head register
+  logic head_clk;
+
+  pfs_clock_gate u_head_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(head_load),
+    .scan_en(scan_en),
+    .gated_clk(head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_q <= ring_empty ? in_data : entry[read_index_q];
+  end
+
+  // Pointers and counts
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      head_valid_q <= 1'b0;
       write_index_q <= '0;
       read_index_q <= '0;
-      count_q <= '0;
+      ring_count_q <= '0;
       free_q <= 1'b0;
     end else begin
-      if (in_valid) begin
-        write_index_q <= write_index_q + INDEX_W'(1);
+      if (head_open) begin
+        head_valid_q <= !ring_empty || in_valid;
       end
-      if (pop) begin
-        read_index_q <= read_index_q + INDEX_W'(1);
+      if (ring_write) begin
+        write_index_q <= (write_index_q == INDEX_W'(RING - 1)) ? '0 : write_index_q + INDEX_W'(1);
       end
-      count_q <= count_q + COUNT_W'(in_valid) - COUNT_W'(pop);
+      if (ring_read) begin
+        read_index_q <= (read_index_q == INDEX_W'(RING - 1)) ? '0 : read_index_q + INDEX_W'(1);
+      end
+      ring_count_q <= ring_count_q + COUNT_W'(ring_write) - COUNT_W'(ring_read);
       free_q <= pop;
     end
   end
 
-  assign head_valid = (count_q != '0);
-  assign head_data = entry[read_index_q];
+  assign head_valid = head_valid_q;
+  assign head_data = head_q;
   assign free = free_q;
 
 endmodule

@@ -10,7 +10,7 @@ module pfs_distribution
   input  logic rst_n,
   input  logic scan_en,
 
-  input  logic return_valid,
+  input  logic return_ready,
   input  logic [LANE_W-1:0] return_lane,
   input  logic [SLOT_W-1:0] return_slot,
   input  logic return_beat,
@@ -34,6 +34,7 @@ module pfs_distribution
   input  logic [NUM_LANES-1:0] end_valid,
   input  logic [NUM_LANES-1:0][QID_W-1:0] end_qid,
   output logic [NUM_LANES-1:0][NUM_QUERIES-1:0] attr_allowed,
+  output logic [NUM_LANES-1:0] land_ready,
 
   output logic [NUM_LANES-1:0] dist_valid,
   output logic [1:0] dist_kind,
@@ -122,12 +123,12 @@ module pfs_distribution
   end
 
   // Bus arbitration, returns first
-  logic return_ready;
+  // The ingress checks a return's landing credit against land_ready in both of its entries before it
+  // picks the head, because use_stage selects all 512 bits of the bus.
   logic stage_ready;
   logic use_stage;
   logic use_return;
 
-  assign return_ready = return_valid && (land_credit_q[return_lane] != '0);
   assign stage_ready = staging_valid && (staged_match != '0);
   assign use_stage = stage_ready && (!return_ready || (wait_q == QUERY_WAIT_LIMIT));
   assign use_return = return_ready && !use_stage;
@@ -158,6 +159,7 @@ module pfs_distribution
     assign deliver = use_stage && staged_match[n];
     assign send_return = use_return && (return_lane == LANE_W'(n));
     assign load[n] = deliver || send_return;
+    assign land_ready[n] = (land_credit_q[n] != '0);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -189,10 +191,22 @@ module pfs_distribution
       end
     end
 
-    // An attribute beat waits until the lane holds its query's whole vector
-    for (genvar q = 0; q < NUM_QUERIES; q++) begin : g_allowed
-      assign attr_allowed[n][q] = delivered_q[n][q] && !((beat_q[n] != 2'd0) && (current_qid[n] == QID_W'(q)));
+    // An attribute beat waits until the lane holds its query's whole vector.
+    // The permission goes to the west column through a register. It is withdrawn only when the lane has
+    // ended the query, after the last beat of that query has left, so its late fall never lets a beat by.
+    logic [NUM_QUERIES-1:0] allowed_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        allowed_q <= '0;
+      end else begin
+        for (int q = 0; q < NUM_QUERIES; q++) begin
+          allowed_q[q] <= delivered_q[n][q] && !((beat_q[n] != 2'd0) && (current_qid[n] == QID_W'(q)));
+        end
+      end
     end
+
+    assign attr_allowed[n] = allowed_q;
   end
 
   // Bus onto the spine registers

@@ -3,6 +3,8 @@
 // buffer as two 256-bit rows, returns are offered to the distribution bus, and beats of kind 3 or of a
 // descriptor whose id is still outstanding are dropped and counted. Every descriptor with a non-empty
 // range is reported to the attribute steering, which keeps or drops its attribute beats to match.
+// Control fields are decoded in both buffer entries and picked by the head index, and the reports to the
+// other units leave through registers, because those units are spread over the west column and the spine.
 module pfs_ingress
   import pfs_pkg::*;
 (
@@ -37,7 +39,8 @@ module pfs_ingress
   output logic query_done,
   output logic [QID_W-1:0] query_done_qid,
 
-  output logic return_valid,
+  input  logic [NUM_LANES-1:0] land_ready,
+  output logic return_ready,
   output logic [LANE_W-1:0] return_lane,
   output logic [SLOT_W-1:0] return_slot,
   output logic return_beat,
@@ -45,11 +48,14 @@ module pfs_ingress
   input  logic return_take
 );
 
+  localparam int DEPTH = 2;
+
   logic head_valid;
-  logic [522:0] head;
+  logic head_index;
+  logic head_index_copy;
+  logic [DEPTH-1:0][522:0] entries;
   logic pop;
   logic [511:0] head_data;
-  logic [1:0] head_kind;
   logic head_last;
   logic [QID_W-1:0] head_qid;
 
@@ -73,7 +79,7 @@ module pfs_ingress
 
   pfs_input_buffer #(
     .WIDTH(523),
-    .DEPTH(2)
+    .DEPTH(DEPTH)
   ) u_buffer (
     .clk(clk),
     .rst_n(rst_n),
@@ -83,23 +89,48 @@ module pfs_ingress
     .in_valid(s_vec_tvalid),
     .in_ready(s_vec_tready),
     .head_valid(head_valid),
-    .head_data(head),
+    .head_index(head_index),
+    .head_index_copy(head_index_copy),
+    .entries(entries),
     .pop(pop)
   );
 
+  // Entry decode
+  logic [DEPTH-1:0][1:0] entry_kind;
+  logic [DEPTH-1:0] entry_last;
+  logic [DEPTH-1:0][QID_W-1:0] entry_qid;
+  logic [DEPTH-1:0] entry_outstanding;
+  logic [DEPTH-1:0] entry_drop_full;
+  logic [DEPTH-1:0] entry_range_used;
+  logic [DEPTH-1:0][LANE_W-1:0] entry_lane;
+  logic [DEPTH-1:0][SLOT_W-1:0] entry_slot;
+  logic [DEPTH-1:0] entry_return_ready;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_decode
+    assign entry_kind[i] = entries[i][521:520];
+    assign entry_last[i] = entries[i][522];
+    assign entry_qid[i] = entries[i][DESC_QID_LSB +: QID_W];
+    assign entry_outstanding[i] = status[entry_qid[i]];
+    assign entry_drop_full[i] = group_drop_full[entry_qid[i]];
+    assign entry_range_used[i] = entries[i][DESC_LAST_LSB +: GLOBAL_ROW_W] >= entries[i][DESC_FIRST_LSB +: GLOBAL_ROW_W];
+    assign entry_lane[i] = entries[i][519:518];
+    assign entry_slot[i] = entries[i][517:512];
+    assign entry_return_ready[i] = (entry_kind[i] == KIND_RETURN) && land_ready[entry_lane[i]];
+  end
+
   // Head decode
-  assign head_data = head[511:0];
-  assign head_kind = head[521:520];
-  assign head_last = head[522];
-  assign head_qid = head_data[DESC_QID_LSB +: QID_W];
+  assign head_data[255:0] = entries[head_index][255:0];
+  assign head_data[511:256] = entries[head_index_copy][511:256];
+  assign head_last = entry_last[head_index];
+  assign head_qid = entry_qid[head_index];
 
-  assign is_descriptor = head_valid && (head_kind == KIND_DESC);
-  assign is_vector = head_valid && (head_kind == KIND_QVEC);
-  assign is_return = head_valid && (head_kind == KIND_RETURN);
+  assign is_descriptor = head_valid && (entry_kind[head_index] == KIND_DESC);
+  assign is_vector = head_valid && (entry_kind[head_index] == KIND_QVEC);
+  assign is_return = head_valid && (entry_kind[head_index] == KIND_RETURN);
 
-  assign drop_kind = head_valid && (head_kind == KIND_RESERVED);
-  assign duplicate = is_descriptor && !write_step_q && status[head_qid];
-  assign drop_duplicate = duplicate && !group_drop_full[head_qid];
+  assign drop_kind = head_valid && (entry_kind[head_index] == KIND_RESERVED);
+  assign duplicate = is_descriptor && !write_step_q && entry_outstanding[head_index];
+  assign drop_duplicate = duplicate && !entry_drop_full[head_index];
   assign drop_vector = is_vector && (discard_q || !query_open_q || (position_q == 2'd0) || (position_q == 2'd3));
 
   // Query beats go to rows 8q to 8q+5, two rows per beat
@@ -112,9 +143,9 @@ module pfs_ingress
   assign write_data = write_step_q ? head_data[511:256] : head_data[255:0];
 
   // Returns
-  assign return_valid = is_return;
-  assign return_lane = head[519:518];
-  assign return_slot = head[517:512];
+  assign return_ready = head_valid && entry_return_ready[head_index];
+  assign return_lane = entry_lane[head_index];
+  assign return_slot = entry_slot[head_index];
   assign return_beat = (position_q != 2'd0);
   assign return_data = head_data;
 
@@ -159,20 +190,54 @@ module pfs_ingress
     end
   end
 
-  // Acceptance, completion and errors
+  // Acceptance
   assign status_set = is_descriptor && !duplicate && write_grant && !write_step_q;
   assign status_set_qid = head_qid;
-  assign start_valid = status_set;
-  assign start_qid = head_qid;
-  assign query_done = is_vector && !drop_vector && (position_q == 2'd2) && write_grant && write_step_q;
-  assign query_done_qid = query_qid_q;
-  assign err_query_inc = drop_duplicate;
-  assign err_kind_inc = drop_kind;
+  assign range_used = entry_range_used[head_index];
 
-  // Attribute groups in descriptor order
-  assign range_used = head_data[DESC_LAST_LSB +: GLOBAL_ROW_W] >= head_data[DESC_FIRST_LSB +: GLOBAL_ROW_W];
-  assign group_keep = status_set && range_used;
-  assign group_drop = drop_duplicate && range_used;
-  assign group_qid = head_qid;
+  // Reports to the steering, the error counters, the distribution and the merge unit
+  // They leave a cycle after the head decision. The steering counts a drop still in this register when
+  // it reports an id as full, and every other consumer only acts a cycle later.
+  logic group_keep_q;
+  logic group_drop_q;
+  logic [QID_W-1:0] report_qid_q;
+  logic err_query_q;
+  logic err_kind_q;
+  logic query_done_q;
+  logic [QID_W-1:0] query_done_qid_q;
+  logic start_valid_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_keep_q <= 1'b0;
+      group_drop_q <= 1'b0;
+      err_query_q <= 1'b0;
+      err_kind_q <= 1'b0;
+      query_done_q <= 1'b0;
+      start_valid_q <= 1'b0;
+    end else begin
+      group_keep_q <= status_set && range_used;
+      group_drop_q <= drop_duplicate && range_used;
+      err_query_q <= drop_duplicate;
+      err_kind_q <= drop_kind;
+      query_done_q <= is_vector && !drop_vector && (position_q == 2'd2) && write_grant && write_step_q;
+      start_valid_q <= status_set;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    report_qid_q <= head_qid;
+    query_done_qid_q <= query_qid_q;
+  end
+
+  assign group_keep = group_keep_q;
+  assign group_drop = group_drop_q;
+  assign group_qid = report_qid_q;
+  assign err_query_inc = err_query_q;
+  assign err_kind_inc = err_kind_q;
+  assign query_done = query_done_q;
+  assign query_done_qid = query_done_qid_q;
+  assign start_valid = start_valid_q;
+  assign start_qid = report_qid_q;
 
 endmodule

@@ -1,6 +1,8 @@
 // Query buffer, one 64x256 SRAM holding the descriptor and vector of every outstanding query.
-// Ingress writes take the port first. A delivery read fetches the two rows of one beat in consecutive
-// cycles into the staging register, which holds the beat until the distribution bus takes it.
+// A delivery read fetches the two rows of one beat in consecutive cycles into the staging register,
+// which holds the beat until the distribution bus takes it. Ingress writes pass through a register
+// and reach the SRAM a cycle after they are granted. Reads take the port first, so that the grants and
+// the SRAM's address come from registers and not from the ingress head.
 module pfs_query_buffer (
   input  logic clk,
   input  logic rst_n,
@@ -29,6 +31,9 @@ module pfs_query_buffer (
   logic [5:0] staging_tag_q;
   logic [4:0] read_pair_q;
   logic busy;
+  logic write_q;
+  logic [5:0] write_row_q;
+  logic [255:0] write_data_q;
 
   logic sram_ce;
   logic sram_we;
@@ -36,18 +41,46 @@ module pfs_query_buffer (
   logic [255:0] sram_rdata;
 
   // Port arbitration
-  assign busy = read_second_q || capture_low_q || capture_high_q || staging_valid_q;
-  assign write_grant = write_request && !read_second_q;
-  assign read_grant = read_request && !write_request && !busy;
+  // A write granted now owns the port in the next cycle, which a read granted now would need for its
+  // second row, so the two grants exclude each other.
+  assign busy = read_second_q || capture_low_q || capture_high_q || staging_valid_q || write_q;
+  assign read_grant = read_request && !busy;
+  assign write_grant = write_request && !read_grant;
+
+  // Write register
+  // It loads on every request, granted or not, so that its gate does not wait for the grant. A request
+  // that is refused comes again unchanged in the next cycle.
+  logic write_clk;
+
+  pfs_clock_gate u_write_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(write_request),
+    .scan_en(scan_en),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_row_q <= write_row;
+    write_data_q <= write_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_q <= 1'b0;
+    end else begin
+      write_q <= write_grant;
+    end
+  end
 
   always_comb begin
     sram_ce = 1'b0;
     sram_we = 1'b0;
-    sram_addr = write_row;
+    sram_addr = write_row_q;
     if (read_second_q) begin
       sram_ce = 1'b1;
       sram_addr = {read_pair_q, 1'b1};
-    end else if (write_request) begin
+    end else if (write_q) begin
       sram_ce = 1'b1;
       sram_we = 1'b1;
     end else if (read_grant) begin
@@ -61,7 +94,7 @@ module pfs_query_buffer (
     .ce(sram_ce),
     .we(sram_we),
     .addr(sram_addr),
-    .wdata(write_data),
+    .wdata(write_data_q),
     .rdata(sram_rdata)
   );
 
