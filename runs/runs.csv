@@ -41,3 +41,4 @@ engine_synthesis_4,pfs_engine,synthesis after the merge unit's write-back regist
 engine_grt_9,pfs_engine,global route of engine_cts_3 allowing congestion at every call (EST-0005 after the antenna step),,,,387,,
 engine_grt_10,pfs_engine,global route of engine_cts_3 (10 passes; no repair or antenna step; congestion left to the detailed router),,,,387,,
 engine_route_1,pfs_engine,detailed route of engine_grt_10 (stopped in the second pass; 53816 violations after the first),,,,387,53816,
+attr_alone_1,pfs_engine,place (top from synthesis at 4 threads; ingress head decoded per entry and its reports registered; -301.67 before),-81.95,-22371.12,-18.27,,,125182

@@ -136,11 +136,10 @@ module pfs_attr_steer
   logic [NUM_LANES*NUM_QUERIES-1:0] allowed;
   logic [DEPTH-1:0] entry_dropped;
   logic [DEPTH-1:0] entry_sendable;
-
-  assign allowed = attr_allowed;
-
   logic [DEPTH-1:0][NUM_LANES-1:0] entry_send_to;
   logic [NUM_LANES-1:0] send_to;
+
+  assign allowed = attr_allowed;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_decide
     assign entry_dropped[i] = drops_before_q[entry_qid[i]] != '0;

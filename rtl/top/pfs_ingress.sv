@@ -1,10 +1,10 @@
 // West vector stream ingress.
-// Beats wait in the input buffer and are decoded at its head. Query beats are written into the query
-// buffer as two 256-bit rows, returns are offered to the distribution bus, and beats of kind 3 or of a
-// descriptor whose id is still outstanding are dropped and counted. Every descriptor with a non-empty
-// range is reported to the attribute steering, which keeps or drops its attribute beats to match.
-// Control fields are decoded in both buffer entries and picked by the head index, and the reports to the
-// other units leave through registers, because those units are spread over the west column and the spine.
+// Beats wait in the input buffer. Query beats are written into the query buffer as two 256-bit rows,
+// returns are offered to the distribution bus, and beats of kind 3 or of a descriptor whose id is still
+// outstanding are dropped and counted. Every descriptor with a non-empty range is reported to the
+// attribute steering, which keeps or drops its attribute beats to match. Control fields are decoded in
+// both buffer entries before the head index picks one, and every report leaves through a register,
+// since the units that take them are spread over the west column and the spine.
 module pfs_ingress
   import pfs_pkg::*;
 (

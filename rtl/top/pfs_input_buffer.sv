@@ -2,9 +2,8 @@
 // The port pins are written straight into the entry picked for this cycle whenever ready is high,
 // and the registered valid decides one cycle later whether that entry holds a beat. Ready is
 // "not almost full", computed from the next occupancy, so it never depends on what follows the buffer.
-// The buffer gives out its entries and the head index rather than the head, so that a user can decode
-// control fields in every entry before the head is picked. The index comes twice, for the two halves
-// of a wide head mux.
+// The buffer gives out its entries and two copies of the head index rather than the head, so that a user
+// can decode control fields in every entry before the head is picked.
 module pfs_input_buffer #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 4

@@ -1,0 +1,101 @@
+Top placement: ingress and attribute steering paths
+===================================================
+
+The top's placement (engine_place_7) missed setup by 330.6 ps and its clock tree (engine_cts_3) by 226.8 ps. Of
+the 42 start and end families below −50 ps at placement, 24 started at one register, the vector input buffer's
+read index ``u_ingress.u_buffer.read_index_q``. It selected the 523-bit head of the buffer, and the ingress decoded
+kind, query id and scan range from that head and then drove, in the same cycle, the steering's drop counters, the
+error counters, the distribution's order list and bus select, the query buffer's SRAM pins and the buffer's own
+ready. The index's fanout along the west strip and the wire to the steering and the spine took 400 to 700 ps of
+placement buffers on each path. The rest were the candidate buffers' read mux into the merge unit's collector
+and the merge unit's own compare paths. After the tree the steering's clock-gate enable, which waited on the send
+decision, was the worst endpoint.
+
+To compare like with like we ran the top from synthesis through detailed placement with the flow's own top
+configuration, the placed lane's views and 4 threads, outside the make targets. The unchanged RTL gave −301.7 ps
+there, against −330.6 ps in engine_place_7, with the same families on top:
+
+.. code-block:: text
+
+   Startpoint: u_ingress.u_buffer.read_index_q$_SDFFE_PN0P_
+   Endpoint: u_attr_steer.drops_after_q[0][2]$_SDFFCE_PN0P_
+        13  101.9  332.3 v place20081/Y (BUFx5_ASAP7_75t_L)
+        19   54.4  945.5 v place18285/Y (BUFx6f_ASAP7_75t_L)
+                  -301.7   slack (VIOLATED)
+
+The fix keeps every port's behaviour and the 20-cycle vector latency:
+
+- Both input buffers give out their entries and the head index. The ingress and the steering decode every
+  control field in both entries and let the index pick among a few bits. The index is held twice, the copy
+  inverted so that synthesis keeps it, and each copy selects half of the wide head.
+- Each buffer forms its next count and ready for both outcomes of pop, which only picks one.
+- The ingress's reports (groups to the steering, errors, completed queries, query starts) leave through a
+  register. The steering counts a drop still in that register when it reports an id as full, so the limit of 15
+  waiting dropped groups holds exactly. ``make steer-drops`` tests that limit, and ``make steer-drops-broken``
+  shows the test failing on a copy that ignores the register.
+- The ingress checks a return's landing credit in both entries against the distribution's ``land_ready``, so the
+  bus select no longer waits on the credit lookup. The attribute permission leaves the distribution through a
+  register.
+- The query buffer writes through a register in the cycle after the grant, and reads take the port first, so its
+  grants and SRAM pins come from registers. The steering's spine register is gated by any beat at the head.
+- The credit FIFOs keep their oldest entry in a head register, so the merge unit reads no FIFO mux.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL, at detailed placement
+     - WNS (ps)
+     - TNS (ns)
+     - failing endpoints
+     - cells after synthesis
+     - area (um2)
+   * - unchanged
+     - −301.7
+     - −204.2
+     - 3,626
+     - 61,413
+     - 124,876
+   * - per-entry decode, registered reports, query buffer write register, FIFO head register
+     - −27.6
+     - −0.9
+     - 109
+     - 63,743
+     - 125,044
+   * - index copy, count and ready for both outcomes of pop
+     - −38.4
+     - −2.2
+     - 236
+     - 63,541
+     - 125,033
+   * - landing credit checked in the entries (committed)
+     - −82.0
+     - −22.4
+     - 1,414
+     - 64,059
+     - 125,182
+
+In the last row every failing endpoint is in the merge unit, whose RTL none of the rows changed. The families of
+the first list now read, worst first: drop counters +19.1 ps, ``dist_valid`` +14.5 ps, distribution bus +27.2 ps,
+steering credits +35.8 ps, steering ready +41.2 ps, vector ready +50.6 ps, query buffer address +58.1 ps, error
+counters +88.8 ps. The worst path is now inside the merger:
+
+.. code-block:: text
+
+   Startpoint: u_merge.u_fold.u_merge.middle_keys[78]$_DFF_P_
+   Endpoint: u_merge.u_fold.write_keys[152]$_DFF_P_
+                 965.2   data arrival time
+                 -82.0   slack (VIOLATED)
+
+The merge unit's paths move by up to 120 ps between these runs although its RTL is the same in all of them (its
+worst family read −22.6, −36.2 and −82.0 ps). Its two compare levels per cycle fit alone (merge_alone_3) but not
+reliably among the spine's wires, so it sets the top's WNS and keeps it short of the +100 ps that the later stages
+need. It is not changed here. Hold reads −18.2 to −18.5 ps in every row, the unchanged RTL included.
+
+Every bench run passes. The rates move by less than 0.2% (2.019 cycles per distance against 2.016,
+``back_to_back`` 2.331 against 2.329), the attribute rate stays at 8 rows a cycle and the isolated latency at 113
+cycles. The top's mutants catch 27 of 30 (18 of 20 in control logic), and the
+bench covers 99.2% of lines and 99.1% of branches. ``scripts/latency.py`` gives 20 cycles unloaded and 4 cycles
+for the threshold, as before. Not run: the clock tree on the new RTL, so the steering's gate enable, the reset's
+paths to the clock-gate enables, the spine register's paths into lane 3 and the scan inputs, which failed only
+after the tree in engine_cts_3, are unchecked, and so is the lock check, which needs the shared limits beside the
+checkout.
