@@ -610,6 +610,8 @@ The die is a row of four lanes along the north edge above a spine that belongs t
      - 616.356 × 315.9 (194,707 um²)
      - 1.95 times as wide as it is tall
 
+The RTL is frozen at commit 1d60ce3, and the outline above with it: 616.356 um wide and 315.9 um high, 194,707 um². A later RTL change names its reason in its commit, which is a report, a review finding or a failing test.
+
 No top-level signal crosses a lane, and the channels hold only the supply grid. The merge unit holds most of the top's cells in the middle of the spine, where the spine wires pass over it on M4 and M6, so its region is the first place to look for congestion in the top's placement run.
 
 Spine height
