@@ -86,7 +86,12 @@ counters +88.8 ps. The worst path is now inside the merger:
                  965.2   data arrival time
                  -82.0   slack (VIOLATED)
 
-The merge unit's paths move by up to 120 ps between these runs although its RTL is the same in all of them (its
+A fifth run of the committed RTL with only the query start taken straight from the head again, as before the fix,
+read −124.7 ps, and the distribution bus (−124.7 ps), the vector ready (−74.2 ps) and the lane credits (−61.1 ps)
+failed again. The unregistered start runs from the head decode to the merge unit under lanes 1 and 2, and we
+take it to pull the decode east, so we keep its register.
+
+The merge unit's path families move by up to 90 ps between these runs although its RTL is the same in all of them (its
 worst family read −22.6, −36.2 and −82.0 ps). Its two compare levels per cycle fit alone (merge_alone_3) but not
 reliably among the spine's wires, so it sets the top's WNS and keeps it short of the +100 ps that the later stages
 need. It is not changed here. Hold reads −18.2 to −18.5 ps in every row, the unchanged RTL included.
