@@ -152,3 +152,8 @@ The plan was reviewed against the requirements before design work started, by wo
      - serious
      - The lanes now stand 99.9 um above the core's south edge (Specification, floorplan), at the cost of a die 10% larger than the trial's.
      - the top's global route (runs/)
+   * - S17
+     - The vector input buffer's read index selected the 523-bit head, and the same cycle's decode drove the steering's drop counters, the error counters, the distribution, the query buffer's SRAM pins and the buffer's ready. The top missed setup by 330.6 ps at placement on these paths.
+     - serious
+     - Both entries are decoded before the index picks one, the index is held twice, the ingress's reports leave through a register and the query buffer writes through one. The top then placed at −82.0 ps, every failing endpoint in the merge unit. The distribution's bus select still depends on the head decode and read between +27 and −125 ps from one placement to the next, and the return path has no spare cycle for another register.
+     - placement of the top (runs/attr_alone.rst), ``make steer-drops``

@@ -429,12 +429,18 @@ Assertions
 
 The RTL carries five concurrent assertions: the gather credits never exceed ``GATHER_DEPTH``, the attribute buffer and the landing FIFO are never written when full, each tile bank writes the oldest beat it needs, and a scored distance reaches the compare within its cycle count. The sign-off bench is built by Verilator without ``--assert``, so it does not evaluate them. ``make bench-assert`` builds the same bench with assertions on and runs its twelve runs, and fails on any failed assertion. ``make bench-assert-broken`` runs it on a copy of the RTL whose credit bound is one too low and passes only if the issue unit's assertion fires, which it does in every run. Both are part of ``make test``. The runs use the top-level bench only, so the lane's assertions are exercised through the four lanes of the engine, not by the lane's own sign-off bench.
 
+Steering limit
+~~~~~~~~~~~~~~
+
+The attribute steering holds at most 15 dropped groups waiting per query id, and since the ingress reports a drop through a register, the limit must count a drop still in that register. No bench run reaches the limit. ``make steer-drops`` tests the steering with the input buffer alone (tests/steer): it fills one id to the limit with the last drop in the report register, and checks the order of kept and dropped groups. ``make steer-drops-broken`` plants a limit that ignores the register and passes only if the test fails. Both are part of ``make test``.
+
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
 - The kit's SRAM models OR each write into the old word. The sign-off bench and ``scripts/latency.py`` use copies that write the word, and the scan shift and reset simulations use models of their own, so no run here uses the kit's models as shipped.
 - The bench prints the ``dsq_lanes`` figure as a constant of 16. ``scripts/latency.py`` reads ``DSQ_LANES`` from the RTL and fails if the two differ, but the bench itself would not notice a change of the parameter.
 - ``GATHER_DEPTH`` crosses from the ring clock to the core clock as a static value (Design review, S6). No simulation writes it within a ring cycle of the core's reset release.
+- The bench never reaches the steering's limit of 15 dropped groups. Only the unit test above does.
 - Shift-mode hold repair at the top is large, because the flow leaves ``scan_en`` free so that shift paths are repaired too (Design review, S15).
 
 Coverage of the review
