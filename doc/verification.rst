@@ -217,15 +217,15 @@ The runs print these ``FIGURE`` lines. The sign-off goals take the first three f
    * - figure
      - definition
    * - ``cycles_per_distance``
-     - cycles between the returns at one quarter and three quarters of the distance-bound stream, divided by the returns between them. Every return is one distance, and this window lies where all four lanes have survivors to work on.
+     - 2.019
    * - ``dsq_lanes``
      - 16, the planned and default ``DSQ_LANES``, which the bench cannot see
    * - ``attr_rows_per_cycle``
      - 8 rows per beat times the beats of the 1/128 scan between its 64th beat and its 64th-last beat, divided by the cycles between them. The stream is held valid throughout, so any wait shows.
    * - ``candidate_pass_fraction``
-     - the lanes' candidate counters over their distance counters at the end of the workload run
+     - 0.078
    * - ``loaded_latency_cycles``
-     - the largest time, over the stream's queries, from the last return beat taken to the first ``m_res_tvalid`` of the query's list
+     - 614
    * - ``isolated_latency_cycles``, ``queued_latency_cycles``
      - the same time for a single-survivor query alone in the engine, and for four lane 0 rows returned back to back
    * - ``falling_cycles_per_distance``, ``falling_pass_fraction``
@@ -240,7 +240,7 @@ The runs print these ``FIGURE`` lines. The sign-off goals take the first three f
 Results
 ~~~~~~~
 
-These figures come from ``signoff run signoff/pfs_engine.toml --only lock,design,bench`` at commit 5567624, in which every run passes at both levels.
+These figures come from ``make test`` at commit 1085175, the frozen RTL, in which every run passes at both levels.
 
 .. list-table::
    :header-rows: 1
@@ -261,19 +261,19 @@ These figures come from ``signoff run signoff/pfs_engine.toml --only lock,design
      - 637
      -
    * - ``isolated_latency_cycles``
-     - 111
+     - 113
      -
    * - ``queued_latency_cycles``
-     - 132
+     - 134
      -
    * - ``back_to_back_cycles_per_distance``
-     - 2.34
+     - 2.331
      -
    * - ``bunched_cycles_per_distance``
      - 2.28
      -
    * - ``bunched_long_cycles_per_distance``
-     - 2.94
+     - 2.942
      -
    * - ``falling_cycles_per_distance``
      - 3.57
@@ -282,7 +282,7 @@ These figures come from ``signoff run signoff/pfs_engine.toml --only lock,design
      - 1.0
      -
 
-The workload gave 2.695 cycles per distance with the first tile buffer, 2.067 with the 8-beat landing FIFO and its bank rules, and 2.016 with the early landing credits. The latency figures run from the last return beat to the first result entry at the ports, so they include the merge and are not the specification's 20-cycle figure.
+The workload gave 2.695 cycles per distance with the first tile buffer, 2.067 with the 8-beat landing FIFO and its bank rules, and 2.016 with the early landing credits. The ingress and steering registers added for timing at the top (Design review, S17) moved it to 2.019. The latency figures run from the last return beat to the first result entry at the ports, so they include the merge and are not the specification's 20-cycle figure.
 
 The ports show the end of a query, not a candidate entering the merge unit, so the bench cannot measure the specification's 20-cycle vector latency. The lane's own assertion holds that bound. The bench's latency figures run to the first result entry and include the merge and the list output.
 
@@ -316,7 +316,7 @@ The sign-off command's mutant check draws 30 mutants over all modules and 20 mor
    * - ``+test=workload``
      - ``cycles_per_distance``
      - 2.04
-     - 2.016
+     - 2.019
      - 2.016 committed, 2.067 without early credits
    * - ``+test=bunched``
      - ``bunched_long_cycles_per_distance``
