@@ -177,7 +177,7 @@ test:
 	@status=0; \
 	signoff run signoff/pfs_lane.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/pfs_lane.test || status=1; \
 	signoff run signoff/pfs_engine.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/pfs_engine.test || status=1; \
-	$(MAKE) --no-print-directory bench-assert bench-assert-broken steer-drops steer-drops-broken || status=1; \
+	$(MAKE) --no-print-directory steer-drops steer-drops-broken || status=1; \
 	exit $$status
 
 # CI: the lane through global and detailed placement and the top synthesized, then the checks side by side

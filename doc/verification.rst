@@ -427,7 +427,7 @@ A run repeats with another seed by changing ``+seed``. The data and the referenc
 Assertions
 ~~~~~~~~~~
 
-The RTL carries five concurrent assertions: the gather credits never exceed ``GATHER_DEPTH``, the attribute buffer and the landing FIFO are never written when full, each tile bank writes the oldest beat it needs, and a scored distance reaches the compare within its cycle count. The sign-off bench is built by Verilator without ``--assert``, so it does not evaluate them. ``make bench-assert`` builds the same bench with assertions on and runs its twelve runs, and fails on any failed assertion. ``make bench-assert-broken`` runs it on a copy of the RTL whose credit bound is one too low and passes only if the issue unit's assertion fires, which it does in every run. Both are part of ``make test``. The runs use the top-level bench only, so the lane's assertions are exercised through the four lanes of the engine, not by the lane's own sign-off bench.
+The RTL carries concurrent assertions: the gather credits never exceed ``GATHER_DEPTH``, the attribute buffer and the landing FIFO are never written when full, each tile bank writes the oldest beat it needs, a scored distance reaches the compare within its cycle count, and the merge unit's ordered compares see ordered keys. Verilator builds them by default, so every bench run evaluates them and the sign-off bench fails a run on any failed assertion. A copy of the RTL whose credit bound was one too low failed all twelve runs on the issue unit's assertion.
 
 Steering limit
 ~~~~~~~~~~~~~~

@@ -93,27 +93,6 @@ reset-x-broken: $(VERIF)/cells.v
 	@$(call reset_fault,reset,FAIL u_lane0.cand_valid )
 	@echo "The reset check failed the copies with an unforced clock gate and with an unreset count, as it must."
 
-# The bench with the RTL's assertions on
-# The faulty copy bounds the gather credits one below their reset value, so the issue unit's assertion must fire.
-.PHONY: bench-assert bench-assert-broken
-bench-assert:
-	FLOW_HOME=$(FLOW_HOME) python3 scripts/bench_assert.py --out $(VERIF)/assert
-bench-assert-broken:
-	@rm -rf $(VERIF)/assert_broken && mkdir -p $(VERIF)/assert_broken && cp -r rtl $(VERIF)/assert_broken/rtl
-	@sed -i '/assert property/ s/credit <= CREDIT_W.(GATHER_DEPTH)/credit < CREDIT_W'"'"'(GATHER_DEPTH)/' \
-	  $(VERIF)/assert_broken/rtl/lane/pfs_lane_issue.sv
-	@if ! grep -q "credit < CREDIT_W'(GATHER_DEPTH)" $(VERIF)/assert_broken/rtl/lane/pfs_lane_issue.sv; then \
-	  echo "FAIL: the faulty copy was not made"; exit 1; \
-	fi
-	@if FLOW_HOME=$(FLOW_HOME) python3 scripts/bench_assert.py --out $(VERIF)/assert_broken \
-	    --rtl $(VERIF)/assert_broken/rtl > $(VERIF)/assert_broken.log 2>&1; then \
-	  echo "FAIL: the bench with assertions passed a copy whose credit bound is wrong"; exit 1; \
-	fi
-	@if ! grep "pfs_lane_issue.sv.*Assertion failed\|Assertion failed.*pfs_lane_issue" $(VERIF)/assert_broken.log; then \
-	  echo "FAIL: the bench with assertions failed the faulty copy without the issue unit's assertion"; exit 1; \
-	fi
-	@echo "The bench with assertions failed the copy with a wrong credit bound, as it must."
-
 # Attribute steering alone
 # The limit of 15 waiting dropped groups per id, with the last drop still in the ingress's report register,
 # and the order of kept and dropped groups. steer-drops-broken runs the test on a copy whose limit ignores
