@@ -73,7 +73,151 @@ new floorplan and everything after it, so it was not made here.
 Timing ECO
 ----------
 
-{{ECO}}
+The timing ECO starts from lane_final_1 with the flow's extracted parasitics, read for each corner. Read that way
+the routed lane missed setup by 10.9 ps and hold by 5.6 ps. A whole sign-off run on the same database, with the
+command's own extraction, found more: the port paths about 10 ps worse, 21 pins over the 320 ps slew limit at the
+slow corner, one register clock at 84.6 ps against the 60 ps limit at the typical corner, and the two scan outputs
+without a port buffer:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.020976 ns (at least 0), dist_data[129] to dist_data_q[129]$_DFF_P_/D; 15 of 30282 endpoints miss
+   fail hold/func/FF: -0.005602 ns (at least 0), u_tile_buffer.g_entry[0].data[262]$_DFF_P_/QN to
+     u_tile_buffer.g_bank[0].u_sram.u_macro/wd_in[6]; 6 of 30282 endpoints miss
+   fail slew/func/TT: 84.571 ps (at most 60), u_query.g_query[1].g_half[1].half[17]$_DFF_P_/CLK; 1 of 14860 pins over
+   fail slew/func/SS: 21 pins over; worst place10371/A 0.373 ns (at most 0.32)
+   fail port_buffers: 2 ports meet logic with no buffer or pad between: scan_out[0], scan_out[1]
+
+The slow clock pin belongs to a query register that placement had pulled 90 um away from the leaf buffer of its
+gated branch. ``eco.tcl`` now gives every register clock pin over 60 ps at the slow corner a buffer halfway along
+its wire (two pins), buffers the scan outputs, repairs slew and load with a 20% margin, setup to 20 ps and hold to
+10 ps. That came to 1,326 new or changed cells, 1,230 of them hold buffers, and 2,681 changed nets.
+
+The first attempt routed only the changed nets over the old wires and stopped after an hour with DRT-1231 on a
+flop input that the ECO had not touched. Keeping the old wires saved no time, since the router's first pass still
+visits the whole lane (21 to 23 minutes either way), so the ECO takes every signal wire off and routes the lane again
+from the guides. That took about 105 minutes and 30 GB on 8 threads and ended, as lane_final_1 did, with the three M4
+spacing violations at the stacked SRAM edges.
+
+Extracted again, the routed ECO missed setup by 54 ps. The repair had timed the nets that it created with no
+parasitics at all, and the worst of them were hold buffers on the distribution-bus port paths, now driving long
+wires:
+
+.. code-block:: text
+
+      17.49   81.33   47.00  994.93 ^ dist_data[214] (in)
+      13.03  107.05   90.71 1085.64 ^ hold33465/Y (BUFx2_ASAP7_75t_R)
+       0.86   16.63   62.08 1147.73 ^ hold26611/Y (BUFx2_ASAP7_75t_R)
+   ...
+                              -54.42   slack (VIOLATED)
+
+A second round, ``eco_vt.tcl``, closes this on the extracted lane without touching the wires. The R, L and SL
+flavours of an ASAP7 cell share one footprint, so it only swaps masters: every cell on a path within 15 ps of
+setup is made one step faster unless its hold slack falls below 6 ps, cells on paths within 6 ps of hold are made
+one step slower where setup allows, and the drivers of nets over 270 ps of slew are made faster. The margins are
+what sign-off needs on top of the flow's figures, since a lane's hold reads 4 to 6 ps worse in the engine's flat
+timing and sign-off reads slews up to 17% higher.
+
+A first sign-off run on the result, stopped before its DRC and mutant checks had finished, still missed setup
+on five distribution-bus inputs:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.003027 ns (at least 0), dist_data[302] to dist_data_q[302]$_DFF_P_/D; 5 of 30282 endpoints miss
+
+The data path was the flow's to the picosecond. The difference is the register that the port delays count from.
+With both corners loaded, the SDC takes the register nearest the mean clock arrival at both (348 ps at the slow
+corner), while sign-off loads the slow corner alone and takes the one nearest its own mean (366 ps). So the script
+now measures that offset, 16 ps, and adds it to the setup margin of the port paths. Timed the way sign-off does,
+with the slow corner alone, the worst setup slack is then +10.5 ps on a clock-gate enable and +13.2 ps on the
+distribution bus.
+
+The script was written on the routed database in three passes (setup and hold, then slew, then the port offset),
+and swapped 643 cells in all. Each pass found nothing left to do for the steps before it, but a fresh run of the
+stage applies all of them in one pass and may pick a slightly different set. These passes, the final report
+and the views ran on 4 threads. 9,004 of the 181,128 instances (fill and taps included) are now SLVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - router violations
+   * - lane_final_1, flow parasitics for each corner
+     - −10.93 ps
+     - −41.89 ps
+     - −5.60 ps
+     - 3
+   * - lane_final_1, sign-off
+     - −20.98 ps
+     - −99.31 ps
+     - −5.60 ps
+     - 3
+   * - repair before routing, no parasitics on new nets
+     - +20.84 ps
+     - 0
+     - +10.00 ps
+     -
+   * - routed and extracted
+     - −54.42 ps
+     - −586.71 ps
+     - +3.22 ps
+     - 3
+   * - swaps for setup, hold and slew
+     - +15.09 ps
+     - 0
+     - +6.09 ps
+     - 3
+   * - sign-off on that
+     - −3.03 ps
+     - −9.52 ps
+     - +6.4 ps
+     - 3
+   * - swaps for the port offset
+     - +15.55 ps
+     - 0
+     - +6.09 ps
+     - 3
+   * - sign-off (lane_signoff_1)
+     - +10.4 ps
+     - 0
+     - +6.4 ps
+     - 3
+
+The flow's rows read the parasitics for each corner. The flow's own final report reads them once and times the
+ports from the reference register that the stored SDC names. It read −70.78 ps of setup after the reroute and
++12.20 ps for the last database.
+
+Sign-off
+--------
+
+A whole sign-off run (lane_signoff_1, ``signoff run signoff/pfs_lane.toml -j 4 --record``) on the final database
+passes timing (setup +10.4 ps at SS on a clock-gate enable, hold +6.4 ps at FF), clocks, the electrical checks,
+DRC on 62 of the 308 windows, LVS and the power grid. Static IR drop at the workload's 49.2 mW is 3.24 mV (0.51%) on
+VDD and 3.07 mV (0.49%) on VSS, against the lane's 1% share. What stays open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - cause
+   * - routing
+     - 3 M4 spacing markers, ``rules/Metal_Spacing/M4``
+     - The lowest read-data pin of an SRAM lies 48 nm from the macro stacked flush below it. A gap in
+       ``floorplan.tcl`` needs a new floorplan and was not made here.
+   * - gatesim
+     - 0 of 24 runs
+     - The merge unit's assertion at ``pfs_bitonic_merge16.sv`` line 63 fires at time 0 of the runs from random
+       starts (seeds 2 and 3), on the synthesized netlist as well.
+   * - mutants
+     - 80% (24 of 30 caught, 85% needed)
+     - The six survivors named in the pending list, unchanged.
+
+Many checks also fail on rows of the pending list that no longer have a failure under them. Flat timing with the
+top was not run, so the 6 ps hold margin is taken on trust from the earlier measurement.
 
 Results
 -------
@@ -137,14 +281,18 @@ Results
      - 0
      - 3
      - 17,025 um²
-{{ECO ROW}}
+   * - lane_eco_1
+     - timing ECO, routed again, threshold-voltage swaps
+     - +12.20 ps
+     - 0
+     - +3.92 ps
+     - 0
+     - 3
+     - 17,119 um²
 
 The cell area includes the SRAMs (4,213 um²) and is taken from the flow's design-area report. The core is
-26,404 um², so the finished lane fills 64% of it.
+26,404 um², so the finished lane fills 64% of it, and 65% after the ECO. The lane_final_1 and lane_eco_1 rows
+give the flow's own final report, which reads the parasitics once for both corners.
 
 .. image:: lane_route.png
    :width: 300
-
-Not checked here: timing with the sign-off command's own extraction, IR drop and flat timing with the top. The
-final report of the flow reads the parasitics once for both corners, so its hold figure differs from the ECO's,
-which reads them for each corner.

@@ -38,10 +38,36 @@ foreach bterm [$block getBTerms] {
     -buffer_name port_buffer -net_name port_net
 }
 
+# Clock sinks far from their leaf buffer
+# Placement pulled a few registers of a gated branch far from the leaf that clocks them, and the leaf wire alone
+# gave the farthest one an 88 ps edge at the slow corner. Each such sink gets a buffer halfway along the wire.
+set clock_buffer BUFx8_ASAP7_75t_L
+set far_sinks 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[get_property $pin slew_max] <= 60} {
+    continue
+  }
+  set sink [sta::sta_to_db_pin $pin]
+  if {$sink eq "NULL" || [$sink getNet] eq "NULL" || [[$sink getNet] getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set driver [[$sink getNet] getFirstOutput]
+  set sink_box [[$sink getInst] getBBox]
+  set driver_box [[$driver getInst] getBBox]
+  set x [ord::dbu_to_microns [expr {([$sink_box xMin] + [$driver_box xMin]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([$sink_box yMin] + [$driver_box yMin]) / 2}]]
+  insert_buffer -buffer_cell $clock_buffer -load_pins $pin -location [list $x $y] -buffer_name clkbuf_far \
+    -net_name clknet_far
+  incr far_sinks
+}
+utl::info FLW 953 "$far_sinks clock sinks got a buffer of their own."
+
 # Repair
 # Buffer removal, cloning and pin swaps would rewire cells that stay in place, so only sizing and new buffers are
 # allowed here, and every changed net is found from the cells that are new or changed.
-repair_design -verbose
+# On the routed lane sign-off read slews of up to 373 ps against the 320 ps limit, where the flow's parasitics found
+# only two nets over it, so slew and load get a 20% margin.
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 # Setup is repaired to 20 ps. On the routed lane the flow's parasitics read the port paths 10 ps better than
 # sign-off's own extraction.
 repair_timing -setup -setup_margin 20 -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -verbose
@@ -142,15 +168,17 @@ utl::info FLW 952 "[llength $nets] nets are changed."
 global_route -end_incremental
 
 # Detailed routing over the old wires stopped with DRT-1231 (a pin without an access point) on a net that the ECO
-# had not touched. So every signal wire is taken off, and the router routes the lane again from the guides, which
-# the incremental global route has brought up to date for the changed nets.
+# had not touched, after an hour. Kept wires bought no time either, since the router's first pass still visits the
+# whole lane. So every signal wire is taken off, and the router routes the lane again from the guides, which the
+# incremental global route has brought up to date for the changed nets. The three M4 spacing violations at the
+# stacked SRAM edges can't be routed away and stay to the last pass, so the passes are capped at 30.
 if {[llength $nets]} {
   foreach net [$block getNets] {
     if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 30 -verbose 1
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
