@@ -4,7 +4,11 @@
 # faulty copies and pass only if the checks fail.
 VERIF = $(BUILD)/verif
 NETLIST_STAGE ?= final
-verif_netlist_final = $(call results,$(1))/6_final.v
+# The lane's final netlist is its timing ECO's. ENGINE_VARIANT=timing_eco takes the top's after its ECO.
+verif_variant_pfs_lane = timing_eco
+verif_variant_pfs_engine = $(ENGINE_VARIANT)
+ENGINE_VARIANT ?= base
+verif_netlist_final = $(BUILD)/$(1)/results/asap7/$(1)/$(verif_variant_$(1))/6_final.v
 verif_netlist_place = $(VERIF)/$(1)_place.v
 verif_netlist = $(call verif_netlist_$(NETLIST_STAGE),$(1))
 verif_netlists = $(call verif_netlist,pfs_engine) $(call verif_netlist,pfs_lane)
