@@ -32,7 +32,7 @@ pfs_lane_views_files = flow/pfs_lane/views.tcl
 pfs_lane_cts_files = flow/common/pre_cts.tcl flow/common/cts.tcl
 pfs_lane_route_files = flow/common/global_route.tcl
 pfs_lane_final_files =
-pfs_lane_eco_files = flow/pfs_lane/eco.tcl
+pfs_lane_eco_files = flow/pfs_lane/eco.tcl flow/pfs_lane/eco_vt.tcl
 pfs_engine_synth_files = $(pfs_engine_rtl) constraints/pfs_engine.*.sdc flow/pfs_engine/flow.sdc flow/pfs_engine/synth.tcl \
   flow/pfs_engine/config.mk flow/common/asap7.mk
 # The lane's abstract fixes the floorplan. Its timing views enter at the timing ECO: the tree is balanced to the
@@ -42,10 +42,10 @@ pfs_engine_floorplan_files = $(ENGINE_LANE_VIEWS)/pfs_lane.lef flow/common/scan.
   flow/pfs_engine/pins.tcl flow/pfs_engine/pdn.tcl flow/pfs_engine/setup.tcl flow/pfs_engine/ports.tcl \
   flow/pfs_engine/port_strips.tcl
 pfs_engine_place_files = flow/pfs_engine/place.tcl flow/common/report.tcl
-pfs_engine_cts_files = flow/common/pre_cts.tcl flow/common/cts.tcl
+pfs_engine_cts_files = flow/common/pre_cts.tcl flow/common/cts.tcl flow/pfs_engine/pre_cts.tcl flow/pfs_engine/cts.tcl
 pfs_engine_route_files = flow/pfs_engine/pre_route.tcl
 pfs_engine_eco_files = $(ENGINE_LANE_VIEWS)/pfs_lane_*.lib flow/pfs_engine/eco.tcl
-ENGINE_LANE_GDS ?= $(BUILD)/pfs_lane/results/asap7/pfs_lane/base/6_final.gds
+ENGINE_LANE_GDS ?= $(BUILD)/pfs_lane/results/asap7/pfs_lane/timing_eco/6_final.gds
 pfs_engine_final_files = $(ENGINE_LANE_GDS)
 
 hash_of = $(shell { echo '$(1)'; cat $(sort $(wildcard $(2))) /dev/null; } | sha256sum | cut -c1-16)
@@ -93,29 +93,38 @@ lane-final: lane-route
 	$(call run_stage,pfs_lane,final,$(call orfs,pfs_lane) do-finish do-gds)
 
 # Timing ECO on the routed lane, written as its own flow variant
+# The first round repairs and routes again. Its repair sees the nets that it creates without parasitics, so the
+# routed result is extracted and timed again, and a second round closes it by threshold-voltage swaps alone.
 lane_eco_results = $(BUILD)/pfs_lane/results/asap7/pfs_lane/timing_eco
 pfs_lane_eco_hash := $(call hash_of,$(pfs_lane_final_hash),$(pfs_lane_eco_files))
+pfs_lane_views_hash := $(call hash_of,$(pfs_lane_eco_hash),$(pfs_lane_views_files))
 lane-eco: lane-final
 	$(call run_stage,pfs_lane,eco,mkdir -p $(lane_eco_results) && \
 	  cp $(call results,pfs_lane)/6_final.sdc $(lane_eco_results)/6_1_fill.sdc && \
 	  $(call orfs,pfs_lane) run RUN_SCRIPT=flow/pfs_lane/eco.tcl RUN_LOG_NAME_STEM=eco \
 	    PFS_ECO_FROM=$(call results,pfs_lane) PFS_ECO_TO=$(lane_eco_results) && \
+	  $(call orfs,pfs_lane) FLOW_VARIANT=timing_eco do-6_report && \
+	  $(call orfs,pfs_lane) FLOW_VARIANT=timing_eco run RUN_SCRIPT=flow/pfs_lane/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt \
+	    PFS_ECO_TO=$(lane_eco_results) && \
 	  $(call orfs,pfs_lane) FLOW_VARIANT=timing_eco do-6_report do-gds)
 
-# Lane views for the top, from the placed lane, one corner to a session
-lane_view = $(call orfs,pfs_lane) run RUN_SCRIPT=flow/pfs_lane/views.tcl RUN_LOG_NAME_STEM=views_$(1) \
-  CORNERS=$(1) PFS_VIEWS=$(BUILD)/pfs_lane/views
-lane-views: lane-place
-	$(call run_stage,pfs_lane,views,mkdir -p $(BUILD)/pfs_lane/views && $(call lane_view,slow) && $(call lane_view,fast))
+# Lane views for the top, from the lane after its timing ECO and its extracted parasitics, one corner to a session
+# The platform names no typical list for CORNERS, so the typical corner gets one here.
+lane_view_session = $(call orfs,pfs_lane) run RUN_SCRIPT=flow/pfs_lane/views.tcl RUN_LOG_NAME_STEM=views_$(1) \
+  CORNERS=$(1) TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' PFS_VIEWS=$(BUILD)/pfs_lane/views \
+  PFS_VIEWS_ODB=$(lane_eco_results)/6_final.odb PFS_VIEWS_SPEF=$(lane_eco_results)/6_final.spef
+lane-views: lane-eco
+	$(call run_stage,pfs_lane,views,mkdir -p $(BUILD)/pfs_lane/views && $(call lane_view_session,slow) && \
+	  $(call lane_view_session,typ) && $(call lane_view_session,fast))
 
 # Engine
 # Its netlist keeps the lanes as black boxes. The stages from the floorplan on read the lane views, and run
 # in a fresh make so that their hashes see the views just written.
 .PHONY: engine-synth engine-floorplan engine-place engine-cts engine-route engine-eco engine-final
 .PHONY: run-engine-floorplan run-engine-place run-engine-cts run-engine-route run-engine-eco run-engine-final
-pfs_engine_eco_hash := $(call hash_of,$(pfs_engine_route_hash),$(pfs_engine_eco_files))
+pfs_engine_eco_hash := $(call hash_of,$(pfs_engine_final_hash),$(pfs_engine_eco_files))
 engine_orfs = $(call orfs,pfs_engine) PFS_LANE_VIEWS=$(ENGINE_LANE_VIEWS)
-pfs_engine_final_hash := $(call hash_of,$(pfs_engine_eco_hash),$(pfs_engine_final_files))
+engine_eco_results = $(BUILD)/pfs_engine/results/asap7/pfs_engine/timing_eco
 engine-synth:
 	$(call run_stage,pfs_engine,synth,$(call orfs,pfs_engine) do-yosys-canonicalize do-yosys)
 engine-floorplan engine-place engine-cts engine-route engine-eco engine-final: engine-synth lane-views
@@ -124,29 +133,28 @@ run-engine-floorplan:
 	$(call run_stage,pfs_engine,floorplan,$(engine_orfs) do-1_synth do-floorplan)
 run-engine-place: run-engine-floorplan
 	$(call run_stage,pfs_engine,place,$(engine_orfs) do-place)
-# Hold is repaired by the ECO on extracted parasitics. Before it, only misses of over 100 ps are repaired: after
-# the tree, a repair to the 10 ps margin inserted 15,406 buffers, most of them on scan paths, and stopped at the
-# resizer's buffer limit (RSZ-0060). Setup is repaired after the tree only at the worst 5% of endpoints, since a
-# repair of all 4,027 failing endpoints took 16 minutes, most of them after the WNS had settled at -226 ps. The
-# global route repairs nothing: its repair of slews and loads on global-route wires had done 43,000 of 72,000
-# nets after 20 minutes and slowed to 1,000 nets in 5. ASAP7 has no antenna rules, and the antenna step's reroute
-# drops the router's congestion allowance (EST-0005), so it is left out. The ECO starts from the router's
-# database and writes the filled one that the final stage reads.
+# Hold is repaired after the tree to the 10 ps margin of both levels. Setup is repaired after the tree only at
+# the worst 5% of endpoints, since a repair of all 4,027 failing endpoints took 16 minutes, most of them after
+# the WNS had settled at -226 ps. The global route repairs nothing: its repair of slews and loads on global-route
+# wires had done 43,000 of 72,000 nets after 20 minutes and slowed to 1,000 nets in 5. ASAP7 has no antenna
+# rules, and the antenna step's reroute drops the router's congestion allowance (EST-0005), so it is left out.
 run-engine-cts: run-engine-place
-	$(call run_stage,pfs_engine,cts,$(engine_orfs) PRE_CTS_TCL=flow/common/pre_cts.tcl HOLD_SLACK_MARGIN=-100 \
-	  TNS_END_PERCENT=5 do-cts)
-# The global route stops after 10 passes and leaves the last few hundred overflowing cells, at the west pins
-# and the heap column, to the detailed router. Its passes took a minute each and brought the overflow from 692
-# after five to 487 after ten, too slowly to clear it in the thirty of the stock setting.
+	$(call run_stage,pfs_engine,cts,$(engine_orfs) PRE_CTS_TCL=flow/pfs_engine/pre_cts.tcl TNS_END_PERCENT=5 do-cts)
+# The global route stops after 10 passes and leaves what overflow remains to the detailed router.
 run-engine-route: run-engine-cts
 	$(call run_stage,pfs_engine,route,$(engine_orfs) SKIP_INCREMENTAL_REPAIR=1 SKIP_ANTENNA_REPAIR=1 \
 	  SKIP_ANTENNA_REPAIR_POST_DRT=1 PRE_GLOBAL_ROUTE_TCL=flow/pfs_engine/pre_route.tcl \
 	  GLOBAL_ROUTE_ARGS="-congestion_iterations 10 -allow_congestion -verbose" do-route)
-run-engine-eco: run-engine-route
-	$(call run_stage,pfs_engine,eco,$(engine_orfs) run RUN_SCRIPT=flow/pfs_engine/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
-	  $(engine_orfs) do-5_route do-5_route.sdc)
-run-engine-final: run-engine-eco
+run-engine-final: run-engine-route
 	$(call run_stage,pfs_engine,final,$(engine_orfs) ADDITIONAL_GDS=$(ENGINE_LANE_GDS) do-finish do-gds)
+# Timing ECO on the routed top, with its extracted parasitics, written as its own flow variant
+run-engine-eco: run-engine-final
+	$(call run_stage,pfs_engine,eco,mkdir -p $(engine_eco_results) && \
+	  cp $(call results,pfs_engine)/6_final.sdc $(engine_eco_results)/6_1_fill.sdc && \
+	  $(engine_orfs) run RUN_SCRIPT=flow/pfs_engine/eco.tcl RUN_LOG_NAME_STEM=eco PFS_HOLD_MARGIN=10 \
+	    PFS_ECO_FROM=$(call results,pfs_engine) PFS_ECO_TO=$(engine_eco_results) \
+	    PFS_ECO_REPORTS=$(BUILD)/pfs_engine/reports/asap7/pfs_engine/base && \
+	  $(engine_orfs) FLOW_VARIANT=timing_eco ADDITIONAL_GDS=$(ENGINE_LANE_GDS) do-6_report do-gds)
 
 # Floorplan and scan checks of the placed levels
 # LANE_STAGE picks the lane database that the checks read: place by default, global-place for a quick look.
@@ -192,7 +200,7 @@ ci-flow:
 	$(MAKE) --no-print-directory -j2 lane-place engine-synth
 	$(MAKE) --no-print-directory -j4 lane-check lane-check-broken lane-early engine-early
 
-signoff: lane-final engine-final
+signoff: lane-views engine-eco
 	signoff run signoff/pfs_lane.toml
 	signoff run signoff/pfs_engine.toml
 	$(MAKE) --no-print-directory scan-shift scan-shift-broken reset-x reset-x-broken

@@ -159,3 +159,246 @@ steering's drop registers and clock gate enable (−226 ps after the tree) and t
 worst hold miss is at a port register, ``u_attr_steer.u_buffer.in_valid_q`` (−142 ps), which the resizer did
 not mend. The west port registers are clocked 32 ps after the mean arrival at the median and up to 97 ps after
 it, so the sign-off check of the port registers' clock arrival is at risk too.
+
+Second route: the tree, the west pins and the placement density
+================================================================
+
+Why the registers spread
+------------------------
+
+The 403 to 906 ps quoted above mixes corners: 403 ps is the fast corner's earliest register. At the slow
+corner alone the registers of engine_cts_3 sat at 717 to 906 ps (770 to 845 ps for 98% of them), while the
+lanes' own flops, at the pin arrival plus the view's shortest and longest clock path (269 and 344 ps), sat at
+about 610 to 730 ps. Reading the tree and the failing hold endpoints showed four causes:
+
+- The builder counts a clock gate as a macro. It put the 63 gates on one tree with the four lanes, balanced
+  that tree to the lanes' insertion before it had built the gates' subtrees, and then delayed the register
+  tree to match. The top's registers came out about 100 ps later than the lanes' flops, and 786 lane outputs
+  failed hold at the top's registers by up to 104 ps.
+- Below that, the leaves of the register tree and of the gated subtrees ended 62 ps apart at the slow corner
+  (5th to 95th percentile, 889 leaves), with single leaves up to 95 ps late where one buffer drove a long wire.
+- The scan chains were stitched by place before the tree, so nearly every link joined two leaves. A link has
+  no logic in it, and 9,025 of the endpoints below the 10 ps margin were scan inputs.
+- An input's hold check takes the reference register's clock early and the capturing register's clock late,
+  with no common path between them to give back, so it loses a tenth of the latency. With 800 ps of latency
+  every west input failed (1,601 endpoints).
+
+A scan link between the two vector buffer entries, at the slow corner:
+
+.. code-block:: text
+
+   734.1 ^ u_ingress.u_buffer.g_entry[1].value_q[94]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+   795.3 v u_ingress.u_buffer.g_entry[0].value_q[94]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)
+   844.0 ^ u_ingress.u_buffer.g_entry[0].value_q[94]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+   -57.0  794.9   clock reconvergence pessimism
+          -9.3   slack (VIOLATED)
+
+Tree
+----
+
+We tried each change on the placement of engine_place_7 with the tree alone (run engine_cts_4), and counted
+the registers' arrival and the hold endpoints after reading the constraints again against the built tree.
+The changes now stand in ``flow/pfs_engine/pre_cts.tcl`` and ``cts.tcl``:
+
+- The lanes come off the clock net before the tree, as the SRAMs already did, so the builder sees the top
+  alone.
+- Each leaf earlier than the 90th percentile gets delay stages ahead of its loads, until it is within half a
+  stage. That took 861 stages and left the leaves within 25 ps (5th to 95th percentile).
+- A trunk from the clock pin and a branch to each lane pin join the lanes, with a buffer every 80 um, and
+  delay stages next to each lane pin bring its flops to the top's mean arrival. The branches reach the lane
+  pins in about 300 ps at the slow corner, so the top's tree is delayed at its root by one to four stages.
+- Each chain of the top is traced from its scan input and taken leaf by leaf, which leaves about 1,000 links
+  between leaves instead of 14,800.
+- The four gates of the vector and attribute input buffers are joined further up the tree, so that their
+  1,592 input registers are clocked 45 to 75 ps ahead of the mean at the slow corner. Sign-off lists them
+  under ``[[timing.offset]]`` with the reason; the 380 ps input budget still leaves them over 300 ps of setup.
+- Every gate of the top becomes an ICGx4, since the RTL's ICGx1 took 108 ps at the slow corner to drive the
+  subtree of one vector buffer entry.
+- The SRAM clock buffers of ``common/cts.tcl`` are fed from the register tree only. Its leaf search counts
+  every register that the timer lists, the lanes among them, and put a heap on a lane's branch, 300 ps early.
+
+.. list-table:: Tree trials on engine_place_7, placement parasitics, no repair
+   :header-rows: 1
+
+   * - tree
+     - registers at the slow corner (1st to 99th percentile)
+     - registers at the fast corner
+     - hold endpoints below 0 ps (scan inputs, data)
+   * - stock builder (engine_cts_3)
+     - 717 to 906 (770 to 845) ps
+     - 459 to 585 ps
+     - 10,466
+   * - top alone, lanes left off
+     - 443 to 558 (450 to 546) ps
+     - 273 to 362 ps
+     - 7,233 (4,571, 2,662), lanes unclocked
+   * - leaves balanced, lanes joined
+     - 604 to 665 (608 to 643) ps
+     - 385 to 435 ps
+     - 7,695 (5,410, 2,283)
+   * - and chains in leaf order
+     - same
+     - same
+     - 2,458 (259, 2,170 of which 1,600 at inputs)
+   * - and ICGx4, input registers ahead
+     - 548 to 633 ps
+     - 363 to 434 ps
+     - 2,649 (265, 2,383), inputs at −28.6 ps median
+
+West pins and density
+---------------------
+
+``pins.tcl`` now spreads the west pins over the lowest 150 um of the edge, and ``ports.tcl`` lets the west
+strip, which has the west column to itself, run 2 um past the highest pin (7.9 um wide). The density map of
+engine_place_7 showed the top's own cells, 13% of the core that the lanes leave, packed at 50 to 60% of each
+10 um bin around the heaps while most of the spine stayed empty, so ``PLACE_DENSITY`` is 0.40 for the top.
+
+Official run
+------------
+
+The official top was built from synthesis on the RTL of 1d60ce3 (64,059 cells), with NUM_CORES=8 up to the tree
+and 10 threads from the global route on. The tree was balanced to the lane views from before the lane's ECO,
+since the final views came after the tree; their insertion is 9 ps longer at the slow corner (269.5
+to 363.2 ps against 269.0 to 344.1 ps), and the ECO stage reads them.
+
+.. list-table:: Official run, slow corner unless marked
+   :header-rows: 1
+
+   * - run
+     - stage
+     - setup WNS, TNS
+     - hold WNS
+     - overflow, violations
+   * - engine_place_10
+     - placement, ideal clocks, placement parasitics
+     - −181.2 ps, −248.4 ns
+     - −15.9 ps
+     -
+   * - engine_cts_6
+     - tree and repair (5% of setup endpoints, hold to 10 ps, 8,883 hold buffers), placement parasitics
+     - −17.7 ps, −1.65 ns
+     - +7.6 ps
+     -
+   * - engine_grt_12
+     - global route, 10 passes, on its own parasitics
+     - −1,239.4 ps, −1,893 ns
+     - −235.7 ps
+     - 254
+   * - engine_route_2
+     - detailed route, 11 passes, 100 minutes on 10 threads
+     -
+     -
+     - 5
+   * - engine_final_1
+     - fill, final report, GDS with the lane's GDS, extracted parasitics
+     - −1,295.0 ps, −2,107 ns
+     - −246.5 ps
+     - 5
+
+The router went from 50,836 violations after its first pass to 9,088, 7,164, 364, 96, 39 and 5 after the
+eleventh, with a peak of 24.8 GB. The five that remain lie in lane 2's west margin, where the lane's abstract
+leaves its outer 2.16 um free of obstruction and the router ran top wires on M2, M4 and M6 beside it:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+   	srcs: inst:u_lane2 net:net21896
+   	bbox = (347.7470, 102.9060) - (347.7600, 102.9240) on Layer M2
+   violation type: Short
+   	srcs: net:clknet_0_u_cand_buffer.g_lane\[1\].u_fifo.g_entry\[1\].entry_clk net:net21977
+   	bbox = (348.0790, 101.8980) - (348.2510, 101.9160) on Layer M2
+
+Timing on the routed wires
+--------------------------
+
+The tree does not survive routing. On the global route's parasitics the registers of engine_grt_12 spread
+over 623 to 870 ps at the slow corner (5th to 95th percentile), against 536 to 564 ps on the placement estimate
+that the tree was balanced on, and the lane pins moved apart from 258 to 276 ps to 345 to 462 ps. The routed
+clock nets run two to four times their half perimeter: ``clknet_3_0_1_clk_regs`` spans 118 um and was routed
+over 478 um of guides, and the leaf behind it took 270 ps. Signal nets fared the same way, so that the reset's
+path to a collector's clock gate, −17 ps after the tree, read −1,239 ps:
+
+.. code-block:: text
+
+   12.6   60.1  374.9 1469.9 ^ place26988/Y (BUFx12f_ASAP7_75t_SL)
+   48.3  868.6  803.4 2395.6 ^ _105165_/Y (NAND2x1_ASAP7_75t_R)
+         -1239.4   slack (VIOLATED)
+
+Two trials on the tree's database separate the causes. With the global route stopped after two passes, the
+overflow rose to 1,193 and the setup WNS improved only to −682.9 ps, so the detours are mostly not those of the
+overflow passes. With the clock nets kept to M6 and M7, which the route leaves nearly empty (2% of M7), the
+hold TNS fell from −177.7 ns to −47.8 ns, but the registers still spread over 544 to 741 ps and the overflow
+on M6 and M7 rose to 952. The placement estimate, on which both the tree and the repair worked, is therefore
+not a guide to this top, whose traffic all crosses a spine 100 um tall.
+
+The ECO stage (``flow/pfs_engine/eco.tcl``, ``make run-engine-eco``) balances the leaves again on the extracted
+arrivals, moves a port register that sits more than 40 ps off the mean to a leaf near the mean, repairs setup
+and hold, and routes the changed nets again, with the lanes' side margins obstructed.
+
+On the extracted parasitics of engine_final_1 it found the leaves at 587 to 1,058 ps (target 873 ps) and added
+2,601 delay stages, moved ``u_gather_arbiter.m_gather_valid`` (990 ps against a mean of 825 ps) to another
+leaf, stopped setup repair at its iteration limit, and added 13,166 hold buffers for 5,442 endpoints.
+With 17,366 new or changed cells it had 26,216 nets to route again, and it was stopped during that route
+(engine_eco_1), so no ECO database exists.
+
+Heap column
+-----------
+
+The west edge is clear: 2 of the 254 overflowing cells of engine_grt_12 lie there, against 251 in
+engine_grt_10. The other 252 lie in the heap column, and the map shows three kinds. 105 sit in the lanes' pin
+row where lanes 1 and 2 meet, 104 of them in cells that the lanes leave with no capacity; their nets are the
+distribution bus, which feeds lanes 2 and 3 from one register each and runs along the lane edge (``net21357``
+from (321.0, 97.5) to the ``dist_data[65]`` pins of both lanes). 77 sit at the outer top corners of the two
+heaps, where their pin columns end. 70 lie between. The density did not relieve the column: engine_grt_11
+had 227 there at 0.40 on the older RTL. What the map calls for is horizontal room between the heaps and the
+lanes, either a partial placement blockage over that column or the heaps moved apart, and an obstruction of
+the lanes' side margins from the floorplan on, so that the router can't use them as a channel. Neither has
+been run.
+
+Sign-off
+--------
+
+``signoff run`` was started on engine_final_1 without the function checks and without drc
+(``--only`` over the layout, timing, decks and project checks, and separately power and ir). Its findings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - setup −1.295 ns at SS (5,852 of 34,008 endpoints, 2,110 ns in all), −0.991 ns at TT, −0.796 ns at FF;
+       hold −0.187 ns at SS (1,663 endpoints), −0.211 ns at TT (2,850), −0.247 ns at FF (4,583); output hold
+       −7.8 ps at FF (46 of 132); output setup −191 ps at SS on ``scan_out[6]``
+   * - electrical
+     - slew over at 3,862 pins at SS, worst ``place20846/A`` 1.317 ns against 0.32 ns; capacitance over at 40
+       pins, worst 104.6 fF against 92.16 fF
+   * - ir
+     - VDD 9.98% (62.9 mV at ``u_lane3``), VSS 9.16% (57.7 mV at the second heap), against 2%
+   * - power
+     - 250.15 mW, 217.8 mW of it in the lanes and SRAMs (49.22 mW a lane, from the lane's own run)
+   * - lvs
+     - one short, ``clknet_0_u_cand_buffer.g_lane[1].u_fifo.g_entry[1].entry_clk`` to ``net21977``, the
+       router's remaining short at lane 2's margin
+   * - size
+     - 59,209 cells against 48,000, open as before
+   * - clocks
+     - port registers off the mean by up to 238.6 ps at SS (``u_gather_arbiter.m_gather_valid`` at 990 ps
+       against a mean of 752 ps), 70 of the 112 held to the mean over 47 ps, at every corner; clock slew at TT
+       241 ps against 60 ps at 390 of 15,114 pins; the 1,592 listed input registers are excused
+   * - sdc, constrained, exceptions
+     - pass, the ``[[timing.offset]]`` entry among them
+   * - lock, structure, placement, grid, macros, parasitics, corners, antenna
+     - pass, but for rows of the pending list under which nothing fails any more
+
+What failed and what is unchecked
+---------------------------------
+
+The routed top misses setup by 1.3 ns and hold by 0.25 ns, since its tree and its repair were both worked out
+on placement estimates that the routed wires don't bear out. The static drop is five times its limit. The ECO
+stage did not finish, so the timing ECO, its final report and its GDS do not exist, and the GDS of
+engine_final_1 (``build/pfs_engine/results/asap7/pfs_engine/base/6_final.gds``, with the lane's GDS of its own
+ECO) is the best state. The drc check and the function checks (design, bench, coverage, mutants, gatesim),
+equiv, rtl, crossings and record were not run on it, the routing and levels checks were stopped
+before they ended, and the whole sign-off run with ``--record`` was not made.
+The tree was balanced to the lane views from before the lane's ECO.

@@ -42,3 +42,16 @@ engine_grt_9,pfs_engine,global route of engine_cts_3 allowing congestion at ever
 engine_grt_10,pfs_engine,global route of engine_cts_3 (10 passes; no repair or antenna step; congestion left to the detailed router),,,,387,,
 engine_route_1,pfs_engine,detailed route of engine_grt_10 (stopped in the second pass; 53816 violations after the first),,,,387,53816,
 attr_alone_1,pfs_engine,place (top from synthesis at 4 threads; ingress head decoded per entry and its reports registered; -301.67 before),-81.95,-22371.12,-18.27,,,125182
+engine_place_8,pfs_engine,place (west pins over the lowest 150 um; density 0.62; RTL before the steering fix),-388.89,-306166.38,-17.09,,,124877
+engine_cts_4,pfs_engine,tree trials on engine_place_7 without repair (lanes joined after the tree; leaves balanced; chains in leaf order; input registers ahead),-391.35,,-103.50,,,
+engine_place_9,pfs_engine,place (as engine_place_8 at density 0.40),-375.56,-457521.12,-17.12,,,124978
+engine_cts_5,pfs_engine,cts on engine_place_9 (new tree; 7920 hold buffers),-172.40,,7.50,,,
+engine_grt_11,pfs_engine,global route of engine_cts_5 (10 passes),,,,376,,
+engine_place_10,pfs_engine,place (RTL 1d60ce3; west pins over 150 um; density 0.40),-181.21,-248379.56,-15.88,,,125270
+engine_cts_6,pfs_engine,cts on engine_place_10 (new tree; 8883 hold buffers),-17.74,-1652.20,7.62,,,
+engine_grt_12,pfs_engine,global route of engine_cts_6 (10 passes),,,,254,,
+lane_eco_1,pfs_lane,timing ECO on lane_final_1 (repair and hold buffers; lane routed again; threshold-voltage swaps on the extracted result; 3 router violations at the stacked SRAM edges),12.20,0.00,3.92,0,3,17119
+lane_signoff_1,pfs_lane,whole sign-off run on lane_eco_1 (slack and electrical pass; routing open on the 3 SRAM-edge violations; gatesim fails in the merge unit's assertion at time 0),10.40,0.00,6.40,,3,
+engine_route_2,pfs_engine,detailed route of engine_grt_12 (11 passes; 100 minutes on 10 threads),,,,254,5,
+engine_final_1,pfs_engine,fill and final of engine_route_2 with the lane's GDS merged (sign-off timing on extracted parasitics),-1295.00,-2110000.00,-246.52,,5,126970
+engine_eco_1,pfs_engine,timing ECO on engine_final_1 (leaf balance 2601 stages; 13166 hold buffers; stopped in the incremental global route of 26216 nets),,,,,,

@@ -4,7 +4,7 @@ design = "design.json"
 # The lane's views and GDS, from its routed layout
 [vars]
 lane_views = "build/pfs_lane/views"
-lane_gds = "build/pfs_lane/results/asap7/pfs_lane/base/6_final.gds"
+lane_gds = "build/pfs_lane/results/asap7/pfs_lane/timing_eco/6_final.gds"
 
 [files]
 synth = "build/pfs_engine/results/asap7/pfs_engine/base/1_2_yosys.v"
@@ -26,6 +26,14 @@ name = "pfs_lane"
 lef = "$lane_views/pfs_lane.lef"
 lib = { slow = "$lane_views/pfs_lane_slow.lib", typical = "$lane_views/pfs_lane_typ.lib", fast = "$lane_views/pfs_lane_fast.lib" }
 gds = "$lane_gds"
+
+# Input registers clocked ahead of the mean
+# An input's hold check takes the reference register's clock early and the capturing register's clock late,
+# which costs a tenth of the clock latency. These registers are clocked about 110 ps ahead of the mean at the
+# slow corner by their clock gates' place in the tree (flow/pfs_engine/cts.tcl).
+[[timing.offset]]
+name = ["u_ingress.u_buffer.g_entry*.value_q*", "u_attr_steer.u_buffer.g_entry*.value_q*"]
+reason = "the vector and attribute input registers are clocked ahead of the mean arrival so that their inputs meet hold without delay cells, and the 380 ps input budget still leaves them over 300 ps of setup slack"
 
 # SRAM macros, the lane's among them
 [[macro]]

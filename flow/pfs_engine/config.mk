@@ -44,6 +44,14 @@ export POST_PDN_TCL = $(PFS_FLOW)/pfs_engine/port_strips.tcl
 # blocked layers among them, and gave up. Global routing is the judge of congestion here.
 export POST_GLOBAL_PLACE_TCL = $(PFS_FLOW)/pfs_engine/place.tcl
 export GPL_ROUTABILITY_DRIVEN = 0
+# The top's own cells fill 13% of the core that the lanes leave. At the platform's density of 0.62 the placer
+# packed the merge unit around the heaps at 50 to 60% of each 10 um bin, and the global route overflowed in the
+# heap column and where lanes 1 and 2 meet the spine. At 0.40 the same logic spreads over 30 to 40%.
+export PLACE_DENSITY = 0.40
+
+# Clock tree
+# The engine builds its tree without the lanes and joins them afterwards (pre_cts.tcl, cts.tcl).
+export POST_CTS_TCL = $(PFS_FLOW)/pfs_engine/cts.tcl
 
 # Reports
 # The stock stage reports time every path again and took over ten minutes after the tree.

@@ -1,99 +1,308 @@
-# pfs_engine timing ECO on the routed database, ahead of fill
-# It reads the router's database and writes the filled one, so that a rerun starts again from the routing.
+# pfs_engine timing ECO on the routed top, with its extracted parasitics (PFS_ECO_FROM to PFS_ECO_TO)
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route.odb 5_1_grt.sdc
-set_propagated_clock [all_clocks]
-set reports $::env(REPORTS_DIR)
-set block [ord::get_db_block]
-
-# Parasitics of the routed wires, read into each corner
-# Read once, the SPEF would leave the fast corner with the slow corner's annotation.
-proc read_extracted {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
-  }
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(PFS_ECO_FROM)/6_final.odb
+set ::clock_tree_built 1
+source $::env(PFS_SDC)
+source $::env(LAYER_PARASITICS_FILE)
+source $::env(FASTROUTE_TCL)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(PFS_ECO_FROM)/6_final.spef
 }
-read_extracted 5_4_eco_before
+set_dont_use $::env(DONT_USE_CELLS)
+set hold_margin $::env(PFS_HOLD_MARGIN)
+set reports $::env(REPORTS_DIR)
 
-# Tree, with the lanes' own insertion counted at their clock pins
-sta::redirect_file_begin $reports/5_4_eco_clock.rpt
-report_clock_latency -include_internal_latency
-report_clock_skew -include_internal_latency
-sta::redirect_file_end
-
-# Timing before
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 report_tns -min
-report_checks -path_delay max -group_path_count 20 -format end > $reports/5_4_eco_setup_before.rpt
-report_checks -path_delay min -group_path_count 20 -format end > $reports/5_4_eco_hold_before.rpt
+report_checks -path_delay max -group_path_count 20 -format end > $reports/eco_setup_before.rpt
+report_checks -path_delay min -group_path_count 20 -format end > $reports/eco_hold_before.rpt
 
-# Cells and places before the repair
-set before {}
+# Cells before the ECO
+set block [ord::get_db_block]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# Repair
-# Slews and loads come first, since the route stage repairs nothing on its estimates. Hold is repaired on every
-# endpoint, setup on the worst tenth only, because what is left of a long path after sizing and buffering is for
-# the RTL, and a repair of every endpoint would run for hours. After the tree, hold repair reached the resizer's
-# buffer limit (RSZ-0060) at 15,406 buffers, most on scan paths, so the limit is raised here, and a repair that
-# still stops at it leaves its buffers in and the ECO goes on.
 remove_fillers
-global_route -start_incremental
-if {[catch {repair_design_helper} message]} {
-  utl::warn FLW 963 "Slew and load repair stopped: $message"
-}
-if {[catch {repair_timing_helper -hold -max_buffer_percent 30} message]} {
-  utl::warn FLW 961 "Hold repair stopped: $message"
-}
-if {[catch {repair_timing_helper -setup -repair_tns 10} message]} {
-  utl::warn FLW 962 "Setup repair stopped: $message"
-}
-detailed_placement
-check_placement -verbose
 
-# Nets of every cell that is new, resized or moved lose their wires, and only they are routed again
-set touched {}
+# Lane side margins
+# The lane's abstract leaves its outer 2.16 um free of obstruction, and where lanes 1 and 2 meet the spine the
+# router ran top wires into that margin, which left spacing violations against the lane's obstruction. The side
+# margins get routing obstructions on the lane's layers, and the nets that the router's report names are routed
+# again.
+set lane_layers {M1 M2 M3 M4 M5 M6}
 foreach inst [$block getInsts] {
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now} {
+  if {[[$inst getMaster] getName] ne "pfs_lane"} {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+  set box [$inst getBBox]
+  set margin [expr {round(2.16 * [$block getDbUnitsPerMicron])}]
+  foreach layer $lane_layers {
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    odb::dbObstruction_create $block $tech_layer [$box xMin] [$box yMin] [expr {[$box xMin] + $margin}] [$box yMax]
+    odb::dbObstruction_create $block $tech_layer [expr {[$box xMax] - $margin}] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+set violating {}
+set report [open $::env(PFS_ECO_REPORTS)/5_route_drc.rpt]
+foreach {match name} [regexp -all -inline {net:(\S+)} [read $report]] {
+  set net [$block findNet [string map {\\ {}} $name]]
+  if {$net eq "NULL"} {
+    set net [$block findNet $name]
+  }
+  if {$net ne "NULL"} {
+    dict set violating [$net getName] $net
+  }
+}
+close $report
+utl::info FLW 965 "[dict size $violating] nets in the router's violations are routed again."
+
+global_route -start_incremental
+
+# Late core_clk arrival of a pin at the slow corner, in ps, or nothing for another clock
+proc pfs_arrival {pin_name} {
+  sta::redirect_string_begin
+  report_arrival -scene slow [get_pins $pin_name]
+  set text [sta::redirect_string_end]
+  if {[regexp {\(core_clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    return $late
+  }
+  return ""
+}
+
+# Move every load of a net behind a chain of buffers at one place, and return the chain's last net
+proc pfs_delay {net stages location master} {
+  global pfs_delay_index
+  set block [ord::get_db_block]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set previous $net
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set index [incr pfs_delay_index]
+    set cell [expr {$stage < $stages - 1 ? "BUFx4_ASAP7_75t_L" : $master}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clkbuf_eco_$index]
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block clknet_eco_$index]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $output
+    set previous $output
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $previous
+  }
+  return $previous
+}
+set pfs_delay_index 0
+
+# Clock leaves on the routed wires
+# The tree was balanced on placement estimates. On the global route its registers spread over 247 ps at the
+# slow corner (5th to 95th percentile), since the routed clock nets run longer than their estimate. Each leaf
+# earlier than the 90th percentile of the extracted arrivals gets delay stages ahead of its loads, as after
+# the tree, and its old wire is routed again.
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set sinks [lmap iterm [$net getITerms] {
+    expr {[$iterm isInputSignal] && [regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]
+      ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}
+  }]
+  if {![llength $sinks]} {
+    continue
+  }
+  set arrival [pfs_arrival [lindex $sinks 0]]
+  if {$arrival ne ""} {
+    lappend leaves [list $net $arrival]
+  }
+}
+set sorted [lsort -real [lmap leaf $leaves {lindex $leaf 1}]]
+set target [lindex $sorted [expr {int(0.9 * [llength $sorted])}]]
+set rewired {}
+set stages_added 0
+foreach leaf $leaves {
+  lassign $leaf net arrival
+  set stages [expr {int(round(($target - $arrival) / 25.0))}]
+  if {$stages <= 0} {
+    continue
+  }
+  set driver [[$net getFirstOutput] getInst]
+  set master [[$driver getMaster] getName]
+  if {![string match BUF* $master]} {
+    set master BUFx12f_ASAP7_75t_L
+  }
+  lappend rewired $net
+  pfs_delay $net $stages [$driver getLocation] $master
+  incr stages_added $stages
+}
+utl::info FLW 964 [format "Leaf balance on the routed wires: %d leaves from %.1f to %.1f ps, target %.1f ps, %d delay stages." \
+  [llength $leaves] [lindex $sorted 0] [lindex $sorted end] $target $stages_added]
+
+# Port registers off the mean arrival
+# Sign-off holds the registers at ports within 47 ps of the mean at every corner, the input registers that
+# sign-off lists as clocked ahead aside. A register outside that at the slow corner moves to the clock leaf of
+# the nearest register of the same clock gate that arrives within 15 ps of the mean.
+proc pfs_gate_of {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return root
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+proc pfs_late_arrival {pin} {
+  sta::redirect_string_begin
+  report_arrival -scene slow $pin
+  set text [sta::redirect_string_end]
+  if {[regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2}]
+  }
+  return ""
+}
+set arrivals {}
+foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  if {[regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
+    set arrival [pfs_late_arrival $pin]
+    if {$arrival ne ""} {
+      dict set arrivals [$inst getName] $arrival
     }
   }
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+source $::env(PFS_FLOW)/pfs_engine/ports.tcl
+set gates {}
+foreach edge {west east} {
+  dict for {name entry} [port_registers $edge] {
+    if {![dict exists $arrivals $name] || abs([dict get $arrivals $name] - $mean) <= 40
+        || [regexp {^u_(ingress|attr_steer)\.u_buffer\.g_entry} $name]} {
+      continue
+    }
+    set inst [lindex $entry 0]
+    lassign [$inst getLocation] x y
+    set gate [pfs_gate_of [[$inst findITerm CLK] getNet]]
+    set best ""
+    dict for {other arrival} $arrivals {
+      if {abs($arrival - $mean) > 15} {
+        continue
+      }
+      set other_net [[[$block findInst $other] findITerm CLK] getNet]
+      if {![dict exists $gates [$other_net getName]]} {
+        dict set gates [$other_net getName] [pfs_gate_of $other_net]
+      }
+      if {[dict get $gates [$other_net getName]] ne $gate} {
+        continue
+      }
+      lassign [[$block findInst $other] getLocation] other_x other_y
+      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $other
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    set from [[$clock getNet] getName]
+    lappend rewired [$clock getNet] [[[$block findInst $best] findITerm CLK] getNet]
+    $clock disconnect
+    $clock connect [[[$block findInst $best] findITerm CLK] getNet]
+    utl::info FLW 963 [format "%s at %.1f ps against a mean of %.1f ps moves from %s to the leaf of %s." \
+      $name [dict get $arrivals $name] $mean $from $best]
   }
 }
-utl::info FLW 960 "The ECO left [llength [$block getInsts]] cells against [dict size $before] and reroutes [dict size $touched] nets."
-global_route -end_incremental -allow_congestion
-detailed_route -output_drc $reports/5_4_eco_drc.rpt -verbose 1
-global_connect
 
-# Fill and timing after
+# Repair
+# Only sizing and new buffers, so that every changed net is found from the cells that are new or changed.
+repair_design -verbose
+repair_timing -setup -setup_margin 0 -repair_tns 10 -max_iterations 300 -skip_buffer_removal -skip_gate_cloning \
+  -skip_pin_swap -verbose
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -skip_buffer_removal -skip_gate_cloning \
+  -skip_pin_swap -verbose
+report_worst_slack -max
+report_worst_slack -min
+
+# Placement of the new and resized cells only
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)]
+      && $before($name) eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+utl::info FLW 960 "[llength $changed] cells are new or changed."
+
+# Nets on a new, moved or resized cell lose their wires
+proc pfs_unroute {net} {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set nets $violating
+foreach net $rewired {
+  dict set nets [$net getName] $net
+}
+foreach inst $changed {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  pfs_unroute $net
+}
+utl::info FLW 961 "[dict size $nets] nets are routed again."
+global_route -end_incremental
+
+# Detailed route of the changed nets
+# On a routed block the router can stop with DRT-1231, a pin left without an access point by the wires of nets
+# that the ECO did not touch. The nets of such pins lose their wires too, and the router runs again.
+set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter 30 -verbose 1} message]} {
+    break
+  }
+  if {$attempt >= 4 || ![string match *1231* $message]} {
+    error $message
+  }
+  set file [open $log]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
+  close $file
+  foreach {line pin} $pins {
+    set term [$block findITerm $pin]
+    if {$term ne "NULL" && [$term getNet] ne "NULL"} {
+      pfs_unroute [$term getNet]
+    }
+  }
+  utl::warn FLW 962 "Detailed route stopped at a pin without access, attempt $attempt; its nets are routed again."
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-read_extracted 5_4_eco_after
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
-report_checks -path_delay max -group_path_count 20 -format end > $reports/5_4_eco_setup_after.rpt
-report_checks -path_delay min -group_path_count 20 -format end > $reports/5_4_eco_hold_after.rpt
 
-write_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+write_db $::env(PFS_ECO_TO)/6_1_fill.odb

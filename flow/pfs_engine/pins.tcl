@@ -48,12 +48,11 @@ proc spread {names edge from to layers} {
 set ::die_box [list $die_x0 $die_y0 $die_x1 $die_y1]
 
 # West edge, south to north: vectors and queries beside the query buffer, then attributes, gathers,
-# resets and the ring entry. They stay level with the spine, where the logic behind them is. Spread over
-# the full edge, the attribute registers sat 100 to 200 um above the steering logic that decides s_attr_ready.
-set lane_height [expr {[[[ord::get_db] findMaster pfs_lane] getHeight] / double($dbu)}]
-set spine_top [expr {[[$block getCoreArea] yMax] / double($dbu) - $lane_height - 4}]
+# resets and the ring entry, over the lowest 150 um of the edge. Spread over the full edge, the attribute
+# registers sat 100 to 200 um above the steering logic that decides s_attr_ready. Held to the spine's 94 um,
+# the port registers' wires overflowed the global route along the edge.
 set west [ports_of {s_vec_* s_attr_* m_gather_* rst_n ring_clk ring_rst_n ring_in_*}]
-spread $west west [expr {$die_y0 + 4}] $spine_top {M4 M6}
+spread $west west [expr {$die_y0 + 4}] [expr {$die_y0 + 154}] {M4 M6}
 
 # East edge, within the spine: results and the ring exit
 set east [ports_of {m_res_* ring_out_*}]

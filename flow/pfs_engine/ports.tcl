@@ -71,7 +71,8 @@ proc port_registers {edge} {
 }
 
 # The strip of an edge in um, wide enough for its registers at half density, in whole sites. It leaves the
-# outermost 1.08 um to the port buffers and stays in the spine, under the lanes' keep-out.
+# outermost 1.08 um to the port buffers. The east strip stays in the spine, under the lanes' keep-out, and the
+# west strip, which has the west column to itself, reaches 2 um past the highest west pin.
 proc port_strip {edge registers} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -84,6 +85,13 @@ proc port_strip {edge registers} {
     }
   }
   set y1 [expr {$lane_bottom - 4.05}]
+  if {$edge eq "west"} {
+    set pin_top 0
+    dict for {name entry} $registers {
+      set pin_top [expr {max($pin_top, [lindex $entry 1])}]
+    }
+    set y1 [expr {0.27 * floor(min([$core yMax] / double($dbu), $pin_top / double($dbu) + 2.0) / 0.27)}]
+  }
   set area 0
   dict for {name entry} $registers {
     set master [[lindex $entry 0] getMaster]

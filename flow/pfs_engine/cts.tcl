@@ -1,0 +1,439 @@
+# pfs_engine after the tree: register leaves evened out, lanes joined at their insertion delay,
+# then the SRAM clocks and the repair shared with the lane
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+estimate_parasitics -placement
+
+# Late core_clk arrival of a pin at the slow corner, in ps, or nothing for another clock
+proc pfs_arrival {pin_name} {
+  sta::redirect_string_begin
+  report_arrival -scene slow [get_pins $pin_name]
+  set text [sta::redirect_string_end]
+  if {[regexp {\(core_clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    return $late
+  }
+  return ""
+}
+
+# Clock leaves of core_clk: each net that clocks registers, with its register count and their mean arrival
+proc pfs_leaves {} {
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend registers "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    if {![llength $registers]} {
+      continue
+    }
+    set sum 0.0
+    set sampled 0
+    foreach pin [lrange $registers 0 2] {
+      set arrival [pfs_arrival $pin]
+      if {$arrival eq ""} {
+        break
+      }
+      set sum [expr {$sum + $arrival}]
+      incr sampled
+    }
+    if {$sampled} {
+      lappend leaves [list $net [llength $registers] [expr {$sum / $sampled}]]
+    }
+  }
+  return $leaves
+}
+
+# Mean register arrival over all leaves
+proc pfs_mean {leaves} {
+  set weighted 0.0
+  set count 0
+  foreach leaf $leaves {
+    lassign $leaf net registers arrival
+    set weighted [expr {$weighted + $registers * $arrival}]
+    incr count $registers
+  }
+  return [expr {$weighted / $count}]
+}
+
+# Move every load of a net behind a chain of buffers placed at the given points (dbu), and return the
+# chain's last net. With one point repeated, the chain is a delay.
+proc pfs_chain {net points master prefix} {
+  global pfs_chain_index
+  set block [ord::get_db_block]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set bterms [lmap bterm [$net getBTerms] {expr {[$bterm getIoType] eq "OUTPUT" ? $bterm : [continue]}}]
+  set previous $net
+  foreach point $points {
+    set index [incr pfs_chain_index]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_$index]
+    $buffer setLocation {*}$point
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${prefix}_net_$index]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $output
+    set previous $output
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $previous
+  }
+  foreach bterm $bterms {
+    $bterm disconnect
+    $bterm connect $previous
+  }
+  return $previous
+}
+set ::pfs_chain_index 0
+
+# Leaf balance
+# The builder's register trees left their leaves 62 ps apart at the slow corner (5th to 95th percentile),
+# enough to break hold between neighbours of two leaves. Each leaf earlier than the 90th percentile gets
+# delay stages ahead of its loads, small buffers and then one of its own driver's master, in two rounds.
+set leaves [pfs_leaves]
+set arrivals [lsort -real [lmap leaf $leaves {lindex $leaf 2}]]
+set target [lindex $arrivals [expr {int(0.9 * [llength $arrivals])}]]
+set stage_delay 25.0
+for {set round 0} {$round < 2} {incr round} {
+  set inserted 0
+  foreach leaf $leaves {
+    lassign $leaf net registers arrival
+    set stages [expr {int(round(($target - $arrival) / $stage_delay))}]
+    set driver [$net getFirstOutput]
+    if {$stages <= 0 || $driver eq "NULL"} {
+      continue
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {![string match BUF* $master]} {
+      set master BUFx12f_ASAP7_75t_L
+    }
+    set points [lrepeat $stages [[$driver getInst] getLocation]]
+    set last [pfs_chain $net $points $master clkbuf_leaf_delay]
+    for {set stage 1} {$stage < $stages} {incr stage} {
+      set stage_net [$block findNet clkbuf_leaf_delay_net_[expr {$::pfs_chain_index - $stages + $stage}]]
+      [[$stage_net getFirstOutput] getInst] swapMaster [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+    }
+    incr inserted $stages
+  }
+  estimate_parasitics -placement
+  set leaves [pfs_leaves]
+  utl::info FLW 943 [format "Leaf balance round %d: %d leaves, target %.1f ps, %d delay stages." $round \
+    [llength $leaves] $target $inserted]
+}
+set leaves [pfs_leaves]
+set arrivals [lsort -real [lmap leaf $leaves {lindex $leaf 2}]]
+set count [llength $arrivals]
+utl::info FLW 944 [format "Register leaves after balance: %.1f to %.1f ps, 5th to 95th percentile %.1f to %.1f ps." \
+  [lindex $arrivals 0] [lindex $arrivals end] [lindex $arrivals [expr {$count / 20}]] \
+  [lindex $arrivals [expr {$count - 1 - $count / 20}]]]
+
+# Input port registers ahead of the mean
+# An input's hold check counts the reference register's clock early and the capturing register's clock late,
+# with no common path between them, so it loses 10% of the tree's latency (about 60 ps at the slow corner)
+# and failed at every west input. The clock gates whose registers are mostly input port registers are joined
+# further up the tree, so that their registers are clocked 110 ps ahead of the other registers. Signoff lists
+# these registers as clocked apart for pin timing. Output registers stay at the mean, since an output's hold
+# check gains what an input's loses.
+set port_inputs {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"
+      || ![regexp {^(s_vec_|s_attr_)} [$bterm getName]]} {
+    continue
+  }
+  set pending [list [list [$bterm getNet] 0]]
+  while {[llength $pending]} {
+    set pending [lassign $pending entry]
+    lassign $entry net depth
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {SE SI}} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
+        dict set port_inputs [$inst getName] 1
+      } elseif {$depth < 3} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [list [$output getNet] [expr {$depth + 1}]]
+          }
+        }
+      }
+    }
+  }
+}
+set advance 110.0
+set register_mean [pfs_mean [pfs_leaves]]
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set gated [[$gate findITerm GCLK] getNet]
+  set total 0
+  set at_ports 0
+  set pending [list $gated]
+  set sum 0.0
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        if {[[$inst findITerm Y] getNet] ne "NULL"} {
+          lappend pending [[$inst findITerm Y] getNet]
+        }
+      } elseif {[regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
+        incr total
+        if {[dict exists $port_inputs [$inst getName]]} {
+          incr at_ports
+        }
+        if {$total <= 3} {
+          set sum [expr {$sum + [pfs_arrival [$inst getName]/CLK]}]
+        }
+      }
+    }
+  }
+  if {$total == 0 || $at_ports < $total / 2} {
+    continue
+  }
+  set early [expr {$sum / min($total, 3) - ($register_mean - $advance)}]
+  set clock_pin [$gate findITerm CLK]
+  set gate_arrival [pfs_arrival [$gate getName]/CLK]
+  set wanted [expr {$gate_arrival - $early}]
+
+  # The tree net upstream of the gate that arrives early enough for one new buffer and its wire
+  set net [$clock_pin getNet]
+  set source $net
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set input [[$driver getInst] findITerm A]
+    set source [$input getNet]
+    if {[pfs_arrival "[[$driver getInst] getName]/A"] <= $wanted - 55} {
+      break
+    }
+    set net $source
+  }
+  set driver [$source getFirstOutput]
+  set location [expr {$driver eq "NULL" ? [$gate getLocation] : [[$driver getInst] getLocation]}]
+  set feed [odb::dbNet_create $block clknet_early_[$gate getId]]
+  $feed setSigType CLOCK
+  $clock_pin disconnect
+  $clock_pin connect $feed
+  set early_net [pfs_chain $feed [list $location] BUFx16f_ASAP7_75t_L clkbuf_early]
+  set first [lindex [lmap iterm [$feed getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+  $first disconnect
+  $first connect $source
+  odb::dbNet_destroy $feed
+  estimate_parasitics -placement
+  set stages [expr {int(round(($wanted - [pfs_arrival [$gate getName]/CLK]) / $stage_delay))}]
+  if {$stages > 0} {
+    pfs_chain [$clock_pin getNet] [lrepeat $stages [$gate getLocation]] BUFx4_ASAP7_75t_L clkbuf_early_delay
+    estimate_parasitics -placement
+  }
+  utl::info FLW 953 [format "%s: %d of %d registers take inputs, clock gate moved from %.1f to %.1f ps." \
+    [$gate getName] $at_ports $total $gate_arrival [pfs_arrival [$gate getName]/CLK]]
+}
+
+# Lane insertion delay
+# The lane's flops are clocked between its shortest and longest clock tree path after its pin, as its
+# slow view gives them. A lane pin is clocked that much ahead of the top's mean register arrival.
+set view [open $::env(PFS_LANE_VIEWS)/pfs_lane_slow.lib]
+set text [read $view]
+close $view
+foreach kind {min max} {
+  set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
+  if {![regexp $pattern $text -> path($kind)]} {
+    utl::error FLW 945 "The lane's slow view has no ${kind}_clock_tree_path."
+  }
+}
+set insertion [expr {($path(min) + $path(max)) / 2}]
+
+# Lane clock branches
+# A trunk runs north from the clock pin to just under the lanes' keep-out and a branch runs to each lane's
+# clock pin, with a buffer every 80 um. The trunk hangs on the clock port ahead of the top's tree.
+set port [$block findBTerm clk]
+set clock_net [$port getNet]
+set port_box [[lindex [$port getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set lane_bottom [[[$block findInst [lindex $::pfs_lane_clocks 0 0]] getBBox] yMin]
+set turn_y [expr {$lane_bottom - 6 * $dbu}]
+set step [expr {80 * $dbu}]
+set trunk_points {}
+for {set y [expr {$step / 3}]} {$y < $turn_y} {set y [expr {$y + $step}]} {
+  lappend trunk_points [list $port_x $y]
+}
+lappend trunk_points [list $port_x $turn_y]
+
+# The trunk's first buffer is the only load that the clock port gains.
+set top_loads [lmap iterm [$clock_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+set trunk [odb::dbNet_create $block clknet_lanes_port]
+$trunk setSigType CLOCK
+set trunk_net [pfs_chain $trunk $trunk_points BUFx24_ASAP7_75t_L clkbuf_lanes_trunk]
+set first [lindex [$trunk getITerms] 0]
+$first disconnect
+$first connect $clock_net
+odb::dbNet_destroy $trunk
+
+set branches {}
+foreach entry $::pfs_lane_clocks {
+  lassign $entry lane_name old_net
+  set pin [[$block findInst $lane_name] findITerm clk]
+  set pin_box [$pin getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set points {}
+  set direction [expr {$pin_x > $port_x ? 1 : -1}]
+  for {set x [expr {$port_x + $direction * $step}]} {$direction * ($pin_x - $x) > $step / 2} {incr x [expr {$direction * $step}]} {
+    lappend points [list $x $turn_y]
+  }
+  lappend points [list $pin_x [expr {$lane_bottom - 5 * $dbu}]]
+  set branch_start [odb::dbNet_create $block clknet_${lane_name}_start]
+  $branch_start setSigType CLOCK
+  $pin connect $branch_start
+  set branch_end [pfs_chain $branch_start $points BUFx16f_ASAP7_75t_L clkbuf_${lane_name}]
+  set first [lindex [lmap iterm [$branch_start getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+  $first disconnect
+  $first connect $trunk_net
+  odb::dbNet_destroy $branch_start
+  dict set branches $lane_name $branch_end
+}
+estimate_parasitics -placement
+
+# Lane pins against the register mean
+# Where a lane pin comes too late, the top's tree is delayed at its root, and early lanes get delay stages
+# next to their clock pin.
+set mean [pfs_mean [pfs_leaves]]
+set latest 0
+foreach lane_name [dict keys $branches] {
+  set latest [expr {max($latest, [pfs_arrival $lane_name/clk])}]
+}
+utl::info FLW 952 [format "Lane clock pins at up to %.1f ps before delay, against %.1f ps wanted." $latest \
+  [expr {$mean - $insertion}]]
+set late [expr {$latest - ($mean - $insertion)}]
+if {$late > -10} {
+  set stages [expr {int(ceil(($late + 10) / $stage_delay))}]
+  set root_net [odb::dbNet_create $block clknet_top_root]
+  $root_net setSigType CLOCK
+  foreach iterm $top_loads {
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+  set root_end [pfs_chain $root_net [lrepeat $stages [list $port_x [expr {$step / 6}]]] BUFx24_ASAP7_75t_L clkbuf_top_delay]
+  set first [lindex [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+  $first disconnect
+  $first connect $clock_net
+  odb::dbNet_destroy $root_net
+  estimate_parasitics -placement
+  set mean [pfs_mean [pfs_leaves]]
+  utl::info FLW 946 [format "Top tree delayed by %d stages at its root." $stages]
+}
+for {set round 0} {$round < 2} {incr round} {
+  foreach lane_name [dict keys $branches] {
+    set pin [[$block findInst $lane_name] findITerm clk]
+    set stages [expr {int(round(($mean - $insertion - [pfs_arrival $lane_name/clk]) / $stage_delay))}]
+    if {$stages > 0} {
+      set driver [[[$pin getNet] getFirstOutput] getInst]
+      pfs_chain [$pin getNet] [lrepeat $stages [$driver getLocation]] BUFx12f_ASAP7_75t_L clkbuf_${lane_name}_delay
+    }
+  }
+  estimate_parasitics -placement
+}
+foreach lane_name [dict keys $branches] {
+  utl::info FLW 947 [format "%s clock pin at %.1f ps, its flops at %.1f to %.1f ps, top registers' mean %.1f ps." \
+    $lane_name [pfs_arrival $lane_name/clk] [expr {[pfs_arrival $lane_name/clk] + $path(min)}] \
+    [expr {[pfs_arrival $lane_name/clk] + $path(max)}] $mean]
+}
+
+# Scan chains in leaf order
+# Stitched by place, a chain hopped between clock leaves at almost every flop, and each hop from one leaf to
+# another is a hold check with no logic in it. Each chain of the top is traced back from every scan input
+# through the buffers that repair put on it, and its flops are taken leaf by leaf, the leaves in the order in
+# which the chain first reached them. The last flop stays last, since repair may have shared its output net
+# with the scan output.
+proc pfs_scan_source {iterm} {
+  set net [$iterm getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+set next_flop {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] ne "NULL"} {
+    dict set next_flop [pfs_scan_source [$inst findITerm SI]] $inst
+  }
+}
+set old_si_nets {}
+foreach port {scan_in[8] scan_in[9] scan_in[10]} {
+  set chain {}
+  set key $port
+  while {[dict exists $next_flop $key]} {
+    set inst [dict get $next_flop $key]
+    lappend chain $inst
+    set key [$inst getName]
+  }
+  set first_net [[[lindex $chain 0] findITerm SI] getNet]
+  set order {}
+  foreach inst [lrange $chain 0 end-1] {
+    dict lappend order [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set ordered [concat {*}[dict values $order] [list [lindex $chain end]]]
+  set net $first_net
+  foreach inst $ordered {
+    set si [$inst findITerm SI]
+    lappend old_si_nets [$si getNet]
+    $si disconnect
+    $si connect $net
+    set net [[$inst findITerm QN] getNet]
+  }
+  utl::info FLW 950 [format "Chain %s: %d flops over %d clock leaves." $port [llength $ordered] [dict size $order]]
+}
+
+# Buffers left with no load on the old scan paths go.
+set removed 0
+set pending [lsort -unique $old_si_nets]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  if {[$net getITermCount] != 1 || [$net getBTermCount]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set inst [$driver getInst]
+  set input [[$inst findITerm A] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  lappend pending $input
+  incr removed
+}
+utl::info FLW 951 "Removed $removed buffers of the old scan paths."
+estimate_parasitics -placement
+
+# SRAM clocks hang on the register tree alone. The leaf search in common/cts.tcl takes every register that the
+# timer lists, which would count the lanes and put an SRAM on a lane's branch, 300 ps ahead of its registers.
+foreach cell [all_registers -edge_triggered] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {[regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
+    set ::pfs_flops([$inst getName]) 1
+  }
+}
+
+source $::env(PFS_FLOW)/common/cts.tcl
