@@ -9,6 +9,9 @@ FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 NUM_CORES_pfs_lane ?= 6
 NUM_CORES_pfs_engine ?= 7
+# The lane's detailed routes run on more threads: the route stage beside the top's tree, the timing ECO's alone.
+NUM_CORES_pfs_lane_route ?= 10
+NUM_CORES_pfs_lane_eco ?= 14
 BUILD ?= build
 
 .PHONY: all test ci-flow signoff
@@ -50,7 +53,7 @@ pfs_engine_floorplan_files = $(ENGINE_LANE_VIEWS)/pfs_lane.lef flow/common/scan.
 pfs_engine_place_files = flow/pfs_engine/place.tcl flow/common/report.tcl
 pfs_engine_cts_files = flow/common/pre_cts.tcl flow/common/cts.tcl flow/pfs_engine/pre_cts.tcl flow/pfs_engine/cts.tcl \
   flow/pfs_engine/clock.tcl
-pfs_engine_route_files = flow/pfs_engine/pre_route.tcl
+pfs_engine_route_files = flow/pfs_engine/pre_route.tcl flow/pfs_engine/global_route.tcl flow/pfs_engine/clock.tcl
 pfs_engine_eco_files = $(ENGINE_FINAL_VIEWS)/pfs_lane_*.lib flow/common/eco.tcl flow/pfs_engine/eco.tcl flow/pfs_engine/clock.tcl
 ENGINE_LANE_GDS ?= $(BUILD)/pfs_lane/results/asap7/pfs_lane/timing_eco/6_final.gds
 pfs_engine_final_files = $(ENGINE_LANE_GDS) $(ENGINE_FINAL_VIEWS)/pfs_lane.lef $(ENGINE_FINAL_VIEWS)/pfs_lane_*.lib
@@ -94,7 +97,7 @@ lane-cts: lane-place
 	$(call run_stage,pfs_lane,cts,$(call orfs,pfs_lane) PRE_CTS_TCL=flow/common/pre_cts.tcl do-cts)
 # The stage's own repair skips hold, which global_route.tcl repairs after it to the 10 ps margin.
 lane-route: lane-cts
-	$(call run_stage,pfs_lane,route,$(call orfs,pfs_lane) HOLD_SLACK_MARGIN=-100 PFS_HOLD_MARGIN=10 \
+	$(call run_stage,pfs_lane,route,$(call orfs,pfs_lane) NUM_CORES=$(NUM_CORES_pfs_lane_route) HOLD_SLACK_MARGIN=-100 PFS_HOLD_MARGIN=10 \
 	  POST_GLOBAL_ROUTE_TCL=flow/common/global_route.tcl do-route)
 lane-final: lane-route
 	$(call run_stage,pfs_lane,final,$(call orfs,pfs_lane) do-finish do-gds)
@@ -108,7 +111,7 @@ pfs_lane_views_hash := $(call hash_of,$(pfs_lane_eco_hash),$(pfs_lane_views_file
 lane-eco: lane-final
 	$(call run_stage,pfs_lane,eco,mkdir -p $(lane_eco_results) && \
 	  cp $(call results,pfs_lane)/6_final.sdc $(lane_eco_results)/6_1_fill.sdc && \
-	  $(call orfs,pfs_lane) run RUN_SCRIPT=flow/pfs_lane/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  $(call orfs,pfs_lane) NUM_CORES=$(NUM_CORES_pfs_lane_eco) run RUN_SCRIPT=flow/pfs_lane/eco.tcl RUN_LOG_NAME_STEM=eco \
 	    PFS_ECO_FROM=$(call results,pfs_lane) PFS_ECO_TO=$(lane_eco_results) && \
 	  $(call orfs,pfs_lane) FLOW_VARIANT=timing_eco do-6_report && \
 	  $(call orfs,pfs_lane) FLOW_VARIANT=timing_eco run RUN_SCRIPT=flow/pfs_lane/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt \
@@ -164,6 +167,7 @@ run-engine-cts: run-engine-place
 run-engine-route: run-engine-cts
 	$(call run_stage,pfs_engine,route,$(engine_orfs) SKIP_INCREMENTAL_REPAIR=1 SKIP_ANTENNA_REPAIR=1 \
 	  SKIP_ANTENNA_REPAIR_POST_DRT=1 PRE_GLOBAL_ROUTE_TCL=flow/pfs_engine/pre_route.tcl \
+	  POST_GLOBAL_ROUTE_TCL=flow/pfs_engine/global_route.tcl \
 	  GLOBAL_ROUTE_ARGS="-congestion_iterations 10 -allow_congestion -verbose" do-route)
 run-engine-final: run-engine-route
 	$(call run_stage,pfs_engine,final,$(engine_final_orfs) ADDITIONAL_GDS=$(ENGINE_LANE_GDS) do-finish do-gds)

@@ -117,3 +117,69 @@ proc pfs_balance_leaves {leaves target prefix} {
   return $changed
 }
 set ::pfs_stages_added 0
+
+# Join an instance's clock pin further up the tree, so that it is clocked at about the wanted arrival (ps): a buffer
+# on the latest tree net upstream that arrives early enough for it and its wire, then delay stages of about
+# stage_delay ps. Returns the new arrival.
+proc pfs_join_early {inst wanted stage_delay} {
+  set block [ord::get_db_block]
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  set source $net
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set input [[$driver getInst] findITerm A]
+    set source [$input getNet]
+    if {[pfs_arrival "[[$driver getInst] getName]/A"] <= $wanted - 55} {
+      break
+    }
+    set net $source
+  }
+  set driver [$source getFirstOutput]
+  set location [expr {$driver eq "NULL" ? [$inst getLocation] : [[$driver getInst] getLocation]}]
+  set feed [odb::dbNet_create $block clknet_early_[$inst getId]]
+  $feed setSigType CLOCK
+  $clock_pin disconnect
+  $clock_pin connect $feed
+  pfs_chain $feed [list $location] BUFx16f_ASAP7_75t_L clkbuf_early
+  set first [lindex [lmap iterm [$feed getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+  $first disconnect
+  $first connect $source
+  odb::dbNet_destroy $feed
+  estimate_parasitics -placement
+  set stages [expr {int(round(($wanted - [pfs_arrival [$inst getName]/CLK]) / $stage_delay))}]
+  if {$stages > 0} {
+    pfs_chain [$clock_pin getNet] [lrepeat $stages [$inst getLocation]] BUFx4_ASAP7_75t_L clkbuf_early_delay
+    estimate_parasitics -placement
+  }
+  return [pfs_arrival [$inst getName]/CLK]
+}
+
+# Whether a clock net hangs below a branch that was joined early on purpose (pfs_join_early), through buffers and
+# clock gates
+proc pfs_behind_early {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[string match clkbuf_early* [$inst getName]]} {
+      return 1
+    }
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      return 0
+    }
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+}

@@ -101,44 +101,27 @@ foreach gate [$block getInsts] {
     continue
   }
   set early [expr {$sum / min($total, 3) - ($register_mean - $advance)}]
-  set clock_pin [$gate findITerm CLK]
   set gate_arrival [pfs_arrival [$gate getName]/CLK]
-  set wanted [expr {$gate_arrival - $early}]
-
-  # The tree net upstream of the gate that arrives early enough for one new buffer and its wire
-  set net [$clock_pin getNet]
-  set source $net
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      break
-    }
-    set input [[$driver getInst] findITerm A]
-    set source [$input getNet]
-    if {[pfs_arrival "[[$driver getInst] getName]/A"] <= $wanted - 55} {
-      break
-    }
-    set net $source
-  }
-  set driver [$source getFirstOutput]
-  set location [expr {$driver eq "NULL" ? [$gate getLocation] : [[$driver getInst] getLocation]}]
-  set feed [odb::dbNet_create $block clknet_early_[$gate getId]]
-  $feed setSigType CLOCK
-  $clock_pin disconnect
-  $clock_pin connect $feed
-  set early_net [pfs_chain $feed [list $location] BUFx16f_ASAP7_75t_L clkbuf_early]
-  set first [lindex [lmap iterm [$feed getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
-  $first disconnect
-  $first connect $source
-  odb::dbNet_destroy $feed
-  estimate_parasitics -placement
-  set stages [expr {int(round(($wanted - [pfs_arrival [$gate getName]/CLK]) / $stage_delay))}]
-  if {$stages > 0} {
-    pfs_chain [$clock_pin getNet] [lrepeat $stages [$gate getLocation]] BUFx4_ASAP7_75t_L clkbuf_early_delay
-    estimate_parasitics -placement
-  }
+  set moved [pfs_join_early $gate [expr {$gate_arrival - $early}] $stage_delay]
   utl::info FLW 953 [format "%s: %d of %d registers take inputs, clock gate moved from %.1f to %.1f ps." \
-    [$gate getName] $at_ports $total $gate_arrival [pfs_arrival [$gate getName]/CLK]]
+    [$gate getName] $at_ports $total $gate_arrival $moved]
+}
+
+# Core reset ahead of the mean
+# The core reset's two output registers fan out over the whole die, and on the global route's wires the reset took
+# about 875 ps to the input buffers' clock gates, which the step above clocks early, from a register on one of the
+# latest leaves (engine_grt_13: -416.8 ps). Both registers are clocked 180 ps ahead of the register mean, the
+# synchronizer's own hop between them included, so that the reset gains that time at every load. Hold at the
+# nearest loads is left to repair.
+set reset_advance 180.0
+foreach name [list {u_core_reset.u_sync.q$_DFF_P_} {u_core_reset.rst_n_out$_DFF_P_}] {
+  set flop [$block findInst $name]
+  if {$flop eq "NULL"} {
+    utl::error FLW 955 "No core reset register $name."
+  }
+  set flop_arrival [pfs_arrival $name/CLK]
+  set moved [pfs_join_early $flop [expr {$register_mean - $reset_advance}] $stage_delay]
+  utl::info FLW 956 [format "%s clocked at %.1f ps, was %.1f ps." $name $moved $flop_arrival]
 }
 
 # Lane insertion delay
