@@ -183,3 +183,37 @@ proc pfs_behind_early {net} {
     }
   }
 }
+
+# The lane's shortest and longest clock tree path after its pin (ps), from its slow view
+proc pfs_lane_paths {view_path} {
+  set view [open $view_path]
+  set text [read $view]
+  close $view
+  set paths {}
+  foreach kind {min max} {
+    set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
+    if {![regexp $pattern $text -> path]} {
+      utl::error FLW 945 "The lane's slow view has no ${kind}_clock_tree_path."
+    }
+    lappend paths $path
+  }
+  return $paths
+}
+
+# Delay stages next to each lane's clock pin that comes earlier than the wanted arrival (ps), named by a format
+# of the lane's name. Returns the number of stages.
+proc pfs_delay_lanes {lane_names wanted stage_delay name_format} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach lane_name $lane_names {
+    set pin [[$block findInst $lane_name] findITerm clk]
+    set stages [expr {int(round(($wanted - [pfs_arrival $lane_name/clk]) / $stage_delay))}]
+    if {$stages > 0} {
+      set driver [[[$pin getNet] getFirstOutput] getInst]
+      pfs_chain [$pin getNet] [lrepeat $stages [$driver getLocation]] BUFx12f_ASAP7_75t_L \
+        [format $name_format $lane_name]
+      incr added $stages
+    }
+  }
+  return $added
+}

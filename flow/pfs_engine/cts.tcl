@@ -127,15 +127,7 @@ foreach name [list {u_core_reset.u_sync.q$_DFF_P_} {u_core_reset.rst_n_out$_DFF_
 # Lane insertion delay
 # The lane's flops are clocked between its shortest and longest clock tree path after its pin, as its
 # slow view gives them. A lane pin is clocked that much ahead of the top's mean register arrival.
-set view [open $::env(PFS_LANE_VIEWS)/pfs_lane_slow.lib]
-set text [read $view]
-close $view
-foreach kind {min max} {
-  set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
-  if {![regexp $pattern $text -> path($kind)]} {
-    utl::error FLW 945 "The lane's slow view has no ${kind}_clock_tree_path."
-  }
-}
+lassign [pfs_lane_paths $::env(PFS_LANE_VIEWS)/pfs_lane_slow.lib] path(min) path(max)
 set insertion [expr {($path(min) + $path(max)) / 2}]
 
 # Lane clock branches
@@ -217,14 +209,7 @@ if {$late > -10} {
   utl::info FLW 946 [format "Top tree delayed by %d stages at its root." $stages]
 }
 for {set round 0} {$round < 2} {incr round} {
-  foreach lane_name [dict keys $branches] {
-    set pin [[$block findInst $lane_name] findITerm clk]
-    set stages [expr {int(round(($mean - $insertion - [pfs_arrival $lane_name/clk]) / $stage_delay))}]
-    if {$stages > 0} {
-      set driver [[[$pin getNet] getFirstOutput] getInst]
-      pfs_chain [$pin getNet] [lrepeat $stages [$driver getLocation]] BUFx12f_ASAP7_75t_L clkbuf_${lane_name}_delay
-    }
-  }
+  pfs_delay_lanes [dict keys $branches] [expr {$mean - $insertion}] $stage_delay clkbuf_%s_delay
   estimate_parasitics -placement
 }
 foreach lane_name [dict keys $branches] {

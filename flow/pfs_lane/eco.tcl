@@ -57,19 +57,12 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 }
 utl::info FLW 953 "$far_sinks clock sinks got a buffer of their own."
 
-# Repair
-# Buffer removal, cloning and pin swaps would rewire cells that stay in place, so only sizing and new buffers are
-# allowed here, and every changed net is found from the cells that are new or changed.
-# On the routed lane sign-off read slews of up to 373 ps against the 320 ps limit, where the flow's parasitics found
-# only two nets over it, so slew and load get a 20% margin.
-repair_design -slew_margin 20 -cap_margin 20 -verbose
-# Setup is repaired to 20 ps. On the routed lane the flow's parasitics read the port paths 10 ps better than
-# sign-off's own extraction.
-repair_timing -setup -setup_margin 20 -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -verbose
-repair_timing -hold -hold_margin $hold_margin -setup_margin 10 -skip_buffer_removal -skip_gate_cloning \
-  -skip_pin_swap -verbose
+# Setup, slew and load are left to the second round's threshold-voltage swaps (eco_vt.tcl), which need no new
+# routing. On lane_route_3 the routed lane missed setup by 24.6 ps, hold by 11.0 ps and the slew limit by 6 ps
+# at 26 pins, within what swaps reach. The repair with sizing and new buffers that an earlier ECO ran (lane_eco_1)
+# changed 2,681 nets, so that the lane had to be routed again whole, which took 105 minutes.
 
-# Hold misses left by repair
+# Hold misses
 # Most end on SRAM inputs, where a short path from a register joins a long one on the last net, so a buffer at the
 # endpoint would break setup. We put a chain of buffers on the input pin of the short path that has the most setup
 # slack instead, sized from the miss at about 8 ps a buffer at the fast corner and 30 ps at the slow one.
@@ -145,18 +138,25 @@ foreach inst $changed {
 utl::info FLW 952 "[llength $nets] nets are changed."
 global_route -end_incremental
 
-# Detailed routing over the old wires stopped with DRT-1231 (a pin without an access point) on a net that the ECO
-# had not touched, after an hour. Kept wires bought no time either, since the router's first pass still visits the
-# whole lane. So every signal wire is taken off, and the router routes the lane again from the guides, which the
-# incremental global route has brought up to date for the changed nets. The three M4 spacing violations at the
-# stacked SRAM edges can't be routed away and stay to the last pass, so the passes are capped at 30.
-if {[llength $nets]} {
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+# Routing
+# The changed nets lose their wires and are routed over the lane's other wires. An earlier ECO that kept the old
+# wires stopped after an hour with DRT-1231 (a pin without an access point) on a net that it had not touched; if
+# the router stops so here, every signal wire is taken off and the lane is routed again from the guides, which
+# the incremental global route has brought up to date. The passes are capped at 30.
+proc pfs_destroy_wires {nets} {
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 30 -verbose 1
+}
+if {[llength $nets]} {
+  pfs_destroy_wires $nets
+  if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 30 -verbose 1} error]} {
+    utl::warn FLW 954 "Detailed routing of the changed nets stopped ($error); routing the lane again whole."
+    pfs_destroy_wires [lmap net [$block getNets] {expr {[$net getSigType] in {SIGNAL CLOCK} ? $net : [continue]}}]
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 30 -verbose 1
+  }
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
