@@ -165,5 +165,5 @@ The plan was reviewed against the requirements before design work started, by wo
    * - S19
      - The top's tree is balanced on placement estimates. On the global route the core reset's path to an input buffer's clock gate is launched 456 ps after the gate is clocked, since the gate sits high in the tree and the input gates are clocked early on purpose, and the merge collector's paths lose about 100 ps to skew.
      - serious
-     - Open. The leaves need balancing on the routed clock nets, and the input buffers' gates a reset that reaches them early.
+     - Open. The core reset's output registers are clocked 180 ps ahead of the register mean, and the register leaves are balanced again on the global route's parasitics, with the lanes' pins delayed to match: the reset paths left the worst list and the top went from −550 to −444 ps on its global route. The gated branches below the clock gates are not yet balanced, the tree is about 800 ps deep so that the derates cost about 75 ps where two registers share only the root, and the merge collector's worst path has 1,220 ps of logic and wire.
      - the top's global route and sign-off timing (runs/engine_route.rst)

@@ -28,7 +28,7 @@ The sign-off command judges one level at a time, with each lane as a hardened bl
 Flat timing
 -----------
 
-We read the top's final netlist and link the lane's final netlist under ``u_lane0`` to ``u_lane3``, so that every path crosses the lane boundaries as it does in the chip. Each level's parasitics come from its own sign-off run (``build/signoff/NAME/parasitics``), and the lane's file is read once for each instance with ``read_spef -path``. The session then reads the mode's SDC exactly as sign-off does, with the tree built, clocks propagated and 5% OCV, and a second time for the parasitics. We run one corner and one mode in each session (slow with SS Liberty, fast with FF), because with several corners loaded OpenSTA mixes their clock latencies.
+The script reads the top's final netlist and links the lane's final netlist under ``u_lane0`` to ``u_lane3``, so that every path crosses the lane boundaries as it does in the chip. Each level's parasitics come from its own sign-off run (``build/signoff/NAME/parasitics``), and the lane's file is read once for each instance with ``read_spef -path``. The session then reads the mode's SDC exactly as sign-off does, with the tree built, clocks propagated and 5% OCV, and a second time for the parasitics. The script runs one corner and one mode in each session (slow with SS Liberty, fast with FF), because with several corners loaded OpenSTA mixes their clock latencies.
 
 For every lane the script reports the worst setup and hold path in each direction. A path into a lane ends at a lane register behind the input pins, and a path out of a lane starts at a lane register in front of the outputs. The same session is first run with the lanes as their Liberty views (``PFS_LANE_LIB``), which is the top's own timing, and the flat run prints both side by side. A lane view that is optimistic shows up as a crossing path whose flat slack is well below its view slack. Port budgets count from the mean clock arrival at the top's own registers, as in the top's sign-off run, where the lanes and SRAMs are blocks. The script hides the lanes' registers and the SRAMs from the SDC's arrival query while it reads the SDC, so that the flat run times the ports against the same reference.
 
@@ -37,7 +37,7 @@ The flat run fails on any negative setup or hold slack, and on any loaded net th
 Clock arrival by level
 ----------------------
 
-The top delays its own sinks by the lanes' insertion delay, so that registers on either side of a lane boundary see about the same clock. ``clock_levels.tcl`` loads the flat engine in func mode and takes every clock pin's arrival as the port budgets count it, halfway between the early and late arrival. It reports the count, minimum, mean and maximum for the top's registers, each lane's registers and the SRAMs of each level, and also for the registers that sit on the two sides of each lane boundary. We hold the mean of each lane's registers to within 5% of the period (47 ps) of the mean of the top's registers, which is the specification's rule for port registers, since every lane port is registered on both sides.
+The top delays its own sinks by the lanes' insertion delay, so that registers on either side of a lane boundary see about the same clock. ``clock_levels.tcl`` loads the flat engine in func mode and takes every clock pin's arrival as the port budgets count it, halfway between the early and late arrival. It reports the count, minimum, mean and maximum for the top's registers, each lane's registers and the SRAMs of each level, and also for the registers that sit on the two sides of each lane boundary. The check holds the mean of each lane's registers to within 5% of the period (47 ps) of the mean of the top's registers, which is the specification's rule for port registers, since every lane port is registered on both sides.
 
 Utilization and SLVT
 --------------------

@@ -3,7 +3,7 @@ PFS scan engine specification
 
 The engine ``pfs_engine`` takes a query, narrows its scan range of up to 65,536 rows with metadata predicates, fetches the vectors of the surviving rows and keeps the 64 rows nearest to the query by exact squared L2 distance. It runs on ``core_clk`` at 943 ps (1.06 GHz) at SS, 0.63 V and 100 C in the ASAP7 PDK. Four identical lane partitions (``pfs_lane``, instances ``u_lane0`` to ``u_lane3``) do the predicate and distance work, and each owns a quarter of the rows. The top level feeds them from the west edge, merges their candidates into one sorted list per query and sends the lists out of the east edge.
 
-What the engine shows at its ports is fixed by the Interface document, and we do not repeat it here. Figures marked as estimates rest on assumed cell counts, and the first synthesis replaces them.
+What the engine shows at its ports is fixed by the Interface document, and is not repeated here. Figures marked as estimates rest on assumed cell counts, and the first synthesis replaces them.
 
 Data flow
 ---------
@@ -294,7 +294,7 @@ The reference model runs this schedule in the committed top (input buffer of 2 b
      - 2.00
      - 2.001
 
-The model's first row is for the first tile buffer placed in the committed top, and it is worse than the figure of 2.68 that the earlier model gave for that buffer and than the bench's 2.695. The model does not see the gain of the early credit for random order, which the bench does (2.067 to 2.016). With the committed schedule the remaining loss in the workload comes from stalls on landing credits while returns bunch on one lane. A landing FIFO of 16 removes it (2.001 in the bench), at a cost of 4,096 more flip-flops per lane, so we leave the target open (Design review, finding S5). Long runs for one lane are bound by that lane's landing rate, so the rate holds only while returns are spread over the lanes.
+The model's first row is for the first tile buffer placed in the committed top, and it is worse than the figure of 2.68 that the earlier model gave for that buffer and than the bench's 2.695. The model does not see the gain of the early credit for random order, which the bench does (2.067 to 2.016). With the committed schedule the remaining loss in the workload comes from stalls on landing credits while returns bunch on one lane. A landing FIFO of 16 removes it (2.001 in the bench), at a cost of 4,096 more flip-flops per lane, so the target stays open (Design review, finding S5). Long runs for one lane are bound by that lane's landing rate, so the rate holds only while returns are spread over the lanes.
 
 Merge unit
 ~~~~~~~~~~
@@ -617,7 +617,7 @@ No top-level signal crosses a lane, and the channels hold only the supply grid. 
 Spine height
 ~~~~~~~~~~~~
 
-The spine's height is set by the wires that run along it past the query buffer, counted from the lane ports. We count every lane's signals as if all four lanes' pins lay east of that cut.
+The spine's height is set by the wires that run along it past the query buffer, counted from the lane ports. Every lane's signals count as if all four lanes' pins lay east of that cut.
 
 .. list-table::
    :header-rows: 1
@@ -641,7 +641,7 @@ The spine's height is set by the wires that run along it past the query buffer, 
    * - total
      - 927
 
-The spine routes east-west on M4 (48 nm pitch, 20.8 tracks per um) and M6 (64 nm pitch, 15.6 tracks per um), and we allow 70% of the tracks for signals. The SRAMs obstruct M1 to M4 only, so M6 stays free over the query buffer. A spine of height *H* beside the 46.8 um query buffer then offers 0.7 × ((*H* − 46.8) × 36.5 + 46.8 × 15.6) tracks, and 927 signals need *H* ≥ 63.1 um. That count leaves out the merge unit's own wiring. The merge unit spreads over both sides of the two 42 um heaps, and 1,608 nets have pins on both sides of the heap column, so at the heaps the spine must carry them above the macros too. A spine of 65 um overflowed the global route by 22,372 and one of 82.08 um by 18,651, about 300 tracks at every cut across the heap column, or 7 um of spine (Design review, S16). We make the spine 99.9 um high (370 rows), which leaves 57.9 um of clear height over the heaps and 53.1 um beside the query buffer, with margin for the detailed router. Every spine macro keeps at least 18 um of clear height beside it.
+The spine routes east-west on M4 (48 nm pitch, 20.8 tracks per um) and M6 (64 nm pitch, 15.6 tracks per um), and 70% of the tracks are allowed for signals. The SRAMs obstruct M1 to M4 only, so M6 stays free over the query buffer. A spine of height *H* beside the 46.8 um query buffer then offers 0.7 × ((*H* − 46.8) × 36.5 + 46.8 × 15.6) tracks, and 927 signals need *H* ≥ 63.1 um. That count leaves out the merge unit's own wiring. The merge unit spreads over both sides of the two 42 um heaps, and 1,608 nets have pins on both sides of the heap column, so at the heaps the spine must carry them above the macros too. A spine of 65 um overflowed the global route by 22,372 and one of 82.08 um by 18,651, about 300 tracks at every cut across the heap column, or 7 um of spine (Design review, S16). The spine is 99.9 um high (370 rows), which leaves 57.9 um of clear height over the heaps and 53.1 um beside the query buffer, with margin for the detailed router. Every spine macro keeps at least 18 um of clear height beside it.
 
 Top-level pins
 ~~~~~~~~~~~~~~

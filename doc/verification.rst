@@ -345,7 +345,7 @@ These checks were written for mutants that the rest of the bench misses:
    * - distance compare with bit 10 of the partial sum forced (lane 0)
      - four tie rounds in ``+test=falling``. Each uses a ties window in lane 0 whose 64th and 65th keys share one distance, and holds back the group's smallest row that belongs in the list. The list fills without it, so the threshold that reaches the lanes equals the held row's distance, and the lane must still pass the row when it lands after every other row has been scored and merged.
    * - one compare of the fold's merger at distance bit 2 (merge unit)
-     - two last-fold rounds in ``+test=falling``. The compare errs only when the batch key and the list key that meet there share their distance down to bit 3, both have bit 2 set, and the list key is the larger. In a ties window whose 8th and 9th keys share such a distance, we hold back eight rows (the 3rd to 8th keys and the 10th and 11th) until two long queries in lanes 2 and 3 hold both resident lists. The held rows then gather into one full batch in the query's last fold, where the 8th key meets its tie-mate. Earlier folds of a query hide the error, because the next batch sweeps the list again and restores the order.
+     - two last-fold rounds in ``+test=falling``. The compare errs only when the batch key and the list key that meet there share their distance down to bit 3, both have bit 2 set, and the list key is the larger. In a ties window whose 8th and 9th keys share such a distance, the run holds back eight rows (the 3rd to 8th keys and the 10th and 11th) until two long queries in lanes 2 and 3 hold both resident lists. The held rows then gather into one full batch in the query's last fold, where the 8th key meets its tie-mate. Earlier folds of a query hide the error, because the next batch sweeps the list again and restores the order.
    * - whole-slot search stuck off, and early landing credits lost or delayed (control draw)
      - the rate bounds above. The workload gives 2.101 without the whole-slot search, and runs of eight give 3.02 to 3.10 with the early credit choice changed.
 
@@ -380,7 +380,7 @@ The figures of every run are unchanged. The slot case makes ``+test=isolated`` a
      - 18 of 20
      - 14
 
-The lane's draw over all modules stays below the bar, and we found no legal input sequence that shows any of its remaining survivors at the ports. For the states that they need, we added probes to a copy of the RTL, and none of the twelve runs reached them. The proof that would replace such a mutant as equivalent does not finish within the command's time on this design.
+The lane's draw over all modules stays below the bar, and no legal input sequence was found that shows any of its remaining survivors at the ports. For the states that they need, probes were added to a copy of the RTL, and none of the twelve runs reached them. The proof that would replace such a mutant as equivalent does not finish within the command's time on this design.
 
 .. list-table::
    :header-rows: 1

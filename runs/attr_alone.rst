@@ -11,7 +11,7 @@ placement buffers on each path. The rest were the candidate buffers' read mux in
 and the merge unit's own compare paths. After the tree the steering's clock-gate enable, which waited on the send
 decision, was the worst endpoint.
 
-To compare like with like we ran the top from synthesis through detailed placement with the flow's own top
+To compare like with like, the top was run from synthesis through detailed placement with the flow's own top
 configuration, the placed lane's views and 4 threads, outside the make targets. The unchanged RTL gave −301.7 ps
 there, against −330.6 ps in engine_place_7, with the same families on top:
 
@@ -88,8 +88,8 @@ counters +88.8 ps. The worst path is now inside the merger:
 
 A fifth run of the committed RTL with only the query start taken straight from the head again, as before the fix,
 read −124.7 ps, and the distribution bus (−124.7 ps), the vector ready (−74.2 ps) and the lane credits (−61.1 ps)
-failed again. The unregistered start runs from the head decode to the merge unit under lanes 1 and 2, and we
-take it to pull the decode east, so we keep its register.
+failed again. The unregistered start runs from the head decode to the merge unit under lanes 1 and 2, and it
+would pull the decode east, so its register stays.
 
 The merge unit's path families move by up to 90 ps between these runs although its RTL is the same in all of them (its
 worst family read −22.6, −36.2 and −82.0 ps). Its two compare levels per cycle fit alone (merge_alone_3) but not

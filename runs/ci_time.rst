@@ -24,7 +24,7 @@ lane's fourth placement run (68,465 cells, 4 threads, with other jobs on the mac
 That is about 20 minutes, and with 8 threads global placement took 6.5 minutes of it in the third run, so the flow
 is still at the edge of the 20 minutes that CI has together with the bench runs.
 
-We tried global placement without its routability mode, from the same floorplan database. It took 397 s against
+Global placement without its routability mode, from the same floorplan database, took 397 s against
 478 s, since most of the time goes to the timing-driven passes, so the mode stays on.
 
 .. code-block:: text

@@ -10,7 +10,7 @@ routed wires ``m_gather_credit`` missed its 380 ps budget by 70 ps (design revie
 Spine height
 ------------
 
-We first raised the lanes to 82.08 um (304 rows), the 42 um heap plus the 40 um that the plan gives the bus,
+The first step raised the lanes to 82.08 um (304 rows), the 42 um heap plus the 40 um that the plan gives the bus,
 and widened the west column to 49.248 um to keep the die at 2 to 1 (run engine_place_4). The global route
 (engine_grt_3, ``scripts/engine_global_route.tcl`` with 10 rip-up passes, 4 threads) still overflowed by 18,651,
 17,364 of it at the heap column and 14,708 of that over the heaps themselves, where only M6 runs east-west:
@@ -26,15 +26,15 @@ and widened the west column to 49.248 um to keep the die at 2 to 1 (run engine_p
 .. image:: engine_floorplan.png
    :width: 600
 
-The picture is that route's overflow, in red over and above the heaps. We counted 1,608 nets with pins on both
+The picture is that route's overflow, in red over and above the heaps. A count found 1,608 nets with pins on both
 sides of the heap column, 472 of them with every pin below the heaps' top edge, and the merge unit's own wiring
 comes on top, since its list slots spread over x = 179 to 389 um on both sides of the heaps. The 40 um of the
 plan covers the distribution and attribute buses alone. Summed over the column, the overflow was about 300 tracks
-at every east-west cut, or 7 um of spine, and we added margin for the router to converge on.
+at every east-west cut, or 7 um of spine, and the spine has margin on top of that for the router to converge on.
 
 The lanes now start 99.9 um (370 rows) up, 57.9 um clear of the heaps, and the west column is 69.552 um wide, so
 the die is 616.356 x 315.9 um, 1.95 times as wide as it is tall. The channels stay at 5.292 um. The derivation
-stands beside ``CORE_AREA`` in ``flow/pfs_engine/config.mk``. We also turned off the placer's routability mode
+stands beside ``CORE_AREA`` in ``flow/pfs_engine/config.mk``. The placer's routability mode is also off
 for the top: in engine_place_4 it ran 23 rounds with 60% of its tiles counted as overflowing, the lanes' blocked
 layers among them, and gave up. That run's global placement took 28 minutes, the next one 19 without it.
 

@@ -1,7 +1,7 @@
 Engine global route and west port timing
 =========================================
 
-We routed the placed top of run engine_place_2 globally, without placing it again. The database is
+The placed top of run engine_place_2 was routed globally, without placing it again. The database is
 ``build/pfs_engine/results/asap7/pfs_engine/base/3_place.odb`` (sha256 ``da6f3ef3c8db47e4``), copied with the lane
 views it was placed with into ``build/pfs_engine-grt``. The run is ``scripts/engine_global_route.tcl`` through the ORFS
 ``run`` target with the engine's config, 4 threads, M2 to M7 and the platform's 25% layer adjustment. The picture
@@ -40,7 +40,7 @@ end shows 436. The worst GCells (0.57 um) are:
    :width: 600
 
 The cause is the heap column. The heaps obstruct M1 to M4 and are 42 um tall, so at x = 290 um the spine keeps
-23 um of M2 and M4 above them and M6 across its full height. We counted 1,484 nets whose pins lie on both sides of
+23 um of M2 and M4 above them and M6 across its full height. A count found 1,484 nets whose pins lie on both sides of
 the column, 802 of them to or from lanes 2 and 3 (the distribution and attribute buses) and most of the rest inside
 the merge unit, whose logic stands on both sides of the back-to-back heaps. At about 26 usable horizontal tracks
 per micron on M4 and M6, the 23 um carry about 600 and M6 over the heaps about 440, short of the demand before the
@@ -50,7 +50,7 @@ estimate for the full bus is about 40 um.
 Either of two floorplan changes would fix it. The heaps can move to the east end of the spine under lane 3, with
 the merge logic west of them, so that only lane 3's eastern pins and the result egress pass them. Or the spine can
 grow by about 17 um so that 40 um stay clear above the heaps, which costs 6% of die height. Both change the plan
-and the outline, so we changed no floorplan script.
+and the outline, so no floorplan script changed here.
 
 West and east port paths
 ------------------------
@@ -115,8 +115,8 @@ The worst ``s_vec_tdata`` input goes through one input buffer into an ingress re
 
 Every port meets its budget at placement. On the global-route wires ``m_gather_credit`` fails, because its
 register sits at x = 138 um and the wire from the port at the north-west corner runs about 360 um through the
-congested spine. ``s_attr_ready`` and ``s_vec_tready`` are in the same position as ``s_vec_tready`` above. We would
-keep every port register in the west column with a placement region or a fixed location, which is a floorplan
+congested spine. ``s_attr_ready`` and ``s_vec_tready`` are in the same position as ``s_vec_tready`` above. Holding
+every port register in the west column with a placement region or a fixed location, which is a floorplan
 script change.
 
 Floorplan check

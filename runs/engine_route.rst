@@ -22,7 +22,7 @@ registers 2 ns after the lane pins:
    3964.22 source latency u_cand_buffer.g_lane[3].u_fifo.free$_SDFF_PN0_/CLK ^
    -1936.68 target latency u_lane3/clk ^
 
-We then wrote interim views from the lane's globally routed database, with the tree built and its wires
+Interim views were then written from the lane's globally routed database, with the tree built and its wires
 estimated from the global route, one corner to a session: 21.7 fF on the clock pin and a clock tree path of 386
 to 430 ps at the slow corner. The builder inserted 157 delay buffers. At the slow corner, on placement
 parasitics, the lane pins are clocked at 318 to 344 ps, so the lanes' flops at about 740 ps, and the top's
@@ -61,8 +61,8 @@ Global route
 
 The flow's global route of the final placement (engine_place_7, after the tree) did not clear its overflow: 692
 after 5 passes and 487 after 10, a minute a pass (engine_grt_5), 251 of it along the west edge below y = 75 um
-and most of the rest at the heap column (engine_floorplan.rst). We then let it end with congestion after 10
-passes and leave the rest to the detailed router, which took four more attempts:
+and most of the rest at the heap column (engine_floorplan.rst). The route was then allowed to end with congestion after 10
+passes, leaving the rest to the detailed router, which took four more attempts:
 
 - With ``-allow_congestion`` the router went on to drop the clock nets' spacing rule one net per round of passes
   (GRT-0273) and had not finished after five rounds and 40 minutes (engine_grt_6).
@@ -106,7 +106,7 @@ violations, most of them on M2 and M3:
    Short                0   5386    294   2040     66   1378     48    168     44    233     11      8
    eolKeepOut           0  10629      0   3225      0   3235      0    240      0     18      0      3
 
-The routed lane had 27,996 after its first pass. The second pass ran at about 50 minutes, so we stopped the run
+The routed lane had 27,996 after its first pass. The second pass ran at about 50 minutes, so the run was stopped
 five minutes into it (engine_route_1). The router had waited 7 minutes for memory before it started, since the
 lane's own ECO router held 31 GB of the machine's 47.
 
@@ -149,7 +149,7 @@ The top has no detailed route, so the ECO stage (``flow/pfs_engine/eco.tcl``), f
 GDS merge with the lane's GDS have never run, and no routed timing, IR drop, DRC or LVS figure exists for it. The
 whole sign-off run was not made. An early run on the tree's database passed lock, placement (taps), exceptions,
 constrained and sdc, and the crossings check passed 7 of 7 items on the same netlist; both read the lane's
-routed views, with a typical view that we wrote from the lane's final database and parasitics, since the lane's
+routed views, with a typical view written from the lane's final database and parasitics, since the lane's
 views come in the slow and fast corners only and sign-off also times a typical one.
 
 The tree was balanced to interim lane views from the lane's globally routed database (386 to 430 ps of
@@ -196,7 +196,7 @@ A scan link between the two vector buffer entries, at the slow corner:
 Tree
 ----
 
-We tried each change on the placement of engine_place_7 with the tree alone (run engine_cts_4), and counted
+Each change was tried on the placement of engine_place_7 with the tree alone (run engine_cts_4), counting
 the registers' arrival and the hold endpoints after reading the constraints again against the built tree.
 The changes now stand in ``flow/pfs_engine/pre_cts.tcl`` and ``cts.tcl``:
 
@@ -485,3 +485,72 @@ strap. With M8 at its maximum width of 2 um on a 6 um pitch, M9 at 20 um under e
    * - and M7 at 7.2 um
      - 1.48%, 1.38%
      - 1.36%, 1.25%
+
+Fourth build: reset, and leaves balanced on the global route
+============================================================
+
+The top with the reworked grid (engine_place_12) was given its tree and routed globally at 08d51cb and f162a4c,
+against the interim lane views. Two changes came from engine_grt_13:
+
+- The core reset's two output registers are clocked 180 ps ahead of the register mean (``cts.tcl``, with
+  ``pfs_join_early`` in ``clock.tcl``, which the input buffers' clock gates also use). The last stage moved from
+  513.3 to 330.6 ps; the synchronizer's middle stage found no tree net early enough and moved only from 499.8 to
+  480.8 ps.
+- After the global route, ``global_route.tcl`` balances the register leaves again on the route's parasitics, to
+  their 90th percentile, leaving out the branches that are early on purpose, and then delays the lanes' clock
+  pins to keep their place against the new register mean. The router must be in its incremental mode before the
+  delay stages are made: the first run (engine_grt_14) made them outside it, and the router's callback crashed
+  (signal 11 in ``grt::GlobalRouter::addDirtyNet``) when detailed placement moved them.
+
+.. list-table:: Fourth build, slow corner
+   :header-rows: 1
+
+   * - run
+     - stage
+     - setup WNS, TNS
+     - hold WNS
+     - overflow
+   * - engine_place_12
+     - placement, ideal clocks, placement parasitics
+     - −184.6 ps, −226.0 ns
+     - −25.8 ps
+     -
+   * - engine_cts_8
+     - tree and repair, placement parasitics
+     - −42.0 ps
+     - −15.1 ps
+     -
+   * - engine_grt_14
+     - global route, on its own parasitics, before the leaf balance
+     - −550.3 ps, −831.4 ns
+     - −177.9 ps
+     - 258
+   * - engine_grt_16
+     - the same route after the leaf balance (2,263 stages) and 25 lane stages
+     - −444.0 ps, −776.8 ns
+     - −187.3 ps
+     -
+
+The tree stage took 102 minutes, 93 of them in repair. On the global route the register leaves spread from
+673 to 856 ps (5th to 95th percentile 694 to 809 ps), against 501 to 528 ps on placement estimates; after the
+balance they lie between 770 and 839 ps (783 to 815 ps). The reset paths are no longer among the worst. The
+worst path now runs between the merge collector's ungated pick registers and its gated key registers:
+
+.. code-block:: text
+
+   805.2  u_merge.u_collect.pick_limit[35]$_DFFE_PP_/CLK, late; the last leaf stage alone takes 152.0 ps
+  2025.3  u_merge.u_collect.collector_keys[254]$_DFF_P_/D
+   661.6  clock at the capturing register, early: behind u_merge.u_collect.g_collector[0].u_gate on the tree
+          that the builder makes for the clock gates
+          -444.0   slack (VIOLATED)
+
+Three causes show in it. The tree is about 800 ps deep at the slow corner, so the 5% early and late derates
+alone take about 75 ps from every path whose registers share only the root. The gated branches hang on the
+clock gates' own tree, which the leaf balance does not reach: the capturing leaf is earlier than every leaf
+that the balance reports, so the search for leaves misses branches below a gate, which is the next thing to
+mend. And the logic between the two, 1,220 ps with long wires at the slow corner, is more than a cycle however
+the clock is placed.
+
+The global route's overflow rose from 146 to 258 with the reworked grid (M2 86, M4 120, M6 42). The detailed
+route, the final stage with the finished lane's views and GDS, the ECO and the top's sign-off run are still to
+come, so the reworked grid has not been judged by the sign-off command either.

@@ -41,10 +41,10 @@ later change to the tile buffer added another 2,146 flops:
      - 567.108 × 281.07 um
 
 The five SRAMs can't stand in two columns of 152 um. The two tile-buffer banks stacked need 168 um, and any other
-pairing leaves one column at 168 um too. We stack both tile-buffer banks in the west column, where the landing
+pairing leaves one column at 168 um too. Both tile-buffer banks stack in the west column, where the landing
 FIFO writes them beside the ``dist_`` pins, and the ID lists over the bitmap in the east column (126 um), next to
 the compactor and the issuer. The core height is a multiple of 8 rows (2.16 um), which puts the columns' origins
-on the M4 pin grid (0.048 um). We pick it so that the engine comes out about twice as wide as it is tall, with
+on the M4 pin grid (0.048 um). It is picked so that the engine comes out about twice as wide as it is tall, with
 four lanes, three channels of at least 5 um, the 20 um west column and the 65 um spine, and the width then gives
 54% with the scan flops counted. That is how the floorplan check measures the starting utilization, within two
 points.

@@ -1,7 +1,7 @@
 Lane clock tree and routing
 ===========================
 
-We took the lane of run lane_place_7 through the clock tree, global and detailed routing, fill, GDS and a timing
+The lane of run lane_place_7 went through the clock tree, global and detailed routing, fill, GDS and a timing
 ECO on the routed database, with the ORFS stages of the Makefile on 8 threads. Timing is the flow's own, in func mode
 with ``scan_en`` left open, 5% OCV, 28 ps of setup and 8 ps of hold uncertainty and propagated clocks. Setup is
 read at the slow corner and hold at the fast one, and hold is repaired to a 10 ps margin.
@@ -338,3 +338,64 @@ The detailed route of lane_grt_5 (lane_route_2) left 26,732 violations after its
 threads beside the top's route, against 27,996 in lane_final_1, and was at 60% of its second pass with 14,634
 when it was stopped. Whether the gap clears the three spacing violations, the ECO, the views and the lane's
 sign-off run with the bench's reset change are therefore still open.
+
+The same tree (lane_cts_4) was routed again in the next session, since the earlier route's database was not
+kept (lane_grt_6, lane_route_3). The route stage ran on 10 threads, beside the top's tree.
+
+.. list-table:: Second build, routed, slow corner, flow timing
+   :header-rows: 1
+
+   * - run
+     - stage
+     - setup WNS, TNS
+     - hold WNS
+     - overflow, violations
+   * - lane_grt_6
+     - global route, hold repair on placement estimates and setup repair on its wires
+     - −19.4 ps, −0.02 ns
+     - −7.7 ps
+     - 0
+   * - lane_route_3
+     - detailed route
+     -
+     -
+     - 0 violations
+   * - lane_final_2
+     - fill and final report, extracted parasitics
+     - −24.6 ps, −0.49 ns
+     - −11.0 ps
+     -
+   * - lane_eco_3
+     - threshold-voltage swaps, extracted again
+     - +1.1 ps, 0
+     - −4.1 ps (2 endpoints)
+     -
+
+The detailed route ended with no violations after eight passes: 26,992 after the first, then 3,546, 2,528, 54,
+4, 3, 3 and 0. The 0.96 um gap between the stacked SRAMs removed the three M4
+spacing violations at their edges. The stage took 2 hours 31 minutes, 30 GB at its peak.
+
+Timing ECO
+----------
+
+The routed lane (lane_final_2) missed setup by 24.6 ps at 53 endpoints, hold by 11.0 ps at 9 and the slew limit
+by at most 6 ps at 26 pins in the flow's final report. A whole sign-off run on it (``-D variant=base``) read
+setup −24.6 ps at 58 endpoints, hold −5.9 ps at 2, the same 26 slews, and the two scan outputs without a port
+buffer.
+
+The ECO of lane_eco_1 first tried here (lane_eco_2) added 1,289 cells, most of them hold buffers up to the flow's
+hold margin, which changed 2,504 nets. Routed over the old wires, the router stopped after 10 minutes of its first
+pass:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_slots.g_row\[61\].row\[4\]$_DFF_P_/SE does not have access point
+
+The fallback, every signal wire off and the lane routed again whole on 14 threads, was killed by the kernel for
+memory at 30.6 GB, beside the sign-off run, the CI run and the top's global route. The ECO stage is therefore
+threshold-voltage swaps alone (``eco_vt.tcl`` on a copy of the final lane), which need no new placement or
+routing: 1,238 swaps, 1,030 for setup, 193 for hold and 15 for slew, leaving 4.4% of the cells SLVT. The
+session's own timing after the swaps read −1.8 ns, since the swapped cells lose the parasitics read before them;
+the extraction that follows reads +1.1 ps of setup, no slew misses and hold −4.1 ps at 2 endpoints, the SRAM
+write-data inputs that swaps cannot slow without breaking their setup. The scan outputs still have no port
+buffer: that needs a new cell, and so a route.

@@ -66,3 +66,11 @@ engine_grt_13,pfs_engine,global route of engine_cts_7 (10 passes; timed on its o
 engine_route_3,pfs_engine,detailed route of engine_grt_13 (stopped in its first pass after 44 minutes for memory beside the lane's route),,,,146,,
 engine_place_12,pfs_engine,place with the reworked grid (d6eb065; M7 at 7.2 um; wide M8 and M9),-184.55,-226042.30,-25.77,,,126025
 lane_route_2,pfs_lane,detailed route of lane_grt_5 on 6 threads (first pass 26732 violations after 59 minutes; second pass at 60% with 14634 and 26.7 GB when stopped),,,,0,14634,
+lane_grt_6,pfs_lane,global route of lane_cts_4 again on 10 threads (hold repair on placement estimates and setup repair on its wires),-19.38,-19.38,-7.65,0,,17107
+lane_route_3,pfs_lane,detailed route of lane_grt_6 on 10 threads (0 violations after 8 passes; 2 h 31 min for the stage),,,,0,0,
+lane_final_2,pfs_lane,fill and final of lane_route_3 (flow timing on extracted parasitics),-24.62,-487.82,-10.98,,0,16503
+lane_eco_2,pfs_lane,timing ECO on lane_final_2 with new cells (1289 cells; routing over the old wires stopped with DRT-1231 and the whole reroute ran out of memory),,,,,,
+lane_eco_3,pfs_lane,timing ECO on lane_final_2 by threshold-voltage swaps alone (1238 swaps; 4.4% SLVT),1.10,0.00,-4.05,,0,
+engine_cts_8,pfs_engine,cts on engine_place_12 (core reset registers clocked 180 ps ahead of the mean; 102 minutes),-41.95,,-15.07,,,
+engine_grt_14,pfs_engine,global route of engine_cts_8 before the leaf balance on its wires (the balance then crashed the router's callback),-550.34,-831404.38,-177.85,258,,
+engine_grt_16,pfs_engine,global route of engine_cts_8 with the leaves balanced on its wires (2263 stages) and the lane pins delayed (25 stages),-444.04,-776801.44,-187.32,,,

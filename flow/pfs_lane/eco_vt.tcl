@@ -1,4 +1,4 @@
-# pfs_lane timing ECO, second round: threshold-voltage swaps on the routed and extracted lane (PFS_ECO_TO)
+# pfs_lane timing ECO: threshold-voltage swaps on the routed and extracted lane (PFS_ECO_TO, a copy of the final lane)
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl

@@ -10,7 +10,7 @@ The picture is the routed top (run `engine_final_1`): four lanes along the north
 
 The design is **not signed off**. The RTL is frozen at commit 1d60ce3 with the outline, 616.356 x 315.9 um (194,707 um2), as the Specification, section Die, derives it. The testbench passes all twelve runs at both levels with 99% line and branch coverage at the top.
 
-Both levels are being built again from the committed files, since the databases of the earlier runs were not kept. The lane now stacks its SRAMs 0.96 um apart (20 M4 tracks), which is meant to clear the three spacing violations at the stacked macros' edges, and the bench judges the RTL's assertions from the release of the power-on reset, which is meant to clear the lane's gate-level runs (lane_signoff_1). The lane of this build is routed globally with no overflow (lane_grt_5); its detailed route, ECO and sign-off run have not finished, so neither fix has been judged by the sign-off command yet. The top's third build reached the global route (engine_grt_13) with 146 overflow against 254, and −416.8 ps of setup on the route's own parasitics against −1,239 ps. Its detailed route was stopped, so the last routed top is still engine_final_1 (commit 1f2042a), which misses setup by 1.295 ns, hold by 0.247 ns and the 2% drop limit by five times. The top's grid was reworked at d6eb065 after a model of the drop, which reads 1.36% on VDD and 1.25% on VSS for it, and has not been built through routing. `signoff/pending` lists each open item with its reason.
+The lane is routed, timed by its ECO and judged by a whole sign-off run (lane_signoff_2, commit f162a4c and the Makefile of this landing): its detailed route has no violations, the stacked SRAMs 0.96 um apart no longer break M4 spacing, the gate-level runs pass with the bench's reset change, hold and signal slew pass, and what fails is setup by 11.9 ps at one input port path, one register clock pin at 71.2 ps of slew against 60 ps at the typical corner, and the two scan outputs without a port buffer; mutants stay at 24 of 30. The top's fourth build, with the reworked grid, the core reset clocked early and its leaves balanced on the global route, reached its global route at −444.0 ps (engine_grt_16) and has not been routed in detail, so the last routed top is still engine_final_1 (commit 1f2042a), which misses setup by 1.295 ns, hold by 0.247 ns and the 2% drop limit by five times. `signoff/pending` lists each open item with its reason.
 
 | target (specification) | measured | run | commit |
 | --- | --- | --- | --- |
@@ -39,17 +39,17 @@ Closed:
 - The reference model (model/pfs_model.py), whose self-test passes.
 - The RTL of both levels at full size, frozen at 1d60ce3, with SRAMs, clock gates and synchronizers behind wrappers, and the 64x256 macro model that the kit does not ship.
 - The testbench: twelve runs, all passing at both levels with the RTL's assertions evaluated, coverage above 90% of lines and branches at both levels, the top's mutant draw passed, and a unit test of the steering's drop limit with its failing case (`make steer-drops steer-drops-broken`).
-- Constraints by mode and level, the flow of both levels with full scan, the floorplan check (seen to fail on a lane with a turned SRAM), and CI. A clean-clone CI run with an empty HOME passed at 37edfe1 (about 70 minutes of running beside two detailed routes; it was paused for 17 minutes for memory). Each level's thread count is pinned in the Makefile (lane 6, top 7), since the detailed router's result follows it.
+- Constraints by mode and level, the flow of both levels with full scan, the floorplan check (seen to fail on a lane with a turned SRAM), and CI. A clean-clone CI run with an empty HOME passed at 08d51cb in 68 minutes, beside the lane's detailed route, the top's global route and a sign-off run; the later commits change flow stages that CI does not run, the Makefile's ECO and picture targets, and records, and `make -n test ci-flow` parses on them. Each level's thread count is pinned in the Makefile (lane 6, top 7, and 10 for the lane's detailed route), since the detailed router's result follows it.
 - The top is built while the lane routes: its floorplan, placement, tree and route read interim lane views written from the lane after its tree (`make lane-cts-views`), and its final stage and ECO read the finished lane's views.
-- The lane's flow: tree, routing, timing ECO (`make lane-eco`), GDS, views from the ECO lane in slow, typical and fast, one corner a session (`make lane-views`), and a whole sign-off run at 2fa952f in which every check passed but routing, gatesim and mutants (run `lane_signoff_1`).
+- The lane's flow: tree, routing (no router violations), a timing ECO by threshold-voltage swaps that needs no new routing (`make lane-eco`), GDS, views from the ECO lane in slow, typical and fast, one corner a session (`make lane-views`), and a whole sign-off run with `--record` (run `lane_signoff_2`), in which routing, drc, lvs, gate-level simulation, hold and signal slew pass. The lane's detailed route took 2 hours 31 minutes on 10 threads.
 - The scan shift simulation and the four-state reset simulation (`make scan-shift reset-x`, tests/scan and tests/reset) on the final netlists, the lane's after its ECO and the top's after routing, before its ECO: all 11 chains shift clean (eight chains of 7,430 flops through the lanes, 7,428, 7,428 and 258 in the top), and the 50 control outputs and 576 clock-gate outputs are known after reset on the RTL and the netlists. `make scan-shift-broken reset-x-broken` pass only when the checks fail on a lane with one scan enable tied low, a clock gate whose enable is not forced during reset and a count without its reset, and they do. The four-state check sees the R9 fault only at the clock-gate outputs, since an unknown gated clock still clocks the reset in.
 - The top's spine congestion (R8) and its port registers held at their edges (R12), and the ingress and steering timing (S17).
 
 Open:
-- The lane's sign-off. The gapped lane of this build is routed globally (lane_grt_5) and its detailed route had not finished when these records were written, so the three spacing violations, the gate-level runs after the bench's reset change, the ECO, the views and the whole sign-off run are unjudged. Mutants stay at 24 of 30 against 26, the six survivors argued unreachable in the Verification test plan.
-- The top's timing. On the third build's global route (engine_grt_13) the worst path runs from the core reset's last synchronizer stage to an input buffer's clock gate, launched 456 ps after the gate is clocked, and the merge collector's paths lose about 100 ps to skew. The tree is balanced on placement estimates, which the routed clock nets do not bear out (runs/engine_route.rst). The leaves must be balanced again on the routed clock nets, and the input gates need a reset that reaches them early. The tree stage's repair took 70 minutes.
-- The top's layout. The last routed top (engine_final_1, 1f2042a) misses setup by 1.295 ns and hold by 0.247 ns in sign-off, with 3,862 slew misses, port skew 238.6 ps, a static drop of 10% and 5 router violations with one short at lane 2's margin. The margins are obstructed and the grid reworked since, and neither has been routed. The ECO stage (`make engine-eco`) has never produced a database, the top's drc, function, crossing and equivalence checks have not run on a final database, and no whole sign-off run with `--record` exists.
-- Flow scripts with repeated code found by the duplicate check: the macro lookup of both floorplan scripts, whose change would rebuild the lane from its floorplan. The tree's and the ECO's leaf timing share flow/pfs_engine/clock.tcl, and the ECO scripts' opening and their placement of changed cells share flow/common/eco.tcl. The ECO scripts have not run since.
+- The lane's sign-off (lane_signoff_2): setup −11.9 ps at one endpoint, the input `dist_valid` to the clock gate `u_dist_gate` (the flow's extraction reads +1.1 ps; a faster flavour of that gate is the likely fix, since clock gates are left out of the swaps); one register clock pin at 71.2 ps of slew against 60 ps at the typical corner; and the scan outputs without a port buffer. The last two need new cells and so a route, which the ECO no longer does: an ECO with new cells stopped with DRT-1231 over the old wires, and its whole new route ran out of memory beside the other runs (runs/lane_route.rst). Both fixes belong before the detailed route in the next build of the lane. Mutants stay at 24 of 30 against 26, the six survivors argued unreachable in the Verification test plan.
+- The top's timing. The fourth build clocks the core reset's registers early and balances the leaves again on the global route, which took its global route from −550.3 to −444.0 ps (engine_grt_16); the reset paths left the worst list. The worst path is now the merge collector's, from an ungated register at 805 ps to a gated one clocked at 662 ps (early), since the leaf balance does not reach the branches below the clock gates, the tree is about 800 ps deep so that the derates cost about 75 ps, and the path has 1,220 ps of logic and wire (runs/engine_route.rst). The tree stage's repair took 93 minutes.
+- The top's layout. The last routed top (engine_final_1, 1f2042a) misses setup by 1.295 ns and hold by 0.247 ns in sign-off, with 3,862 slew misses, port skew 238.6 ps, a static drop of 10% and 5 router violations with one short at lane 2's margin. The margins are obstructed and the grid reworked since, and neither has been routed in detail; the fourth build's global route overflows by 258. The ECO stage (`make engine-eco`) has never produced a database, the top's drc, function, crossing and equivalence checks have not run on a final database, and no whole sign-off run with `--record` exists.
+- Flow scripts with repeated code found by the duplicate check: the macro lookup of both floorplan scripts, whose change would rebuild the lane from its floorplan. The tree's, the global route's and the ECO's clock procedures share flow/pfs_engine/clock.tcl, and the ECO scripts' opening and their placement of changed cells share flow/common/eco.tcl. The top's ECO script has not run since.
 - Rate: 2.019 cycles per distance against 2.0; back-to-back queries of 256 survivors give 2.331, returns bunched in runs of eight per lane 2.94, and a query whose distances fall steadily 3.57 (Design review, S3 to S5, S7 and S12). A candidate can wait in a merge collector with no time limit (S10).
 - The top's cell count, 64,059 at synthesis against the size bar of 48,000, and 9,656 more buffers since nets are held to 100 um.
 - The measurement scripts (`make measure`: flat timing, clock arrival across the levels, utilization and SLVT share, channels, latency; Measurements across the levels) need both levels' final databases and sign-off parasitics, and have not run on this build. They ran once, on the routed lane before its ECO with the top after its first tree, where latency, utilization and channels passed and flat timing failed (func slow: setup −422.9 ps, hold −133.1 ps).
