@@ -399,3 +399,31 @@ session's own timing after the swaps read −1.8 ns, since the swapped cells los
 the extraction that follows reads +1.1 ps of setup, no slew misses and hold −4.1 ps at 2 endpoints, the SRAM
 write-data inputs that swaps cannot slow without breaking their setup. The scan outputs still have no port
 buffer: that needs a new cell, and so a route.
+
+Sign-off run
+------------
+
+The whole sign-off run on lane_eco_3 with ``--record`` (lane_signoff_2, 59 minutes on 6 cores beside other runs)
+passed 21 checks, among them routing (0 violations, 0 shorts, 0 opens), drc, lvs, equivalence, gate-level
+simulation, hold (+4.5 ps at FF), slew, power (48.9 mW at SS) and ir (VDD 0.59%, VSS 0.47%, at most 1%):
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.011935 ns (at least 0), dist_valid to u_dist_gate.u_icg/ENA; 1 of 30282 endpoints miss
+   fail slew/func/TT: 71.174 ps (at most 60), u_tile_buffer.g_entry[1].data[408]$_DFF_P_/CLK; 1 of 14860 pins over
+   fail port_buffers: 2 ports meet logic with no buffer or pad between: scan_out[0], scan_out[1]
+   fail pending/*: nothing fails under the pending row pfs_lane:routing: remove the row
+   fail pending/*: nothing fails under the pending row pfs_lane:gatesim: remove the row
+   OPEN mutants: 80 % (at least 85), 24 of 30 caught
+   SIGNOFF FAIL pfs_lane (not signed off): 21 passed; failed: gatesim, routing, slack, clocks, electrical;
+     open: mutants
+
+The SRAM gap cleared the spacing violations, and the bench's reset change cleared the gate-level runs. The setup
+miss is an input port path whose clock gate, an RVT ICGx1, takes 69 ps of setup on its own; the swaps leave
+clock gates alone, and the flow's extraction read the path at +1.1 ps. The slow clock pin and the scan outputs
+need one buffer each, which a route must follow. A run on the lane before its ECO (``-D variant=base``) read setup
+−24.6 ps, hold −5.9 ps and 26 slew misses, so the swaps closed those. The pending list is up to date after the
+run; a whole run has not read it since.
+
+On the same final netlist the lane's two scan chains of 7,430 flops shift clean (``make scan-shift``, lane part),
+and the copy with one scan enable tied low fails, as it must (``make scan-shift-broken``).

@@ -74,3 +74,4 @@ lane_eco_3,pfs_lane,timing ECO on lane_final_2 by threshold-voltage swaps alone 
 engine_cts_8,pfs_engine,cts on engine_place_12 (core reset registers clocked 180 ps ahead of the mean; 102 minutes),-41.95,,-15.07,,,
 engine_grt_14,pfs_engine,global route of engine_cts_8 before the leaf balance on its wires (the balance then crashed the router's callback),-550.34,-831404.38,-177.85,258,,
 engine_grt_16,pfs_engine,global route of engine_cts_8 with the leaves balanced on its wires (2263 stages) and the lane pins delayed (25 stages),-444.04,-776801.44,-187.32,,,
+lane_signoff_2,pfs_lane,whole sign-off run with --record on lane_eco_3 (routing, drc, lvs, gatesim, hold and slew pass; setup at one input port path, one clock pin's slew and the scan outputs' port buffers fail; two pending rows were stale),-11.94,,4.49,,0,

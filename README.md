@@ -10,7 +10,7 @@ The picture is the routed top (run `engine_final_1`): four lanes along the north
 
 The design is **not signed off**. The RTL is frozen at commit 1d60ce3 with the outline, 616.356 x 315.9 um (194,707 um2), as the Specification, section Die, derives it. The testbench passes all twelve runs at both levels with 99% line and branch coverage at the top.
 
-The lane is routed, timed by its ECO and judged by a whole sign-off run (lane_signoff_2, commit f162a4c and the Makefile of this landing): its detailed route has no violations, the stacked SRAMs 0.96 um apart no longer break M4 spacing, the gate-level runs pass with the bench's reset change, hold and signal slew pass, and what fails is setup by 11.9 ps at one input port path, one register clock pin at 71.2 ps of slew against 60 ps at the typical corner, and the two scan outputs without a port buffer; mutants stay at 24 of 30. The top's fourth build, with the reworked grid, the core reset clocked early and its leaves balanced on the global route, reached its global route at −444.0 ps (engine_grt_16) and has not been routed in detail, so the last routed top is still engine_final_1 (commit 1f2042a), which misses setup by 1.295 ns, hold by 0.247 ns and the 2% drop limit by five times. `signoff/pending` lists each open item with its reason.
+The lane is routed, timed by its ECO and judged by a whole sign-off run (lane_signoff_2, commit 4344d9f): its detailed route has no violations, the stacked SRAMs 0.96 um apart no longer break M4 spacing, the gate-level runs pass with the bench's reset change, hold and signal slew pass, and what fails is setup by 11.9 ps at one input port path, one register clock pin at 71.2 ps of slew against 60 ps at the typical corner, and the two scan outputs without a port buffer; mutants stay at 24 of 30. Its verdict is SIGNOFF FAIL: the pending list that it read still held rows for routing and gate-level simulation, which nothing fails any more, and did not yet hold the three new misses; the list is brought up to date in this landing and has not been read by a whole run since. runs/lane_route.png shows the lane after its ECO. The top's fourth build, with the reworked grid, the core reset clocked early and its leaves balanced on the global route, reached its global route at −444.0 ps (engine_grt_16) and has not been routed in detail, so the last routed top is still engine_final_1 (commit 1f2042a), which misses setup by 1.295 ns, hold by 0.247 ns and the 2% drop limit by five times. `signoff/pending` lists each open item with its reason.
 
 | target (specification) | measured | run | commit |
 | --- | --- | --- | --- |
@@ -19,16 +19,16 @@ The lane is routed, timed by its ECO and judged by a whole sign-off run (lane_si
 | at most 20 cycles, last west beat to the merge unit's input | 20 by count of the RTL's stages and in the bench (`scripts/latency.py`) | Specification, section Latency; `attr_alone_1` | 1d60ce3 |
 | heap update to every lane's compare within 4 cycles | 4 by count and in the bench | Specification, section Latency | 1d60ce3 |
 | mutants, 85% of 30 over all modules | lane 24 of 30 (control 19 of 20), top 27 of 30 (control 18 of 20) | `make test` | 1085175; lane again 24 of 30 at 37edfe1 |
-| lane about 26,000 cells (estimate) | 68,108 at synthesis | `lane_signoff_1`, `engine_final_1` | 2fa952f, 1f2042a |
+| lane about 26,000 cells (estimate) | 68,108 at synthesis (63,334 logic cells, 14,860 registers) | `lane_signoff_2` | 4344d9f |
 | top about 16,000 cells of its own (estimate), size bar 48,000 | 64,059 at synthesis | `attr_alone_1` | 1d60ce3 |
-| setup at SS, 943 ps | lane +10.4 ps in sign-off; top −1.295 ns in sign-off on the routed top; third top build −25.9 ps after the tree on placement estimates and −416.8 ps on its global route | `lane_signoff_1`, `engine_final_1`, `engine_cts_7`, `engine_grt_13` | 2fa952f, 1f2042a, 80232bb |
-| hold at FF, 8 ps uncertainty | lane +6.4 ps in sign-off; top −0.247 ns at FF | `lane_signoff_1`, `engine_final_1` | 2fa952f, 1f2042a |
-| static IR drop 1% lane, 2% top | lane VDD 0.51%, VSS 0.49% at 49.2 mW; top VDD 9.98%, VSS 9.16% at 250.2 mW; reworked top grid 1.36% and 1.25% in a model, not judged by sign-off | `lane_signoff_1`, `engine_final_1`, runs/engine_route.rst | 2fa952f, 1f2042a, d6eb065 |
-| SLVT at most 28% of cells | lane 4.5% (placement); top not measured on this build | `lane_place_7` | ca33876 |
-| lane starting utilization 54% | 54.0%, cell area 17,119 um2 after the ECO | `lane_place_5`, `lane_eco_1` | ca33876, 2fa952f |
+| setup at SS, 943 ps | lane −11.9 ps in sign-off at one endpoint, the input `dist_valid` to a clock gate's enable; top −1.295 ns in sign-off on the last routed top; fourth top build −42.0 ps after the tree on placement estimates and −444.0 ps on its global route | `lane_signoff_2`, `engine_final_1`, `engine_cts_8`, `engine_grt_16` | 4344d9f, 1f2042a, 08d51cb, f162a4c |
+| hold at FF, 8 ps uncertainty | lane +4.5 ps in sign-off; top −0.247 ns at FF | `lane_signoff_2`, `engine_final_1` | 4344d9f, 1f2042a |
+| static IR drop 1% lane, 2% top | lane VDD 0.59%, VSS 0.47% at 48.9 mW; top VDD 9.98%, VSS 9.16% at 250.2 mW; reworked top grid 1.36% and 1.25% in a model, not judged by sign-off | `lane_signoff_2`, `engine_final_1`, runs/engine_route.rst | 4344d9f, 1f2042a, d6eb065 |
+| SLVT at most 28% of cells | lane 4.4% after the ECO's swaps; top not measured on this build | `lane_eco_3` (flow count of the ECO) | 4344d9f |
+| lane starting utilization 54% | 54.0% at the start; 63% of the core after routing (design area 16,503 um2 in the flow's final report) | `lane_place_5`, `lane_final_2` | ca33876, 08d51cb |
 | plain channels at most 12 um | 5.292 um | `engine_place_10` | 1f2042a |
-| spine routes (review finding R8) | global-route overflow 22,372 on the 65 um spine, 254 on the 99.9 um spine after the tree, 146 with the lanes' side margins obstructed | `engine_grt_2`, `engine_grt_12`, `engine_grt_13` | 1f2042a, 80232bb |
-| detailed-route violations | lane 3 (M4 spacing at stacked SRAM edges), the gapped lane not yet routed; top 5 at the edge margin of `u_lane2`, one of them a short, the margins now obstructed | `lane_signoff_1`, `engine_final_1` | 2fa952f, 1f2042a |
+| spine routes (review finding R8) | global-route overflow 22,372 on the 65 um spine, 254 on the 99.9 um spine after the tree, 146 with the lanes' side margins obstructed, 258 with the reworked grid | `engine_grt_2`, `engine_grt_12`, `engine_grt_13`, `engine_grt_14` | 1f2042a, 80232bb, 08d51cb |
+| detailed-route violations | lane 0 with the SRAMs stacked 0.96 um apart, and 0 in sign-off's routing and drc checks; top 5 at the edge margin of `u_lane2`, one of them a short, the margins now obstructed | `lane_route_3`, `lane_signoff_2`, `engine_final_1` | 08d51cb, 4344d9f, 1f2042a |
 
 runs/runs.csv holds every recorded run, and each .rst in runs/ tells what a deciding run found and what followed: lane_route.rst for the lane's tree, routing, ECO and sign-off run, engine_floorplan.rst and engine_route.rst for the top's floorplan, tree and route, merge_alone.rst and attr_alone.rst for the merge unit's and the ingress's timing. runs/signoff.csv is written by the lane's whole sign-off run. The figures of runs before engine_place_11 and lane_cts_3 come from databases that were not kept.
 
@@ -42,7 +42,7 @@ Closed:
 - Constraints by mode and level, the flow of both levels with full scan, the floorplan check (seen to fail on a lane with a turned SRAM), and CI. A clean-clone CI run with an empty HOME passed at 08d51cb in 68 minutes, beside the lane's detailed route, the top's global route and a sign-off run; the later commits change flow stages that CI does not run, the Makefile's ECO and picture targets, and records, and `make -n test ci-flow` parses on them. Each level's thread count is pinned in the Makefile (lane 6, top 7, and 10 for the lane's detailed route), since the detailed router's result follows it.
 - The top is built while the lane routes: its floorplan, placement, tree and route read interim lane views written from the lane after its tree (`make lane-cts-views`), and its final stage and ECO read the finished lane's views.
 - The lane's flow: tree, routing (no router violations), a timing ECO by threshold-voltage swaps that needs no new routing (`make lane-eco`), GDS, views from the ECO lane in slow, typical and fast, one corner a session (`make lane-views`), and a whole sign-off run with `--record` (run `lane_signoff_2`), in which routing, drc, lvs, gate-level simulation, hold and signal slew pass. The lane's detailed route took 2 hours 31 minutes on 10 threads.
-- The scan shift simulation and the four-state reset simulation (`make scan-shift reset-x`, tests/scan and tests/reset) on the final netlists, the lane's after its ECO and the top's after routing, before its ECO: all 11 chains shift clean (eight chains of 7,430 flops through the lanes, 7,428, 7,428 and 258 in the top), and the 50 control outputs and 576 clock-gate outputs are known after reset on the RTL and the netlists. `make scan-shift-broken reset-x-broken` pass only when the checks fail on a lane with one scan enable tied low, a clock gate whose enable is not forced during reset and a count without its reset, and they do. The four-state check sees the R9 fault only at the clock-gate outputs, since an unknown gated clock still clocks the reset in.
+- The scan shift simulation and the four-state reset simulation (`make scan-shift reset-x`, tests/scan and tests/reset). On this build, the lane's two chains of 7,430 flops shift clean on its final netlist after the ECO, and `make scan-shift-broken` fails the copy with one scan enable tied low, as it must; the top's part needs the top's final netlist and has not run on this build. On the earlier build's final netlists (the lane's after its ECO, the top's after routing, before its ECO) all 11 chains shifted clean (eight chains of 7,430 flops through the lanes, 7,428, 7,428 and 258 in the top), and the 50 control outputs and 576 clock-gate outputs were known after reset on the RTL and those netlists. `make scan-shift-broken reset-x-broken` pass only when the checks fail on a lane with one scan enable tied low, a clock gate whose enable is not forced during reset and a count without its reset, and they do. The four-state check sees the R9 fault only at the clock-gate outputs, since an unknown gated clock still clocks the reset in.
 - The top's spine congestion (R8) and its port registers held at their edges (R12), and the ingress and steering timing (S17).
 
 Open:
