@@ -421,7 +421,9 @@ simulation, hold (+4.5 ps at FF), slew, power (48.9 mW at SS) and ir (VDD 0.59%,
 The SRAM gap cleared the spacing violations, and the bench's reset change cleared the gate-level runs. The setup
 miss is an input port path whose clock gate, an RVT ICGx1, takes 69 ps of setup on its own; the swaps leave
 clock gates alone, and the flow's extraction read the path at +1.1 ps. The slow clock pin and the scan outputs
-need one buffer each, which a route must follow. A run on the lane before its ECO (``-D variant=base``) read setup
+need one buffer each, which a route must follow. A probe on the ECO database, not applied, swapped that gate alone: in the flow's timing
+the path went from +1.1 ps to +16.6 ps with the LVT flavour and +24.1 ps with the SLVT one, and the worst hold
+stayed at the SRAM inputs (−2.9 ps). A run on the lane before its ECO (``-D variant=base``) read setup
 −24.6 ps, hold −5.9 ps and 26 slew misses, so the swaps closed those. The pending list is up to date after the
 run; a whole run has not read it since.
 
