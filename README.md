@@ -39,7 +39,7 @@ Closed:
 - The reference model (model/pfs_model.py), whose self-test passes.
 - The RTL of both levels at full size, frozen at 1d60ce3, with SRAMs, clock gates and synchronizers behind wrappers, and the 64x256 macro model that the kit does not ship.
 - The testbench: twelve runs, all passing at both levels with the RTL's assertions evaluated, coverage above 90% of lines and branches at both levels, the top's mutant draw passed, and a unit test of the steering's drop limit with its failing case (`make steer-drops steer-drops-broken`).
-- Constraints by mode and level, the flow of both levels with full scan, the floorplan check (seen to fail on a lane with a turned SRAM), and CI. A clean-clone CI run with an empty HOME passed at 08d51cb in 68 minutes, beside the lane's detailed route, the top's global route and a sign-off run; the later commits change flow stages that CI does not run, the Makefile's ECO and picture targets, and records, and `make -n test ci-flow` parses on them. Each level's thread count is pinned in the Makefile (lane 6, top 7, and 10 for the lane's detailed route), since the detailed router's result follows it.
+- Constraints by mode and level, the flow of both levels with full scan, the floorplan check (seen to fail on a lane with a turned SRAM), and CI. A clean-clone CI run with an empty HOME passed at 08d51cb in 68 minutes, beside the lane's detailed route, the top's global route and a sign-off run, and again at 8f3fe8c in 59 minutes; the commits after it change records only. Each level's thread count is pinned in the Makefile (lane 6, top 7, and 10 for the lane's detailed route), since the detailed router's result follows it.
 - The top is built while the lane routes: its floorplan, placement, tree and route read interim lane views written from the lane after its tree (`make lane-cts-views`), and its final stage and ECO read the finished lane's views.
 - The lane's flow: tree, routing (no router violations), a timing ECO by threshold-voltage swaps that needs no new routing (`make lane-eco`), GDS, views from the ECO lane in slow, typical and fast, one corner a session (`make lane-views`), and a whole sign-off run with `--record` (run `lane_signoff_2`), in which routing, drc, lvs, gate-level simulation, hold and signal slew pass. The lane's detailed route took 2 hours 31 minutes on 10 threads.
 - The scan shift simulation and the four-state reset simulation (`make scan-shift reset-x`, tests/scan and tests/reset). On this build, the lane's two chains of 7,430 flops shift clean on its final netlist after the ECO, and `make scan-shift-broken` fails the copy with one scan enable tied low, as it must; the top's part needs the top's final netlist and has not run on this build. On the earlier build's final netlists (the lane's after its ECO, the top's after routing, before its ECO) all 11 chains shifted clean (eight chains of 7,430 flops through the lanes, 7,428, 7,428 and 258 in the top), and the 50 control outputs and 576 clock-gate outputs were known after reset on the RTL and those netlists. `make scan-shift-broken reset-x-broken` pass only when the checks fail on a lane with one scan enable tied low, a clock gate whose enable is not forced during reset and a count without its reset, and they do. The four-state check sees the R9 fault only at the clock-gate outputs, since an unknown gated clock still clocks the reset in.
