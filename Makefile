@@ -11,6 +11,8 @@ NUM_CORES_pfs_lane ?= 6
 NUM_CORES_pfs_engine ?= 7
 # The lane's detailed route runs on more threads, beside the top's tree.
 NUM_CORES_pfs_lane_route ?= 10
+# The lane ECO routes beside the top's detailed route.
+NUM_CORES_pfs_lane_eco ?= 6
 BUILD ?= build
 
 .PHONY: all test ci-flow signoff
@@ -38,7 +40,7 @@ pfs_lane_views_files = flow/pfs_lane/views.tcl
 pfs_lane_cts_files = flow/common/pre_cts.tcl flow/common/cts.tcl
 pfs_lane_route_files = flow/common/global_route.tcl
 pfs_lane_final_files =
-pfs_lane_eco_files = flow/common/eco.tcl flow/pfs_lane/eco_vt.tcl
+pfs_lane_eco_files = flow/common/eco.tcl flow/pfs_lane/eco.tcl flow/pfs_lane/eco_vt.tcl
 pfs_engine_synth_files = $(pfs_engine_rtl) constraints/pfs_engine.*.sdc flow/pfs_engine/flow.sdc flow/pfs_engine/synth.tcl \
   flow/pfs_engine/config.mk flow/common/asap7.mk
 # The lane's abstract fixes the floorplan. The stages up to the route read the interim views of the lane after
@@ -101,17 +103,20 @@ lane-route: lane-cts
 lane-final: lane-route
 	$(call run_stage,pfs_lane,final,$(call orfs,pfs_lane) do-finish do-gds)
 
-# Timing ECO on the routed lane, written as its own flow variant
-# Threshold-voltage swaps alone on the extracted lane, which need no new placement or routing. An ECO that added
-# cells could not be routed here: over the old wires the router stopped with DRT-1231 at a pin that the ECO had not
-# touched, and a whole new route on 14 threads ran out of memory beside the other runs (runs/lane_route.rst).
+# ECO on the routed lane, written as its own flow variant
+# First the cells that the threshold-voltage swaps cannot give (eco.tcl: scan output port buffers, a far clock pin
+# moved to a nearer leaf), routed over the old wires on the detailed route's threads and extracted; then the swaps
+# on the extracted lane (eco_vt.tcl), which need no new placement or routing.
 lane_eco_results = $(BUILD)/pfs_lane/results/asap7/pfs_lane/timing_eco
 pfs_lane_eco_hash := $(call hash_of,$(pfs_lane_final_hash),$(pfs_lane_eco_files))
 pfs_lane_views_hash := $(call hash_of,$(pfs_lane_eco_hash),$(pfs_lane_views_files))
 lane-eco: lane-final
 	$(call run_stage,pfs_lane,eco,mkdir -p $(lane_eco_results) && \
-	  cp $(call results,pfs_lane)/6_final.odb $(call results,pfs_lane)/6_final.spef $(lane_eco_results)/ && \
 	  cp $(call results,pfs_lane)/6_final.sdc $(lane_eco_results)/6_1_fill.sdc && \
+	  $(call orfs,pfs_lane) NUM_CORES=$(NUM_CORES_pfs_lane_eco) FLOW_VARIANT=timing_eco run \
+	    RUN_SCRIPT=flow/pfs_lane/eco.tcl RUN_LOG_NAME_STEM=eco PFS_ECO_FROM=$(call results,pfs_lane) \
+	    PFS_ECO_TO=$(lane_eco_results) && \
+	  $(call orfs,pfs_lane) FLOW_VARIANT=timing_eco do-6_report && \
 	  $(call orfs,pfs_lane) FLOW_VARIANT=timing_eco run RUN_SCRIPT=flow/pfs_lane/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt \
 	    PFS_ECO_TO=$(lane_eco_results) && \
 	  $(call orfs,pfs_lane) FLOW_VARIANT=timing_eco do-6_report do-gds)

@@ -16,12 +16,8 @@ report_tns -min
 report_checks -path_delay max -group_path_count 20 -format end > $reports/eco_setup_before.rpt
 report_checks -path_delay min -group_path_count 20 -format end > $reports/eco_hold_before.rpt
 
-# Cells before the ECO
 set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-
+set before [pfs_snapshot]
 remove_fillers
 
 # Nets that the router's report names are routed again. The lanes' side margins are obstructed from the
@@ -60,19 +56,6 @@ utl::info FLW 964 [format "Leaf balance on the routed wires: %d leaves from %.1f
 # Sign-off holds the registers at ports within 47 ps of the mean at every corner, the input registers that
 # sign-off lists as clocked ahead aside. A register outside that at the slow corner moves to the clock leaf of
 # the nearest register of the same clock gate that arrives within 15 ps of the mean.
-proc pfs_gate_of {net} {
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return root
-    }
-    set inst [$driver getInst]
-    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-      return [$inst getName]
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-}
 proc pfs_late_arrival {pin} {
   sta::redirect_string_begin
   report_arrival -scene slow $pin
@@ -147,55 +130,19 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Placement of the new and resized cells only
-set changed [pfs_place_changed [array get before]]
+set changed [pfs_place_changed $before]
 utl::info FLW 960 "[llength $changed] cells are new or changed."
 
-# Nets on a new, moved or resized cell lose their wires
-proc pfs_unroute {net} {
-  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+# Nets that lose their wires: those in the router's violations, the rewired clock nets, and those of the new and
+# changed cells and of the cells within 2 um
 set nets $violating
 foreach net $rewired {
   dict set nets [$net getName] $net
 }
-foreach inst $changed {
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-dict for {name net} $nets {
-  pfs_unroute $net
-}
-utl::info FLW 961 "[dict size $nets] nets are routed again."
+utl::info FLW 961 "[pfs_unroute_around $nets $changed 2] nets are routed again."
 global_route -end_incremental
 
-# Detailed route of the changed nets
-# On a routed block the router can stop with DRT-1231, a pin left without an access point by the wires of nets
-# that the ECO did not touch. The nets of such pins lose their wires too, and the router runs again.
-set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter 30 -verbose 1} message]} {
-    break
-  }
-  if {$attempt >= 4 || ![string match *1231* $message]} {
-    error $message
-  }
-  set file [open $log]
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
-  close $file
-  foreach {line pin} $pins {
-    set term [$block findITerm $pin]
-    if {$term ne "NULL" && [$term getNet] ne "NULL"} {
-      pfs_unroute [$term getNet]
-    }
-  }
-  utl::warn FLW 962 "Detailed route stopped at a pin without access, attempt $attempt; its nets are routed again."
-}
+pfs_eco_route $reports/eco_route_drc.rpt
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

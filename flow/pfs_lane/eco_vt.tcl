@@ -128,6 +128,37 @@ for {set round 1} {$round <= 4} {incr round} {
   }
 }
 
+# Clock gates
+# The swaps above leave clock cells alone. A clock gate whose enable misses the setup margin is made one step
+# faster, which shortens its own setup time (69 ps for the RVT ICGx1 at the slow corner, the most of the input path
+# dist_valid to u_dist_gate that sign-off failed by 11.9 ps in lane_signoff_2). Its gated clock then comes a few ps
+# earlier, so the swap stands only if the lane's worst setup and hold slack stay above their margins or get no worse.
+set gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^(ICGx[0-9]+_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> stem flavour]} {
+    continue
+  }
+  set enable [get_pins [$inst getName]/ENA]
+  if {[get_property $enable slack_max] >= $setup_margin + $port_setup_offset} {
+    continue
+  }
+  set master [$inst getMaster]
+  set setup_before [worst_slack -max]
+  set hold_before [worst_slack -min]
+  $inst swapMaster [[ord::get_db] findMaster $stem[expr {$flavour eq "R" ? "L" : "SL"}]]
+  set setup_after [worst_slack -max]
+  set hold_after [worst_slack -min]
+  if {($hold_after < $hold_margin && $hold_after < $hold_before)
+      || ($setup_after < $setup_margin && $setup_after < $setup_before)} {
+    $inst swapMaster $master
+    utl::info FLW 965 "Clock gate [$inst getName] stays [$master getName]."
+  } else {
+    incr gates
+    utl::info FLW 965 "Clock gate [$inst getName] becomes [[$inst getMaster] getName]."
+  }
+}
+incr swaps $gates
+
 # Hold
 # Cells on a short path are made one step slower where the setup slack at their output allows it.
 for {set round 1} {$round <= 4} {incr round} {
