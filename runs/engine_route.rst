@@ -545,11 +545,14 @@ worst path now runs between the merge collector's ungated pick registers and its
           -444.0   slack (VIOLATED)
 
 Three causes show in it. The tree is about 800 ps deep at the slow corner, so the 5% early and late derates
-alone take about 75 ps from every path whose registers share only the root. The gated branches hang on the
-clock gates' own tree, which the leaf balance does not reach: the capturing leaf is earlier than every leaf
-that the balance reports, so the search for leaves misses branches below a gate, which is the next thing to
-mend. And the logic between the two, 1,220 ps with long wires at the slow corner, is more than a cycle however
-the clock is placed.
+alone take about 75 ps from every path whose registers share only the root. The capturing register is clocked
+earlier than every leaf that the balance reports. An earlier reading of this path took that for gated branches
+missing from the balance's list of leaves; a probe on 5_1_grt.odb (placement estimates) found every register leaf
+in that list, 13,520 registers on leaves the balance may move and 1,594 behind the branches clocked early on
+purpose, with a delay stage of the balance on a leaf of ``g_collector[3]``. The 661.6 ps is the capture's early
+arrival, about 730 ps late, so what is left is the spread inside a leaf, which the balance samples at its first
+three registers, and the derates. And the logic between the two, 1,220 ps with long wires at the slow corner, is
+more than a cycle however the clock is placed.
 
 The global route's overflow rose from 146 to 258 with the reworked grid (M2 86, M4 120, M6 42). The detailed
 route, the final stage with the finished lane's views and GDS, the ECO and the top's sign-off run are still to

@@ -47,7 +47,7 @@ Closed:
 
 Open:
 - The lane's sign-off (lane_signoff_2): setup −11.9 ps at one endpoint, the input `dist_valid` to the clock gate `u_dist_gate` (the flow's extraction reads +1.1 ps; clock gates are left out of the swaps; in a probe, not applied, the LVT flavour of that gate alone gained 15.5 ps in the flow's timing); one register clock pin at 71.2 ps of slew against 60 ps at the typical corner; and the scan outputs without a port buffer. The last two need new cells and so a route, which the ECO no longer does: an ECO with new cells stopped with DRT-1231 over the old wires, and its whole new route ran out of memory beside the other runs (runs/lane_route.rst). Both fixes belong before the detailed route in the next build of the lane. Mutants stay at 24 of 30 against 26, the six survivors argued unreachable in the Verification test plan.
-- The top's timing. The fourth build clocks the core reset's registers early and balances the leaves again on the global route, which took its global route from −550.3 to −444.0 ps (engine_grt_16); the reset paths left the worst list. The worst path is now the merge collector's, from an ungated register at 805 ps to a gated one clocked at 662 ps (early), since the leaf balance does not reach the branches below the clock gates, the tree is about 800 ps deep so that the derates cost about 75 ps, and the path has 1,220 ps of logic and wire (runs/engine_route.rst). The tree stage's repair took 93 minutes.
+- The top's timing. The fourth build clocks the core reset's registers early and balances the leaves again on the global route, which took its global route from −550.3 to −444.0 ps (engine_grt_16); the reset paths left the worst list. The worst path is now the merge collector's, from an ungated register at 805 ps to a gated one clocked at 662 ps (early): a probe found every register leaf, those below the clock gates too, in the leaf balance's list, so the early capture is the spread inside a leaf, which the balance samples at three registers; the tree is about 800 ps deep so that the derates cost about 75 ps, and the path has 1,220 ps of logic and wire (runs/engine_route.rst). The tree stage's repair took 93 minutes.
 - The top's layout. The last routed top (engine_final_1, 1f2042a) misses setup by 1.295 ns and hold by 0.247 ns in sign-off, with 3,862 slew misses, port skew 238.6 ps, a static drop of 10% and 5 router violations with one short at lane 2's margin. The margins are obstructed and the grid reworked since, and neither has been routed in detail; the fourth build's global route overflows by 258. The ECO stage (`make engine-eco`) has never produced a database, the top's drc, function, crossing and equivalence checks have not run on a final database, and no whole sign-off run with `--record` exists.
 - Flow scripts with repeated code found by the duplicate check: the macro lookup of both floorplan scripts, whose change would rebuild the lane from its floorplan. The tree's, the global route's and the ECO's clock procedures share flow/pfs_engine/clock.tcl, and the ECO scripts' opening and their placement of changed cells share flow/common/eco.tcl. The top's ECO script has not run since.
 - Rate: 2.019 cycles per distance against 2.0; back-to-back queries of 256 survivors give 2.331, returns bunched in runs of eight per lane 2.94, and a query whose distances fall steadily 3.57 (Design review, S3 to S5, S7 and S12). A candidate can wait in a merge collector with no time limit (S10).
