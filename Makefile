@@ -38,9 +38,9 @@ pfs_lane_floorplan_files = flow/common/scan.tcl flow/pfs_lane/floorplan.tcl flow
 pfs_lane_place_files = flow/pfs_lane/place.tcl flow/common/report.tcl
 pfs_lane_views_files = flow/pfs_lane/views.tcl
 pfs_lane_cts_files = flow/common/pre_cts.tcl flow/common/cts.tcl
-pfs_lane_route_files = flow/common/global_route.tcl
+pfs_lane_route_files = flow/common/global_route.tcl flow/common/eco.tcl flow/pfs_lane/global_route.tcl flow/pfs_lane/cells.tcl
 pfs_lane_final_files =
-pfs_lane_eco_files = flow/common/eco.tcl flow/pfs_lane/eco.tcl flow/pfs_lane/eco_vt.tcl
+pfs_lane_eco_files = flow/common/eco.tcl flow/pfs_lane/cells.tcl flow/pfs_lane/eco.tcl flow/pfs_lane/eco_vt.tcl
 pfs_engine_synth_files = $(pfs_engine_rtl) constraints/pfs_engine.*.sdc flow/pfs_engine/flow.sdc flow/pfs_engine/synth.tcl \
   flow/pfs_engine/config.mk flow/common/asap7.mk
 # The lane's abstract fixes the floorplan. The stages up to the route read the interim views of the lane after
@@ -96,16 +96,18 @@ lane-place: lane-global-place
 	$(call run_stage,pfs_lane,place,$(call orfs,pfs_lane) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 lane-cts: lane-place
 	$(call run_stage,pfs_lane,cts,$(call orfs,pfs_lane) PRE_CTS_TCL=flow/common/pre_cts.tcl do-cts)
-# The stage's own repair skips hold, which global_route.tcl repairs after it to the 10 ps margin.
+# The stage's own repair skips hold, which global_route.tcl repairs after it to the 10 ps margin; the lane's
+# own part then moves far clock pins and buffers the scan outputs before the detailed route.
 lane-route: lane-cts
 	$(call run_stage,pfs_lane,route,$(call orfs,pfs_lane) NUM_CORES=$(NUM_CORES_pfs_lane_route) HOLD_SLACK_MARGIN=-100 PFS_HOLD_MARGIN=10 \
-	  POST_GLOBAL_ROUTE_TCL=flow/common/global_route.tcl do-route)
+	  POST_GLOBAL_ROUTE_TCL=flow/pfs_lane/global_route.tcl do-route)
 lane-final: lane-route
 	$(call run_stage,pfs_lane,final,$(call orfs,pfs_lane) do-finish do-gds)
 
 # ECO on the routed lane, written as its own flow variant
 # First the cells that the threshold-voltage swaps cannot give (eco.tcl: scan output port buffers, a far clock pin
-# moved to a nearer leaf), routed over the old wires on the detailed route's threads and extracted; then the swaps
+# moved to a nearer leaf), where the extracted lane still calls for them after the same edits before its detailed
+# route, routed over the old wires and extracted; then the swaps
 # on the extracted lane (eco_vt.tcl), which need no new placement or routing.
 lane_eco_results = $(BUILD)/pfs_lane/results/asap7/pfs_lane/timing_eco
 pfs_lane_eco_hash := $(call hash_of,$(pfs_lane_final_hash),$(pfs_lane_eco_files))
