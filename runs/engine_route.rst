@@ -554,6 +554,19 @@ arrival, about 730 ps late, so what is left is the spread inside a leaf, which t
 three registers, and the derates. And the logic between the two, 1,220 ps with long wires at the slow corner, is
 more than a cycle however the clock is placed.
 
-The global route's overflow rose from 146 to 258 with the reworked grid (M2 86, M4 120, M6 42). The detailed
-route, the final stage with the finished lane's views and GDS, the ECO and the top's sign-off run are still to
-come, so the reworked grid has not been judged by the sign-off command either.
+The global route's overflow rose from 146 to 258 with the reworked grid (M2 86, M4 120, M6 42).
+
+Detailed route of the fourth build
+----------------------------------
+
+The detailed route of engine_grt_16 (engine_route_4, 7 threads) took 4 hours 16 minutes at a peak of 25.5 GB.
+It left 45,052 violations after its first pass, 9,129 after the second and 6,835 after the third, and was down
+to 5 by about the 21st pass, where it stayed to the end. All 5 are shorts of one signal net against the
+obstructions of a lane pin's stack at (339.1, 114.4) um, one on each layer from M2 to M6. The final stage
+(engine_final_2) ran to its end with the lane's GDS merged, and a whole sign-off run was started on it, but the
+machine was replaced before their figures were read, and the databases went with it. So the reworked grid and
+the fourth build are still not judged by the sign-off command, and the last figures of a routed top remain those
+of engine_final_1.
+
+The passes after the count reached 5 changed nothing. The stack at the lane pin needs a look at the pin's obstruction in the lane's abstract before
+the next detailed route.

@@ -429,3 +429,20 @@ run; a whole run has not read it since.
 
 On the same final netlist the lane's two scan chains of 7,430 flops shift clean (``make scan-shift``, lane part),
 and the copy with one scan enable tied low fails, as it must (``make scan-shift-broken``).
+
+New cells before the detailed route
+===================================
+
+The two misses that need new cells were first written as an ECO on the routed lane (``flow/pfs_lane/eco.tcl``):
+a register clock pin over 55 ps of slew at SS moves to the leaf of the same clock gate whose driver stands
+nearest, and each scan output gets a BUFx2 port buffer of its own. Only the rewired nets and the nets of cells
+within 2 um of a new cell lose their wires. Its dry run to the global route (lane_eco_5) moved 4 clock pins
+(the worst at 74.7 ps) and added the 2 buffers, with 304 nets to route again. The detailed route over the kept
+wires needs 24 to 30 GB whatever its thread count, and both full runs were stopped by the memory watch beside the
+top's runs (lane_eco_4 and lane_eco_5).
+
+The same edits now run before the detailed route, at the end of the lane's global-route stage
+(``flow/pfs_lane/global_route.tcl`` with ``flow/pfs_lane/cells.tcl``), so the route wires them with everything
+else. On this build's global route they moved 4 pins, at 61.2 to 65.1 ps of slew, and added the 2 buffers. The
+ECO keeps the same edits for what the extracted lane still shows, and with nothing to change it passes the
+routed lane on to the threshold-voltage swaps without a new route.

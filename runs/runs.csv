@@ -75,3 +75,16 @@ engine_cts_8,pfs_engine,cts on engine_place_12 (core reset registers clocked 180
 engine_grt_14,pfs_engine,global route of engine_cts_8 before the leaf balance on its wires (the balance then crashed the router's callback),-550.34,-831404.38,-177.85,258,,
 engine_grt_16,pfs_engine,global route of engine_cts_8 with the leaves balanced on its wires (2263 stages) and the lane pins delayed (25 stages),-444.04,-776801.44,-187.32,,,
 lane_signoff_2,pfs_lane,whole sign-off run with --record on lane_eco_3 (routing, drc, lvs, gatesim, hold and slew pass; setup at one input port path, one clock pin's slew and the scan outputs' port buffers fail; two pending rows were stale),-11.94,,4.49,,0,
+lane_eco_4,pfs_lane,timing ECO with new cells on lane_final_2 (their detailed route over the kept wires beside the top's detailed route; stopped by the memory watch at 23.7 GB),,,,,,
+engine_route_4,pfs_engine,detailed route of engine_grt_16 on 7 threads (45052 violations after the first pass; 5 left from about the 21st pass on; 4 h 16 min; 25.5 GB),,,,,5,
+lane_eco_5,pfs_lane,timing ECO with new cells on lane_final_2 (dry run to its global route: 4 clock pins moved; 2 port buffers; 304 nets to route again; the full run stopped by the memory watch beside the top's final stage),,,,,,
+engine_final_2,pfs_engine,fill and final of engine_route_4 with the lane's GDS merged (ran to its end; figures not read and databases lost when the machine was replaced),,,,,,
+lane_cts_5,pfs_lane,cts (rebuild on a new machine; the same figures as lane_cts_4),-18.36,,-46.62,,,
+lane_grt_7,pfs_lane,global route of lane_cts_5 on 10 threads (hold and setup repair; then 4 far clock pins moved and 2 scan output port buffers before the detailed route),-31.44,,-8.44,0,,17080
+lane_route_4,pfs_lane,detailed route of lane_grt_7 on 10 threads (0 violations; 51 minutes; 30.0 GB),,,,0,0,
+lane_final_3,pfs_lane,fill and final of lane_route_4 (flow timing on extracted parasitics; 65% utilization),-23.91,-347.40,-11.35,,0,17080
+lane_eco_6,pfs_lane,timing ECO on lane_final_3 (2 clock pins at 55.6 ps rewired; the detailed route over the kept wires stopped twice with DRT-1231 and left 1506 violations; not used),,,,,1506,
+lane_eco_7,pfs_lane,timing ECO on lane_final_3 (no clock pin over 58 ps and the scan outputs buffered; so no new route; 789 threshold-voltage swaps; 4.3% SLVT),0.37,0.00,-0.45,,0,17080
+lane_signoff_3,pfs_lane,whole sign-off run with --record on lane_eco_7 (setup; hold; clock slew; port buffers; routing; drc; lvs and gate-level runs pass; signal slew at 41 pins and mutants open; two pending rows stale),1.16,,2.46,,0,
+engine_cts_9,pfs_engine,cts on the rebuilt top (the same build as engine_cts_8; 46 minutes),,,,,,
+engine_grt_17,pfs_engine,global route of engine_cts_9 with the leaves balanced (the same figures as engine_grt_16),-444.04,-776801.44,-187.32,,,

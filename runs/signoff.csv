@@ -14,15 +14,15 @@ pfs_lane,bench_loaded_latency_cycles,614
 pfs_lane,bench_queries,4
 pfs_lane,bench_queued_latency_cycles,134
 pfs_lane,bench_reset_to_ready_cycles,3
-pfs_lane,cell_area_um2,12808.5
+pfs_lane,cell_area_um2,12782.1
 pfs_lane,core_area_um2,26403.6
 pfs_lane,die_area_um2,27868.1
 pfs_lane,excepted_endpoints,0
 pfs_lane,exceptions,2
-pfs_lane,hold_slack_ns,0.004487
+pfs_lane,hold_slack_ns,0.002461
 pfs_lane,period_ns,0.943
-pfs_lane,power_mw,48.9452
-pfs_lane,setup_slack_ns,-0.011935
+pfs_lane,power_mw,48.822
+pfs_lane,setup_slack_ns,0.00116
 pfs_lane,synth_cells,68108
 pfs_lane,timed_endpoints,60836
-pfs_lane,wire_length_um,527114
+pfs_lane,wire_length_um,521624

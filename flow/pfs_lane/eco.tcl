@@ -16,10 +16,13 @@ set dbu [$block getDbUnitsPerMicron]
 report_worst_slack -max
 report_worst_slack -min
 
-# The flow's slow slew ran 2 to 3 ps above sign-off's typical one at the far pin, so the limit is 55 ps at SS.
+# Sign-off's limit is 60 ps at TT, and the flow's slow slew ran 2 to 3 ps above sign-off's typical one at the far
+# pin. The route stage moves pins over 55 ps; here only pins over 58 ps call for new wires, since a detailed route
+# over the kept wires left 1,506 violations after rewiring two clock pins at 55.6 ps (lane_eco_6).
+set slew_limit 58
 set far 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
-  if {[get_property $pin slew_max] > 55} {
+  if {[get_property $pin slew_max] > $slew_limit} {
     incr far
   }
 }
@@ -29,7 +32,7 @@ foreach port {scan_out[0] scan_out[1]} {
     incr unbuffered
   }
 }
-utl::info FLW 960 "$far register clock pins over 55 ps of slew, $unbuffered scan outputs without a port buffer."
+utl::info FLW 960 "$far register clock pins over $slew_limit ps of slew, $unbuffered scan outputs without a port buffer."
 if {$far == 0 && $unbuffered == 0} {
   utl::info FLW 965 "Nothing to change: the routed lane is written as it is."
   write_db $::env(PFS_ECO_TO)/6_1_fill.odb
@@ -39,7 +42,7 @@ if {$far == 0 && $unbuffered == 0} {
 set before [pfs_snapshot]
 remove_fillers
 global_route -start_incremental
-set rewired [concat [pfs_move_far_clock_pins 55] [pfs_buffer_scan_outputs]]
+set rewired [concat [pfs_move_far_clock_pins $slew_limit] [pfs_buffer_scan_outputs]]
 global_connect
 
 set changed [pfs_place_changed $before]

@@ -10,7 +10,7 @@ The picture is the routed top (run `engine_final_1`): four lanes along the north
 
 The design is **not signed off**. The RTL is frozen at commit 1d60ce3 with the outline, 616.356 x 315.9 um (194,707 um2), as the Specification, section Die, derives it. The testbench passes all twelve runs at both levels with 99% line and branch coverage at the top.
 
-The lane is routed, timed by its ECO and judged by a whole sign-off run (lane_signoff_2, commit 4344d9f): its detailed route has no violations, the stacked SRAMs 0.96 um apart no longer break M4 spacing, the gate-level runs pass with the bench's reset change, hold and signal slew pass, and what fails is setup by 11.9 ps at one input port path, one register clock pin at 71.2 ps of slew against 60 ps at the typical corner, and the two scan outputs without a port buffer; mutants stay at 24 of 30. Its verdict is SIGNOFF FAIL: the pending list that it read still held rows for routing and gate-level simulation, which nothing fails any more, and did not yet hold the three new misses; the list is brought up to date in this landing and has not been read by a whole run since. runs/lane_route.png shows the lane after its ECO. The top's fourth build, with the reworked grid, the core reset clocked early and its leaves balanced on the global route, reached its global route at −444.0 ps (engine_grt_16) and has not been routed in detail, so the last routed top is still engine_final_1 (commit 1f2042a), which misses setup by 1.295 ns, hold by 0.247 ns and the 2% drop limit by five times. `signoff/pending` lists each open item with its reason.
+The lane was rebuilt from a clean build folder on a new machine (commit 8edda0f with the ECO limit of the working tree that followed it) and judged by a whole sign-off run with `--record` (lane_signoff_3): setup +1.2 ps at SS, hold +2.5 ps, clock slew, the scan outputs' port buffers, routing (0 violations), drc, lvs, the gate-level runs and power pass. The far clock pins and the scan output buffers now go in before the detailed route (runs/lane_route.rst, section New cells before the detailed route), and the ECO only swaps threshold-voltage flavours (789 swaps, 4.3% SLVT). What fails is signal slew at 41 pins at SS (worst 0.335 ns against 0.32 ns) and mutants at 24 of 30. Its verdict is SIGNOFF FAIL, since the pending list that it read still held the rows for setup and clocks, which nothing fails any more; the list is brought up to date in this landing and has not been read by a whole run since. A detailed route of an ECO over the kept wires left 1,506 violations after rewiring two clock pins (lane_eco_6), so the ECO routes nothing unless a clock pin is over 58 ps at SS. The top's fourth build, with the reworked grid, the core reset clocked early and its leaves balanced on the global route, reached its global route at −444.0 ps (engine_grt_16, and the same figures again in the rebuild engine_grt_17); its detailed route (engine_route_4) left 5 shorts at one lane pin's stack, and the final stage ran, but those databases were lost with the machine before their figures were read, so the last routed top is still engine_final_1 (commit 1f2042a), which misses setup by 1.295 ns, hold by 0.247 ns and the 2% drop limit by five times. `signoff/pending` lists each open item with its reason.
 
 | target (specification) | measured | run | commit |
 | --- | --- | --- | --- |
@@ -21,8 +21,8 @@ The lane is routed, timed by its ECO and judged by a whole sign-off run (lane_si
 | mutants, 85% of 30 over all modules | lane 24 of 30 (control 19 of 20), top 27 of 30 (control 18 of 20) | `make test` | 1085175; lane again 24 of 30 at 37edfe1 |
 | lane about 26,000 cells (estimate) | 68,108 at synthesis (63,334 logic cells, 14,860 registers) | `lane_signoff_2` | 4344d9f |
 | top about 16,000 cells of its own (estimate), size bar 48,000 | 64,059 at synthesis | `attr_alone_1` | 1d60ce3 |
-| setup at SS, 943 ps | lane −11.9 ps in sign-off at one endpoint, the input `dist_valid` to a clock gate's enable; top −1.295 ns in sign-off on the last routed top; fourth top build −42.0 ps after the tree on placement estimates and −444.0 ps on its global route | `lane_signoff_2`, `engine_final_1`, `engine_cts_8`, `engine_grt_16` | 4344d9f, 1f2042a, 08d51cb, f162a4c |
-| hold at FF, 8 ps uncertainty | lane +4.5 ps in sign-off; top −0.247 ns at FF | `lane_signoff_2`, `engine_final_1` | 4344d9f, 1f2042a |
+| setup at SS, 943 ps | lane +1.2 ps in sign-off; top −1.295 ns in sign-off on the last routed top; fourth top build −42.0 ps after the tree on placement estimates and −444.0 ps on its global route | `lane_signoff_3`, `engine_final_1`, `engine_cts_8`, `engine_grt_16` | 8edda0f, 1f2042a, 08d51cb, f162a4c |
+| hold at FF, 8 ps uncertainty | lane +2.5 ps in sign-off; top −0.247 ns at FF | `lane_signoff_3`, `engine_final_1` | 8edda0f, 1f2042a |
 | static IR drop 1% lane, 2% top | lane VDD 0.59%, VSS 0.47% at 48.9 mW; top VDD 9.98%, VSS 9.16% at 250.2 mW; reworked top grid 1.36% and 1.25% in a model, not judged by sign-off | `lane_signoff_2`, `engine_final_1`, runs/engine_route.rst | 4344d9f, 1f2042a, d6eb065 |
 | SLVT at most 28% of cells | lane 4.4% after the ECO's swaps; top not measured on this build | `lane_eco_3` (flow count of the ECO) | 4344d9f |
 | lane starting utilization 54% | 54.0% at the start; 63% of the core after routing (design area 16,503 um2 in the flow's final report) | `lane_place_5`, `lane_final_2` | ca33876, 08d51cb |
@@ -41,12 +41,12 @@ Closed:
 - The testbench: twelve runs, all passing at both levels with the RTL's assertions evaluated, coverage above 90% of lines and branches at both levels, the top's mutant draw passed, and a unit test of the steering's drop limit with its failing case (`make steer-drops steer-drops-broken`).
 - Constraints by mode and level, the flow of both levels with full scan, the floorplan check (seen to fail on a lane with a turned SRAM), and CI. A clean-clone CI run with an empty HOME passed at 08d51cb in 68 minutes, beside the lane's detailed route, the top's global route and a sign-off run, and again at 8f3fe8c in 59 minutes; the commits after it change records only. Each level's thread count is pinned in the Makefile (lane 6, top 7, and 10 for the lane's detailed route), since the detailed router's result follows it.
 - The top is built while the lane routes: its floorplan, placement, tree and route read interim lane views written from the lane after its tree (`make lane-cts-views`), and its final stage and ECO read the finished lane's views.
-- The lane's flow: tree, routing (no router violations), a timing ECO by threshold-voltage swaps that needs no new routing (`make lane-eco`), GDS, views from the ECO lane in slow, typical and fast, one corner a session (`make lane-views`), and a whole sign-off run with `--record` (run `lane_signoff_2`), in which routing, drc, lvs, gate-level simulation, hold and signal slew pass. The lane's detailed route took 2 hours 31 minutes on 10 threads.
+- The lane's flow: tree, routing (no router violations), a timing ECO by threshold-voltage swaps that needs no new routing (`make lane-eco`), GDS, views from the ECO lane in slow, typical and fast, one corner a session (`make lane-views`), and a whole sign-off run with `--record` (run `lane_signoff_3`), in which setup, hold, clock slew, port buffers, routing, drc, lvs, gate-level simulation, IR drop and power pass. The lane's detailed route took 51 minutes on 10 threads on this machine (lane_route_4).
 - The scan shift simulation and the four-state reset simulation (`make scan-shift reset-x`, tests/scan and tests/reset). On this build, the lane's two chains of 7,430 flops shift clean on its final netlist after the ECO, and `make scan-shift-broken` fails the copy with one scan enable tied low, as it must; the top's part needs the top's final netlist and has not run on this build. On the earlier build's final netlists (the lane's after its ECO, the top's after routing, before its ECO) all 11 chains shifted clean (eight chains of 7,430 flops through the lanes, 7,428, 7,428 and 258 in the top), and the 50 control outputs and 576 clock-gate outputs were known after reset on the RTL and those netlists. `make scan-shift-broken reset-x-broken` pass only when the checks fail on a lane with one scan enable tied low, a clock gate whose enable is not forced during reset and a count without its reset, and they do. The four-state check sees the R9 fault only at the clock-gate outputs, since an unknown gated clock still clocks the reset in.
 - The top's spine congestion (R8) and its port registers held at their edges (R12), and the ingress and steering timing (S17).
 
 Open:
-- The lane's sign-off (lane_signoff_2): setup −11.9 ps at one endpoint, the input `dist_valid` to the clock gate `u_dist_gate` (the flow's extraction reads +1.1 ps; clock gates are left out of the swaps; in a probe, not applied, the LVT flavour of that gate alone gained 15.5 ps in the flow's timing); one register clock pin at 71.2 ps of slew against 60 ps at the typical corner; and the scan outputs without a port buffer. The last two need new cells and so a route, which the ECO no longer does: an ECO with new cells stopped with DRT-1231 over the old wires, and its whole new route ran out of memory beside the other runs (runs/lane_route.rst). Both fixes belong before the detailed route in the next build of the lane. Mutants stay at 24 of 30 against 26, the six survivors argued unreachable in the Verification test plan.
+- The lane's sign-off (lane_signoff_3): signal slew over 0.32 ns at 41 pins at SS (worst 0.335 ns), which the ECO's swaps judge against 270 ps on the flow's parasitics and left alone; and mutants at 24 of 30 against 26, the six survivors argued unreachable in the Verification test plan. The ECO's detailed route over kept wires is not usable on this lane (1,506 violations from two rewired nets, lane_eco_6), so new cells must go in before the detailed route.
 - The top's timing. The fourth build clocks the core reset's registers early and balances the leaves again on the global route, which took its global route from −550.3 to −444.0 ps (engine_grt_16); the reset paths left the worst list. The worst path is now the merge collector's, from an ungated register at 805 ps to a gated one clocked at 662 ps (early): a probe found every register leaf, those below the clock gates too, in the leaf balance's list, so the early capture is the spread inside a leaf, which the balance samples at three registers; the tree is about 800 ps deep so that the derates cost about 75 ps, and the path has 1,220 ps of logic and wire (runs/engine_route.rst). The tree stage's repair took 93 minutes.
 - The top's layout. The last routed top (engine_final_1, 1f2042a) misses setup by 1.295 ns and hold by 0.247 ns in sign-off, with 3,862 slew misses, port skew 238.6 ps, a static drop of 10% and 5 router violations with one short at lane 2's margin. The margins are obstructed and the grid reworked since, and neither has been routed in detail; the fourth build's global route overflows by 258. The ECO stage (`make engine-eco`) has never produced a database, the top's drc, function, crossing and equivalence checks have not run on a final database, and no whole sign-off run with `--record` exists.
 - Flow scripts with repeated code found by the duplicate check: the macro lookup of both floorplan scripts, whose change would rebuild the lane from its floorplan. The tree's, the global route's and the ECO's clock procedures share flow/pfs_engine/clock.tcl, and the ECO scripts' opening and their placement of changed cells share flow/common/eco.tcl. The top's ECO script has not run since.
