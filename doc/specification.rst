@@ -474,7 +474,7 @@ At power-up ``ring_rst_n`` must be asserted for at least 5 ring cycles before ``
 
 The gather fabric is reset with ``rst_n``. A core reset forgets every outstanding request and restarts the credit counter, so an old return would otherwise land on a slot that now belongs to another row, and an old credit pulse would raise the counter above the fabric's real depth. The lanes still check each return against their slot table and drop one whose slot is not waiting for that beat, counting it in ``STALE_RETURNS``. This covers a return that arrives after a core reset for a request made before it. The credit counter starts at the fabric's depth, so no credit pulse is needed before the first request.
 
-A core reset in mid-traffic ends every outstanding query without a result. The host treats them as lost, and ``STATUS`` reads zero afterwards. Meanwhile the ring goes on forwarding packets and answers core registers with opcode 3, since the ring sees the core reset through its synchronizer. A core register read whose handshake is cut by the reset is answered with opcode 3 as well.
+A core reset in mid-traffic ends every outstanding query without a result. The host treats them as lost, and ``STATUS`` reads zero afterwards. Meanwhile the ring goes on forwarding packets and answers core registers with opcode 3, since the ring sees the core reset through its synchronizer. A read that is under way when the reset starts is answered with opcode 3 if the reset clears the core before the ring edge that samples byte 5 of the packet, where the ring takes the core's answer, and with the value read before the reset otherwise (Interface, section "Resets").
 
 While ``ring_rst_n`` is asserted the ring node stops forwarding and executing, drops any packet it holds and returns its registers to their reset values. The core goes on with the credit depth it loaded at its last reset release. After release the ring node waits for the first byte of a new packet, so a packet that straddles the release is dropped whole.
 

@@ -17,7 +17,7 @@ The bench is made of two modules.
    * - ``tb/pfs_tb.sv``
      - clocks and resets, query generation, the reference, the vector stream driver with the gather fabric model, the attribute driver, the result checker, the runs
    * - ``tb/pfs_ring_agent.sv``
-     - the control ring driver and checker, and the ring register model
+     - the control ring driver and checker, the ring register model, and a wait for the edge that takes a given byte of a packet
 
 ``clk`` runs at the ``+period_ns`` that the sign-off command passes (0.943 ns), and ``ring_clk`` at 10 ns with a 3.3 ns offset, so the two clocks slide past each other. Each domain has one process that wakes a tenth of a period after the rising edge. It first settles the transfers of that edge from the values it sampled and drove one cycle earlier, then samples the outputs and drives the inputs for the next edge. Inputs therefore never change near an edge, which keeps the bench race-free on netlists whose clock trees have zero-delay buffers.
 
@@ -82,6 +82,8 @@ Timing conventions
 
 Edges are counted as the Interface document's section "Resets" counts them. The first edge that samples a reset pin low is edge 1, and the logic is cleared at edge 4. The first edge that samples it high is edge 1, and the first transfer after the reset can happen at edge 4, which is where the reset runs put their first access. The bench asserts ``ring_rst_n`` for more than 5 ring cycles before it first releases ``rst_n``, and every ``rst_n`` pulse lasts at least 4 core cycles. A ring byte that the engine samples at edge *t* must be on ``ring_out_*`` at edge *t* + 12.
 
+A read that a core reset meets is placed from the ring edge that samples its byte 5. The ring agent gives the time of the edge that took byte 0, byte 5 follows five ring periods later, and the bench asks for the reset after the core edge that puts edge 4 the chosen number of core edges before or after byte 5. Edge 4 is the fifth core edge after that request, because the pin changes only for the next edge. The interface leaves one core period either side of byte 5 open, so the bench places edge 4 at least two core edges away.
+
 Runs
 ----
 
@@ -110,7 +112,7 @@ The sign-off command runs the bench once for each entry below, in ``design.json`
      - ten single-row queries across all lanes, each alone in the engine, then four rows of lane 0 returned back to back, then 64 queries of 1 to 64 rows in lane 0 at a gather depth of 64, each with its last return held
      - R5, R6
    * - ``+test=core_reset +seed=6``
-     - the core reset while a list is part-way out and lane 0 has returns pending, ring reads of core and ring registers during the reset, a stale return and an attribute beat ready for the first cycle after release, a second reset that loads ``GATHER_DEPTH`` = 9 with a descriptor as the first access, then a return for a slot that was never allocated
+     - the core reset while a list is part-way out and lane 0 has returns pending, ring reads of core and ring registers during the reset, a stale return and an attribute beat ready for the first cycle after release, a second reset that meets a ring read after its byte 5 and loads ``GATHER_DEPTH`` = 9 with a descriptor as the first access, then a third that meets a ring read before its byte 5, and a return for a slot that was never allocated
      - R7, R9, S8, S9
    * - ``+test=ring_reset +seed=7``
      - the ring reset while the core runs at a gather depth of 12 and packets are in flight, a packet sent wholly inside the reset, a ``GATHER_DEPTH`` read in the first cycle after release, then a packet straddling a second release
@@ -128,7 +130,7 @@ The sign-off command runs the bench once for each entry below, in ``design.json`
      - eight queries of about 256 survivors, alternating between the two lane pairs, returns in random order
      - R3, S1, S3, S7
    * - ``+test=ring +seed=12``
-     - every register read and written, 15 unmapped addresses, hop counts from 1 to 61 on all four opcodes, packets back to back, every core register during a core reset, and ``GATHER_DEPTH`` values 5 and 0 loaded at a core reset
+     - every register read and written, 15 unmapped addresses, hop counts from 1 to 61 on all four opcodes, packets back to back, every core register during a core reset, three ring reads that a core reset meets, and ``GATHER_DEPTH`` values 5 and 0 loaded at a core reset
      - ring, R7
 
 Directed cases
@@ -192,6 +194,9 @@ Directed cases
    * - core_reset
      - ring reads of ``ERR_QUERY`` and a counter while the core is in reset
      - opcode 3 with the data bytes unchanged, ``ID`` still answered
+   * - core_reset, ring
+     - ring reads of ``ERR_KIND``, ``ERR_QUERY``, ``STATUS`` and lane 0's survivors counter, each met by a core reset whose edge 4 lands two core edges before or two after the ring edge that samples byte 5, and once in ``ring`` 30 core edges before it, just after the request reaches the core
+     - opcode 3 with the data bytes unchanged before that edge, and opcode 2 with the value from before the reset after it. Both reads after it see non-zero values (``ERR_KIND`` = 1, and 66 survivors at seed 6), so a value from after the reset would show.
    * - core_reset, ring
      - ``GATHER_DEPTH`` of 9, 5 and 0 written, then a core reset, with fabric latencies long enough to use every credit
      - at most 9, 5 and 256 requests in flight, and exactly 9 and 5 reached, more than 32 with 0
@@ -349,6 +354,8 @@ These checks were written for mutants that the rest of the bench misses:
    * - whole-slot search stuck off, and early landing credits lost or delayed (control draw)
      - the rate bounds above. The workload gives 2.101 without the whole-slot search, and runs of eight give 3.02 to 3.10 with the early credit choice changed.
 
+The interface now fixes the answer to a ring read that a core reset meets (Interface, section "Resets"), and ``+test=core_reset`` and ``+test=ring`` check the exact opcode and data two core edges either side of the ring edge that samples byte 5 (directed cases above). We also placed the reads in copies of the RTL where the core's reset leaves its error flag clear, where the ring's context drops the core's error flag, and where it takes no error at all. All three copies failed both runs at the read two core edges before byte 5. The draw's survivor in the ring node is still not caught, for the reason given below.
+
 The figures of every run are unchanged. The slot case makes ``+test=isolated`` about 7,000 cycles longer, and the tie and last-fold rounds add about 17,000 cycles to ``+test=falling``.
 
 .. list-table::
@@ -380,6 +387,8 @@ The figures of every run are unchanged. The slot case makes ``+test=isolated`` a
      - 18 of 20
      - 14
 
+A draw at the engine level with the new reads in place again catches 27 of 30 and 18 of 20. The lane level's draw was not run again.
+
 The lane's draw over all modules stays below the bar, and no legal input sequence was found that shows any of its remaining survivors at the ports. For the states that they need, probes were added to a copy of the RTL, and none of the twelve runs reached them. The proof that would replace such a mutant as equivalent does not finish within the command's time on this design.
 
 .. list-table::
@@ -400,8 +409,8 @@ The lane's draw over all modules stays below the bar, and no legal input sequenc
      - a second push needs a whole slot touched by a write in the cycle a later slot's second beat lands with its first beat touched. Each bank writes the oldest beat it still needs, so the later slot's first beat is never touched before the whole slot's. No run pushes twice in a cycle.
    * - second-beat flag of landing entry 1 forced (lane tile buffer)
      - every return is two beats and the landing FIFO has 8 entries, so entry 1 only ever holds second beats
-   * - ring response to a read that is in the core handshake when the core reset starts
-     - the interface does not fix the opcode for a read that starts before the reset and ends inside it, so the bench accepts both
+   * - ring context's error flag that ignores the core reset as the ring sees it (ring node)
+     - the ring sees the core's synchronized reset two ring edges late, and the core sets its own error flag one core edge after that reset, so the flag is always set by the time the ring's copy is. Clearing the flag again needs a request taken after the release, and the ring sends none until the read has completed. We added a probe to a copy of the RTL and swept edge 4 of long and four-cycle resets from 46 core edges before byte 5 of a read to 8 edges after it. Each of two sweeps completed 30 reads with the core in reset as the ring saw it, and the twelve runs one more. The core's error flag was set at every one of them.
    * - reset of the lane's predicate-done flags inverted
      - the flag is read only for the register that the predicate works on, and the predicate leaves a register once it has finished it
    * - merge collector's blocked test that ignores a granted candidate

@@ -48,6 +48,8 @@ module pfs_ring_agent (
   bit byte_in_reset [6];
   bit byte_disturbed [6];
   longint first_step;
+  longint start_step [int];
+  realtime edge_time;
 
   expect_t expected [longint];
   logic [47:0] response [int];
@@ -231,8 +233,10 @@ module pfs_ring_agent (
         // The reset acts from the third edge after the pin falls to the third edge after it rises
         byte_in_reset[sending_byte] = (pin_history[2:1] != 2'b11);
         byte_disturbed[sending_byte] = (pin_history != 3'b111 || reset_request == 1'b0);
-        if (sending_byte == 0)
+        if (sending_byte == 0) begin
           first_step = step_count;
+          start_step[sending.id] = step_count;
+        end
         sending_byte++;
         if (sending_byte == 6) begin
           sending_active = 1'b0;
@@ -273,6 +277,7 @@ module pfs_ring_agent (
   initial begin
     forever begin
       @(posedge ring_clk);
+      edge_time = $realtime;
       #1.0;
       step();
     end
@@ -312,6 +317,13 @@ module pfs_ring_agent (
     bytes = response[id];
     done.delete(id);
     response.delete(id);
+    start_step.delete(id);
+  endtask
+
+  // Returns just after the edge that samples the byte, with that edge's time in edge_time
+  task automatic wait_taken(input int id, input int index);
+    while (!start_step.exists(id) || step_count <= start_step[id] + index)
+      @(tick);
   endtask
 
   task automatic set_reset(input logic value);

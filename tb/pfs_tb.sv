@@ -5,6 +5,7 @@ module pfs_tb;
 
   localparam int LANE_ROWS = 16384;
   localparam int LIST_SIZE = 64;
+  localparam realtime RING_PERIOD_NS = 10.0;
   localparam logic [63:0] NULL_ENTRY = '1;
 
   localparam logic [1:0] KIND_DESC = 2'd0;
@@ -401,6 +402,8 @@ module pfs_tb;
   int seed;
   real period_ns;
   real step_delay;
+  realtime core_period_ns;
+  realtime core_edge_time;
   longint cycle_limit;
   int stall_limit;
 
@@ -1069,6 +1072,7 @@ module pfs_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     period_ps = $rtoi(period_ns * 1000.0 + 0.5);
     step_delay = real'(period_ps / 10) / 1000.0;
+    core_period_ns = real'(period_ps) / 1000.0;
     clk = 1'b0;
     forever begin
       #(real'(period_ps - period_ps / 2) / 1000.0);
@@ -1082,7 +1086,7 @@ module pfs_tb;
     ring_clk = 1'b0;
     #3.3;
     forever begin
-      #5.0;
+      #(RING_PERIOD_NS / 2.0);
       ring_clk = ~ring_clk;
     end
   end
@@ -1090,6 +1094,7 @@ module pfs_tb;
   initial begin
     forever begin
       @(posedge clk);
+      core_edge_time = $realtime;
       #(step_delay);
       core_step();
     end
@@ -1246,6 +1251,46 @@ module pfs_tb;
     wait_cycles(length);
     core_reset_request = 1'b1;
     wait_cycles(1);
+  endtask
+
+  // Ring read of a core register that a core reset meets. Edge 4 of the reset lands the given number of core
+  // edges before (negative) or after (positive) the ring edge that samples byte 5 of the read, at least two
+  // either way, and the reset is left asserted.
+  task automatic read_across_reset(input logic [7:0] address, input logic [31:0] value, input int position);
+    logic [31:0] data;
+    logic [47:0] response;
+    logic [1:0] wanted_opcode;
+    logic [31:0] wanted_data;
+    realtime last_byte_time;
+    realtime clear_time;
+    int place;
+    int id;
+
+    data = stim.random();
+    ring.post({2'd0, 6'd0}, address, data, CORE_UNKNOWN, 0, id);
+    ring.wait_taken(id, 0);
+    last_byte_time = ring.edge_time + 5 * RING_PERIOD_NS;
+
+    // A request made after a core edge reaches the pin for the next one, so edge 4 comes five edges on
+    do begin
+      @(core_tick);
+      clear_time = core_edge_time + 5 * core_period_ns;
+      if (clear_time < last_byte_time)
+        place = -int'($floor((last_byte_time - clear_time) / core_period_ns)) - 1;
+      else
+        place = int'($floor((clear_time - last_byte_time) / core_period_ns)) + 1;
+    end while (place < position);
+    if (place != position)
+      fail($sformatf("core reset for the read of %h came at edge %0d from byte 5, not %0d", address, place, position));
+    core_reset_request = 1'b0;
+
+    // Error before the boundary, the value from before the reset after it
+    wanted_opcode = (position < 0) ? 2'd3 : 2'd2;
+    wanted_data = (position < 0) ? data : value;
+    ring.collect(id, response);
+    if (response[7:6] != wanted_opcode || response[47:16] != wanted_data)
+      fail($sformatf("read of %h, core reset edge 4 at %0d from byte 5: opcode %0d data %h, expected opcode %0d data %h",
+                     address, position, response[7:6], response[47:16], wanted_opcode, wanted_data));
   endtask
 
   // Runs
@@ -1750,7 +1795,7 @@ module pfs_tb;
     write_register(REG_GATHER_DEPTH, 32'd9);
     issue(stim.range_query(2 * LANE_ROWS + 100, 3 * LANE_ROWS + 3000, 4, 32));
     wait_cycles(1500);
-    core_reset_request = 1'b0;
+    read_across_reset(lane_counter(0, STAT_SURVIVORS), 32'(survivors_expected[0]), 2);
     wait_cycles(100);
     latency_min = 150;
     latency_max = 250;
@@ -1765,7 +1810,9 @@ module pfs_tb;
 
     // Back to the default depth, and a return for a slot never allocated
     write_register(REG_GATHER_DEPTH, 32'd32);
-    core_reset(5);
+    read_across_reset(REG_ERR_QUERY, 32'(err_query_expected), -2);
+    core_reset_request = 1'b1;
+    wait_cycles(1);
     latency_min = 20;
     latency_max = 120;
     queue_raw(KIND_RETURN, 2'd3, 6'(stim.range(0, 63)), 2, 1'b1);
@@ -2036,7 +2083,7 @@ module pfs_tb;
     check_core_registers();
 
     // Core registers while the core is in reset, ring registers still served
-    core_reset_request = 1'b0;
+    read_across_reset(REG_ERR_KIND, 32'(err_kind_expected), 2);
     wait_cycles(60);
     foreach (core_registers[i]) begin
       ring.post({2'(i % 2), 6'd0}, core_registers[i], stim.random(), CORE_IN_RESET, 0, id);
@@ -2063,7 +2110,9 @@ module pfs_tb;
       fail($sformatf("%0d gathers in flight with GATHER_DEPTH 5", max_in_flight));
     write_register(REG_GATHER_DEPTH, 32'd0);
     expect_register(REG_GATHER_DEPTH, 32'd0, "GATHER_DEPTH written with 0");
-    core_reset(5);
+    read_across_reset(lane_counter(0, STAT_SURVIVORS), 32'(survivors_expected[0]), -2);
+    core_reset_request = 1'b1;
+    wait_cycles(1);
     max_in_flight = 0;
     latency_min = 600;
     latency_max = 700;
@@ -2073,7 +2122,9 @@ module pfs_tb;
     if (max_in_flight <= 32)
       fail($sformatf("only %0d gathers in flight with GATHER_DEPTH 0 (256 credits)", max_in_flight));
     write_register(REG_GATHER_DEPTH, 32'd32);
-    core_reset(5);
+    read_across_reset(REG_STATUS, 32'd0, -30);
+    core_reset_request = 1'b1;
+    wait_cycles(1);
     latency_min = 2;
     latency_max = 60;
     issue(stim.lane_query(0, 1024, 2, 32));
