@@ -13,6 +13,11 @@ NUM_CORES_pfs_engine ?= 7
 NUM_CORES_pfs_lane_route ?= 10
 # The lane ECO routes beside the top's detailed route.
 NUM_CORES_pfs_lane_eco ?= 6
+# The top's detailed route runs once the lane's route is done.
+NUM_CORES_pfs_engine_route ?= 11
+# The top's detailed route stops after 30 passes: its fourth build (engine_route_4) reached its last 5 violations by
+# about the 21st pass and changed nothing in the 40 passes after it.
+ENGINE_ROUTE_PASSES ?= 30
 BUILD ?= build
 
 .PHONY: all test ci-flow signoff
@@ -38,7 +43,7 @@ pfs_lane_floorplan_files = flow/common/scan.tcl flow/pfs_lane/floorplan.tcl flow
 pfs_lane_place_files = flow/pfs_lane/place.tcl flow/common/report.tcl
 pfs_lane_views_files = flow/pfs_lane/views.tcl
 pfs_lane_cts_files = flow/common/pre_cts.tcl flow/common/cts.tcl
-pfs_lane_route_files = flow/common/global_route.tcl flow/common/eco.tcl flow/pfs_lane/global_route.tcl flow/pfs_lane/cells.tcl
+pfs_lane_route_files = flow/pfs_lane/pre_route.tcl flow/common/global_route.tcl flow/common/eco.tcl flow/pfs_lane/global_route.tcl flow/pfs_lane/cells.tcl
 pfs_lane_final_files =
 pfs_lane_eco_files = flow/common/eco.tcl flow/pfs_lane/cells.tcl flow/pfs_lane/eco.tcl flow/pfs_lane/eco_vt.tcl
 pfs_engine_synth_files = $(pfs_engine_rtl) constraints/pfs_engine.*.sdc flow/pfs_engine/flow.sdc flow/pfs_engine/synth.tcl \
@@ -100,7 +105,7 @@ lane-cts: lane-place
 # own part then moves far clock pins and buffers the scan outputs before the detailed route.
 lane-route: lane-cts
 	$(call run_stage,pfs_lane,route,$(call orfs,pfs_lane) NUM_CORES=$(NUM_CORES_pfs_lane_route) HOLD_SLACK_MARGIN=-100 PFS_HOLD_MARGIN=10 \
-	  POST_GLOBAL_ROUTE_TCL=flow/pfs_lane/global_route.tcl do-route)
+	  PRE_GLOBAL_ROUTE_TCL=flow/pfs_lane/pre_route.tcl POST_GLOBAL_ROUTE_TCL=flow/pfs_lane/global_route.tcl do-route)
 lane-final: lane-route
 	$(call run_stage,pfs_lane,final,$(call orfs,pfs_lane) do-finish do-gds)
 
@@ -170,7 +175,8 @@ run-engine-cts: run-engine-place
 	$(call run_stage,pfs_engine,cts,$(engine_orfs) PRE_CTS_TCL=flow/pfs_engine/pre_cts.tcl TNS_END_PERCENT=5 do-cts)
 # The global route stops after 10 passes and leaves what overflow remains to the detailed router.
 run-engine-route: run-engine-cts
-	$(call run_stage,pfs_engine,route,$(engine_orfs) SKIP_INCREMENTAL_REPAIR=1 SKIP_ANTENNA_REPAIR=1 \
+	$(call run_stage,pfs_engine,route,$(engine_orfs) NUM_CORES=$(NUM_CORES_pfs_engine_route) \
+	  DETAILED_ROUTE_END_ITERATION=$(ENGINE_ROUTE_PASSES) SKIP_INCREMENTAL_REPAIR=1 SKIP_ANTENNA_REPAIR=1 \
 	  SKIP_ANTENNA_REPAIR_POST_DRT=1 PRE_GLOBAL_ROUTE_TCL=flow/pfs_engine/pre_route.tcl \
 	  POST_GLOBAL_ROUTE_TCL=flow/pfs_engine/global_route.tcl \
 	  GLOBAL_ROUTE_ARGS="-congestion_iterations 10 -allow_congestion -verbose" do-route)
