@@ -570,3 +570,35 @@ of engine_final_1.
 
 The passes after the count reached 5 changed nothing. The stack at the lane pin needs a look at the pin's obstruction in the lane's abstract before
 the next detailed route.
+
+Fifth build: route, final and a whole sign-off run
+--------------------------------------------------
+
+The top was built again from a clean build folder with the same scripts as the fourth build, and its tree and
+global route came out with the same figures (engine_cts_10 and engine_grt_18: −444.0 ps, TNS −776.8 ns, hold
+−187.3 ps, overflow 258). The detailed route now runs on 11 threads and stops after 30 passes. It waited 45
+minutes for the lane's detailed route to finish, for memory, and then took 70 minutes:
+
+.. code-block:: text
+
+   pass      0      1     2    3   4   5 ... 29
+   count 45052   9129  6835  342  88  34 ...  5
+
+The 5 left are the same kind as in engine_route_4, and all on one net. ``net20879`` joins two repeaters in the
+spine, ``place20888`` at (326.2, 96.9) um and ``wire27603`` at (353.3, 95.3) um, just below the mouth of the
+channel between lanes 1 and 2, where the spine is most crowded. The router took it up into the channel and
+dropped a stack from M6 to M2 at (339.1, 111.9) um, inside the 2.16 um side margin of ``u_lane1`` that the
+floorplan obstructs on the lane's layers:
+
+.. code-block:: text
+
+   violation type: Short
+     srcs: obstruction: ... net:net20879
+     bbox = (339.1510, 111.9240) - (340.3080, 111.9420) on Layer M2
+
+Nothing else shares the shapes, so LVS passes. The fix is a floorplan one: obstruct M2 to M6 over the whole
+channel above the spine, so that no guide leads there. That needs a new floorplan and everything after it, and
+was not made here.
+
+The final stage (engine_final_3) merged the lane's GDS and ran to its end. The whole sign-off run with
+``--record`` on it (engine_signoff_1, 11 jobs) is the first of the top:

@@ -446,3 +446,57 @@ The same edits now run before the detailed route, at the end of the lane's globa
 else. On this build's global route they moved 4 pins, at 61.2 to 65.1 ps of slew, and added the 2 buffers. The
 ECO keeps the same edits for what the extracted lane still shows, and with nothing to change it passes the
 routed lane on to the threshold-voltage swaps without a new route.
+
+Slew margin on the global route
+===============================
+
+The whole run on lane_eco_7 (lane_signoff_3) failed signal slew at 41 pins at SS, the worst 0.335 ns against
+0.32 ns, with 12 pins over at TT and 25 at FF. The threshold-voltage swaps of the ECO make a driver faster
+where its net reads over 270 ps on the flow's parasitics, but misses that stay at the fast corner are long or
+heavily loaded wires, and a faster flavour of the same driver does not mend those. They need buffers, and so a
+route.
+
+The flow's own slew and load repair after the global route now works to a 20% margin
+(``flow/pfs_lane/pre_route.tcl`` sets it for the stage). On this build it found 13 slews over the tighter limit
+and inserted 15 buffers in 12 nets, and resized one cell. A first try called ``repair_design`` from the lane's
+own hook after the router's incremental passes, and it stopped both times with EST-0104 (inconsistent
+parasitics state), so the margin goes to the flow's call, which comes straight after a whole route.
+
+.. list-table:: Rebuild with the slew margin, slow corner
+   :header-rows: 1
+
+   * - run
+     - stage
+     - setup WNS
+     - hold WNS
+     - notes
+   * - lane_grt_8
+     - global route, after the cell edits
+     - −31.3 ps
+     - −8.8 ps
+     - 0 overflow; 2 cells new or changed before the detailed route
+   * - lane_route_5
+     - detailed route, 10 threads
+     -
+     -
+     - 0 violations after 51 minutes, 30.0 GB at the peak
+   * - lane_final_4
+     - final, flow extraction
+     - −28.1 ps (TNS −268.6 ps)
+     - −8.7 ps
+     - 17,083.5 um2, 65% utilization, no slew miss in the flow's report
+   * - lane_eco_8
+     - threshold-voltage swaps
+     - −0.05 ps
+     - −1.5 ps
+     - 907 swaps, 4.3% SLVT; 11 drivers still read over 270 ps and have no faster flavour
+   * - lane_signoff_4
+     - whole sign-off run
+     - +2.8 ps
+     - +3.1 ps
+     - signal slew passes at every corner
+
+The ECO again found no clock pin over 58 ps and no scan output without its buffer, so it routed nothing. In
+lane_signoff_4 every check passed except the mutant draw, which stays open at 24 of 30, and the electrical
+check, which failed only on its pending row, since nothing fails under it any more. The row was removed, and the
+run was repeated with the list up to date (lane_signoff_5).

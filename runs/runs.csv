@@ -88,3 +88,9 @@ lane_eco_7,pfs_lane,timing ECO on lane_final_3 (no clock pin over 58 ps and the 
 lane_signoff_3,pfs_lane,whole sign-off run with --record on lane_eco_7 (setup; hold; clock slew; port buffers; routing; drc; lvs and gate-level runs pass; signal slew at 41 pins and mutants open; two pending rows stale),1.16,,2.46,,0,
 engine_cts_9,pfs_engine,cts on the rebuilt top (the same build as engine_cts_8; 46 minutes),,,,,,
 engine_grt_17,pfs_engine,global route of engine_cts_9 with the leaves balanced (the same figures as engine_grt_16),-444.04,-776801.44,-187.32,,,
+lane_cts_6,pfs_lane,cts (rebuild on a fresh build folder; the same figures as lane_cts_5),-18.36,,-46.62,,,
+lane_grt_8,pfs_lane,global route of lane_cts_6 on 10 threads (the flow's slew and load repair at a 20% margin: 15 buffers in 12 nets; then hold and setup repair and the cell edits before the detailed route),-31.32,,-8.77,0,,17083
+lane_route_5,pfs_lane,detailed route of lane_grt_8 on 10 threads (0 violations; 51 minutes; 30.0 GB),,,,0,0,
+lane_final_4,pfs_lane,fill and final of lane_route_5 (flow timing on extracted parasitics; 65% utilization; no slew miss in the flow's report),-28.12,-268.58,-8.71,,0,17084
+lane_eco_8,pfs_lane,timing ECO on lane_final_4 (nothing to route; 907 threshold-voltage swaps; 4.3% SLVT),-0.05,-0.05,-1.49,,0,17084
+lane_signoff_4,pfs_lane,whole sign-off run with --record on lane_eco_8 (every check passes but mutants; signal slew passes; electrical failed only on its stale pending row),2.79,,3.15,,0,

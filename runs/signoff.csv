@@ -1,4 +1,33 @@
 name,figure,value
+pfs_engine,bench_attr_rows_per_cycle,8
+pfs_engine,bench_back_to_back_cycles_per_distance,2.331
+pfs_engine,bench_bunched_cycles_per_distance,2.28
+pfs_engine,bench_bunched_long_cycles_per_distance,2.942
+pfs_engine,bench_candidate_pass_fraction,0.078
+pfs_engine,bench_cycles,51228
+pfs_engine,bench_cycles_per_distance,2.019
+pfs_engine,bench_dsq_lanes,16
+pfs_engine,bench_falling_cycles_per_distance,3.57
+pfs_engine,bench_falling_pass_fraction,1
+pfs_engine,bench_isolated_latency_cycles,113
+pfs_engine,bench_loaded_latency_cycles,614
+pfs_engine,bench_queries,4
+pfs_engine,bench_queued_latency_cycles,134
+pfs_engine,bench_reset_to_ready_cycles,3
+pfs_engine,cell_area_um2,13619
+pfs_engine,core_area_um2,190698
+pfs_engine,die_area_um2,194707
+pfs_engine,distance_interval_at_16_lanes,2.019
+pfs_engine,excepted_endpoints,348
+pfs_engine,exceptions,10
+pfs_engine,hold_slack_ns,-0.21277
+pfs_engine,max_delays_ns,0.943
+pfs_engine,period_ns,0.943
+pfs_engine,power_mw,57.9534
+pfs_engine,setup_slack_ns,-0.540648
+pfs_engine,synth_cells,64052
+pfs_engine,timed_endpoints,68280
+pfs_engine,wire_length_um,1.65427e+06
 pfs_lane,bench_attr_rows_per_cycle,8
 pfs_lane,bench_back_to_back_cycles_per_distance,2.331
 pfs_lane,bench_bunched_cycles_per_distance,2.28
@@ -14,15 +43,15 @@ pfs_lane,bench_loaded_latency_cycles,614
 pfs_lane,bench_queries,4
 pfs_lane,bench_queued_latency_cycles,134
 pfs_lane,bench_reset_to_ready_cycles,3
-pfs_lane,cell_area_um2,12782.1
+pfs_lane,cell_area_um2,12785.2
 pfs_lane,core_area_um2,26403.6
 pfs_lane,die_area_um2,27868.1
 pfs_lane,excepted_endpoints,0
 pfs_lane,exceptions,2
-pfs_lane,hold_slack_ns,0.002461
+pfs_lane,hold_slack_ns,0.003147
 pfs_lane,period_ns,0.943
-pfs_lane,power_mw,48.822
-pfs_lane,setup_slack_ns,0.00116
+pfs_lane,power_mw,48.8277
+pfs_lane,setup_slack_ns,0.002787
 pfs_lane,synth_cells,68108
 pfs_lane,timed_endpoints,60836
-pfs_lane,wire_length_um,521624
+pfs_lane,wire_length_um,521672
