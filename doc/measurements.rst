@@ -58,6 +58,47 @@ A vector's latency runs from the cycle in which its last west beat is taken to t
 
 The SRAM models of the kit OR each write into the old word, so the script writes mended copies into its build folder, as the sign-off bench does.
 
+Results
+-------
+
+The scripts ran on the lane after its timing ECO (lane_eco_8) and the routed top (engine_final_3), with the
+parasitics of their whole sign-off runs (lane_signoff_5 and engine_signoff_1), at commit 08f5d19.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measurement
+     - result
+     - verdict
+   * - flat timing, func mode
+     - setup −540.6 ps and hold −212.8 ps at SS, setup −200.3 ps and hold −162.5 ps at FF
+     - fails
+   * - flat timing, shift mode
+     - setup met, hold −212.8 ps at SS and −162.5 ps at FF
+     - fails
+   * - worst lane crossings at SS
+     - attribute bus into ``u_lane3`` −446.4 ps of setup, candidate outputs of ``u_lane2`` −107.9 ps of hold
+     - fails
+   * - lane registers against the top's
+     - 12.4 to 44.0 ps ahead at SS, up to 49.3 ps ahead at FF (``u_lane1``), against 47.2 ps
+     - fails at FF
+   * - utilization
+     - lane 58.0% of the free core and 53.9% at its start, top 18.2%
+     - passes
+   * - SLVT share of cells
+     - lane 4.0%, top 8.0%, engine 4.8%
+     - passes
+   * - channels
+     - 5.292 um, no instance in them, spine 99.9 um with at least 53.1 um clear over its macros
+     - passes
+   * - latency
+     - 20 cycles for all 150 unloaded vectors, 4 cycles for all 862 threshold updates
+     - passes
+
+Flat timing and the top's own run agree on the worst paths, since these lie inside the top. On the crossings the
+flat run reads up to 51 ps worse than the run with the lane views at SS, most on the lanes' inputs and on the
+hold of their outputs, so the lane views are optimistic at the boundary by about that much.
+
 How the scripts were seen to fail
 ---------------------------------
 

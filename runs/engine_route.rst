@@ -582,7 +582,7 @@ minutes for the lane's detailed route to finish, for memory, and then took 70 mi
 .. code-block:: text
 
    pass      0      1     2    3   4   5 ... 29
-   count 45052   9129  6835  342  88  34 ...  5
+   count 45052   9129  6835  342  88  34 ...  5 from pass 17 on
 
 The 5 left are the same kind as in engine_route_4, and all on one net. ``net20879`` joins two repeaters in the
 spine, ``place20888`` at (326.2, 96.9) um and ``wire27603`` at (353.3, 95.3) um, just below the mouth of the
@@ -602,3 +602,58 @@ was not made here.
 
 The final stage (engine_final_3) merged the lane's GDS and ran to its end. The whole sign-off run with
 ``--record`` on it (engine_signoff_1, 11 jobs) is the first of the top:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.54065 ns (at least 0), u_merge.u_collect.pick_limit[35]$_DFFE_PP_/QN to
+     u_merge.u_collect.collector_keys[254]$_DFF_P_/D; 5957 of 34008 endpoints miss, by 1098 ns in all
+   fail hold/func/SS: -0.21277 ns (at least 0), u_core_reset.u_sync.q$_DFF_P_/QN to
+     u_gather_arbiter.m_gather_data[0]$_DFF_P_/SI; 1396 of 33995 endpoints miss, by 70.72 ns in all
+   fail slew/func/SS: 1246 pins over; worst place20604/A 0.9148 ns (at most 0.32)
+   fail slew/func/TT: 240.74 ps (at most 60), u_core_reset.u_sync.q$_DFF_P_/CLK; 370 of 15114 pins over
+   fail rule/M9.W.5: 24 of 'Max. width of M9 : 2000nm' at (337.50, 157.95) in pfs_engine ... and 21 more
+   SIGNOFF FAIL pfs_engine (not signed off): 15 passed; failed: gatesim, equiv, crossings, ir, lvs, record;
+     open: size, rtl, routing, drc, slack, clocks, electrical, levels, goals
+
+.. list-table:: Top, last routed build against the one before
+   :header-rows: 1
+
+   * - figure
+     - engine_final_1 (1f2042a)
+     - engine_signoff_1 (08f5d19)
+   * - setup WNS at SS
+     - −1.295 ns (5,852 endpoints)
+     - −540.6 ps (5,957 endpoints)
+   * - hold WNS, SS and FF
+     - −0.187 ns, −0.247 ns
+     - −212.8 ps, −162.5 ps
+   * - signal slew misses at SS
+     - 3,862 (worst 1.317 ns)
+     - 1,246 (worst 0.915 ns)
+   * - port skew
+     - 238.6 ps
+     - passes (42.1 ps)
+   * - static drop, VDD and VSS
+     - 9.98%, 9.16%
+     - 0.98%, 0.90%
+   * - router violations
+     - 5 (one short at lane 2's margin)
+     - 5 (shorts of one net at lane 1's margin)
+
+The gate-level runs, equivalence, crossings, LVS and IR drop pass, and failed only because their pending rows
+still stood. The reworked grid brought the drop under the 2% limit, but its M9 straps are 20 um wide, and the
+deck holds M9 to 2 um (M9.W.5), which the earlier runs did not check. Each strap must become a row of straps of
+at most 2 um under its bump column. The rtl check could not match 6,540 of the 14,980 registers to the RTL and
+found 17 that differ, in the ingress and the attribute steering. The unpacked array ``drops_before_q`` there is
+named by element and bit in the synthesized netlist, and some of its elements appear only in the final netlist.
+Equivalence with the synthesized netlist and the gate-level runs pass, so the mismatch is between the RTL as the
+check reads it and the netlist's names, but its cause was not settled in this run.
+
+The power figure (58.0 mW) counts the lanes only as their views state it, with no switching inside them; the
+lane's own run gives 48.8 mW for each lane.
+
+Flat timing on the same databases (``make measure``) gives the same worst setup and hold as the top's own run.
+Of the paths across the lane boundaries, the attribute bus into lanes 2 and 3 misses setup by 356 and 446 ps,
+and the lanes' candidate outputs miss hold by 35 to 108 ps at SS. The lanes' registers are clocked 12 to 44 ps
+ahead of the top's at SS and up to 49.3 ps ahead at FF (``u_lane1``), just over the 47.2 ps limit. Utilization,
+channels and latency pass, and the scan shift and reset checks pass on these netlists.

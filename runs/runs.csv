@@ -94,3 +94,10 @@ lane_route_5,pfs_lane,detailed route of lane_grt_8 on 10 threads (0 violations; 
 lane_final_4,pfs_lane,fill and final of lane_route_5 (flow timing on extracted parasitics; 65% utilization; no slew miss in the flow's report),-28.12,-268.58,-8.71,,0,17084
 lane_eco_8,pfs_lane,timing ECO on lane_final_4 (nothing to route; 907 threshold-voltage swaps; 4.3% SLVT),-0.05,-0.05,-1.49,,0,17084
 lane_signoff_4,pfs_lane,whole sign-off run with --record on lane_eco_8 (every check passes but mutants; signal slew passes; electrical failed only on its stale pending row),2.79,,3.15,,0,
+lane_signoff_5,pfs_lane,whole sign-off run with --record on lane_eco_8 with the pending list up to date (SIGNOFF OPEN: 26 checks pass; the mutant draw open at 24 of 30),2.79,,3.15,,0,
+engine_place_13,pfs_engine,place (rebuild on a fresh build folder; the same figures as engine_place_12),-184.55,-226042.30,-25.77,,,
+engine_cts_10,pfs_engine,cts on engine_place_13 (the same figures as engine_cts_8),-41.95,,-15.07,,,
+engine_grt_18,pfs_engine,global route of engine_cts_10 with the leaves balanced (the same figures as engine_grt_16),-444.04,-776801.44,-187.32,258,,
+engine_route_5,pfs_engine,detailed route of engine_grt_18 on 11 threads stopped after 30 passes (45052 violations after the first; 5 from the 17th pass on; about 70 minutes after 45 waiting for the lane's route; 27.9 GB),,,,258,5,
+engine_final_3,pfs_engine,fill and final of engine_route_5 with the lane's GDS merged,,,,,5,184819
+engine_signoff_1,pfs_engine,whole sign-off run with --record on engine_final_3 (SIGNOFF FAIL; 15 checks pass; IR drop; LVS; equivalence; crossings and gate-level runs pass; timing; slew; routing; drc; rtl; size; levels and goals open; six pending rows stale),-540.65,-1098000,-212.77,,5,
