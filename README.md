@@ -4,33 +4,35 @@
 
 ![Routed top](runs/engine_route.png)
 
-The picture is the routed top (run `engine_final_1`): four lanes along the north edge, the query buffer at the west end of the spine and the heaps under the lane 1 and 2 boundary. runs/engine_floorplan.png shows the global route's overflow on the raised spine (run `engine_grt_4`).
+The picture is the routed top (run `engine_final_3`): four lanes along the north edge, the query buffer at the west end of the spine and the heaps under the lane 1 and 2 boundary. runs/engine_floorplan.png shows the global route's overflow on the raised spine (run `engine_grt_4`).
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit 1d60ce3 with the outline, 616.356 x 315.9 um (194,707 um2), as the Specification, section Die, derives it. The testbench passes all twelve runs at both levels with 99% line and branch coverage at the top.
+The design is **not signed off**. The RTL is frozen at commit 1d60ce3 with the outline, 616.356 x 315.9 um (194,707 um2), as the Specification, section Die, derives it. The testbench passes all twelve runs at both levels with over 99% line and branch coverage at both levels.
 
-The lane was rebuilt from a clean build folder on a new machine (commit 8edda0f with the ECO limit of the working tree that followed it) and judged by a whole sign-off run with `--record` (lane_signoff_3): setup +1.2 ps at SS, hold +2.5 ps, clock slew, the scan outputs' port buffers, routing (0 violations), drc, lvs, the gate-level runs and power pass. The far clock pins and the scan output buffers now go in before the detailed route (runs/lane_route.rst, section New cells before the detailed route), and the ECO only swaps threshold-voltage flavours (789 swaps, 4.3% SLVT). What fails is signal slew at 41 pins at SS (worst 0.335 ns against 0.32 ns) and mutants at 24 of 30. Its verdict is SIGNOFF FAIL, since the pending list that it read still held the rows for setup and clocks, which nothing fails any more; the list is brought up to date in this landing and has not been read by a whole run since. A detailed route of an ECO over the kept wires left 1,506 violations after rewiring two clock pins (lane_eco_6), so the ECO routes nothing unless a clock pin is over 58 ps at SS. The top's fourth build, with the reworked grid, the core reset clocked early and its leaves balanced on the global route, reached its global route at −444.0 ps (engine_grt_16, and the same figures again in the rebuild engine_grt_17); its detailed route (engine_route_4) left 5 shorts at one lane pin's stack, and the final stage ran, but those databases were lost with the machine before their figures were read, so the last routed top is still engine_final_1 (commit 1f2042a), which misses setup by 1.295 ns, hold by 0.247 ns and the 2% drop limit by five times. `signoff/pending` lists each open item with its reason.
+Both levels were built from a clean build folder at commit 08f5d19 and judged by whole sign-off runs with `--record`. The lane (lane_signoff_5) gives **SIGNOFF OPEN**: 26 checks pass, among them setup (+2.8 ps at SS), hold (+3.1 ps at FF), slew, clocks, routing, drc, lvs, equivalence, the gate-level runs, IR drop (0.59%) and power (48.8 mW), and only its mutant draw stays open at 24 of 30, with the six survivors argued unreachable in the Verification test plan. The flow's slew repair on the global route now works to a 20% margin, which cleared the 41 slew misses of the earlier build (runs/lane_route.rst, section Slew margin on the global route).
+
+The top (engine_signoff_1, the first whole run at the top) gives **SIGNOFF FAIL**. IR drop (VDD 0.98%, VSS 0.90% against 2%), LVS, equivalence, crossings, the gate-level runs, bench, coverage, mutants, port skew and power pass; the run failed those six checks only because their pending rows still stood, and they are removed here. Open are setup (−540.6 ps at SS), hold (−212.8 ps), signal slew at 1,246 pins, clock slew at 370 pins at TT, 5 shorts of one net at the side margin of `u_lane1`, 24 M9 width markers from the grid's 20 um straps, the RTL comparison, the cell count and the rate goal (runs/engine_route.rst, section Fifth build). `signoff/pending` lists each open item with its figure and reason.
 
 | target (specification) | measured | run | commit |
 | --- | --- | --- | --- |
-| one distance every 2 cycles at 16 difference-square lanes | 2.019 cycles per distance | bench `+test=workload` (`make test`) | 1085175, again at 37edfe1 |
-| 8 attribute rows per cycle | 8.0 | bench `+test=workload` | 1085175 |
-| at most 20 cycles, last west beat to the merge unit's input | 20 by count of the RTL's stages and in the bench (`scripts/latency.py`) | Specification, section Latency; `attr_alone_1` | 1d60ce3 |
+| one distance every 2 cycles at 16 difference-square lanes | 2.019 cycles per distance | bench `+test=workload` (`make test`), `engine_signoff_1` | 08f5d19 |
+| 8 attribute rows per cycle | 8.0 | bench `+test=workload` | 08f5d19 |
+| at most 20 cycles, last west beat to the merge unit's input | 20 by count of the RTL's stages and in the bench (`scripts/latency.py`) | Specification, section Latency; `make measure` | 1d60ce3, 08f5d19 |
 | heap update to every lane's compare within 4 cycles | 4 by count and in the bench | Specification, section Latency | 1d60ce3 |
-| mutants, 85% of 30 over all modules | lane 24 of 30 (control 19 of 20), top 27 of 30 (control 18 of 20) | `make test` | 1085175; lane again 24 of 30 at 37edfe1 |
-| lane about 26,000 cells (estimate) | 68,108 at synthesis (63,334 logic cells, 14,860 registers) | `lane_signoff_2` | 4344d9f |
-| top about 16,000 cells of its own (estimate), size bar 48,000 | 64,059 at synthesis | `attr_alone_1` | 1d60ce3 |
-| setup at SS, 943 ps | lane +1.2 ps in sign-off; top −1.295 ns in sign-off on the last routed top; fourth top build −42.0 ps after the tree on placement estimates and −444.0 ps on its global route | `lane_signoff_3`, `engine_final_1`, `engine_cts_8`, `engine_grt_16` | 8edda0f, 1f2042a, 08d51cb, f162a4c |
-| hold at FF, 8 ps uncertainty | lane +2.5 ps in sign-off; top −0.247 ns at FF | `lane_signoff_3`, `engine_final_1` | 8edda0f, 1f2042a |
-| static IR drop 1% lane, 2% top | lane VDD 0.59%, VSS 0.47% at 48.9 mW; top VDD 9.98%, VSS 9.16% at 250.2 mW; reworked top grid 1.36% and 1.25% in a model, not judged by sign-off | `lane_signoff_2`, `engine_final_1`, runs/engine_route.rst | 4344d9f, 1f2042a, d6eb065 |
-| SLVT at most 28% of cells | lane 4.4% after the ECO's swaps; top not measured on this build | `lane_eco_3` (flow count of the ECO) | 4344d9f |
-| lane starting utilization 54% | 54.0% at the start; 63% of the core after routing (design area 16,503 um2 in the flow's final report) | `lane_place_5`, `lane_final_2` | ca33876, 08d51cb |
+| mutants, 85% of 30 over all modules | lane 24 of 30 (control 19 of 20), top 27 of 30 (control 18 of 20) | `lane_signoff_5`, `engine_signoff_1` | 08f5d19 |
+| lane about 26,000 cells (estimate) | 68,108 at synthesis (63,334 logic cells, 14,860 registers) | `lane_signoff_5` | 08f5d19 |
+| top about 16,000 cells of its own (estimate), size bar 48,000 | 64,052 at synthesis, 59,209 in the final netlist | `engine_signoff_1` | 08f5d19 |
+| setup at SS, 943 ps | lane +2.8 ps; top −540.6 ps (5,957 endpoints, TNS −1,098 ns); flat across the levels −540.6 ps | `lane_signoff_5`, `engine_signoff_1`, `make measure` | 08f5d19 |
+| hold at FF, 8 ps uncertainty | lane +3.1 ps; top −162.5 ps at FF and −212.8 ps at SS; flat −162.5 ps at FF | `lane_signoff_5`, `engine_signoff_1`, `make measure` | 08f5d19 |
+| static IR drop 1% lane, 2% top | lane 0.59% at 48.8 mW; top VDD 0.98%, VSS 0.90% (the lanes' power as their views state it) | `lane_signoff_5`, `engine_signoff_1` | 08f5d19 |
+| SLVT at most 28% of cells | lane 4.3% after the ECO's swaps | `lane_eco_8` (flow count of the ECO) | 08f5d19 |
+| lane starting utilization 54% | 54.0% at the start; 64.7% after routing in sign-off | `lane_place_5`, `lane_signoff_5` | ca33876, 08f5d19 |
 | plain channels at most 12 um | 5.292 um | `engine_place_10` | 1f2042a |
-| spine routes (review finding R8) | global-route overflow 22,372 on the 65 um spine, 254 on the 99.9 um spine after the tree, 146 with the lanes' side margins obstructed, 258 with the reworked grid | `engine_grt_2`, `engine_grt_12`, `engine_grt_13`, `engine_grt_14` | 1f2042a, 80232bb, 08d51cb |
-| detailed-route violations | lane 0 with the SRAMs stacked 0.96 um apart, and 0 in sign-off's routing and drc checks; top 5 at the edge margin of `u_lane2`, one of them a short, the margins now obstructed | `lane_route_3`, `lane_signoff_2`, `engine_final_1` | 08d51cb, 4344d9f, 1f2042a |
+| spine routes (review finding R8) | global-route overflow 258, left to the detailed router, which ends with 5 shorts of one net | `engine_grt_18`, `engine_route_5` | 08f5d19 |
+| detailed-route violations | lane 0, and 0 in sign-off's routing and drc checks; top 5 shorts of `net20879` against `u_lane1`'s side margin, and 24 M9 width markers | `lane_route_5`, `lane_signoff_5`, `engine_signoff_1` | 08f5d19 |
 
-runs/runs.csv holds every recorded run, and each .rst in runs/ tells what a deciding run found and what followed: lane_route.rst for the lane's tree, routing, ECO and sign-off run, engine_floorplan.rst and engine_route.rst for the top's floorplan, tree and route, merge_alone.rst and attr_alone.rst for the merge unit's and the ingress's timing. runs/signoff.csv is written by the lane's whole sign-off run. The figures of runs before engine_place_11 and lane_cts_3 come from databases that were not kept.
+runs/runs.csv holds every recorded run, and each .rst in runs/ tells what a deciding run found and what followed: lane_route.rst for the lane's tree, routing, ECO and sign-off run, engine_floorplan.rst and engine_route.rst for the top's floorplan, tree and route, merge_alone.rst and attr_alone.rst for the merge unit's and the ingress's timing. runs/signoff.csv is written by both levels' whole sign-off runs (lane_signoff_5 and engine_signoff_1). The figures of runs before engine_place_11 and lane_cts_3 come from databases that were not kept.
 
 ## What is closed and what is open
 
@@ -39,20 +41,25 @@ Closed:
 - The reference model (model/pfs_model.py), whose self-test passes.
 - The RTL of both levels at full size, frozen at 1d60ce3, with SRAMs, clock gates and synchronizers behind wrappers, and the 64x256 macro model that the kit does not ship.
 - The testbench: twelve runs, all passing at both levels with the RTL's assertions evaluated, coverage above 90% of lines and branches at both levels, the top's mutant draw passed, and a unit test of the steering's drop limit with its failing case (`make steer-drops steer-drops-broken`).
-- Constraints by mode and level, the flow of both levels with full scan, the floorplan check (seen to fail on a lane with a turned SRAM), and CI. A clean-clone CI run with an empty HOME passed at 08d51cb in 68 minutes, beside the lane's detailed route, the top's global route and a sign-off run, and again at 8f3fe8c in 59 minutes; the commits after it change records only. Each level's thread count is pinned in the Makefile (lane 6, top 7, and 10 for the lane's detailed route), since the detailed router's result follows it.
+- Constraints by mode and level, the flow of both levels with full scan, the floorplan check (seen to fail on a lane with a turned SRAM), and CI. A clean-clone CI run with an empty HOME passed at 08d51cb in 68 minutes and at 8f3fe8c in 59 minutes, and the landed CI run at da9c936 in 29 minutes. A clean-clone dry run with an empty HOME passed at 7593edc in 30 minutes; the commits after it change records and documents only. Each level's thread count is pinned in the Makefile (lane 6, top 7, 10 for the lane's detailed route and 11 for the top's), since the detailed router's result follows it.
 - The top is built while the lane routes: its floorplan, placement, tree and route read interim lane views written from the lane after its tree (`make lane-cts-views`), and its final stage and ECO read the finished lane's views.
-- The lane's flow: tree, routing (no router violations), a timing ECO by threshold-voltage swaps that needs no new routing (`make lane-eco`), GDS, views from the ECO lane in slow, typical and fast, one corner a session (`make lane-views`), and a whole sign-off run with `--record` (run `lane_signoff_3`), in which setup, hold, clock slew, port buffers, routing, drc, lvs, gate-level simulation, IR drop and power pass. The lane's detailed route took 51 minutes on 10 threads on this machine (lane_route_4).
-- The scan shift simulation and the four-state reset simulation (`make scan-shift reset-x`, tests/scan and tests/reset). On this build, the lane's two chains of 7,430 flops shift clean on its final netlist after the ECO, and `make scan-shift-broken` fails the copy with one scan enable tied low, as it must; the top's part needs the top's final netlist and has not run on this build. On the earlier build's final netlists (the lane's after its ECO, the top's after routing, before its ECO) all 11 chains shifted clean (eight chains of 7,430 flops through the lanes, 7,428, 7,428 and 258 in the top), and the 50 control outputs and 576 clock-gate outputs were known after reset on the RTL and those netlists. `make scan-shift-broken reset-x-broken` pass only when the checks fail on a lane with one scan enable tied low, a clock gate whose enable is not forced during reset and a count without its reset, and they do. The four-state check sees the R9 fault only at the clock-gate outputs, since an unknown gated clock still clocks the reset in.
+- The lane's flow and sign-off: tree, routing (no router violations), the flow's slew repair at a 20% margin on the global route, a timing ECO by threshold-voltage swaps that needs no new routing (`make lane-eco`), GDS, views from the ECO lane in slow, typical and fast, one corner a session (`make lane-views`), and a whole sign-off run with `--record` that leaves only the mutant draw open (lane_signoff_5, SIGNOFF OPEN). The lane's detailed route took 51 minutes on 10 threads (lane_route_5).
+- The top's flow to GDS: tree, global route, detailed route (11 threads, 30 passes, about 70 minutes), final stage with the lanes' GDS merged (`make engine-final`), and its first whole sign-off run with `--record` (engine_signoff_1). The reworked grid passes IR drop (VDD 0.98%, VSS 0.90%), and LVS, equivalence, crossings, the gate-level runs and port skew pass at the top.
+- The scan shift simulation and the four-state reset simulation (`make scan-shift reset-x`, tests/scan and tests/reset), on the final netlists of this build: all 11 chains shift clean (eight of 7,430 flops through the lanes, 7,428, 7,428 and 258 in the top), and the 50 control outputs and 576 clock-gate outputs are known after reset on the RTL and the netlists. `make scan-shift-broken reset-x-broken` pass only when the checks fail on a lane with one scan enable tied low, a clock gate whose enable is not forced during reset and a count without its reset, and they do. The four-state check sees the R9 fault only at the clock-gate outputs, since an unknown gated clock still clocks the reset in.
+- The measurements across the levels (`make measure`) ran on both levels' final netlists and sign-off parasitics: flat setup −540.6 ps and hold −212.8 ps at SS, setup −200.3 ps and hold −162.5 ps at FF in func mode (hold the same in shift mode), so flat timing fails as the top's own run does; the lanes' registers are clocked 12 to 44 ps ahead of the top's at SS, which passes, and up to 49.3 ps ahead at FF (u_lane1), which fails the 47.2 ps limit; utilization 58.0% of the lane's free core (64.7% with macros) and 53.9% at its start, SLVT 4.0% of the lane's cells, 8.0% of the top's and 4.8% of the engine's; channels 5.292 um with no instance in them; latency 20 cycles for every unloaded vector and 4 cycles for every threshold update. Utilization, channels and latency pass.
 - The top's spine congestion (R8) and its port registers held at their edges (R12), and the ingress and steering timing (S17).
 
 Open:
-- The lane's sign-off (lane_signoff_3): signal slew over 0.32 ns at 41 pins at SS (worst 0.335 ns), which the ECO's swaps judge against 270 ps on the flow's parasitics and left alone; and mutants at 24 of 30 against 26, the six survivors argued unreachable in the Verification test plan. The ECO's detailed route over kept wires is not usable on this lane (1,506 violations from two rewired nets, lane_eco_6), so new cells must go in before the detailed route.
-- The top's timing. The fourth build clocks the core reset's registers early and balances the leaves again on the global route, which took its global route from −550.3 to −444.0 ps (engine_grt_16); the reset paths left the worst list. The worst path is now the merge collector's, from an ungated register at 805 ps to a gated one clocked at 662 ps (early): a probe found every register leaf, those below the clock gates too, in the leaf balance's list, so the early capture is the spread inside a leaf, which the balance samples at three registers; the tree is about 800 ps deep so that the derates cost about 75 ps, and the path has 1,220 ps of logic and wire (runs/engine_route.rst). The tree stage's repair took 93 minutes.
-- The top's layout. The last routed top (engine_final_1, 1f2042a) misses setup by 1.295 ns and hold by 0.247 ns in sign-off, with 3,862 slew misses, port skew 238.6 ps, a static drop of 10% and 5 router violations with one short at lane 2's margin. The margins are obstructed and the grid reworked since, and neither has been routed in detail; the fourth build's global route overflows by 258. The ECO stage (`make engine-eco`) has never produced a database, the top's drc, function, crossing and equivalence checks have not run on a final database, and no whole sign-off run with `--record` exists.
-- Flow scripts with repeated code found by the duplicate check: the macro lookup of both floorplan scripts, whose change would rebuild the lane from its floorplan. The tree's, the global route's and the ECO's clock procedures share flow/pfs_engine/clock.tcl, and the ECO scripts' opening and their placement of changed cells share flow/common/eco.tcl. The top's ECO script has not run since.
+- The lane's mutant draw, 24 of 30 against 26. The six survivors are argued unreachable with legal inputs in the Verification test plan, section Mutants.
+- The top's timing (engine_signoff_1): setup −540.6 ps at SS (5,957 endpoints), −318.2 ps at TT and −200.3 ps at FF, hold −212.8 ps at SS and −162.5 ps at FF. The worst setup path is still the merge collector's, from its pick register to its gated key registers, with 1,220 ps of logic and long wire at SS, which no clock placement makes fit in a cycle; the tree is about 730 ps deep, so the 5% derates alone cost about 75 ps on paths that share only the root. Flat timing puts the lane inputs of the attribute bus to lanes 2 and 3 at −356 and −446 ps and the lanes' candidate outputs at −35 to −108 ps of hold at SS. The top's timing ECO (`make engine-eco`) has never produced a database.
+- The top's slews (1,246 pins over 0.32 ns at SS, worst 0.915 ns) and clock slews (370 pins over 60 ps at TT, worst 240.7 ps at the core reset's synchronizer), which the route stage does not repair.
+- The top's layout: 5 shorts of one net, taken by the router up the channel between lanes 1 and 2 into the obstructed side margin of `u_lane1`, and 24 DRC markers of the 2 um M9 width limit from the grid's 20 um M9 straps. Both need a new floorplan: the channel obstructed above the spine, and each M9 strap split into straps of at most 2 um. Sign-off's DRC ran on 397 of the top's 1,984 windows.
+- The RTL comparison of the top's final netlist (sign-off's rtl check): 6,540 of 14,980 registers are not matched to the RTL and 17 differ, in the ingress and the attribute steering, whose unpacked array `drops_before_q` synthesis names by element and bit. Equivalence with the synthesized netlist, the gate-level runs and the bench pass, and the cause is not settled.
 - Rate: 2.019 cycles per distance against 2.0; back-to-back queries of 256 survivors give 2.331, returns bunched in runs of eight per lane 2.94, and a query whose distances fall steadily 3.57 (Design review, S3 to S5, S7 and S12). A candidate can wait in a merge collector with no time limit (S10).
-- The top's cell count, 64,059 at synthesis against the size bar of 48,000, and 9,656 more buffers since nets are held to 100 um.
-- The measurement scripts (`make measure`: flat timing, clock arrival across the levels, utilization and SLVT share, channels, latency; Measurements across the levels) need both levels' final databases and sign-off parasitics, and have not run on this build. They ran once, on the routed lane before its ECO with the top after its first tree, where latency, utilization and channels passed and flat timing failed (func slow: setup −422.9 ps, hold −133.1 ps).
+- The top's cell count, 64,052 at synthesis and 59,209 in the final netlist against the size bar of 48,000.
+- Flow scripts with repeated code found by the duplicate check: the macro lookup of both floorplan scripts, whose change would rebuild the lane from its floorplan. The tree's, the global route's and the ECO's clock procedures share flow/pfs_engine/clock.tcl, and the ECO scripts' opening and their placement of changed cells share flow/common/eco.tcl. The top's ECO script has not run since.
+- Flat timing and the clock levels across the hierarchy (`make measure`): the figures above, with the lanes clocked 49.3 ps ahead of the top's registers at FF against 47.2 ps; both stand in the pending list as `flat_timing` and `clock_levels`.
+- The levels check at the top, which needs a lane run that passes on this GDS; the lane's own run is open on its mutant draw.
 
 ## Tools
 
