@@ -253,11 +253,13 @@ module pfs_merge_collect #(
   assign window_row = grant_row[31:16];
 
   // Pick register
-  // The 64th key and the collector's keys are taken in the grant cycle, so the insertion
-  // compares registers only. A key that the pick in front inserts into the same collector
-  // is taken from its insertion. A fresh collector starts empty.
+  // The collector's keys are taken in the grant cycle, so the insertion compares registers
+  // only. A key that the pick in front inserts into the same collector is taken from its
+  // insertion. A fresh collector starts empty. The candidate is checked against its list's
+  // 64th key in the grant cycle already, since that check gates every insertion select.
   logic [WIDTH-1:0] pick_key;
-  logic [WIDTH-1:0] pick_limit;
+  logic grant_under_limit;
+  logic pick_under_limit;
   logic pick_started;
   logic [7:0][WIDTH-1:0] pick_base;
   logic [7:0][WIDTH-1:0] insert_keys;
@@ -266,6 +268,12 @@ module pfs_merge_collect #(
   assign base_keys = grant_fresh ? {8{EMPTY}}
                    : (pick_valid & (pick_target == grant_target)) ? insert_keys
                    : collector_keys[grant_target];
+
+  pfs_merge_less #(.WIDTH(WIDTH)) u_limit (
+    .a({grant_dist, grant_row[15:0]}),
+    .b(limit_keys[grant_qid]),
+    .less(grant_under_limit)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -279,7 +287,7 @@ module pfs_merge_collect #(
     if (pick_candidate) begin
       pick_qid <= grant_qid;
       pick_key <= {grant_dist, grant_row[15:0]};
-      pick_limit <= limit_keys[grant_qid];
+      pick_under_limit <= grant_under_limit;
       pick_started <= start_valid & (start_qid == grant_qid);
       pick_base <= base_keys;
       pick_target <= grant_target;
@@ -290,18 +298,11 @@ module pfs_merge_collect #(
   // The 64th key may be a few folds old, which only lets more candidates through. While a
   // query starts, its table entry is still the old query's, so nothing drops. A dropped
   // candidate leaves the keys as they are, and a fresh collector then holds empty keys.
-  logic under_limit;
   logic drop;
   logic [7:0] less;
   logic [7:0] below;
 
-  pfs_merge_less #(.WIDTH(WIDTH)) u_limit (
-    .a(pick_key),
-    .b(pick_limit),
-    .less(under_limit)
-  );
-
-  assign drop = ~(start_valid & (start_qid == pick_qid)) & ~pick_started & ~under_limit;
+  assign drop = ~(start_valid & (start_qid == pick_qid)) & ~pick_started & ~pick_under_limit;
 
   for (genvar j = 0; j < 8; j++) begin : g_insert
     pfs_merge_less #(.WIDTH(WIDTH)) u_less (
