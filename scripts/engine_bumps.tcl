@@ -35,37 +35,43 @@ proc straps {net_name} {
   return [lsort -real -index 0 $found]
 }
 
-# Feed points over each pad, on its strap only
-# A bump whose pad would leave its strap is dropped, as the package has no bump there.
+# Feed points over each pad, on the straps of its rail that the pad covers
+# A bump whose pad covers no strap is dropped, as the package has no bump there. A strap narrower than the
+# feed spacing gets one column of points along its centre.
 foreach {net offset} [list VDD 0.0 VSS [expr {$pitch / 2}]] {
   set rail [straps $net]
   set points {}
   set bumps 0
   for {set x [expr {$pitch / 4 + $offset}]} {$x < $die_x1} {set x [expr {$x + $pitch}]} {
     for {set y [expr {$pitch / 4 + $offset}]} {$y < $die_y1} {set y [expr {$y + $pitch}]} {
-      set best ""
+      set covered {}
       foreach strap $rail {
         lassign $strap strap_x y0 y1 width
-        if {$y - $pad / 2 < $y0 || $y + $pad / 2 > $y1 || abs($strap_x - $x) > $pad / 2} {
-          continue
-        }
-        if {$best eq "" || abs($strap_x - $x) < abs([lindex $best 0] - $x)} {
-          set best $strap
+        if {$y - $pad / 2 >= $y0 && $y + $pad / 2 <= $y1 && abs($strap_x - $x) <= $pad / 2} {
+          lappend covered $strap
         }
       }
-      if {$best eq ""} {
+      if {![llength $covered]} {
         continue
       }
-      lassign $best strap_x y0 y1 width
-      set half_x [expr {min($pad, $width) / 2 - $margin}]
       set half_y [expr {$pad / 2 - $margin}]
-      set columns [expr {max(1, int(2 * $half_x / $step))}]
       set rows [expr {max(1, int(2 * $half_y / $step))}]
-      for {set i 0} {$i <= $columns} {incr i} {
-        for {set j 0} {$j <= $rows} {incr j} {
-          lappend points [format {["M9", %.3f, %.3f]} \
-            [expr {$strap_x - $half_x + 2 * $half_x * $i / $columns}] \
-            [expr {$y - $half_y + 2 * $half_y * $j / $rows}]]
+      foreach strap $covered {
+        lassign $strap strap_x y0 y1 width
+        set half_x [expr {min($pad, $width) / 2 - $margin}]
+        if {2 * $half_x < $step} {
+          set columns [list $strap_x]
+        } else {
+          set count [expr {int(2 * $half_x / $step)}]
+          set columns {}
+          for {set i 0} {$i <= $count} {incr i} {
+            lappend columns [expr {$strap_x - $half_x + 2 * $half_x * $i / $count}]
+          }
+        }
+        foreach column $columns {
+          for {set j 0} {$j <= $rows} {incr j} {
+            lappend points [format {["M9", %.3f, %.3f]} $column [expr {$y - $half_y + 2 * $half_y * $j / $rows}]]
+          }
         }
       }
       incr bumps

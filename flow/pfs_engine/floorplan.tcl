@@ -44,17 +44,25 @@ for {set index 0} {$index < $count} {incr index} {
   lappend lane_x $x
 }
 
-# Lane side margins
-# The lane's abstract leaves its outer 2.16 um free of obstruction. Where lanes 1 and 2 meet the spine the
-# router ran top wires into the side margins and left spacing violations and a short against the lane's
-# obstruction (run engine_final_1), so the side margins are obstructed on the lane's layers from the floorplan on.
-foreach inst $lanes {
-  set box [$inst getBBox]
-  set margin [expr {round(2.16 * $dbu)}]
+# Lane side margins and channels
+# The lane's abstract leaves its outer 2.16 um free of obstruction. The router ran top wires into these margins
+# (engine_final_1), and with the margins obstructed it took a net up the channel between lanes 1 and 2 and
+# shorted it against lane 1's margin (engine_route_5). The outer margins and each channel with the margins on
+# either side are obstructed on the lane's layers from the floorplan on, since no top wire needs the channels.
+set margin [expr {round(2.16 * $dbu)}]
+set first [[lindex $lanes 0] getBBox]
+set last [[lindex $lanes end] getBBox]
+set spans [list [list [$first xMin] [expr {[$first xMin] + $margin}]] \
+  [list [expr {[$last xMax] - $margin}] [$last xMax]]]
+for {set index 1} {$index < $count} {incr index} {
+  set west [[lindex $lanes [expr {$index - 1}]] getBBox]
+  set east [[lindex $lanes $index] getBBox]
+  lappend spans [list [expr {[$west xMax] - $margin}] [expr {[$east xMin] + $margin}]]
+}
+foreach span $spans {
+  lassign $span x0 x1
   foreach layer {M1 M2 M3 M4 M5 M6} {
-    set tech_layer [[ord::get_db_tech] findLayer $layer]
-    odb::dbObstruction_create $block $tech_layer [$box xMin] [$box yMin] [expr {[$box xMin] + $margin}] [$box yMax]
-    odb::dbObstruction_create $block $tech_layer [expr {[$box xMax] - $margin}] [$box yMin] [$box xMax] [$box yMax]
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x0 [$first yMin] $x1 [$first yMax]
   }
 }
 

@@ -17,11 +17,13 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 7.2 -offset 1.0
 
-# M8 and M9 carry no signals, so they are wide. A bump's current spreading from one point into a 1.6 um M9
-# strap was most of a 10% drop. M8 runs at its maximum width of 2 um, and each M9 strap lies under one column of
-# bumps, VDD at x = 12.5 + 50k um and VSS 25 um further on.
+# M8 and M9 carry no signals, so they are nearly as wide as the 2 um width rule allows. Under each column of
+# bumps (VDD at x = 12.5 + 50k um, VSS 25 um further on) four M9 straps 4.4 um apart lie within the 16 um pad.
+# With straps 2.8 or 3 um apart pdngen connected only every other one to M8 and dropped the rest.
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
-add_pdn_stripe -grid top -layer M9 -width 20.0 -spacing 5.0 -pitch 50.0 -offset 10.34 -starts_with POWER
+foreach offset {3.74 8.14 12.54 16.94} {
+  add_pdn_stripe -grid top -layer M9 -width 1.8 -spacing 23.2 -pitch 50.0 -offset $offset -starts_with POWER
+}
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
