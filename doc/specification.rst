@@ -612,6 +612,20 @@ The die is a row of four lanes along the north edge above a spine that belongs t
 
 The RTL is frozen at commit 1d60ce3, and the outline above with it: 616.356 um wide and 315.9 um high, 194,707 um². A later RTL change names its reason in its commit, which is a report, a review finding or a failing test.
 
+Changes after freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - unit
+     - change
+     - reason
+   * - 529858c
+     - merge collector
+     - the candidate is compared with its list's 64th key in the grant cycle, and the pick register keeps the result bit instead of the key
+     - the worst setup path of sign-off run engine_signoff_1 (−540.6 ps at SS) ran from the registered key through that compare into every insertion select
+
 No top-level signal crosses a lane, and the channels hold only the supply grid. The merge unit holds most of the top's cells in the middle of the spine, where the spine wires pass over it on M4 and M6, so its region is the first place to look for congestion in the top's placement run.
 
 Spine height
