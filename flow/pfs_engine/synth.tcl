@@ -11,3 +11,10 @@ foreach line [split [tee -q -s result.string dump t:pfs_lane] "\n"] {
 foreach name [lsort -unique $lane_parameters] {
   setparam -unset $name t:pfs_lane
 }
+
+# Register arrays
+# The unpacked arrays are mapped to flip-flops here, a word per element, since the memory passes of synthesis
+# otherwise widen some of them (drops_after_q into two 16-bit words) and the flip-flops lose the element names
+# that the RTL comparison matches on.
+memory_collect
+memory_map
