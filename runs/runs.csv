@@ -101,3 +101,10 @@ engine_grt_18,pfs_engine,global route of engine_cts_10 with the leaves balanced 
 engine_route_5,pfs_engine,detailed route of engine_grt_18 on 11 threads stopped after 30 passes (45052 violations after the first; 5 from the 17th pass on; about 70 minutes after 45 waiting for the lane's route; 27.9 GB),,,,258,5,
 engine_final_3,pfs_engine,fill and final of engine_route_5 with the lane's GDS merged,,,,,5,184819
 engine_signoff_1,pfs_engine,whole sign-off run with --record on engine_final_3 (SIGNOFF FAIL; 15 checks pass; IR drop; LVS; equivalence; crossings and gate-level runs pass; timing; slew; routing; drc; rtl; size; levels and goals open; six pending rows stale),-540.65,-1098000,-212.77,,5,
+engine_eco_2,pfs_engine,timing ECO on engine_final_3 (leaf balance 1131 stages; setup -595.5 ps after repair; 120 slew buffers; 8904 hold buffers; hold +4.3 ps on the extracted wires before rerouting; stopped after 15 minutes in the incremental global route of 84645 nets),-595.54,-917829.5,4.32,,,
+rtltrial_1,pfs_engine,rtl check alone on the floorplan netlist of the top synthesized with its register arrays mapped by element (passes 8 of 8 items; 6 of 49167 points on random cycles),,,,,,
+engine_place_14,pfs_engine,place (merge collector compares in the grant cycle; register arrays mapped by element; M9 straps of 1.8 um; lane channels obstructed),-119.57,-77108.41,-25.22,,,125927
+engine_cts_11,pfs_engine,cts on engine_place_14 (102 hold buffers; setup repair on the worst 5% of endpoints),-56.31,,-45.19,,,
+engine_grt_19,pfs_engine,global route of engine_cts_11 with hold repair in the route hook inside the router's incremental mode (stopped with EST-0104 after the leaf balance; register leaves 784 to 836 ps between the 5th and 95th percentile),-449.59,-560277.75,-207.99,,,
+engine_grt_20,pfs_engine,global route of engine_cts_11 with the hold repair after the router left its incremental mode as in the flow's own repair (EST-0104 again at the parasitics estimate before the repair; the step is left out),-449.59,-560277.75,-207.99,,,
+engine_grt_21,pfs_engine,global route of engine_cts_11 with the leaves balanced (2409 and 255 delay stages; leaves 784 to 836 ps between the 5th and 95th percentile),-480.57,-628536.75,-115.06,101,,
