@@ -160,10 +160,10 @@ The plan was reviewed against the requirements before design work started, by wo
    * - S18
      - The top's grid fed each bump at one point of a 1.6 um M9 strap, and the kit's upper layers have about 0.4 ohm a square, so the spread of a bump's current into the mesh was most of a 10% static drop against the 2% limit.
      - serious
-     - Open. M8 runs at its 2 um maximum on a 6 um pitch, each M9 strap is 20 um wide under one column of bumps, M7 runs on a 7.2 um pitch, and each bump is fed over a 16 um pad. The top's first whole sign-off run (engine_signoff_1) reads 0.98% on VDD and 0.90% on VSS, which passes, but the 20 um M9 straps break the deck's 2 um M9 width rule (M9.W.5, 24 markers), so each must become a row of straps of at most 2 um.
+     - Closed. M8 runs at its 2 um maximum on a 6 um pitch, M7 on a 7.2 um pitch, and each column of bumps has four M9 straps of 1.8 um, 4.4 um apart, under its 16 um pad, which is fed on every strap it covers. The top's sign-off run engine_signoff_2 reads 1.52% on VDD and 1.40% on VSS with each lane drawing the 48.8 mW of its own run, and its DRC passes (the 20 um straps of engine_signoff_1 had broken the 2 um M9 width rule).
      - the ``ir`` check of the top's sign-off run, runs/engine_route.rst
    * - S19
      - The top's tree is balanced on placement estimates. On the global route the core reset's path to an input buffer's clock gate is launched 456 ps after the gate is clocked, since the gate sits high in the tree and the input gates are clocked early on purpose, and the merge collector's paths lose about 100 ps to skew.
      - serious
-     - Open. The core reset's output registers are clocked 180 ps ahead of the register mean, and the register leaves are balanced again on the global route's parasitics, with the lanes' pins delayed to match: the reset paths left the worst list and the top went from −550 to −444 ps on its global route. The gated branches below the clock gates are not yet balanced, the tree is about 800 ps deep so that the derates cost about 75 ps where two registers share only the root, and the merge collector's worst path has 1,220 ps of logic and wire. The routed top reads −540.6 ps at SS in sign-off (engine_signoff_1).
+     - Open. The core reset's output registers are clocked 180 ps ahead of the register mean, and the register leaves are balanced again on the global route's parasitics, with the lanes' pins delayed to match: the reset paths left the worst list and the top went from −550 to −444 ps on its global route. The gated branches below the clock gates are not yet balanced, the tree is about 800 ps deep so that the derates cost about 75 ps where two registers share only the root, and the merge collector's worst path has 1,220 ps of logic and wire. The routed top read −540.6 ps at SS in sign-off (engine_signoff_1). The collector now compares a candidate with its list's 64th key in the grant cycle, and its paths read about −396 ps on engine_signoff_2, whose worst path (−584.9 ps) is again the core reset's, now to the query buffer's write gate over 1.3 ns of wire. The reset needs a register stage near each group of clock gates.
      - the top's global route and sign-off timing (runs/engine_route.rst)

@@ -61,8 +61,8 @@ The SRAM models of the kit OR each write into the old word, so the script writes
 Results
 -------
 
-The scripts ran on the lane after its timing ECO (lane_eco_8) and the routed top (engine_final_3), with the
-parasitics of their whole sign-off runs (lane_signoff_5 and engine_signoff_1), at commit 08f5d19.
+The scripts ran on the lane after its timing ECO (lane_eco_8) and the routed top (engine_final_4), with the
+parasitics of their whole sign-off runs (lane_signoff_5 and engine_signoff_2), at commit eb6a4fe.
 
 .. list-table::
    :header-rows: 1
@@ -71,22 +71,22 @@ parasitics of their whole sign-off runs (lane_signoff_5 and engine_signoff_1), a
      - result
      - verdict
    * - flat timing, func mode
-     - setup −540.6 ps and hold −212.8 ps at SS, setup −200.3 ps and hold −162.5 ps at FF
+     - setup −584.9 ps and hold −129.7 ps at SS, setup −100.7 ps and hold −153.5 ps at FF
      - fails
    * - flat timing, shift mode
-     - setup met, hold −212.8 ps at SS and −162.5 ps at FF
+     - setup −88.5 ps at SS into the ring node's reset synchronizer, hold −129.7 ps at SS and −153.5 ps at FF
      - fails
    * - worst lane crossings at SS
-     - attribute bus into ``u_lane3`` −446.4 ps of setup, candidate outputs of ``u_lane2`` −107.9 ps of hold
+     - attribute bus into ``u_lane3`` −446.0 ps of setup, candidate valid of ``u_lane3`` −167.2 ps of setup into a candidate buffer's clock gate, gather outputs of ``u_lane1`` −102.3 ps of hold
      - fails
    * - lane registers against the top's
-     - 12.4 to 44.0 ps ahead at SS, up to 49.3 ps ahead at FF (``u_lane1``), against 47.2 ps
-     - fails at FF
+     - 17.0 to 55.5 ps ahead at SS and up to 62.1 ps ahead at FF (``u_lane1`` both), against 47.2 ps
+     - fails
    * - utilization
-     - lane 58.0% of the free core and 53.9% at its start, top 18.2%
+     - lane 58.0% of the free core and 53.9% at its start, top 18.1%
      - passes
    * - SLVT share of cells
-     - lane 4.0%, top 8.0%, engine 4.8%
+     - lane 4.0%, top 6.5%, engine 4.5%
      - passes
    * - channels
      - 5.292 um, no instance in them, spine 99.9 um with at least 53.1 um clear over its macros

@@ -657,3 +657,150 @@ Of the paths across the lane boundaries, the attribute bus into lanes 2 and 3 mi
 and the lanes' candidate outputs miss hold by 35 to 108 ps at SS. The lanes' registers are clocked 12 to 44 ps
 ahead of the top's at SS and up to 49.3 ps ahead at FF (``u_lane1``), just over the 47.2 ps limit. Utilization,
 channels and latency pass, and the scan shift and reset checks pass on these netlists.
+
+Sixth build: collector compare, register names, grid and channels
+-----------------------------------------------------------------
+
+engine_signoff_1 left four causes that a new build could remove, and this build takes all four from synthesis on.
+
+- The worst setup path (−540.6 ps at SS) ran from the collector's registered copy of the 64th key through the
+  39-bit compare and the drop gate into every insertion select of the collectors' key registers. On that run's
+  parasitics, 804 of the failing endpoints start at that register. The compare now works in
+  the grant cycle on the values that the pick register takes, and the register keeps its one result bit
+  (Specification, section Die, changes after freeze). The bench, coverage and the mutant draw pass unchanged.
+- The rtl check left 6,557 of 14,980 registers unmatched. The synthesis memory passes had widened some unpacked
+  register arrays, for example the steering's ``drops_after_q`` (eight words of 4 bits) into two words of 16
+  bits, so the flip-flops lost the element names that the check pairs with its own reading of the RTL. The
+  ingress registers that depend on the drop counts then showed as differing. A random simulation of the
+  steering unit alone, the RTL against both netlists, showed no difference in function, and one swapped bit in
+  the netlist was caught. The synthesis hook now maps the register arrays to flip-flops by element before the
+  memory passes. The rtl check alone on the new floorplan netlist (rtltrial_1) passes, with 6 of 49,167 points
+  left to random cycles.
+- The grid's M9 straps were 20 um wide against the 2 um width rule. Each bump column now has four straps of
+  1.8 um, 4.4 um apart, under its 16 um pad. pdngen connected only every other strap to M8, and dropped the
+  rest, when they stood 2.8 or 3 um apart. The bump list feeds every strap under a pad (2,352 feed points).
+- The router took one net up the channel between lanes 1 and 2 into ``u_lane1``'s margin. Each channel is now
+  obstructed on M1 to M6 together with the margins on either side.
+
+.. list-table:: Sixth build against the fifth, slow corner
+   :header-rows: 1
+
+   * - stage
+     - fifth build
+     - sixth build
+   * - placement, setup WNS and TNS
+     - −184.6 ps, −226.0 ns (engine_place_13)
+     - −119.6 ps, −77.1 ns (engine_place_14)
+   * - tree, setup and hold WNS
+     - −42.0 ps, −15.1 ps (engine_cts_10)
+     - −56.3 ps, −45.2 ps (engine_cts_11)
+   * - global route, setup WNS, TNS and hold WNS
+     - −444.0 ps, −776.8 ns, −187.3 ps (engine_grt_18)
+     - −480.6 ps, −628.5 ns, −115.1 ps (engine_grt_21)
+   * - global route overflow
+     - 258
+     - 101
+   * - detailed route
+     - 5 violations after 30 passes, about 70 minutes
+     - 0 after the 8th pass, 58 minutes, 26.7 GB (engine_route_6)
+
+The tree's hold repair added only 102 buffers and stopped at −45.2 ps, because the remaining endpoints had no
+setup room at the 0 ps margin. On the global route, 912 register leaves spread from 701 to 830 ps (5th to 95th
+percentile), and two rounds of delay stages (2,409 and 255) brought them to 784 to 836 ps.
+
+Hold is mostly lost on the routed wires, so a repair on the global route's parasitics, before the detailed
+route, would route its buffers with everything else. Two tries in the route hook stopped with EST-0104
+(inconsistent parasitics state): one inside the router's incremental mode (engine_grt_19), and one with the
+estimate taken after that mode, as the flow's own repair does it (engine_grt_20). The step was taken out
+again, and the hook is as in the fifth build.
+
+The timing ECO (``flow/pfs_engine/eco.tcl``) was tried on the fifth build's final database (engine_eco_2). It
+added 1,131 delay stages to the early leaves, which took setup from −540.6 to −595.5 ps, and 120 buffers for
+slew and load. Its hold repair added 8,904 buffers and reached +4.3 ps on the extracted wires. With 10,930 new or
+changed cells, the nets within 2 um of them came to 84,645, most of the top, and the incremental global route of
+those had not finished after 15 minutes when it was stopped. An ECO that changes this much must route the whole
+top again, from a full global route.
+
+The final stage (engine_final_4) merged the lanes' GDS, and the whole sign-off run with ``--record`` on it
+(engine_signoff_2, 11 jobs) gives these figures against the fifth build:
+
+.. list-table:: Sign-off of the fifth and sixth builds
+   :header-rows: 1
+
+   * - figure
+     - engine_signoff_1 (08f5d19)
+     - engine_signoff_2 (eb6a4fe)
+   * - setup WNS at SS, TT and FF
+     - −540.6, −318.2, −200.3 ps
+     - −584.9, −279.7, −100.8 ps
+   * - setup endpoints and TNS at SS
+     - 5,957, −1,098 ns
+     - 5,124, −896.8 ns
+   * - hold WNS at SS and FF
+     - −212.8, −162.5 ps
+     - −129.7, −138.0 ps
+   * - signal slew misses at SS
+     - 1,246 (worst 0.915 ns)
+     - 1,450 (worst 0.747 ns)
+   * - clock slew misses at TT
+     - 370 (worst 240.7 ps)
+     - 215 (worst 540.1 ps)
+   * - port skew
+     - passes
+     - 112.2 ps at ``m_gather_valid``
+   * - router violations
+     - 5
+     - 0 (routing passes)
+   * - DRC
+     - 24 markers of M9.W.5
+     - passes (397 of 1,984 windows)
+   * - IR drop
+     - passes (VDD 0.98%, VSS 0.90%)
+     - passes (VDD 1.52%, VSS 1.40%)
+   * - rtl check
+     - 6,557 registers unmatched, 17 differing
+     - passes
+   * - cells in the final netlist
+     - 59,209
+     - 59,082
+
+The collector's insertion paths now miss by at most about 396 ps (OpenSTA on the run's parasitics), against
+540.6 ps, and the worst setup path is now the core reset's. Its output register, clocked early on purpose,
+drives 1.3 ns of buffered wire across the spine into clock-gate enables such as the query buffer's write gate,
+whose clock arrives at 458 ps, 283 ps before the registers' mean:
+
+.. code-block:: text
+
+   u_core_reset.rst_n_out$_DFF_P_/CLK                      0.514
+   ... a dozen repeaters and gates ...
+   u_query_buffer.u_write_gate.u_icg/ENA                   1.910 arrival
+   u_query_buffer.u_write_gate.u_icg/CLK                   1.401 (next edge)
+   slack                                                  -0.585
+
+A reset that reaches every clock gate in one cycle cannot meet this on a 600 um die. The reset needs a
+register stage near each group of gates, which is an RTL change for a later build. The top's hold misses are
+now those behind the lanes' outputs and the early input registers (1,090 endpoints at SS, 3,633 at FF), and the
+ECO that would repair them has not run on this build.
+
+The clock slew miss at ``u_core_reset.u_sync.q`` (540.1 ps at TT) is also the run's minimum-pulse-width miss.
+That register and the core reset's output register are joined high in the tree to clock them early, on a net
+that the route left long. ``m_gather_valid`` is 112 ps off the registers' mean at the west port, which the ECO's
+port-register move was written for.
+
+``make measure`` on engine_final_4 and lane_eco_8 gives flat setup −584.9 ps and hold −129.7 ps at SS, and
+−100.7 ps and −153.5 ps at FF. At the lane boundaries the attribute bus into lanes 2 and 3 misses setup by 327
+and 446 ps, the lanes' candidate outputs now miss setup by 33 to 167 ps into the candidate buffers' clock-gate
+enables, and their gather and candidate outputs miss hold by 30 to 102 ps at SS. ``u_lane1``'s registers are
+clocked 55.5 ps ahead of the top's at SS and 62.1 ps at FF against 47.2 ps: the route stage put its clock pin
+at 418.4 ps against 438.5 to 455.9 ps for the other lanes, with the same 21 delay stages each. Utilization
+(lane 58.0% of its free core, 53.9% at its start), SLVT (6.5% of the top's cells, 4.5% of the engine's),
+channels (5.292 um, no instance in them) and latency (20 and 4 cycles) pass.
+
+The run gives **SIGNOFF OPEN**: 23 checks pass, among them rtl, routing, drc, IR drop, LVS, equivalence,
+crossings, the gate-level runs, bench, coverage, mutants and power, and only size, slack, clocks, electrical,
+levels and goals stay open, each on its pending row. The power check now counts each lane with the 48.83 mW of
+its own run, so the top's figure is 253.8 mW where engine_signoff_1 gave 58.0 mW with the lanes as their views
+state it, and the drop of 1.52% on VDD (against 2%) includes that current on the new straps.
+
+What is not done: the top's ECO, the reset stage near the clock gates, the lanes' clock pin balance and the
+slew repair on the routed top. The mutant draw at the top was run again in this run and passes.

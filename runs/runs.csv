@@ -108,3 +108,6 @@ engine_cts_11,pfs_engine,cts on engine_place_14 (102 hold buffers; setup repair 
 engine_grt_19,pfs_engine,global route of engine_cts_11 with hold repair in the route hook inside the router's incremental mode (stopped with EST-0104 after the leaf balance; register leaves 784 to 836 ps between the 5th and 95th percentile),-449.59,-560277.75,-207.99,,,
 engine_grt_20,pfs_engine,global route of engine_cts_11 with the hold repair after the router left its incremental mode as in the flow's own repair (EST-0104 again at the parasitics estimate before the repair; the step is left out),-449.59,-560277.75,-207.99,,,
 engine_grt_21,pfs_engine,global route of engine_cts_11 with the leaves balanced (2409 and 255 delay stages; leaves 784 to 836 ps between the 5th and 95th percentile),-480.57,-628536.75,-115.06,101,,
+engine_route_6,pfs_engine,detailed route of engine_grt_21 on 11 threads (45805 violations after the first pass; 0 after the 8th; 58 minutes; 26.7 GB),,,,101,0,
+engine_final_4,pfs_engine,fill and final of engine_route_6 with the lane's GDS merged,,,,,0,
+engine_signoff_2,pfs_engine,whole sign-off run with --record on engine_final_4 (SIGNOFF OPEN; 23 checks pass; rtl; routing; drc; IR drop 1.52%; LVS and equivalence pass; size; slack; clocks; electrical; levels and goals open on their pending rows),-584.94,-896800,-137.97,,0,

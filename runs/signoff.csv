@@ -14,20 +14,20 @@ pfs_engine,bench_loaded_latency_cycles,614
 pfs_engine,bench_queries,4
 pfs_engine,bench_queued_latency_cycles,134
 pfs_engine,bench_reset_to_ready_cycles,3
-pfs_engine,cell_area_um2,13619
+pfs_engine,cell_area_um2,13563.4
 pfs_engine,core_area_um2,190698
 pfs_engine,die_area_um2,194707
 pfs_engine,distance_interval_at_16_lanes,2.019
 pfs_engine,excepted_endpoints,348
 pfs_engine,exceptions,10
-pfs_engine,hold_slack_ns,-0.21277
+pfs_engine,hold_slack_ns,-0.137967
 pfs_engine,max_delays_ns,0.943
 pfs_engine,period_ns,0.943
-pfs_engine,power_mw,57.9534
-pfs_engine,setup_slack_ns,-0.540648
-pfs_engine,synth_cells,64052
-pfs_engine,timed_endpoints,68280
-pfs_engine,wire_length_um,1.65427e+06
+pfs_engine,power_mw,253.75
+pfs_engine,setup_slack_ns,-0.584943
+pfs_engine,synth_cells,63934
+pfs_engine,timed_endpoints,68120
+pfs_engine,wire_length_um,1.647e+06
 pfs_lane,bench_attr_rows_per_cycle,8
 pfs_lane,bench_back_to_back_cycles_per_distance,2.331
 pfs_lane,bench_bunched_cycles_per_distance,2.28
