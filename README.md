@@ -45,7 +45,7 @@ Closed:
 - The top is built while the lane routes: its floorplan, placement, tree and route read interim lane views written from the lane after its tree (`make lane-cts-views`), and its final stage and ECO read the finished lane's views.
 - The lane's flow and sign-off: tree, routing (no router violations), the flow's slew repair at a 20% margin on the global route, a timing ECO by threshold-voltage swaps that needs no new routing (`make lane-eco`), GDS, views from the ECO lane in slow, typical and fast, one corner a session (`make lane-views`), and a whole sign-off run with `--record` that leaves only the mutant draw open (lane_signoff_5, SIGNOFF OPEN). The lane's detailed route took 51 minutes on 10 threads (lane_route_5).
 - The top's flow to GDS: tree, global route (overflow 101), detailed route with no violation left (11 threads, 58 minutes), final stage with the lanes' GDS merged (`make engine-final`), and a whole sign-off run with `--record` that leaves six checks open on their pending rows (engine_signoff_2, SIGNOFF OPEN). The grid's M9 straps keep the 2 um width rule, the channels between lanes are obstructed, and the RTL comparison, routing, DRC, IR drop (VDD 1.52%, VSS 1.40%), LVS, equivalence, crossings and the gate-level runs pass at the top. Synthesis maps the register arrays by element, so that the flip-flops keep the RTL's names (runs/engine_route.rst, section Sixth build).
-- The scan shift simulation and the four-state reset simulation (`make scan-shift reset-x`, tests/scan and tests/reset), on the final netlists of this build: all 11 chains shift clean (eight of 7,430 flops through the lanes, 7,428, 7,428 and 258 in the top), and the 50 control outputs and 576 clock-gate outputs are known after reset on the RTL and the netlists. `make scan-shift-broken reset-x-broken` pass only when the checks fail on a lane with one scan enable tied low, a clock gate whose enable is not forced during reset and a count without its reset, and they do. The four-state check sees the R9 fault only at the clock-gate outputs, since an unknown gated clock still clocks the reset in.
+- The scan shift simulation and the four-state reset simulation (`make scan-shift reset-x`, tests/scan and tests/reset), on the final netlists of lane_eco_8 and engine_final_4: all 11 chains shift clean (eight of 7,430 flops through the lanes, 7,408, 7,408 and 258 in the top), and the 50 control outputs and 576 clock-gate outputs are known after reset on the RTL and the netlists. `make scan-shift-broken reset-x-broken` pass only when the checks fail on a lane with one scan enable tied low, a clock gate whose enable is not forced during reset and a count without its reset, and they do. The four-state check sees the R9 fault only at the clock-gate outputs, since an unknown gated clock still clocks the reset in.
 - The measurements across the levels (`make measure`) ran on both levels' final netlists and sign-off parasitics (engine_final_4 with engine_signoff_2, lane_eco_8 with lane_signoff_5): flat setup −584.9 ps and hold −129.7 ps at SS, setup −100.7 ps and hold −153.5 ps at FF in func mode, so flat timing fails as the top's own run does; the lanes' registers are clocked 17 to 55.5 ps ahead of the top's at SS and up to 62.1 ps at FF (u_lane1 both), which fails the 47.2 ps limit; utilization 58.0% of the lane's free core (64.7% with macros) and 53.9% at its start, SLVT 4.0% of the lane's cells, 6.5% of the top's and 4.5% of the engine's; channels 5.292 um with no instance in them; latency 20 cycles for every unloaded vector and 4 cycles for every threshold update. Utilization, channels and latency pass.
 - The top's spine congestion (R8) and its port registers held at their edges (R12), and the ingress and steering timing (S17).
 
