@@ -41,7 +41,7 @@ Closed:
 - The reference model (model/pfs_model.py), whose self-test passes.
 - The RTL of both levels at full size, frozen at 1d60ce3 with one later change (529858c), with SRAMs, clock gates and synchronizers behind wrappers, and the 64x256 macro model that the kit does not ship.
 - The testbench: twelve runs, all passing at both levels with the RTL's assertions evaluated, coverage above 90% of lines and branches at both levels, the top's mutant draw passed, and a unit test of the steering's drop limit with its failing case (`make steer-drops steer-drops-broken`).
-- Constraints by mode and level, the flow of both levels with full scan, the floorplan check (seen to fail on a lane with a turned SRAM), and CI. A clean-clone CI run with an empty HOME passed at 08d51cb in 68 minutes and at 8f3fe8c in 59 minutes, and the landed CI run at da9c936 in 29 minutes. A clean-clone dry run with an empty HOME passed at 9b64310 in 29 minutes; the commits after it change records, documents and the pending list only. Each level's thread count is pinned in the Makefile (lane 6, top 7, 10 for the lane's detailed route and 11 for the top's), since the detailed router's result follows it.
+- Constraints by mode and level, the flow of both levels with full scan, the floorplan check (seen to fail on a lane with a turned SRAM), and CI. A clean-clone CI run with an empty HOME passed at 08d51cb in 68 minutes and at 8f3fe8c in 59 minutes, and the landed CI run at da9c936 in 29 minutes. Clean-clone dry runs with an empty HOME passed at 9b64310 in 29 minutes and at 9d430cf in 34 minutes; the commit after it changes this line only. Each level's thread count is pinned in the Makefile (lane 6, top 7, 10 for the lane's detailed route and 11 for the top's), since the detailed router's result follows it.
 - The top is built while the lane routes: its floorplan, placement, tree and route read interim lane views written from the lane after its tree (`make lane-cts-views`), and its final stage and ECO read the finished lane's views.
 - The lane's flow and sign-off: tree, routing (no router violations), the flow's slew repair at a 20% margin on the global route, a timing ECO by threshold-voltage swaps that needs no new routing (`make lane-eco`), GDS, views from the ECO lane in slow, typical and fast, one corner a session (`make lane-views`), and a whole sign-off run with `--record` that leaves only the mutant draw open (lane_signoff_5, SIGNOFF OPEN). The lane's detailed route took 51 minutes on 10 threads (lane_route_5).
 - The top's flow to GDS: tree, global route (overflow 101), detailed route with no violation left (11 threads, 58 minutes), final stage with the lanes' GDS merged (`make engine-final`), and a whole sign-off run with `--record` that leaves six checks open on their pending rows (engine_signoff_2, SIGNOFF OPEN). The grid's M9 straps keep the 2 um width rule, the channels between lanes are obstructed, and the RTL comparison, routing, DRC, IR drop (VDD 1.52%, VSS 1.40%), LVS, equivalence, crossings and the gate-level runs pass at the top. Synthesis maps the register arrays by element, so that the flip-flops keep the RTL's names (runs/engine_route.rst, section Sixth build).
