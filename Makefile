@@ -48,10 +48,11 @@ pfs_lane_final_files =
 pfs_lane_eco_files = flow/common/eco.tcl flow/pfs_lane/cells.tcl flow/pfs_lane/eco.tcl flow/pfs_lane/eco_vt.tcl
 pfs_engine_synth_files = $(pfs_engine_rtl) constraints/pfs_engine.*.sdc flow/pfs_engine/flow.sdc flow/pfs_engine/synth.tcl \
   flow/pfs_engine/config.mk flow/common/asap7.mk
-# The lane's abstract fixes the floorplan. The stages up to the route read the interim views of the lane after
-# its tree, and the tree is balanced to their insertion delay; the final stage and the timing ECO read the views
-# of the finished lane.
-ENGINE_LANE_VIEWS ?= $(BUILD)/pfs_lane/views_cts
+# The lane's abstract fixes the floorplan. Every stage of the top reads the views of the finished lane, and the
+# top's tree is balanced to their insertion delay. The interim views of the lane after its tree (lane-cts-views)
+# put the lane's insertion about 40 ps later than the routed lane's, so a top balanced to them loses that much
+# hold at the lane edges on the final views; they remain for an early look at the top's floorplan only.
+ENGINE_LANE_VIEWS ?= $(BUILD)/pfs_lane/views
 ENGINE_FINAL_VIEWS ?= $(BUILD)/pfs_lane/views
 pfs_engine_floorplan_files = $(ENGINE_LANE_VIEWS)/pfs_lane.lef flow/common/scan.tcl flow/pfs_engine/floorplan.tcl \
   flow/pfs_engine/pins.tcl flow/pfs_engine/pdn.tcl flow/pfs_engine/setup.tcl flow/pfs_engine/ports.tcl \
@@ -299,9 +300,9 @@ engine_final_orfs = $(call orfs,pfs_engine) PFS_LANE_VIEWS=$(ENGINE_FINAL_VIEWS)
 engine_eco_results = $(BUILD)/pfs_engine/results/asap7/pfs_engine/timing_eco
 engine-synth:
 	$(call run_stage,pfs_engine,synth,$(call orfs,pfs_engine) do-yosys-canonicalize do-yosys)
-engine-floorplan engine-place engine-cts engine-route: engine-synth lane-cts-views
+engine-floorplan engine-place engine-cts engine-route: engine-synth lane-views
 	@$(MAKE) --no-print-directory run-$@
-engine-final engine-eco: engine-synth lane-cts-views lane-views
+engine-final engine-eco: engine-synth lane-views
 	@$(MAKE) --no-print-directory run-$@
 run-engine-floorplan:
 	$(call run_stage,pfs_engine,floorplan,$(engine_orfs) do-1_synth do-floorplan)

@@ -8,9 +8,14 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -signal -h_resistance 3.15e-02 -h_capacitance 1.85e-01 -v_resistance 2.95e-02 -v_capacitance 1.59e-01
 
 # Clock wires
-# The estimate takes the clock values for the tree's trunk and branch nets only, and these route on M5 to M7
-# (MIN_CLK_ROUTING_LAYER). The leaf nets are estimated and routed as signals.
-set_wire_rc -clock -layers {M5 M6 M7}
+# Every clock net, leaves included, is estimated with the clock values. Taken as the mean of M5 to M7
+# (MIN_CLK_ROUTING_LAYER), 14.6 ohm and 0.165 fF per um, they gave the tree half the wire that its nets route
+# with: on the global route of engine_cts_13 (engine_probe_1) the leaf nets carried 1.88 times their estimated
+# wire capacitance, the trunk nets 2.09 times and the delay stages' nets 1.84 times, since the routes climb to
+# M5 and back down to every pin and bend round the spine's macros. The tree then balanced delays that the route
+# did not give (leaves 530 to 555 ps on the estimate, 610 to 754 ps on the route). The estimate takes 1.9 times
+# the layers' mean, in resistance as in capacitance, since the extra wire is length.
+set_wire_rc -clock -resistance 2.77e-02 -capacitance 3.13e-01
 
 # The platform leaves M8 and M9 without resistance, which stops the drop analysis (PSM-0021).
 # These are the extraction rules' values.
