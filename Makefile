@@ -13,6 +13,8 @@ NUM_CORES_pfs_engine ?= 7
 NUM_CORES_pfs_lane_route ?= 10
 # The lane ECO routes beside the top's detailed route.
 NUM_CORES_pfs_lane_eco ?= 6
+# The lane's kit ECO routes about 40,000 nets again in its detailed route.
+NUM_CORES_pfs_lane_kit_eco ?= 8
 # The top's detailed route runs once the lane's route is done.
 NUM_CORES_pfs_engine_route ?= 11
 # The top's detailed route stops after 30 passes: its fourth build (engine_route_4) reached its last 5 violations by
@@ -177,7 +179,7 @@ kit_eco_files = scripts/kit_update.py scripts/spef_without_nets.py flow/common/e
 pfs_lane_kit_eco_files = $(kit_eco_files) flow/pfs_lane/kit_setup.tcl flow/pfs_lane/eco_vt.tcl
 pfs_lane_kit_eco_hash := $(call hash_of,$(pfs_lane_eco_hash),$(pfs_lane_kit_eco_files))
 pfs_lane_kit_views_hash := $(call hash_of,$(pfs_lane_kit_eco_hash),flow/common/views.tcl)
-kit_orfs = $(call orfs,pfs_lane) NUM_CORES=$(NUM_CORES_pfs_lane_eco) FLOW_VARIANT=kit_eco \
+kit_orfs = $(call orfs,pfs_lane) NUM_CORES=$(NUM_CORES_pfs_lane_kit_eco) FLOW_VARIANT=kit_eco \
   RCX_RULES=$(KIT)/rcx_patterns.rules LAYER_PARASITICS_FILE=flow/pfs_lane/kit_setup.tcl PFS_KIT=$(KIT)
 .PHONY: lane-kit-eco lane-kit-views lane-kit-banned lane-kit-frozen lane-kit-signoff
 lane-kit-eco: lane-eco kit-update

@@ -329,6 +329,8 @@ if {[info exists ::env(PFS_ECO_DRY)]} {
   exit
 }
 
+# The globally routed ECO is kept, so that a detailed route that stops can be looked at or started again.
+write_db $::env(PFS_ECO_TO)/kit_eco_grt.odb
 pfs_eco_route $::env(REPORTS_DIR)/kit_eco_route_drc.rpt
 filler_placement $::env(FILL_CELLS)
 global_connect
