@@ -29,3 +29,19 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::info FLW 954 "Made $swapped clock gates ICGx4."
+
+# Strips
+# The regions over the port, reset and spine strips (ports.tcl) keep their registers in place through global
+# placement, legalization and the placement's repair. From the tree on they would only keep the tree's buffers
+# and the repair buffers out of the strips' free half: with the 4,776 west port registers of the rate change's
+# vector buffer, the tree's legalization then found no room for 39 of the west ports' buffers (DPL-0036,
+# engine_cts_14). The regions are taken off, and the registers stay placed where they stand.
+set regions 0
+foreach region [[ord::get_db_block] getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+  incr regions
+}
+utl::info FLW 955 "Took $regions strip regions off."
