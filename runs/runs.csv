@@ -147,3 +147,6 @@ engine_probe_1,pfs_engine,clock nets of engine_cts_13 on the placement estimate 
 lane_kit_frozen_1,pfs_lane,"the frozen lane (timing_eco of the rebuild) extracted with the kit update's raised rules before its kit ECO: 8414 banned instances (7811 INVx1, 203 four-input AOI, 400 four-input OAI); 8 setup endpoints at SS and 3 slews over the limit",-8.14,-34.16,1.27,,,
 lane_kit_eco_1,pfs_lane,"kit ECO on lane_kit_frozen_1 (4 threads): 3795 inverters resized in place, 4016 placed again, 603 four-input cells split; repair on the raised parasitics (26 slew buffers, 61 resized, 910 hold buffers); 6222 cells placed again; 40211 nets routed again; detailed route stopped with DRT-1231 in its 2nd pass (3021 violations after the 1st) and its rerun was killed for memory beside the top's detailed route; no database written",10.13,0.00,10.00,,3021,
 engine_route_7,pfs_engine,detailed route of engine_grt_30 on 11 threads (66936 violations after the first pass; 8123 after the 4th; 687 after the 14th; 448 after the 16th and 1237 after the 17th; ended unfinished when the work was handed in after about two hours),,,,902,1237,
+engine_place_18,pfs_engine,place of the ninth build from synthesis at 24b304c (rate change's ingress and vector buffer: 80780 cells at synthesis; clock wire estimated at 1.9 times the M5 to M7 mean; finished lane views; 4776 west port registers in a strip 23 um wide; worst paths from the attribute steering's input buffer to its ready register; 7 threads; 12 minutes),-230.52,-8648.05,-18.08,,,129408
+engine_cts_14,pfs_engine,cts on engine_place_18 (stopped: the tree's legalization found no room for 39 west port and placement buffers beside the west strip's region (DPL-0036); regions taken off before the tree from f28c2d7),,,,,,
+engine_cts_15,pfs_engine,cts on engine_place_18 with the strip regions off (clock wire at the routed estimate: register leaves 741.6 to 767.5 ps at the 5th to 95th percentile after 2471 delay stages; lane pins 449.1 to 453.3 ps; -463.1 ps before repair; setup repair stopped at the west input buffer's entries (clocked 125 ps early behind their gates; hold buffers on the port nets); hold repair stopped with RSZ-0064 after 1691 buffers at the query buffer SRAM's write data (its clock 100 ps after the registers'); 14 minutes),-70.93,,-75.45,,,

@@ -2,6 +2,13 @@
 
 set ::pfs_port_patterns {west {s_vec_* s_attr_* m_gather_*} east {m_res_*}}
 
+# Registers of an input that reaches more of them than this within two gates are storage, not port registers.
+# The rate change's west vector buffer writes every s_vec_* beat into one of eight entries, and with its 4,184
+# entry registers in the west strip (4,776 in all, 23 um wide) the global route left 25,710 overflow, 99% of it
+# in the west 50 um of the core below the lanes (engine_grt_31). The attribute steering's two-entry buffer stays
+# in the strip.
+set ::pfs_port_register_limit 2
+
 proc is_register {inst} {
   return [regexp {^(SDFH|DFF|ICG)} [[$inst getMaster] getName]]
 }
@@ -28,6 +35,7 @@ proc port_registers {edge} {
     }
     set port_y [pin_centre_y $bterm]
     if {[$bterm getIoType] eq "INPUT"} {
+      set reached {}
       set pending [list [list $net 0]]
       while {[llength $pending]} {
         set pending [lassign $pending entry]
@@ -38,9 +46,7 @@ proc port_registers {edge} {
             continue
           }
           if {[is_register $inst]} {
-            if {![dict exists $found [$inst getName]]} {
-              dict set found [$inst getName] [list $inst $port_y]
-            }
+            dict set reached [$inst getName] $inst
             continue
           }
           set next [expr {[is_buffer $inst] ? $depth : $depth + 1}]
@@ -51,6 +57,15 @@ proc port_registers {edge} {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
               lappend pending [list [$output getNet] $next]
             }
+          }
+        }
+      }
+      # An input that reaches more than $::pfs_port_register_limit registers feeds storage, such as the eight
+      # entries of the west vector buffer, and the placer spreads those registers out from the edge.
+      if {[dict size $reached] <= $::pfs_port_register_limit} {
+        dict for {name inst} $reached {
+          if {![dict exists $found $name]} {
+            dict set found $name [list $inst $port_y]
           }
         }
       }
