@@ -316,12 +316,22 @@ utl::info FLW 977 "[llength $changed] cells placed again, $moved of them moved."
 
 pfs_kit_report "Placed"
 
-# Wires of the nets whose pins changed, and of every cell beside a new or changed one
-# The global route of a routed block takes only the nets without wires, and every other net keeps its guides. The
-# incremental global route found no net to route on the routed lane, and with it started, repair_timing stopped
-# with GRT-0703.
+# Every net is routed again
+# The global route of a routed block takes only the nets without wires. The incremental global route found no net
+# to route on the routed lane, and with it started, repair_timing stopped with GRT-0703. With only the changed nets
+# and those of the cells beside them routed again (40,211 of the lane's nets), the detailed route stopped twice
+# with DRT-1231 at pins of cells that the ECO had not touched, and then stayed at 2,174 violations from its 7th to
+# its 30th pass, on M2 and M3 across the whole lane, between new wires and kept ones (lane_kit_eco_2). Every
+# wire is taken off, and the global and detailed routes run on the whole level.
 set nets [pfs_kit_changed_nets]
-utl::info FLW 978 "[dict size $nets] nets changed their pins; [pfs_unroute_around $nets $changed 0] nets are routed again."
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+    pfs_unroute $net
+    incr routed
+  }
+}
+utl::info FLW 978 "[dict size $nets] nets changed their pins; the wires of all $routed routed nets are taken off."
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_kit_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 if {[info exists ::env(PFS_ECO_DRY)]} {
   close $changes
@@ -332,6 +342,16 @@ if {[info exists ::env(PFS_ECO_DRY)]} {
 # The globally routed ECO is kept, so that a detailed route that stops can be looked at or started again.
 write_db $::env(PFS_ECO_TO)/kit_eco_grt.odb
 pfs_eco_route $::env(REPORTS_DIR)/kit_eco_route_drc.rpt
+# The router ends after its last pass with what it could not mend; the count goes into the log, and the routing
+# check of the ECO's sign-off run judges it.
+set file [open $::env(REPORTS_DIR)/kit_eco_route_drc.rpt]
+set left [regexp -all {violation type:} [read $file]]
+close $file
+if {$left} {
+  utl::warn FLW 981 "The detailed route left $left violations (see kit_eco_route_drc.rpt)."
+} else {
+  utl::info FLW 981 "The detailed route left no violation."
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
