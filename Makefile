@@ -13,8 +13,8 @@ NUM_CORES_pfs_engine ?= 7
 NUM_CORES_pfs_lane_route ?= 10
 # The lane ECO routes beside the top's detailed route.
 NUM_CORES_pfs_lane_eco ?= 6
-# The lane's kit ECO routes about 40,000 nets again in its detailed route.
-NUM_CORES_pfs_lane_kit_eco ?= 8
+# The lane's kit ECO routes the whole lane again, alone on the machine (its detailed route holds about 30 GB).
+NUM_CORES_pfs_lane_kit_eco ?= 12
 # The top's detailed route runs once the lane's route is done.
 NUM_CORES_pfs_engine_route ?= 11
 # The top's detailed route stops after 30 passes: its fourth build (engine_route_4) reached its last 5 violations by

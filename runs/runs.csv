@@ -152,3 +152,4 @@ engine_cts_14,pfs_engine,cts on engine_place_18 (stopped: the tree's legalizatio
 engine_cts_15,pfs_engine,cts on engine_place_18 with the strip regions off (clock wire at the routed estimate: register leaves 741.6 to 767.5 ps at the 5th to 95th percentile after 2471 delay stages; lane pins 449.1 to 453.3 ps; -463.1 ps before repair; setup repair stopped at the west input buffer's entries (clocked 125 ps early behind their gates; hold buffers on the port nets); hold repair stopped with RSZ-0064 after 1691 buffers at the query buffer SRAM's write data (its clock 100 ps after the registers'); 14 minutes),-70.93,,-75.45,,,
 engine_grt_31,pfs_engine,global route of engine_cts_15 (stopped in the hook's repair: 25710 overflow, 99% of it in the west 50 um below the lanes where the vector buffer's 4184 entry registers filled the west strip; 2290082 um; register leaves 656.3 to 798.2 ps on the route against 741.6 to 767.5 ps on the estimate, 3077 and 102 delay stages; -383.2 ps and hold -172.0 ps after the balance; 35 minutes),-398.12,-624322.25,-154.01,25710,,
 engine_place_19,pfs_engine,place of the tenth build from the floorplan at ac6eff8 (inputs that reach more than two registers feed storage: 592 west port registers in a strip 4.3 um wide; worst paths the attribute and vector buffers' ready registers and the distribution's data; 7 threads; 13 minutes),-54.45,-1389.40,-16.20,,,129401
+lane_kit_eco_2,pfs_lane,kit ECO on lane_eco (8 threads; all 8414 banned instances replaced; 40211 nets routed again; detailed route stopped with DRT-1231 at an untouched flop's SI pin after its 2nd pass and started again; then 2174 violations from its 7th to its 30th pass on M2 and M3 across the lane; setup -35.8 ps in the flow's report; 91 minutes; not kept),-35.78,-98.48,3.20,,2174,
