@@ -153,3 +153,7 @@ engine_cts_15,pfs_engine,cts on engine_place_18 with the strip regions off (cloc
 engine_grt_31,pfs_engine,global route of engine_cts_15 (stopped in the hook's repair: 25710 overflow, 99% of it in the west 50 um below the lanes where the vector buffer's 4184 entry registers filled the west strip; 2290082 um; register leaves 656.3 to 798.2 ps on the route against 741.6 to 767.5 ps on the estimate, 3077 and 102 delay stages; -383.2 ps and hold -172.0 ps after the balance; 35 minutes),-398.12,-624322.25,-154.01,25710,,
 engine_place_19,pfs_engine,place of the tenth build from the floorplan at ac6eff8 (inputs that reach more than two registers feed storage: 592 west port registers in a strip 4.3 um wide; worst paths the attribute and vector buffers' ready registers and the distribution's data; 7 threads; 13 minutes),-54.45,-1389.40,-16.20,,,129401
 lane_kit_eco_2,pfs_lane,kit ECO on lane_eco (8 threads; all 8414 banned instances replaced; 40211 nets routed again; detailed route stopped with DRT-1231 at an untouched flop's SI pin after its 2nd pass and started again; then 2174 violations from its 7th to its 30th pass on M2 and M3 across the lane; setup -35.8 ps in the flow's report; 91 minutes; not kept),-35.78,-98.48,3.20,,2174,
+engine_cts_16,pfs_engine,cts on engine_place_19 (register leaves 719.2 to 779.8 ps at the 5th to 95th percentile after 3938 delay stages; lane pins 425.4 to 428.1 ps; -440.7 ps before repair; hold repair stopped with RSZ-0064 after 3153 buffers on scan hops into the attribute steering and the query buffer; 18.5 minutes),-5.73,,-133.66,,,
+engine_grt_32,pfs_engine,global route of engine_cts_16 (no overflow in the first route; 1964193 um; register leaves 599.1 to 799.4 ps on the route and 764.7 to 802.9 ps after 5280 and 49 delay stages; lane pins 424.7 to 441.3 ps; -236.5 ps before the hook; worst setup at clock-gate enables of the vector buffer's entries and the query buffer's write gate (clocked early for input hold); worst hold into the attribute steering's data registers from its input buffer; 534 slew buffers; 27 minutes),-132.43,-7974.38,-297.70,0,,
+engine_route_8,pfs_engine,detailed route of engine_grt_32 (stopped after 10 minutes of its first pass: beside lane_kit_eco_3 the machine ran out of memory; timing was not near enough to be worth a route),,,,,,
+lane_kit_eco_3,pfs_lane,kit ECO with every wire taken off (killed by the kernel for memory in its first detailed-route pass beside engine_route_8),,,,,,

@@ -111,8 +111,12 @@ proc pfs_delay_ahead {loads points master prefix} {
 
 set ::pfs_chain_index 0
 
-# Delay stages ahead of the loads of each leaf earlier than the target, about 25 ps a stage at the slow corner:
-# small buffers, then one of the leaf driver's own master. Returns the leaf nets that changed.
+# Delay stages ahead of the register loads of each leaf earlier than the target, about 25 ps a stage at the slow
+# corner: small buffers, then one of the leaf driver's own master. Only the registers' clock pins go behind the
+# stages, and every other load of the leaf net stays ahead of them. After the tree of engine_cts_16, 1,601 of
+# the 1,952 leaf nets also drove buffers, inverters or gates, and with every load behind the stages these were
+# delayed too: on the global route of engine_grt_32 the latest leaf went from 822.4 to 956.5 ps in the balance,
+# and the attribute steering's data registers missed hold by 297.7 ps. Returns the leaf nets that changed.
 proc pfs_balance_leaves {leaves target prefix} {
   set changed {}
   foreach leaf $leaves {
@@ -126,7 +130,24 @@ proc pfs_balance_leaves {leaves target prefix} {
     if {![string match BUF* $master]} {
       set master BUFx12f_ASAP7_75t_L
     }
-    set last [pfs_chain $net [lrepeat $stages [[$driver getInst] getLocation]] $master $prefix]
+    set registers {}
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend registers $iterm
+      } else {
+        incr others
+      }
+    }
+    set points [lrepeat $stages [[$driver getInst] getLocation]]
+    if {$others || [llength [$net getBTerms]]} {
+      set last [pfs_delay_ahead $registers $points $master $prefix]
+    } else {
+      set last [pfs_chain $net $points $master $prefix]
+    }
     set stage_net $last
     for {set stage 1} {$stage < $stages} {incr stage} {
       set buffer [[$stage_net getFirstOutput] getInst]
