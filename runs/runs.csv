@@ -157,3 +157,4 @@ engine_cts_16,pfs_engine,cts on engine_place_19 (register leaves 719.2 to 779.8 
 engine_grt_32,pfs_engine,global route of engine_cts_16 (no overflow in the first route; 1964193 um; register leaves 599.1 to 799.4 ps on the route and 764.7 to 802.9 ps after 5280 and 49 delay stages; lane pins 424.7 to 441.3 ps; -236.5 ps before the hook; worst setup at clock-gate enables of the vector buffer's entries and the query buffer's write gate (clocked early for input hold); worst hold into the attribute steering's data registers from its input buffer; 534 slew buffers; 27 minutes),-132.43,-7974.38,-297.70,0,,
 engine_route_8,pfs_engine,detailed route of engine_grt_32 (stopped after 10 minutes of its first pass: beside lane_kit_eco_3 the machine ran out of memory; timing was not near enough to be worth a route),,,,,,
 lane_kit_eco_3,pfs_lane,kit ECO with every wire taken off (killed by the kernel for memory in its first detailed-route pass beside engine_route_8),,,,,,
+engine_probe_2,pfs_engine,clock nets of engine_cts_16 on the placement estimate and on a global route with the route stage's settings (not kept): with the clock wire estimated at 1.9 times the M5 to M7 mean the routed wire capacitance is 0.84 of the estimate on 1790 leaf nets and 0.68 on 499 trunk nets and 1.10 on 4153 delay-stage nets; leaf drivers arrive 95.9 ps earlier on the route at the median and between 148.6 ps earlier and 7.4 ps later at the 5th and 95th percentiles,,,,,,
