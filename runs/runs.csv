@@ -158,3 +158,7 @@ engine_grt_32,pfs_engine,global route of engine_cts_16 (no overflow in the first
 engine_route_8,pfs_engine,detailed route of engine_grt_32 (stopped after 10 minutes of its first pass: beside lane_kit_eco_3 the machine ran out of memory; timing was not near enough to be worth a route),,,,,,
 lane_kit_eco_3,pfs_lane,kit ECO with every wire taken off (killed by the kernel for memory in its first detailed-route pass beside engine_route_8),,,,,,
 engine_probe_2,pfs_engine,clock nets of engine_cts_16 on the placement estimate and on a global route with the route stage's settings (not kept): with the clock wire estimated at 1.9 times the M5 to M7 mean the routed wire capacitance is 0.84 of the estimate on 1790 leaf nets and 0.68 on 499 trunk nets and 1.10 on 4153 delay-stage nets; leaf drivers arrive 95.9 ps earlier on the route at the median and between 148.6 ps earlier and 7.4 ps later at the 5th and 95th percentiles,,,,,,
+engine_cts_17,pfs_engine,cts on engine_place_19 with the leaf balance behind the registers' clock pins only (register leaves 719.5 to 779.1 ps at the 5th to 95th percentile and 799.4 ps at most against 876.5 ps; lane pins 425.4 to 429.6 ps; hold repair stopped with RSZ-0064 after 17153 buffers; 31 minutes),-29.35,,-102.24,,,
+engine_grt_33,pfs_engine,global route of engine_cts_17 (no overflow; 1946982 um; register leaves 577.6 to 783.5 ps on the route and 748.1 to 786.3 ps after 5276 and 23 delay stages with 814.0 ps at most; lane pins 401.9 to 421.7 ps against a register mean of 708.2 ps; -225.8 ps before the hook; worst setup at the clock-gate enables of the vector buffer's entries and the query buffer's write gate (clocked 110 ps ahead for input hold); worst hold on scan hops from early input-register leaves; 32 minutes),-123.30,-8872.80,-252.36,0,,
+engine_route_9,pfs_engine,detailed route of engine_grt_33 (stopped at its start: the build was judged at the global route and its timing is not near enough for a route),,,,,,
+lane_kit_eco_4,pfs_lane,kit ECO on lane_eco with every wire taken off (12 threads alone; 8414 banned instances replaced by allowed cells of the same function; 910 hold buffers and 26 slew buffers on the raised parasitics; 6222 cells placed again; whole-lane detailed route 0 violations after 5 passes in 29 minutes at 33.2 GB; no banned instance left; 343 threshold-voltage swaps after extraction; 4.4% SLVT; ECO 34 minutes),6.57,0.00,,0,0,
