@@ -401,7 +401,7 @@ The west input buffer of 8 beats, in which a return may pass the held returns of
 Closure classes
 ---------------
 
-The first whole sign-off runs (lane_signoff_5 and engine_signoff_2) left eleven classes of violation. Each was taken to its cause, and this table gives what was changed for each, the test or run that covers it, and what is still open. Runs are rows of runs/runs.csv. The eighth build of the top (engine_place_17, engine_cts_13, engine_grt_30 and the route and sign-off runs after them) was made at 439e267 and f3d743b, before the rate change of class 11.
+The first whole sign-off runs (lane_signoff_5 and engine_signoff_2) left eleven classes of violation. Each was taken to its cause, and this table gives what was changed for each, the test or run that covers it, and what is still open. Runs are rows of runs/runs.csv. The eighth build of the top (engine_place_17, engine_cts_13, engine_grt_30 and engine_route_7) was made at 439e267 and f3d743b, before the rate change of class 11. The ninth to eleventh builds (engine_place_18 and 19, engine_cts_14 to 17, engine_grt_31 to 33) hold the rate change and were judged at the global route; none was routed in detail.
 
 .. list-table::
    :header-rows: 1
@@ -436,17 +436,17 @@ The first whole sign-off runs (lane_signoff_5 and engine_signoff_2) left eleven 
      - placement estimates 400 ps kinder than the global route
      - signal wire estimated at its measured routed RC, the clock trunk on M5 to M7, 10% of M4 to M7 held back (engine_grt_24), port budgets read again on the routed tree, setup repaired on the route's wires
      - engine_grt_22 to engine_grt_28, engine_cts_13 (+2.0 ps) against engine_grt_30 (−327.4 ps before and −234.7 ps after the route's repair), engine_probe_1
-     - open: every kind of clock net routes with about twice its estimated capacitance (engine_probe_1), which the next build's clock estimate must take
+     - three attempts made: the signal estimate (engine_grt_24), the clock wire at 1.9 times the M5 to M7 mean (engine_grt_31 to 33; on engine_probe_2 the route is 0.84 of it on the leaves), and the vector buffer's entries out of the west strip (25,710 overflow to none, engine_grt_31 and 32); open on its pending row: the route still reads −225.8 ps before its repair against −29.4 ps after the tree (engine_cts_17, engine_grt_33), since the leaf drivers arrive between 148.6 ps earlier and 7.4 ps later than estimated from net to net
    * - 6
      - the top's clock tree (leaves near 800 ps, 2,409 and 255 delay stages on the route, port skew, ``u_lane1`` ahead)
      - the lane pins on a tree drawn from the floorplan with the same four buffers and wire to each, the early reset clocking removed
      - engine_cts_13 (lane pins 257.0 to 258.2 ps, leaves 529.7 to 555.0 ps with 909 stages), engine_grt_30 (lane pins 394.6 to 415.6 ps, leaves 610.2 to 754.2 ps and 2,340 and 117 stages)
-     - open with class 5
+     - three attempts made: the drawn lane tree (engine_cts_13), the clock estimate at the routed RC (engine_cts_15 to 17: leaves 719.5 to 779.1 ps), and the route's balance behind the registers alone (engine_grt_33: leaves 748.1 to 786.3 ps and 814.0 ps at most, against 956.5 ps in engine_grt_32); open on its pending row: the balance still needs about 5,300 delay stages on the route
    * - 7
      - hold (−45.2 ps after the tree, −138.0 ps in sign-off), EST-0104 in the route hook
      - hold repaired with both corners after the tree to a 25 ps margin; the cause of EST-0104 (nets marked by odb edits, which only a placement estimate clears) fixed in the hook
      - engine_cts_13 (8,633 buffers, −31.1 ps), engine_grt_29 (hold repair on the route too slow, stopped), engine_grt_30 (no EST-0104)
-     - open: hold on the route is left to the ECO; the lane was rebuilt unchanged, so its chains are not yet stitched by leaf
+     - open: the tree's hold repair stops with RSZ-0064 (engine_cts_15 to 17, up to 17,153 buffers), hold on the route is −252.4 ps on scan hops from the input registers' early leaves (engine_grt_33) and is left to the ECO; the lane was rebuilt unchanged, so its chains are not yet stitched by leaf
    * - 8
      - slew and load (1,450 pins), ``scan_out[8]`` without a port buffer
      - slew and load repaired on the route's wires at a 20% margin; each top scan output gets a port buffer after stitching
@@ -455,7 +455,7 @@ The first whole sign-off runs (lane_signoff_5 and engine_signoff_2) left eleven 
    * - 9
      - the last violations by ECO
      - ``make engine-eco``, unchanged
-     - not run on the eighth build
+     - not run: no top build since the sixth has been routed in detail
      - open
    * - 10
      - lane mutants, 24 of 30 against 26
@@ -466,4 +466,4 @@ The first whole sign-off runs (lane_signoff_5 and engine_signoff_2) left eleven 
      - rate, 2.019 against 2.0 cycles per distance
      - returns may pass held returns of other lanes in an 8-beat west input buffer, and lanes with half their landing credits are served first (findings V1 to V5)
      - engine_rate_2 (``+test=workload`` 2.001), engine_rate_mutants_2, lane_rate_2
-     - open on its pending row: the queries' own beats on the bus keep the workload at 2.001, and the ingress has not been through the flow (V1)
+     - open on its pending row: the queries' own beats on the bus keep the workload at 2.001; in the flow the vector buffer's 4,184 entry registers first filled the west port strip (25,710 overflow, engine_grt_31) and are now left to the placer (engine_grt_32 and 33, no overflow), and its clock-gate enables are the worst setup paths on the route (−123.3 ps)
