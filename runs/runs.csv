@@ -162,3 +162,4 @@ engine_cts_17,pfs_engine,cts on engine_place_19 with the leaf balance behind the
 engine_grt_33,pfs_engine,global route of engine_cts_17 (no overflow; 1946982 um; register leaves 577.6 to 783.5 ps on the route and 748.1 to 786.3 ps after 5276 and 23 delay stages with 814.0 ps at most; lane pins 401.9 to 421.7 ps against a register mean of 708.2 ps; -225.8 ps before the hook; worst setup at the clock-gate enables of the vector buffer's entries and the query buffer's write gate (clocked 110 ps ahead for input hold); worst hold on scan hops from early input-register leaves; 32 minutes),-123.30,-8872.80,-252.36,0,,
 engine_route_9,pfs_engine,detailed route of engine_grt_33 (stopped at its start: the build was judged at the global route and its timing is not near enough for a route),,,,,,
 lane_kit_eco_4,pfs_lane,kit ECO on lane_eco with every wire taken off (12 threads alone; 8414 banned instances replaced by allowed cells of the same function; 910 hold buffers and 26 slew buffers on the raised parasitics; 6222 cells placed again; whole-lane detailed route 0 violations after 5 passes in 29 minutes at 33.2 GB; no banned instance left; 343 threshold-voltage swaps after extraction; 4.4% SLVT; ECO 34 minutes),6.57,0.00,,0,0,
+lane_kit_views_1,pfs_lane,views of lane_kit_eco_4 (LEF and one Liberty a corner each in a session of its own; frozen exceptions 3828 banned cells resized and 3983 moved; banned-cell check 0 of 184235 instances in the database and 0 of 93651 in the netlist; hand-off views of the lane with their manifest by make handoff-lane; 3 minutes),,,,,,
