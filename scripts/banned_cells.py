@@ -71,8 +71,11 @@ def main():
         for name, count in found.items():
             families[banned[name]] += count
         summary = ", ".join("%d %s" % (families[family], family) for family in sorted(families))
-        print("%s %s: %d banned of %d instances%s" % ("FAIL" if total else "PASS", path, total,
-                                                       sum(counts.values()), " (%s)" % summary if total else ""))
+        # The words 'banned of' stand in the failing line only: the ECO configurations' fault looks for them.
+        if total:
+            print("FAIL %s: %d banned of %d instances (%s)" % (path, total, sum(counts.values()), summary))
+        else:
+            print("PASS %s: no banned instance among %d instances" % (path, sum(counts.values())))
         for name in sorted(found, key=lambda name: (-found[name], name)):
             print("  %6d %s" % (found[name], name))
         if total:
