@@ -95,19 +95,60 @@ ECO's session 16 minutes into the rerun. No ECO database was written.
      - not counted
      - lane_kit_eco_1
 
+The routed ECO lane
+-------------------
+
+The first two runs did not give a database. In lane_kit_eco_2 (8 threads, alone for its first pass) the
+replacement and repair went as in lane_kit_eco_1 and 40,211 nets were routed again; the detailed route stopped once
+with DRT-1231 at the SI pin of a flop that the ECO had not touched, started again with that net unrouted too, and
+then stayed at 2,174 violations from its 7th pass to its 30th, on M2 and M3 all over the lane:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 2174.      (passes 7 to 30)
+   [('Lef58EolKeepOut', 825), ('Metal Spacing', 770), ('Short', 207), ('Recheck', 194), ...]
+
+The violations lie between new wires and kept ones, which the router of a partly routed block does not take up.
+The ECO now takes every wire off after the replacement and placement, and routes the whole lane again
+(flow/common/kit_eco.tcl), as a routed block's ECO is done when its kept wires block the new pins. The third run
+was killed by the kernel for memory beside the top's detailed route (lane_kit_eco_3); the fourth ran alone:
+
+.. list-table:: lane_kit_eco_4 at 53c29bc, 12 threads
+   :header-rows: 1
+
+   * - step
+     - result
+   * - replacement
+     - 7,811 inverters and buffers made drive 2 (3,828 in place, 3,983 placed again), 603 AOI4 and OAI4 cells each
+       split into a two-input gate and a three-input cell
+   * - repair on the raised parasitics
+     - 26 slew buffers, 910 hold buffers; setup +10.1 ps, hold +10.0 ps at the fast corner before routing
+   * - global and detailed route of the whole lane
+     - 92,402 nets; 26,535, 3,398, 2,424, 40 and 0 violations after passes 1 to 5; 29 minutes, 33.2 GB
+   * - threshold-voltage swaps on the extracted lane
+     - 343 swaps; 4.4% SLVT
+   * - ECO stage
+     - 34 minutes; 0 banned instances in the database
+   * - views and hand-off (lane_kit_views_1)
+     - LEF and one Liberty a corner, each in a session of its own; the banned-cell check passes on the database
+       (0 of 184,235 instances) and the netlist (0 of 93,651); ``make handoff-lane`` builds the lane's views with
+       their manifest
+
+The first whole sign-off of signoff/pfs_lane_eco.toml (lane_kit_signoff_1, --record, 11 minutes at -j 12) failed
+three checks. Its slack passes with the raised capacitance (setup +9.3 ps at SS, hold +6.0 ps at FF), and so do
+drc, lvs, routing, ir, power and the bench. The mutant draw fails as on the frozen lane (24 of 30). The frozen
+table failed 18,825 exceptions that match no change: with ``keep`` on placement, a cell resized in place and the
+fill are no change to that check, so scripts/kit_frozen.py now lists only the cells that the ECO removed or moved
+(4,593) and counts the others in the reason. The fault failed because the banned-cell count printed ``banned of``
+on its passing line too; the words now stand on its failing line only.
+
 What follows
 ------------
 
-The ECO's route must run alone, since with the top's detailed route it needs about 56 GB of the machine's 47. In
-``make signoff`` it does, because the kit ECO starts after both frozen levels are built. Three changes would make
-the next run shorter, and none of them has been tried:
+The top's ECO needs a routed frozen top, and none of the builds with the closure changes has been routed in
+detail, so the top's ECO, its views, sign-off and hand-off have not run. The ECO's route must run alone, since
+beside the top's detailed route it needs about 60 GB of the machine's 47; in ``make signoff`` it does, because the
+kit ECO starts after both frozen levels are built.
 
-- a hold margin of 6 ps in the replacement session, the margin of the threshold-voltage swaps that follow, which
-  would leave many of the 938 endpoints to swaps that need no wire
-- unrouting only the nets whose pins changed and those of the moved cells, not those of their neighbours
-- a database written after the global route, so that a stopped detailed route can start again from there
-
-Not run: the routed ECO lane, its extraction and threshold-voltage swaps, its GDS and views, the frozen table's
-exceptions, the banned-cell check on the ECO's netlist, every sign-off run of ``signoff/pfs_lane_eco.toml``, and
-all of the top's ECO. A dry run of the replacement on the rebuild's placed lane (3_place, before the tree) checked
-the script up to its repair, which on unclocked timing could not finish, and was stopped.
+Not run: the scan shift and four-state reset simulations on the ECO lane's netlist (``make kit-verif`` takes both
+levels), the top's ECO and everything after it, ``make kit-signoff`` as a whole, and the release run.
