@@ -142,6 +142,12 @@ fill are no change to that check, so scripts/kit_frozen.py now lists only the ce
 (4,593) and counts the others in the reason. The fault failed because the banned-cell count printed ``banned of``
 on its passing line too; the words now stand on its failing line only.
 
+The second whole run (lane_kit_signoff_2, --record, 12 minutes at -j 12, at 6a0f9e4; its verdict lines are in
+runs/lane_kit_signoff_2.txt) gives SIGNOFF FAIL on the mutant draw alone, as the frozen lane does: 28 checks pass,
+among them slack (setup +9.3 ps at SS, hold +6.0 ps at FF with the raised capacitance), frozen (pins, pin order,
+outline and placement, with 4,593 exceptions), faults (the banned-cell check fails on the frozen netlist), drc,
+lvs, routing, ir and power (49.2 mW).
+
 What follows
 ------------
 

@@ -164,3 +164,4 @@ engine_route_9,pfs_engine,detailed route of engine_grt_33 (stopped at its start:
 lane_kit_eco_4,pfs_lane,kit ECO on lane_eco with every wire taken off (12 threads alone; 8414 banned instances replaced by allowed cells of the same function; 910 hold buffers and 26 slew buffers on the raised parasitics; 6222 cells placed again; whole-lane detailed route 0 violations after 5 passes in 29 minutes at 33.2 GB; no banned instance left; 343 threshold-voltage swaps after extraction; 4.4% SLVT; ECO 34 minutes),6.57,0.00,,0,0,
 lane_kit_views_1,pfs_lane,views of lane_kit_eco_4 (LEF and one Liberty a corner each in a session of its own; frozen exceptions 3828 banned cells resized and 3983 moved; banned-cell check 0 of 184235 instances in the database and 0 of 93651 in the netlist; hand-off views of the lane with their manifest by make handoff-lane; 3 minutes),,,,,,
 lane_kit_signoff_1,pfs_lane,whole sign-off of signoff/pfs_lane_eco.toml on lane_kit_eco_4 with --record at 53c29bc (-j 12; 11 minutes): SIGNOFF FAIL; 26 checks pass among them slack (36 of 36 items; setup +9.3 ps and hold +6.0 ps with the raised capacitance) drc lvs routing ir power and the bench; failed mutants (24 of 30 as on the frozen lane) frozen (18825 exceptions that match no change: cells resized in place and fill) and faults (the banned-cell count printed 'banned of' on its passing line too),9.34,,6.03,,0,
+lane_kit_signoff_2,pfs_lane,whole sign-off of signoff/pfs_lane_eco.toml on lane_kit_eco_4 with --record at 6a0f9e4 (-j 12; 12 minutes): SIGNOFF FAIL on the mutant draw alone (24 of 30 as on the frozen lane); 28 checks pass among them slack (setup +9.3 ps at SS and hold +6.0 ps at FF with the raised capacitance) frozen (pins pin order outline and placement with 4593 exceptions) faults (the banned-cell check fails on the frozen netlist) drc lvs routing ir power and the bench,9.34,,6.03,,0,

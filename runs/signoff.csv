@@ -55,3 +55,30 @@ pfs_lane,setup_slack_ns,0.002787
 pfs_lane,synth_cells,68108
 pfs_lane,timed_endpoints,60836
 pfs_lane,wire_length_um,521672
+pfs_lane_eco,bench_attr_rows_per_cycle,8
+pfs_lane_eco,bench_back_to_back_cycles_per_distance,2.288
+pfs_lane_eco,bench_bunched_cycles_per_distance,2.278
+pfs_lane_eco,bench_bunched_long_cycles_per_distance,2.224
+pfs_lane_eco,bench_candidate_pass_fraction,0.079
+pfs_lane_eco,bench_cycles,50952
+pfs_lane_eco,bench_cycles_per_distance,2.001
+pfs_lane_eco,bench_dsq_lanes,16
+pfs_lane_eco,bench_falling_cycles_per_distance,3.715
+pfs_lane_eco,bench_falling_pass_fraction,1
+pfs_lane_eco,bench_isolated_latency_cycles,114
+pfs_lane_eco,bench_loaded_latency_cycles,518
+pfs_lane_eco,bench_queries,4
+pfs_lane_eco,bench_queued_latency_cycles,135
+pfs_lane_eco,bench_reset_to_ready_cycles,4
+pfs_lane_eco,cell_area_um2,13008.9
+pfs_lane_eco,core_area_um2,26403.6
+pfs_lane_eco,die_area_um2,27868.1
+pfs_lane_eco,excepted_endpoints,0
+pfs_lane_eco,exceptions,2
+pfs_lane_eco,hold_slack_ns,0.006028
+pfs_lane_eco,period_ns,0.943
+pfs_lane_eco,power_mw,49.2348
+pfs_lane_eco,setup_slack_ns,0.009342
+pfs_lane_eco,synth_cells,68108
+pfs_lane_eco,timed_endpoints,60836
+pfs_lane_eco,wire_length_um,528094
