@@ -14,7 +14,7 @@ The lane was rebuilt from an empty build folder at ae9884b, with the same inputs
 
 The top was built three more times with the rate change of class 11 (runs/engine_route.rst, sections Ninth, Tenth and Eleventh build), each judged at the global route and none routed in detail. The clock wire is now estimated at the routed RC, the vector buffer's 4,184 entry registers are left to the placer (with them in the west port strip the global route left 25,710 overflow, engine_grt_31; without, none), and the route's leaf balance delays only the registers. The eleventh build (placement at ac6eff8, tree and route at e015806) met setup within 29.4 ps after the tree (engine_cts_17) and reads −123.3 ps and hold −252.4 ps on the global route after its repair, with no overflow (engine_grt_33). Its worst setup paths are the enables of clock gates whose input registers are clocked 110 ps ahead for input hold, and its worst hold paths are scan hops from those early leaves. The last routed and signed-off top is still the sixth build (engine_signoff_2), whose figures the top's pending rows keep.
 
-The kit update's ECO has a routed lane (lane_kit_eco_4, 0 banned instances, 0 route violations) with its views and hand-off (lane_kit_views_1); its sign-off is given below. The top's ECO needs a routed top and has not run.
+The kit update's ECO has a routed lane (lane_kit_eco_4 at 53c29bc: 0 banned instances, 0 route violations) with its views and hand-off (lane_kit_views_1). Its whole sign-off run with `--record` (lane_kit_signoff_2 at 6a0f9e4) gives **SIGNOFF FAIL on the mutant draw alone**, the same draw as the frozen lane's: 28 checks pass, among them slack with the raised capacitance (setup +9.3 ps, hold +6.0 ps), the frozen table (pins, pin order, outline, placement) and the banned-cell fault. The top's ECO needs a routed top and has not run.
 
 | target (specification) | measured | run | commit |
 | --- | --- | --- | --- |
@@ -55,7 +55,7 @@ Open:
 - The top's timing on the route (classes 5 to 7). Three attempts each at the estimates and the tree leave the eleventh build at −123.3 ps setup and −252.4 ps hold on the global route (engine_grt_33): the clock gates of the input registers, which are clocked 110 ps ahead for input hold, lose that much on their enables, scan hops from those early leaves lose it on hold, and the leaves still spread about 150 ps on the route before its balance, from net-to-net variation that no scale of the estimate removes (engine_probe_2). Hold repair after the tree stops with RSZ-0064, and hold on the route is left to the ECO.
 - No top since the sixth build has been routed in detail: the eighth build's route did not converge (engine_route_7), and the ninth to eleventh were judged at the global route and not routed (engine_route_8 and 9 stopped). So the top's final stage, timing ECO (`make engine-eco`, class 9), whole sign-off run, scan shift and reset simulations and `make measure` (flat timing and clock levels, utilization, SLVT, channels) have not been run on any build with the closure changes. The top's pending rows keep the sixth build's sign-off figures (engine_signoff_2) beside the latest global-route figures.
 - Rate: 2.001 cycles per distance against 2.0 after the landing change. The queries' own beats on the return bus keep the workload above 2.0011, and the new ingress has not been through the flow (Design review, V1 to V5).
-- The kit update's ECO (Specification, section Kit update; runs/kit_eco.rst). The lane's ECO is routed with no violation and no banned instance (lane_kit_eco_4) and has its views and hand-off (lane_kit_views_1), but the lane cannot pass while its mutant draw is open. The top's ECO needs a routed frozen top and has not run, so the top's hand-off views, `make kit-signoff` and the release run do not exist.
+- The kit update's ECO (Specification, section Kit update; runs/kit_eco.rst). The lane's ECO is routed with no violation and no banned instance (lane_kit_eco_4), has its views and hand-off (lane_kit_views_1), and fails its sign-off on the mutant draw alone (lane_kit_signoff_2), as the frozen lane does. The scan shift and reset simulations have not been run on its netlist. The top's ECO needs a routed frozen top and has not run, so the top's hand-off views, `make kit-signoff` and the release run do not exist.
 - Flow scripts with repeated code found by the duplicate check: the macro lookup of both floorplan scripts, whose change would rebuild the lane from its floorplan. In the RTL, the rate change's vector buffer (rtl/top/pfs_vector_buffer.sv) repeats the entry storage of the input buffer (rtl/top/pfs_input_buffer.sv).
 
 ## Tools
