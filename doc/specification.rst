@@ -1510,12 +1510,12 @@ Each level's ECO (``make lane-kit-eco``, ``make engine-kit-eco``) starts from it
 2. Each banned inverter becomes ``INVx2`` of its flavour. ``INVx2`` has ``INVx1``'s pins one site wider, so where that site is free the cell is swapped in place and keeps its wires. A mirrored cell grows to the left, so that its pins stay put. The others are placed again.
 3. Each four-input cell becomes a three-input cell fed by a two-input gate, for example ``AOI22`` as ``AOI21(A1, A2, AND2(B1, B2))``. The gate takes the pin pair with the most setup slack, since its paths get the extra stage. ``AOI211`` becomes ``AOI21`` with an ``OR2`` or ``NOR3`` with an ``AND2``, and ``OAI22`` becomes ``OAI21`` with an ``OR2``.
 4. Slew and load are repaired with a 20% margin, setup to 10 ps and hold to the level's margin (10 ps in the lane, 25 ps in the top) at both corners, on the extracted parasitics for every unchanged net and the raised estimates for the changed ones. The banned masters are marked not to be used.
-5. Only the new and changed cells are placed, every other cell held where it stands. The nets whose pins changed, and those of the cells touching a changed cell, lose their wires and are routed again, and fill is placed again.
+5. Only the new and changed cells are placed, every other cell held where it stands. Then every net loses its wires and the whole level is routed again, global and detailed, and fill is placed again. With only the changed nets and their neighbours routed again, the router left 2,174 violations between new and kept wires from its 7th pass to its 30th (lane_kit_eco_2); routed whole, the lane had none after five passes (lane_kit_eco_4).
 6. The result is extracted. In the lane, the timing ECO's threshold-voltage swaps then close what remains without new wires.
 
-In lane_kit_eco_1, 3,795 of the lane's inverters were swapped in place and 4,016 were placed again, and the repair met 10.13 ps of setup and 10.00 ps of hold before routing, with 910 hold buffers. Its detailed route did not finish (runs/kit_eco.rst), so the ECO lane, its views and the top's ECO are still to be built. The ECO's detailed route holds about 28 GB, so it must not run beside another level's detailed route.
+In lane_kit_eco_4, 3,828 of the lane's banned inverters and buffers were swapped in place and 3,983 were placed again, 603 four-input cells were split, the repair put in 910 hold buffers, and the whole lane routed with no violation in 29 minutes; 343 threshold-voltage swaps followed, and no banned instance is left (runs/kit_eco.rst). Its sign-off (lane_kit_signoff_2) fails on the mutant draw alone, with setup +9.3 ps and hold +6.0 ps on the raised capacitance. The top's ECO needs a routed frozen top and is still to be built. The ECO's detailed route holds about 33 GB, so it must not run beside another level's detailed route.
 
-Each ECO has its own sign-off configuration (``signoff/pfs_lane_eco.toml``, ``signoff/pfs_engine_eco.toml``) with the level's locked limits and its corners extracted with the raised rules. Its frozen table starts from the frozen database and keeps the ports, pins, pin order, outline and placement, so every macro and every lane instance stays where it was. Its exceptions are the frozen cells that the ECO replaced, resized or moved, found by comparing the two databases (``scripts/kit_frozen.py``, ``make lane-kit-frozen``) and listed in groups, each with its reason: replaced four-input cells, inverters resized in place, inverters moved, cells that the repair removed, resized or moved, and fill taken out where a new cell stands. The configuration's own fault puts the frozen netlist in place of the ECO's, and the banned-cell count must then fail, while it passes on the ECO's netlist. ``make kit-signoff`` runs both configurations, the banned-cell checks and the scan shift and four-state reset simulations on the ECO netlists, and ``make handoff`` gathers the views that the Integration notes list.
+Each ECO has its own sign-off configuration (``signoff/pfs_lane_eco.toml``, ``signoff/pfs_engine_eco.toml``) with the level's locked limits and its corners extracted with the raised rules. Its frozen table starts from the frozen database and keeps the ports, pins, pin order, outline and placement, so every macro and every lane instance stays where it was. Its exceptions are the frozen cells that the ECO removed or moved, found by comparing the two databases (``scripts/kit_frozen.py``, ``make lane-kit-frozen``) and listed in groups, each with its reason: replaced four-input cells, inverters moved, and cells that the repair removed or moved. Cells resized in place and fill taken out are counted in the reason but not listed, since the placement check sees no change in them and fails an exception that matches none. The configuration's own fault puts the frozen netlist in place of the ECO's, and the banned-cell count must then fail, while it passes on the ECO's netlist. ``make kit-signoff`` runs both configurations, the banned-cell checks and the scan shift and four-state reset simulations on the ECO netlists, and ``make handoff`` gathers the views that the Integration notes list.
 
 Reference model
 ---------------
