@@ -30,82 +30,12 @@ utl::info FLW 944 [format "Register leaves after balance: %.1f to %.1f ps, 5th t
   [lindex $arrivals 0] [lindex $arrivals end] [lindex $arrivals [expr {$count / 20}]] \
   [lindex $arrivals [expr {$count - 1 - $count / 20}]]]
 
-# Input port registers ahead of the mean
-# An input's hold check counts the reference register's clock early and the capturing register's clock late,
-# with no common path between them, so it loses 10% of the tree's latency (about 60 ps at the slow corner)
-# and failed at every west input. The clock gates whose registers are mostly input port registers are joined
-# further up the tree, so that their registers are clocked 110 ps ahead of the other registers. Signoff lists
-# these registers as clocked apart for pin timing. Output registers stay at the mean, since an output's hold
-# check gains what an input's loses.
-set port_inputs {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"
-      || ![regexp {^(s_vec_|s_attr_)} [$bterm getName]]} {
-    continue
-  }
-  set pending [list [list [$bterm getNet] 0]]
-  while {[llength $pending]} {
-    set pending [lassign $pending entry]
-    lassign $entry net depth
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {SE SI}} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
-        dict set port_inputs [$inst getName] 1
-      } elseif {$depth < 3} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend pending [list [$output getNet] [expr {$depth + 1}]]
-          }
-        }
-      }
-    }
-  }
-}
-set advance 110.0
-set register_mean [pfs_mean [pfs_leaves 3]]
-foreach gate [$block getInsts] {
-  if {![string match ICG* [[$gate getMaster] getName]]} {
-    continue
-  }
-  set gated [[$gate findITerm GCLK] getNet]
-  set total 0
-  set at_ports 0
-  set pending [list $gated]
-  set sum 0.0
-  while {[llength $pending]} {
-    set pending [lassign $pending net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]]} {
-        if {[[$inst findITerm Y] getNet] ne "NULL"} {
-          lappend pending [[$inst findITerm Y] getNet]
-        }
-      } elseif {[regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
-        incr total
-        if {[dict exists $port_inputs [$inst getName]]} {
-          incr at_ports
-        }
-        if {$total <= 3} {
-          set sum [expr {$sum + [pfs_arrival [$inst getName]/CLK]}]
-        }
-      }
-    }
-  }
-  if {$total == 0 || $at_ports < $total / 2} {
-    continue
-  }
-  set early [expr {$sum / min($total, 3) - ($register_mean - $advance)}]
-  set gate_arrival [pfs_arrival [$gate getName]/CLK]
-  set moved [pfs_join_early $gate [expr {$gate_arrival - $early}] $stage_delay]
-  utl::info FLW 953 [format "%s: %d of %d registers take inputs, clock gate moved from %.1f to %.1f ps." \
-    [$gate getName] $at_ports $total $gate_arrival $moved]
-}
+# Input port registers
+# The input registers were clocked 110 ps ahead of the others through their clock gates, for the hold that an
+# input's check loses to the tree's OCV. Each gate's enable then had 110 ps less than a period, and these enables
+# were the worst setup paths on the global route (-123.3 ps, engine_grt_33), while scan hops from the early
+# leaves were the worst hold paths (-252.4 ps). Every register now hangs at the mean, and input hold is
+# repaired with buffers on the port nets.
 
 # Lane insertion delay
 # The lane's flops are clocked between its shortest and longest clock tree path after its pin, as its
