@@ -788,7 +788,7 @@ The registers of the core reset's synchronizer and tree (section Resets) hang on
 
 The top's tree has two parts. The tree builder makes the tree of the top's own registers and clock gates, and the flow draws the tree of the four lane pins from the floorplan: a trunk from the clock port to the middle of the row of lane pins, which splits into a west and an east branch and again halfway between the two lanes of each branch. Every lane pin is driven through the same five buffers and the same length of wire, and the tree's nets have double width and spacing. The lanes share the delay stages that put their pins at the top's mean register arrival less the lane's insertion delay, so the four pins differ only by their wires. Every trunk and branch net of the top's clock routes on M5 to M7.
 
-The vector and attribute input registers on the west edge are clocked about 110 ps ahead of the mean at the slow corner, through their clock gates. An input's hold check takes the launching clock early and the capturing clock late with no common path, which costs it about 10% of the tree's latency, and the advance covers that without delay cells on about 800 inputs. Their 380 ps budget still leaves them over 300 ps of setup slack, but the advance is taken through their clock gates, so each gate's enable, which comes from registers at the mean, has 110 ps less than a period, and these enables are the worst setup paths on the global route of the latest build (−123.3 ps, engine_grt_33). No other register is clocked apart from its leaf.
+Every register of the top hangs at the mean of its leaves, the input registers too. An input's hold check takes the launching clock early and the capturing clock late with no common path, which costs it about 10% of the tree's latency, and the hold repair after the tree covers that with buffers on the port nets. The input registers were at first clocked about 110 ps ahead through their clock gates, but each gate's enable, which comes from registers at the mean, then had 110 ps less than a period, and scan hops from their leaves into registers at the mean lost as much hold: on the global route those were the worst paths (setup −123.3 ps and hold −252.4 ps, engine_grt_33, against −89.6 ps and −100.3 ps without the advance, engine_grt_34). No register is clocked apart from its leaf.
 
 Hold is repaired after the tree with the slow and fast corners loaded, to a margin of 25 ps at the top, and what the route leaves goes to the top's timing ECO on the extracted route: on the global route's parasitics the repair made about ten moves a minute (engine_grt_29). It covers the 23 ps by which sign-off's hold on the extracted wires read worse than the global route's on the sixth build (−138.0 ps in engine_signoff_2 against −115.1 ps in engine_grt_21). The lane keeps 10 ps, the difference between a lane timed alone and the flat timing across the levels.
 

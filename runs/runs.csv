@@ -165,3 +165,6 @@ lane_kit_eco_4,pfs_lane,kit ECO on lane_eco with every wire taken off (12 thread
 lane_kit_views_1,pfs_lane,views of lane_kit_eco_4 (LEF and one Liberty a corner each in a session of its own; frozen exceptions 3828 banned cells resized and 3983 moved; banned-cell check 0 of 184235 instances in the database and 0 of 93651 in the netlist; hand-off views of the lane with their manifest by make handoff-lane; 3 minutes),,,,,,
 lane_kit_signoff_1,pfs_lane,whole sign-off of signoff/pfs_lane_eco.toml on lane_kit_eco_4 with --record at 53c29bc (-j 12; 11 minutes): SIGNOFF FAIL; 26 checks pass among them slack (36 of 36 items; setup +9.3 ps and hold +6.0 ps with the raised capacitance) drc lvs routing ir power and the bench; failed mutants (24 of 30 as on the frozen lane) frozen (18825 exceptions that match no change: cells resized in place and fill) and faults (the banned-cell count printed 'banned of' on its passing line too),9.34,,6.03,,0,
 lane_kit_signoff_2,pfs_lane,whole sign-off of signoff/pfs_lane_eco.toml on lane_kit_eco_4 with --record at 6a0f9e4 (-j 12; 12 minutes): SIGNOFF FAIL on the mutant draw alone (24 of 30 as on the frozen lane); 28 checks pass among them slack (setup +9.3 ps at SS and hold +6.0 ps at FF with the raised capacitance) frozen (pins pin order outline and placement with 4593 exceptions) faults (the banned-cell check fails on the frozen netlist) drc lvs routing ir power and the bench,9.34,,6.03,,0,
+engine_cts_18,pfs_engine,cts on engine_place_19 with every register at the mean (no input register clocked ahead; built in a build folder of its own from d5ec216; register leaves 719.5 to 779.1 ps at the 5th to 95th percentile after 3938 delay stages; lane pins 428.1 to 446.0 ps; hold repair stopped with RSZ-0064 after 7451 buffers against 17153),-18.78,,-77.25,,,
+engine_grt_34,pfs_engine,global route of engine_cts_18 (no overflow; 1942890 um; register leaves 597.0 to 787.1 ps on the route and 723.4 to 787.1 ps after 6013 and 18 delay stages; -281.9 ps before the hook; after repair setup TNS -2.3 ns and hold TNS -6.5 ns against -8.9 and -107.3 ns in engine_grt_33; worst setup at the result unit's and the query buffer's clock-gate enables; worst hold on scan hops into the merge collector; 24 minutes),-89.61,-2253.53,-100.33,0,,
+engine_route_10,pfs_engine,detailed route of engine_grt_34 (stopped at its start by plan: judged at the global route),,,,,,

@@ -288,7 +288,7 @@ proc pfs_delay_lanes {lane_names wanted stage_delay name_format} {
 
 # Port registers off their mean arrival
 # Sign-off holds the registers at the ports within 47 ps of their own mean arrival at every corner, the input
-# registers that it lists as clocked ahead aside. A port register more than limit ps off that mean at the slow
+# buffers' entries among them now that no register is clocked ahead. A port register more than limit ps off that mean at the slow
 # corner moves to the clock leaf of the nearest register of the same clock gate that arrives within tolerance ps
 # of the mean. Needs port_registers (ports.tcl) and pfs_gate_of (common/eco.tcl). Returns the rewired clock nets.
 proc pfs_centre_port_registers {limit tolerance} {
@@ -309,7 +309,7 @@ proc pfs_centre_port_registers {limit tolerance} {
   set ports {}
   foreach edge {west east} {
     dict for {name entry} [port_registers $edge] {
-      if {[dict exists $arrivals $name] && ![regexp {^u_(ingress|attr_steer)\.u_buffer\.g_entry} $name]} {
+      if {[dict exists $arrivals $name]} {
         dict set ports $name [lindex $entry 0]
       }
     }
