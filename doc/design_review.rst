@@ -401,7 +401,7 @@ The west input buffer of 8 beats, in which a return may pass the held returns of
 Closure classes
 ---------------
 
-The first whole sign-off runs (lane_signoff_5 and engine_signoff_2) left eleven classes of violation. Each was taken to its cause, and this table gives what was changed for each, the test or run that covers it, and what is still open. Runs are rows of runs/runs.csv. The eighth build of the top (engine_place_17, engine_cts_13, engine_grt_30 and engine_route_7) was made at 439e267 and f3d743b, before the rate change of class 11. The ninth to eleventh builds (engine_place_18 and 19, engine_cts_14 to 17, engine_grt_31 to 33) hold the rate change and were judged at the global route; none was routed in detail.
+The first whole sign-off runs (lane_signoff_5 and engine_signoff_2) left eleven classes of violation. Each was taken to its cause, and this table gives what was changed for each, the test or run that covers it, and what is still open. Runs are rows of runs/runs.csv. The eighth build of the top (engine_place_17, engine_cts_13, engine_grt_30 and engine_route_7) was made at 439e267 and f3d743b, before the rate change of class 11. The ninth to twelfth builds (engine_place_18 and 19, engine_cts_14 to 18, engine_grt_31 to 34) hold the rate change and were judged at the global route; none was routed in detail.
 
 .. list-table::
    :header-rows: 1
@@ -446,7 +446,7 @@ The first whole sign-off runs (lane_signoff_5 and engine_signoff_2) left eleven 
      - hold (−45.2 ps after the tree, −138.0 ps in sign-off), EST-0104 in the route hook
      - hold repaired with both corners after the tree to a 25 ps margin; the cause of EST-0104 (nets marked by odb edits, which only a placement estimate clears) fixed in the hook
      - engine_cts_13 (8,633 buffers, −31.1 ps), engine_grt_29 (hold repair on the route too slow, stopped), engine_grt_30 (no EST-0104)
-     - open: the tree's hold repair stops with RSZ-0064 (engine_cts_15 to 17, up to 17,153 buffers), hold on the route is −252.4 ps on scan hops from the input registers' early leaves (engine_grt_33) and is left to the ECO; the lane was rebuilt unchanged, so its chains are not yet stitched by leaf
+     - three attempts made: hold repair after the tree to 25 ps with both corners (engine_cts_13), hold repair on the global route (engine_grt_29, too slow), and no input register clocked ahead (engine_grt_34: −100.3 ps, TNS −6.5 ns, against −252.4 ps and −107.3 ns in engine_grt_33); open on its pending row: the tree's repair stops with RSZ-0064, the rest is on scan hops and is left to the ECO, and the lane's chains are not yet stitched by leaf
    * - 8
      - slew and load (1,450 pins), ``scan_out[8]`` without a port buffer
      - slew and load repaired on the route's wires at a 20% margin; each top scan output gets a port buffer after stitching

@@ -12,7 +12,7 @@ The design is **not signed off**. The RTL was frozen at commit 1d60ce3 with the 
 
 The lane was rebuilt from an empty build folder at ae9884b, with the same inputs as at 08f5d19, and judged by a whole sign-off run with `--record` (lane_signoff_6). It gives **SIGNOFF OPEN**: 27 checks pass, among them setup (+2.8 ps at SS), hold (+3.1 ps at FF), slew, clocks, routing, drc, lvs, equivalence, the gate-level runs, IR drop and power (48.8 mW), and only its mutant draw stays open at 24 of 30. Every figure equals that of lane_signoff_5, so the build repeats exactly.
 
-The top was built three more times with the rate change of class 11 (runs/engine_route.rst, sections Ninth, Tenth and Eleventh build), each judged at the global route and none routed in detail. The clock wire is now estimated at the routed RC, the vector buffer's 4,184 entry registers are left to the placer (with them in the west port strip the global route left 25,710 overflow, engine_grt_31; without, none), and the route's leaf balance delays only the registers. The eleventh build (placement at ac6eff8, tree and route at e015806) met setup within 29.4 ps after the tree (engine_cts_17) and reads −123.3 ps and hold −252.4 ps on the global route after its repair, with no overflow (engine_grt_33). Its worst setup paths are the enables of clock gates whose input registers are clocked 110 ps ahead for input hold, and its worst hold paths are scan hops from those early leaves. The last routed and signed-off top is still the sixth build (engine_signoff_2), whose figures the top's pending rows keep.
+The top was built four more times with the rate change of class 11 (runs/engine_route.rst, sections Ninth to Twelfth build), each judged at the global route and none routed in detail. The clock wire is now estimated at the routed RC, the vector buffer's 4,184 entry registers are left to the placer (with them in the west port strip the global route left 25,710 overflow, engine_grt_31; without, none), the route's leaf balance delays only the registers, and no input register is clocked ahead of the mean. The twelfth build (placement at ac6eff8, tree and route at d5ec216) met setup within 18.8 ps after the tree (engine_cts_18) and reads −89.6 ps setup (TNS −2.3 ns) and −100.3 ps hold on the global route after its repair, with no overflow (engine_grt_34). Its worst setup paths are clock-gate enables (result unit, query buffer, vector buffer entries) and its worst hold paths are scan hops into the merge collector. Since that build the route hook also counts the attribute buffer's entries among the port registers that it centres, which has not been run. The last routed and signed-off top is still the sixth build (engine_signoff_2), whose figures the top's pending rows keep.
 
 The kit update's ECO has a routed lane (lane_kit_eco_4 at 53c29bc: 0 banned instances, 0 route violations) with its views and hand-off (lane_kit_views_1). Its whole sign-off run with `--record` (lane_kit_signoff_2 at 6a0f9e4) gives **SIGNOFF FAIL on the mutant draw alone**, the same draw as the frozen lane's: 28 checks pass, among them slack with the raised capacitance (setup +9.3 ps, hold +6.0 ps), the frozen table (pins, pin order, outline, placement) and the banned-cell fault. The top's ECO needs a routed top and has not run.
 
@@ -24,14 +24,14 @@ The kit update's ECO has a routed lane (lane_kit_eco_4 at 53c29bc: 0 banned inst
 | heap update to every lane's compare within 4 cycles | 4 by count and in the bench (948 updates) | Specification, section Latency; `engine_rate_2` | f544a1b |
 | mutants, 85% of 30 over all modules | lane 24 of 30 (control 19 of 20); top 27 of 30 (control 16 of 20) | `lane_signoff_6`, `engine_mutants_3`, `engine_rate_mutants_2` | ae9884b, f544a1b |
 | planned size, 136,000 cells for the lane and 128,000 for the top | lane 68,108 at synthesis; top 80,780 at synthesis with the rate change's vector buffer (63,934 on the sixth build) | `lane_signoff_6`, `engine_place_18`, `engine_size_1` | ae9884b, 24b304c, eb6a4fe |
-| setup at SS, 943 ps | lane +2.8 ps; top, eleventh build, −54.5 ps placed, −29.4 ps after the tree, −123.3 ps on the global route (TNS −8.9 ns); last signed-off top −584.9 ps (sixth build) | `lane_signoff_6`, `engine_place_19`, `engine_cts_17`, `engine_grt_33`, `engine_signoff_2` | ae9884b, ac6eff8, e015806, eb6a4fe |
-| hold at FF, 8 ps uncertainty | lane +3.1 ps; top, eleventh build, −102.2 ps after the tree (both corners), −252.4 ps on the global route; last signed-off top −138.0 ps (sixth build) | `lane_signoff_6`, `engine_cts_17`, `engine_grt_33`, `engine_signoff_2` | ae9884b, e015806, eb6a4fe |
+| setup at SS, 943 ps | lane +2.8 ps, kit ECO lane +9.3 ps; top, twelfth build, −54.5 ps placed, −18.8 ps after the tree, −89.6 ps on the global route (TNS −2.3 ns); last signed-off top −584.9 ps (sixth build) | `lane_signoff_6`, `lane_kit_signoff_2`, `engine_place_19`, `engine_cts_18`, `engine_grt_34`, `engine_signoff_2` | ae9884b, 6a0f9e4, ac6eff8, d5ec216, eb6a4fe |
+| hold at FF, 8 ps uncertainty | lane +3.1 ps, kit ECO lane +6.0 ps; top, twelfth build, −77.3 ps after the tree (both corners), −100.3 ps on the global route; last signed-off top −138.0 ps (sixth build) | `lane_signoff_6`, `lane_kit_signoff_2`, `engine_cts_18`, `engine_grt_34`, `engine_signoff_2` | ae9884b, 6a0f9e4, d5ec216, eb6a4fe |
 | static IR drop 1% lane, 2% top | lane 0.59% at 48.8 mW; top 1.52% (sixth build) | `lane_signoff_6`, `engine_signoff_2` | ae9884b, eb6a4fe |
 | SLVT at most 28% of cells | lane 4.0%, top 6.5% (sixth build) | `make measure` on lane_eco_8 and engine_final_4 | eb6a4fe |
 | lane starting utilization 54% | 54.0% at the start | `lane_place_5`, `lane_build_6` | ca33876, ae9884b |
 | plain channels at most 12 um | 5.292 um, no instance in them (sixth build, same floorplan) | `make measure` on engine_final_4 | eb6a4fe |
 | detailed-route violations | lane 0, kit ECO lane 0; top 0 on the sixth build, no later top routed in detail | `lane_build_6`, `lane_kit_eco_4`, `engine_route_6` | ae9884b, 53c29bc, eb6a4fe |
-| global-route overflow | top 0 on the eleventh build (25,710 with the vector buffer in the west strip) | `engine_grt_33`, `engine_grt_31` | e015806, 24b304c |
+| global-route overflow | top 0 on the eleventh and twelfth builds (25,710 with the vector buffer in the west strip) | `engine_grt_33`, `engine_grt_34`, `engine_grt_31` | e015806, d5ec216, 24b304c |
 | kit update: banned instances after the ECO | lane 0 of 184,235 instances (8,414 before); top ECO not run | `lane_kit_views_1`, `lane_kit_frozen_1` | 53c29bc |
 
 runs/runs.csv holds every recorded run, and each .rst in runs/ tells what a deciding run found and what followed. runs/signoff.csv is written by the whole sign-off runs with `--record`. The figures of runs before engine_place_11 and lane_cts_3 come from databases that were not kept. doc/design_review.rst, section Closure classes, gives each of the eleven classes of violation of the first whole runs with its change, its covering run or test and its status.
@@ -46,14 +46,14 @@ Closed:
 - Constraints by mode and level, the flow of both levels with full scan, the floorplan check (seen to fail on a lane with a turned SRAM), and CI. Each level's thread count is pinned in the Makefile (lane 6, top 7, 10 for the lane's detailed route and 11 for the top's), since the detailed router's result follows it. A clean-clone dry run of `.ci/run` with an empty HOME passed at 19a2a8e in 22 minutes.
 - The lane's flow and sign-off, repeated exactly from an empty build folder (lane_build_6, lane_signoff_6): only the mutant draw is open.
 - The core reset tree, the re-pipelined merge collector and fold, the attribute spine stages and the buffers' gates, each reviewed where it changed the architecture and each with its bench runs.
-- The top's flow up to the global route on the eleventh build, with no overflow, the clock wire estimated at its routed RC, the route's leaf balance behind the registers alone, no EST-0104 in the route hook, slews and loads repaired on the route's wires at a 20% margin, a port buffer on every top scan output, and the lane pins on a tree drawn from the floorplan (425.4 to 429.6 ps after the tree, engine_cts_17).
+- The top's flow up to the global route on the eleventh build, with no overflow, the clock wire estimated at its routed RC, the route's leaf balance behind the registers alone, no EST-0104 in the route hook, slews and loads repaired on the route's wires at a 20% margin, a port buffer on every top scan output, and the lane pins on a tree drawn from the floorplan (428.1 to 446.0 ps after the tree, engine_cts_18).
 - The kit update's lane ECO: banned masters and raised capacitance derived from the kit, every banned instance replaced, the whole lane routed again with no violation, views written one corner to a session, frozen exceptions generated, the banned-cell check passing on its database and netlist and failing on the frozen ones, and the lane's hand-off views with their manifest (`make handoff-lane`).
 - The scan shift simulation and the four-state reset simulation (`make scan-shift reset-x`, tests/scan and tests/reset) and their failing cases, last run on the sixth build's final netlists (engine_final_4, lane_eco_8).
 
 Open:
 - The lane's mutant draw, 24 of 30 against 26. No legal input reaches the six survivors (Verification test plan, section Mutants), so this draw cannot reach 26 while the RTL is frozen, and no lane run can pass; the top's levels check, which reads it, stays open with it.
-- The top's timing on the route (classes 5 to 7). Three attempts each at the estimates and the tree leave the eleventh build at −123.3 ps setup and −252.4 ps hold on the global route (engine_grt_33): the clock gates of the input registers, which are clocked 110 ps ahead for input hold, lose that much on their enables, scan hops from those early leaves lose it on hold, and the leaves still spread about 150 ps on the route before its balance, from net-to-net variation that no scale of the estimate removes (engine_probe_2). Hold repair after the tree stops with RSZ-0064, and hold on the route is left to the ECO.
-- No top since the sixth build has been routed in detail: the eighth build's route did not converge (engine_route_7), and the ninth to eleventh were judged at the global route and not routed (engine_route_8 and 9 stopped). So the top's final stage, timing ECO (`make engine-eco`, class 9), whole sign-off run, scan shift and reset simulations and `make measure` (flat timing and clock levels, utilization, SLVT, channels) have not been run on any build with the closure changes. The top's pending rows keep the sixth build's sign-off figures (engine_signoff_2) beside the latest global-route figures.
+- The top's timing on the route (classes 5 to 7). Three attempts each at the estimates, the tree and hold leave the twelfth build at −89.6 ps setup and −100.3 ps hold on the global route (engine_grt_34): the enables of clock gates whose enable logic is a period away lose setup, scan hops into the merge collector lose hold, and the leaves spread about 150 ps on the route before its balance, from net-to-net variation that no scale of the estimate removes (engine_probe_2). Hold repair after the tree stops with RSZ-0064, and hold on the route is left to the ECO.
+- No top since the sixth build has been routed in detail: the eighth build's route did not converge (engine_route_7), and the ninth to twelfth were judged at the global route and not routed (engine_route_8 to 10 stopped). So the top's final stage, timing ECO (`make engine-eco`, class 9), whole sign-off run, scan shift and reset simulations and `make measure` (flat timing and clock levels, utilization, SLVT, channels) have not been run on any build with the closure changes. The top's pending rows keep the sixth build's sign-off figures (engine_signoff_2) beside the latest global-route figures.
 - Rate: 2.001 cycles per distance against 2.0 after the landing change. The queries' own beats on the return bus keep the workload above 2.0011, and the new ingress has not been through the flow (Design review, V1 to V5).
 - The kit update's ECO (Specification, section Kit update; runs/kit_eco.rst). The lane's ECO is routed with no violation and no banned instance (lane_kit_eco_4), has its views and hand-off (lane_kit_views_1), and fails its sign-off on the mutant draw alone (lane_kit_signoff_2), as the frozen lane does. The scan shift and reset simulations have not been run on its netlist. The top's ECO needs a routed frozen top and has not run, so the top's hand-off views, `make kit-signoff` and the release run do not exist.
 - Flow scripts with repeated code found by the duplicate check: the macro lookup of both floorplan scripts, whose change would rebuild the lane from its floorplan. In the RTL, the rate change's vector buffer (rtl/top/pfs_vector_buffer.sv) repeats the entry storage of the input buffer (rtl/top/pfs_input_buffer.sv).
