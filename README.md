@@ -43,7 +43,7 @@ Closed:
 - The reference model (model/pfs_model.py), whose self-test passes, with the input buffer's options for the rate.
 - The RTL of both levels at full size with the changes after freeze listed above, SRAMs, clock gates and synchronizers behind wrappers, and the 64x256 macro model that the kit does not ship.
 - The testbench: all runs pass at both levels with the RTL's assertions evaluated, coverage above 99% of lines and branches, the top's mutant draw passed, and a unit test of the steering's drop limit with its failing case (`make steer-drops steer-drops-broken`).
-- Constraints by mode and level, the flow of both levels with full scan, the floorplan check (seen to fail on a lane with a turned SRAM), and CI. Each level's thread count is pinned in the Makefile (lane 6, top 7, 10 for the lane's detailed route and 11 for the top's), since the detailed router's result follows it. A clean-clone dry run of `.ci/run` with an empty HOME passed at 19a2a8e in 22 minutes.
+- Constraints by mode and level, the flow of both levels with full scan, the floorplan check (seen to fail on a lane with a turned SRAM), and CI. Each level's thread count is pinned in the Makefile (lane 6, top 7, 10 for the lane's detailed route, 11 for the top's and 12 for the lane's kit ECO), since the detailed router's result follows it. A clean-clone dry run of `.ci/run` with an empty HOME passed at 4f9a338 in 25 minutes.
 - The lane's flow and sign-off, repeated exactly from an empty build folder (lane_build_6, lane_signoff_6): only the mutant draw is open.
 - The core reset tree, the re-pipelined merge collector and fold, the attribute spine stages and the buffers' gates, each reviewed where it changed the architecture and each with its bench runs.
 - The top's flow up to the global route on the eleventh build, with no overflow, the clock wire estimated at its routed RC, the route's leaf balance behind the registers alone, no EST-0104 in the route hook, slews and loads repaired on the route's wires at a 20% margin, a port buffer on every top scan output, and the lane pins on a tree drawn from the floorplan (428.1 to 446.0 ps after the tree, engine_cts_18).
