@@ -57,7 +57,7 @@ engine_final_1,pfs_engine,fill and final of engine_route_2 with the lane's GDS m
 engine_eco_1,pfs_engine,timing ECO on engine_final_1 (leaf balance 2601 stages; 13166 hold buffers; stopped in the incremental global route of 26216 nets),,,,,,
 lane_cts_3,pfs_lane,cts (SRAMs stacked 1.08 um apart; bench of c20ef2d),0.00,,-56.77,,,
 lane_grt_4,pfs_lane,global route of lane_cts_3,-4.05,,,0,,
-lane_route_1,pfs_lane,detailed route of lane_grt_4 (DRT-0255: no path to the lower tile bank's M4 pins, which the 1.08 um gap put between tracks),,,,0,,
+lane_route_1,pfs_lane,detailed route of lane_grt_4 (DRT-0255: no path to the lower tile bank's M4 pins; which the 1.08 um gap put between tracks),,,,0,,
 lane_cts_4,pfs_lane,cts (SRAMs stacked 0.96 um apart; 13778 hold buffers),-18.36,,-46.62,,,
 lane_grt_5,pfs_lane,global route of lane_cts_4 (7913 more hold buffers; setup repair on global-route wires),-31.44,,-8.44,0,,17080
 engine_place_11,pfs_engine,place (every net buffered to 100 um; lanes' side margins obstructed; interim lane views),-165.42,-231578.94,-33.03,,,126019
@@ -74,7 +74,7 @@ lane_eco_3,pfs_lane,timing ECO on lane_final_2 by threshold-voltage swaps alone 
 engine_cts_8,pfs_engine,cts on engine_place_12 (core reset registers clocked 180 ps ahead of the mean; 102 minutes),-41.95,,-15.07,,,
 engine_grt_14,pfs_engine,global route of engine_cts_8 before the leaf balance on its wires (the balance then crashed the router's callback),-550.34,-831404.38,-177.85,258,,
 engine_grt_16,pfs_engine,global route of engine_cts_8 with the leaves balanced on its wires (2263 stages) and the lane pins delayed (25 stages),-444.04,-776801.44,-187.32,,,
-lane_signoff_2,pfs_lane,whole sign-off run with --record on lane_eco_3 (routing, drc, lvs, gatesim, hold and slew pass; setup at one input port path, one clock pin's slew and the scan outputs' port buffers fail; two pending rows were stale),-11.94,,4.49,,0,
+lane_signoff_2,pfs_lane,whole sign-off run with --record on lane_eco_3 (routing; drc; lvs; gatesim; hold and slew pass; setup at one input port path; one clock pin's slew and the scan outputs' port buffers fail; two pending rows were stale),-11.94,,4.49,,0,
 lane_eco_4,pfs_lane,timing ECO with new cells on lane_final_2 (their detailed route over the kept wires beside the top's detailed route; stopped by the memory watch at 23.7 GB),,,,,,
 engine_route_4,pfs_engine,detailed route of engine_grt_16 on 7 threads (45052 violations after the first pass; 5 left from about the 21st pass on; 4 h 16 min; 25.5 GB),,,,,5,
 lane_eco_5,pfs_lane,timing ECO with new cells on lane_final_2 (dry run to its global route: 4 clock pins moved; 2 port buffers; 304 nets to route again; the full run stopped by the memory watch beside the top's final stage),,,,,,
@@ -150,7 +150,7 @@ engine_route_7,pfs_engine,detailed route of engine_grt_30 on 11 threads (66936 v
 engine_place_18,pfs_engine,place of the ninth build from synthesis at 24b304c (rate change's ingress and vector buffer: 80780 cells at synthesis; clock wire estimated at 1.9 times the M5 to M7 mean; finished lane views; 4776 west port registers in a strip 23 um wide; worst paths from the attribute steering's input buffer to its ready register; 7 threads; 12 minutes),-230.52,-8648.05,-18.08,,,129408
 engine_cts_14,pfs_engine,cts on engine_place_18 (stopped: the tree's legalization found no room for 39 west port and placement buffers beside the west strip's region (DPL-0036); regions taken off before the tree from f28c2d7),,,,,,
 engine_cts_15,pfs_engine,cts on engine_place_18 with the strip regions off (clock wire at the routed estimate: register leaves 741.6 to 767.5 ps at the 5th to 95th percentile after 2471 delay stages; lane pins 449.1 to 453.3 ps; -463.1 ps before repair; setup repair stopped at the west input buffer's entries (clocked 125 ps early behind their gates; hold buffers on the port nets); hold repair stopped with RSZ-0064 after 1691 buffers at the query buffer SRAM's write data (its clock 100 ps after the registers'); 14 minutes),-70.93,,-75.45,,,
-engine_grt_31,pfs_engine,global route of engine_cts_15 (stopped in the hook's repair: 25710 overflow, 99% of it in the west 50 um below the lanes where the vector buffer's 4184 entry registers filled the west strip; 2290082 um; register leaves 656.3 to 798.2 ps on the route against 741.6 to 767.5 ps on the estimate, 3077 and 102 delay stages; -383.2 ps and hold -172.0 ps after the balance; 35 minutes),-398.12,-624322.25,-154.01,25710,,
+engine_grt_31,pfs_engine,global route of engine_cts_15 (stopped in the hook's repair: 25710 overflow; 99% of it in the west 50 um below the lanes where the vector buffer's 4184 entry registers filled the west strip; 2290082 um; register leaves 656.3 to 798.2 ps on the route against 741.6 to 767.5 ps on the estimate; 3077 and 102 delay stages; -383.2 ps and hold -172.0 ps after the balance; 35 minutes),-398.12,-624322.25,-154.01,25710,,
 engine_place_19,pfs_engine,place of the tenth build from the floorplan at ac6eff8 (inputs that reach more than two registers feed storage: 592 west port registers in a strip 4.3 um wide; worst paths the attribute and vector buffers' ready registers and the distribution's data; 7 threads; 13 minutes),-54.45,-1389.40,-16.20,,,129401
 lane_kit_eco_2,pfs_lane,kit ECO on lane_eco (8 threads; all 8414 banned instances replaced; 40211 nets routed again; detailed route stopped with DRT-1231 at an untouched flop's SI pin after its 2nd pass and started again; then 2174 violations from its 7th to its 30th pass on M2 and M3 across the lane; setup -35.8 ps in the flow's report; 91 minutes; not kept),-35.78,-98.48,3.20,,2174,
 engine_cts_16,pfs_engine,cts on engine_place_19 (register leaves 719.2 to 779.8 ps at the 5th to 95th percentile after 3938 delay stages; lane pins 425.4 to 428.1 ps; -440.7 ps before repair; hold repair stopped with RSZ-0064 after 3153 buffers on scan hops into the attribute steering and the query buffer; 18.5 minutes),-5.73,,-133.66,,,
