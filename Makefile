@@ -62,7 +62,7 @@ pfs_engine_floorplan_files = $(ENGINE_LANE_VIEWS)/pfs_lane.lef flow/common/scan.
 pfs_engine_place_files = flow/pfs_engine/place.tcl flow/common/report.tcl
 pfs_engine_cts_files = flow/common/pre_cts.tcl flow/common/cts.tcl flow/pfs_engine/pre_cts.tcl flow/pfs_engine/cts.tcl \
   flow/pfs_engine/clock.tcl
-pfs_engine_route_files = flow/pfs_engine/pre_route.tcl flow/pfs_engine/global_route.tcl flow/pfs_engine/clock.tcl \
+pfs_engine_route_files = flow/pfs_engine/pre_route.tcl flow/pfs_engine/global_route.tcl flow/pfs_engine/clock.tcl flow/pfs_engine/hold.tcl \
   flow/common/eco.tcl
 pfs_engine_eco_files = $(ENGINE_FINAL_VIEWS)/pfs_lane_*.lib flow/common/eco.tcl flow/pfs_engine/eco.tcl flow/pfs_engine/clock.tcl
 ENGINE_LANE_GDS ?= $(BUILD)/pfs_lane/results/asap7/pfs_lane/timing_eco/6_final.gds

@@ -161,6 +161,103 @@ proc pfs_balance_leaves {leaves target prefix} {
 }
 set ::pfs_stages_added 0
 
+# Delay stages ahead of each clock gate whose leaves are all early
+# A gate's enable is captured at the gate's own clock pin, which the tree reaches a gate delay and a subtree
+# ahead of the gate's registers. Where every leaf behind a gate is still earlier than the target, the stages that
+# the leaf balance would put behind the gate go ahead of its clock pin instead, so that the enable gets them as
+# well. On the global route of engine_grt_34 the worst setup endpoints were gate enables (the result unit's skid
+# and port gates, the query buffer's write gate, the vector buffer's entry gates, -89.6 to -37.9 ps) whose
+# registers the balance had delayed behind the gate. A gate takes whole stages of stage_delay ps up to the
+# smallest lead of its leaves, nested gates count what their outer gates already took, and the balance fills in
+# what is left leaf by leaf. Returns the number of gates delayed.
+proc pfs_gate_sinks {gate} {
+  set leaves {}
+  set others {}
+  set output [$gate findITerm GCLK]
+  set pending [expr {[$output getNet] eq "NULL" ? {} : [list [$output getNet]]}]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(SDFH|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set registers 1
+      } elseif {[string match BUF* $master] || [string match ICG* $master]} {
+        set next [[$inst findITerm [expr {[string match BUF* $master] ? "Y" : "GCLK"}]] getNet]
+        if {$next ne "NULL"} {
+          lappend pending $next
+        }
+      } else {
+        lappend others "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    if {$registers} {
+      lappend leaves $net
+    }
+  }
+  return [list $leaves $others]
+}
+
+proc pfs_lift_gates {leaves target stage_delay prefix} {
+  set arrival {}
+  foreach leaf $leaves {
+    dict set arrival [[lindex $leaf 0] getName] [lindex $leaf end]
+  }
+  set added {}
+  set lifted 0
+  set stages_added 0
+  foreach gate [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    lassign [pfs_gate_sinks $gate] gate_leaves others
+    set lead ""
+    foreach net $gate_leaves {
+      set name [$net getName]
+      if {![dict exists $arrival $name]} {
+        set lead ""
+        break
+      }
+      set done [expr {[dict exists $added $name] ? [dict get $added $name] : 0.0}]
+      set leaf_lead [expr {$target - [dict get $arrival $name] - $done}]
+      if {$lead eq "" || $leaf_lead < $lead} {
+        set lead $leaf_lead
+      }
+    }
+    foreach pin $others {
+      set pin_arrival [pfs_arrival $pin]
+      if {$pin_arrival eq ""} {
+        set lead ""
+        break
+      }
+      set lead [expr {$lead eq "" ? $target - $pin_arrival : min($lead, $target - $pin_arrival)}]
+    }
+    if {$lead eq "" || ![llength $gate_leaves]} {
+      continue
+    }
+    set stages [expr {int(floor($lead / $stage_delay))}]
+    utl::info FLW 983 [format "Clock gate %s: %d leaves, lead %.1f ps, %d stages ahead of its clock pin." \
+      [$gate getName] [llength $gate_leaves] $lead [expr {max($stages, 0)}]]
+    if {$stages <= 0} {
+      continue
+    }
+    pfs_delay_ahead [list [$gate findITerm CLK]] [lrepeat $stages [$gate getLocation]] BUFx4_ASAP7_75t_L \
+      ${prefix}_gate
+    foreach net $gate_leaves {
+      set name [$net getName]
+      dict set added $name [expr {([dict exists $added $name] ? [dict get $added $name] : 0.0) + $stages * $stage_delay}]
+    }
+    incr lifted
+    incr stages_added $stages
+  }
+  set ::pfs_gate_stages_added $stages_added
+  return $lifted
+}
+
 # Join an instance's clock pin further up the tree, so that it is clocked at about the wanted arrival (ps): a buffer
 # on the latest tree net upstream that arrives early enough for it and its wire, then delay stages of about
 # stage_delay ps. Returns the new arrival.

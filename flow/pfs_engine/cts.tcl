@@ -15,6 +15,12 @@ set stage_delay 25.0
 set leaves [pfs_leaves 3]
 set arrivals [lsort -real [lmap leaf $leaves {lindex $leaf 2}]]
 set target [lindex $arrivals [expr {int(0.9 * [llength $arrivals])}]]
+# Clock gates whose leaves are all early take their stages ahead of the gate (pfs_lift_gates).
+set gates [pfs_lift_gates $leaves $target $stage_delay clkbuf_leaf_delay]
+estimate_parasitics -placement
+set leaves [pfs_leaves 3]
+utl::info FLW 982 [format "Clock gates delayed ahead of their leaves: %d gates, %d stages, target %.1f ps." $gates \
+  $::pfs_gate_stages_added $target]
 for {set round 0} {$round < 2} {incr round} {
   set ::pfs_stages_added 0
   pfs_balance_leaves $leaves $target clkbuf_leaf_delay

@@ -44,6 +44,13 @@ proc pfs_reroute {} {
   global_connect
   estimate_parasitics -global_routing
 }
+# Clock gates whose leaves are all early take their stages ahead of the gate first (pfs_lift_gates).
+global_route -start_incremental
+set gates [pfs_lift_gates $leaves $target 25.0 clkbuf_route_delay]
+pfs_reroute
+set leaves [pfs_route_leaves]
+utl::info FLW 982 [format "Clock gates delayed ahead of their leaves on the route: %d gates, %d stages, target %.1f ps." \
+  $gates $::pfs_gate_stages_added $target]
 for {set round 0} {$round < 2} {incr round} {
   set ::pfs_stages_added 0
   global_route -start_incremental
@@ -105,9 +112,10 @@ uplevel #0 [list source $::env(PFS_SDC)]
 # The odb edits above leave nets marked for a new estimate that the global-route estimate does not clear, and
 # the resizer then refuses to start (EST-0104). A placement estimate clears them before the route's own.
 # Slews and loads are repaired to a 20% margin, as in the lane. Setup is repaired at the worst 5% of endpoints,
-# as after the tree, since the route's delays are the first that hold. Hold is not repaired here: on the global
-# route's parasitics the repair of 6,320 endpoints made about ten moves a minute (engine_grt_29) and was
-# stopped, so hold is left to the timing ECO on the extracted route.
+# as after the tree, since the route's delays are the first that hold. The full hold repair is not run here: on
+# the global route's parasitics the repair of 6,320 endpoints made about ten moves a minute (engine_grt_29) and
+# was stopped, so hold is left to the timing ECO on the extracted route, except for the scan hops, which get
+# delay stages at their scan inputs to the hold margin (hold.tcl).
 estimate_parasitics -placement
 estimate_parasitics -global_routing
 report_worst_slack -max
@@ -124,6 +132,20 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 global_connect
 estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay min -group_path_count 40 -format end > $::env(REPORTS_DIR)/5_1_grt_hold_scan_before.rpt
+source $::env(PFS_FLOW)/pfs_engine/hold.tcl
+for {set round 0} {$round < 3} {incr round} {
+  global_route -start_incremental
+  set changed [pfs_hold_scan $::env(HOLD_SLACK_MARGIN) 10.0 12 BUFx2_ASAP7_75t_R hold_scan]
+  pfs_reroute
+  if {!$changed} {
+    break
+  }
+}
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
