@@ -258,6 +258,154 @@ proc pfs_lift_gates {leaves target stage_delay prefix} {
   return $lifted
 }
 
+# Clock gates moved down their subtrees
+# The tree builder hangs a gate's registers on a subtree of buffers below the gate, so that the gate's clock pin,
+# where its enable is captured, comes a gate delay and the subtree's depth ahead of the registers: after the tree
+# of the thirteenth build the query buffer's write gate was 330 ps and the merge slots' gates about 320 ps ahead
+# of their registers, which cost their enables as much (run engine_probe_3). For each gate whose enable has less
+# setup slack than slack_limit ps and whose clock pin is at least depth_limit ps ahead of its registers, the
+# gating moves down the subtree to the deepest level that has at most max_copies branches and no register above
+# it: a copy of the gate, with its enable and test enable, goes ahead of each branch's buffer, and the gate
+# itself becomes a buffer of the subtree's root, so that every register is clocked through the same buffers as
+# before and one gate. The gate keeps its name on the first branch. Returns the number of gates moved.
+
+# Loads of a clock net that the walk follows: registers, buffers, and anything else, leaving out the tree's dummy
+# loads, which balance a net's capacitance and drive nothing
+proc pfs_tree_loads {net} {
+  set loads [dict create registers {} buffers {} others {}]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set output [$inst findITerm Y]
+    if {[regexp {^(SDFH|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      dict lappend loads registers $iterm
+    } elseif {[regexp {^(BUF|INV|CKINV)} $master] && $output ne "NULL" && ([$output getNet] eq "NULL"
+        || ![llength [lmap load [[$output getNet] getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]])} {
+      continue
+    } elseif {[string match BUF* $master]} {
+      dict lappend loads buffers $inst
+    } else {
+      dict lappend loads others $iterm
+    }
+  }
+  return $loads
+}
+
+# The branch buffers of the deepest level below a gate with at most max_copies branches and no register or other
+# load above it, and the gate's depth (ps), or an empty list
+proc pfs_gate_branches {gate max_copies} {
+  set level [list [[$gate findITerm GCLK] getNet]]
+  set chosen {}
+  set first_register ""
+  while {[llength $level]} {
+    set buffers {}
+    set registers 0
+    foreach net $level {
+      set loads [pfs_tree_loads $net]
+      if {[llength [dict get $loads others]]} {
+        return {}
+      }
+      if {[llength [dict get $loads registers]]} {
+        incr registers
+        if {$first_register eq ""} {
+          set first_register [lindex [dict get $loads registers] 0]
+        }
+      }
+      lappend buffers {*}[dict get $loads buffers]
+    }
+    if {$registers || ![llength $buffers] || [llength $buffers] > $max_copies} {
+      break
+    }
+    set chosen $buffers
+    set level [lmap buffer $buffers {[$buffer findITerm Y] getNet}]
+  }
+  if {![llength $chosen]} {
+    return {}
+  }
+  # Registers may hang deeper than the chosen level; the depth counts to the first register found.
+  if {$first_register eq ""} {
+    set pending [lmap buffer $chosen {[$buffer findITerm Y] getNet}]
+    while {[llength $pending] && $first_register eq ""} {
+      set pending [lassign $pending net]
+      set loads [pfs_tree_loads $net]
+      if {[llength [dict get $loads registers]]} {
+        set first_register [lindex [dict get $loads registers] 0]
+      }
+      lappend pending {*}[lmap buffer [dict get $loads buffers] {[$buffer findITerm Y] getNet}]
+    }
+  }
+  if {$first_register eq ""} {
+    return {}
+  }
+  set depth [expr {[pfs_arrival "[[$first_register getInst] getName]/CLK"] - [pfs_arrival "[$gate getName]/CLK"]}]
+  return [list $chosen $depth]
+}
+
+proc pfs_gates_down {depth_limit slack_limit max_copies} {
+  set block [ord::get_db_block]
+  set moved 0
+  set copies 0
+  foreach gate [$block getInsts] {
+    set master [$gate getMaster]
+    if {![string match ICG* [$master getName]]} {
+      continue
+    }
+    set slack [get_property [get_pins "[$gate getName]/ENA"] slack_max]
+    if {$slack eq "" || $slack >= $slack_limit} {
+      continue
+    }
+    lassign [pfs_gate_branches $gate $max_copies] branches depth
+    if {![llength $branches] || $depth < $depth_limit} {
+      continue
+    }
+    set clock [[$gate findITerm CLK] getNet]
+    set enable [[$gate findITerm ENA] getNet]
+    set test [[$gate findITerm SE] getNet]
+    set root [[$gate findITerm GCLK] getNet]
+    # The subtree's root gets a buffer where the gate stood.
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "[$gate getName]_root"]
+    $buffer setLocation {*}[$gate getLocation]
+    $buffer setPlacementStatus PLACED
+    foreach pin {CLK ENA SE GCLK} {
+      [$gate findITerm $pin] disconnect
+    }
+    [$buffer findITerm A] connect $clock
+    [$buffer findITerm Y] connect $root
+    set index 0
+    foreach branch $branches {
+      if {$index} {
+        set copy [odb::dbInst_create $block $master "[$gate getName]_branch$index"]
+      } else {
+        set copy $gate
+      }
+      $copy setLocation {*}[$branch getLocation]
+      $copy setPlacementStatus PLACED
+      set input [$branch findITerm A]
+      set feed [$input getNet]
+      set gated [odb::dbNet_create $block "[$copy getName]_gclk"]
+      $gated setSigType CLOCK
+      $input disconnect
+      $input connect $gated
+      [$copy findITerm CLK] connect $feed
+      [$copy findITerm ENA] connect $enable
+      if {$test ne "NULL"} {
+        [$copy findITerm SE] connect $test
+      }
+      [$copy findITerm GCLK] connect $gated
+      incr index
+    }
+    utl::info FLW 986 [format "Clock gate %s (enable slack %.1f ps, %.1f ps ahead of its registers) moved ahead of %d branches." \
+      [$gate getName] $slack $depth [llength $branches]]
+    incr moved
+    incr copies [expr {[llength $branches] - 1}]
+  }
+  set ::pfs_gate_copies $copies
+  return $moved
+}
+
 # Join an instance's clock pin further up the tree, so that it is clocked at about the wanted arrival (ps): a buffer
 # on the latest tree net upstream that arrives early enough for it and its wire, then delay stages of about
 # stage_delay ps. Returns the new arrival.

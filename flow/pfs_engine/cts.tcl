@@ -8,6 +8,16 @@ estimate_parasitics -placement
 source $::env(PFS_FLOW)/pfs_engine/clock.tcl
 set stage_delay 25.0
 
+# Clock gates moved down their subtrees (pfs_gates_down), before the leaves are balanced
+# A gate whose enable has less than 100 ps of setup slack and whose clock pin comes 80 ps or more ahead of its
+# registers is copied ahead of at most 16 branches of its subtree. The enables then fan out to the copies, which
+# repair_design buffers.
+set moved [pfs_gates_down 80 100 16]
+utl::info FLW 987 "Clock gates moved down their subtrees: $moved gates, $::pfs_gate_copies copies."
+estimate_parasitics -placement
+repair_design
+estimate_parasitics -placement
+
 # Leaf balance
 # The builder's register trees left their leaves 62 ps apart at the slow corner (5th to 95th percentile),
 # enough to break hold between neighbours of two leaves. Each leaf earlier than the 90th percentile gets
