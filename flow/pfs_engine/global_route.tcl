@@ -114,8 +114,9 @@ uplevel #0 [list source $::env(PFS_SDC)]
 # Slews and loads are repaired to a 20% margin, as in the lane. Setup is repaired at the worst 5% of endpoints,
 # as after the tree, since the route's delays are the first that hold. The full hold repair is not run here: on
 # the global route's parasitics the repair of 6,320 endpoints made about ten moves a minute (engine_grt_29) and
-# was stopped, so hold is left to the timing ECO on the extracted route, except for the scan hops, which get
-# delay stages at their scan inputs to the hold margin (hold.tcl).
+# was stopped. Instead the scan inputs, the register data inputs and the lane inputs that miss hold get delay
+# stages of their own to the hold margin, as far as their setup slack allows (hold.tcl), and what is left goes to
+# the timing ECO on the extracted route.
 estimate_parasitics -placement
 estimate_parasitics -global_routing
 report_worst_slack -max
@@ -141,6 +142,7 @@ source $::env(PFS_FLOW)/pfs_engine/hold.tcl
 for {set round 0} {$round < 3} {incr round} {
   global_route -start_incremental
   set changed [pfs_hold_scan $::env(HOLD_SLACK_MARGIN) 10.0 12 BUFx2_ASAP7_75t_R hold_scan]
+  incr changed [pfs_hold_data $::env(HOLD_SLACK_MARGIN) 10.0 35.0 20 12 BUFx2_ASAP7_75t_R hold_data]
   pfs_reroute
   if {!$changed} {
     break
