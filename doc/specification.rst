@@ -790,7 +790,9 @@ The top's tree has two parts. The tree builder makes the tree of the top's own r
 
 Every register of the top hangs at the mean of its leaves, the input registers too. An input's hold check takes the launching clock early and the capturing clock late with no common path, which costs it about 10% of the tree's latency, and the hold repair after the tree covers that with buffers on the port nets. The input registers were at first clocked about 110 ps ahead through their clock gates, but each gate's enable, which comes from registers at the mean, then had 110 ps less than a period, and scan hops from their leaves into registers at the mean lost as much hold: on the global route those were the worst paths (setup −123.3 ps and hold −252.4 ps, engine_grt_33, against −89.6 ps and −100.3 ps without the advance, engine_grt_34). No register is clocked apart from its leaf.
 
-Hold is repaired after the tree with the slow and fast corners loaded, to a margin of 25 ps at the top, and what the route leaves goes to the top's timing ECO on the extracted route: on the global route's parasitics the repair made about ten moves a minute (engine_grt_29). It covers the 23 ps by which sign-off's hold on the extracted wires read worse than the global route's on the sixth build (−138.0 ps in engine_signoff_2 against −115.1 ps in engine_grt_21). The lane keeps 10 ps, the difference between a lane timed alone and the flat timing across the levels.
+A clock gate's enable is captured at the gate's own clock pin, which the tree reaches a gate delay and a subtree's depth ahead of the gate's registers: after the thirteenth build's first tree the query buffer's write gate stood 330 ps and the merge slots' gates about 320 ps ahead of their registers (engine_probe_3), and their enables had that much less than a period. The flow therefore copies each gate whose enable has less than 100 ps of setup slack after the tree, and whose clock pin is 80 ps or more ahead of its registers, ahead of the branches of its subtree: at most 16, at the deepest level with no register above it. The gate's own place becomes a buffer of the subtree's root, so each register is still clocked through one gate and the same buffers, and the gate keeps its name on its first branch. Where every leaf behind a gate is still early, the leaf balance puts its stages ahead of the gate rather than behind it. On the thirteenth build no gate enable is among the worst setup paths on the global route any more (engine_grt_35).
+
+Hold is repaired after the tree with the slow and fast corners loaded, to a margin of 25 ps at the top. On the global route the full repair made about ten moves a minute (engine_grt_29), so the route hook instead gives each scan input, register data input and lane input that misses hold delay stages of its own, as far as its setup slack allows, and what the route leaves goes to the top's timing ECO on the extracted route. It covers the 23 ps by which sign-off's hold on the extracted wires read worse than the global route's on the sixth build (−138.0 ps in engine_signoff_2 against −115.1 ps in engine_grt_21). The lane keeps 10 ps, the difference between a lane timed alone and the flat timing across the levels.
 
 .. list-table::
    :header-rows: 1

@@ -168,3 +168,14 @@ lane_kit_signoff_2,pfs_lane,whole sign-off of signoff/pfs_lane_eco.toml on lane_
 engine_cts_18,pfs_engine,cts on engine_place_19 with every register at the mean (no input register clocked ahead; built in a build folder of its own from d5ec216; register leaves 719.5 to 779.1 ps at the 5th to 95th percentile after 3938 delay stages; lane pins 428.1 to 446.0 ps; hold repair stopped with RSZ-0064 after 7451 buffers against 17153),-18.78,,-77.25,,,
 engine_grt_34,pfs_engine,global route of engine_cts_18 (no overflow; 1942890 um; register leaves 597.0 to 787.1 ps on the route and 723.4 to 787.1 ps after 6013 and 18 delay stages; -281.9 ps before the hook; after repair setup TNS -2.3 ns and hold TNS -6.5 ns against -8.9 and -107.3 ns in engine_grt_33; worst setup at the result unit's and the query buffer's clock-gate enables; worst hold on scan hops into the merge collector; 24 minutes),-89.61,-2253.53,-100.33,0,,
 engine_route_10,pfs_engine,detailed route of engine_grt_34 (stopped at its start by plan: judged at the global route),,,,,,
+lane_build_7,pfs_lane,lane rebuilt from an empty build folder at 6cd1377 on a new machine with its inputs unchanged since 08f5d19 (synthesis to views; detailed route 0 violations in 64.2 minutes on 10 threads at 30.8 GB beside the top's tree; about 2.2 hours in all; abstract equal to that of its interim views),,,3.15,,0,
+lane_cts_views_1,pfs_lane,interim views of lane_build_7 after its tree on placement estimates (make lane-cts-views; one corner to a session; 3 minutes),,,,,,
+engine_place_20,pfs_engine,place of the thirteenth build on the interim lane views (lane_cts_views_1; the same abstract as the final views) in a build folder of its own from 6cd1377 (4 threads; 14.6 minutes of global placement),-44.60,-4519.10,-24.88,,,129367
+engine_cts_19,pfs_engine,cts on engine_place_20 at 9c907c1 with the clock gates whose leaves are all early delayed ahead of the gate (35 gates; 55 stages; 1878 leaf stages; leaves 771.3 to 799.4 ps at the 5th to 95th percentile; -461.9 ps before repair; hold repair stopped with RSZ-0064 after 727 buffers; 4 threads),-9.31,,-82.19,,,
+engine_probe_3,pfs_engine,clock-gate probe on engine_cts_19 (each gate's clock pin against its registers: the query buffer's write gate 330 ps ahead and the merge slots' gates about 320 ps; with the gating copied ahead of at most 16 branches and no repair: write gate enable -9.3 to +85.5 ps and slot gates +70 to +170 ps),,,,,,
+engine_cts_20,pfs_engine,cts on engine_place_20 run again by a changed script's hash while the route was meant (stopped after 8 minutes; nothing kept),,,,,,
+engine_cts_21,pfs_engine,cts on engine_place_20 at a0e8e43 in the same build folder (21 clock gates with under 100 ps of enable slack and 80 ps or more of subtree copied ahead of their subtrees' branches: 107 copies; 100 gates then delayed ahead of their leaves by 163 stages; 1493 leaf stages; leaves 789.5 to 814.8 ps at the 5th to 95th percentile; lane pins 490.8 to 495.1 ps; -291.9 ps before repair against -461.9 ps in engine_cts_19; hold repair stopped with RSZ-0064 after 1498 buffers; 5 threads; 34 minutes),-0.01,,-82.54,,,
+lane_signoff_7,pfs_lane,whole sign-off run with --record on lane_build_7 at a0e8e43 (SIGNOFF OPEN on the mutant draw alone; 27 checks pass; setup +2.8 ps hold +3.1 ps and power 48.9 mW equal to lane_signoff_6; the bench's rate figures are those of the rate change; 43 minutes on 4 threads beside the top's tree),2.79,,3.15,,0,
+engine_grt_35,pfs_engine,global route of engine_cts_21 on the final lane views at a0e8e43 (the first route left 502 overflow to the detailed router; 2002924 um; -241.8 ps before the hook; leaves 643.3 to 796.2 ps at the 5th to 95th percentile on the route and 766.0 to 803.4 ps after 412 stages ahead of 150 gates and 1460 and 51 leaf stages; lane pins 473.4 to 498.9 ps; 3657 hold stages at 1758 scan inputs; after repair setup TNS -0.3 ns against -2.3 ns in engine_grt_34 and no gate enable among the worst; hold TNS -26.4 ns on the candidate gather query attribute and vector buffers' entries; 5 threads; 38.7 minutes),-21.06,-322.23,-113.91,502,,
+engine_probe_4,pfs_engine,hold probe on engine_grt_35's database with placement estimates (worst path's capture clock 619.7 ps against its launch clock's 437.6 ps at the fast corner through BUFx4 stages; 3049 endpoints below zero; hold stages on scan data and lane inputs in three rounds took hold from -118.3 ps and TNS -65.6 ns to -45.2 ps and -1.1 ns with 21745 stages and setup unchanged),,,,,,
+engine_route_11,pfs_engine,detailed route of engine_grt_35 on 11 threads (64419 violations after the first pass of 23 minutes; running when this row was written),,,,502,64419,

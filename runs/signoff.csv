@@ -29,17 +29,17 @@ pfs_engine,synth_cells,63934
 pfs_engine,timed_endpoints,68120
 pfs_engine,wire_length_um,1.647e+06
 pfs_lane,bench_attr_rows_per_cycle,8
-pfs_lane,bench_back_to_back_cycles_per_distance,2.575
-pfs_lane,bench_bunched_cycles_per_distance,2.285
-pfs_lane,bench_bunched_long_cycles_per_distance,2.949
-pfs_lane,bench_candidate_pass_fraction,0.078
-pfs_lane,bench_cycles,51281
-pfs_lane,bench_cycles_per_distance,2.015
+pfs_lane,bench_back_to_back_cycles_per_distance,2.288
+pfs_lane,bench_bunched_cycles_per_distance,2.278
+pfs_lane,bench_bunched_long_cycles_per_distance,2.224
+pfs_lane,bench_candidate_pass_fraction,0.079
+pfs_lane,bench_cycles,50952
+pfs_lane,bench_cycles_per_distance,2.001
 pfs_lane,bench_dsq_lanes,16
-pfs_lane,bench_falling_cycles_per_distance,3.656
+pfs_lane,bench_falling_cycles_per_distance,3.715
 pfs_lane,bench_falling_pass_fraction,1
 pfs_lane,bench_isolated_latency_cycles,114
-pfs_lane,bench_loaded_latency_cycles,634
+pfs_lane,bench_loaded_latency_cycles,518
 pfs_lane,bench_queries,4
 pfs_lane,bench_queued_latency_cycles,135
 pfs_lane,bench_reset_to_ready_cycles,4
@@ -50,7 +50,7 @@ pfs_lane,excepted_endpoints,0
 pfs_lane,exceptions,2
 pfs_lane,hold_slack_ns,0.003147
 pfs_lane,period_ns,0.943
-pfs_lane,power_mw,48.8187
+pfs_lane,power_mw,48.882
 pfs_lane,setup_slack_ns,0.002787
 pfs_lane,synth_cells,68108
 pfs_lane,timed_endpoints,60836
