@@ -178,4 +178,5 @@ engine_cts_21,pfs_engine,cts on engine_place_20 at a0e8e43 in the same build fol
 lane_signoff_7,pfs_lane,whole sign-off run with --record on lane_build_7 at a0e8e43 (SIGNOFF OPEN on the mutant draw alone; 27 checks pass; setup +2.8 ps hold +3.1 ps and power 48.9 mW equal to lane_signoff_6; the bench's rate figures are those of the rate change; 43 minutes on 4 threads beside the top's tree),2.79,,3.15,,0,
 engine_grt_35,pfs_engine,global route of engine_cts_21 on the final lane views at a0e8e43 (the first route left 502 overflow to the detailed router; 2002924 um; -241.8 ps before the hook; leaves 643.3 to 796.2 ps at the 5th to 95th percentile on the route and 766.0 to 803.4 ps after 412 stages ahead of 150 gates and 1460 and 51 leaf stages; lane pins 473.4 to 498.9 ps; 3657 hold stages at 1758 scan inputs; after repair setup TNS -0.3 ns against -2.3 ns in engine_grt_34 and no gate enable among the worst; hold TNS -26.4 ns on the candidate gather query attribute and vector buffers' entries; 5 threads; 38.7 minutes),-21.06,-322.23,-113.91,502,,
 engine_probe_4,pfs_engine,hold probe on engine_grt_35's database with placement estimates (worst path's capture clock 619.7 ps against its launch clock's 437.6 ps at the fast corner through BUFx4 stages; 3049 endpoints below zero; hold stages on scan data and lane inputs in three rounds took hold from -118.3 ps and TNS -65.6 ns to -45.2 ps and -1.1 ns with 21745 stages and setup unchanged),,,,,,
-engine_route_11,pfs_engine,detailed route of engine_grt_35 on 11 threads (64419 violations after the first pass of 23 minutes; running when this row was written),,,,502,64419,
+engine_route_11,pfs_engine,detailed route of engine_grt_35 on 11 threads (64419 violations after the first pass of 23 minutes and 30040 at 70% of the second after 19 more; stopped: at that pace the route would not end within the session and the machine went to the top built by make from the floorplan on the final views),,,,502,30040,
+engine_grt_36,pfs_engine,global route of engine_cts_21 at 0c9ceba with hold stages at register data and lane inputs as well as scan inputs (in a third build folder; 4 threads; stopped where the detailed route begins; first route and balance as in engine_grt_35; three rounds gave 3674 stages at 1773 scan inputs and 6901 stages at 3800 data and lane inputs; 401 inputs without setup room are left; worst hold on the core registers' ring read data and one gather buffer gate's enable; worst setup at lane 3's distribution inputs and the vector buffer's return pick; one slew over its limit; about 50 minutes),-30.12,-385.12,-23.70,502,,

@@ -12,7 +12,7 @@ The design is **not signed off**. The RTL was frozen at commit 1d60ce3 with the 
 
 The lane was rebuilt from an empty build folder on a new machine at 6cd1377, with the same inputs as at 08f5d19 (lane_build_7), and judged by a whole sign-off run with `--record` at a0e8e43 (lane_signoff_7). It gives **SIGNOFF OPEN**: 27 checks pass, among them setup (+2.8 ps at SS), hold (+3.1 ps at FF), slew, clocks, routing, drc, lvs, equivalence, the gate-level runs, IR drop and power (48.9 mW), and only its mutant draw stays open at 24 of 30. Its flow figures equal those of lane_signoff_6 and lane_signoff_5, so the build repeats exactly.
 
-The top's thirteenth build (runs/engine_route.rst, section Thirteenth build) was placed and given its tree on the lane's interim views and routed globally on its final views, in a build folder of its own, so it is not the database that `make` gives from an empty folder. It brings two changes to the top's tree: a clock gate whose enable is short of setup and whose clock pin stands far ahead of its registers is copied ahead of its subtree's branches (the query buffer's write gate stood 330 ps ahead, engine_probe_3), and balance stages go ahead of a gate whose leaves are all early. After the tree setup reads −0.01 ps (engine_cts_21). On the global route, after the route's repair, setup reads **−21.1 ps (TNS −0.3 ns)** against −89.6 ps on the twelfth build, and no gate enable is among the worst paths; hold reads **−113.9 ps (TNS −26.4 ns)**, lost on the entry registers of the top's buffers, whose capture clocks pass BUFx4 balance stages that shrink at the fast corner (engine_grt_35). The route hook now also gives data and lane inputs that miss hold delay stages of their own as far as their setup allows; tried on that database with placement estimates it took hold from −118.3 ps to −45.2 ps (TNS −1.1 ns) with setup unchanged (engine_probe_4), but it has not been through a build. Its detailed route is recorded as engine_route_11 in runs/runs.csv. The last routed and signed-off top is still the sixth build (engine_signoff_2), whose figures the top's pending rows keep.
+The top's thirteenth build (runs/engine_route.rst, section Thirteenth build) was placed and given its tree on the lane's interim views and routed globally on its final views, in a build folder of its own, so it is not the database that `make` gives from an empty folder. It brings two changes to the top's tree: a clock gate whose enable is short of setup and whose clock pin stands far ahead of its registers is copied ahead of its subtree's branches (the query buffer's write gate stood 330 ps ahead, engine_probe_3), and balance stages go ahead of a gate whose leaves are all early. After the tree setup reads −0.01 ps (engine_cts_21). On the global route, after the route's repair, setup reads **−21.1 ps (TNS −0.3 ns)** against −89.6 ps on the twelfth build, and no gate enable is among the worst paths; hold reads **−113.9 ps (TNS −26.4 ns)**, lost on the entry registers of the top's buffers, whose capture clocks pass BUFx4 balance stages that shrink at the fast corner (engine_grt_35). The route hook now also gives data and lane inputs that miss hold delay stages of their own as far as their setup allows; tried on that database with placement estimates it took hold from −118.3 ps to −45.2 ps (TNS −1.1 ns) with setup unchanged (engine_probe_4), but it has not been through a build. Its detailed route (engine_route_11) was stopped in its second pass: after 64,419 violations in a first pass of 23 minutes it would not have ended before this hand-in, and the machine went to the top built by `make` on the final views. The last routed and signed-off top is still the sixth build (engine_signoff_2), whose figures the top's pending rows keep.
 
 The kit update's ECO has a routed lane (lane_kit_eco_4 at 53c29bc: 0 banned instances, 0 route violations) with its views and hand-off (lane_kit_views_1). Its whole sign-off run with `--record` (lane_kit_signoff_2 at 6a0f9e4) gives **SIGNOFF FAIL on the mutant draw alone**, the same draw as the frozen lane's: 28 checks pass, among them slack with the raised capacitance (setup +9.3 ps, hold +6.0 ps), the frozen table (pins, pin order, outline, placement) and the banned-cell fault. The top's ECO needs a routed top and has not run.
 
@@ -53,7 +53,7 @@ Closed:
 Open:
 - The lane's mutant draw, 24 of 30 against 26. No legal input reaches the six survivors (Verification test plan, section Mutants), so this draw cannot reach 26 while the RTL is frozen, and no lane run can pass; the top's levels check, which reads it, stays open with it.
 - The top's timing on the route (classes 5 to 7). The thirteenth build reads −21.1 ps setup (TNS −0.3 ns) and −113.9 ps hold (TNS −26.4 ns) on the global route (engine_grt_35). The clock-gate enables no longer limit setup. Hold is lost on the entry registers of the top's buffers, whose capture clocks pass BUFx4 balance stages that balance at the slow corner and shrink more at the fast one, and the route hook's hold stages at data and lane inputs have been tried on placement estimates only (engine_probe_4). The tree's hold repair stops with RSZ-0064, and what the route leaves goes to the ECO.
-- No top since the sixth build has been routed in detail: the eighth build's route did not converge (engine_route_7), and the ninth to twelfth were judged at the global route and not routed (engine_route_8 to 10 stopped). So the top's final stage, timing ECO (`make engine-eco`, class 9), whole sign-off run, scan shift and reset simulations and `make measure` (flat timing and clock levels, utilization, SLVT, channels) have not been run on any build with the closure changes. The top's pending rows keep the sixth build's sign-off figures (engine_signoff_2) beside the latest global-route figures.
+- No top since the sixth build has been routed in detail: the eighth build's route did not converge (engine_route_7), and the ninth to twelfth were judged at the global route and not routed (engine_route_8 to 10 stopped), and the thirteenth's route was stopped in its second pass (engine_route_11). So the top's final stage, timing ECO (`make engine-eco`, class 9), whole sign-off run, scan shift and reset simulations and `make measure` (flat timing and clock levels, utilization, SLVT, channels) have not been run on any build with the closure changes. The top's pending rows keep the sixth build's sign-off figures (engine_signoff_2) beside the latest global-route figures.
 - Rate: 2.001 cycles per distance against 2.0 after the landing change. The queries' own beats on the return bus keep the workload above 2.0011, and the new ingress has not been through the flow (Design review, V1 to V5).
 - The kit update's ECO (Specification, section Kit update; runs/kit_eco.rst). The lane's ECO is routed with no violation and no banned instance (lane_kit_eco_4), has its views and hand-off (lane_kit_views_1), and fails its sign-off on the mutant draw alone (lane_kit_signoff_2), as the frozen lane does. The scan shift and reset simulations have not been run on its netlist. The top's ECO needs a routed frozen top and has not run, so the top's hand-off views, `make kit-signoff` and the release run do not exist.
 - Flow scripts with repeated code found by the duplicate check: the macro lookup of both floorplan scripts, whose change would rebuild the lane from its floorplan. In the RTL, the rate change's vector buffer (rtl/top/pfs_vector_buffer.sv) repeats the entry storage of the input buffer (rtl/top/pfs_input_buffer.sv).
