@@ -446,7 +446,7 @@ The first whole sign-off runs (lane_signoff_5 and engine_signoff_2) left eleven 
      - hold (−45.2 ps after the tree, −138.0 ps in sign-off), EST-0104 in the route hook
      - hold repaired with both corners after the tree to a 25 ps margin; the cause of EST-0104 (nets marked by odb edits, which only a placement estimate clears) fixed in the hook
      - engine_cts_13 (8,633 buffers, −31.1 ps), engine_grt_29 (hold repair on the route too slow, stopped), engine_grt_30 (no EST-0104)
-     - three attempts made: hold repair after the tree to 25 ps with both corners (engine_cts_13), hold repair on the global route (engine_grt_29, too slow), and no input register clocked ahead (engine_grt_34: −100.3 ps, TNS −6.5 ns, against −252.4 ps and −107.3 ns in engine_grt_33); then delay stages of their own at the scan inputs on the route (engine_grt_35: 1,758 inputs, none left), and at register data and lane inputs as far as setup allows (engine_probe_4 on placement estimates: −118.3 ps to −45.2 ps, TNS −65.6 ns to −1.1 ns; not yet through a build); open on its pending row: engine_grt_35 reads −113.9 ps (TNS −26.4 ns) on the buffers' entry registers, the tree's repair stops with RSZ-0064, and the lane's chains are not yet stitched by leaf
+     - three attempts made: hold repair after the tree to 25 ps with both corners (engine_cts_13), hold repair on the global route (engine_grt_29, too slow), and no input register clocked ahead (engine_grt_34: −100.3 ps, TNS −6.5 ns, against −252.4 ps and −107.3 ns in engine_grt_33); then delay stages of their own at the scan inputs on the route (engine_grt_35: 1,758 inputs, none left), and at register data and lane inputs as far as setup allows (engine_grt_36: −23.7 ps, TNS −0.5 ns, against −113.9 ps and −26.4 ns in engine_grt_35, for 9 ps of setup); open on its pending row: no route with the stages has been routed in detail and what is left has no setup room, the tree's repair stops with RSZ-0064, and the lane's chains are not yet stitched by leaf
    * - 8
      - slew and load (1,450 pins), ``scan_out[8]`` without a port buffer
      - slew and load repaired on the route's wires at a 20% margin; each top scan output gets a port buffer after stitching

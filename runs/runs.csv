@@ -180,3 +180,5 @@ engine_grt_35,pfs_engine,global route of engine_cts_21 on the final lane views a
 engine_probe_4,pfs_engine,hold probe on engine_grt_35's database with placement estimates (worst path's capture clock 619.7 ps against its launch clock's 437.6 ps at the fast corner through BUFx4 stages; 3049 endpoints below zero; hold stages on scan data and lane inputs in three rounds took hold from -118.3 ps and TNS -65.6 ns to -45.2 ps and -1.1 ns with 21745 stages and setup unchanged),,,,,,
 engine_route_11,pfs_engine,detailed route of engine_grt_35 on 11 threads (64419 violations after the first pass of 23 minutes and 30040 at 70% of the second after 19 more; stopped: at that pace the route would not end within the session and the machine went to the top built by make from the floorplan on the final views),,,,502,30040,
 engine_grt_36,pfs_engine,global route of engine_cts_21 at 0c9ceba with hold stages at register data and lane inputs as well as scan inputs (in a third build folder; 4 threads; stopped where the detailed route begins; first route and balance as in engine_grt_35; three rounds gave 3674 stages at 1773 scan inputs and 6901 stages at 3800 data and lane inputs; 401 inputs without setup room are left; worst hold on the core registers' ring read data and one gather buffer gate's enable; worst setup at lane 3's distribution inputs and the vector buffer's return pick; one slew over its limit; about 50 minutes),-30.12,-385.12,-23.70,502,,
+engine_place_21,pfs_engine,place of the top built by make from its floorplan on the final lane views at bf470c3 (7 threads; every figure equal to engine_place_19 from the same floorplan inputs),-54.45,-1389.40,-16.20,,,129401
+engine_cts_22,pfs_engine,cts on engine_place_21 at bf470c3 (16 clock gates copied ahead of their subtrees' branches with 98 copies; 130 stages ahead of 105 gates; 1567 leaf stages; leaves 719.1 to 779.1 ps at the 5th to 95th percentile; lane pins 426.9 to 444.5 ps; -304.1 ps before repair against -440.7 ps in engine_cts_16 on the same placement; hold repair stopped with RSZ-0064 after 3973 buffers; 7 threads; 30 minutes),-16.78,,-77.25,,,
