@@ -182,3 +182,5 @@ engine_route_11,pfs_engine,detailed route of engine_grt_35 on 11 threads (64419 
 engine_grt_36,pfs_engine,global route of engine_cts_21 at 0c9ceba with hold stages at register data and lane inputs as well as scan inputs (in a third build folder; 4 threads; stopped where the detailed route begins; first route and balance as in engine_grt_35; three rounds gave 3674 stages at 1773 scan inputs and 6901 stages at 3800 data and lane inputs; 401 inputs without setup room are left; worst hold on the core registers' ring read data and one gather buffer gate's enable; worst setup at lane 3's distribution inputs and the vector buffer's return pick; one slew over its limit; about 50 minutes),-30.12,-385.12,-23.70,502,,
 engine_place_21,pfs_engine,place of the top built by make from its floorplan on the final lane views at bf470c3 (7 threads; every figure equal to engine_place_19 from the same floorplan inputs),-54.45,-1389.40,-16.20,,,129401
 engine_cts_22,pfs_engine,cts on engine_place_21 at bf470c3 (16 clock gates copied ahead of their subtrees' branches with 98 copies; 130 stages ahead of 105 gates; 1567 leaf stages; leaves 719.1 to 779.1 ps at the 5th to 95th percentile; lane pins 426.9 to 444.5 ps; -304.1 ps before repair against -440.7 ps in engine_cts_16 on the same placement; hold repair stopped with RSZ-0064 after 3973 buffers; 7 threads; 30 minutes),-16.78,,-77.25,,,
+engine_grt_37,pfs_engine,global route of engine_cts_22 by make at bf470c3 (no overflow; 1959841 um; -252.5 ps before the hook; leaves 593.1 to 797.2 ps at the 5th to 95th percentile on the route and 737.9 to 797.2 ps after 547 stages ahead of 150 gates and 1643 and 47 leaf stages; lane pins 454.4 to 487.6 ps; hold stages 3739 at 1753 scan inputs and 5876 at 4265 data and lane inputs with 680 inputs left without setup room; worst setup at the merge fold's carry keys; two slews over the limit (worst 392.5 ps); 33 minutes; stopped where its detailed route begins),-31.32,-1052.36,-10.75,0,,
+engine_route_12,pfs_engine,detailed route of engine_grt_37 (stopped at its start by plan: it needs over two hours alone and would not have ended before the hand-in),,,,,,

@@ -12,7 +12,7 @@ The design is **not signed off**. The RTL was frozen at commit 1d60ce3 with the 
 
 The lane was rebuilt from an empty build folder on a new machine at 6cd1377, with the same inputs as at 08f5d19 (lane_build_7), and judged by a whole sign-off run with `--record` at a0e8e43 (lane_signoff_7). It gives **SIGNOFF OPEN**: 27 checks pass, among them setup (+2.8 ps at SS), hold (+3.1 ps at FF), slew, clocks, routing, drc, lvs, equivalence, the gate-level runs, IR drop and power (48.9 mW), and only its mutant draw stays open at 24 of 30. Its flow figures equal those of lane_signoff_6 and lane_signoff_5, so the build repeats exactly.
 
-The top's thirteenth build (runs/engine_route.rst, section Thirteenth build) was placed and given its tree on the lane's interim views and routed globally on its final views, in a build folder of its own, so it is not the database that `make` gives from an empty folder. It brings two changes to the top's tree: a clock gate whose enable is short of setup and whose clock pin stands far ahead of its registers is copied ahead of its subtree's branches (the query buffer's write gate stood 330 ps ahead, engine_probe_3), and balance stages go ahead of a gate whose leaves are all early. After the tree setup reads −0.01 ps (engine_cts_21). On the global route, after the route's repair, setup reads **−21.1 ps (TNS −0.3 ns)** against −89.6 ps on the twelfth build, and no gate enable is among the worst paths; hold reads **−113.9 ps (TNS −26.4 ns)**, lost on the entry registers of the top's buffers, whose capture clocks pass BUFx4 balance stages that shrink at the fast corner (engine_grt_35). The route hook now also gives data and lane inputs that miss hold delay stages of their own as far as their setup allows: on the global route of the same tree that took hold to **−23.7 ps (TNS −0.5 ns)** for setup at −30.1 ps (TNS −0.4 ns) (engine_grt_36 at 0c9ceba), and what is left has no setup room. Its detailed route (engine_route_11) was stopped in its second pass: after 64,419 violations in a first pass of 23 minutes it would not have ended before this hand-in, and the machine went to the top built by `make` on the final views. The last routed and signed-off top is still the sixth build (engine_signoff_2), whose figures the top's pending rows keep.
+The top's thirteenth build (runs/engine_route.rst, section Thirteenth build) was placed and given its tree on the lane's interim views and routed globally on its final views, in a build folder of its own, so it is not the database that `make` gives from an empty folder. It brings two changes to the top's tree: a clock gate whose enable is short of setup and whose clock pin stands far ahead of its registers is copied ahead of its subtree's branches (the query buffer's write gate stood 330 ps ahead, engine_probe_3), and balance stages go ahead of a gate whose leaves are all early. After the tree setup reads −0.01 ps (engine_cts_21). On the global route, after the route's repair, setup reads **−21.1 ps (TNS −0.3 ns)** against −89.6 ps on the twelfth build, and no gate enable is among the worst paths; hold reads **−113.9 ps (TNS −26.4 ns)**, lost on the entry registers of the top's buffers, whose capture clocks pass BUFx4 balance stages that shrink at the fast corner (engine_grt_35). The route hook now also gives data and lane inputs that miss hold delay stages of their own as far as their setup allows: on the global route of the same tree that took hold to **−23.7 ps (TNS −0.5 ns)** for setup at −30.1 ps (TNS −0.4 ns) (engine_grt_36 at 0c9ceba), and what is left has no setup room. Its detailed route (engine_route_11) was stopped in its second pass: after 64,419 violations in a first pass of 23 minutes it would not have ended before this hand-in, and the machine went to the top built by `make` on the final views. That build (at bf470c3, placement equal to the twelfth build's) reads **−31.3 ps setup (TNS −1.1 ns) and −10.8 ps hold (TNS −0.1 ns)** on the global route with no overflow (engine_grt_37), against −89.6 ps and −100.3 ps on the twelfth build; its detailed route was not started (engine_route_12), since it needs over two hours alone. The last routed and signed-off top is still the sixth build (engine_signoff_2), whose figures the top's pending rows keep.
 
 The kit update's ECO has a routed lane (lane_kit_eco_4 at 53c29bc: 0 banned instances, 0 route violations) with its views and hand-off (lane_kit_views_1). Its whole sign-off run with `--record` (lane_kit_signoff_2 at 6a0f9e4) gives **SIGNOFF FAIL on the mutant draw alone**, the same draw as the frozen lane's: 28 checks pass, among them slack with the raised capacitance (setup +9.3 ps, hold +6.0 ps), the frozen table (pins, pin order, outline, placement) and the banned-cell fault. The top's ECO needs a routed top and has not run.
 
@@ -24,14 +24,14 @@ The kit update's ECO has a routed lane (lane_kit_eco_4 at 53c29bc: 0 banned inst
 | heap update to every lane's compare within 4 cycles | 4 by count and in the bench (948 updates) | Specification, section Latency; `engine_rate_2` | f544a1b |
 | mutants, 85% of 30 over all modules | lane 24 of 30 (control 19 of 20); top 27 of 30 (control 16 of 20) | `lane_signoff_6`, `engine_mutants_3`, `engine_rate_mutants_2` | ae9884b, f544a1b |
 | planned size, 136,000 cells for the lane and 128,000 for the top | lane 68,108 at synthesis; top 80,780 at synthesis with the rate change's vector buffer (63,934 on the sixth build) | `lane_signoff_6`, `engine_place_18`, `engine_size_1` | ae9884b, 24b304c, eb6a4fe |
-| setup at SS, 943 ps | lane +2.8 ps, kit ECO lane +9.3 ps; top, thirteenth build, −44.6 ps placed, −0.01 ps after the tree, −21.1 ps on the global route (TNS −0.3 ns); twelfth build −89.6 ps on the global route; last signed-off top −584.9 ps (sixth build) | `lane_signoff_7`, `lane_kit_signoff_2`, `engine_place_20`, `engine_cts_21`, `engine_grt_35`, `engine_grt_34`, `engine_signoff_2` | a0e8e43, 6a0f9e4, 6cd1377, a0e8e43, a0e8e43, d5ec216, eb6a4fe |
-| hold at FF, 8 ps uncertainty | lane +3.1 ps, kit ECO lane +6.0 ps; top, thirteenth build, −82.5 ps after the tree (both corners), −113.9 ps on the global route (TNS −26.4 ns), −23.7 ps (TNS −0.5 ns) with hold stages at data and lane inputs (setup then −30.1 ps); last signed-off top −138.0 ps (sixth build) | `lane_signoff_7`, `lane_kit_signoff_2`, `engine_cts_21`, `engine_grt_35`, `engine_grt_36`, `engine_signoff_2` | a0e8e43, 6a0f9e4, a0e8e43, 0c9ceba, eb6a4fe |
+| setup at SS, 943 ps | lane +2.8 ps, kit ECO lane +9.3 ps; top built by `make`, −54.5 ps placed, −16.8 ps after the tree, −31.3 ps on the global route (TNS −1.1 ns; `engine_place_21`, `engine_cts_22`, `engine_grt_37` at bf470c3); thirteenth build on interim views, −0.01 ps after the tree, −21.1 ps on the global route (TNS −0.3 ns); twelfth build −89.6 ps on the global route; last signed-off top −584.9 ps (sixth build) | `lane_signoff_7`, `lane_kit_signoff_2`, `engine_place_20`, `engine_cts_21`, `engine_grt_35`, `engine_grt_34`, `engine_signoff_2` | a0e8e43, 6a0f9e4, 6cd1377, a0e8e43, a0e8e43, d5ec216, eb6a4fe |
+| hold at FF, 8 ps uncertainty | lane +3.1 ps, kit ECO lane +6.0 ps; top built by `make`, −77.3 ps after the tree and −10.8 ps on the global route (TNS −0.1 ns; `engine_cts_22`, `engine_grt_37` at bf470c3); thirteenth build, −82.5 ps after the tree (both corners), −113.9 ps on the global route (TNS −26.4 ns), −23.7 ps (TNS −0.5 ns) with hold stages at data and lane inputs (setup then −30.1 ps); last signed-off top −138.0 ps (sixth build) | `lane_signoff_7`, `lane_kit_signoff_2`, `engine_cts_21`, `engine_grt_35`, `engine_grt_36`, `engine_signoff_2` | a0e8e43, 6a0f9e4, a0e8e43, 0c9ceba, eb6a4fe |
 | static IR drop 1% lane, 2% top | lane 0.59% at 48.9 mW; top 1.52% (sixth build) | `lane_signoff_7`, `engine_signoff_2` | a0e8e43, eb6a4fe |
 | SLVT at most 28% of cells | lane 4.0%, top 6.5% (sixth build) | `make measure` on lane_eco_8 and engine_final_4 | eb6a4fe |
 | lane starting utilization 54% | 54.0% at the start | `lane_place_5`, `lane_build_6` | ca33876, ae9884b |
 | plain channels at most 12 um | 5.292 um, no instance in them (sixth build, same floorplan) | `make measure` on engine_final_4 | eb6a4fe |
 | detailed-route violations | lane 0, kit ECO lane 0; top 0 on the sixth build, no later top routed in detail | `lane_build_6`, `lane_kit_eco_4`, `engine_route_6` | ae9884b, 53c29bc, eb6a4fe |
-| global-route overflow | top 0 on the eleventh and twelfth builds (25,710 with the vector buffer in the west strip), 502 on the thirteenth's first route, left to the detailed router | `engine_grt_33`, `engine_grt_34`, `engine_grt_31`, `engine_grt_35` | e015806, d5ec216, 24b304c, a0e8e43 |
+| global-route overflow | top 0 on the eleventh and twelfth builds and on the top built by `make` at bf470c3 (`engine_grt_37`) (25,710 with the vector buffer in the west strip), 502 on the thirteenth's first route, left to the detailed router | `engine_grt_33`, `engine_grt_34`, `engine_grt_31`, `engine_grt_35` | e015806, d5ec216, 24b304c, a0e8e43 |
 | kit update: banned instances after the ECO | lane 0 of 184,235 instances (8,414 before); top ECO not run | `lane_kit_views_1`, `lane_kit_frozen_1` | 53c29bc |
 
 runs/runs.csv holds every recorded run, and each .rst in runs/ tells what a deciding run found and what followed. runs/signoff.csv is written by the whole sign-off runs with `--record`. The figures of runs before engine_place_11 and lane_cts_3 come from databases that were not kept. doc/design_review.rst, section Closure classes, gives each of the eleven classes of violation of the first whole runs with its change, its covering run or test and its status.
@@ -43,7 +43,7 @@ Closed:
 - The reference model (model/pfs_model.py), whose self-test passes, with the input buffer's options for the rate.
 - The RTL of both levels at full size with the changes after freeze listed above, SRAMs, clock gates and synchronizers behind wrappers, and the 64x256 macro model that the kit does not ship.
 - The testbench: all runs pass at both levels with the RTL's assertions evaluated, coverage above 99% of lines and branches, the top's mutant draw passed, and a unit test of the steering's drop limit with its failing case (`make steer-drops steer-drops-broken`).
-- Constraints by mode and level, the flow of both levels with full scan, the floorplan check (seen to fail on a lane with a turned SRAM), and CI. Each level's thread count is pinned in the Makefile (lane 6, top 7, 10 for the lane's detailed route, 11 for the top's and 12 for the lane's kit ECO), since the detailed router's result follows it. A clean-clone dry run of `.ci/run` with an empty HOME passed at 4f9a338 in 25 minutes, at a0e8e43 in 37.5 minutes and at bf470c3 in 35.4 minutes, each with the top's runs beside it.
+- Constraints by mode and level, the flow of both levels with full scan, the floorplan check (seen to fail on a lane with a turned SRAM), and CI. Each level's thread count is pinned in the Makefile (lane 6, top 7, 10 for the lane's detailed route, 11 for the top's and 12 for the lane's kit ECO), since the detailed router's result follows it. A clean-clone dry run of `.ci/run` with an empty HOME passed at 4f9a338 in 25 minutes, and at a0e8e43 and bf470c3 in 37.5 and 35.4 minutes with the top's runs beside them.
 - The lane's flow and sign-off, repeated exactly from an empty build folder on a new machine (lane_build_7, lane_signoff_7, as lane_build_6 and lane_signoff_6): only the mutant draw is open.
 - The core reset tree, the re-pipelined merge collector and fold, the attribute spine stages and the buffers' gates, each reviewed where it changed the architecture and each with its bench runs.
 - The top's flow up to the global route on the eleventh build, with no overflow, the clock wire estimated at its routed RC, the route's leaf balance behind the registers alone, no EST-0104 in the route hook, slews and loads repaired on the route's wires at a 20% margin, a port buffer on every top scan output, and the lane pins on a tree drawn from the floorplan (428.1 to 446.0 ps after the tree, engine_cts_18).
@@ -52,8 +52,8 @@ Closed:
 
 Open:
 - The lane's mutant draw, 24 of 30 against 26. No legal input reaches the six survivors (Verification test plan, section Mutants), so this draw cannot reach 26 while the RTL is frozen, and no lane run can pass; the top's levels check, which reads it, stays open with it.
-- The top's timing on the route (classes 5 to 7). The thirteenth build reads −21.1 ps setup (TNS −0.3 ns) and −113.9 ps hold (TNS −26.4 ns) on the global route (engine_grt_35). The clock-gate enables no longer limit setup. Hold is lost on the entry registers of the top's buffers, whose capture clocks pass BUFx4 balance stages that balance at the slow corner and shrink more at the fast one, and the route hook's hold stages at data and lane inputs took the same tree's route to −30.1 ps setup and −23.7 ps hold (engine_grt_36); neither route has been routed in detail. The tree's hold repair stops with RSZ-0064, and what the route leaves goes to the ECO.
-- No top since the sixth build has been routed in detail: the eighth build's route did not converge (engine_route_7), and the ninth to twelfth were judged at the global route and not routed (engine_route_8 to 10 stopped), and the thirteenth's route was stopped in its second pass (engine_route_11). So the top's final stage, timing ECO (`make engine-eco`, class 9), whole sign-off run, scan shift and reset simulations and `make measure` (flat timing and clock levels, utilization, SLVT, channels) have not been run on any build with the closure changes. The top's pending rows keep the sixth build's sign-off figures (engine_signoff_2) beside the latest global-route figures.
+- The top's timing on the route (classes 5 to 7). The top built by `make` at bf470c3 reads −31.3 ps setup and −10.8 ps hold on the global route (engine_grt_37), with 680 hold endpoints left that have no setup room and two slews over the limit; it has not been routed in detail. The thirteenth build reads −21.1 ps setup (TNS −0.3 ns) and −113.9 ps hold (TNS −26.4 ns) on the global route (engine_grt_35). The clock-gate enables no longer limit setup. Hold is lost on the entry registers of the top's buffers, whose capture clocks pass BUFx4 balance stages that balance at the slow corner and shrink more at the fast one, and the route hook's hold stages at data and lane inputs took the same tree's route to −30.1 ps setup and −23.7 ps hold (engine_grt_36); neither route has been routed in detail. The tree's hold repair stops with RSZ-0064, and what the route leaves goes to the ECO.
+- No top since the sixth build has been routed in detail: the eighth build's route did not converge (engine_route_7), and the ninth to twelfth were judged at the global route and not routed (engine_route_8 to 10 stopped), the thirteenth's route was stopped in its second pass (engine_route_11), and the route of the top built by `make` at bf470c3 was not started (engine_route_12). So the top's final stage, timing ECO (`make engine-eco`, class 9), whole sign-off run, scan shift and reset simulations and `make measure` (flat timing and clock levels, utilization, SLVT, channels) have not been run on any build with the closure changes. The top's pending rows keep the sixth build's sign-off figures (engine_signoff_2) beside the latest global-route figures.
 - Rate: 2.001 cycles per distance against 2.0 after the landing change. The queries' own beats on the return bus keep the workload above 2.0011, and the new ingress has not been through the flow (Design review, V1 to V5).
 - The kit update's ECO (Specification, section Kit update; runs/kit_eco.rst). The lane's ECO is routed with no violation and no banned instance (lane_kit_eco_4), has its views and hand-off (lane_kit_views_1), and fails its sign-off on the mutant draw alone (lane_kit_signoff_2), as the frozen lane does. The scan shift and reset simulations have not been run on its netlist. The top's ECO needs a routed frozen top and has not run, so the top's hand-off views, `make kit-signoff` and the release run do not exist.
 - Flow scripts with repeated code found by the duplicate check: the macro lookup of both floorplan scripts, whose change would rebuild the lane from its floorplan. In the RTL, the rate change's vector buffer (rtl/top/pfs_vector_buffer.sv) repeats the entry storage of the input buffer (rtl/top/pfs_input_buffer.sv).
