@@ -23,6 +23,8 @@ ENGINE_ROUTE_PASSES ?= 30
 # The top's kit ECO routes the whole top again, alone on the machine, on the route's thread count.
 NUM_CORES_pfs_engine_kit_eco ?= 11
 BUILD ?= build
+# The top's frozen database (see the kit ECO below)
+ENGINE_FROZEN_VARIANT ?= timing_eco
 
 .PHONY: all test ci-flow signoff
 all: lane-place
@@ -198,9 +200,9 @@ lane-kit-views: lane-kit-eco
 	$(call run_stage,pfs_lane,kit_views,$(call kit_views_of,pfs_lane,$(kit_orfs),,$(KIT_LANE_VIEWS),$(kit_results)))
 
 # Top ECO on the frozen top, with the ECO lane's views and GDS
-# The frozen top is the one that the top's sign-off configuration reads: its final stage (base), or with
-# ENGINE_FROZEN_VARIANT=timing_eco its timing ECO.
-ENGINE_FROZEN_VARIANT ?= base
+# The frozen top is its timing ECO. ENGINE_FROZEN_VARIANT names it once, for the top's sign-off run, the ECO
+# configuration's frozen table, the simulations, the measurements, the kit ECO and the hand-off; base takes the
+# final stage instead.
 engine_frozen_stage_base = final
 engine_frozen_stage_timing_eco = eco
 engine_frozen_stage = $(engine_frozen_stage_$(ENGINE_FROZEN_VARIANT))
@@ -263,9 +265,10 @@ KIT_VERIF = LANE_VARIANT=kit_eco ENGINE_VARIANT=kit_eco VERIF=$(BUILD)/verif_kit
 .PHONY: kit-signoff kit-verif
 lane-kit-signoff: lane-kit-frozen lane-kit-banned
 	signoff run signoff/pfs_lane_eco.toml
+engine_kit_signoff_vars = -D variant=kit_eco -D frozen=$(ENGINE_FROZEN_VARIANT) -D lane_views=$(KIT_LANE_VIEWS) \
+  -D lane_gds=$(kit_results)/6_final.gds
 engine-kit-signoff: engine-kit-frozen engine-kit-banned engine-kit-views
-	signoff run signoff/pfs_engine_eco.toml -D variant=kit_eco -D lane_views=$(KIT_LANE_VIEWS) \
-	  -D lane_gds=$(kit_results)/6_final.gds
+	signoff run signoff/pfs_engine_eco.toml $(engine_kit_signoff_vars)
 kit-verif: lane-kit-eco engine-kit-eco
 	$(MAKE) --no-print-directory $(KIT_VERIF) scan-shift reset-x
 kit-signoff: kit-banned-frozen lane-kit-signoff engine-kit-signoff kit-verif
@@ -369,6 +372,7 @@ test:
 	signoff run signoff/pfs_lane.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/pfs_lane.test || status=1; \
 	signoff run signoff/pfs_engine.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/pfs_engine.test || status=1; \
 	$(MAKE) --no-print-directory steer-drops steer-drops-broken || status=1; \
+	sh tests/frozen_variant.sh || status=1; \
 	exit $$status
 
 # CI: the lane through global and detailed placement and the top synthesized, then the checks side by side
@@ -384,14 +388,19 @@ ci-flow:
 	$(MAKE) --no-print-directory -j4 lane-check lane-check-broken lane-early engine-early
 
 # The frozen levels first, then the kit update's ECO of both and the hand-off views
-signoff: lane-views engine-eco
+engine_signoff_vars = -D variant=$(ENGINE_FROZEN_VARIANT)
+signoff: lane-views engine-$(engine_frozen_stage)
 	signoff run signoff/pfs_lane.toml
-	signoff run signoff/pfs_engine.toml
+	signoff run signoff/pfs_engine.toml $(engine_signoff_vars)
 	$(MAKE) --no-print-directory scan-shift scan-shift-broken reset-x reset-x-broken
 	$(MAKE) --no-print-directory kit-signoff handoff
 
 include tests/verif.mk
 include scripts/measure.mk
+
+# A make variable's value, for the flow checks: make -s print-NAME
+print-%:
+	@echo '$($*)'
 
 # Layout picture of a database for the run records: make picture PICTURE_ODB=... PICTURE_PNG=runs/NAME.png
 PICTURE_WIDTH ?= 800

@@ -3,7 +3,7 @@
 # and latency. They read both levels' final databases and the parasitics of their sign-off runs.
 MEASURE = $(BUILD)/measure
 LANE_VARIANT ?= timing_eco
-ENGINE_VARIANT ?= base
+ENGINE_VARIANT ?= $(ENGINE_FROZEN_VARIANT)
 lane_final = $(BUILD)/pfs_lane/results/asap7/pfs_lane/$(LANE_VARIANT)
 engine_final = $(BUILD)/pfs_engine/results/asap7/pfs_engine/$(ENGINE_VARIANT)
 LANE_PARASITICS ?= $(BUILD)/signoff/pfs_lane/parasitics

@@ -4,12 +4,12 @@
 # faulty copies and pass only if the checks fail.
 VERIF = $(BUILD)/verif
 NETLIST_STAGE ?= final
-# The lane's final netlist is its timing ECO's. ENGINE_VARIANT=timing_eco takes the top's after its ECO, and
-# LANE_VARIANT=kit_eco ENGINE_VARIANT=kit_eco the netlists of the kit update's ECO.
+# The final netlists are those of each level's frozen database (the lane's timing ECO, and the top's named by
+# ENGINE_FROZEN_VARIANT), and with LANE_VARIANT=kit_eco ENGINE_VARIANT=kit_eco those of the kit update's ECO.
 LANE_VARIANT ?= timing_eco
 verif_variant_pfs_lane = $(LANE_VARIANT)
 verif_variant_pfs_engine = $(ENGINE_VARIANT)
-ENGINE_VARIANT ?= base
+ENGINE_VARIANT ?= $(ENGINE_FROZEN_VARIANT)
 verif_netlist_final = $(BUILD)/$(1)/results/asap7/$(1)/$(verif_variant_$(1))/6_final.v
 verif_netlist_place = $(VERIF)/$(1)_place.v
 verif_netlist = $(call verif_netlist_$(NETLIST_STAGE),$(1))
