@@ -212,7 +212,7 @@ The ring carries 6-byte packets, one byte in each cycle of ``ring_in_valid``. Th
    * - 2 to 5
      - data [7:0], [15:8], [23:16], [31:24]
 
-Every packet leaves on ``ring_out_*`` exactly ``RING_DELAY`` = 12 ring cycles after it entered, byte for byte. A request (opcode 0 or 1) with hop count 0 is executed by this engine and leaves as its response: opcode 2 with the register's value in the data bytes (a write returns the value written), or opcode 3 with the data bytes unchanged. A request with a non-zero hop count leaves with the hop count decreased by one. A response passes unchanged. Error responses are given for an unmapped address, and for a core register while the core is in reset.
+Every packet passes through the engine in ``RING_DELAY`` = 12 ring cycles, byte for byte. A byte sampled on ``ring_in_*`` at ring edge *n* is driven on ``ring_out_*`` after edge *n* + 11, so the next node samples it at its edge *n* + 12. A request (opcode 0 or 1) with hop count 0 is executed by this engine and leaves as its response, with hop count 0 and either opcode 2 with the register's value in the data bytes (a write returns the value written) or opcode 3 with the data bytes unchanged. A request with a non-zero hop count leaves with the hop count decreased by one. A response passes unchanged. Error responses are given for an unmapped address, and for a core register while the core is in reset.
 
 Registers
 ~~~~~~~~~
@@ -261,7 +261,7 @@ Registers
      - core
      - read
      - 0
-     - s = 0 rows tested, 1 survivors, 2 distances computed, 3 candidates sent, 4 ``STALE_RETURNS``
+     - s = 0 rows of the scan range tested, 1 survivors, 2 distances computed, 3 candidates sent, 4 ``STALE_RETURNS``
 
 Writes to read-only registers are ignored and answered with opcode 2. Counters are 32 bits and wrap. A core register is read through a handshake into the core domain, which fits within ``RING_DELAY``.
 
@@ -295,11 +295,11 @@ The host and the gather fabric must keep these rules around a core reset:
 3. From entry edge 1, every outstanding query is lost and every id is free. A list that has not reached its ``m_res_tlast`` is incomplete and is discarded by the host.
 4. After the release the host starts each stream at a boundary: the vector stream with a descriptor or the first beat of a return, and the attribute stream with the first beat of a query whose descriptor follows the release. A packet or query that was cut by the reset is not resumed.
 5. The gather fabric is reset with ``rst_n``. It forgets every request made before entry edge 5, and sends no return or credit for any of them from release edge 5 on. Credit pulses are counted from release edge 5.
-6. ``GATHER_DEPTH`` is not written within one ring cycle of the release of ``rst_n``, and a ring reset ends at least 5 ring cycles before that release or starts after it.
+6. ``GATHER_DEPTH`` is not written within one ring cycle of the release of ``rst_n``, and a ring reset ends at least 5 ring cycles before that release or starts after it. A write takes effect at the ring edge after the one that samples its byte 2, and that edge is the one kept a ring cycle away from the release.
 7. At power-up, ``ring_rst_n`` is asserted for at least 5 ring cycles before ``rst_n`` is released, so that the core loads the reset value of ``GATHER_DEPTH``.
 8. Every assertion of ``ring_rst_n`` lasts at least 3 ring cycles, since with a single sampled edge the output register would load a byte from before the reset at entry edge 4.
 
-A ring access to a core register is answered with opcode 3 while the ring node sees the core in reset. The ring node's view follows ``rst_n`` through a leaf of the core reset tree and a two-stage synchronizer on ``ring_clk``, so it lags the core by up to three ring edges after release edge 4. An access whose address byte is sampled later is sent to the core and answered normally.
+A ring access to a core register is answered with opcode 3 while the ring node sees the core in reset. The ring node's view follows ``rst_n`` through a leaf of the core reset tree and a two-stage synchronizer on ``ring_clk``, so it lags the core by up to three ring edges after release edge 4. A read whose address byte is sampled later is sent to the core and answered normally. A write to a core register is answered from the ring node's view of the core reset at its address byte, because a write is never passed to the core.
 
 A ring read of a core register that a core reset meets is decided at the ring edge that samples byte 5 of its packet, because the ring takes the core's answer and error flag at that edge. The flag is set at edge 5. If edge 5 comes at the ``clk`` pin at least two core periods (1,886 ps) before that ring edge at the ``ring_clk`` pin, the read is answered with opcode 3 and the data bytes unchanged. If edge 5 comes more than one core period after it, the read is answered with opcode 2 and the value that the register held before the reset. In between, either answer can come back. The window covers the core's clock insertion and the flag's path to the ring, bounded by the crossing's 943 ps (Specification, section "Clocks and crossings"). For example, a read whose byte 0 is sampled at 0 ns has byte 5 sampled at 50 ns, so a reset whose edge 5 is at 48 ns gives opcode 3, and one whose edge 5 is at 52 ns gives the old value. The rule holds when ``rst_n`` is still low at that ring edge. A shorter pulse can end before the core reads the register, and the answer can then also be opcode 2 with the value after the reset.
 
