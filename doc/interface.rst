@@ -75,7 +75,7 @@ Top-level ports
    * - ``m_res_tdata``
      - out
      - 64
-     - distance [63:32] (zero above bit 54), row ID [31:0]
+     - distance [63:32] (zero above bit 54, except in the null entry, which is all ones in all 64 bits), row ID [31:0]
    * - ``m_res_tuser``
      - out
      - 3
@@ -126,7 +126,7 @@ The vector stream carries two kinds of packet. Beats of one packet are sent in o
      - 2, 2
      - on the second beat
 
-Dimension *d* of a half-vector beat lies in bits [8(d mod 64)+7 : 8(d mod 64)]. The lane and slot fields of ``s_vec_tuser`` are read on return beats only, and must be those of the gather request that the return answers. A beat of kind 3 is dropped and counted in ``ERR_KIND``.
+Dimension *d* of a half-vector beat lies in bits [8(d mod 64)+7 : 8(d mod 64)]. The lane and slot fields of ``s_vec_tuser`` are read on return beats only, and must be those of the gather request that the return answers. A beat of kind 3 is dropped and counted in ``ERR_KIND``. It belongs to no packet, and its ``s_vec_tlast`` is ignored.
 
 The descriptor beat holds:
 

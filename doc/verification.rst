@@ -44,7 +44,7 @@ Every query gets its own window among the queries in flight. A gather request th
 Reference
 ~~~~~~~~~
 
-When a query is queued, the bench applies the scan range and the enabled range-and-mask tests to every row of the range, computes the exact squared L2 distance of each survivor, sorts the keys {distance, row ID} and keeps the first 64. A query with no survivor expects the single null entry ``0xFFFF_FFFF_FFFF_FFFF``. The same pass counts, for each lane, the rows in range, the rows in the attribute beats and the survivors, which the counter checks use. The rows-tested check still accepts either of the first two counts, although the Interface counts only the rows of the scan range.
+When a query is queued, the bench applies the scan range and the enabled range-and-mask tests to every row of the range, computes the exact squared L2 distance of each survivor, sorts the keys {distance, row ID} and keeps the first 64. A query with no survivor expects the single null entry ``0xFFFF_FFFF_FFFF_FFFF``. The same pass counts, for each lane, the rows in range, the rows in the attribute beats and the survivors, which the counter checks use. The rows-tested check still accepts either of the first two counts, although the Interface (section "Registers") gives only the rows of the scan range.
 
 Queries draw their tests from two 5-bit fields of the attribute, so a test passes a chosen number of values out of 32. Disabled tests and every ignored descriptor bit carry random data, and the lane and slot fields of query beats are random.
 
@@ -318,7 +318,6 @@ Readings of the interface
 A few points are not fixed by the interface, and the bench takes them as follows.
 
 - A write is answered with the data it carried, for read-only registers too. ``GATHER_DEPTH`` is only written with values below 256, so its unused upper bits are never read back.
-- The null entry is all ones in both fields, the distance field's bits 63 to 55 included.
 - A stale return is one packet, so it adds one to ``STALE_RETURNS``, on its second beat, not one per beat.
 - Packets that straddle a ring reset release are followed by an idle cycle before the next packet. With no gap the engine could not tell where the next packet starts.
 - The interface gives no time by which a full list's 64th distance reaches the lanes. The merge unit can hold a few candidates until more arrive, so the threshold case allows up to half of the farther rows through instead of none.
