@@ -357,7 +357,7 @@ Every lane port is on the lane's south edge and is registered inside the lane. E
    * - ``dist_valid``, ``dist_kind``, ``dist_beat``, ``dist_slot``, ``dist_data``
      - in
      - 1, 2, 1, 6, 512
-     - distribution bus: a descriptor (kind 0), a query vector half (kind 1) or a return half (kind 2), with the half in ``dist_beat``
+     - distribution bus: a descriptor (kind 0), a query vector half (kind 1) or a return half (kind 2), with the half in ``dist_beat``, which is ignored on a descriptor. The ``dist_data`` of a descriptor is the vector stream's descriptor beat, unchanged.
    * - ``dist_land_free``
      - out
      - 1
@@ -381,7 +381,7 @@ Every lane port is on the lane's south edge and is registered inside the lane. E
    * - ``gather_free``
      - in
      - 1
-     - the top's request buffer for this lane (depth ``GATHER_DEPTH``) freed an entry
+     - the top's request buffer for this lane freed an entry. The request buffer depth is 4, so a lane starts with 4 gather credits.
    * - ``cand_valid``, ``cand_end``, ``cand_qid``, ``cand_row``, ``cand_dist``
      - out
      - 1, 1, 3, 32, 23
@@ -401,12 +401,12 @@ Every lane port is on the lane's south edge and is registered inside the lane. E
    * - ``stat_sel``, ``stat_value``
      - in, out
      - 3, 32
-     - counter select and its value two cycles later
+     - counter select and the selected counter. The counter selected by the ``stat_sel`` sampled at edge *n* is driven on ``stat_value`` after edge *n* + 1, with the value it held after edge *n*, so the top samples it at edge *n* + 2. Selects 5 to 7 read zero.
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, out
      - 1, 2, 2
      - the lane's two scan chains
 
-The top delivers every query to every lane, in the order of the descriptors: the descriptor, then the vector's first and second halves, as three beats that need not be consecutive. A lane whose rows miss the scan range ends the query with a ``cand_end`` as soon as both vector halves have arrived. A lane frees a query register only after both of its vector halves have arrived, so the next query's descriptor never overtakes them. A lane sends a query's ``cand_end`` after its last candidate of that query, frees the query register in the same cycle, and never sends a candidate of a query after its ``cand_end``.
+The top delivers every query to every lane, in the order of the descriptors: the descriptor, then the vector's first and second halves, as three beats that need not be consecutive. A lane whose rows miss the scan range ends the query with a ``cand_end`` as soon as both vector halves have arrived. It returns the query credit (``dist_query_free``) in the cycle of that query's ``cand_end``, as for every other query. A lane frees a query register only after both of its vector halves have arrived, so the next query's descriptor never overtakes them. A lane sends a query's ``cand_end`` after its last candidate of that query, frees the query register in the same cycle, and never sends a candidate of a query after its ``cand_end``.
 
 A lane resets its threshold entry for a query id to all ones when that query's descriptor arrives. It passes a distance to the merge unit when the distance is at most the entry, and the merge unit compares it again against the full key of the list's 64th entry. The threshold is the distance of the 64th entry of a full list, and all ones before.
