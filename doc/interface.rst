@@ -166,7 +166,7 @@ All other bits are ignored. Row *r* of the scan range passes when ``first <= r <
 Outstanding queries
 ~~~~~~~~~~~~~~~~~~~
 
-A query is outstanding from the transfer of its descriptor to the transfer of its result list's ``m_res_tlast``. The host keeps at most 8 queries outstanding and gives each outstanding query its own id. A descriptor whose id is still outstanding is a protocol error: the engine drops the descriptor, the two vector beats after it and the query's attribute beats, and counts one in ``ERR_QUERY``. The attribute beats of a dropped query are recognized by their place in descriptor order, so they are dropped even though they carry a live query's id. The engine holds the descriptor and vector of every outstanding query, so ``s_vec_tready`` never waits on query progress and a query packet never blocks the returns behind it. The one exception is a protocol error: once 15 dropped queries of one id are waiting for their attribute beats, a further duplicate of that id holds ``s_vec_tready`` low until attribute beats arrive. A new query with an id becomes legal in the cycle after the ``m_res_tlast`` transfer of the earlier query with that id.
+A query is outstanding from the transfer of its descriptor to the transfer of its result list's ``m_res_tlast``. The host keeps at most 8 queries outstanding and gives each outstanding query its own id. A descriptor whose id is still outstanding is a protocol error: the engine drops the descriptor, the two vector beats after it and the query's attribute beats, and counts one in ``ERR_QUERY``. The id is checked at the edge that transfers the descriptor, however long the descriptor then waits in the engine, so an id whose descriptor was accepted earlier counts as outstanding even while that descriptor is still queued. The attribute beats of a dropped query are recognized by their place in descriptor order, so they are dropped even though they carry a live query's id. The engine holds the descriptor and vector of every outstanding query, so ``s_vec_tready`` never waits on query progress and a query packet never blocks the returns behind it. The one exception is a protocol error: once 15 dropped queries of one id are waiting for their attribute beats, a further duplicate of that id holds ``s_vec_tready`` low until attribute beats arrive. A new query with an id becomes legal in the cycle after the ``m_res_tlast`` transfer of the earlier query with that id.
 
 ``s_vec_tready`` is driven from a register and depends only on the engine's own buffers. It drops when the input buffer, which holds 8 beats, is full. The input buffer sends returns to the lanes at one beat per cycle. The returns of one lane keep their order, and a return whose lane's landing buffer is full does not hold up the returns of other lanes. Query beats drain into the query buffer at one beat every two cycles, in order and apart from the returns.
 
@@ -243,7 +243,7 @@ Registers
      - core
      - read
      - 0
-     - outstanding query ids, one bit each, in bits [7:0]
+     - outstanding query ids, one bit each, in bits [7:0]. A bit is set at the edge after its descriptor's transfer and cleared at the edge after its ``m_res_tlast`` transfer.
    * - 0x14
      - ``ERR_QUERY``
      - core

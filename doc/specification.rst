@@ -8,7 +8,7 @@ What the engine shows at its ports is fixed by the Interface document, and is no
 Data flow
 ---------
 
-A query arrives on the vector stream as a descriptor beat and two vector beats. The top writes all three into the query buffer, which has room for all eight queries that the host may keep outstanding, so a query packet is never refused and never blocks the gather returns queued behind it. The top then delivers the query to every lane in descriptor order over the distribution bus. Each lane holds two query registers and returns a ``dist_query_free`` credit when it frees one, and the top sends a query only against that credit.
+A query arrives on the vector stream as a descriptor beat and two vector beats. The top writes all three into the query buffer, which has room for all eight queries that the host may keep outstanding, so a query packet is never refused and never blocks the gather returns queued behind it. The ingress checks a descriptor's id against ``STATUS`` in the cycle after the edge that takes it and sets the id's bit there, so every id accepted earlier counts, queued or not, and the verdict stays with the buffer entry until the query path reaches it. The top then delivers the query to every lane in descriptor order over the distribution bus. Each lane holds two query registers and returns a ``dist_query_free`` credit when it frees one, and the top sends a query only against that credit.
 
 Attribute beats carry 8 rows each and go to the lane that owns their rows. The lane's predicate unit tests every row against the scan range and the enabled range-and-mask tests, and writes one 64-bit pass word per 8 beats into its selection bitmap. Every word of the lane's part of the range is written, so no bit of an earlier query survives. A lane whose rows miss the range takes no query register for it and ends the query as soon as both vector halves have arrived.
 

@@ -1,7 +1,7 @@
 // West vector stream ingress.
 // Beats wait in the input buffer. Query beats are written into the query buffer as two 256-bit rows,
 // returns are sent to their lanes against the landing credits counted here, and beats of kind 3 or of a
-// descriptor whose id is still outstanding are dropped and counted. Every descriptor with a non-empty
+// descriptor whose id was outstanding at its transfer are dropped and counted. Every descriptor with a non-empty
 // range is reported to the attribute steering, which keeps or drops its attribute beats to match.
 // A return may pass held beats of other lanes, so that one lane's full landing FIFO does not hold up
 // the others, and every report leaves through a register, since the units that take them are spread
@@ -126,6 +126,36 @@ module pfs_ingress
     assign entry_drop_full[i] = group_drop_full[qid];
     assign entry_range_used[i] = entries[i][DESC_LAST_LSB +: GLOBAL_ROW_W] >= entries[i][DESC_FIRST_LSB +: GLOBAL_ROW_W];
   end
+
+  // Duplicate check at transfer
+  // A descriptor is judged in the cycle after the edge that takes it, against STATUS, which already
+  // holds every id accepted earlier, including those still queued here. The verdict stays with the
+  // entry until the query path reaches it.
+  logic [DEPTH-1:0] duplicate_q;
+  logic [DEPTH-1:0] entry_duplicate;
+  logic [DEPTH-1:0] fresh_legal;
+
+  assign fresh_legal = fresh & entry_descriptor & ~entry_outstanding;
+  assign entry_duplicate = (fresh & entry_outstanding) | (~fresh & duplicate_q);
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (fresh[i]) begin
+        duplicate_q[i] <= entry_outstanding[i];
+      end
+    end
+  end
+
+  always_comb begin
+    status_set_qid = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (written[i]) begin
+        status_set_qid = status_set_qid | entries[i][DESC_QID_LSB +: QID_W];
+      end
+    end
+  end
+
+  assign status_set = fresh_legal != '0;
 
   // Packet starts
   // Each entry keeps whether the beat before it closed a packet, since returns of other lanes may
@@ -286,6 +316,7 @@ module pfs_ingress
   logic drop_kind;
   logic duplicate;
   logic drop_duplicate;
+  logic accept;
   logic range_used;
   logic drop_vector;
   logic write_beat;
@@ -300,7 +331,7 @@ module pfs_ingress
   assign is_vector = (query_work & entry_vector) != '0;
 
   assign drop_kind = (query_work & entry_reserved) != '0;
-  assign duplicate = is_descriptor && !write_step_q && ((entry_outstanding & query_work) != '0);
+  assign duplicate = is_descriptor && ((entry_duplicate & query_work) != '0);
   assign drop_duplicate = duplicate && ((entry_drop_full & query_work) == '0);
   assign drop_vector = is_vector && (discard_q || !query_open_q || (position_q == 2'd0) || (position_q == 2'd3));
 
@@ -408,7 +439,7 @@ module pfs_ingress
         discard_q <= 1'b0;
       end
 
-      if (status_set) begin
+      if (accept) begin
         query_open_q <= !head_last;
         query_qid_q <= head_qid;
       end else if (pop_head && head_last && !drop_kind) begin
@@ -418,8 +449,7 @@ module pfs_ingress
   end
 
   // Acceptance
-  assign status_set = is_descriptor && !duplicate && write_grant && !write_step_q;
-  assign status_set_qid = head_qid;
+  assign accept = is_descriptor && !duplicate && write_grant && !write_step_q;
   assign range_used = (entry_range_used & query_work) != '0;
 
   // Reports to the steering, the error counters, the distribution and the merge unit
@@ -443,12 +473,12 @@ module pfs_ingress
       query_done_q <= 1'b0;
       start_valid_q <= 1'b0;
     end else begin
-      group_keep_q <= status_set && range_used;
+      group_keep_q <= accept && range_used;
       group_drop_q <= drop_duplicate && range_used;
       err_query_q <= drop_duplicate;
       err_kind_q <= drop_kind;
       query_done_q <= is_vector && !drop_vector && (position_q == 2'd2) && write_grant && write_step_q;
-      start_valid_q <= status_set;
+      start_valid_q <= accept;
     end
   end
 
