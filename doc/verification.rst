@@ -481,7 +481,7 @@ The RTL carries concurrent assertions: the gather credits never exceed ``GATHER_
 Steering limit
 ~~~~~~~~~~~~~~
 
-The attribute steering holds at most 15 dropped groups waiting per query id, and since the ingress reports a drop through a register, the limit must count a drop still in that register. No bench run reaches the limit. ``make steer-drops`` tests the steering with the input buffer alone (tests/steer): it fills one id to the limit with the last drop in the report register, and checks the order of kept and dropped groups and that every beat's lane was in the early mask a cycle before it was sent. With the early mask held at zero the test fails on the first beat. ``make steer-drops-broken`` plants a limit that ignores the register and passes only if the test fails. Both are part of ``make test``.
+The attribute steering counts the dropped groups that wait for their attribute beats per query id, up to the limit in the Interface (section Outstanding queries), and since the ingress reports a drop through a register, the limit must count a drop still in that register. No bench run reaches the limit. ``make steer-drops`` tests the steering with the input buffer alone (tests/steer). It takes the limit from the width of the steering's counts, fills one id to it with the last drop in the report register and checks that the id turns full at that drop and not before. It also checks the order of kept and dropped groups and that every beat's lane was in the early mask a cycle before it was sent. With the early mask held at zero the test fails on the first beat. ``make steer-drops-broken`` plants a limit that ignores the register and passes only if the test fails. Both are part of ``make test``.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
@@ -489,7 +489,7 @@ Known weaknesses
 - The kit's SRAM models OR each write into the old word. The sign-off bench and ``scripts/latency.py`` use copies that write the word, and the scan shift and reset simulations use models of their own, so no run here uses the kit's models as shipped.
 - The bench prints the ``dsq_lanes`` figure as a constant of 16. ``scripts/latency.py`` reads ``DSQ_LANES`` from the RTL and fails if the two differ, but the bench itself would not notice a change of the parameter.
 - ``GATHER_DEPTH`` crosses from the ring clock to the core clock as a static value (Design review, S6). No simulation writes it within a ring cycle of the core's reset release.
-- The bench never reaches the steering's limit of 15 dropped groups. Only the unit test above does.
+- The bench never reaches the steering's limit on waiting dropped groups. Only the unit test above does.
 - The rate bounds hold across seeds with little margin for the workload. With the compiled bench of engine_rate_1, seeds 301 to 330 gave 2.001 to 2.003 cycles per distance in the workload against its bound of 2.008, and 2.209 to 2.321 in runs of eight against 2.5. In stream order, with the compiled bench of the lane_signoff_5 draw, 4 of the same 30 seeds had failed the earlier bound of 3.0 in runs of eight.
 - Shift-mode hold repair at the top is large, because the flow leaves ``scan_en`` free so that shift paths are repaired too (Design review, S15).
 - The bench ends its west streams at entry edge 1 of a core reset, so no run has a beat taken at entry edges 1 to 4 and then discarded.

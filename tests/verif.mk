@@ -100,7 +100,7 @@ reset-x-broken: $(VERIF)/cells.v
 	@echo "The reset check failed the copies with an unforced clock gate and with an unreset count, as it must."
 
 # Attribute steering alone
-# The limit of 15 waiting dropped groups per id, with the last drop still in the ingress's report register,
+# The limit on waiting dropped groups per id, with the last drop still in the ingress's report register,
 # and the order of kept and dropped groups. steer-drops-broken runs the test on a copy whose limit ignores
 # that register, and passes only if the test fails.
 steer_sources = rtl/pfs_pkg.sv rtl/common/pfs_clock_gate.sv rtl/top/pfs_input_buffer.sv
@@ -124,7 +124,7 @@ steer-drops-broken:
 	@if { $(call steer_test,$(steer_broken),$(steer_broken)/pfs_attr_steer.sv); } > $(steer_broken).log 2>&1; then \
 	  echo "FAIL: the steering test passed a limit that ignores the report register"; exit 1; \
 	fi; \
-	if ! grep "^FAIL id 3 full is 0 while drop 15" $(steer_broken).log; then \
+	if ! grep "^FAIL id 3 full is 0 while drop [0-9]* is in the report register" $(steer_broken).log; then \
 	  echo "FAIL: the steering test failed the broken limit without finding it"; exit 1; \
 	fi; \
 	echo "The steering test failed the copy whose limit ignores the report register, as it must."

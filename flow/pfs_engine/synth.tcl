@@ -14,7 +14,6 @@ foreach name [lsort -unique $lane_parameters] {
 
 # Register arrays
 # The unpacked arrays are mapped to flip-flops here, a word per element, since the memory passes of synthesis
-# otherwise widen some of them (drops_after_q into two 16-bit words) and the flip-flops lose the element names
-# that the RTL comparison matches on.
+# otherwise widen some of them and the flip-flops lose the element names that the RTL comparison matches on.
 memory_collect
 memory_map

@@ -33,7 +33,7 @@ module pfs_attr_steer
   output logic [255:0] attr_data
 );
 
-  localparam int DROP_COUNT_W = 4;
+  localparam int DROP_COUNT_W = 8;
   localparam int CREDIT_W = $clog2(ATTR_DEPTH + 1);
 
   localparam int DEPTH = 2;

@@ -1,4 +1,4 @@
-// Attribute steering alone: the limit of 15 waiting dropped groups per id, and the beats of each group
+// Attribute steering alone: the limit on waiting dropped groups per id, and the beats of each group
 `timescale 1ns/1ps
 
 module steer_tb;
@@ -47,6 +47,9 @@ module steer_tb;
   );
 
   always #0.5 clk = !clk;
+
+  // Dropped groups that may wait per id, from the steering's count width
+  int limit = 2 ** u_steer.DROP_COUNT_W - 1;
 
   int failures = 0;
 
@@ -107,7 +110,7 @@ module steer_tb;
 
     // A kept group of id 3, then dropped duplicates of it, 3 cycles apart as query packets come
     report(1'b1, 3);
-    for (int drop = 1; drop <= 15; drop++) begin
+    for (int drop = 1; drop <= limit; drop++) begin
       @(negedge clk);
       if (group_drop_full[3])
         fail($sformatf("id 3 full with %0d drops reported", drop - 1));
@@ -115,21 +118,21 @@ module steer_tb;
       group_drop = 1'b1;
       group_qid = 3'd3;
       #0.1;
-      if ((drop == 15) != group_drop_full[3])
+      if ((drop == limit) != group_drop_full[3])
         fail($sformatf("id 3 full is %b while drop %0d is in the report register", group_drop_full[3], drop));
       @(negedge clk);
       group_drop = 1'b0;
     end
     repeat (2) @(negedge clk);
     if (!group_drop_full[3])
-      fail("id 3 is not full with 15 drops waiting");
+      fail($sformatf("id 3 is not full with %0d drops waiting", limit));
     if (group_drop_full[2])
       fail("id 2 is full with no drop reported");
 
     // The kept group's beats leave, then every dropped group's single beat is discarded
     for (int index = 0; index < 4; index++)
       beat(3, index, index == 3, 32'h1000 + index);
-    for (int drop = 0; drop < 15; drop++)
+    for (int drop = 0; drop < limit; drop++)
       beat(3, 16, 1'b1, 32'hdead);
     repeat (10) @(negedge clk);
     if (sent != 4)
@@ -146,12 +149,12 @@ module steer_tb;
 
     if (failures != 0)
       $fatal(1, "%0d failures", failures);
-    $display("PASS attribute steering: drop limit and group order");
+    $display("PASS attribute steering: drop limit of %0d and group order", limit);
     $finish;
   end
 
   initial begin
-    #5000;
+    repeat (16 * limit + 1000) @(posedge clk);
     $fatal(1, "FAIL timeout");
   end
 
