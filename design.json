@@ -44,17 +44,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=outstanding +seed=2",
-      "+test=overtake +seed=3",
-      "+test=falling +seed=4",
-      "+test=isolated +seed=5",
+      "+test=outstanding+overtake +seed=2",
+      "+test=falling+isolated +seed=4",
       "+test=core_reset +seed=6",
       "+test=ring_reset +seed=7",
       "+test=ranges +seed=8",
       "+test=gaps +seed=9",
-      "+test=bunched +seed=10",
-      "+test=back_to_back +seed=11",
-      "+test=ring +seed=12"
+      "+test=bunched+back_to_back +seed=10",
+      "+test=ring +seed=12",
+      "+test=duplicate +seed=13",
+      "+test=held_duplicate +seed=14",
+      "+test=rate_rising+rate_random +seed=15"
     ]
   },
   "spec": "doc/specification.rst",

@@ -32,6 +32,7 @@ module pfs_tb;
   // Row data families, chosen by the upper byte of the window
   localparam logic [7:0] FAMILY_FALLING = 8'hF0;
   localparam logic [7:0] FAMILY_TIES = 8'hF1;
+  localparam logic [7:0] FAMILY_RISING = 8'hF2;
 
   localparam int ORDER_RANDOM = 0;
   localparam int ORDER_FIFO = 1;
@@ -136,8 +137,9 @@ module pfs_tb;
       return hash[31:0];
     endfunction
 
-    // Falling rows have a squared norm that drops with the row's offset in its 2,048-row block
-    static function logic [1023:0] falling_vector(logic [31:0] row);
+    // Falling rows have a squared norm that drops with the row's offset in its 2,048-row block, and
+    // rising rows one that grows with the row's offset in its window
+    static function logic [1023:0] shaped_vector(logic [31:0] row);
       logic [1023:0] vector;
       int unsigned remaining;
       int unsigned low;
@@ -145,7 +147,10 @@ module pfs_tb;
       int unsigned middle;
 
       vector = '0;
-      remaining = 1500000 - (int'(row[10:0]) * 4 + int'(row[15:14])) * 16;
+      if (row[31:24] == FAMILY_RISING)
+        remaining = 200000 + 25 * int'(row[15:0]);
+      else
+        remaining = 1500000 - (int'(row[10:0]) * 4 + int'(row[15:14])) * 16;
       for (int d = 0; d < 128 && remaining != 0; d++) begin
         low = 0;
         high = 127;
@@ -166,8 +171,8 @@ module pfs_tb;
       logic [1023:0] value;
       logic [31:0] base;
 
-      if (row[31:24] == FAMILY_FALLING)
-        return falling_vector(row);
+      if (row[31:24] == FAMILY_FALLING || row[31:24] == FAMILY_RISING)
+        return shaped_vector(row);
       base = row;
       if (row[31:24] == FAMILY_TIES)
         base[1:0] = 2'b00;
@@ -324,6 +329,14 @@ module pfs_tb;
       return window;
     endfunction
 
+    function logic [15:0] family_window(logic [7:0] family);
+      logic [15:0] window;
+      do
+        window = {family, 8'(random())};
+      while (window_used.exists(window));
+      return window;
+    endfunction
+
     function query_c make(logic [15:0] window, int first, int last);
       query_c q;
       q = new();
@@ -399,6 +412,7 @@ module pfs_tb;
 
   // Run settings
   string test_name;
+  string test_names [$];
   int seed;
   real period_ns;
   real step_delay;
@@ -462,6 +476,7 @@ module pfs_tb;
   int attr_gap;
   int attr_gap_pct;
   int attr_lead_pct;
+  bit attr_held;
   longint attr_log [$];
 
   // Gather fabric model
@@ -507,6 +522,14 @@ module pfs_tb;
   bit check_pending;
   longint distances_total;
   longint candidates_total;
+
+  bit status_watch;
+  bit rate_window;
+  int refused_cycles;
+  int dry_cycles;
+  bit status_reading;
+  int status_reads;
+  bit status_held [logic [7:0]];
 
   event core_tick;
 
@@ -753,6 +776,13 @@ module pfs_tb;
     endcase
   endfunction
 
+  function automatic bit due_return();
+    foreach (pending[i])
+      if (pending[i].due <= cycle)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic bit pick_return();
     int choices [$];
     int lane_choices [$];
@@ -867,7 +897,7 @@ module pfs_tb;
     if (s_attr_valid && !fired)
       return;
     s_attr_valid = 1'b0;
-    if (core_history[0] == 1'b0)
+    if (core_history[0] == 1'b0 || attr_held)
       return;
     if (attr_gap > 0) begin
       attr_gap--;
@@ -1059,6 +1089,8 @@ module pfs_tb;
       idle_cycles++;
     if (idle_cycles > stall_limit) begin
       fail($sformatf("no transfer on any core port for %0d cycles with work pending", stall_limit));
+      $display("outstanding ids %h, %0d gathers in flight, %0d returns due, %0d queries waiting to be sent",
+               busy, in_flight, pending.size(), vec_queue.size());
       $display("BENCH FAIL: watchdog");
       $finish;
     end
@@ -1066,6 +1098,14 @@ module pfs_tb;
       fail($sformatf("run exceeded %0d cycles", cycle_limit));
       $display("BENCH FAIL: watchdog");
       $finish;
+    end
+    if (status_watch)
+      status_held[busy] = 1'b1;
+    if (rate_window) begin
+      if (s_vec_tvalid && !s_vec_tready && vec_kind == VEC_RETURN)
+        refused_cycles++;
+      if (!s_vec_tvalid && !due_return())
+        dry_cycles++;
     end
     -> core_tick;
   endtask
@@ -2320,17 +2360,361 @@ module pfs_tb;
     check_core_registers();
   endtask
 
+  // A null list of the given id held at the port, then three null queries sent behind it
+  task automatic hold_null_list(input int id, input int first_other, output query_c held);
+    ready_mode = READY_HOLD;
+    hold_results = 1'b1;
+    held = stim.make(stim.fresh_window(), 5000, 4999);
+    issue_with_id(held, id, 1'b0);
+    while (held.desc_cycle == 0 || !res_valid_seen)
+      @(core_tick);
+    for (int other = first_other; other < first_other + 3; other++)
+      issue_with_id(stim.make(stim.fresh_window(), 5000, 4999), other, 1'b0);
+  endtask
+
+  // A duplicate id whose descriptor is taken k cycles before the tlast of the earlier query's list.
+  // The earlier list is one null entry held at the port behind three null queries, so the duplicate's
+  // descriptor sits behind nine query beats when it is taken. A later query with the id follows the
+  // tlast, and it must not be taken for a duplicate of the dropped one.
+  task automatic duplicate_round(int k);
+    query_c earlier;
+    query_c duplicate;
+    query_c later;
+    logic [31:0] start_count;
+    logic [31:0] end_count;
+    int start_errors;
+    int start;
+
+    start_errors = errors;
+    read_register(REG_ERR_QUERY, start_count);
+    hold_null_list(3, 0, earlier);
+    duplicate = stim.make(stim.fresh_window(), 800 + 8 * k, 807 + 8 * k);
+    issue_with_id(duplicate, 3, 1'b1);
+    later = stim.make(stim.fresh_window(), 1600 + 16 * k, 1615 + 16 * k);
+    issue_with_id(later, 3, 1'b0);
+
+    // The tlast goes at edge k after the one that takes the duplicate's descriptor
+    while (duplicate.desc_cycle == 0)
+      @(core_tick);
+    wait_cycles(k - 1);
+    ready_mode = READY_ALWAYS;
+    m_res_tready = 1'b1;
+    hold_results = 1'b0;
+
+    // A round that stops is failed and ended with a core reset, so that the next round still runs
+    start = int'(cycle);
+    while ((work_pending() || credits_owed > 0 || in_flight > 0 || s_vec_tvalid || s_attr_valid) && cycle < start + 5000)
+      @(core_tick);
+    if (cycle >= start + 5000) begin
+      fail($sformatf("round with a duplicate taken %0d cycles before the earlier tlast still busy after 5,000 cycles", k));
+      core_reset(5);
+      wait_cycles(20);
+      $display("duplicate id taken %0d cycles before the earlier tlast: %0d errors, core reset", k, errors - start_errors);
+      return;
+    end
+    wait_cycles(20);
+
+    if (later.previous_tlast - duplicate.desc_cycle != k)
+      fail($sformatf("tlast of id 3 came %0d edges after the duplicate's descriptor, not %0d",
+                     later.previous_tlast - duplicate.desc_cycle, k));
+    read_register(REG_ERR_QUERY, end_count);
+    if (end_count - start_count != 1)
+      fail($sformatf("ERR_QUERY rose by %0d for a duplicate taken %0d cycles before the earlier tlast",
+                     end_count - start_count, k));
+    $display("duplicate id taken %0d cycles before the earlier tlast: %0d errors", k, errors - start_errors);
+  endtask
+
+  // STATUS while a 16th duplicate of id 1 is held with a legal query of id 2 taken behind it.
+  // The attribute stream is held, so the 15 dropped queries before it wait for their beats.
+  task automatic held_status_case();
+    query_c live;
+    query_c dropped;
+    query_c behind;
+    logic [31:0] start_count;
+    logic [31:0] end_count;
+
+    read_register(REG_ERR_QUERY, start_count);
+    attr_held = 1'b1;
+    live = stim.lane_query(0, 64, 8, 32);
+    issue_with_id(live, 1, 1'b0);
+    for (int i = 0; i < 16; i++) begin
+      dropped = stim.lane_query(1, 16, 8, 32);
+      issue_with_id(dropped, 1, 1'b1);
+    end
+    behind = stim.lane_query(2, 64, 8, 32);
+    issue_with_id(behind, 2, 1'b0);
+    while (dropped.desc_cycle == 0)
+      @(core_tick);
+    wait_cycles(200);
+    $display("16th duplicate held, id 2 %s, outstanding ids %h", behind.desc_cycle == 0 ? "not taken" : "taken", busy);
+    expect_register(REG_STATUS, {24'd0, busy}, "STATUS with a 16th duplicate held");
+    attr_held = 1'b0;
+    wait_idle();
+    read_register(REG_ERR_QUERY, end_count);
+    if (end_count - start_count != 16)
+      fail($sformatf("ERR_QUERY rose by %0d for 16 duplicates", end_count - start_count));
+  endtask
+
+  // The tlast of id 1 and the descriptor of id 2 at one edge, behind three null queries
+  task automatic status_round();
+    query_c ending;
+    query_c starting;
+
+    wait_cycles(drive_range(0, 150));
+    hold_null_list(1, 3, ending);
+    starting = stim.make(stim.fresh_window(), 5000, 4999);
+    issue_with_id(starting, 2, 1'b0);
+    while (!(s_vec_tvalid && s_vec_tready && vec_kind == VEC_QUERY && vec_query == starting && vec_index == 0))
+      @(core_tick);
+    m_res_tready = 1'b1;
+    @(core_tick);
+    if (tlast_cycle[1] != starting.desc_cycle)
+      fail($sformatf("tlast of id 1 at cycle %0d, descriptor of id 2 at cycle %0d", tlast_cycle[1], starting.desc_cycle));
+    ready_mode = READY_ALWAYS;
+    hold_results = 1'b0;
+    wait_idle();
+  endtask
+
+  // STATUS must hold a set of ids that was outstanding at some edge since the read was posted
+  task automatic read_status_sets();
+    logic [31:0] value;
+    status_reads = 0;
+    while (status_reading) begin
+      status_held.delete();
+      status_held[busy] = 1'b1;
+      status_watch = 1'b1;
+      read_register(REG_STATUS, value);
+      status_watch = 1'b0;
+      status_reads++;
+      if (value[31:8] != 0 || !status_held.exists(value[7:0]))
+        fail($sformatf("STATUS read %h, a set of ids that was never outstanding during the read", value));
+    end
+  endtask
+
+  task automatic run_duplicate();
+    int k_values [$] = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 12, 16, 24};
+    bit reader_done;
+
+    query_first_pct = 100;
+    query_gap_pct = 0;
+    attr_gap_pct = 0;
+
+    held_status_case();
+
+    status_reading = 1'b1;
+    reader_done = 1'b0;
+    fork
+      begin
+        read_status_sets();
+        reader_done = 1'b1;
+      end
+    join_none
+    for (int round = 0; round < 24; round++)
+      status_round();
+    status_reading = 1'b0;
+    wait (reader_done);
+    $display("%0d STATUS reads during 24 rounds of a tlast and a descriptor at one edge", status_reads);
+
+    foreach (k_values[i])
+      duplicate_round(k_values[i]);
+    check_core_registers();
+  endtask
+
+  // A 16th duplicate held with legal queries behind it while two live queries in lane 0 still need
+  // their returns. The attribute stream starts 200 cycles after the last descriptor.
+  task automatic run_held_duplicate();
+    query_c live [2];
+    query_c dropped;
+    query_c behind [3];
+    int ids [2] = '{1, 6};
+    int start;
+
+    query_first_pct = 100;
+    query_gap_pct = 0;
+    attr_gap_pct = 0;
+    stall_limit = 5000;
+    attr_held = 1'b1;
+
+    for (int i = 0; i < 2; i++) begin
+      live[i] = stim.make(stim.fresh_window(), 0, LANE_ROWS - 1);
+      stim.use_fraction(live[i], 0, 5 * stim.range(0, 5), 8);
+      issue_with_id(live[i], ids[i], 1'b0);
+    end
+    for (int i = 0; i < 16; i++) begin
+      dropped = stim.lane_query(2, 16, 8, 32);
+      issue_with_id(dropped, 1, 1'b1);
+    end
+    for (int i = 0; i < 3; i++) begin
+      behind[i] = stim.lane_query(i + 1, 256, 4, 32);
+      issue_with_id(behind[i], i + 2, 1'b0);
+    end
+    while (dropped.desc_cycle == 0)
+      @(core_tick);
+    start = int'(cycle);
+    while (behind[2].desc_cycle == 0 && cycle < start + 200)
+      @(core_tick);
+    wait_cycles(200);
+    attr_held = 1'b0;
+
+    start = int'(cycle);
+    while ((live[0].result_index < live[0].expected.size() || live[1].result_index < live[1].expected.size()) &&
+           cycle < start + 100000)
+      @(core_tick);
+    if (cycle >= start + 100000)
+      fail("queries 1 and 6 unfinished 100,000 cycles after the attribute stream started");
+    wait_idle();
+    check_core_registers();
+  endtask
+
+  // Scan of 8,192 rows in one lane with one test that passes a quarter of them. Rising rows all lie
+  // farther than the ones before, from a zero query vector, so the lanes drop nearly every distance
+  // once the list is full.
+  function automatic query_c rate_query(bit rising, int lane);
+    query_c q;
+    int first;
+    first = lane * LANE_ROWS + stim.range(0, LANE_ROWS - 8192);
+    if (rising) begin
+      q = stim.make(stim.family_window(FAMILY_RISING), first, first + 8191);
+      q.vector = '0;
+      q.use_test(0, 32'h3, 32'h0, 32'h0);
+    end else begin
+      q = stim.make(stim.fresh_window(), first, first + 8191);
+      stim.use_fraction(q, 0, 5 * stim.range(0, 5), 8);
+    end
+    return q;
+  endfunction
+
+  // Eight queries kept outstanding, two in every lane, on the workload's fabric with no gaps.
+  // The rate is taken over 40,000 cycles after the first 6,000 and is not bounded here.
+  task automatic run_rate(bit rising);
+    query_c running [8];
+    query_c started [$];
+    longint window_start;
+    longint window_end;
+    int distances;
+    int query_beats;
+    real rate;
+    real bus_rate;
+    string name;
+    longint distances_before;
+    longint candidates_before;
+
+    return_gap_pct = 0;
+    query_gap_pct = 0;
+    attr_gap_pct = 0;
+    attr_lead_pct = 50;
+    check_core_registers();
+    distances_before = distances_total;
+    candidates_before = candidates_total;
+    measure_returns = 1'b1;
+    window_start = cycle + 6000;
+    window_end = window_start + 40000;
+    refused_cycles = 0;
+    dry_cycles = 0;
+    while (cycle < window_end) begin
+      rate_window = cycle >= window_start;
+      for (int i = 0; i < 8; i++)
+        if (running[i] == null || running[i].result_index >= running[i].expected.size()) begin
+          running[i] = rate_query(rising, i % 4);
+          issue(running[i]);
+          started.push_back(running[i]);
+        end
+      @(core_tick);
+    end
+    measure_returns = 1'b0;
+    rate_window = 1'b0;
+
+    distances = 0;
+    foreach (return_log[i])
+      if (return_log[i] > window_start && return_log[i] <= window_end)
+        distances++;
+    query_beats = 0;
+    foreach (started[i])
+      if (started[i].desc_cycle > window_start && started[i].desc_cycle <= window_end)
+        query_beats += 3;
+    rate = real'(window_end - window_start) / real'(distances);
+    bus_rate = real'(window_end - window_start - query_beats) / real'(distances);
+    name = rising ? "rising" : "random";
+    $display("RATE %s %0.4f cycles per distance, %0.4f without the %0d query beats (%0d distances from cycle %0d to %0d)",
+             name, rate, bus_rate, query_beats, distances, window_start, window_end);
+    $display("RATE %s %0d cycles with a return refused, %0d cycles with no return due", name, refused_cycles, dry_cycles);
+    figure({name, "_cycles_per_distance"}, rate);
+    wait_idle();
+    check_core_registers();
+    figure({name, "_pass_fraction"}, real'(candidates_total - candidates_before) / real'(distances_total - distances_before));
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": run_workload();
+      "outstanding": run_outstanding();
+      "overtake": run_overtake();
+      "falling": run_falling();
+      "isolated": run_isolated();
+      "core_reset": run_core_reset();
+      "ring_reset": run_ring_reset();
+      "ranges": run_ranges();
+      "gaps": run_gaps();
+      "bunched": run_bunched();
+      "back_to_back": run_back_to_back();
+      "ring": run_ring();
+      "duplicate": run_duplicate();
+      "held_duplicate": run_held_duplicate();
+      "rate_rising": run_rate(1'b1);
+      "rate_random": run_rate(1'b0);
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // Settings of a test, and its stimulus, restored before each test of a run
+  function automatic void default_settings();
+    query_first_pct = 50;
+    query_gap_pct = 20;
+    return_gap_pct = 10;
+    return_gap_min = 1;
+    return_gap_max = 4;
+    attr_gap_pct = 10;
+    attr_lead_pct = 30;
+    attr_held = 1'b0;
+    max_in_flight = 0;
+    credit_pct = 90;
+    return_order = ORDER_RANDOM;
+    latency_min = 4;
+    latency_max = 40;
+    hold_serial = -1;
+    held_rows.delete();
+    bunch_lane = 3;
+    bunch_left = 0;
+    bunch_length = 3;
+    measure_returns = 1'b0;
+    return_log.delete();
+    attr_log.delete();
+    overtake_early = -1;
+    overtake_late = -1;
+    overtake_lane = -1;
+    overtakes = 0;
+    pending_at_descriptor = 0;
+    ready_mode = READY_ALWAYS;
+    ready_pct = 100;
+    ready_run = 0;
+    hold_results = 1'b0;
+    stall_limit = 20000;
+  endfunction
+
+  function automatic void reseed(int value);
+    stim = new(value);
+    drive_state = row_data::mix(64'(value) ^ 64'hD71E_0000_0000_0002);
+  endfunction
+
   // Start-up values
   initial begin
     test_name = "workload";
     seed = 1;
     cycle_limit = 400000;
-    stall_limit = 20000;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cycle_limit=%d", cycle_limit));
-    stim = new(seed);
-    drive_state = row_data::mix(64'(seed) ^ 64'hD71E_0000_0000_0002);
+    reseed(seed);
 
     // The resets reach the logic through synchronizers, so from random starts its state and its own reset are
     // unknown for the first few edges. The RTL's assertions are judged once the power-on reset has acted.
@@ -2378,38 +2762,13 @@ module pfs_tb;
     vec_index = 0;
     vec_gap = 0;
     vec_query = null;
-    query_first_pct = 50;
-    query_gap_pct = 20;
-    return_gap_pct = 10;
-    return_gap_min = 1;
-    return_gap_max = 4;
     attr_query = null;
     attr_beat = 0;
     attr_gap = 0;
-    attr_gap_pct = 10;
-    attr_lead_pct = 30;
     in_flight = 0;
-    max_in_flight = 0;
     credits_owed = 0;
-    credit_pct = 90;
     engine_credits = 32;
-    return_order = ORDER_RANDOM;
-    latency_min = 4;
-    latency_max = 40;
-    hold_serial = -1;
-    bunch_lane = 3;
-    bunch_left = 0;
-    bunch_length = 3;
-    measure_returns = 1'b0;
-    overtake_early = -1;
-    overtake_late = -1;
-    overtake_lane = -1;
-    overtakes = 0;
-    pending_at_descriptor = 0;
-    ready_mode = READY_ALWAYS;
-    ready_pct = 100;
-    ready_run = 0;
-    hold_results = 1'b0;
+    default_settings();
     vec_ready_seen = 1'b0;
     attr_ready_seen = 1'b0;
     gather_valid_seen = 1'b0;
@@ -2428,21 +2787,24 @@ module pfs_tb;
     ring.set_reset(1'b1);
     ring.wait_cycles(4);
 
-    case (test_name)
-      "workload": run_workload();
-      "outstanding": run_outstanding();
-      "overtake": run_overtake();
-      "falling": run_falling();
-      "isolated": run_isolated();
-      "core_reset": run_core_reset();
-      "ring_reset": run_ring_reset();
-      "ranges": run_ranges();
-      "gaps": run_gaps();
-      "bunched": run_bunched();
-      "back_to_back": run_back_to_back();
-      "ring": run_ring();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // Tests joined by '+' run one after another in one run, each with the next seed, so every test
+    // sends the queries that it sends when run alone.
+    test_names.delete();
+    test_names.push_back("");
+    foreach (test_name[i])
+      if (test_name[i] == "+")
+        test_names.push_back("");
+      else
+        test_names[test_names.size() - 1] = {test_names[test_names.size() - 1], test_name.substr(i, i)};
+    foreach (test_names[i]) begin
+      if (i > 0) begin
+        wait_idle();
+        ring.wait_idle();
+        default_settings();
+        reseed(seed + i);
+      end
+      run_test(test_names[i]);
+    end
 
     // Closing checks
     wait_idle();
