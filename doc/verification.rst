@@ -87,7 +87,7 @@ A read that a core reset meets is placed from the ring edge that samples its byt
 Runs
 ----
 
-The sign-off command runs the bench once for each entry below, in ``design.json``. All twelve take about 10 seconds on the RTL.
+The sign-off command runs the bench once for each entry below, in ``design.json``, and it takes twelve runs at most. A run can therefore hold several tests joined by ``+``, which run one after another with the settings restored and the seed raised by one for each, so a joined test sends the same queries as it does alone at that seed. Each test still runs alone by its own name. The twelve runs take about a minute on the RTL, most of it in the rate workloads.
 
 .. list-table::
    :header-rows: 1
@@ -99,16 +99,16 @@ The sign-off command runs the bench once for each entry below, in ``design.json`
    * - ``+test=workload +seed=1``
      - three full-range scans of about 5,400 survivors each, returns in random order after 4 to 40 cycles with a return beat offered in every cycle and no gap inside a return, so the figure measures the engine and not the fabric, then a full-range scan at 1/128 selectivity with the attribute stream held valid. Prints the figures below and reads the lane counters.
      - R3, R4, R6, S1, S4, S5, rates
-   * - ``+test=outstanding +seed=2``
+   * - ``+test=outstanding+overtake +seed=2``
      - eight queries kept outstanding with ``m_res_tready`` held low and returns pending when the eighth arrives, a ninth with a live id and its attribute beats, ``STATUS`` = ``0xFF`` and ``ERR_QUERY`` = 1, then an id reused in the cycle after its ``m_res_tlast``, then ``STATUS`` read twice while two null lists wait at the port
      - R1
-   * - ``+test=overtake +seed=3``
+   * - then ``+test=overtake``, seed 3
      - two queries in one lane whose later returns are all sent while the earlier ones are held back, in lanes 0, 2 and 1, and once across the lane 0 and 1 boundary, each with a third query in the lane behind the held returns. Fails unless an overtaking return was seen.
      - R2
-   * - ``+test=falling +seed=4``
+   * - ``+test=falling+isolated +seed=4``
      - a falling-family query over lanes 0 and 1 with 512 survivors returned in request order, so nearly every distance is a candidate, then one 88-row query in lane 0 for each query id whose farther rows are returned after its list is full, then four tie rounds and two last-fold rounds in lane 0 with rows held back, then one id reused twice, each time in the cycle after its ``m_res_tlast`` (cases below)
      - R3, S3, M2
-   * - ``+test=isolated +seed=5``
+   * - then ``+test=isolated``, seed 5
      - ten single-row queries across all lanes, each alone in the engine, then four rows of lane 0 returned back to back, then 64 queries of 1 to 64 rows in lane 0 at a gather depth of 64, each with its last return held
      - R5, R6
    * - ``+test=core_reset +seed=6``
@@ -123,15 +123,24 @@ The sign-off command runs the bench once for each entry below, in ``design.json`
    * - ``+test=gaps +seed=9``
      - ten or more idle cycles inside every return, gaps in query packets and on the attribute stream, ``m_res_tready`` high 30% of the time and then in bursts. Lane 0 queries of about 50 survivors, so slots are reused and every distance reaches a list. Then two queries over all four lanes whose returns are held and released one lane after another, without and with gaps inside the returns (cases below).
      - R4, S2, return gaps, M1
-   * - ``+test=bunched +seed=10``
+   * - ``+test=bunched+back_to_back +seed=10``
      - two pairs of 8,192-row queries over lanes 0 and 1 and lanes 2 and 3, returns bunched by lane in runs of 3 and then 8
      - R4, S4
-   * - ``+test=back_to_back +seed=11``
+   * - then ``+test=back_to_back``, seed 11
      - eight queries of about 256 survivors, alternating between the two lane pairs, returns in random order
      - R3, S1, S3, S7
    * - ``+test=ring +seed=12``
      - every register read and written, 15 unmapped addresses, hop counts from 1 to 61 on all four opcodes, packets back to back, every core register during a core reset, three ring reads that a core reset meets, and ``GATHER_DEPTH`` values 5 and 0 loaded at a core reset
      - ring, R7
+   * - ``+test=duplicate +seed=13``
+     - a 16th duplicate of id 1 held with 15 dropped queries waiting for their attribute beats and a legal query of id 2 taken behind it, then ``STATUS`` = ``0x06`` 200 cycles later. Then 24 rounds in which the ``m_res_tlast`` of id 1 and the descriptor of id 2 are taken at one edge behind three null queries, while ``STATUS`` is read over and over and each value must be a set of ids that was outstanding at some edge of its read. Then a duplicate of id 3 taken 1 to 10, 12, 16 and 24 cycles before the ``m_res_tlast`` of the earlier id 3, with a later query of id 3 right after it (cases below).
+     - R1
+   * - ``+test=held_duplicate +seed=14``
+     - queries 1 and 6 over all of lane 0 with about 4,000 survivors each, 16 duplicates of id 1 and legal queries 2, 3 and 4, all sent with the attribute stream held, which starts 200 cycles after the last descriptor. Every list must arrive and ``ERR_QUERY`` read 16. The watchdog is cut to 5,000 cycles.
+     - R1
+   * - ``+test=rate_rising+rate_random +seed=15``
+     - eight queries kept outstanding, two in every lane, each over 8,192 rows of its lane with one test passing a quarter of them, on the workload's fabric with ``m_res_tready`` high and no gaps. The rising workload scans rows whose squared norm is 200,000 + 25 *r* with a zero query vector, so the lanes drop nearly every distance once a list is full. The random one uses random vectors. Each prints its rate over 40,000 cycles after the first 6,000 in a ``RATE`` line and as a figure, with no bound.
+     - R3, rates
 
 Directed cases
 ~~~~~~~~~~~~~~
@@ -221,6 +230,18 @@ Directed cases
    * - core_reset
      - a pulse of 4 core cycles while every lane has gathers and candidates in flight
      - the queries are lost, the next query's list exact and every core register as the bench counts it
+   * - duplicate
+     - a null list of id 3 held at the port, three null queries and a duplicate of id 3 over 8 rows with no test sent back to back, and ``m_res_tready`` raised so that the earlier ``m_res_tlast`` is taken *k* edges after the duplicate's descriptor (*k* = 1 to 10, 12, 16, 24). A legal query of id 3 follows the ``m_res_tlast``.
+     - the duplicate is dropped with its beats: no gather request and no list for it, ``ERR_QUERY`` up by one, and the later query's own list. A round still busy after 5,000 cycles fails and ends with a core reset, so the next round runs.
+   * - duplicate
+     - 15 dropped queries of id 1 waiting for their attribute beats, a 16th duplicate held, a legal query of id 2 taken behind it
+     - ``STATUS`` 200 cycles later is the set of ids whose descriptors were taken (``0x06`` when id 2 was taken), and ``ERR_QUERY`` rises by 16 once the attribute stream runs
+   * - duplicate
+     - ``STATUS`` read back to back while the ``m_res_tlast`` of id 1 and the descriptor of id 2 are taken at one edge
+     - each read is a set of ids outstanding at some edge between posting the read and its answer
+   * - held_duplicate
+     - the live queries 1 and 6 need gather returns while a 16th duplicate is held with legal queries behind it
+     - every list, ``ERR_QUERY`` = 16, and no 5,000 cycles without a transfer
    * - ring_reset
      - ``GATHER_DEPTH`` written to 12 and loaded, then a ring reset
      - the register reads 32 again, the core still stops at 12 requests in flight
@@ -260,8 +281,12 @@ The runs print these ``FIGURE`` lines. The sign-off goals take the first three f
      - the middle-half rate of those runs
    * - ``reset_to_ready_cycles``
      - edges from the first edge with ``rst_n`` high to the first edge with a ready high, 4 by the Interface
+   * - ``rising_cycles_per_distance``, ``random_cycles_per_distance``
+     - cycles of the 40,000-cycle window over the returns taken in it. The ``RATE`` line also gives the rate with the window's query beats left out, the cycles in which a return was offered and refused, and the cycles with no return due.
+   * - ``rising_pass_fraction``, ``random_pass_fraction``
+     - candidates over distances of that test alone
    * - ``cycles``, ``queries``
-     - length of the run and the number of lists checked
+     - length of the run and the number of lists checked, once for each run
 
 Results
 ~~~~~~~
