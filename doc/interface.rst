@@ -75,7 +75,7 @@ Top-level ports
    * - ``m_res_tdata``
      - out
      - 64
-     - distance [63:32] (zero above bit 54), row ID [31:0]
+     - distance [63:32] (zero above bit 54, except in the null entry, which is all ones in all 64 bits), row ID [31:0]
    * - ``m_res_tuser``
      - out
      - 3
@@ -126,7 +126,7 @@ The vector stream carries two kinds of packet. Beats of one packet are sent in o
      - 2, 2
      - on the second beat
 
-Dimension *d* of a half-vector beat lies in bits [8(d mod 64)+7 : 8(d mod 64)]. The lane and slot fields of ``s_vec_tuser`` are read on return beats only, and must be those of the gather request that the return answers. A beat of kind 3 is dropped and counted in ``ERR_KIND``.
+Dimension *d* of a half-vector beat lies in bits [8(d mod 64)+7 : 8(d mod 64)]. The lane and slot fields of ``s_vec_tuser`` are read on return beats only, and must be those of the gather request that the return answers. A beat of kind 3 is dropped and counted in ``ERR_KIND``. It belongs to no packet, and its ``s_vec_tlast`` is ignored.
 
 The descriptor beat holds:
 
@@ -166,7 +166,7 @@ All other bits are ignored. Row *r* of the scan range passes when ``first <= r <
 Outstanding queries
 ~~~~~~~~~~~~~~~~~~~
 
-A query is outstanding from the transfer of its descriptor to the transfer of its result list's ``m_res_tlast``. The host keeps at most 8 queries outstanding and gives each outstanding query its own id. A descriptor whose id is still outstanding is a protocol error: the engine drops the descriptor, the two vector beats after it and the query's attribute beats, and counts one in ``ERR_QUERY``. The attribute beats of a dropped query are recognized by their place in descriptor order, so they are dropped even though they carry a live query's id. The engine holds the descriptor and vector of every outstanding query, so ``s_vec_tready`` never waits on query progress and a query packet never blocks the returns behind it. The one exception is a protocol error: once 15 dropped queries of one id are waiting for their attribute beats, a further duplicate of that id holds ``s_vec_tready`` low until attribute beats arrive. A new query with an id becomes legal in the cycle after the ``m_res_tlast`` transfer of the earlier query with that id.
+A query is outstanding from the transfer of its descriptor to the transfer of its result list's ``m_res_tlast``. The host keeps at most 8 queries outstanding and gives each outstanding query its own id. A descriptor whose id is still outstanding is a protocol error: the engine drops the descriptor, the two vector beats after it and the query's attribute beats, and counts one in ``ERR_QUERY``. The id is checked at the edge that transfers the descriptor, however long the descriptor then waits in the engine, so an id whose descriptor was accepted earlier counts as outstanding even while that descriptor is still queued. The attribute beats of a dropped query are recognized by their place in descriptor order, so they are dropped even though they carry a live query's id. The engine holds the descriptor and vector of every outstanding query, so ``s_vec_tready`` never waits on query progress and a query packet never blocks the returns behind it. The one exception is a protocol error. Once 255 dropped queries of one id are waiting for their attribute beats, a further duplicate of that id holds ``s_vec_tready`` low until attribute beats arrive. The host sends those beats only after the attribute beats of the live queries ahead of them, and the lanes take attribute beats only as their gather returns come in, which then queue behind the held duplicate. The hold at the 256th waiting duplicate of one id can therefore stop the returns of earlier live queries for good, and the host must keep fewer than 256 duplicates of an id waiting for their attribute beats. A new query with an id becomes legal in the cycle after the ``m_res_tlast`` transfer of the earlier query with that id.
 
 ``s_vec_tready`` is driven from a register and depends only on the engine's own buffers. It drops when the input buffer, which holds 8 beats, is full. The input buffer sends returns to the lanes at one beat per cycle. The returns of one lane keep their order, and a return whose lane's landing buffer is full does not hold up the returns of other lanes. Query beats drain into the query buffer at one beat every two cycles, in order and apart from the returns.
 
@@ -212,7 +212,7 @@ The ring carries 6-byte packets, one byte in each cycle of ``ring_in_valid``. Th
    * - 2 to 5
      - data [7:0], [15:8], [23:16], [31:24]
 
-Every packet leaves on ``ring_out_*`` exactly ``RING_DELAY`` = 12 ring cycles after it entered, byte for byte. A request (opcode 0 or 1) with hop count 0 is executed by this engine and leaves as its response: opcode 2 with the register's value in the data bytes (a write returns the value written), or opcode 3 with the data bytes unchanged. A request with a non-zero hop count leaves with the hop count decreased by one. A response passes unchanged. Error responses are given for an unmapped address, and for a core register while the core is in reset.
+Every packet passes through the engine in ``RING_DELAY`` = 12 ring cycles, byte for byte. A byte sampled on ``ring_in_*`` at ring edge *n* is driven on ``ring_out_*`` after edge *n* + 11, so the next node samples it at its edge *n* + 12. A request (opcode 0 or 1) with hop count 0 is executed by this engine and leaves as its response, with hop count 0 and either opcode 2 with the register's value in the data bytes (a write returns the value written) or opcode 3 with the data bytes unchanged. A request with a non-zero hop count leaves with the hop count decreased by one. A response passes unchanged. Error responses are given for an unmapped address, and for a core register while the core is in reset.
 
 Registers
 ~~~~~~~~~
@@ -243,7 +243,7 @@ Registers
      - core
      - read
      - 0
-     - outstanding query ids, one bit each, in bits [7:0]
+     - outstanding query ids, one bit each, in bits [7:0]. A bit is set at the edge after its descriptor's transfer and cleared at the edge after its ``m_res_tlast`` transfer.
    * - 0x14
      - ``ERR_QUERY``
      - core
@@ -261,7 +261,7 @@ Registers
      - core
      - read
      - 0
-     - s = 0 rows tested, 1 survivors, 2 distances computed, 3 candidates sent, 4 ``STALE_RETURNS``
+     - s = 0 rows of the scan range tested, 1 survivors, 2 distances computed, 3 candidates sent, 4 ``STALE_RETURNS``
 
 Writes to read-only registers are ignored and answered with opcode 2. Counters are 32 bits and wrap. A core register is read through a handshake into the core domain, which fits within ``RING_DELAY``.
 
@@ -295,11 +295,11 @@ The host and the gather fabric must keep these rules around a core reset:
 3. From entry edge 1, every outstanding query is lost and every id is free. A list that has not reached its ``m_res_tlast`` is incomplete and is discarded by the host.
 4. After the release the host starts each stream at a boundary: the vector stream with a descriptor or the first beat of a return, and the attribute stream with the first beat of a query whose descriptor follows the release. A packet or query that was cut by the reset is not resumed.
 5. The gather fabric is reset with ``rst_n``. It forgets every request made before entry edge 5, and sends no return or credit for any of them from release edge 5 on. Credit pulses are counted from release edge 5.
-6. ``GATHER_DEPTH`` is not written within one ring cycle of the release of ``rst_n``, and a ring reset ends at least 5 ring cycles before that release or starts after it.
+6. ``GATHER_DEPTH`` is not written within one ring cycle of the release of ``rst_n``, and a ring reset ends at least 5 ring cycles before that release or starts after it. A write takes effect at the ring edge after the one that samples its byte 2, and that edge is the one kept a ring cycle away from the release.
 7. At power-up, ``ring_rst_n`` is asserted for at least 5 ring cycles before ``rst_n`` is released, so that the core loads the reset value of ``GATHER_DEPTH``.
 8. Every assertion of ``ring_rst_n`` lasts at least 3 ring cycles, since with a single sampled edge the output register would load a byte from before the reset at entry edge 4.
 
-A ring access to a core register is answered with opcode 3 while the ring node sees the core in reset. The ring node's view follows ``rst_n`` through a leaf of the core reset tree and a two-stage synchronizer on ``ring_clk``, so it lags the core by up to three ring edges after release edge 4. An access whose address byte is sampled later is sent to the core and answered normally.
+A ring access to a core register is answered with opcode 3 while the ring node sees the core in reset. The ring node's view follows ``rst_n`` through a leaf of the core reset tree and a two-stage synchronizer on ``ring_clk``, so it lags the core by up to three ring edges after release edge 4. A read whose address byte is sampled later is sent to the core and answered normally. A write to a core register is answered from the ring node's view of the core reset at its address byte, because a write is never passed to the core.
 
 A ring read of a core register that a core reset meets is decided at the ring edge that samples byte 5 of its packet, because the ring takes the core's answer and error flag at that edge. The flag is set at edge 5. If edge 5 comes at the ``clk`` pin at least two core periods (1,886 ps) before that ring edge at the ``ring_clk`` pin, the read is answered with opcode 3 and the data bytes unchanged. If edge 5 comes more than one core period after it, the read is answered with opcode 2 and the value that the register held before the reset. In between, either answer can come back. The window covers the core's clock insertion and the flag's path to the ring, bounded by the crossing's 943 ps (Specification, section "Clocks and crossings"). For example, a read whose byte 0 is sampled at 0 ns has byte 5 sampled at 50 ns, so a reset whose edge 5 is at 48 ns gives opcode 3, and one whose edge 5 is at 52 ns gives the old value. The rule holds when ``rst_n`` is still low at that ring edge. A shorter pulse can end before the core reads the register, and the answer can then also be opcode 2 with the value after the reset.
 
@@ -318,7 +318,7 @@ Cases where requests meet
    * - two queries in one lane
      - each lane holds two query vectors and tags every slot with one, so their returns interleave freely; a lane starts a third query only after it finishes the first
    * - ninth outstanding query
-     - dropped with its vector beats and attribute beats and counted in ``ERR_QUERY``; queries in flight are unaffected
+     - dropped with its vector beats and attribute beats and counted in ``ERR_QUERY``; queries in flight are unaffected within the limit on waiting duplicates (section Outstanding queries)
    * - return for a slot that waits for no row
      - dropped in the lane and counted in ``STALE_RETURNS``
    * - equal distances
@@ -357,7 +357,7 @@ Every lane port is on the lane's south edge and is registered inside the lane. E
    * - ``dist_valid``, ``dist_kind``, ``dist_beat``, ``dist_slot``, ``dist_data``
      - in
      - 1, 2, 1, 6, 512
-     - distribution bus: a descriptor (kind 0), a query vector half (kind 1) or a return half (kind 2), with the half in ``dist_beat``
+     - distribution bus: a descriptor (kind 0), a query vector half (kind 1) or a return half (kind 2), with the half in ``dist_beat``, which is ignored on a descriptor. The ``dist_data`` of a descriptor is the vector stream's descriptor beat, unchanged.
    * - ``dist_land_free``
      - out
      - 1
@@ -381,7 +381,7 @@ Every lane port is on the lane's south edge and is registered inside the lane. E
    * - ``gather_free``
      - in
      - 1
-     - the top's request buffer for this lane (depth ``GATHER_DEPTH``) freed an entry
+     - the top's request buffer for this lane freed an entry. The request buffer depth is 4, so a lane starts with 4 gather credits.
    * - ``cand_valid``, ``cand_end``, ``cand_qid``, ``cand_row``, ``cand_dist``
      - out
      - 1, 1, 3, 32, 23
@@ -401,12 +401,12 @@ Every lane port is on the lane's south edge and is registered inside the lane. E
    * - ``stat_sel``, ``stat_value``
      - in, out
      - 3, 32
-     - counter select and its value two cycles later
+     - counter select and the selected counter. The counter selected by the ``stat_sel`` sampled at edge *n* is driven on ``stat_value`` after edge *n* + 1, with the value it held after edge *n*, so the top samples it at edge *n* + 2. Selects 5 to 7 read zero.
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, out
      - 1, 2, 2
      - the lane's two scan chains
 
-The top delivers every query to every lane, in the order of the descriptors: the descriptor, then the vector's first and second halves, as three beats that need not be consecutive. A lane whose rows miss the scan range ends the query with a ``cand_end`` as soon as both vector halves have arrived. A lane frees a query register only after both of its vector halves have arrived, so the next query's descriptor never overtakes them. A lane sends a query's ``cand_end`` after its last candidate of that query, frees the query register in the same cycle, and never sends a candidate of a query after its ``cand_end``.
+The top delivers every query to every lane, in the order of the descriptors: the descriptor, then the vector's first and second halves, as three beats that need not be consecutive. A lane whose rows miss the scan range ends the query with a ``cand_end`` as soon as both vector halves have arrived. It returns the query credit (``dist_query_free``) in the cycle of that query's ``cand_end``, as for every other query. A lane frees a query register only after both of its vector halves have arrived, so the next query's descriptor never overtakes them. A lane sends a query's ``cand_end`` after its last candidate of that query, frees the query register in the same cycle, and never sends a candidate of a query after its ``cand_end``.
 
 A lane resets its threshold entry for a query id to all ones when that query's descriptor arrives. It passes a distance to the merge unit when the distance is at most the entry, and the merge unit compares it again against the full key of the list's 64th entry. The threshold is the distance of the 64th entry of a full list, and all ones before.
