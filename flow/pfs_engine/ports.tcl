@@ -129,12 +129,14 @@ proc port_strip {edge registers} {
   return [list $x0 $y0 $x1 $y1]
 }
 
-# Each register on the row nearest its port that has room left in the strip, fixed
-proc set_down_in_strip {registers x0 y0 x1 y1} {
+# Each register on the row nearest its port that has room left in the strip, fixed, filling at most the given
+# share of each row
+proc set_down_in_strip {registers x0 y0 x1 y1 {fill 1.0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set left [expr {round($x0 * $dbu)}]
   set right [expr {round($x1 * $dbu)}]
+  set room [expr {$fill * ($right - $left)}]
   set rows {}
   foreach row [$block getRows] {
     set box [$row getBBox]
@@ -156,7 +158,7 @@ proc set_down_in_strip {registers x0 y0 x1 y1} {
     set placed 0
     for {set step 0} {$step < [llength $rows] && !$placed} {incr step} {
       foreach index [list [expr {$target + $step}] [expr {$target - $step}]] {
-        if {$index < 0 || $index >= [llength $rows] || [lindex $used $index] + $width > $right - $left} {
+        if {$index < 0 || $index >= [llength $rows] || [lindex $used $index] + $width > $room} {
           continue
         }
         lassign [lindex $rows $index] row_y orient
