@@ -104,9 +104,9 @@ The plan was reviewed against the requirements before design work started, by wo
      - not tested
    * - S7
      - Three queries that insert heavily at once force a list swap through the heaps for almost every batch, about 64 cycles each, and the merge unit drops to 0.21 to 0.25 candidates per cycle.
-     - minor
-     - None. It needs lanes working on three queries with most distances passing, which happens only while lists fill or in steadily falling data. The specification states the rate.
-     - merge unit bench, ``+test=back_to_back``
+     - serious
+     - None. It binds whenever lanes pass distances of more than two queries, since the engine holds eight queries and the merge unit two resident lists. On random vectors with eight queries outstanding (about 15% passing) the bench measured 2.104 and 2.023 cycles per distance at two seeds. The specification states the rate.
+     - merge unit bench, ``+test=back_to_back``, ``+test=rate_random``
    * - S8
      - If ``rst_n`` is released while ``ring_rst_n`` has not yet reset the ring registers, the core loads an unknown ``GATHER_DEPTH`` as its gather credits.
      - serious

@@ -662,7 +662,7 @@ The fold rate is not modelled, and the unit bench that measured the earlier fold
      - 0.21 to 0.25
      - 0.5
 
-Three queries that all insert at once force a list swap through the heaps for almost every batch, and each swap costs about 64 cycles (Design review, finding S7). In the engine this needs lanes on three different queries with most distances passing, which happens only while lists fill or in steadily falling data. The change leaves the mover as it is.
+Three queries that all insert at once force a list swap through the heaps for almost every batch, and each swap costs about 64 cycles (Design review, finding S7). Heavy insertion is not needed for that. The engine holds up to eight queries and the merge unit two resident lists, so whenever lanes pass distances of more than two queries, most batches wait for a swap, and the lanes stall behind their candidate buffers. With eight queries outstanding on random vectors, where about 15% of the distances pass once the lists are full, the bench measured 2.104 cycles per distance at seed 15 and 2.023 at seed 16 (``+test=rate_random``). With rows whose distances rise, so that almost none pass, it measured 2.005 (``+test=rate_rising``), and what limits that run is the west input buffer, which at times holds only returns of one lane that has a single landing credit left. The mover is left as it is, so the distance rate meets requirement 3 only while at most two queries pass distances to the merge unit.
 
 With the new RTL the bench must show that no rate got worse: ``+test=workload`` at most 2.019 cycles per distance, ``+test=back_to_back`` at most 2.331, ``+test=bunched`` at most 2.94 and ``+test=falling`` at most 3.57, with every run still passing against the bench's model, so that the results, their order and the drop rule stay as they are.
 
