@@ -47,7 +47,7 @@ results = $(BUILD)/$(1)/results/asap7/$(1)/base
 pfs_lane_synth_files = $(pfs_lane_rtl) constraints/pfs_lane.*.sdc flow/pfs_lane/flow.sdc flow/pfs_lane/config.mk flow/common/asap7.mk
 pfs_lane_floorplan_files = flow/common/scan.tcl flow/pfs_lane/floorplan.tcl flow/pfs_lane/pins.tcl flow/pfs_lane/pdn.tcl flow/pfs_lane/setup.tcl
 pfs_lane_place_files = flow/pfs_lane/place.tcl flow/common/report.tcl
-pfs_lane_views_files = flow/pfs_lane/views.tcl
+pfs_lane_views_files = flow/pfs_lane/views.tcl flow/pfs_lane/ocv_margin.tcl constraints/pfs_engine.common.sdc
 pfs_lane_cts_files = flow/common/pre_cts.tcl flow/common/cts.tcl
 pfs_lane_route_files = flow/pfs_lane/pre_route.tcl flow/common/global_route.tcl flow/common/eco.tcl flow/pfs_lane/global_route.tcl flow/pfs_lane/cells.tcl
 pfs_lane_final_files =
@@ -182,7 +182,8 @@ KIT_LANE_VIEWS = $(BUILD)/pfs_lane/kit_views
 kit_eco_files = scripts/kit_update.py scripts/spef_without_nets.py flow/common/eco.tcl flow/common/kit_eco.tcl
 pfs_lane_kit_eco_files = $(kit_eco_files) flow/pfs_lane/kit_setup.tcl flow/pfs_lane/eco_vt.tcl
 pfs_lane_kit_eco_hash := $(call hash_of,$(pfs_lane_eco_hash),$(pfs_lane_kit_eco_files))
-pfs_lane_kit_views_hash := $(call hash_of,$(pfs_lane_kit_eco_hash),flow/common/views.tcl)
+pfs_lane_kit_views_hash := $(call hash_of,$(pfs_lane_kit_eco_hash),flow/common/views.tcl flow/pfs_lane/ocv_margin.tcl \
+  constraints/pfs_engine.common.sdc)
 kit_orfs = $(call orfs,pfs_lane) NUM_CORES=$(NUM_CORES_pfs_lane_kit_eco) FLOW_VARIANT=kit_eco \
   RCX_RULES=$(KIT)/rcx_patterns.rules LAYER_PARASITICS_FILE=flow/pfs_lane/kit_setup.tcl PFS_KIT=$(KIT)
 .PHONY: lane-kit-eco lane-kit-views lane-kit-banned lane-kit-frozen lane-kit-signoff

@@ -11,6 +11,16 @@ set sram_cells [get_lib_cells {*/fakeram7_64x256 */fakeram_256x64}]
 set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
 
+# Lane OCV
+# The lane views hold the lane's input paths and clock insertion inside their setup and hold checks, which
+# the derates above never reach. Each lane clock pin takes their 5% as uncertainty on top of the clock's own
+# (Specification, section Lane OCV margin); the lane views' session checks that these cover every lane input.
+set lane_ocv_setup 42
+set lane_ocv_hold 41
+set lane_clock_pins [get_pins u_lane*/clk]
+set_clock_uncertainty -setup [expr {28 + $lane_ocv_setup}] $lane_clock_pins
+set_clock_uncertainty -hold [expr {8 + $lane_ocv_hold}] $lane_clock_pins
+
 # Port groups
 set west_in [get_ports {s_vec_tdata* s_vec_tuser* s_vec_tlast s_vec_tvalid s_attr_data* s_attr_user* s_attr_valid m_gather_credit}]
 set west_out [get_ports {s_vec_tready s_attr_ready m_gather_data* m_gather_valid}]

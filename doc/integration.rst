@@ -125,6 +125,8 @@ The hand-off is built from the kit update's ECO databases (Specification, sectio
      - ``*.pins.tsv``
      - the ECO database's pins, by edge, west and east edges from south to north and the others from west to east
 
+The Liberty views hold the engine's input paths and clock insertion inside their setup and hold checks, and carry no derate, so a chip top's own derates do not reach the engine's side of an input path. The chip top must add the engine's 5% OCV as clock uncertainty at the engine's ``clk`` and ``ring_clk`` pins, as the engine does for its lanes (Specification, section Lane OCV margin): 5% of the insertion delay plus the input path to the first register. With register clock pins up to 797 ps from ``clk`` at SS (engine_grt_37) and at most 563 ps of input path inside the engine, the setup margin is at most 68 ps at SS. The views' sessions do not measure the engine's figure yet, so the hold margin has no figure of its own here, and a chip top should take at least 5% of the view's clock insertion at FF.
+
 ASAP7 ships one set of extraction rules, so the three SPEF files hold the same parasitics and the corners differ only in their Liberty. The Liberty views must be read one corner at a time, since a session with several corners mixes their clock-to-output times. The LEF and pin order are those of the frozen design, since the ECO keeps every pin where it was.
 
 Estimates

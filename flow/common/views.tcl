@@ -30,3 +30,8 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $::env(PFS
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(PFS_VIEWS)/$design.lef
 }
+
+# The lane OCV that the view leaves out, against the top's margin for it
+if {$design eq "pfs_lane"} {
+  source $::env(PFS_FLOW)/pfs_lane/ocv_margin.tcl
+}

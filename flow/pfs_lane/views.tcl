@@ -37,3 +37,6 @@ write_timing_model -library_name pfs_lane_$corner -cell_name pfs_lane $::env(PFS
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(PFS_VIEWS)/pfs_lane.lef
 }
+
+# The lane OCV that the view leaves out, against the top's margin for it
+source $::env(PFS_FLOW)/pfs_lane/ocv_margin.tcl
