@@ -381,7 +381,7 @@ Every lane port is on the lane's south edge and is registered inside the lane. E
    * - ``gather_free``
      - in
      - 1
-     - the top's request buffer for this lane freed an entry. The request buffer depth is 4, so a lane starts with 4 gather credits.
+     - the top's request buffer for this lane freed an entry. Its depth, ``REQUEST_DEPTH``, is 4, so a lane starts with 4 gather credits. The RTL's package constant for it is ``GATHER_DEPTH``, which is not the ring register of that name.
    * - ``cand_valid``, ``cand_end``, ``cand_qid``, ``cand_row``, ``cand_dist``
      - out
      - 1, 1, 3, 32, 23
