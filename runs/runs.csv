@@ -192,3 +192,8 @@ lane_kit_eco_5,pfs_lane,"kit ECO on lane_eco beside engine_signoff_3 (stopped at
 lane_kit_eco_6,pfs_lane,"kit ECO on lane_eco started again beside engine_signoff_3's drc and routing checks (stopped in the first pass of its detailed route at 22 GB, when the sign-off run held 12 GB and its routing check 11.5 GB and under 5 GB were free; no database)",,,,,,
 engine_signoff_3,pfs_engine,"whole sign-off run with --record on engine_final_5 at bf052e6 (8 jobs; 84 minutes; SIGNOFF FAIL; 21 checks pass; routing drc and lvs fail on the router's 94 violations: 9 shorts and 59 drc markers of the lanes' clock rule and the west port strip; slack clocks electrical levels and goals open; 61 slews at SS; 3 clock slews at TT; port skew passes; IR drop 1.53%; 270.0 mW)",-138.71,-20050,-51.09,,94,
 engine_measure_1,pfs_engine,"make measure on engine_final_5 and the lane of lane_build_7 with the parasitics of engine_signoff_3 and of the lane's sign-off extraction (flat setup -131.1 ps TNS -20.6 ns and hold -4.9 ps at SS, hold -63.1 ps at FF, both modes; lanes clocked 57.2 to 121.7 ps after the top's registers against 47.2 ps; utilization, SLVT 4.7% of the top's cells, channels and latency pass; about 70 minutes)",-131.1,-20640.1,-63.1,,,
+engine_ingress_1,pfs_engine,bench with the new runs duplicate held_duplicate and rate_rising+rate_random on the RTL of b425a68 (duplicate fails on STATUS 0x02 against 0x06 and on case A for k = 1 to 8; held_duplicate stops on its watchdog) and on the mended RTL at ca8c794 (16 of 16 runs pass; rising workload 2.005 and random workload 2.104 cycles per distance at seed 15; workload 2.001 unchanged; the runs take 59 s in all),,,,,,
+lane_ocv_1,pfs_lane,"lane OCV left out of the views' checks on lane_build_8 after its tree with placement estimates, first script (top margin 0: the check failed with FLW-0963; setup 90.0 ps at SS at scan_en left free by the flow constraints)",,,,,,
+lane_ocv_2,pfs_lane,"lane OCV as lane_ocv_1 with scan_en held in the functional mode (setup 39.9 ps at SS at rst_n; hold 24.6 ps at FF; hold at SS and in shift mode read 0 with the derates of the pass before still set, which the script now clears)",,,,,,
+lane_ocv_3,pfs_lane,lane OCV as lane_ocv_2 with the derates cleared between passes (setup 39.9 ps at SS; hold 39.0 ps at SS at gather_free and 25.4 ps at FF at dist_slot[0]; the top's margins set to 42 and 41 ps),,,,,,
+engine_frozen_check_1,pfs_engine,"tests/frozen_variant.sh on the Makefile of b425a68 with a print rule added (fails: the sign-off run, the simulations, the measurements and the kit sign-off do not follow ENGINE_FROZEN_VARIANT, and the ECO configuration's frozen table names base) and at 3198657 (passes)",,,,,,
