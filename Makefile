@@ -142,8 +142,11 @@ lane-eco: lane-final
 lane_view_session = $(call orfs,pfs_lane) run RUN_SCRIPT=flow/pfs_lane/views.tcl RUN_LOG_NAME_STEM=views_$(1) \
   CORNERS=$(1) TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' PFS_VIEWS=$(2) \
   PFS_VIEWS_ODB=$(3) PFS_VIEWS_SPEF=$(4)
-lane_views_of = mkdir -p $(1) && $(call lane_view_session,slow,$(1),$(2),$(3)) && \
-  $(call lane_view_session,typ,$(1),$(2),$(3)) && $(call lane_view_session,fast,$(1),$(2),$(3))
+# The three sessions run side by side, since the slow and fast ones also measure the lane OCV per input.
+lane_views_of = mkdir -p $(1) && { $(call lane_view_session,slow,$(1),$(2),$(3)) & slow=$$!; \
+  $(call lane_view_session,typ,$(1),$(2),$(3)) & typ=$$!; $(call lane_view_session,fast,$(1),$(2),$(3)) & fast=$$!; \
+  wait $$slow; slow_status=$$?; wait $$typ; typ_status=$$?; wait $$fast; fast_status=$$?; \
+  [ $$slow_status$$typ_status$$fast_status = 000 ]; }
 lane-views: lane-eco
 	$(call run_stage,pfs_lane,views,$(call lane_views_of,$(BUILD)/pfs_lane/views,$(lane_eco_results)/6_final.odb,$(lane_eco_results)/6_final.spef))
 
