@@ -15,8 +15,8 @@ set_timing_derate -late -cell_delay 1.10 $sram_cells
 # The lane views hold the lane's input paths and clock insertion inside their setup and hold checks, which
 # the derates above never reach. Each lane clock pin takes their 5% as uncertainty on top of the clock's own
 # (Specification, section Lane OCV margin); the lane views' session checks that these cover every lane input.
-set lane_ocv_setup 42
-set lane_ocv_hold 41
+set lane_ocv_setup 44
+set lane_ocv_hold 44
 set lane_clock_pins [get_pins u_lane*/clk]
 set_clock_uncertainty -setup [expr {28 + $lane_ocv_setup}] $lane_clock_pins
 set_clock_uncertainty -hold [expr {8 + $lane_ocv_hold}] $lane_clock_pins

@@ -1439,33 +1439,33 @@ Lane OCV margin
 
 The lane views are timing models. Each input's setup and hold check folds in the lane's own input path and its clock insertion from the lane's ``clk`` pin, so the top's derates reach the top's side of a lane input path but never the lane's side. For a register that the input reaches through a path of delay *d*, behind a clock insertion *L*, the lane's 5% OCV is worth 0.05 (*d* + *L*) in setup and in hold. We give each lane ``clk`` pin a clock uncertainty above the core clock's own (``lane_ocv_setup`` and ``lane_ocv_hold`` in the top's common constraints), so that every top stage that reads the views and the top's sign-off see it.
 
-The views' sessions measure what the model leaves out. For every lane input they time the lane with and without its derates, in its functional constraints and, for hold, in its shift constraints too, and take the difference of the input's worst slack. The session fails if the largest difference is above the top's margin. Setup is measured at SS, and hold at SS and at FF, because an uncertainty applies at every corner. On the lane after its tree (placement estimates) the differences were:
+The views' sessions measure what the model leaves out. For every lane input they time the lane with and without its derates, in its functional constraints and, for hold, in its shift constraints too, and take the difference of the input's worst slack. The session fails if the largest difference is above the top's margin. Setup is measured at SS, and hold at SS and at FF, because an uncertainty applies at every corner.
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - corner
-     - largest difference
-     - input
+     - after the lane's tree (placement estimates)
+     - routed lane after its timing ECO
      - margin
    * - setup
      - SS
-     - 39.9 ps
-     - ``rst_n``, then ``gather_free`` and ``dist_slot`` (39.3 and 38.8 ps)
-     - 42 ps
+     - 39.9 ps (``rst_n``)
+     - 41.0 ps (``thr_value[14]``)
+     - 44 ps
    * - hold
      - SS
-     - 39.0 ps
-     - ``gather_free`` (shift mode; 38.6 ps in the functional mode)
-     - 41 ps
+     - 39.0 ps (``gather_free``, shift mode)
+     - 41.3 ps (``stat_sel[0]``, shift mode)
+     - 44 ps
    * - hold
      - FF
-     - 25.4 ps
-     - ``dist_slot[0]`` (shift mode)
-     - 41 ps
+     - 25.4 ps (``dist_slot[0]``, shift mode)
+     - 25.9 ps (``thr_value[14]``, shift mode)
+     - 44 ps
 
-The margins round these up, since the routed lane's insertion is about 40 ps shorter than the estimate after its tree. ``scan_en`` is held by case analysis in the functional mode and has the shift budget in the shift mode, so its functional-mode difference (90 ps with ``scan_en`` free) does not count. At FF the hold margin is pessimistic by the difference between the two corners, which costs the top hold buffers at the lane inputs but no function.
+The routed wires add about 1 to 2 ps, and the margins leave about 3 ps above the routed lane. ``scan_en`` is held by case analysis in the functional mode and has the shift budget in the shift mode, so its functional-mode difference (90 ps with ``scan_en`` free) does not count. At FF the hold margin is pessimistic by the difference between the two corners, which costs the top hold buffers at the lane inputs but no function.
 
 The engine's own views are written the same way and leave out the engine's OCV in the same sense. Integration notes, section Hand-off, gives the margin that a chip top needs for them.
 

@@ -93,7 +93,8 @@ placement estimates (lane_ocv_1 to lane_ocv_3):
      - 25.4 ps at ``dist_slot[0]``
      - the figures behind the top's margins of 42 ps and 41 ps
 
+The routed lane after its timing ECO read 41.0 ps of setup at SS, and 41.3 ps and 25.9 ps of hold at SS and FF (lane_views_4). The hold figure was over the margin of 41 ps, and the views' session failed, as it should. The routed wires had added 1 to 2 ps, where the estimate after the tree had been taken as an upper bound. Both margins are now 44 ps.
+
 The uncertainty at the lane ``clk`` pins takes the place of the core clock's there and applies only where a lane
 pin captures. A check on a two-register netlist in sta showed hold slack at the second register falling by the
-pin's extra 22 ps and the output path from it unchanged. The margins have not yet been checked against the routed
-lane's views, which the views' sessions do on every build.
+pin's extra 22 ps and the output path from it unchanged. The views' sessions repeat the check on every build.

@@ -195,5 +195,7 @@ engine_measure_1,pfs_engine,"make measure on engine_final_5 and the lane of lane
 engine_ingress_1,pfs_engine,bench with the new runs duplicate held_duplicate and rate_rising+rate_random on the RTL of b425a68 (duplicate fails on STATUS 0x02 against 0x06 and on case A for k = 1 to 8; held_duplicate stops on its watchdog) and on the mended RTL at ca8c794 (16 of 16 runs pass; rising workload 2.005 and random workload 2.104 cycles per distance at seed 15; workload 2.001 unchanged; the runs take 59 s in all),,,,,,
 lane_ocv_1,pfs_lane,"lane OCV left out of the views' checks on lane_build_8 after its tree with placement estimates, first script (top margin 0: the check failed with FLW-0963; setup 90.0 ps at SS at scan_en left free by the flow constraints)",,,,,,
 lane_ocv_2,pfs_lane,"lane OCV as lane_ocv_1 with scan_en held in the functional mode (setup 39.9 ps at SS at rst_n; hold 24.6 ps at FF; hold at SS and in shift mode read 0 with the derates of the pass before still set, which the script now clears)",,,,,,
-lane_ocv_3,pfs_lane,lane OCV as lane_ocv_2 with the derates cleared between passes (setup 39.9 ps at SS; hold 39.0 ps at SS at gather_free and 25.4 ps at FF at dist_slot[0]; the top's margins set to 42 and 41 ps),,,,,,
+lane_ocv_3,pfs_lane,lane OCV as lane_ocv_2 with the derates cleared between passes (setup 39.9 ps at SS; hold 39.0 ps at SS at gather_free and 25.4 ps at FF at dist_slot[0]; the top's margins first set to 42 and 41 ps),,,,,,
 engine_frozen_check_1,pfs_engine,"tests/frozen_variant.sh on the Makefile of b425a68 with a print rule added (fails: the sign-off run, the simulations, the measurements and the kit sign-off do not follow ENGINE_FROZEN_VARIANT, and the ECO configuration's frozen table names base) and at 3198657 (passes)",,,,,,
+lane_build_8,pfs_lane,lane rebuilt from an empty build folder on a new machine at ca8c794 with its inputs unchanged since 08f5d19 (synthesis to timing ECO; detailed route 0 violations on 10 threads beside the CI dry run and the lane OCV estimates; 907 threshold-voltage swaps and the timing ECO's report equal to lane_eco_8; about 2.9 hours in all),,,,,0,
+lane_views_4,pfs_lane,"views of lane_build_8 with the lane OCV measured per input in the slow and fast sessions, run side by side (setup 41.0 ps at SS at thr_value[14]; hold 41.3 ps at SS at stat_sel[0] and 25.9 ps at FF; the check failed against the hold margin of 41 ps (FLW-0963), so the top's margins became 44 and 44 ps; 13 minutes)",,,,,,
