@@ -6,15 +6,13 @@
 # and fixed for global placement, which mishandles placement regions beside soft blockages (its region
 # utilization came out negative, GPL-0302, and it diverged, GPL-0304). place.tcl then frees them inside a
 # region of the same strip, and detailed placement moves any that sit on a tap. The macro placer refuses
-# fixed cells, so this runs after the grid rather than with the macros. A row takes port registers up to half
-# its width, and the rest stays free for the input buffers and the hold buffers that the tree and the route add
-# beside them. Filled to the edge, the rows next to the densest west pins reached 93% and kept 30 routing
-# violations (engine_route_13).
+# fixed cells, so this runs after the grid rather than with the macros. A row takes port registers up to
+# its share (::pfs_port_row_fill).
 source $::env(PFS_FLOW)/pfs_engine/ports.tcl
 foreach edge {west east} {
   set registers [port_registers $edge]
   lassign [port_strip $edge $registers] x0 y0 x1 y1
-  set_down_in_strip $registers $x0 $y0 $x1 $y1 0.5
+  set_down_in_strip $registers $x0 $y0 $x1 $y1 $::pfs_port_row_fill
   utl::info FLW 935 [format "%d %s port registers set down in x %.3f to %.3f, y %.3f to %.3f um" \
     [dict size $registers] $edge $x0 $x1 $y0 $y1]
   dict set strip_x1 $edge $x1

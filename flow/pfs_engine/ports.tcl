@@ -9,6 +9,11 @@ set ::pfs_port_patterns {west {s_vec_* s_attr_* m_gather_*} east {m_res_*}}
 # in the strip.
 set ::pfs_port_register_limit 2
 
+# Share of each strip row that port registers may take. The rest stays free for the input buffers and the
+# hold buffers that the tree and the route add beside them: filled to the edge, the rows next to the densest
+# west pins reached 93% and kept 30 routing violations (engine_route_13).
+set ::pfs_port_row_fill 0.5
+
 proc is_register {inst} {
   return [regexp {^(SDFH|DFF|ICG)} [[$inst getMaster] getName]]
 }
@@ -96,7 +101,8 @@ proc registers_area {registers} {
   return $area
 }
 
-# The strip of an edge in um, wide enough for its registers at half density, in whole sites. It leaves the
+# The strip of an edge in um, wide enough for its registers at half density in the rows' share that they may
+# take, in whole sites. It leaves the
 # outermost 1.08 um to the port buffers. The east strip stays in the spine, under the lanes' keep-out, and the
 # west strip, which has the west column to itself, reaches 2 um past the highest west pin.
 proc port_strip {edge registers} {
@@ -118,7 +124,8 @@ proc port_strip {edge registers} {
     }
     set y1 [expr {0.27 * floor(min([$core yMax] / double($dbu), $pin_top / double($dbu) + 2.0) / 0.27)}]
   }
-  set width [expr {0.054 * ceil(max(4.32, [registers_area $registers] / (0.5 * ($y1 - $y0))) / 0.054)}]
+  set density [expr {0.5 * $::pfs_port_row_fill}]
+  set width [expr {0.054 * ceil(max(4.32, [registers_area $registers] / ($density * ($y1 - $y0))) / 0.054)}]
   if {$edge eq "west"} {
     set x0 [expr {[$core xMin] / double($dbu) + 1.08}]
     set x1 [expr {$x0 + $width}]

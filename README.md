@@ -10,7 +10,11 @@ The picture is the routed top (run `engine_final_5`): four lanes along the north
 
 The design is **not signed off**. The RTL was frozen at commit 1d60ce3 with the outline, 616.356 x 315.9 um (194,707 um2), and the changes after freeze, each with its reason from a sign-off report, are listed in the Specification, section Die: the merge collector's compare (529858c), the core reset tree (49d9533), the re-pipelined merge collector and fold (71c0229), the attribute spine stages (68cfd8e), the candidate and gather request buffers' gates (e89cb6d, e4eb5ee) and the landing change for the rate (00349a4, f544a1b). After the last top build, the ingress judges a duplicate id and sets its STATUS bit in the cycle after the descriptor's transfer (b659924), and the attribute steering lets 255 duplicates of one id wait for their attribute beats, up from 15 (83f08da). Each has a bench run that failed on the RTL before it and passes after it (`+test=duplicate`, `+test=held_duplicate`; engine_ingress_1, runs/ingress_rules.rst). The testbench passes all its runs at both levels with over 99% line and branch coverage, and the top's mutant draw passes (27 of 30, control 16 of 20, in a clean-clone run of `.ci/run` at ca8c794).
 
-The lane was rebuilt from an empty build folder on a new machine at 6cd1377, with the same inputs as at 08f5d19 (lane_build_7), and judged by a whole sign-off run with `--record` at a0e8e43 (lane_signoff_7). It gives **SIGNOFF OPEN**: 27 checks pass, among them setup (+2.8 ps at SS), hold (+3.1 ps at FF), slew, clocks, routing, drc, lvs, equivalence, the gate-level runs, IR drop and power (48.9 mW), and only its mutant draw stays open at 24 of 30. Its flow figures equal those of lane_signoff_6 and lane_signoff_5, so the build repeats exactly.
+The lane was rebuilt from an empty build folder on a new machine at 6cd1377, with the same inputs as at 08f5d19 (lane_build_7), and judged by a whole sign-off run with `--record` at a0e8e43 (lane_signoff_7). It gives **SIGNOFF OPEN**: 27 checks pass, among them setup (+2.8 ps at SS), hold (+3.1 ps at FF), slew, clocks, routing, drc, lvs, equivalence, the gate-level runs, IR drop and power (48.9 mW), and only its mutant draw stays open at 24 of 30. Its flow figures equal those of lane_signoff_6 and lane_signoff_5, so the build repeats exactly. It was built again on another new machine at ca8c794 (lane_build_8), and its timing ECO gave the same 907 swaps and report as before.
+
+The lane views now measure, in their slow and fast sessions, how much of the lane's 5% OCV their setup and hold checks leave out at each lane input, since the top's derates never reach the lane's side of a crossing. Each lane `clk` pin takes it as clock uncertainty in the top's constraints, 44 ps above the core clock's for setup and for hold, against 41.0 ps and 41.3 ps measured on the routed lane (lane_views_4; Specification, section Lane OCV margin). The session fails when the margin is short, as it did at 41 ps. The top's figures below come from builds before this margin, so they time the lanes' side of each crossing without the lanes' OCV; the flat timing of `make measure`, which includes it, is given with them. ENGINE_FROZEN_VARIANT now names the top's frozen database once, its timing ECO by default, and the top's sign-off run, the ECO configuration's frozen table, the simulations, the measurements, the kit ECO and the hand-off all read it (`tests/frozen_variant.sh`, in `make test`).
+
+TOP_BUILD_15
 
 The top built by `make` from an empty build folder at bf470c3 (placement equal to the twelfth build's; the tree copies clock gates ahead of their subtrees' branches, and the route hook gives hold stages to scan, data and lane inputs; runs/engine_route.rst, sections Thirteenth build and Detailed route of the top built by make) is the first top since the sixth build that has been routed in detail. The detailed route (engine_route_13, 3 hours 10 minutes on 11 threads) left **94 violations**: 64 are `Rect Only` on M5 on the lanes' clock nets, whose double-width rule the kit's rectangle-only M5 does not take, and 30 lie in the west port strip, which hold buffers fill to 93%. Its whole sign-off run with `--record` (engine_signoff_3 at bf052e6, on engine_final_5) gives **SIGNOFF FAIL**, with 21 checks passing (among them size, rtl, equivalence, the gate-level runs, crossings, IR drop at 1.53% and power at 270.0 mW): setup **−138.7 ps** at SS over 875 endpoints (TNS −20.1 ns) and hold **−51.1 ps** at FF over 269 endpoints (TNS −2.5 ns), against −584.9 ps and −138.0 ps on the sixth build (engine_signoff_2); 61 slews over the limit at SS against 1,450; 3 clock pins over the clock-slew limit at TT against 215; port skew passes; routing, drc (59 markers of the same two causes) and LVS (6 shorts, the router's) fail on the 94 violations. The setup misses lie in the merge collector and fold, the vector buffer's path into the distribution, lane 3's outputs across the die and the ingress into the query buffer (engine_probe_5). The timing ECO (class 9) has not run on it. The scan shift (11 chains) and the four-state reset simulations pass on its netlist, and their broken copies fail (engine_verif_1).
 
@@ -54,7 +58,9 @@ Open:
 - The lane's mutant draw, 24 of 30 against 26. No legal input reaches the six survivors (Verification test plan, section Mutants), so this draw cannot reach 26 while the RTL is frozen, and no lane run can pass; the top's levels check, which reads it, stays open with it.
 - The top's timing (classes 5 to 7 and 9). The top built by `make` reads setup −138.7 ps at SS over 875 endpoints and hold −51.1 ps at FF over 269 endpoints on its routed wires (engine_signoff_3), 61 signal slews and 3 clock slews over their limits. Setup misses: the merge collector and fold (441 endpoints, −100.6 ps at worst), the vector buffer into the distribution (250, −55.6 ps), lane 3's outputs across the die into the gather arbiter's buffer and the core registers' read data (83, −138.7 ps), and the ingress into the query buffer (57, −46.0 ps) (engine_probe_5). Hold misses: the top's registers into lane 2's inputs. The timing ECO (`make engine-eco`, class 9) has not run on this database. Known weaknesses of the tree and hook: the BUFx4 balance stages balance at the slow corner and shrink more at the fast one, the hook assumes 35 ps for a hold stage at the slow corner instead of reading it from the timer, and a copied gate's `_root` buffer drives a long wire.
 - The top's detailed route leaves 94 violations (engine_route_13), so its routing, drc and LVS checks fail: 64 `Rect Only` on M5 on the lanes' clock nets under their double-width rule (flow/pfs_engine/cts.tcl since e876979; the kit's M5 takes rectangles only), and 30 in the west port strip, where 1,359 hold buffers, 83 hook stages and 184 input buffers beside 348 port registers fill 93% of the rows between y 86 and 115 um. The fixes (the rule's double spacing without its width, since its widths are also twice the minimum, which the kit's W.3 rules forbid; and room for the strip's hold buffers) change the tree and the placement, so they need a new top build and a detailed route of over three hours. `make measure` ran on this database: flat setup −131.1 ps and hold −4.9 ps at SS and hold −63.1 ps at FF, and the lanes' registers are clocked 57 to 122 ps later than the top's against 47.2 ps, so the flat timing and clock-level rows stay open; utilization, SLVT, channels and latency pass.
-- Rate: 2.001 cycles per distance against 2.0 after the landing change. The queries' own beats on the return bus keep the workload above 2.0011, and the new ingress has not been through the flow (Design review, V1 to V5).
+- Rate: 2.001 cycles per distance against 2.0 in the workload run, where the queries' own beats on the return bus keep it above 2.0011. With eight queries outstanding, two a lane, the bench measures 2.005 with rising norms, limited by the west input buffer holding only returns of one lane with a single landing credit left, and 2.104 and 2.023 at two seeds on random vectors, limited by the merge unit's list swaps once lanes pass distances of more than two queries (engine_ingress_1; Design review, S7). Neither limit is mended.
+- Waiting duplicates: 255 duplicates of one id can wait for their attribute beats. The hold at the 256th can still stop the returns of live queries, so the Interface makes it a host rule. The bench's check that a STATUS read only returns a set of ids that was outstanding during the read caught the old lag in one of 27 reads; case B is the firm check.
+- The bench passes lane counter 0 when it equals either the rows of the scan range or the rows of the attribute beats, where the Interface now allows only the first (Verification test plan, section Readings of the interface).
 - The kit update's ECO (Specification, section Kit update; runs/kit_eco.rst). The lane's ECO is routed with no violation and no banned instance (lane_kit_eco_4), has its views and hand-off (lane_kit_views_1), and fails its sign-off on the mutant draw alone (lane_kit_signoff_2), as the frozen lane does. The scan shift and reset simulations have not been run on its netlist. In the current build folder the lane's ECO was started again beside the top's sign-off run and stopped at the start of its detailed route to keep the machine's memory for that run (lane_kit_eco_5), so its database is not in the current build folder. The top now has a routed frozen database with listed misses (engine_final_5), from which the top's ECO can start, but it has not run: it routes the whole top again (over three hours alone), after the lane's ECO. So the top's hand-off views, `make kit-signoff` and the release run do not exist.
 - Flow scripts with repeated code found by the duplicate check: the macro lookup of both floorplan scripts, whose change would rebuild the lane from its floorplan. In the RTL, the rate change's vector buffer (rtl/top/pfs_vector_buffer.sv) repeats the entry storage of the input buffer (rtl/top/pfs_input_buffer.sv).
 
