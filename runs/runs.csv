@@ -199,3 +199,6 @@ lane_ocv_3,pfs_lane,lane OCV as lane_ocv_2 with the derates cleared between pass
 engine_frozen_check_1,pfs_engine,"tests/frozen_variant.sh on the Makefile of b425a68 with a print rule added (fails: the sign-off run, the simulations, the measurements and the kit sign-off do not follow ENGINE_FROZEN_VARIANT, and the ECO configuration's frozen table names base) and at 3198657 (passes)",,,,,,
 lane_build_8,pfs_lane,lane rebuilt from an empty build folder on a new machine at ca8c794 with its inputs unchanged since 08f5d19 (synthesis to timing ECO; detailed route 0 violations on 10 threads beside the CI dry run and the lane OCV estimates; 907 threshold-voltage swaps and the timing ECO's report equal to lane_eco_8; about 2.9 hours in all),,,,,0,
 lane_views_4,pfs_lane,"views of lane_build_8 with the lane OCV measured per input in the slow and fast sessions, run side by side (setup 41.0 ps at SS at thr_value[14]; hold 41.3 ps at SS at stat_sel[0] and 25.9 ps at FF; the check failed against the hold margin of 41 ps (FLW-0963), so the top's margins became 44 and 44 ps; 13 minutes)",,,,,,
+lane_signoff_8,pfs_lane,whole sign-off run on lane_build_8 at b3bf6b6 with the bench's new runs (SIGNOFF OPEN on the mutant draw alone; 27 checks pass; setup +2.8 ps hold +3.1 ps power 48.9 mW and IR drop 0.59% equal to lane_signoff_7; 51 minutes on 4 threads beside the top's floorplan placement and tree),2.79,,3.15,,0,
+engine_floorplan_15,pfs_engine,"floorplan of the fifteenth build at 1c7fb78 (stopped: the west port strip sized at half density ran out of rows once a row took port registers up to half its width, FLW-0937)",,,,,,
+engine_place_22,pfs_engine,place of the fifteenth build at 9d0b76e (ingress mends; lane OCV margins of 44 ps at the lane clock pins; port strips sized at a quarter density with rows half filled: 592 west port registers in x 3.240 to 8.964 um; 7 threads),-59.98,,-18.78,,,129562
