@@ -202,3 +202,6 @@ lane_views_4,pfs_lane,"views of lane_build_8 with the lane OCV measured per inpu
 lane_signoff_8,pfs_lane,whole sign-off run on lane_build_8 at b3bf6b6 with the bench's new runs (SIGNOFF OPEN on the mutant draw alone; 27 checks pass; setup +2.8 ps hold +3.1 ps power 48.9 mW and IR drop 0.59% equal to lane_signoff_7; 51 minutes on 4 threads beside the top's floorplan placement and tree),2.79,,3.15,,0,
 engine_floorplan_15,pfs_engine,"floorplan of the fifteenth build at 1c7fb78 (stopped: the west port strip sized at half density ran out of rows once a row took port registers up to half its width, FLW-0937)",,,,,,
 engine_place_22,pfs_engine,place of the fifteenth build at 9d0b76e (ingress mends; lane OCV margins of 44 ps at the lane clock pins; port strips sized at a quarter density with rows half filled: 592 west port registers in x 3.240 to 8.964 um; 7 threads),-59.98,,-18.78,,,129562
+engine_cts_23,pfs_engine,"cts on engine_place_22 at 9d0b76e (lane trunk at the layers' own width: lane pins at 555.2 to 559.4 ps against 426.9 to 444.5 ps in engine_cts_22, and register leaves 848.7 to 908.5 ps after 1649 balance stages; 93 gates delayed ahead of their leaves by 139 stages; -242.5 ps before repair; setup repair stopped at the query buffer SRAM's write data at -102.6 ps, then -18.3 ps; hold repair stopped with RSZ-0064 after 9000 buffers at -96.4 ps with the lane OCV margin; 7 threads; 43 minutes)",-18.32,,-96.42,,,
+engine_grt_38,pfs_engine,"global route of engine_cts_23 by make at 9d0b76e (first route no overflow, 1951335 um; -214.8 ps setup and -74.4 ps hold before the hook; lane pins 527.2 to 568.6 ps and register leaves 803.5 to 918.9 ps after 1519 and 71 route balance stages; the hook's setup repair reached -47.2 ps with lane inputs near -59 ps on the way; hold stages 3894 at 1990 scan inputs and 8290 at 4728 data and lane inputs with 577 inputs left without setup room; the reroute after them finished with congestion (GRT-0115) and read -219.2 ps setup and -67.7 ps hold; 49 minutes)",-219.21,-9183.82,-67.72,congested,,
+engine_route_14,pfs_engine,detailed route of engine_grt_38 on 11 threads (stopped at the hand-in after its first minutes; nothing kept),,,,,,

@@ -14,7 +14,7 @@ The lane was rebuilt from an empty build folder on a new machine at 6cd1377, wit
 
 The lane views now measure, in their slow and fast sessions, how much of the lane's 5% OCV their setup and hold checks leave out at each lane input, since the top's derates never reach the lane's side of a crossing. Each lane `clk` pin takes it as clock uncertainty in the top's constraints, 44 ps above the core clock's for setup and for hold, against 41.0 ps and 41.3 ps measured on the routed lane (lane_views_4; Specification, section Lane OCV margin). The session fails when the margin is short, as it did at 41 ps. The top's figures below come from builds before this margin, so they time the lanes' side of each crossing without the lanes' OCV; the flat timing of `make measure`, which includes it, is given with them. ENGINE_FROZEN_VARIANT now names the top's frozen database once, its timing ECO by default, and the top's sign-off run, the ECO configuration's frozen table, the simulations, the measurements, the kit ECO and the hand-off all read it (`tests/frozen_variant.sh`, in `make test`).
 
-TOP_BUILD_15
+A fifteenth top build, with the ingress mends, the lane OCV margin and both routing fixes (the lanes' clock rule at the layers' own width with double spacing, and port strips whose rows are at most half filled by port registers), ran by `make` from an empty build folder at 9d0b76e up to its global route (runs/engine_route.rst, section Fifteenth build). Placement read −60.0 ps (engine_place_22). At the layers' own width the lane trunk is slower, and the lane pins came 555 to 559 ps after the clock port against 427 to 445 ps, which the tree followed with its register leaves at 849 to 909 ps. After the tree, setup read −18.3 ps and hold −96.4 ps after 9,000 hold buffers (engine_cts_23). The global route's first pass had no overflow over 1,951,335 um, and read −214.8 ps of setup and −74.4 ps of hold before its hook. Its hook then repaired setup to −47.2 ps and put 8,290 hold stages at 4,728 data and lane inputs and 3,894 at scan inputs, and the reroute after them finished with congestion (GRT-0115) at −219.2 ps of setup and −67.7 ps of hold (engine_grt_38), far from the −31.3 ps of engine_grt_37. Its detailed route, final stage and sign-off have not run, so the figures of the top built at bf470c3 below are still the latest routed ones.
 
 The top built by `make` from an empty build folder at bf470c3 (placement equal to the twelfth build's; the tree copies clock gates ahead of their subtrees' branches, and the route hook gives hold stages to scan, data and lane inputs; runs/engine_route.rst, sections Thirteenth build and Detailed route of the top built by make) is the first top since the sixth build that has been routed in detail. The detailed route (engine_route_13, 3 hours 10 minutes on 11 threads) left **94 violations**: 64 are `Rect Only` on M5 on the lanes' clock nets, whose double-width rule the kit's rectangle-only M5 does not take, and 30 lie in the west port strip, which hold buffers fill to 93%. Its whole sign-off run with `--record` (engine_signoff_3 at bf052e6, on engine_final_5) gives **SIGNOFF FAIL**, with 21 checks passing (among them size, rtl, equivalence, the gate-level runs, crossings, IR drop at 1.53% and power at 270.0 mW): setup **−138.7 ps** at SS over 875 endpoints (TNS −20.1 ns) and hold **−51.1 ps** at FF over 269 endpoints (TNS −2.5 ns), against −584.9 ps and −138.0 ps on the sixth build (engine_signoff_2); 61 slews over the limit at SS against 1,450; 3 clock pins over the clock-slew limit at TT against 215; port skew passes; routing, drc (59 markers of the same two causes) and LVS (6 shorts, the router's) fail on the 94 violations. The setup misses lie in the merge collector and fold, the vector buffer's path into the distribution, lane 3's outputs across the die and the ingress into the query buffer (engine_probe_5). The timing ECO (class 9) has not run on it. The scan shift (11 chains) and the four-state reset simulations pass on its netlist, and their broken copies fail (engine_verif_1).
 
@@ -52,9 +52,11 @@ Closed:
 - The core reset tree, the re-pipelined merge collector and fold, the attribute spine stages and the buffers' gates, each reviewed where it changed the architecture and each with its bench runs.
 - The top's flow up to the global route on the eleventh build, with no overflow, the clock wire estimated at its routed RC, the route's leaf balance behind the registers alone, no EST-0104 in the route hook, slews and loads repaired on the route's wires at a 20% margin, a port buffer on every top scan output, and the lane pins on a tree drawn from the floorplan (428.1 to 446.0 ps after the tree, engine_cts_18).
 - The kit update's lane ECO: banned masters and raised capacitance derived from the kit, every banned instance replaced, the whole lane routed again with no violation, views written one corner to a session, frozen exceptions generated, the banned-cell check passing on its database and netlist and failing on the frozen ones, and the lane's hand-off views with their manifest (`make handoff-lane`).
+- ENGINE_FROZEN_VARIANT names the top's frozen database once (`tests/frozen_variant.sh`, seen to fail on the Makefile before it), and the lane views check the lane OCV margin at every lane input (seen to fail at 41 ps, lane_views_4).
 - The scan shift simulation and the four-state reset simulation (`make scan-shift reset-x`, tests/scan and tests/reset) and their failing cases, run on the final netlists of the top built by `make` (engine_final_5) and the lane's timing ECO (engine_verif_1).
 
 Open:
+- The top with the ingress mends, the lane OCV margin and both routing fixes has reached its global route only (engine_grt_38): −219.2 ps of setup and −67.7 ps of hold after the route hook, whose hold stages for the lane inputs' margin sit on the long buses into the lanes and whose reroute finished with congestion (runs/engine_route.rst, section Fifteenth build). Its detailed route, final stage, timing ECO (`make engine-eco`, which has not yet produced a database), sign-off, `make measure` and simulations have not run, so the top is not laid out with this change set.
 - The lane's mutant draw, 24 of 30 against 26. No legal input reaches the six survivors (Verification test plan, section Mutants), so this draw cannot reach 26 while the RTL is frozen, and no lane run can pass; the top's levels check, which reads it, stays open with it.
 - The top's timing (classes 5 to 7 and 9). The top built by `make` reads setup −138.7 ps at SS over 875 endpoints and hold −51.1 ps at FF over 269 endpoints on its routed wires (engine_signoff_3), 61 signal slews and 3 clock slews over their limits. Setup misses: the merge collector and fold (441 endpoints, −100.6 ps at worst), the vector buffer into the distribution (250, −55.6 ps), lane 3's outputs across the die into the gather arbiter's buffer and the core registers' read data (83, −138.7 ps), and the ingress into the query buffer (57, −46.0 ps) (engine_probe_5). Hold misses: the top's registers into lane 2's inputs. The timing ECO (`make engine-eco`, class 9) has not run on this database. Known weaknesses of the tree and hook: the BUFx4 balance stages balance at the slow corner and shrink more at the fast one, the hook assumes 35 ps for a hold stage at the slow corner instead of reading it from the timer, and a copied gate's `_root` buffer drives a long wire.
 - The top's detailed route leaves 94 violations (engine_route_13), so its routing, drc and LVS checks fail: 64 `Rect Only` on M5 on the lanes' clock nets under their double-width rule (flow/pfs_engine/cts.tcl since e876979; the kit's M5 takes rectangles only), and 30 in the west port strip, where 1,359 hold buffers, 83 hook stages and 184 input buffers beside 348 port registers fill 93% of the rows between y 86 and 115 um. The fixes (the rule's double spacing without its width, since its widths are also twice the minimum, which the kit's W.3 rules forbid; and room for the strip's hold buffers) change the tree and the placement, so they need a new top build and a detailed route of over three hours. `make measure` ran on this database: flat setup −131.1 ps and hold −4.9 ps at SS and hold −63.1 ps at FF, and the lanes' registers are clocked 57 to 122 ps later than the top's against 47.2 ps, so the flat timing and clock-level rows stay open; utilization, SLVT, channels and latency pass.
