@@ -4,7 +4,7 @@
 status=0
 probe=frozen_probe
 query() {
-  make -s --no-print-directory "$@" print-"$name" 2>&1
+  env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make -s --no-print-directory "$@" print-"$name" 2>&1
 }
 
 # Readers in make: the sign-off run, the simulations and measurements, the kit ECO and the hand-off
