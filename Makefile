@@ -68,7 +68,8 @@ pfs_engine_cts_files = flow/common/pre_cts.tcl flow/common/cts.tcl flow/pfs_engi
   flow/pfs_engine/clock.tcl
 pfs_engine_route_files = flow/pfs_engine/pre_route.tcl flow/pfs_engine/global_route.tcl flow/pfs_engine/clock.tcl flow/pfs_engine/hold.tcl \
   flow/common/eco.tcl
-pfs_engine_eco_files = $(ENGINE_FINAL_VIEWS)/pfs_lane_*.lib flow/common/eco.tcl flow/pfs_engine/eco.tcl flow/pfs_engine/clock.tcl
+pfs_engine_eco_files = $(ENGINE_FINAL_VIEWS)/pfs_lane_*.lib flow/common/eco.tcl flow/pfs_engine/eco.tcl flow/pfs_engine/clock.tcl \
+  flow/pfs_engine/ports.tcl scripts/spef_without_nets.py
 ENGINE_LANE_GDS ?= $(BUILD)/pfs_lane/results/asap7/pfs_lane/timing_eco/6_final.gds
 pfs_engine_final_files = $(ENGINE_LANE_GDS) $(ENGINE_FINAL_VIEWS)/pfs_lane.lef $(ENGINE_FINAL_VIEWS)/pfs_lane_*.lib
 
@@ -329,12 +330,13 @@ run-engine-place: run-engine-floorplan
 run-engine-cts: run-engine-place
 	$(call run_stage,pfs_engine,cts,$(engine_orfs) PRE_CTS_TCL=flow/pfs_engine/pre_cts.tcl TNS_END_PERCENT=5 do-cts)
 # The global route stops after 10 passes and leaves what overflow remains to the detailed router.
+ENGINE_GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -allow_congestion -verbose
 run-engine-route: run-engine-cts
 	$(call run_stage,pfs_engine,route,$(engine_orfs) NUM_CORES=$(NUM_CORES_pfs_engine_route) \
 	  DETAILED_ROUTE_END_ITERATION=$(ENGINE_ROUTE_PASSES) SKIP_INCREMENTAL_REPAIR=1 SKIP_ANTENNA_REPAIR=1 \
 	  SKIP_ANTENNA_REPAIR_POST_DRT=1 PRE_GLOBAL_ROUTE_TCL=flow/pfs_engine/pre_route.tcl \
 	  POST_GLOBAL_ROUTE_TCL=flow/pfs_engine/global_route.tcl \
-	  GLOBAL_ROUTE_ARGS="-congestion_iterations 10 -allow_congestion -verbose" do-route)
+	  GLOBAL_ROUTE_ARGS="$(ENGINE_GLOBAL_ROUTE_ARGS)" do-route)
 run-engine-final: run-engine-route
 	$(call run_stage,pfs_engine,final,$(engine_final_orfs) ADDITIONAL_GDS=$(ENGINE_LANE_GDS) do-finish do-gds)
 # Timing ECO on the routed top, with its extracted parasitics, written as its own flow variant
@@ -342,6 +344,7 @@ run-engine-eco: run-engine-final
 	$(call run_stage,pfs_engine,eco,mkdir -p $(engine_eco_results) && \
 	  cp $(call results,pfs_engine)/6_final.sdc $(engine_eco_results)/6_1_fill.sdc && \
 	  $(engine_final_orfs) run RUN_SCRIPT=flow/pfs_engine/eco.tcl RUN_LOG_NAME_STEM=eco PFS_HOLD_MARGIN=10 \
+	    NUM_CORES=$(NUM_CORES_pfs_engine_route) GLOBAL_ROUTE_ARGS="$(ENGINE_GLOBAL_ROUTE_ARGS)" \
 	    PFS_ECO_FROM=$(call results,pfs_engine) PFS_ECO_TO=$(engine_eco_results) \
 	    PFS_ECO_REPORTS=$(BUILD)/pfs_engine/reports/asap7/pfs_engine/base && \
 	  $(engine_final_orfs) FLOW_VARIANT=timing_eco ADDITIONAL_GDS=$(ENGINE_LANE_GDS) do-6_report do-gds)

@@ -34,6 +34,22 @@ proc pfs_eco_read {folder} {
   }
 }
 
+# Nets edited after the extraction get placement estimates, and every other net keeps its extracted parasitics
+# (spef, a file from pfs_eco_read's folder). The resizer keeps the estimates of the nets that it changes up to
+# date, but a net edited by odb after an estimate is left out of date, and the resizer then stops with EST-0104,
+# so the estimate follows the edits and the extracted nets are read over it. names lists the edited nets, and
+# kept is the copy of spef without them.
+proc pfs_estimate_edited {nets spef names kept} {
+  set file [open $names w]
+  puts $file [join [lsort -unique $nets] "\n"]
+  close $file
+  exec python3 scripts/spef_without_nets.py $spef $names $kept >@ stdout
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $kept
+  }
+}
+
 # The clock gate (or the root, for an ungated net) above a clock net, through the tree's buffers and inverters
 proc pfs_gate_of {net} {
   while {1} {

@@ -267,18 +267,9 @@ proc pfs_kit_changed_nets {} {
   return $nets
 }
 # Nets whose pins changed get placement estimates with the raised values, and every other net keeps its extracted
-# parasitics. The resizer keeps the estimates of the nets that it changes up to date. A net edited by odb after
-# an estimate would be left out of date, and the resizer then stops with EST-0104, so the estimate follows the
-# edits and the extracted nets are read over it.
-set file [open $::env(PFS_ECO_TO)/kit_eco_nets.txt w]
-puts $file [join [dict keys [pfs_kit_changed_nets]] "\n"]
-close $file
-exec python3 scripts/spef_without_nets.py $::env(PFS_ECO_TO)/6_final.spef $::env(PFS_ECO_TO)/kit_eco_nets.txt \
-  $::env(PFS_ECO_TO)/kit_eco_kept.spef >@ stdout
-estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(PFS_ECO_TO)/kit_eco_kept.spef
-}
+# parasitics (pfs_estimate_edited).
+pfs_estimate_edited [dict keys [pfs_kit_changed_nets]] $::env(PFS_ECO_TO)/6_final.spef \
+  $::env(PFS_ECO_TO)/kit_eco_nets.txt $::env(PFS_ECO_TO)/kit_eco_kept.spef
 pfs_kit_report "Banned cells replaced"
 report_checks -path_delay max -fields {slew cap} -digits 1
 

@@ -36,8 +36,6 @@ foreach {match name} [regexp -all -inline {net:(\S+)} [read $report]] {
 close $report
 utl::info FLW 965 "[dict size $violating] nets in the router's violations are routed again."
 
-global_route -start_incremental
-
 source $::env(PFS_FLOW)/pfs_engine/clock.tcl
 
 # Clock leaves on the routed wires
@@ -56,8 +54,28 @@ utl::info FLW 964 [format "Leaf balance on the routed wires: %d leaves from %.1f
 source $::env(PFS_FLOW)/pfs_engine/ports.tcl
 set rewired [concat $rewired [pfs_centre_port_registers 40 15]]
 
+# Nets that the edits above changed get placement estimates, and every other net keeps its extracted parasitics
+# (pfs_estimate_edited): without this the resizer stopped with EST-0104 on this stage's first trial, on the global
+# route's database.
+set edited [lmap net $rewired {$net getName}]
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    foreach term [$inst getITerms] {
+      if {[$term getNet] ne "NULL"} {
+        lappend edited [[$term getNet] getName]
+      }
+    }
+  }
+}
+pfs_estimate_edited $edited $::env(PFS_ECO_FROM)/6_final.spef $::env(PFS_ECO_TO)/eco_edited_nets.txt \
+  $::env(PFS_ECO_TO)/eco_kept.spef
+report_worst_slack -max
+report_worst_slack -min
+
 # Repair
-# Only sizing and new buffers, so that every changed net is found from the cells that are new or changed.
+# Only sizing and new buffers, so that every changed net is found from the cells that are new or changed. The
+# incremental global route is not started for it: on the routed lane it found no net to route, and with it started
+# repair_timing stopped with GRT-0703 (flow/common/kit_eco.tcl).
 repair_design -verbose
 repair_timing -setup -setup_margin 0 -repair_tns 10 -max_iterations 300 -skip_buffer_removal -skip_gate_cloning \
   -skip_pin_swap -verbose
@@ -77,7 +95,12 @@ foreach net $rewired {
   dict set nets [$net getName] $net
 }
 utl::info FLW 961 "[pfs_unroute_around $nets $changed 2] nets are routed again."
-global_route -end_incremental
+if {[info exists ::env(PFS_ECO_DRY)]} {
+  utl::info FLW 991 "Stopped before the global route (PFS_ECO_DRY)."
+  exit
+}
+# The global route of a routed block takes only the nets without wires.
+global_route -congestion_report_file $reports/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
 pfs_eco_route $reports/eco_route_drc.rpt
 filler_placement $::env(FILL_CELLS)
