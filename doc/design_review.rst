@@ -446,7 +446,7 @@ The first whole sign-off runs (lane_signoff_5 and engine_signoff_2) left eleven 
      - hold (−45.2 ps after the tree, −138.0 ps in sign-off), EST-0104 in the route hook
      - hold repaired with both corners after the tree to a 25 ps margin; the cause of EST-0104 (nets marked by odb edits, which only a placement estimate clears) fixed in the hook
      - engine_cts_13 (8,633 buffers, −31.1 ps), engine_grt_29 (hold repair on the route too slow, stopped), engine_grt_30 (no EST-0104)
-     - three attempts made: hold repair after the tree to 25 ps with both corners (engine_cts_13), hold repair on the global route (engine_grt_29, too slow), and no input register clocked ahead (engine_grt_34: −100.3 ps, TNS −6.5 ns, against −252.4 ps and −107.3 ns in engine_grt_33); then delay stages of their own at the scan inputs on the route (engine_grt_35: 1,758 inputs, none left), and at register data and lane inputs as far as setup allows (engine_grt_36: −23.7 ps, TNS −0.5 ns, against −113.9 ps and −26.4 ns in engine_grt_35, for 9 ps of setup; built by make, −10.8 ps and TNS −0.1 ns, engine_grt_37); routed in detail, hold reads −51.1 ps at FF over 269 endpoints against −138.0 ps (engine_signoff_3); open on its pending row: what is left has no setup room, the hold buffers fill the west port strip to 93% and leave 30 router violations there (engine_route_13), the tree's repair stops with RSZ-0064, and the lane's chains are not yet stitched by leaf
+     - three attempts made: hold repair after the tree to 25 ps with both corners (engine_cts_13), hold repair on the global route (engine_grt_29, too slow), and no input register clocked ahead (engine_grt_34: −100.3 ps, TNS −6.5 ns, against −252.4 ps and −107.3 ns in engine_grt_33); then delay stages of their own at the scan inputs on the route (engine_grt_35: 1,758 inputs, none left), and at register data and lane inputs as far as setup allows (engine_grt_36: −23.7 ps, TNS −0.5 ns, against −113.9 ps and −26.4 ns in engine_grt_35, for 9 ps of setup; built by make, −10.8 ps and TNS −0.1 ns, engine_grt_37); routed in detail, hold reads −51.1 ps at FF over 269 endpoints against −138.0 ps (engine_signoff_3); open on its pending row: what is left has no setup room, the hold buffers fill the west port strip to 93% and leave 30 router violations there (engine_route_13), the tree's repair stops with RSZ-0064, and the lane's chains are not yet stitched by leaf; on the fifteenth build, with the 44 ps lane OCV margin, the tree's and the hook's stages for lane 0's distribution inputs and lane 1's attribute inputs stand at their pin edges, and the detailed route did not converge there (engine_route_15, engine_probe_7)
    * - 8
      - slew and load (1,450 pins), ``scan_out[8]`` without a port buffer
      - slew and load repaired on the route's wires at a 20% margin; each top scan output gets a port buffer after stitching
@@ -454,8 +454,8 @@ The first whole sign-off runs (lane_signoff_5 and engine_signoff_2) left eleven 
      - open on its pending row: 61 signal slews over the limit at SS (worst 0.436 ns) against 1,450 on the routed top built by ``make`` (engine_signoff_3)
    * - 9
      - the last violations by ECO
-     - ``make engine-eco``, unchanged
-     - not run: the first routed top with the closure changes (engine_final_5: setup −138.7 ps, hold −51.1 ps, 94 router violations in engine_signoff_3) is its next input
+     - ``make engine-eco``; since 0932687 the nets that its clock edits change are estimated and the rest keep their extracted parasitics, since it stopped with EST-0104 without that
+     - engine_probe_6, a trial on the fifteenth build's global route with placement estimates (−87.0 ps setup and +1.6 ps hold, 3,207 clock stages and 1,412 hold buffers, nearly every net routed again); not run on a routed top
      - open
    * - 10
      - lane mutants, 24 of 30 against 26

@@ -205,3 +205,6 @@ engine_place_22,pfs_engine,place of the fifteenth build at 9d0b76e (ingress mend
 engine_cts_23,pfs_engine,"cts on engine_place_22 at 9d0b76e (lane trunk at the layers' own width: lane pins at 555.2 to 559.4 ps against 426.9 to 444.5 ps in engine_cts_22, and register leaves 848.7 to 908.5 ps after 1649 balance stages; 93 gates delayed ahead of their leaves by 139 stages; -242.5 ps before repair; setup repair stopped at the query buffer SRAM's write data at -102.6 ps, then -18.3 ps; hold repair stopped with RSZ-0064 after 9000 buffers at -96.4 ps with the lane OCV margin; 7 threads; 43 minutes)",-18.32,,-96.42,,,
 engine_grt_38,pfs_engine,"global route of engine_cts_23 by make at 9d0b76e (first route no overflow, 1951335 um; -214.8 ps setup and -74.4 ps hold before the hook; lane pins 527.2 to 568.6 ps and register leaves 803.5 to 918.9 ps after 1519 and 71 route balance stages; the hook's setup repair reached -47.2 ps with lane inputs near -59 ps on the way; hold stages 3894 at 1990 scan inputs and 8290 at 4728 data and lane inputs with 577 inputs left without setup room; the reroute after them finished with congestion (GRT-0115) and read -219.2 ps setup and -67.7 ps hold; 49 minutes)",-219.21,-9183.82,-67.72,congested,,
 engine_route_14,pfs_engine,detailed route of engine_grt_38 on 11 threads (stopped at the hand-in after its first minutes; nothing kept),,,,,,
+engine_probe_6,pfs_engine,"timing ECO (flow/pfs_engine/eco.tcl) tried on engine_grt_38's database with placement estimates in place of extracted parasitics, stopped before its global route (at 41a9e46 it stopped with EST-0104 at repair_design after the leaf balance; with the edited nets estimated, at 0932687: -115.2 ps setup and -113.1 ps hold on the estimates before it; leaf balance 1944 leaves from 849.8 to 1033.8 ps to 981.4 ps with 3207 stages; setup repair 715 resized, 693 of them by threshold voltage; 1412 hold buffers (RSZ-0064); 7513 cells new or changed and 135311 nets without wires, nearly every net; 6 minutes on 4 threads)",-86.97,,1.61,,,
+engine_route_15,pfs_engine,"detailed route of engine_grt_38 on 11 threads, alone, at 9d0b76e with the route stage's settings (stopped after 7 passes and 3 h 8 min, not converging: 83048, 36106, 34434, 18257, 16080, 15364 and 14948 violations, against 63958 to 934 over the same passes in engine_route_13; 15045 of the 15364 after pass 6 in three 25 um squares at y 75 to 100 um, x 75 to 125 under lane 0's distribution inputs and x 275 to 300 under lane 1's attribute inputs; peak 29.3 GB; nothing kept)",,,,,14948,
+engine_probe_7,pfs_engine,"census of engine_grt_38's database in the route's crowded squares (x 75 to 125, y 75 to 100 um: 870 of 1250 um2 of cells, 2107 hook stages and 341 tree hold buffers into u_lane0/dist_data; x 275 to 300: 472 of 625 um2, 444 hook stages and 177 tree buffers into u_lane1/attr_data) and lane input hold on the tree's database with placement estimates (u_lane0/dist_data 363 of 512 below the hook's 25 ps margin, worst -22.0 ps after four tree buffers each, lane view hold arc 137.3 ps at FF, 52 ps uncertainty, 408.9 ps setup slack; lanes 1 to 3 dist_data none below it)",,,-22.0,,,

@@ -14,7 +14,7 @@ The lane was rebuilt from an empty build folder on a new machine at 6cd1377, wit
 
 The lane views now measure, in their slow and fast sessions, how much of the lane's 5% OCV their setup and hold checks leave out at each lane input, since the top's derates never reach the lane's side of a crossing. Each lane `clk` pin takes it as clock uncertainty in the top's constraints, 44 ps above the core clock's for setup and for hold, against 41.0 ps and 41.3 ps measured on the routed lane (lane_views_4; Specification, section Lane OCV margin). The session fails when the margin is short, as it did at 41 ps. The top's figures below come from builds before this margin, so they time the lanes' side of each crossing without the lanes' OCV; the flat timing of `make measure`, which includes it, is given with them. ENGINE_FROZEN_VARIANT now names the top's frozen database once, its timing ECO by default, and the top's sign-off run, the ECO configuration's frozen table, the simulations, the measurements, the kit ECO and the hand-off all read it (`tests/frozen_variant.sh`, in `make test`).
 
-A fifteenth top build, with the ingress mends, the lane OCV margin and both routing fixes (the lanes' clock rule at the layers' own width with double spacing, and port strips whose rows are at most half filled by port registers), ran by `make` from an empty build folder at 9d0b76e up to its global route (runs/engine_route.rst, section Fifteenth build). Placement read −60.0 ps (engine_place_22). At the layers' own width the lane trunk is slower, and the lane pins came 555 to 559 ps after the clock port against 427 to 445 ps, which the tree followed with its register leaves at 849 to 909 ps. After the tree, setup read −18.3 ps and hold −96.4 ps after 9,000 hold buffers (engine_cts_23). The global route's first pass had no overflow over 1,951,335 um, and read −214.8 ps of setup and −74.4 ps of hold before its hook. Its hook then repaired setup to −47.2 ps and put 8,290 hold stages at 4,728 data and lane inputs and 3,894 at scan inputs, and the reroute after them finished with congestion (GRT-0115) at −219.2 ps of setup and −67.7 ps of hold (engine_grt_38), far from the −31.3 ps of engine_grt_37. Its detailed route, final stage and sign-off have not run, so the figures of the top built at bf470c3 below are still the latest routed ones.
+A fifteenth top build, with the ingress mends, the lane OCV margin and both routing fixes (the lanes' clock rule at the layers' own width with double spacing, and port strips whose rows are at most half filled by port registers), ran by `make` from an empty build folder at 9d0b76e up to its global route (runs/engine_route.rst, section Fifteenth build). Placement read −60.0 ps (engine_place_22). At the layers' own width the lane trunk is slower, and the lane pins came 555 to 559 ps after the clock port against 427 to 445 ps, which the tree followed with its register leaves at 849 to 909 ps. After the tree, setup read −18.3 ps and hold −96.4 ps after 9,000 hold buffers (engine_cts_23). The global route's first pass had no overflow over 1,951,335 um, and read −214.8 ps of setup and −74.4 ps of hold before its hook. Its hook then repaired setup to −47.2 ps and put 8,290 hold stages at 4,728 data and lane inputs and 3,894 at scan inputs, and the reroute after them finished with congestion (GRT-0115) at −219.2 ps of setup and −67.7 ps of hold (engine_grt_38), far from the −31.3 ps of engine_grt_37. Its detailed route did not converge. After 7 passes and 3 hours 8 minutes it still had 14,948 violations, against 934 after as many passes of engine_route_13, and it was stopped (engine_route_15). Almost all of them lie in two squares along the lanes' south edge, under lane 0's distribution inputs and lane 1's attribute inputs. There the tree's hold repair and the route hook put about seven BUFx2 stages ahead of each input whose bus is short, all at the pin edge (engine_probe_7). Lane 0's inputs carry a hold arc of 137 ps at FF and 52 ps of uncertainty, and the hook counted 10 ps a stage where a stage gives 12 to 14 ps. So the fifteenth build has no routed database, and the figures of the top built at bf470c3 below are still the latest routed ones. The top's timing ECO had never produced a database. Tried on this build's global route with placement estimates, it stopped with EST-0104 after its clock edits. Since 0932687 it estimates the nets that it edits and reads the extracted parasitics over the rest, and on the estimates it then reached −87.0 ps of setup and +1.6 ps of hold. It put 3,207 clock stages and 1,412 hold buffers over the whole die, so it routes nearly every net again (engine_probe_6; runs/engine_route.rst, section Timing ECO trial on the fifteenth build's global route).
 
 The top built by `make` from an empty build folder at bf470c3 (placement equal to the twelfth build's; the tree copies clock gates ahead of their subtrees' branches, and the route hook gives hold stages to scan, data and lane inputs; runs/engine_route.rst, sections Thirteenth build and Detailed route of the top built by make) is the first top since the sixth build that has been routed in detail. The detailed route (engine_route_13, 3 hours 10 minutes on 11 threads) left **94 violations**: 64 are `Rect Only` on M5 on the lanes' clock nets, whose double-width rule the kit's rectangle-only M5 does not take, and 30 lie in the west port strip, which hold buffers fill to 93%. Its whole sign-off run with `--record` (engine_signoff_3 at bf052e6, on engine_final_5) gives **SIGNOFF FAIL**, with 21 checks passing (among them size, rtl, equivalence, the gate-level runs, crossings, IR drop at 1.53% and power at 270.0 mW): setup **−138.7 ps** at SS over 875 endpoints (TNS −20.1 ns) and hold **−51.1 ps** at FF over 269 endpoints (TNS −2.5 ns), against −584.9 ps and −138.0 ps on the sixth build (engine_signoff_2); 61 slews over the limit at SS against 1,450; 3 clock pins over the clock-slew limit at TT against 215; port skew passes; routing, drc (59 markers of the same two causes) and LVS (6 shorts, the router's) fail on the 94 violations. The setup misses lie in the merge collector and fold, the vector buffer's path into the distribution, lane 3's outputs across the die and the ingress into the query buffer (engine_probe_5). The timing ECO (class 9) has not run on it. The scan shift (11 chains) and the four-state reset simulations pass on its netlist, and their broken copies fail (engine_verif_1).
 
@@ -34,7 +34,7 @@ The kit update's ECO has a routed lane (lane_kit_eco_4 at 53c29bc: 0 banned inst
 | SLVT at most 28% of cells | lane 4.0%, top 4.7% of its own cells, 4.2% of the engine's | `make measure` on engine_final_5 and the lane of `lane_build_7` | bf052e6 |
 | lane starting utilization 54% | 54.0% at the start | `lane_place_5`, `lane_build_6` | ca33876, ae9884b |
 | plain channels at most 12 um | 5.292 um, no instance in them | `make measure` on engine_final_5 | bf052e6 |
-| detailed-route violations | lane 0, kit ECO lane 0; top 94 (64 on the lanes' clock rule, 30 in the west port strip), 0 on the sixth build | `lane_build_6`, `lane_kit_eco_4`, `engine_route_13`, `engine_route_6` | ae9884b, 53c29bc, 2b3961f, eb6a4fe |
+| detailed-route violations | lane 0, kit ECO lane 0; top 94 (64 on the lanes' clock rule, 30 in the west port strip), 0 on the sixth build; fifteenth build 14,948 after 7 passes, stopped | `lane_build_6`, `lane_kit_eco_4`, `engine_route_13`, `engine_route_6`, `engine_route_15` | ae9884b, 53c29bc, 2b3961f, eb6a4fe, 9d0b76e |
 | global-route overflow | top 0 on the eleventh and twelfth builds and on the top built by `make` at bf470c3 (`engine_grt_37`) (25,710 with the vector buffer in the west strip), 502 on the thirteenth's first route, left to the detailed router | `engine_grt_33`, `engine_grt_34`, `engine_grt_31`, `engine_grt_35` | e015806, d5ec216, 24b304c, a0e8e43 |
 | kit update: banned instances after the ECO | lane 0 of 184,235 instances (8,414 before); top ECO not run | `lane_kit_views_1`, `lane_kit_frozen_1` | 53c29bc |
 
@@ -47,7 +47,7 @@ Closed:
 - The reference model (model/pfs_model.py), whose self-test passes, with the input buffer's options for the rate.
 - The RTL of both levels at full size with the changes after freeze listed above, SRAMs, clock gates and synchronizers behind wrappers, and the 64x256 macro model that the kit does not ship.
 - The testbench: all runs pass at both levels with the RTL's assertions evaluated, coverage above 99% of lines and branches, the top's mutant draw passed, and a unit test of the steering's drop limit with its failing case (`make steer-drops steer-drops-broken`).
-- Constraints by mode and level, the flow of both levels with full scan, the floorplan check (seen to fail on a lane with a turned SRAM), and CI. Each level's thread count is pinned in the Makefile (lane 6, top 7, 10 for the lane's detailed route, 11 for the top's and its kit ECO, and 12 for the lane's kit ECO), since the detailed router's result follows it. A clean-clone dry run of `.ci/run` with an empty HOME passed at 4f9a338 in 25 minutes, and at a0e8e43, bf470c3 and bf052e6 in 37.5, 35.4 and 40.8 minutes with the top's runs beside them. At ca8c794, with the bench's new runs (56 s of simulation against 40 s, which the mutant draws repeat), it passed in 56.2 minutes, niced beside the lane's detailed route.
+- Constraints by mode and level, the flow of both levels with full scan, the floorplan check (seen to fail on a lane with a turned SRAM), and CI. Each level's thread count is pinned in the Makefile (lane 6, top 7, 10 for the lane's detailed route, 11 for the top's and its kit ECO, and 12 for the lane's kit ECO), since the detailed router's result follows it. A clean-clone dry run of `.ci/run` with an empty HOME passed at 4f9a338 in 25 minutes, and at a0e8e43, bf470c3 and bf052e6 in 37.5, 35.4 and 40.8 minutes with the top's runs beside them. At ca8c794, with the bench's new runs (56 s of simulation against 40 s, which the mutant draws repeat), it passed in 56.2 minutes, niced beside the lane's detailed route, and at 0932687 in 41.8 minutes, niced beside the top's.
 - The lane's flow and sign-off, repeated exactly from an empty build folder on a new machine (lane_build_7, lane_signoff_7, as lane_build_6 and lane_signoff_6): only the mutant draw is open.
 - The core reset tree, the re-pipelined merge collector and fold, the attribute spine stages and the buffers' gates, each reviewed where it changed the architecture and each with its bench runs.
 - The top's flow up to the global route on the eleventh build, with no overflow, the clock wire estimated at its routed RC, the route's leaf balance behind the registers alone, no EST-0104 in the route hook, slews and loads repaired on the route's wires at a 20% margin, a port buffer on every top scan output, and the lane pins on a tree drawn from the floorplan (428.1 to 446.0 ps after the tree, engine_cts_18).
@@ -56,7 +56,7 @@ Closed:
 - The scan shift simulation and the four-state reset simulation (`make scan-shift reset-x`, tests/scan and tests/reset) and their failing cases, run on the final netlists of the top built by `make` (engine_final_5) and the lane's timing ECO (engine_verif_1).
 
 Open:
-- The top with the ingress mends, the lane OCV margin and both routing fixes has reached its global route only (engine_grt_38): −219.2 ps of setup and −67.7 ps of hold after the route hook, whose hold stages for the lane inputs' margin sit on the long buses into the lanes and whose reroute finished with congestion (runs/engine_route.rst, section Fifteenth build). Its detailed route, final stage, timing ECO (`make engine-eco`, which has not yet produced a database), sign-off, `make measure` and simulations have not run, so the top is not laid out with this change set.
+- The top with the ingress mends, the lane OCV margin and both routing fixes is not laid out. Its global route read −219.2 ps of setup and −67.7 ps of hold after the route hook (engine_grt_38), and its detailed route stopped unconverged at 14,948 violations where hold stages crowd the pin edges of lane 0's distribution inputs and lane 1's attribute inputs (engine_route_15; runs/engine_route.rst, section Detailed route of the fifteenth build). The next build must meet hold there without a pile of stages at the pins. Its final stage, the timing ECO (`make engine-eco`, which has run only as a trial on the global route), sign-off, `make measure` and the simulations have not run.
 - The lane's mutant draw, 24 of 30 against 26. No legal input reaches the six survivors (Verification test plan, section Mutants), so this draw cannot reach 26 while the RTL is frozen, and no lane run can pass; the top's levels check, which reads it, stays open with it.
 - The top's timing (classes 5 to 7 and 9). The top built by `make` reads setup −138.7 ps at SS over 875 endpoints and hold −51.1 ps at FF over 269 endpoints on its routed wires (engine_signoff_3), 61 signal slews and 3 clock slews over their limits. Setup misses: the merge collector and fold (441 endpoints, −100.6 ps at worst), the vector buffer into the distribution (250, −55.6 ps), lane 3's outputs across the die into the gather arbiter's buffer and the core registers' read data (83, −138.7 ps), and the ingress into the query buffer (57, −46.0 ps) (engine_probe_5). Hold misses: the top's registers into lane 2's inputs. The timing ECO (`make engine-eco`, class 9) has not run on this database. Known weaknesses of the tree and hook: the BUFx4 balance stages balance at the slow corner and shrink more at the fast one, the hook assumes 35 ps for a hold stage at the slow corner instead of reading it from the timer, and a copied gate's `_root` buffer drives a long wire.
 - The top's detailed route leaves 94 violations (engine_route_13), so its routing, drc and LVS checks fail: 64 `Rect Only` on M5 on the lanes' clock nets under their double-width rule (flow/pfs_engine/cts.tcl since e876979; the kit's M5 takes rectangles only), and 30 in the west port strip, where 1,359 hold buffers, 83 hook stages and 184 input buffers beside 348 port registers fill 93% of the rows between y 86 and 115 um. The fixes (the rule's double spacing without its width, since its widths are also twice the minimum, which the kit's W.3 rules forbid; and room for the strip's hold buffers) change the tree and the placement, so they need a new top build and a detailed route of over three hours. `make measure` ran on this database: flat setup −131.1 ps and hold −4.9 ps at SS and hold −63.1 ps at FF, and the lanes' registers are clocked 57 to 122 ps later than the top's against 47.2 ps, so the flat timing and clock-level rows stay open; utilization, SLVT, channels and latency pass.
