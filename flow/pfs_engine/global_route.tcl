@@ -141,8 +141,8 @@ report_checks -path_delay min -group_path_count 40 -format end > $::env(REPORTS_
 source $::env(PFS_FLOW)/pfs_engine/hold.tcl
 for {set round 0} {$round < 3} {incr round} {
   global_route -start_incremental
-  set changed [pfs_hold_scan $::env(HOLD_SLACK_MARGIN) 10.0 12 BUFx2_ASAP7_75t_R hold_scan]
-  incr changed [pfs_hold_data $::env(HOLD_SLACK_MARGIN) 10.0 35.0 20 12 BUFx2_ASAP7_75t_R hold_data]
+  set changed [pfs_hold_scan $::env(HOLD_SLACK_MARGIN) 13.0 12 BUFx2_ASAP7_75t_R hold_scan]
+  incr changed [pfs_hold_data $::env(HOLD_SLACK_MARGIN) 13.0 35.0 20 12 BUFx2_ASAP7_75t_R hold_data]
   pfs_reroute
   if {!$changed} {
     break

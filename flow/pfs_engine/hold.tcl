@@ -96,6 +96,31 @@ proc pfs_hold_inst {name} {
   return $inst
 }
 
+# Locations of a chain of stages ahead of an input pin, the first stage nearest the net's driver
+# A register's stages sit at the register. A lane's stages are strung from its pin towards the driver, about 2 um
+# apart, since the stages of a lane's inputs stacked at its pin edge crowded the router out there (engine_route_15).
+proc pfs_chain_locations {iterm net stages} {
+  if {![[[$iterm getInst] getMaster] isBlock]} {
+    return [lrepeat $stages [[$iterm getInst] getLocation]]
+  }
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return [lrepeat $stages [list $x $y]]
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set distance [expr {hypot($driver_x - $x, $driver_y - $y)}]
+  set step [expr {min(2.0 * [[ord::get_db_block] getDbUnitsPerMicron], $distance / ($stages + 1))}]
+  set locations {}
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set reach [expr {$distance > 0 ? ($stages - $stage) * $step / $distance : 0}]
+    lappend locations [list [expr {int($x + $reach * ($driver_x - $x))}] [expr {int($y + $reach * ($driver_y - $y))}]]
+  }
+  return $locations
+}
+
 # One round of hold stages on register data inputs and lane inputs. The pins that miss hold on one net share a
 # chain of as many stages as the least of them needs, and no more than the setup slack of any of them allows at
 # slow_delay ps a stage with keep ps left; a pin that needs more gets it in the next round. Returns the number of
@@ -139,18 +164,12 @@ proc pfs_hold_data {margin fast_delay slow_delay keep max_stages master prefix} 
   dict for {net entry} $groups {
     lassign $entry pins stages
     set first [lindex $pins 0]
-    if {[[[$first getInst] getMaster] isBlock]} {
-      # Next to a lane's pin rather than at the lane's origin
-      set box [$first getBBox]
-      set location [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    } else {
-      set location [[$first getInst] getLocation]
-    }
-    set input [[lindex $pins 0] getNet]
+    set input [$first getNet]
+    set locations [pfs_chain_locations $first $input $stages]
     foreach iterm $pins {
       $iterm disconnect
     }
-    for {set stage 0} {$stage < $stages} {incr stage} {
+    foreach location $locations {
       set input [pfs_hold_buffer $input $master $prefix $location]
     }
     foreach iterm $pins {

@@ -11,6 +11,43 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+# Lane inputs without the tree's hold buffers
+# The hold repair after the tree buffers a register's own output when one of its loads misses hold. Where that
+# output fans out to all four lanes, lane 0's short bus then put six buffers ahead of lane 3's long one, and the
+# global route read -248.3 ps there (engine_grt_39, engine_probe_8). The route hook gives each lane pin stages of
+# its own, so the tree's buffers on the paths into the lanes are taken out here. Without them setup read -89.9 ps
+# after the hook (engine_grt_40).
+set block [ord::get_db_block]
+set lanes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "pfs_lane"} {
+    lappend lanes [$inst getName]
+  }
+}
+set hold_buffers {}
+foreach lane [lsort $lanes] {
+  foreach term [[$block findInst $lane] getITerms] {
+    if {![$term isInputSignal] || [$term getNet] eq "NULL"} {
+      continue
+    }
+    set net [$term getNet]
+    while {[$net getFirstOutput] ne "NULL"} {
+      set inst [[$net getFirstOutput] getInst]
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        break
+      }
+      if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+        dict set hold_buffers [$inst getName] 1
+      }
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+}
+utl::info FLW 992 "[dict size $hold_buffers] hold buffers of the tree on the lane inputs' paths are taken out."
+if {[dict size $hold_buffers]} {
+  remove_buffers {*}[dict keys $hold_buffers]
+}
+
 # Layer adjustment
 # The platform holds back 25% of every layer for the detailed router. On engine_cts_11 that left the spine's
 # horizontal layers in overflow next to the heap column, and the router took nets round it: repeater and clock
