@@ -446,7 +446,7 @@ The first whole sign-off runs (lane_signoff_5 and engine_signoff_2) left eleven 
      - hold (−45.2 ps after the tree, −138.0 ps in sign-off), EST-0104 in the route hook
      - hold repaired with both corners after the tree to a 25 ps margin; the cause of EST-0104 (nets marked by odb edits, which only a placement estimate clears) fixed in the hook
      - engine_cts_13 (8,633 buffers, −31.1 ps), engine_grt_29 (hold repair on the route too slow, stopped), engine_grt_30 (no EST-0104)
-     - three attempts made: hold repair after the tree to 25 ps with both corners (engine_cts_13), hold repair on the global route (engine_grt_29, too slow), and no input register clocked ahead (engine_grt_34: −100.3 ps, TNS −6.5 ns, against −252.4 ps and −107.3 ns in engine_grt_33); then delay stages of their own at the scan inputs on the route (engine_grt_35: 1,758 inputs, none left), and at register data and lane inputs as far as setup allows (engine_grt_36: −23.7 ps, TNS −0.5 ns, against −113.9 ps and −26.4 ns in engine_grt_35, for 9 ps of setup; built by make, −10.8 ps and TNS −0.1 ns, engine_grt_37); routed in detail, hold reads −51.1 ps at FF over 269 endpoints against −138.0 ps (engine_signoff_3); open on its pending row: what is left has no setup room, the hold buffers fill the west port strip to 93% and leave 30 router violations there (engine_route_13), the tree's repair stops with RSZ-0064, and the lane's chains are not yet stitched by leaf; on the fifteenth build, with the 44 ps lane OCV margin, the tree's and the hook's stages for lane 0's distribution inputs and lane 1's attribute inputs stand at their pin edges, and the detailed route did not converge there (engine_route_15, engine_probe_7)
+     - three attempts made: hold repair after the tree to 25 ps with both corners (engine_cts_13), hold repair on the global route (engine_grt_29, too slow), and no input register clocked ahead (engine_grt_34: −100.3 ps, TNS −6.5 ns, against −252.4 ps and −107.3 ns in engine_grt_33); then delay stages of their own at the scan inputs on the route (engine_grt_35: 1,758 inputs, none left), and at register data and lane inputs as far as setup allows (engine_grt_36: −23.7 ps, TNS −0.5 ns, against −113.9 ps and −26.4 ns in engine_grt_35, for 9 ps of setup; built by make, −10.8 ps and TNS −0.1 ns, engine_grt_37); routed in detail, hold reads −51.1 ps at FF over 269 endpoints against −138.0 ps (engine_signoff_3); open on its pending row: what is left has no setup room, the hold buffers fill the west port strip to 93% and leave 30 router violations there (engine_route_13), the tree's repair stops with RSZ-0064, and the lane's chains are not yet stitched by leaf; on the fifteenth build, with the 44 ps lane OCV margin, the tree's and the hook's stages for lane 0's distribution inputs and lane 1's attribute inputs stand at their pin edges, and the detailed route did not converge there (engine_route_15, engine_probe_7); since f797418 the tree's hold buffers are taken off the paths into the lanes before the route and the hook's lane chains are strung towards their drivers (engine_grt_40: −77.1 ps hold and −89.9 ps setup on the global route, the worst hold at the query buffer SRAM's write data, which the hook does not reach)
    * - 8
      - slew and load (1,450 pins), ``scan_out[8]`` without a port buffer
      - slew and load repaired on the route's wires at a 20% margin; each top scan output gets a port buffer after stitching

@@ -208,3 +208,6 @@ engine_route_14,pfs_engine,detailed route of engine_grt_38 on 11 threads (stoppe
 engine_probe_6,pfs_engine,"timing ECO (flow/pfs_engine/eco.tcl) tried on engine_grt_38's database with placement estimates in place of extracted parasitics, stopped before its global route (at 41a9e46 it stopped with EST-0104 at repair_design after the leaf balance; with the edited nets estimated, at 0932687: -115.2 ps setup and -113.1 ps hold on the estimates before it; leaf balance 1944 leaves from 849.8 to 1033.8 ps to 981.4 ps with 3207 stages; setup repair 715 resized, 693 of them by threshold voltage; 1412 hold buffers (RSZ-0064); 7513 cells new or changed and 135311 nets without wires, nearly every net; 6 minutes on 4 threads)",-86.97,,1.61,,,
 engine_route_15,pfs_engine,"detailed route of engine_grt_38 on 11 threads, alone, at 9d0b76e with the route stage's settings (stopped after 7 passes and 3 h 8 min, not converging: 83048, 36106, 34434, 18257, 16080, 15364 and 14948 violations, against 63958 to 934 over the same passes in engine_route_13; 15045 of the 15364 after pass 6 in three 25 um squares at y 75 to 100 um, x 75 to 125 under lane 0's distribution inputs and x 275 to 300 under lane 1's attribute inputs; peak 29.3 GB; nothing kept)",,,,,14948,
 engine_probe_7,pfs_engine,"census of engine_grt_38's database in the route's crowded squares (x 75 to 125, y 75 to 100 um: 870 of 1250 um2 of cells, 2107 hook stages and 341 tree hold buffers into u_lane0/dist_data; x 275 to 300: 472 of 625 um2, 444 hook stages and 177 tree buffers into u_lane1/attr_data) and lane input hold on the tree's database with placement estimates (u_lane0/dist_data 363 of 512 below the hook's 25 ps margin, worst -22.0 ps after four tree buffers each, lane view hold arc 137.3 ps at FF, 52 ps uncertainty, 408.9 ps setup slack; lanes 1 to 3 dist_data none below it)",,,-22.0,,,
+engine_grt_39,pfs_engine,"global route of engine_cts_23 with the route hook's hold stages at 13 ps a stage at FF (was 10) and a lane pin's chain strung about 2 um a stage from the pin towards its driver (trial, not kept in the flow; from the same tree database in a scratch folder, 11 threads): 3293 and 89 scan stages and 7029, 218 and 13 data stages against 3894 and 8290 in engine_grt_38; congested gcells after the hook 59 against 209, none left under lane 0's distribution inputs and 57 under lane 1's attribute inputs; worst setup u_lane3/dist_data[511]",-248.26,-18760.99,-67.72,98,,
+engine_probe_8,pfs_engine,"driver chain of u_lane3/dist_data[511] and u_lane0/dist_data[511] on engine_grt_39's database: six tree hold buffers (hold60430 to hold57199, repair_timing after the tree) sit between u_distribution.dist_data[511] and the inverter that splits the bit to lane 0 and to lanes 1 to 3, since that register output also feeds the scan input of dist_data[249], so every lane waits for lane 0's and the scan hop's hold; lane 0's own branch then has one tree and two hook stages",,,,,,
+engine_grt_40,pfs_engine,"global route of engine_cts_23 with the route hook of f797418 (the tree's 3769 hold buffers on the paths into the lanes taken out before the route, stages at 13 ps a stage and lane chains strung towards their drivers, as engine_grt_39; from the same tree database in a scratch folder, 11 threads; -211.4 ps setup and -80.0 ps hold before the hook; hold stages 3770, 79 and 1 at scan inputs and 8047, 204 and 7 at data and lane inputs, 553 inputs without setup room; worst setup the merge collector's keys, lane 3's dist_data at -78.7 ps; worst hold the query buffer SRAM's write data; 50 congested gcells after the hook (overflow 96), all under lane 1's attribute inputs at x 250 to 300 um; its database is the route stage's global route in the build folder, detailed route not run)",-89.92,-5969.48,-77.12,96,,
