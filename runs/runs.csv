@@ -211,4 +211,4 @@ engine_probe_7,pfs_engine,"census of engine_grt_38's database in the route's cro
 engine_grt_39,pfs_engine,"global route of engine_cts_23 with the route hook's hold stages at 13 ps a stage at FF (was 10) and a lane pin's chain strung about 2 um a stage from the pin towards its driver (trial, not kept in the flow; from the same tree database in a scratch folder, 11 threads): 3293 and 89 scan stages and 7029, 218 and 13 data stages against 3894 and 8290 in engine_grt_38; congested gcells after the hook 59 against 209, none left under lane 0's distribution inputs and 57 under lane 1's attribute inputs; worst setup u_lane3/dist_data[511]",-248.26,-18760.99,-67.72,98,,
 engine_probe_8,pfs_engine,"driver chain of u_lane3/dist_data[511] and u_lane0/dist_data[511] on engine_grt_39's database: six tree hold buffers (hold60430 to hold57199, repair_timing after the tree) sit between u_distribution.dist_data[511] and the inverter that splits the bit to lane 0 and to lanes 1 to 3, since that register output also feeds the scan input of dist_data[249], so every lane waits for lane 0's and the scan hop's hold; lane 0's own branch then has one tree and two hook stages",,,,,,
 engine_grt_40,pfs_engine,"global route of engine_cts_23 with the route hook of f797418 (the tree's 3769 hold buffers on the paths into the lanes taken out before the route, stages at 13 ps a stage and lane chains strung towards their drivers, as engine_grt_39; from the same tree database in a scratch folder, 11 threads; -211.4 ps setup and -80.0 ps hold before the hook; hold stages 3770, 79 and 1 at scan inputs and 8047, 204 and 7 at data and lane inputs, 553 inputs without setup room; worst setup the merge collector's keys, lane 3's dist_data at -78.7 ps; worst hold the query buffer SRAM's write data; 50 congested gcells after the hook (overflow 96), all under lane 1's attribute inputs at x 250 to 300 um; its database is the route stage's global route in the build folder, detailed route not run)",-89.92,-5969.48,-77.12,96,,
-engine_route_16,pfs_engine,"detailed route of engine_grt_40 on 11 threads, alone, with the route stage of f797418 (started to judge its first passes; stopped before the hand-in: 67945 violations after pass 1, against 83048 in engine_route_15 and 63958 in engine_route_13; nothing kept)",,,,,67945,
+engine_route_16,pfs_engine,"detailed route of engine_grt_40 on 11 threads, alone, with the route stage of f797418 (started to judge its first passes; stopped at the hand-in: 67945 and 19843 violations after passes 1 and 2, against 83048 and 36106 in engine_route_15 and 63958 and 16947 in engine_route_13; nothing kept)",,,,,19843,

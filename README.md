@@ -14,7 +14,7 @@ The lane was rebuilt from an empty build folder on a new machine at 6cd1377, wit
 
 The lane views now measure, in their slow and fast sessions, how much of the lane's 5% OCV their setup and hold checks leave out at each lane input, since the top's derates never reach the lane's side of a crossing. Each lane `clk` pin takes it as clock uncertainty in the top's constraints, 44 ps above the core clock's for setup and for hold, against 41.0 ps and 41.3 ps measured on the routed lane (lane_views_4; Specification, section Lane OCV margin). The session fails when the margin is short, as it did at 41 ps. The top's figures below come from builds before this margin, so they time the lanes' side of each crossing without the lanes' OCV; the flat timing of `make measure`, which includes it, is given with them. ENGINE_FROZEN_VARIANT now names the top's frozen database once, its timing ECO by default, and the top's sign-off run, the ECO configuration's frozen table, the simulations, the measurements, the kit ECO and the hand-off all read it (`tests/frozen_variant.sh`, in `make test`).
 
-A fifteenth top build, with the ingress mends, the lane OCV margin and both routing fixes (the lanes' clock rule at the layers' own width with double spacing, and port strips whose rows are at most half filled by port registers), ran by `make` from an empty build folder at 9d0b76e up to its global route (runs/engine_route.rst, section Fifteenth build). Placement read −60.0 ps (engine_place_22). At the layers' own width the lane trunk is slower, and the lane pins came 555 to 559 ps after the clock port against 427 to 445 ps, which the tree followed with its register leaves at 849 to 909 ps. After the tree, setup read −18.3 ps and hold −96.4 ps after 9,000 hold buffers (engine_cts_23). The global route's first pass had no overflow over 1,951,335 um, and read −214.8 ps of setup and −74.4 ps of hold before its hook. Its hook then repaired setup to −47.2 ps and put 8,290 hold stages at 4,728 data and lane inputs and 3,894 at scan inputs, and the reroute after them finished with congestion (GRT-0115) at −219.2 ps of setup and −67.7 ps of hold (engine_grt_38), far from the −31.3 ps of engine_grt_37. Its detailed route did not converge. After 7 passes and 3 hours 8 minutes it still had 14,948 violations, against 934 after as many passes of engine_route_13, and it was stopped (engine_route_15). Almost all of them lie in two squares along the lanes' south edge, under lane 0's distribution inputs and lane 1's attribute inputs. There the tree's hold repair and the route hook put about seven BUFx2 stages ahead of each input whose bus is short, all at the pin edge (engine_probe_7). Lane 0's inputs carry a hold arc of 137 ps at FF and 52 ps of uncertainty, and the hook counted 10 ps a stage where a stage gives 12 to 14 ps. The driver chain of the worst setup path also showed six of the tree's hold buffers on a distribution register's own output, ahead of the inverter that splits the bit to all four lanes, so lane 3 waited for lane 0's hold (engine_probe_8). Since f797418 the route stage takes the tree's hold buffers off the paths into the lanes before the global route, counts 13 ps for a hook stage at FF and strings a lane pin's chain from the pin towards its driver. From the same tree its global route reads **−89.9 ps** of setup (TNS −6.0 ns) and −77.1 ps of hold after the hook, against −219.2 ps and −67.7 ps, and the congested gcells fall from 209 to 50, all under lane 1's attribute inputs (engine_grt_40; runs/engine_route.rst, section Hold at the lane inputs). Its detailed route was started only to judge its first pass, which left 67,945 violations against 83,048 for the fifteenth build and 63,958 for the top built at bf470c3 (engine_route_16). So the fifteenth build has no routed database, and the figures of the top built at bf470c3 below are still the latest routed ones. The top's timing ECO had never produced a database. Tried on this build's global route with placement estimates, it stopped with EST-0104 after its clock edits. Since 0932687 it estimates the nets that it edits and reads the extracted parasitics over the rest, and on the estimates it then reached −87.0 ps of setup and +1.6 ps of hold. It put 3,207 clock stages and 1,412 hold buffers over the whole die, so it routes nearly every net again (engine_probe_6; runs/engine_route.rst, section Timing ECO trial on the fifteenth build's global route).
+A fifteenth top build, with the ingress mends, the lane OCV margin and both routing fixes (the lanes' clock rule at the layers' own width with double spacing, and port strips whose rows are at most half filled by port registers), ran by `make` from an empty build folder at 9d0b76e up to its global route (runs/engine_route.rst, section Fifteenth build). Placement read −60.0 ps (engine_place_22). At the layers' own width the lane trunk is slower, and the lane pins came 555 to 559 ps after the clock port against 427 to 445 ps, which the tree followed with its register leaves at 849 to 909 ps. After the tree, setup read −18.3 ps and hold −96.4 ps after 9,000 hold buffers (engine_cts_23). The global route's first pass had no overflow over 1,951,335 um, and read −214.8 ps of setup and −74.4 ps of hold before its hook. Its hook then repaired setup to −47.2 ps and put 8,290 hold stages at 4,728 data and lane inputs and 3,894 at scan inputs, and the reroute after them finished with congestion (GRT-0115) at −219.2 ps of setup and −67.7 ps of hold (engine_grt_38), far from the −31.3 ps of engine_grt_37. Its detailed route did not converge. After 7 passes and 3 hours 8 minutes it still had 14,948 violations, against 934 after as many passes of engine_route_13, and it was stopped (engine_route_15). Almost all of them lie in two squares along the lanes' south edge, under lane 0's distribution inputs and lane 1's attribute inputs. There the tree's hold repair and the route hook put about seven BUFx2 stages ahead of each input whose bus is short, all at the pin edge (engine_probe_7). Lane 0's inputs carry a hold arc of 137 ps at FF and 52 ps of uncertainty, and the hook counted 10 ps a stage where a stage gives 12 to 14 ps. The driver chain of the worst setup path also showed six of the tree's hold buffers on a distribution register's own output, ahead of the inverter that splits the bit to all four lanes, so lane 3 waited for lane 0's hold (engine_probe_8). Since f797418 the route stage takes the tree's hold buffers off the paths into the lanes before the global route, counts 13 ps for a hook stage at FF and strings a lane pin's chain from the pin towards its driver. From the same tree its global route reads **−89.9 ps** of setup (TNS −6.0 ns) and −77.1 ps of hold after the hook, against −219.2 ps and −67.7 ps, and the congested gcells fall from 209 to 50, all under lane 1's attribute inputs (engine_grt_40; runs/engine_route.rst, section Hold at the lane inputs). Its detailed route was started only to judge its first passes, which left 67,945 and 19,843 violations, against 83,048 and 36,106 for the fifteenth build and 63,958 and 16,947 for the top built at bf470c3 (engine_route_16). So the fifteenth build has no routed database, and the figures of the top built at bf470c3 below are still the latest routed ones. The top's timing ECO had never produced a database. Tried on this build's global route with placement estimates, it stopped with EST-0104 after its clock edits. Since 0932687 it estimates the nets that it edits and reads the extracted parasitics over the rest, and on the estimates it then reached −87.0 ps of setup and +1.6 ps of hold. It put 3,207 clock stages and 1,412 hold buffers over the whole die, so it routes nearly every net again (engine_probe_6; runs/engine_route.rst, section Timing ECO trial on the fifteenth build's global route).
 
 The top built by `make` from an empty build folder at bf470c3 (placement equal to the twelfth build's; the tree copies clock gates ahead of their subtrees' branches, and the route hook gives hold stages to scan, data and lane inputs; runs/engine_route.rst, sections Thirteenth build and Detailed route of the top built by make) is the first top since the sixth build that has been routed in detail. The detailed route (engine_route_13, 3 hours 10 minutes on 11 threads) left **94 violations**: 64 are `Rect Only` on M5 on the lanes' clock nets, whose double-width rule the kit's rectangle-only M5 does not take, and 30 lie in the west port strip, which hold buffers fill to 93%. Its whole sign-off run with `--record` (engine_signoff_3 at bf052e6, on engine_final_5) gives **SIGNOFF FAIL**, with 21 checks passing (among them size, rtl, equivalence, the gate-level runs, crossings, IR drop at 1.53% and power at 270.0 mW): setup **−138.7 ps** at SS over 875 endpoints (TNS −20.1 ns) and hold **−51.1 ps** at FF over 269 endpoints (TNS −2.5 ns), against −584.9 ps and −138.0 ps on the sixth build (engine_signoff_2); 61 slews over the limit at SS against 1,450; 3 clock pins over the clock-slew limit at TT against 215; port skew passes; routing, drc (59 markers of the same two causes) and LVS (6 shorts, the router's) fail on the 94 violations. The setup misses lie in the merge collector and fold, the vector buffer's path into the distribution, lane 3's outputs across the die and the ingress into the query buffer (engine_probe_5). The timing ECO (class 9) has not run on it. The scan shift (11 chains) and the four-state reset simulations pass on its netlist, and their broken copies fail (engine_verif_1).
 
