@@ -166,7 +166,7 @@ All other bits are ignored. Row *r* of the scan range passes when ``first <= r <
 Outstanding queries
 ~~~~~~~~~~~~~~~~~~~
 
-A query is outstanding from the transfer of its descriptor to the transfer of its result list's ``m_res_tlast``. The host keeps at most 8 queries outstanding and gives each outstanding query its own id. A descriptor whose id is still outstanding is a protocol error: the engine drops the descriptor, the two vector beats after it and the query's attribute beats, and counts one in ``ERR_QUERY``. The id is checked at the edge that transfers the descriptor, however long the descriptor then waits in the engine, so an id whose descriptor was accepted earlier counts as outstanding even while that descriptor is still queued. The attribute beats of a dropped query are recognized by their place in descriptor order, so they are dropped even though they carry a live query's id. The engine holds the descriptor and vector of every outstanding query, so ``s_vec_tready`` never waits on query progress and a query packet never blocks the returns behind it. The one exception is a protocol error. Once 255 dropped queries of one id are waiting for their attribute beats, a further duplicate of that id holds ``s_vec_tready`` low until attribute beats arrive. The host sends those beats only after the attribute beats of the live queries ahead of them, and the lanes take attribute beats only as their gather returns come in, which then queue behind the held duplicate. The hold at the 256th waiting duplicate of one id can therefore stop the returns of earlier live queries for good, and the host must keep fewer than 256 duplicates of an id waiting for their attribute beats. A new query with an id becomes legal in the cycle after the ``m_res_tlast`` transfer of the earlier query with that id.
+A query is outstanding from the transfer of its descriptor to the transfer of its result list's ``m_res_tlast``. The host keeps at most 8 queries outstanding and gives each outstanding query its own id. A descriptor whose id is still outstanding is a protocol error: the engine drops the descriptor, the two vector beats after it and the query's attribute beats, and counts one in ``ERR_QUERY``. The id is checked at the edge that transfers the descriptor, however long the descriptor then waits in the engine, so an id whose descriptor was accepted earlier counts as outstanding even while that descriptor is still queued. The attribute beats of a dropped query are recognized by their place in descriptor order, so they are dropped even though they carry a live query's id. The engine holds the descriptor and vector of every outstanding query, so ``s_vec_tready`` never waits on query progress and a query packet never blocks the returns behind it. A new query with an id becomes legal in the cycle after the ``m_res_tlast`` transfer of the earlier query with that id. The engine counts, for each id, the dropped queries that wait for their attribute beats, up to 255. A duplicate that finds 255 dropped queries of its id waiting retires the id. It is dropped and counted in ``ERR_QUERY`` like any other duplicate, and from then until the next core reset every descriptor with that id is dropped with its two vector beats and counted in ``ERR_QUERY``, and every attribute beat with that id is dropped, except the beats of the query with that id that was outstanding when the id retired. That query and every other query in flight go on unaffected, and ``s_vec_tready`` never waits on a duplicate. (``STATUS`` never shows a dropped descriptor's id.)
 
 ``s_vec_tready`` is driven from a register and depends only on the engine's own buffers. It drops when the input buffer, which holds 8 beats, is full. The input buffer sends returns to the lanes at one beat per cycle. The returns of one lane keep their order, and a return whose lane's landing buffer is full does not hold up the returns of other lanes. Query beats drain into the query buffer at one beat every two cycles, in order and apart from the returns.
 
@@ -249,7 +249,7 @@ Registers
      - core
      - read
      - 0
-     - descriptors dropped because their id was outstanding
+     - descriptors dropped because their id was outstanding or retired
    * - 0x18
      - ``ERR_KIND``
      - core
@@ -286,7 +286,7 @@ Edges are counted on the clock of the reset's own domain. For the entry into a r
      - running normally. A beat offered at edge 5 is taken.
      - running
 
-At power-up these four outputs are unknown until edge 5. The reset clears every query, slot, candidate, list and core counter. The gather credit counter is loaded from ``GATHER_DEPTH`` at every edge of the reset, for the last time at release edge 4. The ring goes on forwarding and executing packets and answers core registers with opcode 3.
+At power-up these four outputs are unknown until edge 5. The reset clears every query, slot, candidate, list, retired id and core counter. The gather credit counter is loaded from ``GATHER_DEPTH`` at every edge of the reset, for the last time at release edge 4. The ring goes on forwarding and executing packets and answers core registers with opcode 3.
 
 The host and the gather fabric must keep these rules around a core reset:
 
@@ -318,7 +318,7 @@ Cases where requests meet
    * - two queries in one lane
      - each lane holds two query vectors and tags every slot with one, so their returns interleave freely; a lane starts a third query only after it finishes the first
    * - ninth outstanding query
-     - dropped with its vector beats and attribute beats and counted in ``ERR_QUERY``; queries in flight are unaffected within the limit on waiting duplicates (section Outstanding queries)
+     - dropped with its vector beats and attribute beats and counted in ``ERR_QUERY``; queries in flight are unaffected, and a duplicate that finds 255 dropped queries of its id waiting retires the id until the next core reset (section Outstanding queries)
    * - return for a slot that waits for no row
      - dropped in the lane and counted in ``STALE_RETURNS``
    * - equal distances

@@ -8,7 +8,7 @@ What the engine shows at its ports is fixed by the Interface document, and is no
 Data flow
 ---------
 
-A query arrives on the vector stream as a descriptor beat and two vector beats. The top writes all three into the query buffer, which has room for all eight queries that the host may keep outstanding, so a query packet is never refused and never blocks the gather returns queued behind it. The ingress checks a descriptor's id against ``STATUS`` in the cycle after the edge that takes it and sets the id's bit there, so every id accepted earlier counts, queued or not, and the verdict stays with the buffer entry until the query path reaches it. The top then delivers the query to every lane in descriptor order over the distribution bus. Each lane holds two query registers and returns a ``dist_query_free`` credit when it frees one, and the top sends a query only against that credit.
+A query arrives on the vector stream as a descriptor beat and two vector beats. The top writes all three into the query buffer, which has room for all eight queries that the host may keep outstanding, so a query packet is never refused and never blocks the gather returns queued behind it. The ingress checks a descriptor's id against ``STATUS`` in the cycle after the edge that takes it and sets the id's bit there, so every id accepted earlier counts, queued or not, and the verdict stays with the buffer entry until the query path reaches it. The same judgement reports each descriptor with a non-empty range to the attribute steering as kept or dropped, and the steering counts, for each id, the dropped queries whose beats are still to come (up to 255, before and after the kept one together). That is how it tells a dropped query's beats from the kept query's by their place in descriptor order. A duplicate that finds 255 waiting retires its id rather than waiting for room. The ingress then judges every later descriptor of that id a duplicate, and the steering drops every beat of the id apart from the group that was kept when it retired, so the count never has to grow and the vector stream never waits on a duplicate. Only a core reset clears the retired ids (Interface, section Outstanding queries). The top then delivers the query to every lane in descriptor order over the distribution bus. Each lane holds two query registers and returns a ``dist_query_free`` credit when it frees one, and the top sends a query only against that credit.
 
 Attribute beats carry 8 rows each and go to the lane that owns their rows. The lane's predicate unit tests every row against the scan range and the enabled range-and-mask tests, and writes one 64-bit pass word per 8 beats into its selection bitmap. Every word of the lane's part of the range is written, so no bit of an earlier query survives. A lane whose rows miss the range takes no query register for it and ends the query as soon as both vector halves have arrived.
 
@@ -843,7 +843,7 @@ The core loads its gather credits from the ring's ``GATHER_DEPTH`` register at i
    * - unit
      - state after a core reset
    * - ingress
-     - input buffer empty, landing credits at ``LANDING_DEPTH``, packet position at a packet's first beat, ``STATUS``, ``ERR_QUERY`` and ``ERR_KIND`` zero
+     - input buffer empty, landing credits at ``LANDING_DEPTH``, packet position at a packet's first beat, no id retired, ``STATUS``, ``ERR_QUERY`` and ``ERR_KIND`` zero
    * - query buffer
      - every query slot free (the SRAM contents are left)
    * - distribution
@@ -983,7 +983,7 @@ The load counts below are those of engine_final_4's netlist, counting the regist
      - the lane's pin
      - 0
 
-The vector input buffer of 8 beats (section Return order and the landing FIFO) came after engine_final_4. By count of the RTL its leaf resets 21 register bits and forces 8 clock gates, one for each entry, and the landing credit counters (16 bits) moved with the picks to the rest of the ingress on leaf 4, away from the distribution's leaf 5.
+The vector input buffer of 8 beats (section Return order and the landing FIFO) came after engine_final_4. By count of the RTL its leaf resets 21 register bits and forces 8 clock gates, one for each entry, and the landing credit counters (16 bits) moved with the picks to the rest of the ingress on leaf 4, away from the distribution's leaf 5. The retired ids add 8 bits on leaf 4.
 
 Five units take more than one leaf, because parts of them lie apart. The ingress and the attribute steering take a separate reset for their input buffers in the west column, the gather arbiter one for its port register, the port's clock gate and the credit input register, the candidate buffer one for each lane, and the merge unit one for its clock gates apart from its registers.
 

@@ -158,6 +158,7 @@ module pfs_engine
   logic group_keep;
   logic group_drop;
   logic [QID_W-1:0] group_qid;
+  logic [NUM_QUERIES-1:0] retired;
   logic [NUM_QUERIES-1:0] group_drop_full;
   logic write_request;
   logic [5:0] write_row;
@@ -193,6 +194,7 @@ module pfs_engine
     .group_keep(group_keep),
     .group_drop(group_drop),
     .group_qid(group_qid),
+    .retired(retired),
     .group_drop_full(group_drop_full),
     .write_request(write_request),
     .write_row(write_row),
@@ -289,6 +291,7 @@ module pfs_engine
     .group_keep(group_keep),
     .group_drop(group_drop),
     .group_qid(group_qid),
+    .retired(retired),
     .group_drop_full(group_drop_full),
     .attr_allowed(attr_allowed),
     .attr_free(attr_free_q),

@@ -2,8 +2,9 @@
 // Each beat goes to the lane that owns its rows (beat index bits 12 and 11) against that lane's
 // attribute credit, and only once the lane holds the beat's query. Beats leave in arrival order
 // through one spine register with a valid per lane. The beats of a query whose descriptor was dropped
-// are found by their place in descriptor order and discarded here. The send decision is made for both
-// buffer entries at once and picked by the head index, and it reads only registers.
+// are found by their place in descriptor order and discarded here, and so is every beat of a retired id
+// outside the group that was kept when it retired. The send decision is made for both buffer entries at
+// once and picked by the head index, and it reads only registers.
 module pfs_attr_steer
   import pfs_pkg::*;
 (
@@ -21,6 +22,7 @@ module pfs_attr_steer
   input  logic group_keep,
   input  logic group_drop,
   input  logic [QID_W-1:0] group_qid,
+  input  logic [NUM_QUERIES-1:0] retired,
   output logic [NUM_QUERIES-1:0] group_drop_full,
 
   input  logic [NUM_LANES-1:0][NUM_QUERIES-1:0] attr_allowed,
@@ -90,10 +92,12 @@ module pfs_attr_steer
   // The attribute beats of one id arrive as the groups of its descriptors in order: groups of dropped
   // descriptors seen before the kept one, the kept one, and dropped ones after it. Only one kept
   // descriptor of an id can wait at a time, because a new one is accepted only after the old result.
+  // The ingress reports no group of a retired id, so its counts only run down.
   logic [NUM_QUERIES-1:0] kept_q;
   logic [DROP_COUNT_W-1:0] drops_before_q [NUM_QUERIES];
   logic [DROP_COUNT_W-1:0] drops_after_q [NUM_QUERIES];
   logic head_dropped;
+  logic head_counted;
 
   for (genvar q = 0; q < NUM_QUERIES; q++) begin : g_group
     logic new_keep;
@@ -104,7 +108,7 @@ module pfs_attr_steer
     assign new_keep = group_keep && (group_qid == QID_W'(q));
     assign new_drop = group_drop && (group_qid == QID_W'(q));
     assign end_kept = send && head_last && (head_qid == QID_W'(q));
-    assign end_dropped = discard && head_last && (head_qid == QID_W'(q));
+    assign end_dropped = discard && head_counted && head_last && (head_qid == QID_W'(q));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -126,16 +130,18 @@ module pfs_attr_steer
       end
     end
 
-    // A further duplicate of this id waits at the ingress while its count is full. The group reports come
-    // through a register, so a drop arriving now is counted as if it were already in.
-    logic [DROP_COUNT_W-1:0] count;
+    // The next duplicate of this id retires it once 255 dropped groups wait, before and after the kept
+    // group together. The group reports come through a register, so a drop arriving now is counted as if
+    // it were already in.
+    logic [DROP_COUNT_W:0] count;
 
-    assign count = kept_q[q] ? drops_after_q[q] : drops_before_q[q];
-    assign group_drop_full[q] = !new_keep && ((count == '1) || (new_drop && (count == DROP_COUNT_W'(2 ** DROP_COUNT_W - 2))));
+    assign count = (DROP_COUNT_W + 1)'(drops_before_q[q]) + (DROP_COUNT_W + 1)'(drops_after_q[q]);
+    assign group_drop_full[q] = (count == (DROP_COUNT_W + 1)'(2 ** DROP_COUNT_W - 1)) || (new_drop && (count == (DROP_COUNT_W + 1)'(2 ** DROP_COUNT_W - 2)));
   end
 
   // Send or discard the head beat
   logic [NUM_LANES*NUM_QUERIES-1:0] allowed;
+  logic [DEPTH-1:0] entry_counted;
   logic [DEPTH-1:0] entry_dropped;
   logic [DEPTH-1:0] entry_sendable;
   logic [DEPTH-1:0][NUM_LANES-1:0] entry_send_to;
@@ -144,7 +150,8 @@ module pfs_attr_steer
   assign allowed = attr_allowed;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_decide
-    assign entry_dropped[i] = drops_before_q[entry_qid[i]] != '0;
+    assign entry_counted[i] = drops_before_q[entry_qid[i]] != '0;
+    assign entry_dropped[i] = entry_counted[i] || (retired[entry_qid[i]] && !kept_q[entry_qid[i]]);
     assign entry_sendable[i] = !entry_dropped[i] && kept_q[entry_qid[i]] && (credit_q[entry_lane[i]] != '0) && allowed[{entry_lane[i], entry_qid[i]}];
     for (genvar n = 0; n < NUM_LANES; n++) begin : g_lane
       assign entry_send_to[i][n] = entry_sendable[i] && (entry_lane[i] == LANE_W'(n));
@@ -152,6 +159,7 @@ module pfs_attr_steer
   end
 
   assign head_dropped = head_valid && entry_dropped[head_index];
+  assign head_counted = entry_counted[head_index];
   assign send = head_valid && entry_sendable[head_index];
   assign send_to = head_valid ? entry_send_to[head_index] : '0;
   assign discard = head_dropped;

@@ -1,8 +1,9 @@
 // West vector stream ingress.
 // Beats wait in the input buffer. Query beats are written into the query buffer as two 256-bit rows,
 // returns are sent to their lanes against the landing credits counted here, and beats of kind 3 or of a
-// descriptor whose id was outstanding at its transfer are dropped and counted. Every descriptor with a non-empty
-// range is reported to the attribute steering, which keeps or drops its attribute beats to match.
+// descriptor whose id was outstanding or retired at its transfer are dropped and counted. Every descriptor
+// with a non-empty range is reported to the attribute steering when it is judged, and the steering keeps or
+// drops its attribute beats to match.
 // A return may pass held beats of other lanes, so that one lane's full landing FIFO does not hold up
 // the others, and every report leaves through a register, since the units that take them are spread
 // over the west column and the spine.
@@ -32,6 +33,7 @@ module pfs_ingress
   output logic group_keep,
   output logic group_drop,
   output logic [QID_W-1:0] group_qid,
+  output logic [NUM_QUERIES-1:0] retired,
   input  logic [NUM_QUERIES-1:0] group_drop_full,
 
   output logic write_request,
@@ -109,8 +111,10 @@ module pfs_ingress
   logic [DEPTH-1:0] entry_last;
   logic [DEPTH-1:0][LANE_W-1:0] entry_lane;
   logic [DEPTH-1:0] entry_outstanding;
+  logic [DEPTH-1:0] entry_retired;
   logic [DEPTH-1:0] entry_drop_full;
   logic [DEPTH-1:0] entry_range_used;
+  logic [NUM_QUERIES-1:0] retired_q;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_decode
     logic [QID_W-1:0] qid;
@@ -123,6 +127,7 @@ module pfs_ingress
     assign entry_last[i] = entries[i][522];
     assign entry_lane[i] = entries[i][519:518];
     assign entry_outstanding[i] = status[qid];
+    assign entry_retired[i] = retired_q[qid];
     assign entry_drop_full[i] = group_drop_full[qid];
     assign entry_range_used[i] = entries[i][DESC_LAST_LSB +: GLOBAL_ROW_W] >= entries[i][DESC_FIRST_LSB +: GLOBAL_ROW_W];
   end
@@ -133,15 +138,19 @@ module pfs_ingress
   // entry until the query path reaches it.
   logic [DEPTH-1:0] duplicate_q;
   logic [DEPTH-1:0] entry_duplicate;
+  logic [DEPTH-1:0] fresh_descriptor;
   logic [DEPTH-1:0] fresh_legal;
+  logic [DEPTH-1:0] fresh_counted;
+  logic [DEPTH-1:0] fresh_retire;
 
-  assign fresh_legal = fresh & entry_descriptor & ~entry_outstanding;
-  assign entry_duplicate = (fresh & entry_outstanding) | (~fresh & duplicate_q);
+  assign fresh_descriptor = fresh & entry_descriptor;
+  assign fresh_legal = fresh_descriptor & ~entry_outstanding & ~entry_retired;
+  assign entry_duplicate = (fresh & (entry_outstanding | entry_retired)) | (~fresh & duplicate_q);
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
       if (fresh[i]) begin
-        duplicate_q[i] <= entry_outstanding[i];
+        duplicate_q[i] <= entry_outstanding[i] || entry_retired[i];
       end
     end
   end
@@ -156,6 +165,23 @@ module pfs_ingress
   end
 
   assign status_set = fresh_legal != '0;
+
+  // Retired ids
+  // A duplicate that finds 255 dropped groups of its id waiting for attribute beats retires the id, and
+  // from then on every descriptor of that id is judged a duplicate. It needs no count, so s_vec_tready never
+  // waits on one. Only a core reset brings the id back.
+  assign fresh_counted = fresh_descriptor & entry_outstanding & ~entry_retired & ~entry_drop_full;
+  assign fresh_retire = fresh_descriptor & entry_outstanding & ~entry_retired & entry_drop_full;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retired_q <= '0;
+    end else if (fresh_retire != '0) begin
+      retired_q[status_set_qid] <= 1'b1;
+    end
+  end
+
+  assign retired = retired_q;
 
   // Packet starts
   // Each entry keeps whether the beat before it closed a packet, since returns of other lanes may
@@ -317,7 +343,6 @@ module pfs_ingress
   logic duplicate;
   logic drop_duplicate;
   logic accept;
-  logic range_used;
   logic drop_vector;
   logic write_beat;
   logic [QID_W-1:0] write_qid;
@@ -332,7 +357,7 @@ module pfs_ingress
 
   assign drop_kind = (query_work & entry_reserved) != '0;
   assign duplicate = is_descriptor && ((entry_duplicate & query_work) != '0);
-  assign drop_duplicate = duplicate && ((entry_drop_full & query_work) == '0);
+  assign drop_duplicate = duplicate;
   assign drop_vector = is_vector && (discard_q || !query_open_q || (position_q == 2'd0) || (position_q == 2'd3));
 
   // Query beats go to rows 8q to 8q+5, two rows per beat
@@ -450,14 +475,14 @@ module pfs_ingress
 
   // Acceptance
   assign accept = is_descriptor && !duplicate && write_grant && !write_step_q;
-  assign range_used = (entry_range_used & query_work) != '0;
 
   // Reports to the steering, the error counters, the distribution and the merge unit
-  // They leave a cycle after the head decision. The steering counts a drop still in this register when
-  // it reports an id as full, and every other consumer only acts a cycle later.
+  // They leave a cycle after the transfer judgement or the head decision. The steering counts a drop still
+  // in this register when it reports an id as full, and every other consumer only acts a cycle later.
   logic group_keep_q;
   logic group_drop_q;
-  logic [QID_W-1:0] report_qid_q;
+  logic [QID_W-1:0] group_qid_q;
+  logic [QID_W-1:0] start_qid_q;
   logic err_query_q;
   logic err_kind_q;
   logic query_done_q;
@@ -473,8 +498,8 @@ module pfs_ingress
       query_done_q <= 1'b0;
       start_valid_q <= 1'b0;
     end else begin
-      group_keep_q <= accept && range_used;
-      group_drop_q <= drop_duplicate && range_used;
+      group_keep_q <= (fresh_legal & entry_range_used) != '0;
+      group_drop_q <= (fresh_counted & entry_range_used) != '0;
       err_query_q <= drop_duplicate;
       err_kind_q <= drop_kind;
       query_done_q <= is_vector && !drop_vector && (position_q == 2'd2) && write_grant && write_step_q;
@@ -483,19 +508,20 @@ module pfs_ingress
   end
 
   always_ff @(posedge clk) begin
-    report_qid_q <= head_qid;
+    group_qid_q <= status_set_qid;
+    start_qid_q <= head_qid;
     query_done_qid_q <= query_qid_q;
   end
 
   assign group_keep = group_keep_q;
   assign group_drop = group_drop_q;
-  assign group_qid = report_qid_q;
+  assign group_qid = group_qid_q;
   assign err_query_inc = err_query_q;
   assign err_kind_inc = err_kind_q;
   assign query_done = query_done_q;
   assign query_done_qid = query_done_qid_q;
   assign start_valid = start_valid_q;
-  assign start_qid = report_qid_q;
+  assign start_qid = start_qid_q;
 
   // Top share of the vector latency
   // A return taken at the last edge, with no return of its lane held and half or more of its lane's
