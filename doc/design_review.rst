@@ -398,6 +398,36 @@ The west input buffer of 8 beats, in which a return may pass the held returns of
      - Open. The cost lies within the seed-to-seed spread of ``+test=back_to_back``. Letting a waiting read take the port after a set number of writes would bound it.
      - ``+test=back_to_back``
 
+Duplicates and query delivery
+-----------------------------
+
+Two changes to the ingress, the attribute steering and the distribution after freeze came from failing cases in simulation: the retirement of an id that has too many duplicates waiting (Interface, section Outstanding queries), and the places that a lane keeps for queries whose range misses its rows (Specification, section Return order and the landing FIFO). Findings Q1 and Q2 are those cases, and Q3 is what the second change leaves open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Q1
+     - With the attribute stream held, two live queries (ids 1 and 6) over all of lane 0 with about 4,000 survivors each, 255 duplicates of id 1, a 256th and legal queries 2, 3 and 4 back to back. The 256th duplicate held ``s_vec_tready`` low until attribute beats came, the lanes took attribute beats only as their gather returns came in, and those returns queued behind the held duplicate. With the attribute stream started 200 cycles later, query 6's attribute beats stopped at 274 of 2,048 and nothing moved again. Any finite count reaches this case.
+     - serious
+     - A duplicate that finds 255 dropped queries of its id waiting retires the id until the next core reset. Every later descriptor of the id is dropped and counted, and every attribute beat of the id is dropped except those of the query that was outstanding when it retired, so the count never grows past 255 and nothing waits on a duplicate. The ingress reports each descriptor to the steering when it judges it at its transfer, so the count is exact at that judgement. 8 retired bits and a 9-bit sum and compare per id.
+     - ``+test=duplicate``, ``+test=held_duplicate``, ``make steer-drops`` for the count's limit. Open: no bench run reaches the count, and ``make steer-drops`` holds the retired bits at zero.
+   * - Q2
+     - Eight queries outstanding, two on every lane, each over 8,192 rows of one lane with rising norms (``+test=rate_rising``). A lane took every query against a free query register, so each lane that a query missed took it only when its own work next freed a register, and each at its own time. A query then cost the bus up to 12 cycles against its 3 beats at the west port, and since the port and the bus each move one beat per cycle, the input buffer kept the difference and the port refused a return for each extra cycle. In the 40,000-cycle window the bus carried 96 query beats against 24 at the port, 72 to 77 cycles refused a return, and the run gave 2.0036 to 2.0039 cycles per distance without the query beats over seeds 15 to 20, against the 2.0 of requirement 3.
+     - serious
+     - A lane takes a query that misses its rows against one of the two places that it already keeps for such queries beside its query registers. The ingress marks the lanes that a query misses when it accepts the query, and the distribution keeps a credit count of each kind for every lane and tells the kinds apart by the id of the lane's end. Every lane is then ready for a query when the lane that works on it is, so a query costs the bus three cycles. 2.0000 to 2.0003 over seeds 15 to 26 with 0 to 7 refused cycles, for 80 flip-flops. ``+test=back_to_back`` gives 2.246 to 2.563 over seeds 11 to 14 against 2.251 to 2.931, and ``+test=workload``, ``+test=bunched`` and ``+test=falling`` give the same figures as before. ``+test=rate_random``, which the merge unit bounds (S7), gives 2.018 to 2.148 over seeds 15 to 34, 2.057 on average, against 2.021 to 2.127 and 2.062, and single seeds move by up to 0.06 either way.
+     - ``+test=rate_rising``, the distribution's assertion that every query credit comes with an end, and the lane's assertions on its registers and its places for missed queries
+   * - Q3
+     - The lane never held a missed query while both of its registers were busy before this change, because the top's single credit count of 2 covered both kinds, so the lane's sign-off runs never saw its places for missed queries beside two loaded queries.
+     - minor
+     - None in the lane, which is unchanged. Its own assertions fail a third missed query and a loaded query without a free register, and the distribution asserts that every query credit comes with an end.
+     - the lane's bench through this top: its twelve runs pass, and ``+test=outstanding``, ``+test=back_to_back`` and ``+test=ranges`` deliver missed queries to lanes with both registers busy. Open: no run has two missed queries waiting in one lane at once, so the second place and a credit count of zero are not reached, and the lane's coverage and mutant draw have not been run on this top. The top's rule for which lanes a query misses has no check of its own: a copy of the ingress that took the first lane of every range as missed passed ``+test=outstanding``, ``+test=ranges``, ``+test=workload``, ``+test=bunched+back_to_back`` and ``+test=rate_rising``, since with two places of each kind a lane is never sent a third query of one kind, and a wrong kind only shows when a lane is sent more than two queries that it works on.
+
 Closure classes
 ---------------
 

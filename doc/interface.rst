@@ -365,7 +365,7 @@ Every lane port is on the lane's south edge and is registered inside the lane. E
    * - ``dist_query_free``
      - out
      - 1
-     - a query register (``QUERY_REGS`` = 2) was freed; the top sends a query's descriptor and vector only against this credit
+     - the lane's end of a query (``cand_end``) left in this cycle, which frees either a query register (``QUERY_REGS`` = 2) or one of the two places for a query whose range misses the lane. The top sends a descriptor only against a credit of the kind that the query needs, and tells the kinds apart by the id of the end.
    * - ``attr_valid``, ``attr_qid``, ``attr_beat``, ``attr_data``
      - in
      - 1, 3, 11, 256
@@ -407,6 +407,6 @@ Every lane port is on the lane's south edge and is registered inside the lane. E
      - 1, 2, 2
      - the lane's two scan chains
 
-The top delivers every query to every lane, in the order of the descriptors: the descriptor, then the vector's first and second halves, as three beats that need not be consecutive. A lane whose rows miss the scan range ends the query with a ``cand_end`` as soon as both vector halves have arrived. It returns the query credit (``dist_query_free``) in the cycle of that query's ``cand_end``, as for every other query. A lane frees a query register only after both of its vector halves have arrived, so the next query's descriptor never overtakes them. A lane sends a query's ``cand_end`` after its last candidate of that query, frees the query register in the same cycle, and never sends a candidate of a query after its ``cand_end``.
+The top delivers every query to every lane, in the order of the descriptors: the descriptor, then the vector's first and second halves, as three beats that need not be consecutive. A lane whose rows miss the scan range takes no query register for the query. It holds up to two such queries beside its registers, ends each with a ``cand_end`` as soon as both vector halves have arrived, and returns the credit (``dist_query_free``) in the cycle of that ``cand_end``, as for every other query. The top keeps both kinds of credit for each lane, so a query that misses a lane reaches it even while both of the lane's registers are busy. A lane frees a query register only after both of its vector halves have arrived, so the next query's descriptor never overtakes them. A lane sends a query's ``cand_end`` after its last candidate of that query, frees the query register in the same cycle, and never sends a candidate of a query after its ``cand_end``.
 
 A lane resets its threshold entry for a query id to all ones when that query's descriptor arrives. It passes a distance to the merge unit when the distance is at most the entry, and the merge unit compares it again against the full key of the list's 64th entry. The threshold is the distance of the 64th entry of a full list, and all ones before.

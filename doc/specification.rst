@@ -8,9 +8,9 @@ What the engine shows at its ports is fixed by the Interface document, and is no
 Data flow
 ---------
 
-A query arrives on the vector stream as a descriptor beat and two vector beats. The top writes all three into the query buffer, which has room for all eight queries that the host may keep outstanding, so a query packet is never refused and never blocks the gather returns queued behind it. The ingress checks a descriptor's id against ``STATUS`` in the cycle after the edge that takes it and sets the id's bit there, so every id accepted earlier counts, queued or not, and the verdict stays with the buffer entry until the query path reaches it. The same judgement reports each descriptor with a non-empty range to the attribute steering as kept or dropped, and the steering counts, for each id, the dropped queries whose beats are still to come (up to 255, before and after the kept one together). That is how it tells a dropped query's beats from the kept query's by their place in descriptor order. A duplicate that finds 255 waiting retires its id rather than waiting for room. The ingress then judges every later descriptor of that id a duplicate, and the steering drops every beat of the id apart from the group that was kept when it retired, so the count never has to grow and the vector stream never waits on a duplicate. Only a core reset clears the retired ids (Interface, section Outstanding queries). The top then delivers the query to every lane in descriptor order over the distribution bus. Each lane holds two query registers and returns a ``dist_query_free`` credit when it frees one, and the top sends a query only against that credit.
+A query arrives on the vector stream as a descriptor beat and two vector beats. The top writes all three into the query buffer, which has room for all eight queries that the host may keep outstanding, so a query packet is never refused and never blocks the gather returns queued behind it. The ingress checks a descriptor's id against ``STATUS`` in the cycle after the edge that takes it and sets the id's bit there, so every id accepted earlier counts, queued or not, and the verdict stays with the buffer entry until the query path reaches it. The same judgement reports each descriptor with a non-empty range to the attribute steering as kept or dropped, and the steering counts, for each id, the dropped queries whose beats are still to come (up to 255, before and after the kept one together). That is how it tells a dropped query's beats from the kept query's by their place in descriptor order. A duplicate that finds 255 waiting retires its id rather than waiting for room. The ingress then judges every later descriptor of that id a duplicate, and the steering drops every beat of the id apart from the group that was kept when it retired, so the count never has to grow and the vector stream never waits on a duplicate. Only a core reset clears the retired ids (Interface, section Outstanding queries). The top then delivers the query to every lane in descriptor order over the distribution bus. Each lane holds two query registers and two places for queries whose range misses its rows, and returns a ``dist_query_free`` credit when it frees either. The top sends a query only against a credit of the kind that the query needs in that lane.
 
-Attribute beats carry 8 rows each and go to the lane that owns their rows. The lane's predicate unit tests every row against the scan range and the enabled range-and-mask tests, and writes one 64-bit pass word per 8 beats into its selection bitmap. Every word of the lane's part of the range is written, so no bit of an earlier query survives. A lane whose rows miss the range takes no query register for it and ends the query as soon as both vector halves have arrived.
+Attribute beats carry 8 rows each and go to the lane that owns their rows. The lane's predicate unit tests every row against the scan range and the enabled range-and-mask tests, and writes one 64-bit pass word per 8 beats into its selection bitmap. Every word of the lane's part of the range is written, so no bit of an earlier query survives. A lane whose rows miss the range takes one of its places for such queries instead of a query register, and ends the query as soon as both vector halves have arrived.
 
 The compactor reads the bitmap, turns set bits into 32-bit row IDs in ascending order and fills one half of the ping-pong ID list while the gather issuer drains the other half. The issuer allocates one of 64 tile-buffer slots for each ID and sends a gather request, tagged with lane and slot. The gather arbiter in the middle of the spine takes the lanes round robin and passes the winner west to the credited gather port.
 
@@ -57,7 +57,7 @@ Units
      - one ``fakeram7_64x256`` holding 8 queries of 6 rows
    * - top
      - distribution
-     - 512-bit bus into one shared spine register with a valid per lane, per-lane query and attribute credits, registered credit and end pulses
+     - 512-bit bus into one shared spine register with a valid per lane, per-lane query credits of both kinds and attribute credits, registered credit and end pulses
    * - top
      - attribute spine
      - register stages under lanes 1 and 3 that carry the attribute bus to lanes 1 to 3
@@ -272,6 +272,10 @@ The west input buffer holds 8 beats. Query beats leave it in order into the quer
 
 For example, lane 2 receives several returns back to back while the other lanes have credits to spare. Its FIFO fills, and the next return for lane 2 waits in the input buffer with no credit. The return for lane 0 that follows it goes to the bus in the next cycle, and so do those behind it, while the held return leaves when lane 2's credit comes back. In stream order the buffer's head would have stopped the whole stream until then.
 
+Query beats share the bus with returns. The west port and the bus each move one beat per cycle, so while the fabric has returns due, a bus cycle given to a query beat must be matched by a query beat at the port. Otherwise the input buffer gains a beat that it can only lose in a cycle in which the port refuses a return. A query has three beats at the port, and the distribution sends each staged beat to every lane that is ready for it in the same bus cycle. A lane takes a descriptor against a free query register or, when the query misses its rows, against one of its two places for such queries (Interface, section Lane partition ports). The lane that works on a query and the lanes that it misses are therefore ready together, even while the others' registers hold queries of their own, and the three beats reach all four lanes in three bus cycles. Only a query whose range covers several lanes can cost more, when those lanes free a register at different times.
+
+With eight queries outstanding, two on every lane, each over 8,192 rows of one lane with rising norms and a zero query vector (``+test=rate_rising``), the lanes drop almost every distance, the merge unit is idle and the return bus is the only limit. On the bench fabric with no gaps it gives 2.0000 to 2.0003 cycles per distance over seeds 15 to 26, counted without the window's 24 query beats (2.0012 to 2.0015 with them), and 0 to 7 cycles of the 40,000-cycle window refuse a return.
+
 The reference model runs this schedule with every lane backlogged, one bus beat per cycle and a 5-cycle landing credit loop. Its gather fabric has 32 credits and 16 to 48 cycles of latency and returns the oldest due row, or runs of *n* returns for one lane when bunched by *n*. The bench fabric returns any due row after 4 to 40 cycles and gives a credit back with a chance of 90% in each cycle, as the workload run does. The model counts the distances that the lanes finish, and for the bench fabric also the returns taken at the west port, which is what the bench measures. The last column is the workload run of the bench (seed 1).
 
 .. list-table::
@@ -350,7 +354,7 @@ The reference model runs this schedule with every lane backlogged, one bus beat 
 
 The model's first row is worse than the figure of 2.68 that an earlier model gave for that buffer and than the bench's 2.695, and the model does not see the gain of the early credit for random order, which the bench does (2.067 to 2.016). In stream order the remaining loss comes from stalls on landing credits while returns bunch on one lane, because the head of the input buffer waits for its lane's credit and stops every lane behind it. A shorter credit loop takes off at most 0.006, and a deeper buffer in stream order nothing. A landing FIFO of 16 removes the loss at a cost of 4,096 more flip-flops per lane, and returns that pass each other remove it at a cost of 3,138 flip-flops in the west column (6 more entries of 523 bits) and an age matrix. Without the preference for lanes with room, the west port still takes returns at 2.000 in the model, but the lanes finish only one distance every 2.027 cycles, since beats pile up in lanes whose FIFO is nearly full and stop their reads. The bench's window is too short to see that backlog.
 
-The workload's remaining 0.001 is query delivery. A lane's descriptor and vector take three bus cycles, which the saturated return stream loses. In the workload's window (seed 1, 15,941 cycles) the bus carried 7,966 returns and 9 query beats and never lacked a return with a landing credit, so that run cannot go below (2 × 7,966 + 9) / 7,966 = 2.0011 cycles per return whatever the landing does, and the target stays open (Design review, finding S5). Long runs for one lane are still bound by that lane's landing rate, so the rate holds only while returns are spread over the lanes.
+The workload's remaining 0.001 is query delivery. A query's descriptor and vector take three cycles at the port and on the bus, which the saturated return stream loses. In the workload's window (seed 1, 15,941 cycles) the bus carried 7,966 returns and 9 query beats and never lacked a return with a landing credit, so that run cannot go below (2 × 7,966 + 9) / 7,966 = 2.0011 cycles per return whatever the landing does, and the target stays open (Design review, finding S5). Long runs for one lane are still bound by that lane's landing rate, so the rate holds only while returns are spread over the lanes.
 
 Merge unit
 ~~~~~~~~~~
@@ -662,7 +666,7 @@ The fold rate is not modelled, and the unit bench that measured the earlier fold
      - 0.21 to 0.25
      - 0.5
 
-Three queries that all insert at once force a list swap through the heaps for almost every batch, and each swap costs about 64 cycles (Design review, finding S7). Heavy insertion is not needed for that. The engine holds up to eight queries and the merge unit two resident lists, so whenever lanes pass distances of more than two queries, most batches wait for a swap, and the lanes stall behind their candidate buffers. With eight queries outstanding on random vectors, where about 15% of the distances pass once the lists are full, the bench measured 2.104 cycles per distance at seed 15 and 2.023 at seed 16 (``+test=rate_random``). With rows whose distances rise, so that almost none pass, it measured 2.005 (``+test=rate_rising``), and what limits that run is the west input buffer, which at times holds only returns of one lane that has a single landing credit left. The mover is left as it is, so the distance rate meets requirement 3 only while at most two queries pass distances to the merge unit.
+Three queries that all insert at once force a list swap through the heaps for almost every batch, and each swap costs about 64 cycles (Design review, finding S7). Heavy insertion is not needed for that. The engine holds up to eight queries and the merge unit two resident lists, so whenever lanes pass distances of more than two queries, most batches wait for a swap, and the lanes stall behind their candidate buffers. With eight queries outstanding on random vectors, where about 15% of the distances pass once the lists are full, the bench measures 2.018 to 2.148 cycles per distance over seeds 15 to 34, 2.057 on average, counted without the query beats (``+test=rate_random``). Almost all of the loss is cycles in which the fabric has no return due, because the lanes wait behind their candidate buffers and issue no gathers, and the figure of one seed moves by up to 0.06 with the timing of the queries. With rows whose distances rise, so that almost none pass, the same eight queries are bound by the return bus alone (``+test=rate_rising``, section Return order and the landing FIFO). The mover is left as it is, so the distance rate meets requirement 3 only while at most two queries pass distances to the merge unit.
 
 With the new RTL the bench must show that no rate got worse: ``+test=workload`` at most 2.019 cycles per distance, ``+test=back_to_back`` at most 2.331, ``+test=bunched`` at most 2.94 and ``+test=falling`` at most 3.57, with every run still passing against the bench's model, so that the results, their order and the drop rule stay as they are.
 
@@ -847,7 +851,7 @@ The core loads its gather credits from the ring's ``GATHER_DEPTH`` register at i
    * - query buffer
      - every query slot free (the SRAM contents are left)
    * - distribution
-     - query credits at ``QUERY_REGS``, attribute credits at ``ATTR_DEPTH``, pipeline and attribute spine stages empty
+     - query credits at ``QUERY_REGS`` and 2 for queries that miss the lane, attribute credits at ``ATTR_DEPTH``, pipeline and attribute spine stages empty
    * - gather arbiter
      - request buffers empty, their credits at the request buffer depth (the package constant ``GATHER_DEPTH``), fabric credit counter loaded from the ring register ``GATHER_DEPTH`` at release (0 read as 256)
    * - lane
@@ -983,7 +987,7 @@ The load counts below are those of engine_final_4's netlist, counting the regist
      - the lane's pin
      - 0
 
-The vector input buffer of 8 beats (section Return order and the landing FIFO) came after engine_final_4. By count of the RTL its leaf resets 21 register bits and forces 8 clock gates, one for each entry, and the landing credit counters (16 bits) moved with the picks to the rest of the ingress on leaf 4, away from the distribution's leaf 5. The retired ids add 8 bits on leaf 4.
+The vector input buffer of 8 beats (section Return order and the landing FIFO) came after engine_final_4. By count of the RTL its leaf resets 21 register bits and forces 8 clock gates, one for each entry, and the landing credit counters (16 bits) moved with the picks to the rest of the ingress on leaf 4, away from the distribution's leaf 5. The retired ids add 8 bits on leaf 4, and the credits and marks for queries that miss a lane add 40 bits on leaf 5.
 
 Five units take more than one leaf, because parts of them lie apart. The ingress and the attribute steering take a separate reset for their input buffers in the west column, the gather arbiter one for its port register, the port's clock gate and the credit input register, the candidate buffer one for each lane, and the merge unit one for its clock gates apart from its registers.
 

@@ -166,6 +166,7 @@ module pfs_engine
   logic write_grant;
   logic query_done;
   logic [QID_W-1:0] query_done_qid;
+  logic [NUM_LANES-1:0] query_done_miss;
   logic return_ready;
   logic [LANE_W-1:0] return_lane;
   logic [SLOT_W-1:0] return_slot;
@@ -202,6 +203,7 @@ module pfs_engine
     .write_grant(write_grant),
     .query_done(query_done),
     .query_done_qid(query_done_qid),
+    .query_done_miss(query_done_miss),
     .land_free(land_free_q),
     .return_ready(return_ready),
     .return_lane(return_lane),
@@ -253,6 +255,7 @@ module pfs_engine
     .return_take(return_take),
     .query_done(query_done),
     .query_done_qid(query_done_qid),
+    .query_done_miss(query_done_miss),
     .read_request(read_request),
     .read_pair(read_pair),
     .read_tag(read_tag),

@@ -1,9 +1,10 @@
 // Distribution bus from the west column to the four lanes.
 // Each cycle the bus carries either a gather return that the ingress offers, already checked against
 // its lane's landing credit, or the staged query beat to every lane whose next beat it is. Queries go to
-// every lane in descriptor order, and a lane gets a descriptor only against a free query register. The
-// bus ends in one spine register in the middle of the spine with a valid bit per lane, and each lane's
-// input register is the second stage.
+// every lane in descriptor order. A lane gets a descriptor against a free query register, or, when the
+// query's range misses its rows, against one of its two places for such queries, so that a query one lane
+// works on reaches the others together with it. The bus ends in one spine register in the middle of the
+// spine with a valid bit per lane, and each lane's input register is the second stage.
 module pfs_distribution
   import pfs_pkg::*;
 (
@@ -20,6 +21,7 @@ module pfs_distribution
 
   input  logic query_done,
   input  logic [QID_W-1:0] query_done_qid,
+  input  logic [NUM_LANES-1:0] query_done_miss,
 
   output logic read_request,
   output logic [4:0] read_pair,
@@ -47,12 +49,20 @@ module pfs_distribution
   localparam logic [1:0] QUERY_WAIT_LIMIT = 2'd3;
   localparam int QUERY_CREDIT_W = $clog2(QUERY_REGS + 1);
 
+  // A lane keeps up to two queries that miss its rows apart from its query registers, each until its end
+  // leaves the lane.
+  localparam int SKIP_SLOTS = 2;
+  localparam int SKIP_CREDIT_W = $clog2(SKIP_SLOTS + 1);
+
   logic [QID_W-1:0] order_qid_q [NUM_QUERIES];
+  logic [NUM_LANES-1:0] order_miss_q [NUM_QUERIES];
   logic [3:0] tail_q;
   logic [3:0] pointer_q [NUM_LANES];
   logic [1:0] beat_q [NUM_LANES];
   logic [QUERY_CREDIT_W-1:0] query_credit_q [NUM_LANES];
+  logic [SKIP_CREDIT_W-1:0] skip_credit_q [NUM_LANES];
   logic [NUM_QUERIES-1:0] delivered_q [NUM_LANES];
+  logic [NUM_QUERIES-1:0] skipped_q [NUM_LANES];
   logic [LANE_W-1:0] round_robin_q;
   logic [1:0] wait_q;
 
@@ -60,6 +70,7 @@ module pfs_distribution
   always_ff @(posedge clk) begin
     if (query_done) begin
       order_qid_q[tail_q[2:0]] <= query_done_qid;
+      order_miss_q[tail_q[2:0]] <= query_done_miss;
     end
   end
 
@@ -73,11 +84,18 @@ module pfs_distribution
 
   // Next query beat of each lane
   logic [NUM_LANES-1:0] pending;
+  logic [NUM_LANES-1:0] current_miss;
+  logic [NUM_LANES-1:0] credit_ready;
   logic [QID_W-1:0] current_qid [NUM_LANES];
 
   for (genvar n = 0; n < NUM_LANES; n++) begin : g_pending
+    logic [NUM_LANES-1:0] miss;
+
     assign current_qid[n] = order_qid_q[pointer_q[n][2:0]];
-    assign pending[n] = (pointer_q[n] != tail_q) && ((beat_q[n] != 2'd0) || (query_credit_q[n] != '0));
+    assign miss = order_miss_q[pointer_q[n][2:0]];
+    assign current_miss[n] = miss[n];
+    assign credit_ready[n] = current_miss[n] ? (skip_credit_q[n] != '0) : (query_credit_q[n] != '0);
+    assign pending[n] = (pointer_q[n] != tail_q) && ((beat_q[n] != 2'd0) || credit_ready[n]);
   end
 
   // Read the next beat of one pending lane, taking lanes in turn
@@ -116,7 +134,7 @@ module pfs_distribution
   assign staged_beat = staging_tag[1:0];
 
   for (genvar n = 0; n < NUM_LANES; n++) begin : g_match
-    assign staged_match[n] = (pointer_q[n] == staged_pointer) && (beat_q[n] == staged_beat) && ((staged_beat != 2'd0) || (query_credit_q[n] != '0));
+    assign staged_match[n] = (pointer_q[n] == staged_pointer) && (beat_q[n] == staged_beat) && ((staged_beat != 2'd0) || credit_ready[n]);
   end
 
   // Bus arbitration, returns first
@@ -149,16 +167,28 @@ module pfs_distribution
 
   for (genvar n = 0; n < NUM_LANES; n++) begin : g_lane
     logic deliver;
+    logic take_register;
+    logic take_skip;
+    logic free_skip;
 
     assign deliver = use_stage && staged_match[n];
     assign load[n] = deliver || (use_return && (return_lane == LANE_W'(n)));
+
+    // Query credits
+    // A lane returns both kinds of credit the same way, in the cycle its end of the query leaves it, so the
+    // end's id tells which kind comes back.
+    assign take_register = deliver && (staged_beat == 2'd0) && !current_miss[n];
+    assign take_skip = deliver && (staged_beat == 2'd0) && current_miss[n];
+    assign free_skip = query_free[n] && skipped_q[n][end_qid[n]];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         pointer_q[n] <= '0;
         beat_q[n] <= 2'd0;
         query_credit_q[n] <= QUERY_CREDIT_W'(QUERY_REGS);
+        skip_credit_q[n] <= SKIP_CREDIT_W'(SKIP_SLOTS);
         delivered_q[n] <= '0;
+        skipped_q[n] <= '0;
       end else begin
         if (deliver) begin
           if (beat_q[n] == 2'd2) begin
@@ -169,17 +199,22 @@ module pfs_distribution
           end
         end
 
-        query_credit_q[n] <= query_credit_q[n] - QUERY_CREDIT_W'(deliver && (staged_beat == 2'd0)) + QUERY_CREDIT_W'(query_free[n]);
+        query_credit_q[n] <= query_credit_q[n] - QUERY_CREDIT_W'(take_register) + QUERY_CREDIT_W'(query_free[n] && !free_skip);
+        skip_credit_q[n] <= skip_credit_q[n] - SKIP_CREDIT_W'(take_skip) + SKIP_CREDIT_W'(free_skip);
 
         for (int q = 0; q < NUM_QUERIES; q++) begin
           if (deliver && (staged_beat == 2'd0) && (staged_qid == QID_W'(q))) begin
             delivered_q[n][q] <= 1'b1;
+            skipped_q[n][q] <= current_miss[n];
           end else if (end_valid[n] && (end_qid[n] == QID_W'(q))) begin
             delivered_q[n][q] <= 1'b0;
+            skipped_q[n][q] <= 1'b0;
           end
         end
       end
     end
+
+    assert property (@(posedge clk) disable iff (!rst_n) query_free[n] == end_valid[n]);
 
     // An attribute beat waits until the lane holds its query's whole vector.
     // The permission goes to the west column through a register. It is withdrawn only when the lane has

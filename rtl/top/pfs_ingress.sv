@@ -42,6 +42,7 @@ module pfs_ingress
   input  logic write_grant,
   output logic query_done,
   output logic [QID_W-1:0] query_done_qid,
+  output logic [NUM_LANES-1:0] query_done_miss,
 
   input  logic [NUM_LANES-1:0] land_free,
   output logic return_ready,
@@ -114,6 +115,7 @@ module pfs_ingress
   logic [DEPTH-1:0] entry_retired;
   logic [DEPTH-1:0] entry_drop_full;
   logic [DEPTH-1:0] entry_range_used;
+  logic [DEPTH-1:0][NUM_LANES-1:0] entry_lane_miss;
   logic [NUM_QUERIES-1:0] retired_q;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_decode
@@ -130,6 +132,16 @@ module pfs_ingress
     assign entry_retired[i] = retired_q[qid];
     assign entry_drop_full[i] = group_drop_full[qid];
     assign entry_range_used[i] = entries[i][DESC_LAST_LSB +: GLOBAL_ROW_W] >= entries[i][DESC_FIRST_LSB +: GLOBAL_ROW_W];
+
+    // Lanes whose rows the scan range misses, by the rule each lane applies to the descriptor
+    for (genvar n = 0; n < NUM_LANES; n++) begin : g_lane
+      logic [LANE_W-1:0] first_lane;
+      logic [LANE_W-1:0] last_lane;
+
+      assign first_lane = entries[i][DESC_FIRST_LSB + GLOBAL_ROW_W - 1 -: LANE_W];
+      assign last_lane = entries[i][DESC_LAST_LSB + GLOBAL_ROW_W - 1 -: LANE_W];
+      assign entry_lane_miss[i][n] = !entry_range_used[i] || (first_lane > LANE_W'(n)) || (last_lane < LANE_W'(n));
+    end
   end
 
   // Duplicate check at transfer
@@ -335,6 +347,7 @@ module pfs_ingress
   logic query_open_q;
   logic discard_q;
   logic [QID_W-1:0] query_qid_q;
+  logic [NUM_LANES-1:0] query_miss_q;
   logic write_step_q;
 
   logic is_descriptor;
@@ -474,7 +487,24 @@ module pfs_ingress
   end
 
   // Acceptance
+  logic [NUM_LANES-1:0] query_miss;
+
   assign accept = is_descriptor && !duplicate && write_grant && !write_step_q;
+
+  always_comb begin
+    query_miss = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (query_work[i]) begin
+        query_miss = query_miss | entry_lane_miss[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      query_miss_q <= query_miss;
+    end
+  end
 
   // Reports to the steering, the error counters, the distribution and the merge unit
   // They leave a cycle after the transfer judgement or the head decision. The steering counts a drop still
@@ -487,6 +517,7 @@ module pfs_ingress
   logic err_kind_q;
   logic query_done_q;
   logic [QID_W-1:0] query_done_qid_q;
+  logic [NUM_LANES-1:0] query_done_miss_q;
   logic start_valid_q;
 
   always_ff @(posedge clk) begin
@@ -511,6 +542,7 @@ module pfs_ingress
     group_qid_q <= status_set_qid;
     start_qid_q <= head_qid;
     query_done_qid_q <= query_qid_q;
+    query_done_miss_q <= query_miss_q;
   end
 
   assign group_keep = group_keep_q;
@@ -520,6 +552,7 @@ module pfs_ingress
   assign err_kind_inc = err_kind_q;
   assign query_done = query_done_q;
   assign query_done_qid = query_done_qid_q;
+  assign query_done_miss = query_done_miss_q;
   assign start_valid = start_valid_q;
   assign start_qid = start_qid_q;
 
