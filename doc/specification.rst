@@ -1257,6 +1257,14 @@ Changes after freeze:
      - ingress and distribution
      - the west vector input buffer grows from 2 to 8 beats with an age matrix. A return may pass the held returns of other lanes, lanes with half their landing credits or more go first, and the landing credit counters move from the distribution into the ingress (section Return order and the landing FIFO). The vector latency keeps its cycle count
      - the rate goal of sign-off run engine_signoff_2 (2.019 cycles per distance against 2.0), whose loss the reference model and a trace of the bench put on returns that wait in stream order behind one lane's landing credit (Design review, findings S4 and S5). The workload went from 2.015 to 2.001 (engine_rate_1, engine_rate_2). The second commit shortens the ingress's own paths and keeps every figure
+   * - a4fbe53
+     - ingress and attribute steering
+     - the ingress reports each descriptor to the steering when it judges it at its transfer, and a duplicate that finds 255 dropped queries of its id waiting retires the id until the next core reset instead of holding ``s_vec_tready`` (Interface, section Outstanding queries). 11 flip-flops in the ingress and a 9-bit sum and compare per id in the steering
+     - a host case in which the hold at the 256th waiting duplicate stopped the returns of live queries for good (Design review, finding Q1)
+   * - d50226c
+     - ingress and distribution
+     - a lane takes a query that misses its rows against one of its two places for such queries, with a credit count of its own in the distribution, so every lane takes a query's beats in the same bus cycles (section Return order and the landing FIFO). 80 flip-flops
+     - ``+test=rate_rising`` at 2.0036 to 2.0039 cycles per distance, lost to query beats sent to one lane at a time (Design review, finding Q2). It now gives 2.0000 to 2.0003
 
 No top-level signal crosses a lane, and the channels hold only the supply grid. The merge unit holds most of the top's cells in the middle of the spine, where the spine wires pass over it on M4 and M6, so its region is the first place to look for congestion in the top's placement run.
 
