@@ -1,8 +1,8 @@
 // The merge unit folds the lanes' candidates into each query's sorted list of the 64 best
 // keys, broadcasts a query's new 64th distance as its threshold and streams finished lists.
 // We insert candidates in order into per-query batches of up to eight and sweep each batch
-// through a list held in one of two resident slots with the carry and chunk mergers. Lists of other
-// queries wait in the heap SRAMs and are swapped in when a batch needs them.
+// through a list held in one of four resident slots with the carry and chunk mergers. Lists of
+// other queries wait in the heap SRAMs and are swapped in when a batch needs them.
 module pfs_merge (
   input  logic clk,
   input  logic rst_n,
@@ -34,6 +34,9 @@ module pfs_merge (
   // queries. Fewer collectors block lanes behind a list swap.
   localparam int COLLECTORS = 4;
   localparam int INDEX_W = $clog2(COLLECTORS);
+  // One resident list for each lane, since a lane works through its queries one after another.
+  localparam int SLOTS = 4;
+  localparam int SLOT_W = $clog2(SLOTS);
 
   logic query_start_valid;
   logic [2:0] query_start_qid;
@@ -61,19 +64,19 @@ module pfs_merge (
   logic [7:0][KEY_W-1:0] limit_keys;
   logic [7:0][pfs_pkg::DIST_W-1:0] limit_distances;
   logic [7:0] list_resident;
-  logic [7:0] list_slot;
+  logic [7:0][SLOT_W-1:0] list_slot;
 
-  logic [1:0][7:0][KEY_W-1:0] head_keys;
+  logic [SLOTS-1:0][7:0][KEY_W-1:0] head_keys;
   logic fold_read;
-  logic fold_read_slot;
+  logic [SLOT_W-1:0] fold_read_slot;
   logic fold_write;
-  logic fold_slot;
+  logic [SLOT_W-1:0] fold_slot;
   logic [7:0][KEY_W-1:0] fold_keys;
   logic launch_valid;
-  logic launch_slot;
-  logic [1:0] slot_active;
-  logic [1:0][2:0] slot_qid;
-  logic [1:0] ring_ready;
+  logic [SLOT_W-1:0] launch_slot;
+  logic [SLOTS-1:0] slot_active;
+  logic [SLOTS-1:0][2:0] slot_qid;
+  logic [SLOTS-1:0] ring_ready;
   logic merger_ready;
   logic chain_window;
   logic [2:0] chain_qid;
@@ -83,7 +86,7 @@ module pfs_merge (
   logic [KEY_W-1:0] last_key;
 
   logic job_start;
-  logic job_slot;
+  logic [SLOT_W-1:0] job_slot;
   logic job_store;
   logic [2:0] job_store_qid;
   logic [15:0] job_window;
@@ -91,8 +94,9 @@ module pfs_merge (
   logic job_clear;
   logic [2:0] job_load_qid;
   logic job_busy;
+  logic store_done;
   logic job_done;
-  logic move_slot;
+  logic [SLOT_W-1:0] move_slot;
   logic move_shift;
   logic move_pair_valid;
   logic [1:0][KEY_W-1:0] move_pair;
@@ -187,7 +191,8 @@ module pfs_merge (
 
   pfs_merge_fold #(
     .WIDTH(KEY_W),
-    .COLLECTORS(COLLECTORS)
+    .COLLECTORS(COLLECTORS),
+    .SLOTS(SLOTS)
   ) u_fold (
     .clk(clk),
     .rst_n(rst_n),
@@ -232,7 +237,8 @@ module pfs_merge (
 
   // Resident slots
   pfs_merge_slots #(
-    .WIDTH(KEY_W)
+    .WIDTH(KEY_W),
+    .SLOTS(SLOTS)
   ) u_slots (
     .clk(clk),
     .rst_n(rst_n),
@@ -252,7 +258,8 @@ module pfs_merge (
 
   // Heap SRAMs and mover
   pfs_merge_heap #(
-    .WIDTH(KEY_W)
+    .WIDTH(KEY_W),
+    .SLOTS(SLOTS)
   ) u_heap (
     .clk(clk),
     .rst_n(rst_n),
@@ -267,6 +274,7 @@ module pfs_merge (
     .job_clear(job_clear),
     .job_load_qid(job_load_qid),
     .job_busy(job_busy),
+    .store_done(store_done),
     .job_done(job_done),
     .move_slot(move_slot),
     .move_head_keys(head_keys[move_slot]),
@@ -307,7 +315,8 @@ module pfs_merge (
   // Query bookkeeping
   pfs_merge_query #(
     .WIDTH(KEY_W),
-    .COLLECTORS(COLLECTORS)
+    .COLLECTORS(COLLECTORS),
+    .SLOTS(SLOTS)
   ) u_query (
     .clk(clk),
     .rst_n(rst_n),
@@ -341,6 +350,7 @@ module pfs_merge (
     .job_clear(job_clear),
     .job_load_qid(job_load_qid),
     .job_busy(job_busy),
+    .store_done(store_done),
     .job_done(job_done),
     .launch_valid(launch_valid),
     .launch_slot(launch_slot),

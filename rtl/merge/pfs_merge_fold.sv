@@ -6,7 +6,8 @@
 // writes the slot.
 module pfs_merge_fold #(
   parameter int WIDTH = 39,
-  parameter int COLLECTORS = 4
+  parameter int COLLECTORS = 4,
+  parameter int SLOTS = 4
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -18,24 +19,24 @@ module pfs_merge_fold #(
   input  logic head_empty,
   input  logic head_inserting,
   input  logic head_resident,
-  input  logic head_slot,
+  input  logic [$clog2(SLOTS)-1:0] head_slot,
   output logic pop,
   output logic consume_valid,
   output logic [$clog2(COLLECTORS)-1:0] consume_index,
   input  logic [7:0][WIDTH-1:0] consume_keys,
   output logic release_valid,
   output logic [$clog2(COLLECTORS)-1:0] release_index,
-  input  logic [1:0][7:0][WIDTH-1:0] head_keys,
+  input  logic [SLOTS-1:0][7:0][WIDTH-1:0] head_keys,
   output logic ring_read,
-  output logic ring_slot,
+  output logic [$clog2(SLOTS)-1:0] ring_slot,
   output logic write_valid,
-  output logic write_slot,
+  output logic [$clog2(SLOTS)-1:0] write_slot,
   output logic [7:0][WIDTH-1:0] write_keys,
   output logic launch_valid,
-  output logic launch_slot,
-  output logic [1:0] slot_active,
-  output logic [1:0][2:0] slot_qid,
-  output logic [1:0] ring_ready,
+  output logic [$clog2(SLOTS)-1:0] launch_slot,
+  output logic [SLOTS-1:0] slot_active,
+  output logic [SLOTS-1:0][2:0] slot_qid,
+  output logic [SLOTS-1:0] ring_ready,
   output logic merger_ready,
   output logic chain_window,
   output logic [2:0] chain_qid,
@@ -51,6 +52,7 @@ module pfs_merge_fold #(
 
   localparam int DIST_W = pfs_pkg::DIST_W;
   localparam int INDEX_W = $clog2(COLLECTORS);
+  localparam int SLOT_W = $clog2(SLOTS);
 
   // A sweep holds its slot from the cycle after its launch to its last write, 17 cycles.
   localparam logic [4:0] SLOT_CYCLES = 5'd17;
@@ -60,14 +62,15 @@ module pfs_merge_fold #(
   // A sweep of the list launched exactly 8 cycles earlier is chained to it. Otherwise the slot
   // must have written its last chunk by the cycle before the first read.
   logic [3:0] since;
-  logic [1:0][4:0] slot_timer;
+  logic [SLOTS-1:0][4:0] slot_timer;
+  logic [SLOTS-1:0] slot_free;
   logic chain;
   logic ring;
   logic launch;
   logic discard;
 
   assign chain = (since == 4'd8) & (chain_qid == head_qid);
-  assign ring = (since >= 4'd8) & (slot_timer[head_slot] <= 5'd2);
+  assign ring = (since >= 4'd8) & slot_free[head_slot];
   assign launch = head_valid & ~head_empty & ~head_inserting & head_resident & (chain | ring);
   assign discard = head_valid & head_empty & ~head_inserting;
 
@@ -93,7 +96,7 @@ module pfs_merge_fold #(
     end
   end
 
-  for (genvar s = 0; s < 2; s++) begin : g_slot_timer
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot_timer
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         slot_timer[s] <= 5'd0;
@@ -110,8 +113,25 @@ module pfs_merge_fold #(
       end
     end
 
+    // The timer tests are registered a cycle ahead, so that the launch and the early close
+    // select a flag by the slot number and do not compare a selected count.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slot_free[s] <= 1'b1;
+        ring_ready[s] <= 1'b1;
+      end else if (launch && head_slot == s) begin
+        slot_free[s] <= 1'b0;
+        ring_ready[s] <= 1'b0;
+      end else begin
+        slot_free[s] <= slot_timer[s] <= 5'd3;
+        ring_ready[s] <= slot_timer[s] <= 5'd7;
+      end
+    end
+
     assign slot_active[s] = slot_timer[s] != 5'd0;
-    assign ring_ready[s] = slot_timer[s] <= 5'd6;
+
+    assert property (@(posedge clk) disable iff (!rst_n) slot_free[s] == (slot_timer[s] <= 5'd2));
+    assert property (@(posedge clk) disable iff (!rst_n) ring_ready[s] == (slot_timer[s] <= 5'd6));
   end
 
   // A filling batch that closes by the fourth cycle after a launch of its list has its last
@@ -122,7 +142,7 @@ module pfs_merge_fold #(
   // Batch register
   logic launch_q;
   logic launch_chain_q;
-  logic launch_slot_q;
+  logic [SLOT_W-1:0] launch_slot_q;
   logic [2:0] launch_qid_q;
   logic [INDEX_W-1:0] launch_index_q;
   logic batch_clk;
@@ -162,7 +182,7 @@ module pfs_merge_fold #(
 
   // Read of the pass
   logic read_valid;
-  logic read_slot;
+  logic [SLOT_W-1:0] read_slot;
   logic read_chained;
   logic [2:0] read_qid;
   logic [2:0] read_pass;
@@ -248,7 +268,7 @@ module pfs_merge_fold #(
 
   // Chunk merger
   logic [7:0] tag_valid;
-  logic [7:0][6:0] tag;
+  logic [7:0][SLOT_W+5:0] tag;
 
   pfs_merge_half #(
     .WIDTH(WIDTH),
@@ -293,7 +313,7 @@ module pfs_merge_fold #(
   // A chained sweep reads the write-back register in exactly the cycle in which it holds the
   // chunk of the sweep ahead, so that chunk is not written into the slot.
   logic back_valid;
-  logic back_slot;
+  logic [SLOT_W-1:0] back_slot;
   logic [2:0] back_qid;
   logic [2:0] back_pass;
 
@@ -327,7 +347,7 @@ module pfs_merge_fold #(
   // Holes of the ring
   // A sweep that reads the ring finds its chunk k with k holes above it, so it never reads a
   // hole. Only assertions use the count.
-  for (genvar s = 0; s < 2; s++) begin : g_holes
+  for (genvar s = 0; s < SLOTS; s++) begin : g_holes
     logic [3:0] holes;
     logic read_here;
     logic write_here;

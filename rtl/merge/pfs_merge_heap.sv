@@ -1,18 +1,19 @@
 // Heap SRAMs and the list mover, which stores, loads or clears a whole resident slot.
 // Entry e of query q sits in SRAM e[0] at row {q, e[5:1]}, so both SRAMs always work on
 // the same row and a pair of entries moves per cycle. A job stores the slot's old list
-// first if asked, taking pairs from the bottom chunk of the ring, then loads or clears
-// the new one through the top chunk. The result reader gets the SRAMs in the cycles that
-// the mover leaves free.
+// first if asked, taking pairs from the bottom chunk of the ring into a register and writing
+// them a cycle later, then loads or clears the new one through the top chunk. The result
+// reader gets the SRAMs in the cycles that the mover leaves free.
 module pfs_merge_heap #(
-  parameter int WIDTH = 39
+  parameter int WIDTH = 39,
+  parameter int SLOTS = 4
 ) (
   input  logic clk,
   input  logic rst_n,
   input  logic gate_rst_n,
   input  logic scan_en,
   input  logic job_start,
-  input  logic job_slot,
+  input  logic [$clog2(SLOTS)-1:0] job_slot,
   input  logic job_store,
   input  logic [2:0] job_store_qid,
   input  logic [15:0] job_window,
@@ -20,8 +21,9 @@ module pfs_merge_heap #(
   input  logic job_clear,
   input  logic [2:0] job_load_qid,
   output logic job_busy,
+  output logic store_done,
   output logic job_done,
-  output logic move_slot,
+  output logic [$clog2(SLOTS)-1:0] move_slot,
   input  logic [7:0][WIDTH-1:0] move_head_keys,
   output logic move_shift,
   output logic move_pair_valid,
@@ -40,6 +42,7 @@ module pfs_merge_heap #(
   typedef enum logic [2:0] {
     IDLE,
     STORE,
+    STORE_DRAIN,
     LOAD,
     LOAD_DRAIN,
     CLEAR
@@ -54,6 +57,10 @@ module pfs_merge_heap #(
   logic [4:0] pair;
 
   logic [1:0][WIDTH-1:0] store_pair;
+  logic store_clk;
+  logic store_write;
+  logic [7:0] store_address;
+  logic [1:0][WIDTH-1:0] store_keys;
   logic [1:0][63:0] store_words;
 
   logic sram_ce;
@@ -98,14 +105,17 @@ module pfs_merge_heap #(
         STORE: begin
           pair <= pair + 5'd1;
           if (pair == 5'd31) begin
-            pair <= 5'd0;
-            if (then_load) begin
-              state <= LOAD;
-            end else if (then_clear) begin
-              state <= CLEAR;
-            end else begin
-              state <= IDLE;
-            end
+            state <= STORE_DRAIN;
+          end
+        end
+
+        STORE_DRAIN: begin
+          if (then_load) begin
+            state <= LOAD;
+          end else if (then_clear) begin
+            state <= CLEAR;
+          end else begin
+            state <= IDLE;
           end
         end
 
@@ -148,27 +158,57 @@ module pfs_merge_heap #(
   end
 
   assign job_busy = state != IDLE;
+  assign store_done = state == STORE_DRAIN;
   assign last_write = load_shift & (data_pair == 5'd31);
-  assign job_done = ((state == STORE) && (pair == 5'd31) && !then_load && !then_clear)
+  assign job_done = ((state == STORE_DRAIN) && !then_load && !then_clear)
                   | ((state == CLEAR) && (pair == 5'd31))
                   | ((state == LOAD_DRAIN) && last_write);
 
-  // We keep only row[15:0] in a slot. Every row of a query has the descriptor's window
-  // in row[31:16], so the mover puts the window back when it writes the SRAM entry.
+  // Store register
+  // The pair is picked from the slot's bottom chunk in one cycle and written in the next, to keep
+  // the slot select out of the path to the SRAM pins.
   assign store_pair[0] = move_head_keys[{pair[1:0], 1'b0}];
   assign store_pair[1] = move_head_keys[{pair[1:0], 1'b1}];
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      store_write <= 1'b0;
+    end else begin
+      store_write <= state == STORE;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == STORE) begin
+      store_address <= {store_qid, pair};
+    end
+  end
+
+  pfs_clock_gate u_store_gate (
+    .clk(clk),
+    .rst_n(gate_rst_n),
+    .enable(state == STORE),
+    .scan_en(scan_en),
+    .gated_clk(store_clk)
+  );
+
+  always_ff @(posedge store_clk) begin
+    store_keys <= store_pair;
+  end
+
+  // We keep only row[15:0] in a slot. Every row of a query has the descriptor's window
+  // in row[31:16], so the mover puts the window back when it writes the SRAM entry.
   for (genvar half = 0; half < 2; half++) begin : g_store_word
-    assign store_words[half] = (store_pair[half] == EMPTY) ? '1
-                             : {9'd0, store_pair[half][WIDTH-1 -: DIST_W], window, store_pair[half][LOW_W-1:0]};
+    assign store_words[half] = (store_keys[half] == EMPTY) ? '1
+                             : {9'd0, store_keys[half][WIDTH-1 -: DIST_W], window, store_keys[half][LOW_W-1:0]};
   end
 
   // SRAM port
-  assign mover_access = (state == STORE) | (state == LOAD);
+  assign mover_access = store_write | (state == LOAD);
   assign read_grant = read_request & ~mover_access;
   assign sram_ce = mover_access | read_grant;
-  assign sram_we = state == STORE;
-  assign sram_address = (state == STORE) ? {store_qid, pair}
+  assign sram_we = store_write;
+  assign sram_address = store_write ? store_address
                       : (state == LOAD) ? {load_qid, pair}
                       : read_address;
   assign sram_wdata = store_words;

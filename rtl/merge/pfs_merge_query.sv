@@ -1,11 +1,12 @@
 // Per-query bookkeeping: where each list lives, which lanes have ended, and what is next.
-// A list is empty, stored in the heap SRAMs or resident in one of the two slots. When the
+// A list is empty, stored in the heap SRAMs or resident in one of the slots. When the
 // batch at the head of the closed queue needs a list that is not resident, the mover
 // brings it in and evicts an idle slot. A query that has ended and has nothing left in
 // flight is stored if resident and then handed to the result stream.
 module pfs_merge_query #(
   parameter int WIDTH = 39,
-  parameter int COLLECTORS = 2
+  parameter int COLLECTORS = 2,
+  parameter int SLOTS = 4
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -22,16 +23,16 @@ module pfs_merge_query #(
   input  logic [WIDTH-1:0] last_key,
   input  logic [COLLECTORS-1:0] collector_used,
   input  logic [COLLECTORS-1:0][2:0] collector_qid,
-  input  logic [1:0] slot_active,
-  input  logic [1:0][2:0] slot_qid,
+  input  logic [SLOTS-1:0] slot_active,
+  input  logic [SLOTS-1:0][2:0] slot_qid,
   input  logic wait_needs_list,
   input  logic [2:0] wait_qid,
   output logic [7:0] query_ended,
   output logic [7:0][WIDTH-1:0] limit_keys,
   output logic [7:0] list_resident,
-  output logic [7:0] list_slot,
+  output logic [7:0][$clog2(SLOTS)-1:0] list_slot,
   output logic job_start,
-  output logic job_slot,
+  output logic [$clog2(SLOTS)-1:0] job_slot,
   output logic job_store,
   output logic [2:0] job_store_qid,
   output logic [15:0] job_window,
@@ -39,9 +40,10 @@ module pfs_merge_query #(
   output logic job_clear,
   output logic [2:0] job_load_qid,
   input  logic job_busy,
+  input  logic store_done,
   input  logic job_done,
   input  logic launch_valid,
-  input  logic launch_slot,
+  input  logic [$clog2(SLOTS)-1:0] launch_slot,
   output logic out_start,
   output logic [2:0] out_qid,
   output logic out_null,
@@ -53,18 +55,19 @@ module pfs_merge_query #(
   localparam logic [1:0] LIST_EMPTY = 2'd0;
   localparam logic [1:0] LIST_STORED = 2'd1;
   localparam logic [1:0] LIST_RESIDENT = 2'd2;
+  localparam int SLOT_W = $clog2(SLOTS);
 
   logic [7:0] active;
   logic [7:0][3:0] ends;
   logic [7:0][1:0] where;
-  logic [7:0] home;
+  logic [7:0][SLOT_W-1:0] home;
   logic [7:0][WIDTH-1:0] last_keys;
   logic [7:0][15:0] windows;
-  logic [1:0] owned;
-  logic [1:0][2:0] owner;
-  logic recent_slot;
+  logic [SLOTS-1:0] owned;
+  logic [SLOTS-1:0][2:0] owner;
+  logic [SLOTS-1:0][SLOT_W-1:0] age;
 
-  logic job_slot_q;
+  logic [SLOT_W-1:0] job_slot_q;
   logic [7:0] working;
   logic [7:0] pending;
   logic [7:0] finished;
@@ -81,7 +84,7 @@ module pfs_merge_query #(
     for (int i = 0; i < COLLECTORS; i++) begin
       working[collector_qid[i]] = working[collector_qid[i]] | collector_used[i];
     end
-    for (int s = 0; s < 2; s++) begin
+    for (int s = 0; s < SLOTS; s++) begin
       working[slot_qid[s]] = working[slot_qid[s]] | slot_active[s];
     end
   end
@@ -113,10 +116,12 @@ module pfs_merge_query #(
   // Mover jobs, a finished list first, then the waiting batch's list
   logic flush_valid;
   logic [2:0] flush_qid;
-  logic [1:0] slot_idle;
-  logic [1:0] slot_spare;
-  logic victim_valid;
-  logic victim;
+  logic [SLOTS-1:0] slot_idle;
+  logic [SLOTS-1:0] slot_spare;
+  logic [SLOTS-1:0][SLOT_W+1:0] slot_rank;
+  logic [SLOTS-1:0] slot_wins;
+  logic [SLOT_W-1:0] victim;
+  logic [SLOT_W-1:0] victim_q;
   logic swap_valid;
 
   always_comb begin
@@ -131,31 +136,74 @@ module pfs_merge_query #(
   end
 
   // We evict an idle slot, preferring one that holds no list, then one whose query has
-  // nothing in flight, then the one used least recently.
-  for (genvar s = 0; s < 2; s++) begin : g_slot
+  // nothing in flight, then any other. Within each group the slot launched least recently
+  // goes first, and among empty slots the lowest.
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     assign slot_idle[s] = ~slot_active[s];
     assign slot_spare[s] = slot_idle[s] & (~owned[s] | ~pending[owner[s]]);
-  end
 
-  always_comb begin
-    victim_valid = |slot_idle;
-    if (slot_idle[0] && !owned[0]) begin
-      victim = 1'b0;
-    end else if (slot_idle[1] && !owned[1]) begin
-      victim = 1'b1;
-    end else if (slot_spare[~recent_slot]) begin
-      victim = ~recent_slot;
-    end else if (slot_spare[recent_slot]) begin
-      victim = recent_slot;
-    end else if (slot_idle[~recent_slot]) begin
-      victim = ~recent_slot;
-    end else begin
-      victim = recent_slot;
+    always_comb begin
+      if (!slot_idle[s]) begin
+        slot_rank[s] = '0;
+      end else if (!owned[s]) begin
+        slot_rank[s] = {2'd3, SLOT_W'(SLOTS - 1 - s)};
+      end else if (slot_spare[s]) begin
+        slot_rank[s] = {2'd2, age[s]};
+      end else begin
+        slot_rank[s] = {2'd1, age[s]};
+      end
     end
   end
 
-  assign swap_valid = wait_needs_list & (where[wait_qid] != LIST_RESIDENT) & victim_valid;
-  assign job_start = ~job_busy & (flush_valid | swap_valid);
+  // Idle slots never share a rank, so exactly one of them wins.
+  for (genvar s = 0; s < SLOTS; s++) begin : g_win
+    always_comb begin
+      slot_wins[s] = slot_idle[s];
+      for (int t = 0; t < SLOTS; t++) begin
+        if (t != s && slot_rank[t] >= slot_rank[s]) begin
+          slot_wins[s] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    victim = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slot_wins[s]) begin
+        victim = victim | SLOT_W'(s);
+      end
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(slot_wins) && (slot_wins != '0 || slot_idle == '0));
+
+  // The victim is chosen a cycle ahead, which keeps the rank compares out of the job's start.
+  // A sweep launched into it in between makes it busy, and the job then waits a cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      victim_q <= '0;
+    end else begin
+      victim_q <= victim;
+    end
+  end
+
+  assign swap_valid = wait_needs_list & (where[wait_qid] != LIST_RESIDENT) & slot_idle[victim_q];
+
+  // A swap waits a cycle after a job ends, so that its victim is chosen from the slots as that
+  // job left them. A victim chosen during a flush still sees the flushed slot holding a list and
+  // would store another list for nothing.
+  logic job_ended;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      job_ended <= 1'b0;
+    end else begin
+      job_ended <= job_done;
+    end
+  end
+
+  assign job_start = ~job_busy & (flush_valid | (swap_valid & ~job_ended));
 
   always_comb begin
     if (flush_valid) begin
@@ -165,9 +213,9 @@ module pfs_merge_query #(
       job_load = 1'b0;
       job_clear = 1'b0;
     end else begin
-      job_slot = victim;
-      job_store = owned[victim];
-      job_store_qid = owner[victim];
+      job_slot = victim_q;
+      job_store = owned[victim_q];
+      job_store_qid = owner[victim_q];
       job_load = where[wait_qid] == LIST_STORED;
       job_clear = where[wait_qid] == LIST_EMPTY;
     end
@@ -179,12 +227,10 @@ module pfs_merge_query #(
   logic job_filling;
   logic [2:0] job_store_qid_q;
   logic [2:0] job_load_qid_q;
-  logic job_store_q;
 
   always_ff @(posedge clk) begin
     if (job_start) begin
       job_slot_q <= job_slot;
-      job_store_q <= job_store;
       job_store_qid_q <= job_store_qid;
       job_load_qid_q <= job_load_qid;
     end
@@ -218,8 +264,7 @@ module pfs_merge_query #(
       active <= '0;
       ends <= '0;
       where <= '0;
-      owned <= 2'b00;
-      recent_slot <= 1'b0;
+      owned <= '0;
     end else begin
       for (int q = 0; q < 8; q++) begin
         if (start_valid && start_qid == 3'(q)) begin
@@ -235,13 +280,12 @@ module pfs_merge_query #(
       if (out_done) begin
         active[out_done_qid] <= 1'b0;
       end
-      if (launch_valid) begin
-        recent_slot <= launch_slot;
+      // A list counts as stored once its last pair is written, so that a finished list can
+      // leave while the same job still loads the slot's new list.
+      if (store_done) begin
+        where[job_store_qid_q] <= LIST_STORED;
       end
       if (job_done) begin
-        if (job_store_q) begin
-          where[job_store_qid_q] <= LIST_STORED;
-        end
         if (job_filling) begin
           where[job_load_qid_q] <= LIST_RESIDENT;
           owned[job_slot_q] <= 1'b1;
@@ -256,6 +300,23 @@ module pfs_merge_query #(
     if (job_done && job_filling) begin
       home[job_load_qid_q] <= job_slot_q;
       owner[job_slot_q] <= job_load_qid_q;
+    end
+  end
+
+  // Launch order of the slots, 0 for the slot launched last
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        age[s] <= SLOT_W'(s);
+      end
+    end else if (launch_valid) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (launch_slot == SLOT_W'(s)) begin
+          age[s] <= '0;
+        end else if (age[s] < age[launch_slot]) begin
+          age[s] <= age[s] + 1'b1;
+        end
+      end
     end
   end
 

@@ -1,28 +1,29 @@
-// Two resident lists, each a ring of eight chunk registers read at chunk 0.
+// Resident lists, each a ring of eight chunk registers read at chunk 0.
 // A fold read shifts the ring down by one chunk and leaves a hole at the top, and a merged chunk
 // enters at chunk 7 and shifts the ring too, so after the eight reads and eight writes of a
 // sweep the list is in place again. The mover shifts chunks out at the bottom and pairs of keys
 // in at the top, which are empty keys when it clears a list.
 module pfs_merge_slots #(
-  parameter int WIDTH = 39
+  parameter int WIDTH = 39,
+  parameter int SLOTS = 4
 ) (
   input  logic clk,
   input  logic rst_n,
   input  logic gate_rst_n,
   input  logic scan_en,
-  output logic [1:0][7:0][WIDTH-1:0] head_keys,
+  output logic [SLOTS-1:0][7:0][WIDTH-1:0] head_keys,
   input  logic fold_read,
-  input  logic fold_read_slot,
+  input  logic [$clog2(SLOTS)-1:0] fold_read_slot,
   input  logic fold_write,
-  input  logic fold_write_slot,
+  input  logic [$clog2(SLOTS)-1:0] fold_write_slot,
   input  logic [7:0][WIDTH-1:0] fold_keys,
-  input  logic move_slot,
+  input  logic [$clog2(SLOTS)-1:0] move_slot,
   input  logic move_shift,
   input  logic move_pair_valid,
   input  logic [1:0][WIDTH-1:0] move_pair
 );
 
-  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     logic [6:0][7:0][WIDTH-1:0] low_keys;
     logic [7:0][WIDTH-1:0] top_keys;
     logic write_here;
