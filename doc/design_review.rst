@@ -105,8 +105,8 @@ The plan was reviewed against the requirements before design work started, by wo
    * - S7
      - Three queries that insert heavily at once force a list swap through the heaps for almost every batch, about 64 cycles each, and the merge unit drops to 0.21 to 0.25 candidates per cycle.
      - serious
-     - None. It binds whenever lanes pass distances of more than two queries, since the engine holds eight queries and the merge unit two resident lists. On random vectors with eight queries outstanding (about 15% passing) the bench measured 2.104 and 2.023 cycles per distance at two seeds. The specification states the rate.
-     - merge unit bench, ``+test=back_to_back``, ``+test=rate_random``
+     - Four resident lists, one for each lane, since a lane scores its queries one after another. The lists of the queries that the lanes work on stay resident, and the mover runs only when a query starts or ends. With eight queries outstanding on random vectors, ``+test=rate_random`` went from 2.023 to 2.104 cycles per distance over six seeds to 2.005 at each, equal to ``+test=rate_rising``. The rest of that figure is query beats and the west input buffer (Specification, section Merge unit). Lanes that pass distances of more than four queries for long are still bound by the swaps (L4).
+     - ``+test=rate_random`` (cycles per distance at seeds 15 to 20), ``+test=back_to_back``
    * - S8
      - If ``rst_n`` is released while ``ring_rst_n`` has not yet reset the ring registers, the core loads an unknown ``GATHER_DEPTH`` as its gather credits.
      - serious
@@ -427,6 +427,51 @@ Two changes to the ingress, the attribute steering and the distribution after fr
      - minor
      - None in the lane, which is unchanged. Its own assertions fail a third missed query and a loaded query without a free register, and the distribution asserts that every query credit comes with an end.
      - the lane's bench through this top: its twelve runs pass, and ``+test=outstanding``, ``+test=back_to_back`` and ``+test=ranges`` deliver missed queries to lanes with both registers busy. Open: no run has two missed queries waiting in one lane at once, so the second place and a credit count of zero are not reached, and the lane's coverage and mutant draw have not been run on this top. The top's rule for which lanes a query misses has no check of its own: a copy of the ingress that took the first lane of every range as missed passed ``+test=outstanding``, ``+test=ranges``, ``+test=workload``, ``+test=bunched+back_to_back`` and ``+test=rate_rising``, since with two places of each kind a lane is never sent a third query of one kind, and a wrong kind only shows when a lane is sent more than two queries that it works on.
+
+Four resident lists
+-------------------
+
+The four resident lists (Specification, section Merge unit, and its entry in section Die) changed the architecture after freeze. Their RTL was worked through in the same way, case by case against the requirements, the plan and the findings above, with counters added to a copy of the RTL that the repository does not keep. Findings L1 to L6 came from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - A swap during a flush. Query 3 finishes while a batch of query 5 waits for its list, and the flush of slot 2 ends in cycle *t*. The eviction choice registered in that cycle still sees slot 2 holding query 3's list. With slot 0 idle, launched longer ago and holding a list whose query has nothing in flight, a swap starting in cycle *t* + 1 stores slot 0's list for 33 cycles while slot 2 stands empty.
+     - minor
+     - A swap waits a cycle after a job ends, so the choice sees the flushed slot as empty.
+     - not covered. Over the twelve runs, a copy of the RTL without the wait started 67 swaps in the cycle after a job, 64 of them in ``+test=falling+isolated``, and none of them stored a list for nothing.
+   * - L2
+     - A list that finishes while its swap runs. Query 6's list is evicted by a swap that stores it and then clears the slot for a new query, and query 6 finishes during the store. If the list counted as stored only when the job ends, it could not be sent during the 32 cycles of the clear, although the heaps already hold it and the clear leaves them free.
+     - minor
+     - The list counts as stored at the end of the cycle that writes its last pair, and the result reader's first read comes at least two cycles later.
+     - ``+test=rate_rising+rate_random``, whose lists are checked by the bench. A copy of the RTL without the change held finished lists back for 117 cycles in that run, and no other run evicts a list whose query then finishes.
+   * - L3
+     - A core reset while the mover is part-way through a store, a load or a clear leaves part of a list in the heaps and a mixture of two lists in a slot.
+     - minor
+     - None needed. The reset returns the mover to idle, marks every list empty and every slot free, and every slot is cleared or loaded before its next sweep, so no half-moved key is read.
+     - not covered: none of the twelve runs resets the core while the mover works, with two slots or four. A copy of the bench that did so in a store, its last write, a load, its drain and a clear passed at three seeds, but it also passed with the mover's own reset removed, since the job always ends before a new query needs the mover.
+   * - L4
+     - All eight queries passing at once. Every lane is between its two queries, so eight lists take candidates, four of them resident. Each batch of the other four waits for a swap of 67 cycles, and a lane whose candidate finds no collector waits. In ``+test=rate_random`` this happens where all four lanes move to their next queries together, and a lane waits for a collector in 273 to 1,135 cycles of the 40,000 at seeds 15 to 20.
+     - minor
+     - None. A lane scores its queries in order, so eight lists take candidates only across such a boundary, and the lanes' candidate FIFOs absorb the wait, so a return was due in every cycle of those windows. Lanes that pass distances of more than four queries for long are bound by the mover again, at one swapped batch of up to 8 keys per 67 cycles.
+     - ``+test=rate_random``
+   * - L5
+     - The two slots added to the merge unit hold 4,992 flip-flops, and Yosys counts the unit at 47,063 generic cells against 36,760, so the top's own logic grows to about 94,000 cells and by about 2,500 um² in the spine.
+     - minor
+     - None. With three slots a copy of the RTL gave 2.018 cycles per distance in ``+test=rate_rising+rate_random`` at seed 15 and 2.005 at seeds 16 to 18. A swap cannot be much shorter, because it moves 128 entries through the two single-port heaps, one entry per word. The size check plans 128,000 cells for the top.
+     - synthesis and placement of the top, not run on this RTL
+   * - L6
+     - The fold's input register now selects one of four slots or the write-back register, the write-back drives chunk 7 of four slots, and the mover's pick selects one of four slots, in a unit whose paths missed setup by up to 100.6 ps on the routed top (engine_signoff_3). The mover's path to the heap SRAMs' data pins had missed by 273.8 ps on engine_signoff_2.
+     - serious
+     - The mover's pick is registered before the SRAM write, the slot tests of the launch and the early close are registered flags, and the eviction choice is registered. Priced as in the Specification's section Stage timing, the new and changed stages take 379 to 586 ps.
+     - open: no timing run of the merge unit alone or of the top on this RTL
 
 Closure classes
 ---------------

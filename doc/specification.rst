@@ -66,7 +66,7 @@ Units
      - per-lane request buffers, round-robin arbiter, fabric credit counter
    * - top
      - merge
-     - candidate buffers, lane arbiter, four sorted batch collectors behind a take, a compare and a select stage, carry and chunk mergers of 8 keys with four stages each, two resident list slots, two ``fakeram_256x64`` heaps, result reader, threshold register
+     - candidate buffers, lane arbiter, four sorted batch collectors behind a take, a compare and a select stage, carry and chunk mergers of 8 keys with four stages each, four resident list slots, two ``fakeram_256x64`` heaps, result reader, threshold register
    * - top
      - result
      - east output register
@@ -361,7 +361,7 @@ Merge unit
 
 Every row of a query shares the query's window as the upper half of its row ID, so the merge unit keeps the window once per query and stores a list entry as the 39-bit key {distance, row ID\[15:0\]}. An empty entry is all ones and sorts last.
 
-This section describes the merge unit after the change to its collector and fold that is listed in section Die. The RTL up to commit 529858c held the earlier collector, which compared and inserted in one cycle, and the earlier fold, whose 16-input merger ran two compare-exchange levels per cycle for two fold contexts. The rates measured on that RTL are marked as such below.
+This section describes the merge unit after two changes listed in section Die: the change to its collector and fold, and the four resident lists that replaced two. The RTL up to commit 529858c held the earlier collector, which compared and inserted in one cycle, and the earlier fold, whose 16-input merger ran two compare-exchange levels per cycle for two fold contexts. The rates measured on that RTL are marked as such below.
 
 A query id starts in the merge unit in the cycle after the ingress reports its descriptor (``start_valid``), because the unit registers the report on entry. At the end of that cycle the query's 64th key is set to the empty key, its ended lanes are cleared and its list is marked empty. The 64th key is also the reference against which the fold decides whether a threshold changed, so the first full list of a reused id sends its threshold even when its 64th distance equals that of the earlier query with the id. The lanes reset their own entry for the id when the descriptor reaches them.
 
@@ -446,7 +446,7 @@ A candidate equal to a key already in its collector is not below it, so it goes 
 Resident lists and the fold
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-A list being folded is resident in one of two list slots. Each slot is a ring of eight chunk registers of 8 keys, read at chunk 0. A read shifts the ring down by one chunk and leaves a hole at the top. A merged chunk enters at chunk 7 and also shifts the ring down, so after the 8 reads and 8 writes of a sweep the list is in place again, and only chunk 7 takes merged keys. The mover shifts chunks out at the bottom and pairs of keys in at the top, as before.
+A list being folded is resident in one of four list slots. Each slot is a ring of eight chunk registers of 8 keys, read at chunk 0. A read shifts the ring down by one chunk and leaves a hole at the top. A merged chunk enters at chunk 7 and also shifts the ring down, so after the 8 reads and 8 writes of a sweep the list is in place again, and only chunk 7 takes merged keys. The mover shifts chunks out at the bottom and pairs of keys in at the top, as before.
 
 A batch sweeps the whole list, chunk 0 to chunk 7. Pass *k* merges the carry *C*\ :sub:`k` with chunk *L*\ :sub:`k`, keeps the lower 8 keys as the new chunk *k* and carries the upper 8 on, with *C*\ :sub:`0` the batch *B*. The carry is the upper 8 keys of the batch and the chunks so far, and every key of *L*\ :sub:`k` is at least every key of the chunks below it. So the carry into pass *k* + 1 is also the upper 8 keys of *B* and *L*\ :sub:`k` alone, and it does not depend on pass *k*. We use this to break the loop through the carry. A carry merger forms *C*\ :sub:`k+1` from *B* and *L*\ :sub:`k`, and a chunk merger forms the new chunk *k* from *C*\ :sub:`k` and *L*\ :sub:`k`. Each is the half of a 16-input bitonic merger that it needs. It starts with a mirror compare that keeps the larger key of each pair for the carry, or the smaller one for the chunk, followed by three half-cleaner levels on 8 keys. Each merger has one compare-exchange level per register stage, four in all, and every level reads registers with no logic ahead of its compare. The new chunks are those of the earlier fold, pass by pass, so the lists are too. Cutting the earlier 16-input merger into four stages instead would have made the carry loop four cycles long, so one list would have folded at half the earlier rate unless four contexts took turns.
 
@@ -494,7 +494,26 @@ The second rule closes a batch 4 cycles before it can launch, which keeps the me
 
 The 64th key leaves the chunk merger with pass 7, and the write-back register holds it in cycle *s* + 15. It becomes the list's 64th key for the drop rule, and the fold's threshold register broadcasts ``{1'b0, distance}`` of it when that distance differs from the list's earlier 64th distance (``last_changes``). A list with fewer than 64 entries has the empty key there and sends nothing. This happens for every sweep, chained or not, because a relayed list is the list after its batch and only improves afterwards. The earlier fold updated the 64th key only when a chunk was written, so the first batch of a chain did not move the threshold.
 
-Lists of other queries wait in the two heap SRAMs, with entry *e* of query *q* in heap *e*\[0\] at row {*q*, *e*\[5:1\]}. When the next batch needs a list that is not resident, the mover stores an idle slot's list and loads the new one, two entries per cycle, which costs about 64 cycles. A slot is idle when no sweep of it is in flight. Finished lists always leave from the heap SRAMs, so a resident list is stored before it is sent, and a query counts as finished only when none of its sweeps is in flight.
+Lists of other queries wait in the two heap SRAMs, with entry *e* of query *q* in heap *e*\[0\] at row {*q*, *e*\[5:1\]}. There is a slot for each lane, because a lane scores its queries one after another. Apart from the short overlap where a lane moves from one query to the next, the lanes pass candidates of at most four queries at once, and the list of each stays resident while its query runs. The mover carries lists between the slots and the heaps, two entries per cycle, in these steps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - step
+     - cycles
+     - when
+   * - store a resident list
+     - 33
+     - its query has finished (a flush), or its slot is evicted for another list
+   * - load a stored list
+     - 34
+     - the batch at the head of the closed queue needs a list that the heaps hold
+   * - clear a slot
+     - 32
+     - the head batch belongs to a query whose list is still empty
+
+A flush goes ahead of everything else. For the head batch the mover evicts an idle slot, that is one with no sweep in flight: an empty slot first, then one whose query has nothing in flight, then any other, and within each group the slot launched least recently. It stores the slot's list if there is one and then loads or clears the new one, so a swap of two full lists takes 67 cycles. The choice is registered a cycle ahead of the job, and a swap waits a cycle after the previous job ends, so that the choice sees the slots as that job left them. The store takes each pair from the slot's bottom chunk into a register and writes it in the next cycle, which keeps the slot select out of the path to the SRAM pins. A list under a job is not resident for the fold. The evicted list counts as stored once its last pair is written, so a list whose query finishes during the swap can be sent while the job still fills the slot. Finished lists always leave from the heap SRAMs, so a resident list is stored before it is sent, and a query counts as finished only when none of its sweeps is in flight.
 
 Special cases
 ^^^^^^^^^^^^^
@@ -502,7 +521,7 @@ Special cases
 - A batch that closes in the cycle in which a lane is granted into it still takes that candidate, since the launch and the discard wait until the take, compare and select stages hold none of the batch's candidates. The fold then takes the batch with every key in place.
 - The list's 64th key can change while a candidate is between its take and its select. The candidate is judged on the key of its take cycle, which is at least the new one, so the change only keeps more candidates, and the fold pushes them off the list later. A lane's threshold that changes after its compare is handled the same way.
 - The fold frees a collector only when its batch is at the head with no candidate in the three stages, and a clear of the valid bits cannot meet an insertion. A collector allocated in the cycle after it is freed reads as empty in the take stage.
-- After a reset the stage valid bits, the collectors' valid bits and the fold's sweep records are clear. The corrected positions of earlier candidates reach a select only through ``one_ahead`` and ``two_ahead``, which come from the stage valid bits, so they need no reset. Every list is empty and no slot is resident, so the first batch waits for the mover to clear a slot, as before.
+- After a reset the stage valid bits, the collectors' valid bits and the fold's sweep records are clear. The corrected positions of earlier candidates reach a select only through ``one_ahead`` and ``two_ahead``, which come from the stage valid bits, so they need no reset. Every list is empty and no slot is resident, so the first batch waits for the mover to clear a slot, as before. A reset in the middle of a mover job leaves part of a list in the heaps or in a slot, but nothing reads it, because every slot is cleared or loaded before its next sweep and a heap row is read only after a later store has written it.
 - A slot cannot see a read and a write in the same cycle, because a sweep reads only a slot with no sweep in flight, and a chained sweep reads the write-back register.
 
 The RTL asserts that the corrected position of each select is a step, that ``placed_two`` equals the select result of two cycles earlier, that the valid keys of a collector are ascending after each write, that no collector is freed while one of its candidates is in the stages, that a sweep reading the ring does not read a hole, and that each new chunk is ascending and starts at or above the last key of the chunk before it in its sweep. The last of these checks the list order after every fold, which the bench alone sees only in a query's last fold (Design review, S14).
@@ -528,6 +547,8 @@ Registers and size
      - the merged-chunk inputs of chunks 4 to 6 (1,872 select bits in the two slots), the in-flight counters and the write position
 
 The change adds about 2,700 flip-flops and takes about 1,900 select cells out of the slots. The collectors' insertion selects (4 × 312 bits), the masking of empty entries and two more 39-bit compares add about 900 logic cells in place of the shared select and its forward, so the top grows by about 1,700 cells. That is an estimate from the register and select counts, and the top is already over its size bar.
+
+The four slots add two rings of 64 keys (4,992 flip-flops), the mover's store register (87) and the slots' launch order, eviction choice and timer flags (about 60). The fold's input register and the mover's pick select one of four slots where they selected one of two, and chunk 7 of each new slot has its own select. Yosys, flattening the merge unit with its default script, counts 47,063 generic cells with 17,158 flip-flops, against 36,760 with 12,019 for two slots. At first synthesis the flow counted about 1.3 cells for each generic cell of the top, so the top's own logic grows from 80,780 to about 94,000 cells, against the 128,000 that the size check plans, and by about 2,500 um² in the spine (5,139 scan flip-flops of 0.3645 um² and the selects). These are estimates, since the flow has neither synthesized nor placed this RTL.
 
 Stage timing
 ^^^^^^^^^^^^
@@ -614,10 +635,10 @@ A stage may use the period less the setup uncertainty (28 ps), the flip-flop's s
      - 5, 2
      - 690
    * - input register
-     - registered sweep control to the 3-way chunk select
-     - 2
-     - 3, 2
-     - 440
+     - registered sweep control to the 5-way chunk select (four slots and the write-back register)
+     - 3
+     - 4, 3
+     - 586
    * - carry merger level 1
      - compare, zero-chunk force, select of 39 bits
      - 9
@@ -634,10 +655,20 @@ A stage may use the period less the setup uncertainty (28 ps), the flip-flop's s
      - 2, 2
      - 651
    * - write-back
-     - ``back_keys`` to chunk 7 of both slots and the input register
+     - ``back_keys`` to chunk 7 of the four slots and the input register
      - 2
+     - 3, 3
+     - 503
+   * - mover pick
+     - chunk 0 of a slot through the slot and pair selects to ``store_keys``
+     - 4
      - 2, 2
-     - 399
+     - 483
+   * - mover store
+     - ``store_keys`` through the empty test and the window to the heap SRAMs' data pins, without the SRAM's own setup
+     - 4
+     - 1, 1
+     - 379
 
 Every stage fits the 828 ps. The take stage's 64th-key path is the tightest, with 33 ps to spare when priced and 84 ps as read from engine_signoff_2 (its earlier path to ``pick_under_limit`` up to the output of the query select, since the compare that followed moves to the compare stage). Against the 767 ps it is 28 ps over when priced and 23 ps under as read, and every other stage has at least 74 ps to spare. It is bound by the 269 ps that the head of lane 0's candidate buffer takes to reach the merge unit, like the other paths of the candidate transport, which this change leaves as they are. The estimates hold only if the mapping step keeps each stage near its cell count, which it did not do for the merge unit alone (Design review, S11), so they are checked by placing the merge unit alone and then the top. The new stage registers are clock-gated by their valid bits, except ``placed_one`` and ``placed_two``, and their gate enables join the core reset's family until the reset reaches the gates through local register stages.
 
@@ -666,7 +697,45 @@ The fold rate is not modelled, and the unit bench that measured the earlier fold
      - 0.21 to 0.25
      - 0.5
 
-Three queries that all insert at once force a list swap through the heaps for almost every batch, and each swap costs about 64 cycles (Design review, finding S7). Heavy insertion is not needed for that. The engine holds up to eight queries and the merge unit two resident lists, so whenever lanes pass distances of more than two queries, most batches wait for a swap, and the lanes stall behind their candidate buffers. With eight queries outstanding on random vectors, where about 15% of the distances pass once the lists are full, the bench measures 2.018 to 2.148 cycles per distance over seeds 15 to 34, 2.057 on average, counted without the query beats (``+test=rate_random``). Almost all of the loss is cycles in which the fabric has no return due, because the lanes wait behind their candidate buffers and issue no gathers, and the figure of one seed moves by up to 0.06 with the timing of the queries. With rows whose distances rise, so that almost none pass, the same eight queries are bound by the return bus alone (``+test=rate_rising``, section Return order and the landing FIFO). The mover is left as it is, so the distance rate meets requirement 3 only while at most two queries pass distances to the merge unit.
+With four slots the lists of the queries that the lanes work on stay resident, and the mover runs only when a query starts or ends. ``+test=rate_rising+rate_random`` keeps eight queries outstanding, two in every lane, each over 8,192 rows of its lane. On random vectors about 14% of the distances pass once the lists are full, and with rising rows almost none. The rates over each run's 40,000-cycle window, in cycles per distance, are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - random, four slots
+     - random, two slots
+     - rising, either
+   * - 15
+     - 2.0049
+     - 2.1045
+     - 2.0048
+   * - 16
+     - 2.0052
+     - 2.0227
+     - 2.0049
+   * - 17
+     - 2.0050
+     - 2.0586
+     - 2.0049
+   * - 18
+     - 2.0050
+     - 2.0259
+     - 2.0049
+   * - 19
+     - 2.0049
+     - 2.0479
+     - 2.0051
+   * - 20
+     - 2.0050
+     - 2.0559
+     - 2.0050
+
+With two slots the mover swapped a list 184 to 220 times in the window, at about 64 cycles each. A lane's candidate waited for a collector in 6,914 to 9,880 cycles, and the lanes stopped requesting gathers for 390 to 1,938 cycles. With four slots the mover runs 19 to 24 jobs, a lane waits for a collector in 273 to 1,135 cycles, mostly where all four lanes move to their next queries together, and the lanes' candidate FIFOs absorb that wait, so a return is due in every cycle of the window. The random run then equals the rising one, and neither reaches 2.0. In each window the return bus carries about 19,950 returns, the 24 beats of the queries that start in it, and 72 to 79 cycles in which the west input buffer refuses a return because it holds only returns of one lane that has a single landing credit left (section Return order and the landing FIFO). The query beats alone hold the window at 40,000 / ((40,000 − 24) / 2) = 2.0012 cycles per distance, and the refusals make up the rest.
+
+All eight lists take candidates at once only while every lane is between two of its queries. Four batches then wait for swaps of 67 cycles, so lanes that pass distances of more than four queries for long are bound by the mover again, at one swapped batch of up to 8 keys per 67 cycles (Design review, findings S7 and L4).
+
+The four slots leave the other rates as they were with two, with every run passing against the bench's model: ``+test=workload`` 2.001 at seeds 1 to 3, ``+test=bunched`` 2.278, 2.262 and 2.230 and ``+test=back_to_back`` 2.288, 2.250 and 2.248 in ``+test=bunched+back_to_back`` at seeds 10 to 12 (2.931 at seed 11 with two slots), and ``+test=falling`` 3.715, 3.820 and 3.863 at seeds 4 to 6. The falling run has been above its bound of 3.57, given below, since the west input buffer grew (Design review, V3).
 
 With the new RTL the bench must show that no rate got worse: ``+test=workload`` at most 2.019 cycles per distance, ``+test=back_to_back`` at most 2.331, ``+test=bunched`` at most 2.94 and ``+test=falling`` at most 3.57, with every run still passing against the bench's model, so that the results, their order and the drop rule stay as they are.
 
@@ -1265,6 +1334,10 @@ Changes after freeze:
      - ingress and distribution
      - a lane takes a query that misses its rows against one of its two places for such queries, with a credit count of its own in the distribution, so every lane takes a query's beats in the same bus cycles (section Return order and the landing FIFO). 80 flip-flops
      - ``+test=rate_rising`` at 2.0036 to 2.0039 cycles per distance, lost to query beats sent to one lane at a time (Design review, finding Q2). It now gives 2.0000 to 2.0003
+   * - ebdf099
+     - merge unit
+     - four resident list slots in place of two. The mover registers each stored pair before the SRAM write, the fold's slot tests and the eviction choice are registered a cycle ahead, a swap waits a cycle after a job ends, and an evicted list counts as stored once its last pair is written (section Merge unit)
+     - bench run ``+test=rate_random``, in which eight queries outstanding, two in every lane, gave 2.023 to 2.104 cycles per distance over six seeds because the lanes waited for list swaps through the heaps (Design review, finding S7). It now gives 2.005 at each seed, as ``+test=rate_rising`` does
 
 No top-level signal crosses a lane, and the channels hold only the supply grid. The merge unit holds most of the top's cells in the middle of the spine, where the spine wires pass over it on M4 and M6, so its region is the first place to look for congestion in the top's placement run.
 
