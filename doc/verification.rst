@@ -87,7 +87,7 @@ A read that a core reset meets is placed from the ring edge that samples its byt
 Runs
 ----
 
-The sign-off command runs the bench once for each entry below, in ``design.json``, and it takes twelve runs at most. A run can therefore hold several tests joined by ``+``, which run one after another with the settings restored and the seed raised by one for each, so a joined test sends the same queries as it does alone at that seed. Each test still runs alone by its own name. The twelve runs take about a minute on the RTL, most of it in the rate workloads.
+The sign-off command runs the bench once for each entry below, in ``design.json``, and it takes twelve runs at most. A run can therefore hold several tests joined by ``+``, which run one after another with the settings restored and the seed raised by one for each, so a joined test sends the same queries as it does alone at that seed. Each test still runs alone by its own name. The twelve runs take about 55 seconds together on the RTL, more than the 40 seconds that the sign-off command advises, and most of it goes to the rate workloads, the falling and isolated runs and the held duplicates.
 
 .. list-table::
    :header-rows: 1
@@ -133,13 +133,13 @@ The sign-off command runs the bench once for each entry below, in ``design.json`
      - every register read and written, 15 unmapped addresses, hop counts from 1 to 61 on all four opcodes, packets back to back, every core register during a core reset, three ring reads that a core reset meets, and ``GATHER_DEPTH`` values 5 and 0 loaded at a core reset
      - ring, R7
    * - ``+test=duplicate +seed=13``
-     - a 16th duplicate of id 1 held with 15 dropped queries waiting for their attribute beats and a legal query of id 2 taken behind it, then ``STATUS`` = ``0x06`` 200 cycles later. Then 24 rounds in which the ``m_res_tlast`` of id 1 and the descriptor of id 2 are taken at one edge behind three null queries, while ``STATUS`` is read over and over and each value must be a set of ids that was outstanding at some edge of its read. Then a duplicate of id 3 taken 1 to 10, 12, 16 and 24 cycles before the ``m_res_tlast`` of the earlier id 3, with a later query of id 3 right after it (cases below).
+     - 16 duplicates of id 1 waiting for their attribute beats with a legal query of id 2 sent behind them, then ``STATUS`` = ``0x06`` 200 cycles later. Then 24 rounds in which the ``m_res_tlast`` of id 1 and the descriptor of id 2 are taken at one edge behind three null queries, while ``STATUS`` is read over and over and each value must be a set of ids that was outstanding at some edge of its read. Then a duplicate of id 3 taken 1 to 10, 12, 16 and 24 cycles before the ``m_res_tlast`` of the earlier id 3, with a later query of id 3 right after it (cases below).
      - R1
    * - ``+test=held_duplicate +seed=14``
-     - queries 1 and 6 over all of lane 0 with about 4,000 survivors each, 16 duplicates of id 1 and legal queries 2, 3 and 4, all sent with the attribute stream held, which starts 200 cycles after the last descriptor. Every list must arrive and ``ERR_QUERY`` read 16. The watchdog is cut to 5,000 cycles.
+     - queries 1 and 6 over all of lane 0 with about 4,000 survivors each, then 256 duplicates of id 1 over 21 to 601 rows and legal queries 2, 3 and 4, all sent back to back with the attribute stream held, which starts 200 cycles after the last descriptor. The 256th duplicate retires id 1. After the ``m_res_tlast`` of query 1 a query with id 1 is sent with its attribute beats, and a query with id 0 behind it. Then a core reset and a query with id 1 again. The fabric answers every request after 4 to 40 cycles, and the watchdog is cut to 5,000 cycles (cases below).
      - R1
    * - ``+test=rate_rising+rate_random +seed=15``
-     - eight queries kept outstanding, two in every lane, each over 8,192 rows of its lane with one test passing a quarter of them, on the workload's fabric with ``m_res_tready`` high and no gaps. The rising workload scans rows whose squared norm is 200,000 + 25 *r* with a zero query vector, so the lanes drop nearly every distance once a list is full. The random one uses random vectors. Each prints its rate over 40,000 cycles after the first 6,000 in a ``RATE`` line and as a figure, with no bound.
+     - eight queries kept outstanding, two in every lane, each over 8,192 rows of its lane with one test passing a quarter of them, on the workload's fabric with ``m_res_tready`` high and no gaps. The rising workload scans rows whose squared norm is 200,000 + 25 *r* with a zero query vector, so the lanes drop nearly every distance once a list is full. The random one uses random vectors. Each prints its rate over 16,000 cycles after the first 6,000 in a ``RATE`` line and as a figure, and fails when the rate with the window's query beats left out is above 2.001 cycles per distance.
      - R3, rates
 
 Directed cases
@@ -234,14 +234,20 @@ Directed cases
      - a null list of id 3 held at the port, three null queries and a duplicate of id 3 over 8 rows with no test sent back to back, and ``m_res_tready`` raised so that the earlier ``m_res_tlast`` is taken *k* edges after the duplicate's descriptor (*k* = 1 to 10, 12, 16, 24). A legal query of id 3 follows the ``m_res_tlast``.
      - the duplicate is dropped with its beats: no gather request and no list for it, ``ERR_QUERY`` up by one, and the later query's own list. A round still busy after 5,000 cycles fails and ends with a core reset, so the next round runs.
    * - duplicate
-     - 15 dropped queries of id 1 waiting for their attribute beats, a 16th duplicate held, a legal query of id 2 taken behind it
+     - 16 dropped queries of id 1 waiting for their attribute beats and a legal query of id 2 sent behind them
      - ``STATUS`` 200 cycles later is the set of ids whose descriptors were taken (``0x06`` when id 2 was taken), and ``ERR_QUERY`` rises by 16 once the attribute stream runs
    * - duplicate
      - ``STATUS`` read back to back while the ``m_res_tlast`` of id 1 and the descriptor of id 2 are taken at one edge
      - each read is a set of ids outstanding at some edge between posting the read and its answer
    * - held_duplicate
-     - the live queries 1 and 6 need gather returns while a 16th duplicate is held with legal queries behind it
-     - every list, ``ERR_QUERY`` = 16, and no 5,000 cycles without a transfer
+     - 255 dropped queries of id 1 waiting for their attribute beats, a 256th duplicate and queries 2, 3 and 4 behind it, while the live queries 1 and 6 still need all of their gather returns
+     - with the attribute stream held no gather request is made, so ``s_vec_tready`` may be low only while the query path drains. It is never low for more than 100 cycles with a beat offered, and query 4 is taken. ``ERR_QUERY`` reads 256 and the lists of 1, 6, 2, 3 and 4 are exact, with no 5,000 cycles without a transfer.
+   * - held_duplicate
+     - a query with id 1 over 512 rows of lane 1, sent with its attribute beats in the cycle after the ``m_res_tlast`` of query 1, and a query with id 0 behind it
+     - the id 1 query is dropped with its beats: no gather request and no list, ``ERR_QUERY`` = 257, and a ``STATUS`` read after its descriptor shows no id 1. The id 0 list is exact.
+   * - held_duplicate
+     - a core reset, then a query with id 1 over 512 rows of lane 0
+     - its list, exact, within 4,000 cycles
    * - ring_reset
      - ``GATHER_DEPTH`` written to 12 and loaded, then a ring reset
      - the register reads 32 again, the core still stops at 12 requests in flight
@@ -282,7 +288,7 @@ The runs print these ``FIGURE`` lines. The sign-off goals take the first three f
    * - ``reset_to_ready_cycles``
      - edges from the first edge with ``rst_n`` high to the first edge with a ready high, 4 by the Interface
    * - ``rising_cycles_per_distance``, ``random_cycles_per_distance``
-     - cycles of the 40,000-cycle window over the returns taken in it. The ``RATE`` line also gives the rate with the window's query beats left out, the cycles in which a return was offered and refused, and the cycles with no return due.
+     - cycles of the 16,000-cycle window over the returns taken in it. The ``RATE`` line also gives the rate with the window's query beats left out, the cycles in which a return was offered and refused, and the cycles with no return due.
    * - ``rising_pass_fraction``, ``random_pass_fraction``
      - candidates over distances of that test alone
    * - ``cycles``, ``queries``
@@ -351,7 +357,7 @@ A few points are not fixed by the interface, and the bench takes them as follows
 Mutants
 -------
 
-The sign-off command's mutant check draws 30 mutants over all modules and 20 more in control logic at each level, and runs all twelve runs on each. A mutant is caught when a run fails or hangs. Some mutants only slow a lane down, so two runs also hold their rate figure to a bound. Each bound lies between the design's rate with returns passing each other in the input buffer and its rate in stream order (Specification, section "Return order and the landing FIFO"). The goal of 2.0 cycles per distance is judged by the sign-off goal, not by the bench.
+The sign-off command's mutant check draws 30 mutants over all modules and 20 more in control logic at each level, and runs all twelve runs on each. A mutant is caught when a run fails or hangs. Some mutants only slow a lane down, so the runs below also hold rate figures to a bound. The workload and bunched bounds lie between the design's rate with returns passing each other in the input buffer and its rate in stream order (Specification, section "Return order and the landing FIFO"), and the workload's goal of 2.0 cycles per distance is judged by the sign-off goal. The two rate workloads are held to the specification's 2.000 at the west port itself, with 0.001 for the returns cut at the window's edges. The RTL misses that bound in both workloads, for the reasons given in the Design review (S7) and the Specification (section Merge unit), so their run fails on it.
 
 .. list-table::
    :header-rows: 1
@@ -372,6 +378,16 @@ The sign-off command's mutant check draws 30 mutants over all modules and 20 mor
      - 2.5
      - 2.224
      - 2.027 with returns passing, 2.940 in stream order (runs of eight in the model, whose fabric differs from the bench's)
+   * - ``+test=rate_rising``
+     - ``RATE`` line, without the window's query beats
+     - 2.001
+     - 2.004
+     - 2.000 at the west port
+   * - ``+test=rate_random``
+     - ``RATE`` line, without the window's query beats
+     - 2.001
+     - 2.166
+     - 2.000 at the west port
 
 These checks were written for mutants that the rest of the bench misses:
 
@@ -504,7 +520,7 @@ The RTL carries concurrent assertions: the gather credits never exceed ``GATHER_
 Steering limit
 ~~~~~~~~~~~~~~
 
-The attribute steering counts the dropped groups that wait for their attribute beats per query id, up to the limit in the Interface (section Outstanding queries), and since the ingress reports a drop through a register, the limit must count a drop still in that register. No bench run reaches the limit. ``make steer-drops`` tests the steering with the input buffer alone (tests/steer). It takes the limit from the width of the steering's counts, fills one id to it with the last drop in the report register and checks that the id turns full at that drop and not before. It also checks the order of kept and dropped groups and that every beat's lane was in the early mask a cycle before it was sent. With the early mask held at zero the test fails on the first beat. ``make steer-drops-broken`` plants a limit that ignores the register and passes only if the test fails. Both are part of ``make test``.
+The attribute steering counts the dropped groups that wait for their attribute beats per query id, up to the limit in the Interface (section Outstanding queries), and since the ingress reports a drop through a register, the limit must count a drop still in that register. In ``+test=held_duplicate`` 255 dropped queries of id 1 wait when the 256th duplicate arrives. ``make steer-drops`` tests the steering with the input buffer alone (tests/steer). It takes the limit from the width of the steering's counts, fills one id to it with the last drop in the report register and checks that the id turns full at that drop and not before. It also checks the order of kept and dropped groups and that every beat's lane was in the early mask a cycle before it was sent. With the early mask held at zero the test fails on the first beat. ``make steer-drops-broken`` plants a limit that ignores the register and passes only if the test fails. Both are part of ``make test``.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
@@ -512,7 +528,9 @@ Known weaknesses
 - The kit's SRAM models OR each write into the old word. The sign-off bench and ``scripts/latency.py`` use copies that write the word, and the scan shift and reset simulations use models of their own, so no run here uses the kit's models as shipped.
 - The bench prints the ``dsq_lanes`` figure as a constant of 16. ``scripts/latency.py`` reads ``DSQ_LANES`` from the RTL and fails if the two differ, but the bench itself would not notice a change of the parameter.
 - ``GATHER_DEPTH`` crosses from the ring clock to the core clock as a static value (Design review, S6). No simulation writes it within a ring cycle of the core's reset release.
-- The bench never reaches the steering's limit on waiting dropped groups. Only the unit test above does.
+- Only id 1 is retired, once, and with all 255 dropped queries still waiting when the 256th duplicate arrives. A duplicate that meets the limit while waiting queries are taking their attribute beats is not tested.
+- ``s_vec_tready`` is checked against a duplicate's hold only while the attribute stream is held and no return is due. After that a hold would show only through the watchdog.
+- Each rate workload is judged at one seed over a window of 16,000 cycles. Run alone at seeds 15 to 18 on the RTL of commit 39dc7ab, the rising workload gave 2.004 to 2.005 and the random one 2.029 to 2.166 without the query beats, all above the bound.
 - The rate bounds hold across seeds with little margin for the workload. With the compiled bench of engine_rate_1, seeds 301 to 330 gave 2.001 to 2.003 cycles per distance in the workload against its bound of 2.008, and 2.209 to 2.321 in runs of eight against 2.5. In stream order, with the compiled bench of the lane_signoff_5 draw, 4 of the same 30 seeds had failed the earlier bound of 3.0 in runs of eight.
 - Shift-mode hold repair at the top is large, because the flow leaves ``scan_en`` free so that shift paths are repaired too (Design review, S15).
 - The bench ends its west streams at entry edge 1 of a core reset, so no run has a beat taken at entry edges 1 to 4 and then discarded.
@@ -528,4 +546,4 @@ Four-state reset simulation
 Coverage of the review
 ----------------------
 
-Findings R8, R11 and R12 are covered by the placement runs and the floorplan check, and R9 also by the four-state reset simulation, not by the bench. Findings S20 to S41 on the core reset tree are listed with what covers them, and what stays open, in the Design review. S6 is not tested. S7 is measured by the merge unit's own bench, and the top-level bench sees it only through ``+test=back_to_back``. Every other finding is covered by the runs named in the table above.
+Findings R8, R11 and R12 are covered by the placement runs and the floorplan check, and R9 also by the four-state reset simulation, not by the bench. Findings S20 to S41 on the core reset tree are listed with what covers them, and what stays open, in the Design review. S6 is not tested. S7 is measured by the merge unit's own bench, and the top-level bench holds it to the rate bound in ``+test=rate_random`` and measures it in ``+test=back_to_back``. Every other finding is covered by the runs named in the table above.

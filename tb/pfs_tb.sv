@@ -222,6 +222,7 @@ module pfs_tb;
     bit waiting [logic [31:0]];
     int returns_due;
     bit ninth;
+    bit retired;
     int fixed_id;
     bit attr_lead;
     bit measure_attr;
@@ -355,6 +356,7 @@ module pfs_tb;
       for (int w = 0; w < 16; w++)
         q.junk[32*w +: 32] = random();
       q.ninth = 1'b0;
+      q.retired = 1'b0;
       q.fixed_id = -1;
       q.attr_lead = 1'b0;
       q.measure_attr = 1'b0;
@@ -420,6 +422,7 @@ module pfs_tb;
   realtime core_edge_time;
   longint cycle_limit;
   int stall_limit;
+  string stall_note;
 
   // Clock and reset state
   longint cycle;
@@ -607,7 +610,7 @@ module pfs_tb;
   endfunction
 
   function automatic void query_accepted(query_c q);
-    if (busy[q.qid]) begin
+    if (busy[q.qid] || q.retired) begin
       if (!q.ninth)
         fail($sformatf("testbench sent query %0d with id %0d still outstanding", q.serial, q.qid));
       err_query_expected++;
@@ -1088,7 +1091,7 @@ module pfs_tb;
     else
       idle_cycles++;
     if (idle_cycles > stall_limit) begin
-      fail($sformatf("no transfer on any core port for %0d cycles with work pending", stall_limit));
+      fail($sformatf("no transfer on any core port for %0d cycles with work pending%s", stall_limit, stall_note));
       $display("outstanding ids %h, %0d gathers in flight, %0d returns due, %0d queries waiting to be sent",
                busy, in_flight, pending.size(), vec_queue.size());
       $display("BENCH FAIL: watchdog");
@@ -2424,8 +2427,8 @@ module pfs_tb;
     $display("duplicate id taken %0d cycles before the earlier tlast: %0d errors", k, errors - start_errors);
   endtask
 
-  // STATUS while a 16th duplicate of id 1 is held with a legal query of id 2 taken behind it.
-  // The attribute stream is held, so the 15 dropped queries before it wait for their beats.
+  // STATUS with 16 duplicates of id 1 waiting for their attribute beats and a legal query of id 2
+  // taken behind them. The attribute stream is held until STATUS has been read.
   task automatic held_status_case();
     query_c live;
     query_c dropped;
@@ -2446,8 +2449,8 @@ module pfs_tb;
     while (dropped.desc_cycle == 0)
       @(core_tick);
     wait_cycles(200);
-    $display("16th duplicate held, id 2 %s, outstanding ids %h", behind.desc_cycle == 0 ? "not taken" : "taken", busy);
-    expect_register(REG_STATUS, {24'd0, busy}, "STATUS with a 16th duplicate held");
+    $display("16 duplicates of id 1 waiting, id 2 %s, outstanding ids %h", behind.desc_cycle == 0 ? "not taken" : "taken", busy);
+    expect_register(REG_STATUS, {24'd0, busy}, "STATUS with 16 duplicates of id 1 waiting");
     attr_held = 1'b0;
     wait_idle();
     read_register(REG_ERR_QUERY, end_count);
@@ -2520,14 +2523,22 @@ module pfs_tb;
     check_core_registers();
   endtask
 
-  // A 16th duplicate held with legal queries behind it while two live queries in lane 0 still need
-  // their returns. The attribute stream starts 200 cycles after the last descriptor.
+  // Two live queries in lane 0, then 256 duplicates of id 1 and three legal queries, all with the
+  // attribute stream held. The first 255 duplicates wait for their attribute beats, and the 256th
+  // retires id 1 until the next core reset. The attribute stream starts 200 cycles after the last
+  // descriptor.
   task automatic run_held_duplicate();
     query_c live [2];
-    query_c dropped;
+    query_c dropped [$];
     query_c behind [3];
+    query_c retired;
+    query_c other;
+    query_c again;
     int ids [2] = '{1, 6};
+    int refused;
+    int taken;
     int start;
+    logic [31:0] value;
 
     query_first_pct = 100;
     query_gap_pct = 0;
@@ -2540,28 +2551,74 @@ module pfs_tb;
       stim.use_fraction(live[i], 0, 5 * stim.range(0, 5), 8);
       issue_with_id(live[i], ids[i], 1'b0);
     end
-    for (int i = 0; i < 16; i++) begin
-      dropped = stim.lane_query(2, 16, 8, 32);
-      issue_with_id(dropped, 1, 1'b1);
+    for (int i = 0; i < 256; i++) begin
+      dropped.push_back(stim.lane_query(stim.range(0, 3), stim.range(21, 601), 8, 32));
+      issue_with_id(dropped[i], 1, 1'b1);
     end
     for (int i = 0; i < 3; i++) begin
       behind[i] = stim.lane_query(i + 1, 256, 4, 32);
       issue_with_id(behind[i], i + 2, 1'b0);
     end
-    while (dropped.desc_cycle == 0)
+    stall_note = ", queries 1 and 6 behind 256 duplicates of id 1";
+
+    // With the attribute stream held no gather is made, so only the query path can refuse a beat,
+    // and it drains one every two cycles.
+    refused = 0;
+    while (behind[2].desc_cycle == 0 && refused <= 100) begin
       @(core_tick);
-    start = int'(cycle);
-    while (behind[2].desc_cycle == 0 && cycle < start + 200)
-      @(core_tick);
+      refused = (s_vec_tvalid && !vec_ready_seen) ? refused + 1 : 0;
+    end
+    if (behind[2].desc_cycle == 0) begin
+      taken = 0;
+      foreach (dropped[i])
+        if (dropped[i].desc_cycle != 0)
+          taken++;
+      fail($sformatf("s_vec_tready held low for 100 cycles behind duplicates of id 1 (%0d of 256 taken), query 4 not taken",
+                     taken));
+    end
     wait_cycles(200);
     attr_held = 1'b0;
+    expect_register(REG_ERR_QUERY, 32'd256, "ERR_QUERY after 256 duplicates of id 1");
 
+    // A query with the retired id right after the tlast of query 1, and one with a free id
     start = int'(cycle);
-    while ((live[0].result_index < live[0].expected.size() || live[1].result_index < live[1].expected.size()) &&
+    while (live[0].result_index < live[0].expected.size() && cycle < start + 100000)
+      @(core_tick);
+    retired = stim.lane_query(1, 512, 8, 32);
+    retired.retired = 1'b1;
+    issue_with_id(retired, 1, 1'b1);
+    other = stim.lane_query(2, 512, 8, 32);
+    issue_with_id(other, 0, 1'b0);
+    while (retired.desc_cycle == 0)
+      @(core_tick);
+    status_held.delete();
+    status_held[busy] = 1'b1;
+    status_watch = 1'b1;
+    read_register(REG_STATUS, value);
+    status_watch = 1'b0;
+    if (value[31:8] != 0 || value[1] || !status_held.exists(value[7:0]))
+      fail($sformatf("STATUS read %h with id 1 retired, not a set of live ids", value));
+
+    while ((live[1].result_index < live[1].expected.size() || other.result_index < other.expected.size()) &&
            cycle < start + 100000)
       @(core_tick);
     if (cycle >= start + 100000)
-      fail("queries 1 and 6 unfinished 100,000 cycles after the attribute stream started");
+      fail("queries 1, 6 and 0 unfinished 100,000 cycles after the attribute stream started");
+    stall_note = "";
+    wait_idle();
+    expect_register(REG_ERR_QUERY, 32'd257, "ERR_QUERY after a query with the retired id 1");
+    check_core_registers();
+
+    // A core reset frees id 1 again
+    core_reset(5);
+    wait_cycles(10);
+    again = stim.lane_query(0, 512, 8, 32);
+    issue_with_id(again, 1, 1'b0);
+    start = int'(cycle);
+    while (again.result_index < again.expected.size() && cycle < start + 4000)
+      @(core_tick);
+    if (again.result_index < again.expected.size())
+      fail("query with id 1 after the core reset has no list after 4,000 cycles");
     wait_idle();
     check_core_registers();
   endtask
@@ -2585,7 +2642,7 @@ module pfs_tb;
   endfunction
 
   // Eight queries kept outstanding, two in every lane, on the workload's fabric with no gaps.
-  // The rate is taken over 40,000 cycles after the first 6,000 and is not bounded here.
+  // The rate is taken over 16,000 cycles after the first 6,000.
   task automatic run_rate(bit rising);
     query_c running [8];
     query_c started [$];
@@ -2608,7 +2665,7 @@ module pfs_tb;
     candidates_before = candidates_total;
     measure_returns = 1'b1;
     window_start = cycle + 6000;
-    window_end = window_start + 40000;
+    window_end = window_start + 16000;
     refused_cycles = 0;
     dry_cycles = 0;
     while (cycle < window_end) begin
@@ -2638,6 +2695,12 @@ module pfs_tb;
     $display("RATE %s %0.4f cycles per distance, %0.4f without the %0d query beats (%0d distances from cycle %0d to %0d)",
              name, rate, bus_rate, query_beats, distances, window_start, window_end);
     $display("RATE %s %0d cycles with a return refused, %0d cycles with no return due", name, refused_cycles, dry_cycles);
+
+    // Outside its query beats the west port should take a return beat in every cycle. The extra 0.001
+    // covers the returns cut at the window's edges.
+    if (bus_rate > 2.001)
+      fail($sformatf("%s workload: %0.4f cycles per distance without the window's %0d query beats, above the bound of 2.001",
+                     name, bus_rate, query_beats));
     figure({name, "_cycles_per_distance"}, rate);
     wait_idle();
     check_core_registers();
@@ -2699,6 +2762,7 @@ module pfs_tb;
     ready_run = 0;
     hold_results = 1'b0;
     stall_limit = 20000;
+    stall_note = "";
   endfunction
 
   function automatic void reseed(int value);
