@@ -87,7 +87,7 @@ A read that a core reset meets is placed from the ring edge that samples its byt
 Runs
 ----
 
-The sign-off command runs the bench once for each entry below, in ``design.json``, and it takes twelve runs at most. A run can therefore hold several tests joined by ``+``, which run one after another with the settings restored and the seed raised by one for each, so a joined test sends the same queries as it does alone at that seed. Each test still runs alone by its own name. The twelve runs take about 55 seconds together on the RTL, more than the 40 seconds that the sign-off command advises, and most of it goes to the rate workloads, the falling and isolated runs and the held duplicates.
+The sign-off command runs the bench once for each entry below, in ``design.json``, and it takes twelve runs at most. A run can therefore hold several tests joined by ``+``, which run one after another with the settings restored and the seed raised by one for each, so a joined test sends the same queries as it does alone at that seed. Each test still runs alone by its own name. The twelve runs take about 50 seconds together on the RTL, more than the 40 seconds that the sign-off command advises, and most of it goes to the rate workloads, ``+test=falling+isolated`` and ``+test=held_duplicate``.
 
 .. list-table::
    :header-rows: 1
@@ -357,7 +357,7 @@ A few points are not fixed by the interface, and the bench takes them as follows
 Mutants
 -------
 
-The sign-off command's mutant check draws 30 mutants over all modules and 20 more in control logic at each level, and runs all twelve runs on each. A mutant is caught when a run fails or hangs. Some mutants only slow a lane down, so the runs below also hold rate figures to a bound. The workload and bunched bounds lie between the design's rate with returns passing each other in the input buffer and its rate in stream order (Specification, section "Return order and the landing FIFO"), and the workload's goal of 2.0 cycles per distance is judged by the sign-off goal. The two rate workloads are held to the specification's 2.000 at the west port itself, with 0.001 for the returns cut at the window's edges. The RTL misses that bound in both workloads, for the reasons given in the Design review (S7) and the Specification (section Merge unit), so their run fails on it.
+The sign-off command's mutant check draws 30 mutants over all modules and 20 more in control logic at each level, and runs all twelve runs on each. A mutant is caught when a run fails or hangs. Some mutants only slow a lane down, so the runs below also hold rate figures to a bound. The workload and bunched bounds lie between the design's rate with returns passing each other in the input buffer and its rate in stream order (Specification, section "Return order and the landing FIFO"), and the workload's goal of 2.0 cycles per distance is judged by the sign-off goal. The two rate workloads are held to the specification's 2.000 at the west port itself, with 0.001 for the returns cut at the window's edges. At commit 39dc7ab the RTL misses that bound in both workloads, for the reasons given in the Design review (S7) and the Specification (section Merge unit), so their run fails on it, and the design column gives its figures.
 
 .. list-table::
    :header-rows: 1
