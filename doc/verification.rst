@@ -530,7 +530,7 @@ Known weaknesses
 - ``GATHER_DEPTH`` crosses from the ring clock to the core clock as a static value (Design review, S6). No simulation writes it within a ring cycle of the core's reset release.
 - Only id 1 is retired, once, and with all 255 dropped queries still waiting when the 256th duplicate arrives. A duplicate that meets the limit while waiting queries are taking their attribute beats is not tested.
 - ``s_vec_tready`` is checked against a duplicate's hold only while the attribute stream is held and no return is due. After that a hold would show only through the watchdog.
-- Each rate workload is judged at one seed over a window of 16,000 cycles. Run alone at seeds 15 to 18 on the RTL of commit 39dc7ab, the rising workload gave 2.004 to 2.005 and the random one 2.029 to 2.166 without the query beats, all above the bound.
+- Each rate workload is judged at one seed over a window of 16,000 cycles. Run alone at seeds 15 to 18 on the RTL of commit 39dc7ab, the rising workload gave 2.004 to 2.005 and the random one 2.029 to 2.166 without the query beats, all above the bound. The bound allows about 8 cycles in the window in which the port refuses a return or has none due, so a design that meets 2.000 but refuses a return now and then passes with little margin.
 - The rate bounds hold across seeds with little margin for the workload. With the compiled bench of engine_rate_1, seeds 301 to 330 gave 2.001 to 2.003 cycles per distance in the workload against its bound of 2.008, and 2.209 to 2.321 in runs of eight against 2.5. In stream order, with the compiled bench of the lane_signoff_5 draw, 4 of the same 30 seeds had failed the earlier bound of 3.0 in runs of eight.
 - Shift-mode hold repair at the top is large, because the flow leaves ``scan_en`` free so that shift paths are repaired too (Design review, S15).
 - The bench ends its west streams at entry edge 1 of a core reset, so no run has a beat taken at entry edges 1 to 4 and then discarded.
