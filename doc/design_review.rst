@@ -105,8 +105,8 @@ The plan was reviewed against the requirements before design work started, by wo
    * - S7
      - Three queries that insert heavily at once force a list swap through the heaps for almost every batch, about 64 cycles each, and the merge unit drops to 0.21 to 0.25 candidates per cycle.
      - serious
-     - Four resident lists, one for each lane, since a lane scores its queries one after another. The lists of the queries that the lanes work on stay resident, and the mover runs only when a query starts or ends. With eight queries outstanding on random vectors, ``+test=rate_random`` went from 2.023 to 2.104 cycles per distance over six seeds to 2.005 at each, equal to ``+test=rate_rising``. The rest of that figure is query beats and the west input buffer (Specification, section Merge unit). Lanes that pass distances of more than four queries for long are still bound by the swaps (L4).
-     - ``+test=rate_random`` (cycles per distance at seeds 15 to 20), ``+test=back_to_back``
+     - Four resident lists, one for each lane, since a lane scores its queries one after another. The lists of the queries that the lanes work on stay resident, and the mover runs only when a query starts or ends. With eight queries outstanding on random vectors, ``+test=rate_random`` went from 2.023 to 2.104 cycles per distance over six seeds to 2.005 at each, equal to ``+test=rate_rising``, and with the query delivery of Q2 both give 2.0000 to 2.0008 at seeds 15 to 22 without the query beats. Lanes that pass distances of more than four queries for long are still bound by the swaps (L4).
+     - ``+test=rate_random``, which fails above 2.001 cycles per distance, ``+test=back_to_back``
    * - S8
      - If ``rst_n`` is released while ``ring_rst_n`` has not yet reset the ring registers, the core loads an unknown ``GATHER_DEPTH`` as its gather credits.
      - serious
@@ -420,7 +420,7 @@ Two changes to the ingress, the attribute steering and the distribution after fr
    * - Q2
      - Eight queries outstanding, two on every lane, each over 8,192 rows of one lane with rising norms (``+test=rate_rising``). A lane took every query against a free query register, so each lane that a query missed took it only when its own work next freed a register, and each at its own time. A query then cost the bus up to 12 cycles against its 3 beats at the west port, and since the port and the bus each move one beat per cycle, the input buffer kept the difference and the port refused a return for each extra cycle. In the 40,000-cycle window the bus carried 96 query beats against 24 at the port, 72 to 77 cycles refused a return, and the run gave 2.0036 to 2.0039 cycles per distance without the query beats over seeds 15 to 20, against the 2.0 of requirement 3.
      - serious
-     - A lane takes a query that misses its rows against one of the two places that it already keeps for such queries beside its query registers. The ingress marks the lanes that a query misses when it accepts the query, and the distribution keeps a credit count of each kind for every lane and tells the kinds apart by the id of the lane's end. Every lane is then ready for a query when the lane that works on it is, so a query costs the bus three cycles. 2.0000 to 2.0003 over seeds 15 to 26 with 0 to 7 refused cycles, for 80 flip-flops. ``+test=back_to_back`` gives 2.246 to 2.563 over seeds 11 to 14 against 2.251 to 2.931, and ``+test=workload``, ``+test=bunched`` and ``+test=falling`` give the same figures as before. ``+test=rate_random``, which the merge unit bounds (S7), gives 2.018 to 2.148 over seeds 15 to 34, 2.057 on average, against 2.021 to 2.127 and 2.062, and single seeds move by up to 0.06 either way.
+     - A lane takes a query that misses its rows against one of the two places that it already keeps for such queries beside its query registers. The ingress marks the lanes that a query misses when it accepts the query, and the distribution keeps a credit count of each kind for every lane and tells the kinds apart by the id of the lane's end. Every lane is then ready for a query when the lane that works on it is, so a query costs the bus three cycles. 2.0000 to 2.0003 over seeds 15 to 26 with 0 to 7 refused cycles, for 80 flip-flops. ``+test=back_to_back`` gives 2.246 to 2.563 over seeds 11 to 14 against 2.251 to 2.931, and ``+test=workload``, ``+test=bunched`` and ``+test=falling`` give the same figures as before. ``+test=rate_random``, which the merge unit bounded, gives 2.0000 to 2.0008 at seeds 15 to 22 with the four resident lists (S7, L1 to L6).
      - ``+test=rate_rising``, the distribution's assertion that every query credit comes with an end, and the lane's assertions on its registers and its places for missed queries
    * - Q3
      - The lane never held a missed query while both of its registers were busy before this change, because the top's single credit count of 2 covered both kinds, so the lane's sign-off runs never saw its places for missed queries beside two loaded queries.

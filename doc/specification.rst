@@ -274,7 +274,7 @@ For example, lane 2 receives several returns back to back while the other lanes 
 
 Query beats share the bus with returns. The west port and the bus each move one beat per cycle, so while the fabric has returns due, a bus cycle given to a query beat must be matched by a query beat at the port. Otherwise the input buffer gains a beat that it can only lose in a cycle in which the port refuses a return. A query has three beats at the port, and the distribution sends each staged beat to every lane that is ready for it in the same bus cycle. A lane takes a descriptor against a free query register or, when the query misses its rows, against one of its two places for such queries (Interface, section Lane partition ports). The lane that works on a query and the lanes that it misses are therefore ready together, even while the others' registers hold queries of their own, and the three beats reach all four lanes in three bus cycles. Only a query whose range covers several lanes can cost more, when those lanes free a register at different times.
 
-With eight queries outstanding, two on every lane, each over 8,192 rows of one lane with rising norms and a zero query vector (``+test=rate_rising``), the lanes drop almost every distance, the merge unit is idle and the return bus is the only limit. On the bench fabric with no gaps it gives 2.0000 to 2.0003 cycles per distance over seeds 15 to 26, counted without the window's 24 query beats (2.0012 to 2.0015 with them), and 0 to 7 cycles of the 40,000-cycle window refuse a return.
+With eight queries outstanding, two on every lane, each over 8,192 rows of one lane with rising norms and a zero query vector (``+test=rate_rising``), the lanes drop almost every distance, the merge unit is idle and the return bus is the only limit. On the bench fabric with no gaps it gives 2.0000 to 2.0003 cycles per distance over seeds 15 to 26 on a 40,000-cycle window, counted without the window's 24 query beats (2.0012 to 2.0015 with them), and 0 to 7 cycles of the window refuse a return. The bench's own 16,000-cycle window gives 2.0000 to 2.0003 at seeds 15 to 22.
 
 The reference model runs this schedule with every lane backlogged, one bus beat per cycle and a 5-cycle landing credit loop. Its gather fabric has 32 credits and 16 to 48 cycles of latency and returns the oldest due row, or runs of *n* returns for one lane when bunched by *n*. The bench fabric returns any due row after 4 to 40 cycles and gives a credit back with a chance of 90% in each cycle, as the workload run does. The model counts the distances that the lanes finish, and for the bench fabric also the returns taken at the west port, which is what the bench measures. The last column is the workload run of the bench (seed 1).
 
@@ -697,41 +697,9 @@ The fold rate is not modelled, and the unit bench that measured the earlier fold
      - 0.21 to 0.25
      - 0.5
 
-With four slots the lists of the queries that the lanes work on stay resident, and the mover runs only when a query starts or ends. ``+test=rate_rising+rate_random`` keeps eight queries outstanding, two in every lane, each over 8,192 rows of its lane. On random vectors about 14% of the distances pass once the lists are full, and with rising rows almost none. The rates over each run's 40,000-cycle window, in cycles per distance, are these:
+With four slots the lists of the queries that the lanes work on stay resident, and the mover runs only when a query starts or ends. ``+test=rate_rising+rate_random`` keeps eight queries outstanding, two in every lane, each over 8,192 rows of its lane. On random vectors about 14% of the distances pass once the lists are full, and with rising rows almost none. Over the bench's 16,000-cycle window, counted without the window's 12 query beats, the random run gives 2.0000 to 2.0008 cycles per distance and the rising run 2.0000 to 2.0003 at seeds 15 to 22. A window holds about 7,994 distances, so the spread is one or two distances at the window's edges.
 
-.. list-table::
-   :header-rows: 1
-
-   * - seed
-     - random, four slots
-     - random, two slots
-     - rising, either
-   * - 15
-     - 2.0049
-     - 2.1045
-     - 2.0048
-   * - 16
-     - 2.0052
-     - 2.0227
-     - 2.0049
-   * - 17
-     - 2.0050
-     - 2.0586
-     - 2.0049
-   * - 18
-     - 2.0050
-     - 2.0259
-     - 2.0049
-   * - 19
-     - 2.0049
-     - 2.0479
-     - 2.0051
-   * - 20
-     - 2.0050
-     - 2.0559
-     - 2.0050
-
-With two slots the mover swapped a list 184 to 220 times in the window, at about 64 cycles each. A lane's candidate waited for a collector in 6,914 to 9,880 cycles, and the lanes stopped requesting gathers for 390 to 1,938 cycles. With four slots the mover runs 19 to 24 jobs, a lane waits for a collector in 273 to 1,135 cycles, mostly where all four lanes move to their next queries together, and the lanes' candidate FIFOs absorb that wait, so a return is due in every cycle of the window. The random run then equals the rising one, and neither reaches 2.0. In each window the return bus carries about 19,950 returns, the 24 beats of the queries that start in it, and 72 to 79 cycles in which the west input buffer refuses a return because it holds only returns of one lane that has a single landing credit left (section Return order and the landing FIFO). The query beats alone hold the window at 40,000 / ((40,000 − 24) / 2) = 2.0012 cycles per distance, and the refusals make up the rest.
+Counted over a 40,000-cycle window of the random run at seeds 15 to 20, the mover runs 19 to 24 jobs, a lane waits for a collector in 273 to 1,135 cycles, mostly where all four lanes move to their next queries together, and the lanes' candidate FIFOs absorb that wait, so a return is due in every cycle of the window. What is left is the return bus, as in the rising run (section Return order and the landing FIFO).
 
 All eight lists take candidates at once only while every lane is between two of its queries. Four batches then wait for swaps of 67 cycles, so lanes that pass distances of more than four queries for long are bound by the mover again, at one swapped batch of up to 8 keys per 67 cycles (Design review, findings S7 and L4).
 
@@ -1326,15 +1294,15 @@ Changes after freeze:
      - ingress and distribution
      - the west vector input buffer grows from 2 to 8 beats with an age matrix. A return may pass the held returns of other lanes, lanes with half their landing credits or more go first, and the landing credit counters move from the distribution into the ingress (section Return order and the landing FIFO). The vector latency keeps its cycle count
      - the rate goal of sign-off run engine_signoff_2 (2.019 cycles per distance against 2.0), whose loss the reference model and a trace of the bench put on returns that wait in stream order behind one lane's landing credit (Design review, findings S4 and S5). The workload went from 2.015 to 2.001 (engine_rate_1, engine_rate_2). The second commit shortens the ingress's own paths and keeps every figure
-   * - a4fbe53
+   * - f46ab05
      - ingress and attribute steering
      - the ingress reports each descriptor to the steering when it judges it at its transfer, and a duplicate that finds 255 dropped queries of its id waiting retires the id until the next core reset instead of holding ``s_vec_tready`` (Interface, section Outstanding queries). 11 flip-flops in the ingress and a 9-bit sum and compare per id in the steering
      - a host case in which the hold at the 256th waiting duplicate stopped the returns of live queries for good (Design review, finding Q1)
-   * - d50226c
+   * - b418d5e
      - ingress and distribution
      - a lane takes a query that misses its rows against one of its two places for such queries, with a credit count of its own in the distribution, so every lane takes a query's beats in the same bus cycles (section Return order and the landing FIFO). 80 flip-flops
      - ``+test=rate_rising`` at 2.0036 to 2.0039 cycles per distance, lost to query beats sent to one lane at a time (Design review, finding Q2). It now gives 2.0000 to 2.0003
-   * - ebdf099
+   * - dd3d68c
      - merge unit
      - four resident list slots in place of two. The mover registers each stored pair before the SRAM write, the fold's slot tests and the eviction choice are registered a cycle ahead, a swap waits a cycle after a job ends, and an evicted list counts as stored once its last pair is written (section Merge unit)
      - bench run ``+test=rate_random``, in which eight queries outstanding, two in every lane, gave 2.023 to 2.104 cycles per distance over six seeds because the lanes waited for list swaps through the heaps (Design review, finding S7). It now gives 2.005 at each seed, as ``+test=rate_rising`` does

@@ -60,6 +60,83 @@ Rate workloads
 Neither is mended. The Specification (section Merge unit, Rates) and the Design review's S7 give the
 figures.
 
+Retired ids, query delivery and four resident lists
+---------------------------------------------------
+
+The bench's ``+test=held_duplicate`` now sends 255 dropped duplicates of id 1 and a 256th behind two live queries,
+and checks the id's retirement, and ``run_rate`` fails either workload above 2.001 cycles per distance without the
+window's query beats, on a window of 16,000 cycles. On the RTL of 39dc7ab (engine_ingress_2):
+
+.. code-block:: text
+
+   held_duplicate  cycle 997: s_vec_tready held low for 100 cycles behind duplicates of id 1 (256 of 256 taken),
+                   query 4 not taken
+                   cycle 1378: ERR_QUERY after 256 duplicates of id 1 reads 255 (000000ff), expected 256
+                   cycle 8521: no transfer on any core port for 5000 cycles with work pending, queries 1 and 6
+                   behind 256 duplicates of id 1
+   rate            rising workload: 2.0043 ... above the bound of 2.001
+                   random workload: 2.1655 ... above the bound of 2.001
+
+Three changes followed, each found by counting cycles in a copy of the RTL:
+
+- A duplicate that finds 255 dropped queries of its id waiting retires the id until the next core reset (f46ab05;
+  Interface, section Outstanding queries). The ingress reports each descriptor to the steering when it judges it,
+  so the count is exact at that moment.
+- The rising workload lost 72 to 77 cycles a 40,000-cycle window to query beats. A lane took a query that misses its
+  rows only against a free query register, so the four lanes took one query at different times, and a query held
+  the bus for up to 12 cycles against its 3 beats at the port. In 68 to 72 of the refused cycles the input buffer
+  held returns of several lanes that all had landing credits, so the single-credit picture of the earlier record
+  covered only 2 to 5 of them. A lane now takes such a query against one of its two places for missed queries
+  (b418d5e), and every lane takes a query's beats in the same three bus cycles.
+- The random workload waited for list swaps: 184 to 220 mover jobs of about 64 cycles in a 40,000-cycle window, and
+  390 to 1,938 cycles with no return due. The merge unit now keeps four resident lists (dd3d68c), and the mover runs
+  19 to 24 jobs with a return due in every cycle.
+
+On the three together the bench passes (engine_rate_3, ``signoff run --only lock,design,bench``: 16 of 16 items,
+43 s of runs), and the rate runs give, without the window's 12 query beats:
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - rising
+     - random
+   * - 15
+     - 2.0000
+     - 2.0008
+   * - 16
+     - 2.0003
+     - 2.0008
+   * - 17
+     - 2.0003
+     - 2.0003
+   * - 18
+     - 2.0000
+     - 2.0000
+   * - 19
+     - 2.0003
+     - 2.0008
+   * - 20
+     - 2.0000
+     - 2.0000
+   * - 21
+     - 2.0000
+     - 2.0003
+   * - 22
+     - 2.0000
+     - 2.0000
+
+A window holds about 7,994 distances, so 2.0003 and 2.0008 are one and two distances lost at its edges. The
+workload run stays at 2.001, held above 2.0011 by the queries' own beats, and the other runs give bunched 2.278,
+back_to_back 2.253 and falling 3.715, the last above the Specification's 3.57 as before these changes (Design
+review, V3). The top's mutant draw, coverage and the gate-level runs on this RTL come from the clean-clone run of
+``.ci/run``; none of the three changes has been synthesized, placed or timed.
+
+What is not covered: no bench run reaches the count of 255 while dropped queries are taking their beats, ``make
+steer-drops`` holds the retired bits at zero, no run has two missed queries waiting in one lane, the rule for which
+lanes a query misses has no check of its own (a copy that took the first lane of every range as missed passed five
+runs), and no run resets the core while the mover works (Design review, Q1, Q3, L1 and L3).
+
 Lane OCV margin
 ---------------
 

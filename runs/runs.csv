@@ -212,3 +212,5 @@ engine_grt_39,pfs_engine,"global route of engine_cts_23 with the route hook's ho
 engine_probe_8,pfs_engine,"driver chain of u_lane3/dist_data[511] and u_lane0/dist_data[511] on engine_grt_39's database: six tree hold buffers (hold60430 to hold57199, repair_timing after the tree) sit between u_distribution.dist_data[511] and the inverter that splits the bit to lane 0 and to lanes 1 to 3, since that register output also feeds the scan input of dist_data[249], so every lane waits for lane 0's and the scan hop's hold; lane 0's own branch then has one tree and two hook stages",,,,,,
 engine_grt_40,pfs_engine,"global route of engine_cts_23 with the route hook of f797418 (the tree's 3769 hold buffers on the paths into the lanes taken out before the route, stages at 13 ps a stage and lane chains strung towards their drivers, as engine_grt_39; from the same tree database in a scratch folder, 11 threads; -211.4 ps setup and -80.0 ps hold before the hook; hold stages 3770, 79 and 1 at scan inputs and 8047, 204 and 7 at data and lane inputs, 553 inputs without setup room; worst setup the merge collector's keys, lane 3's dist_data at -78.7 ps; worst hold the query buffer SRAM's write data; 50 congested gcells after the hook (overflow 96), all under lane 1's attribute inputs at x 250 to 300 um; its database is the route stage's global route in the build folder, detailed route not run)",-89.92,-5969.48,-77.12,96,,
 engine_route_16,pfs_engine,"detailed route of engine_grt_40 on 11 threads, alone, with the route stage of f797418 (started to judge its first passes; stopped at the hand-in: 67945 and 19843 violations after passes 1 and 2, against 83048 and 36106 in engine_route_15 and 63958 and 16947 in engine_route_13; nothing kept)",,,,,19843,
+engine_ingress_2,pfs_engine,"bench with held_duplicate at 256 duplicates and the id's retirement and the rate runs bounded at 2.001 cycles per distance on a 16,000-cycle window, on the RTL of 39dc7ab (held_duplicate fails: s_vec_tready held 100 cycles behind the 256th duplicate, ERR_QUERY 255 against 256, no transfer for 5,000 cycles; rate fails: rising 2.0043 and random 2.1655 without the query beats)",,,,,,
+engine_rate_3,pfs_engine,"lock; design; bench on the RTL with the retired ids (f46ab05), the query delivery to the lanes that a query misses (b418d5e) and four resident lists (dd3d68c), with the bench of engine_ingress_2 (16 of 16 bench items; workload 2.001, bunched 2.278, back_to_back 2.253, falling 3.715; rate_rising 2.0000 to 2.0003 and rate_random 2.0000 to 2.0008 without the query beats at seeds 15 to 22)",,,,,,

@@ -59,10 +59,12 @@ def sources(out):
             stream.write(text.replace("(wd_in) | (mem[addr_in])", "(wd_in)"))
     bench = [path for pattern in design["bench"]["files"] for path in sorted(glob.glob(pattern))]
     plusargs = {}
+    # A run may join several tests (+test=falling+isolated): each is run alone with that run's other arguments.
     for entry in design["bench"]["plusargs"]:
-        match = re.search(r"\+test=(\w+)", entry)
+        match = re.search(r"\+test=([\w+]+)", entry)
         if match:
-            plusargs[match.group(1)] = entry.split()
+            for test in match.group(1).split("+"):
+                plusargs[test] = [f"+test={test}" if word.startswith("+test=") else word for word in entry.split()]
     return models + files + bench + ["scripts/latency_probe.sv"], design["bench"]["top"], plusargs
 
 

@@ -8,7 +8,7 @@ The picture is the routed top (run `engine_final_5`): four lanes along the north
 
 ## Status
 
-The design is **not signed off**. The RTL was frozen at commit 1d60ce3 with the outline, 616.356 x 315.9 um (194,707 um2), and the changes after freeze, each with its reason from a sign-off report, are listed in the Specification, section Die: the merge collector's compare (529858c), the core reset tree (49d9533), the re-pipelined merge collector and fold (71c0229), the attribute spine stages (68cfd8e), the candidate and gather request buffers' gates (e89cb6d, e4eb5ee) and the landing change for the rate (00349a4, f544a1b). After the last top build, the ingress judges a duplicate id and sets its STATUS bit in the cycle after the descriptor's transfer (b659924), and the attribute steering lets 255 duplicates of one id wait for their attribute beats, up from 15 (83f08da). Each has a bench run that failed on the RTL before it and passes after it (`+test=duplicate`, `+test=held_duplicate`; engine_ingress_1, runs/ingress_rules.rst). The testbench passes all its runs at both levels with over 99% line and branch coverage, and the top's mutant draw passes (27 of 30, control 16 of 20, in a clean-clone run of `.ci/run` at ca8c794).
+The design is **not signed off**. The RTL was frozen at commit 1d60ce3 with the outline, 616.356 x 315.9 um (194,707 um2), and the changes after freeze, each with its reason from a sign-off report, are listed in the Specification, section Die: the merge collector's compare (529858c), the core reset tree (49d9533), the re-pipelined merge collector and fold (71c0229), the attribute spine stages (68cfd8e), the candidate and gather request buffers' gates (e89cb6d, e4eb5ee) and the landing change for the rate (00349a4, f544a1b). The fifteenth top build below has the ingress that judges a duplicate id and sets its STATUS bit in the cycle after the descriptor's transfer (b659924) and lets 255 duplicates of one id wait for their attribute beats (83f08da). Three changes came after that build: a duplicate that finds 255 waiting retires its id until the next core reset instead of holding `s_vec_tready` (f46ab05), a lane takes a query that misses its rows against its places for such queries, so that all four lanes take a query's beats together (b418d5e), and the merge unit keeps four resident lists instead of two (dd3d68c). They bring the two rate workloads of eight outstanding queries to 2.0000 to 2.0008 cycles per distance. Each change has a bench run that failed on the RTL before it and passes after it (`+test=duplicate`, `+test=held_duplicate`, `+test=rate_rising+rate_random`; engine_ingress_1, engine_ingress_2, engine_rate_3, runs/ingress_rules.rst). The last three have not been synthesized or laid out: they need a new top build, and the merge unit grows by about 5,100 flip-flops (Design review, L5 and L6). The testbench passes all its runs at both levels with over 99% line and branch coverage, and the top's mutant draw passes (27 of 30, control 16 of 20, in a clean-clone run of `.ci/run` at ca8c794).
 
 The lane was rebuilt from an empty build folder on a new machine at 6cd1377, with the same inputs as at 08f5d19 (lane_build_7), and judged by a whole sign-off run with `--record` at a0e8e43 (lane_signoff_7). It gives **SIGNOFF OPEN**: 27 checks pass, among them setup (+2.8 ps at SS), hold (+3.1 ps at FF), slew, clocks, routing, drc, lvs, equivalence, the gate-level runs, IR drop and power (48.9 mW), and only its mutant draw stays open at 24 of 30. Its flow figures equal those of lane_signoff_6 and lane_signoff_5, so the build repeats exactly. It was built again on another new machine at ca8c794 (lane_build_8), and its timing ECO gave the same 907 swaps and report as before.
 
@@ -60,8 +60,8 @@ Open:
 - The lane's mutant draw, 24 of 30 against 26. No legal input reaches the six survivors (Verification test plan, section Mutants), so this draw cannot reach 26 while the RTL is frozen, and no lane run can pass; the top's levels check, which reads it, stays open with it.
 - The top's timing (classes 5 to 7 and 9). The top built by `make` reads setup −138.7 ps at SS over 875 endpoints and hold −51.1 ps at FF over 269 endpoints on its routed wires (engine_signoff_3), 61 signal slews and 3 clock slews over their limits. Setup misses: the merge collector and fold (441 endpoints, −100.6 ps at worst), the vector buffer into the distribution (250, −55.6 ps), lane 3's outputs across the die into the gather arbiter's buffer and the core registers' read data (83, −138.7 ps), and the ingress into the query buffer (57, −46.0 ps) (engine_probe_5). Hold misses: the top's registers into lane 2's inputs. The timing ECO (`make engine-eco`, class 9) has not run on this database. Known weaknesses of the tree and hook: the BUFx4 balance stages balance at the slow corner and shrink more at the fast one, the hook assumes 35 ps for a hold stage at the slow corner instead of reading it from the timer, and a copied gate's `_root` buffer drives a long wire.
 - The top's detailed route leaves 94 violations (engine_route_13), so its routing, drc and LVS checks fail: 64 `Rect Only` on M5 on the lanes' clock nets under their double-width rule (flow/pfs_engine/cts.tcl since e876979; the kit's M5 takes rectangles only), and 30 in the west port strip, where 1,359 hold buffers, 83 hook stages and 184 input buffers beside 348 port registers fill 93% of the rows between y 86 and 115 um. The fixes (the rule's double spacing without its width, since its widths are also twice the minimum, which the kit's W.3 rules forbid; and room for the strip's hold buffers) change the tree and the placement, so they need a new top build and a detailed route of over three hours. `make measure` ran on this database: flat setup −131.1 ps and hold −4.9 ps at SS and hold −63.1 ps at FF, and the lanes' registers are clocked 57 to 122 ps later than the top's against 47.2 ps, so the flat timing and clock-level rows stay open; utilization, SLVT, channels and latency pass.
-- Rate: 2.001 cycles per distance against 2.0 in the workload run, where the queries' own beats on the return bus keep it above 2.0011. With eight queries outstanding, two a lane, the bench measures 2.005 with rising norms, limited by the west input buffer holding only returns of one lane with a single landing credit left, and 2.104 and 2.023 at two seeds on random vectors, limited by the merge unit's list swaps once lanes pass distances of more than two queries (engine_ingress_1; Design review, S7). Neither limit is mended.
-- Waiting duplicates: 255 duplicates of one id can wait for their attribute beats. The hold at the 256th can still stop the returns of live queries, so the Interface makes it a host rule. The bench's check that a STATUS read only returns a set of ids that was outstanding during the read caught the old lag in one of 27 reads; case B is the firm check.
+- Rate: 2.001 cycles per distance against 2.0 in the workload run, where the queries' own beats on the return bus keep it above 2.0011. With eight queries outstanding, two a lane, the rising and random workloads now give 2.0000 to 2.0003 and 2.0000 to 2.0008 at seeds 15 to 22 without the query beats, and the bench fails either above 2.001 (engine_rate_3; runs/ingress_rules.rst). The falling run gives 3.715 against the Specification's 3.57, as it has since the west input buffer grew (Design review, V3).
+- Duplicates and the rate changes: a duplicate that finds 255 dropped queries of its id waiting retires the id until the next core reset, so nothing waits on a duplicate (f46ab05). What the bench does not reach: the count of 255 while dropped queries are taking their beats, two missed queries waiting in one lane, a core reset while the merge unit's mover works, and the rule for which lanes a query misses, which has no check of its own (Design review, Q1, Q3, L1 and L3). The bench's check that a STATUS read only returns a set of ids that was outstanding during the read caught the old lag in one of 27 reads; case B is the firm check.
 - The bench passes lane counter 0 when it equals either the rows of the scan range or the rows of the attribute beats, where the Interface now allows only the first (Verification test plan, section Readings of the interface).
 - The kit update's ECO (Specification, section Kit update; runs/kit_eco.rst). The lane's ECO is routed with no violation and no banned instance (lane_kit_eco_4), has its views and hand-off (lane_kit_views_1), and fails its sign-off on the mutant draw alone (lane_kit_signoff_2), as the frozen lane does. The scan shift and reset simulations have not been run on its netlist. In the current build folder the lane's ECO was started again beside the top's sign-off run and stopped at the start of its detailed route to keep the machine's memory for that run (lane_kit_eco_5), so its database is not in the current build folder. The top now has a routed frozen database with listed misses (engine_final_5), from which the top's ECO can start, but it has not run: it routes the whole top again (over three hours alone), after the lane's ECO. So the top's hand-off views, `make kit-signoff` and the release run do not exist.
 - Flow scripts with repeated code found by the duplicate check: the macro lookup of both floorplan scripts, whose change would rebuild the lane from its floorplan. In the RTL, the rate change's vector buffer (rtl/top/pfs_vector_buffer.sv) repeats the entry storage of the input buffer (rtl/top/pfs_input_buffer.sv).
