@@ -114,7 +114,7 @@ uplevel #0 [list source $::env(PFS_SDC)]
 # Slews and loads are repaired to a 20% margin, as in the lane. Setup is repaired at the worst 5% of endpoints,
 # as after the tree, since the route's delays are the first that hold. The full hold repair is not run here: on
 # the global route's parasitics the repair of 6,320 endpoints made about ten moves a minute (engine_grt_29) and
-# was stopped. Instead the scan inputs, the register data inputs and the lane inputs that miss hold get delay
+# was stopped. Instead the scan inputs, the register data inputs and the lane and SRAM inputs that miss hold get delay
 # stages of their own to the hold margin, as far as their setup slack allows (hold.tcl), and what is left goes to
 # the timing ECO on the extracted route.
 estimate_parasitics -placement

@@ -11,14 +11,14 @@
 # placement estimates, three rounds took hold from -118.3 ps (TNS -65.6 ns) to -45.2 ps (TNS -1.1 ns), with
 # 21,745 stages and setup unchanged (engine_probe_4). What is left has no setup room.
 
-# Endpoints with hold slack below margin (ps): register and lane input pins, as a dict of {instance pin master}
-# to slack
+# Endpoints with hold slack below margin (ps): register, lane and SRAM input pins, as a dict of
+# {instance pin master} to slack
 proc pfs_hold_ends {margin} {
   sta::redirect_string_begin
   report_checks -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin -format end
   set text [sta::redirect_string_end]
   set ends {}
-  set pattern {^\s*(\S+)/([A-Za-z_0-9]+(?:\[[0-9]+\])?) \((SDFH\S*|DFF\S*|pfs_lane)\)\s+[-0-9.]+\s+[-0-9.]+}
+  set pattern {^\s*(\S+)/([A-Za-z_0-9]+(?:\[[0-9]+\])?) \((SDFH\S*|DFF\S*|pfs_lane|fakeram\S*)\)\s+[-0-9.]+\s+[-0-9.]+}
   foreach line [split $text "\n"] {
     if {[regexp "$pattern\\s+(\[-0-9.\]+)" $line -> name pin master slack]} {
       set key [list $name $pin $master]
@@ -121,13 +121,14 @@ proc pfs_chain_locations {iterm net stages} {
   return $locations
 }
 
-# One round of hold stages on register data inputs and lane inputs. The pins that miss hold on one net share a
-# chain of as many stages as the least of them needs, and no more than the setup slack of any of them allows at
-# slow_delay ps a stage with keep ps left; a pin that needs more gets it in the next round. Returns the number of
-# pins changed.
+# One round of hold stages on register data inputs and on lane and SRAM inputs. The pins that miss hold on one
+# net share a chain of as many stages as the least of them needs, and no more than the setup slack of any of them
+# allows at slow_delay ps a stage with keep ps left; a pin that needs more gets it in the next round. Returns the
+# number of pins changed. SRAM inputs are included because the query buffer's write data were the worst hold
+# endpoints left after the hook on engine_grt_40 (-77.1 ps at FF), where no stage reached them.
 proc pfs_hold_data {margin fast_delay slow_delay keep max_stages master prefix} {
   set ends [dict filter [pfs_hold_ends $margin] script {key slack} \
-    {expr {[lindex $key 1] eq "D" || [lindex $key 2] eq "pfs_lane"}}]
+    {expr {[lindex $key 1] eq "D" || [lindex $key 2] eq "pfs_lane" || [string match fakeram* [lindex $key 2]]}}]
   set groups {}
   set skipped 0
   dict for {key slack} $ends {
