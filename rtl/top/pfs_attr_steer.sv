@@ -3,8 +3,8 @@
 // attribute credit, and only once the lane holds the beat's query. Beats leave in arrival order
 // through one spine register with a valid per lane. The beats of a query whose descriptor was dropped
 // are found by their place in descriptor order and discarded here, and so is every beat of a retired id
-// outside the group that was kept when it retired. The send decision is made for both buffer entries at
-// once and picked by the head index, and it reads only registers.
+// outside the group that was kept when it retired. The decision is made for both buffer entries at once
+// from flags per id and lane that are formed from registers alone, and the head index picks one.
 module pfs_attr_steer
   import pfs_pkg::*;
 (
@@ -47,10 +47,6 @@ module pfs_attr_steer
   logic [QID_W-1:0] head_qid;
   logic [LOCAL_BEAT_W-1:0] head_beat;
   logic [255:0] head_data;
-  logic head_last;
-  logic [CREDIT_W-1:0] credit_q [NUM_LANES];
-  logic send;
-  logic discard;
   logic pop;
 
   pfs_input_buffer #(
@@ -86,7 +82,6 @@ module pfs_attr_steer
   assign head_beat = entries[head_index][257 +: LOCAL_BEAT_W];
   assign head_data[127:0] = entries[head_index][127:0];
   assign head_data[255:128] = entries[head_index_copy][255:128];
-  assign head_last = entry_last[head_index];
 
   // Query groups by id.
   // The attribute beats of one id arrive as the groups of its descriptors in order: groups of dropped
@@ -94,39 +89,64 @@ module pfs_attr_steer
   // descriptor of an id can wait at a time, because a new one is accepted only after the old result.
   // The ingress reports no group of a retired id, so its counts only run down.
   logic [NUM_QUERIES-1:0] kept_q;
+  logic [NUM_QUERIES-1:0] counted_q;
   logic [DROP_COUNT_W-1:0] drops_before_q [NUM_QUERIES];
   logic [DROP_COUNT_W-1:0] drops_after_q [NUM_QUERIES];
-  logic head_dropped;
-  logic head_counted;
+  logic [NUM_QUERIES-1:0] end_kept;
+  logic [NUM_QUERIES-1:0] end_dropped;
 
   for (genvar q = 0; q < NUM_QUERIES; q++) begin : g_group
     logic new_keep;
     logic new_drop;
-    logic end_kept;
-    logic end_dropped;
+    logic [DROP_COUNT_W-1:0] after_added;
+    logic [DROP_COUNT_W-1:0] before_held;
+    logic [DROP_COUNT_W-1:0] before_ended;
+    logic [DROP_COUNT_W-1:0] after_held;
+    logic counted_held;
+    logic counted_ended;
+    logic counted_moved;
 
     assign new_keep = group_keep && (group_qid == QID_W'(q));
     assign new_drop = group_drop && (group_qid == QID_W'(q));
-    assign end_kept = send && head_last && (head_qid == QID_W'(q));
-    assign end_dropped = discard && head_counted && head_last && (head_qid == QID_W'(q));
+
+    // Next counts for each outcome at the head
+    // The head decision comes last in the cycle, so every outcome is formed from registers first and the
+    // decision only picks one. counted_q keeps drops_before_q != 0 as a register for the same reason.
+    assign after_added = drops_after_q[q] + DROP_COUNT_W'(new_drop);
+    assign counted_moved = (drops_after_q[q] != '0) || new_drop;
+
+    always_comb begin
+      if (kept_q[q]) begin
+        before_held = drops_before_q[q];
+        before_ended = drops_before_q[q] - DROP_COUNT_W'(1);
+        after_held = after_added;
+        counted_held = counted_q[q];
+        counted_ended = drops_before_q[q] != DROP_COUNT_W'(1);
+      end else begin
+        before_held = drops_before_q[q] + DROP_COUNT_W'(new_drop);
+        before_ended = drops_before_q[q] - DROP_COUNT_W'(1) + DROP_COUNT_W'(new_drop);
+        after_held = drops_after_q[q];
+        counted_held = counted_q[q] || new_drop;
+        counted_ended = (drops_before_q[q] != DROP_COUNT_W'(1)) || new_drop;
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         kept_q[q] <= 1'b0;
+        counted_q[q] <= 1'b0;
         drops_before_q[q] <= '0;
         drops_after_q[q] <= '0;
-      end else if (end_kept) begin
+      end else if (end_kept[q]) begin
         kept_q[q] <= 1'b0;
-        drops_before_q[q] <= drops_after_q[q] + DROP_COUNT_W'(new_drop);
+        counted_q[q] <= counted_moved;
+        drops_before_q[q] <= after_added;
         drops_after_q[q] <= '0;
       end else begin
         kept_q[q] <= kept_q[q] || new_keep;
-        if (kept_q[q]) begin
-          drops_before_q[q] <= drops_before_q[q] - DROP_COUNT_W'(end_dropped);
-          drops_after_q[q] <= drops_after_q[q] + DROP_COUNT_W'(new_drop);
-        end else begin
-          drops_before_q[q] <= drops_before_q[q] - DROP_COUNT_W'(end_dropped) + DROP_COUNT_W'(new_drop);
-        end
+        counted_q[q] <= end_dropped[q] ? counted_ended : counted_held;
+        drops_before_q[q] <= end_dropped[q] ? before_ended : before_held;
+        drops_after_q[q] <= after_held;
       end
     end
 
@@ -139,42 +159,70 @@ module pfs_attr_steer
     assign group_drop_full[q] = (count == (DROP_COUNT_W + 1)'(2 ** DROP_COUNT_W - 1)) || (new_drop && (count == (DROP_COUNT_W + 1)'(2 ** DROP_COUNT_W - 2)));
   end
 
-  // Send or discard the head beat
-  logic [NUM_LANES*NUM_QUERIES-1:0] allowed;
-  logic [DEPTH-1:0] entry_counted;
-  logic [DEPTH-1:0] entry_dropped;
-  logic [DEPTH-1:0] entry_sendable;
-  logic [DEPTH-1:0][NUM_LANES-1:0] entry_send_to;
+  // Credits
+  // credit_nonzero_q follows credit_q != 0 as a register. It relies on a lane never returning more credits
+  // than it was sent beats.
+  logic [CREDIT_W-1:0] credit_q [NUM_LANES];
+  logic [NUM_LANES-1:0] credit_nonzero_q;
   logic [NUM_LANES-1:0] send_to;
 
-  assign allowed = attr_allowed;
-
-  for (genvar i = 0; i < DEPTH; i++) begin : g_decide
-    assign entry_counted[i] = drops_before_q[entry_qid[i]] != '0;
-    assign entry_dropped[i] = entry_counted[i] || (retired[entry_qid[i]] && !kept_q[entry_qid[i]]);
-    assign entry_sendable[i] = !entry_dropped[i] && kept_q[entry_qid[i]] && (credit_q[entry_lane[i]] != '0) && allowed[{entry_lane[i], entry_qid[i]}];
-    for (genvar n = 0; n < NUM_LANES; n++) begin : g_lane
-      assign entry_send_to[i][n] = entry_sendable[i] && (entry_lane[i] == LANE_W'(n));
-    end
-  end
-
-  assign head_dropped = head_valid && entry_dropped[head_index];
-  assign head_counted = entry_counted[head_index];
-  assign send = head_valid && entry_sendable[head_index];
-  assign send_to = head_valid ? entry_send_to[head_index] : '0;
-  assign discard = head_dropped;
-  assign pop = send || discard;
-
-  // Credits
   for (genvar n = 0; n < NUM_LANES; n++) begin : g_credit
+    logic [CREDIT_W-1:0] credit_held;
+    logic [CREDIT_W-1:0] credit_spent;
+
+    assign credit_held = credit_q[n] + CREDIT_W'(attr_free[n]);
+    assign credit_spent = credit_q[n] - CREDIT_W'(1) + CREDIT_W'(attr_free[n]);
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         credit_q[n] <= CREDIT_W'(ATTR_DEPTH);
+        credit_nonzero_q[n] <= 1'b1;
       end else begin
-        credit_q[n] <= credit_q[n] - CREDIT_W'(send_to[n]) + CREDIT_W'(attr_free[n]);
+        credit_q[n] <= send_to[n] ? credit_spent : credit_held;
+        credit_nonzero_q[n] <= attr_free[n] || (send_to[n] ? (credit_q[n] != CREDIT_W'(1)) : credit_nonzero_q[n]);
       end
     end
   end
+
+  // Flags per id and lane
+  // Each is a gate or two from registers, so only the entries' query id and lane bits are late in the
+  // selects below.
+  logic [NUM_QUERIES-1:0] id_dropped;
+  logic [NUM_LANES-1:0][NUM_QUERIES-1:0] id_sendable;
+  logic [NUM_LANES-1:0][NUM_QUERIES-1:0] id_leaves;
+
+  assign id_dropped = counted_q | (retired & ~kept_q);
+
+  for (genvar n = 0; n < NUM_LANES; n++) begin : g_lane_flags
+    assign id_sendable[n] = kept_q & ~counted_q & attr_allowed[n] & {NUM_QUERIES{credit_nonzero_q[n]}};
+    assign id_leaves[n] = id_dropped | id_sendable[n];
+  end
+
+  // Send or discard the head beat
+  logic [DEPTH-1:0] entry_leaves;
+  logic [DEPTH-1:0][NUM_LANES-1:0] entry_send_to;
+  logic [DEPTH-1:0][NUM_QUERIES-1:0] entry_ends;
+  logic [DEPTH-1:0][NUM_QUERIES-1:0] entry_ends_kept;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_decide
+    assign entry_leaves[i] = id_leaves[entry_lane[i]][entry_qid[i]];
+    for (genvar n = 0; n < NUM_LANES; n++) begin : g_lane
+      assign entry_send_to[i][n] = (entry_lane[i] == LANE_W'(n)) && id_sendable[n][entry_qid[i]];
+    end
+    for (genvar q = 0; q < NUM_QUERIES; q++) begin : g_id
+      assign entry_ends[i][q] = entry_last[i] && (entry_qid[i] == QID_W'(q));
+      assign entry_ends_kept[i][q] = entry_ends[i][q] && id_sendable[entry_lane[i]][q];
+    end
+  end
+
+  assign pop = head_valid && entry_leaves[head_index];
+  assign send_to = head_valid ? entry_send_to[head_index] : '0;
+
+  // Group ends
+  // Each id takes its end from its own flags, which already say whether its beat at the head leaves, so the
+  // counts do not wait for the head's send and discard.
+  assign end_kept = head_valid ? entry_ends_kept[head_index] : '0;
+  assign end_dropped = head_valid ? (entry_ends[head_index] & counted_q) : '0;
 
   // Spine register
   logic spine_clk;
