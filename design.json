@@ -50,7 +50,7 @@
       "+test=ring_reset +seed=7",
       "+test=ranges +seed=8",
       "+test=gaps +seed=9",
-      "+test=bunched+back_to_back +seed=10",
+      "+test=bunched+back_to_back+lists +seed=10",
       "+test=ring +seed=12",
       "+test=duplicate +seed=13",
       "+test=held_duplicate +seed=14",

@@ -33,10 +33,12 @@ module pfs_tb;
   localparam logic [7:0] FAMILY_FALLING = 8'hF0;
   localparam logic [7:0] FAMILY_TIES = 8'hF1;
   localparam logic [7:0] FAMILY_RISING = 8'hF2;
+  localparam logic [7:0] FAMILY_STRADDLE = 8'hF3;
 
   localparam int ORDER_RANDOM = 0;
   localparam int ORDER_FIFO = 1;
   localparam int ORDER_BUNCHED = 2;
+  localparam int ORDER_ROTATE = 3;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
@@ -176,6 +178,8 @@ module pfs_tb;
       base = row;
       if (row[31:24] == FAMILY_TIES)
         base[1:0] = 2'b00;
+      if (row[31:24] == FAMILY_STRADDLE)
+        base[15:0] = (row[15:0] + 16'd4) & 16'hFFF8;
       for (int w = 0; w < 16; w++)
         value[64*w +: 64] = mix({base, 32'(w)} ^ 64'h3C6E_F372_FE94_F82B);
       return value;
@@ -811,6 +815,13 @@ module pfs_tb;
       end
       choice = lane_choices[drive_range(0, lane_choices.size() - 1)];
       bunch_left--;
+    end else if (return_order == ORDER_ROTATE) begin
+      for (int step = 1; step <= 4 && lane_choices.size() == 0; step++)
+        foreach (choices[i])
+          if (lane_choices.size() == 0 && int'(pending[choices[i]].lane) == (bunch_lane + step) % 4)
+            lane_choices.push_back(choices[i]);
+      choice = lane_choices[0];
+      bunch_lane = int'(pending[choice].lane);
     end
     vec_return = pending[choice];
     pending.delete(choice);
@@ -1601,6 +1612,69 @@ module pfs_tb;
                      early.serial, lane));
   endtask
 
+  // An earlier query that finishes while every return of a later one in its lane is held.
+  // Each lane gets a short query and then one with 300 or more survivors, whose row IDs fill both
+  // halves of the lane's ID list behind the requests that the credits allow. Only then does the
+  // short query's last row go back, and its list must follow without any return of the long one.
+  // A core reset then drops the long queries. A lane's queries take its two registers in turn, so
+  // with a single-row query ahead of it after the reset, the short query takes the other register.
+  task automatic held_later_round(bit shifted);
+    query_c early [4];
+    query_c late [4];
+    logic [31:0] last_row [4];
+    int first;
+    int start;
+    bit listed;
+
+    core_reset(5);
+    wait_cycles(10);
+    if (shifted) begin
+      for (int lane = 0; lane < 4; lane++)
+        issue(stim.make(stim.fresh_window(), lane * LANE_ROWS + 100, lane * LANE_ROWS + 100));
+      wait_idle();
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      first = lane * LANE_ROWS + 16 * stim.range(0, 400);
+      early[lane] = stim.make(stim.fresh_window(), first, first + 8);
+      last_row[lane] = {early[lane].window, 16'(first + 8)};
+      held_rows[last_row[lane]] = 1'b1;
+      issue(early[lane]);
+    end
+    foreach (early[lane])
+      while (early[lane].desc_cycle == 0 || early[lane].waiting.num() != 0 || early[lane].returns_due != 1)
+        @(core_tick);
+    for (int lane = 0; lane < 4; lane++) begin
+      do begin
+        late[lane] = stim.range_query(lane * LANE_ROWS + 8192, lane * LANE_ROWS + 9471, 8, 32);
+        late[lane].prepare();
+      end while (late[lane].survivors < 300);
+      foreach (late[lane].waiting[row])
+        held_rows[row] = 1'b1;
+      issue(late[lane]);
+    end
+    foreach (late[lane])
+      while (late[lane].desc_cycle == 0 || in_flight != 32 || attr_queue.size() != 0 || attr_query != null)
+        @(core_tick);
+    wait_cycles(600);
+
+    foreach (last_row[lane])
+      held_rows.delete(last_row[lane]);
+    start = int'(cycle);
+    do begin
+      @(core_tick);
+      listed = 1'b1;
+      foreach (early[lane])
+        listed &= early[lane].result_index == early[lane].expected.size();
+    end while (!listed && cycle < start + 2000);
+    foreach (early[lane])
+      if (early[lane].result_index != early[lane].expected.size())
+        fail($sformatf("list of the earlier query in lane %0d not sent within 2,000 cycles of its last row, %s %0d rows",
+                       lane, "while the later query holds", late[lane].survivors));
+    held_rows.delete();
+    core_reset(5);
+    wait_cycles(10);
+  endtask
+
   task automatic run_overtake();
     return_order = ORDER_RANDOM;
     latency_min = 2;
@@ -1610,6 +1684,10 @@ module pfs_tb;
     overtake_round(0, 1'b1);
     return_gap_pct = 50;
     overtake_round(1, 1'b0);
+    check_core_registers();
+    held_later_round(1'b0);
+    held_later_round(1'b1);
+    wait_idle();
     check_core_registers();
   endtask
 
@@ -2147,7 +2225,39 @@ module pfs_tb;
     queue_raw(KIND_RETURN, 2'd3, 6'd17, 2, 1'b1);
     issue(stim.lane_query(0, 512, 2, 32));
     wait_idle();
+
+    // Tie groups across carries of the row ID, one row at a time
+    return_order = ORDER_FIFO;
+    latency_min = 4;
+    latency_max = 4;
+    straddle_round(16'h0100);
+    straddle_round(16'h0400);
+    straddle_round(16'h2000);
     check_core_registers();
+  endtask
+
+  // Tie groups across a carry of the row ID.
+  // In the straddle family the eight rows from 8m - 4 to 8m + 3 share one distance, so at m = 32 the
+  // rows 0xFC to 0x103 tie and differ from bit 8 down. They go back one at a time in ascending order,
+  // and each of the last four meets the first four in the collector's compares.
+  task automatic straddle_round(int boundary);
+    query_c q;
+    logic [31:0] row;
+
+    q = stim.make(stim.family_window(FAMILY_STRADDLE), boundary - 4, boundary + 3);
+    foreach (q.waiting[key])
+      held_rows[key] = 1'b1;
+    issue(q);
+    while (q.desc_cycle == 0 || q.waiting.num() != 0)
+      @(core_tick);
+    for (int r = boundary - 4; r <= boundary + 3; r++) begin
+      row = {q.window, 16'(r)};
+      held_rows.delete(row);
+      while (q.returns_due > boundary + 3 - r)
+        @(core_tick);
+      wait_cycles(16);
+    end
+    wait_idle();
   endtask
 
   // Gaps inside every return, in query packets and on the attribute stream
@@ -2623,6 +2733,147 @@ module pfs_tb;
     check_core_registers();
   endtask
 
+  // Eviction order of the resident lists.
+  // Four queries, one in each lane, take the four list slots one after another with their first
+  // 8 rows. One more row of three of them is merged after that, so that the list left out is the
+  // one launched longest ago, and a fifth query then needs a slot while nothing is in flight. The
+  // mover must evict the list left out. The last row of the first of the other three then finishes
+  // its query, and its list must reach the port sooner than that of a lone single-row query, which
+  // waits for a slot to be cleared. Had it been evicted, it would wait for a store and a load.
+  task automatic evict_round(int victim, real lone);
+    query_c resident [4];
+    query_c extra;
+    logic [31:0] touch_row [4];
+    logic [31:0] last_row [4];
+    logic [31:0] extra_row;
+    int first;
+    int n;
+    int start;
+    real latency;
+
+    for (int lane = 0; lane < 4; lane++) begin
+      first = lane * LANE_ROWS + 16 * stim.range(0, 1000);
+      resident[lane] = stim.make(stim.fresh_window(), first, first + 9);
+      touch_row[lane] = {resident[lane].window, 16'(first + 8)};
+      last_row[lane] = {resident[lane].window, 16'(first + 9)};
+      held_rows[touch_row[lane]] = 1'b1;
+      held_rows[last_row[lane]] = 1'b1;
+      issue(resident[lane]);
+      while (resident[lane].desc_cycle == 0 || resident[lane].waiting.num() != 0 || resident[lane].returns_due != 2)
+        @(core_tick);
+      wait_cycles(150);
+    end
+
+    for (int step = 1; step < 4; step++) begin
+      n = (victim + step) % 4;
+      held_rows.delete(touch_row[n]);
+      while (resident[n].returns_due != 1)
+        @(core_tick);
+      wait_cycles(100);
+    end
+
+    first = 16 * stim.range(0, 1000);
+    extra = stim.make(stim.fresh_window(), first, first + 8);
+    extra_row = {extra.window, 16'(first + 8)};
+    held_rows[extra_row] = 1'b1;
+    issue(extra);
+    while (extra.desc_cycle == 0 || extra.waiting.num() != 0 || extra.returns_due != 1)
+      @(core_tick);
+    wait_cycles(200);
+
+    n = (victim + 1) % 4;
+    held_rows.delete(last_row[n]);
+    start = int'(cycle);
+    while (resident[n].first_valid_cycle == 0 && cycle < start + 2000)
+      @(core_tick);
+    latency = real'(resident[n].first_valid_cycle - resident[n].last_return_cycle);
+    $display("evict round %0d: list of lane %0d offered %0d cycles after its last return, a lone query %0d",
+             victim, n, int'(latency), int'(lone));
+    if (resident[n].first_valid_cycle == 0 || latency >= lone)
+      fail($sformatf("resident list of lane %0d offered %0d cycles after its last return, a lone query takes %0d",
+                     n, int'(latency), int'(lone)));
+    held_rows.delete();
+    wait_idle();
+  endtask
+
+  // One list fed by all four lanes after a swap.
+  // A falling query keeps 63 rows in each lane, all at the same offsets, and its returns are held
+  // while four one-lane queries behind it take the four list slots, each keeping a row back. The
+  // falling query's returns then go back one lane after another, oldest first, so the four lanes
+  // score together and every distance is the nearest yet. Its first batch waits for a swap while
+  // candidates pile up in the lanes, and the mergers can work that backlog off while a candidate
+  // still comes every other cycle only by chaining the list's sweeps.
+  task automatic one_list_round(real lone);
+    query_c resident [4];
+    query_c q;
+    int first;
+    real latency;
+
+    write_register(REG_GATHER_DEPTH, 32'd0);
+    core_reset(5);
+    return_order = ORDER_ROTATE;
+    latency_min = 4;
+    latency_max = 4;
+
+    // Every 32nd row of block 7 in lanes 0 and 2 and of block 0 in lanes 1 and 3, but the last, since
+    // each lane's held row takes one of its 64 slots
+    q = stim.make(stim.family_window(FAMILY_FALLING), LANE_ROWS - 2048, 3 * LANE_ROWS + 2047);
+    q.vector = '0;
+    q.use_test(0, 32'h7800, 32'h3800, 32'h4000);
+    q.use_test(1, 32'h1F, 32'h0, 32'h0);
+    q.use_test(2, 32'h7E0, 32'h0, 32'h7C0);
+    hold_serial = q.serial;
+    issue(q);
+    for (int lane = 0; lane < 4; lane++) begin
+      first = lane * LANE_ROWS + 16 * stim.range(0, 1000);
+      resident[lane] = stim.make(stim.fresh_window(), first, first + 8);
+      held_rows[{resident[lane].window, 16'(first + 8)}] = 1'b1;
+      issue(resident[lane]);
+    end
+    foreach (resident[lane])
+      while (resident[lane].desc_cycle == 0 || resident[lane].waiting.num() != 0 || resident[lane].returns_due != 1)
+        @(core_tick);
+    while (q.waiting.num() != 0)
+      @(core_tick);
+    wait_cycles(200);
+
+    measure_returns = 1'b1;
+    hold_serial = -1;
+    while (q.first_valid_cycle == 0)
+      @(core_tick);
+    measure_returns = 1'b0;
+    latency = real'(q.first_valid_cycle - q.last_return_cycle);
+    $display("one list: offered %0d cycles after its last return, a lone query %0d", int'(latency), int'(lone));
+    if (latency >= lone)
+      fail($sformatf("list fed by four lanes offered %0d cycles after its last return, a lone query takes %0d",
+                     int'(latency), int'(lone)));
+    figure("one_list_cycles_per_distance", middle_rate(return_log));
+    held_rows.delete();
+    wait_idle();
+    check_core_registers();
+    figure("one_list_pass_fraction", distances_total == 0 ? 0.0 : real'(candidates_total) / real'(distances_total));
+    write_register(REG_GATHER_DEPTH, 32'd32);
+    core_reset(5);
+  endtask
+
+  task automatic run_lists();
+    query_c q;
+    real lone;
+
+    return_order = ORDER_RANDOM;
+    latency_min = 4;
+    latency_max = 12;
+    return_gap_pct = 0;
+    q = stim.make(stim.fresh_window(), 3000, 3000);
+    issue(q);
+    wait_idle();
+    lone = real'(q.first_valid_cycle - q.last_return_cycle);
+    for (int victim = 0; victim < 4; victim++)
+      evict_round(victim, lone);
+    one_list_round(lone);
+    check_core_registers();
+  endtask
+
   // Scan of 8,192 rows in one lane with one test that passes a quarter of them. Rising rows all lie
   // farther than the ones before, from a zero query vector, so the lanes drop nearly every distance
   // once the list is full.
@@ -2725,6 +2976,7 @@ module pfs_tb;
       "held_duplicate": run_held_duplicate();
       "rate_rising": run_rate(1'b1);
       "rate_random": run_rate(1'b0);
+      "lists": run_lists();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
