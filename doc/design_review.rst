@@ -106,7 +106,7 @@ The plan was reviewed against the requirements before design work started, by wo
      - Three queries that insert heavily at once force a list swap through the heaps for almost every batch, about 64 cycles each, and the merge unit drops to 0.21 to 0.25 candidates per cycle.
      - serious
      - Four resident lists, one for each lane, since a lane scores its queries one after another. The lists of the queries that the lanes work on stay resident, and the mover runs only when a query starts or ends. With eight queries outstanding on random vectors, ``+test=rate_random`` went from 2.023 to 2.104 cycles per distance over six seeds to 2.005 at each, equal to ``+test=rate_rising``, and with the query delivery of Q2 both give 2.0000 to 2.0008 at seeds 15 to 22 without the query beats. Lanes that pass distances of more than four queries for long are still bound by the swaps (L4).
-     - ``+test=rate_random``, which fails above 2.001 cycles per distance, ``+test=back_to_back``
+     - ``+test=rate_random``, which fails above 2.001 cycles per distance, ``+test=back_to_back``, and the eviction rounds of ``+test=lists``
    * - S8
      - If ``rst_n`` is released while ``ring_rst_n`` has not yet reset the ring registers, the core loads an unknown ``GATHER_DEPTH`` as its gather credits.
      - serious
@@ -331,7 +331,7 @@ The re-pipelined merge collector and fold (Specification, section Merge unit, an
      - A batch could close only with none of its candidates in the stages, so a collector granted every other cycle never closed early, and a close at *s* + 6 or *s* + 7 missed the chained launch, which must come exactly 8 cycles after the sweep ahead.
      - serious
      - A batch may close with candidates in the stages, and the launch and the discard wait for them. Early close comes 4 cycles before the batch can launch, or exactly 4 cycles after a launch of its list for a chain.
-     - ``+test=back_to_back`` 2.303 cycles per distance (2.331 before), ``+test=bunched`` 2.942, ``+test=falling`` 3.57, ``+test=workload`` 2.019
+     - ``+test=back_to_back`` 2.303 cycles per distance (2.331 before), ``+test=bunched`` 2.942, ``+test=falling`` 3.57, ``+test=workload`` 2.019, and ``+test=lists``, whose list fed by all four lanes works off the backlog of a swap only by chaining
    * - M6
      - The new fold's rate was neither modelled nor measured, and every batch now sweeps all 8 chunks, where the plan starts at the first chunk that the batch changes. Changes after freeze did not list it.
      - minor

@@ -24,7 +24,7 @@ The bench is made of two modules.
 Row data
 ~~~~~~~~
 
-No table is stored. A row's 32-bit attribute and its 128 INT8 dimensions are a fixed hash of its 32-bit row ID, so the reference can recompute any row at any time. Two window families replace the hash where a directed case needs structure. In both of them the attribute is the row ID itself, so a test on the attribute picks rows by their number.
+No table is stored. A row's 32-bit attribute and its 128 INT8 dimensions are a fixed hash of its 32-bit row ID, so the reference can recompute any row at any time. Four window families replace the hash where a directed case needs structure. In all of them the attribute is the row ID itself, so a test on the attribute picks rows by their number.
 
 .. list-table::
    :header-rows: 1
@@ -38,6 +38,10 @@ No table is stored. A row's 32-bit attribute and its 128 INT8 dimensions are a f
      - non-negative values whose squared norm is 1,500,000 − 16 (4k + n), for offset k = row[10:0] and lane n, so the distance to a zero query falls as a lane works up its rows
    * - ``0xF1xx`` (ties)
      - the hashed vector of the row with its two low bits cleared, so groups of four rows share one distance
+   * - ``0xF2xx`` (rising)
+     - non-negative values whose squared norm is 200,000 + 25 *r* for row offset *r* = row[15:0], so the distance to a zero query grows with the row
+   * - ``0xF3xx`` (straddle)
+     - the hashed vector of row[15:0] + 4 with its three low bits cleared, so the eight rows from 8 *m* − 4 to 8 *m* + 3 share one distance, and a group can straddle a carry of the row ID (rows ``0xFC`` to ``0x103``)
 
 Every query gets its own window among the queries in flight. A gather request therefore names its query through the upper half of the row ID, and the fabric model and the checks below can tell queries apart without seeing slot tags.
 
@@ -51,7 +55,7 @@ Queries draw their tests from two 5-bit fields of the attribute, so a test passe
 Gather fabric
 ~~~~~~~~~~~~~
 
-The fabric model takes each request, holds it for a random latency and then offers it for return, in one of three orders: random among the due requests, oldest first, or bunched by lane (a run of *n* returns for one lane before moving to the next). A return is two beats with the request's lane and slot, optionally with ``s_vec_tvalid`` low between them. One ``m_gather_credit`` pulse is sent for each return after its second beat is taken, at most one per cycle. The fabric is emptied when ``rst_n`` falls, as the interface requires. Stale returns are the one exception: a directed case queues them as raw beats, and no credit is returned for them.
+The fabric model takes each request, holds it for a random latency and then offers it for return, in one of four orders: random among the due requests, oldest first, bunched by lane (a run of *n* returns for one lane before moving to the next), or one lane after another with each lane's oldest return first. A return is two beats with the request's lane and slot, optionally with ``s_vec_tvalid`` low between them. One ``m_gather_credit`` pulse is sent for each return after its second beat is taken, at most one per cycle. The fabric is emptied when ``rst_n`` falls, as the interface requires. Stale returns are the one exception: a directed case queues them as raw beats, and no credit is returned for them.
 
 Checks
 ~~~~~~
@@ -87,7 +91,7 @@ A read that a core reset meets is placed from the ring edge that samples its byt
 Runs
 ----
 
-The sign-off command runs the bench once for each entry below, in ``design.json``, and it takes twelve runs at most. A run can therefore hold several tests joined by ``+``, which run one after another with the settings restored and the seed raised by one for each, so a joined test sends the same queries as it does alone at that seed. Each test still runs alone by its own name. The twelve runs take about 50 seconds together on the RTL, more than the 40 seconds that the sign-off command advises, and most of it goes to the rate workloads, ``+test=falling+isolated`` and ``+test=held_duplicate``.
+The sign-off command runs the bench once for each entry below, in ``design.json``, and it takes twelve runs at most. A run can therefore hold several tests joined by ``+``, which run one after another with the settings restored and the seed raised by one for each, so a joined test sends the same queries as it does alone at that seed. Each test still runs alone by its own name. The twelve runs take 523,018 cycles, about 40 seconds together on the RTL, where the sign-off command advises at most 40, and most of it goes to the rate workloads, ``+test=falling+isolated`` and ``+test=held_duplicate``.
 
 .. list-table::
    :header-rows: 1
@@ -103,7 +107,7 @@ The sign-off command runs the bench once for each entry below, in ``design.json`
      - eight queries kept outstanding with ``m_res_tready`` held low and returns pending when the eighth arrives, a ninth with a live id and its attribute beats, ``STATUS`` = ``0xFF`` and ``ERR_QUERY`` = 1, then an id reused in the cycle after its ``m_res_tlast``, then ``STATUS`` read twice while two null lists wait at the port
      - R1
    * - then ``+test=overtake``, seed 3
-     - two queries in one lane whose later returns are all sent while the earlier ones are held back, in lanes 0, 2 and 1, and once across the lane 0 and 1 boundary, each with a third query in the lane behind the held returns. Fails unless an overtaking return was seen.
+     - two queries in one lane whose later returns are all sent while the earlier ones are held back, in lanes 0, 2 and 1, and once across the lane 0 and 1 boundary, each with a third query in the lane behind the held returns. Fails unless an overtaking return was seen. Then two held-later rounds, the reverse in every lane at once: an earlier query finishes while every return of a later one is held (cases below).
      - R2
    * - ``+test=falling+isolated +seed=4``
      - a falling-family query over lanes 0 and 1 with 512 survivors returned in request order, so nearly every distance is a candidate, then one 88-row query in lane 0 for each query id whose farther rows are returned after its list is full, then four tie rounds and two last-fold rounds in lane 0 with rows held back, then one id reused twice, each time in the cycle after its ``m_res_tlast`` (cases below)
@@ -118,17 +122,20 @@ The sign-off command runs the bench once for each entry below, in ``design.json`
      - the ring reset while the core runs at a gather depth of 12 and packets are in flight, a packet sent wholly inside the reset, a ``GATHER_DEPTH`` read in the first cycle after release, then a packet straddling a second release
      - R7
    * - ``+test=ranges +seed=8``
-     - scan ranges at their edges, lists of every length, ties at the 64th place, each test alone, unsigned bounds, every attribute bit in every lane, reserved-kind beats and a stale return to an idle lane (cases below)
+     - scan ranges at their edges, lists of every length, ties at the 64th place, each test alone, unsigned bounds, every attribute bit in every lane, reserved-kind beats, a stale return to an idle lane, and tie groups across carries of the row ID (cases below)
      - R10
    * - ``+test=gaps +seed=9``
      - ten or more idle cycles inside every return, gaps in query packets and on the attribute stream, ``m_res_tready`` high 30% of the time and then in bursts. Lane 0 queries of about 50 survivors, so slots are reused and every distance reaches a list. Then two queries over all four lanes whose returns are held and released one lane after another, without and with gaps inside the returns (cases below).
      - R4, S2, return gaps, M1
-   * - ``+test=bunched+back_to_back +seed=10``
+   * - ``+test=bunched+back_to_back+lists +seed=10``
      - two pairs of 8,192-row queries over lanes 0 and 1 and lanes 2 and 3, returns bunched by lane in runs of 3 and then 8
      - R4, S4
    * - then ``+test=back_to_back``, seed 11
      - eight queries of about 256 survivors, alternating between the two lane pairs, returns in random order
      - R3, S1, S3, S7
+   * - then ``+test=lists``, seed 12
+     - a lone single-row query, whose latency from its last return to its first entry bounds the rest, then four eviction rounds in which each of four resident lists in turn must be the one evicted, then a falling query over all four lanes whose list must keep up with a candidate every other cycle after a swap (cases below). Prints ``one_list_cycles_per_distance``.
+     - S7, M5, eviction order
    * - ``+test=ring +seed=12``
      - every register read and written, 15 unmapped addresses, hop counts from 1 to 61 on all four opcodes, packets back to back, every core register during a core reset, three ring reads that a core reset meets, and ``GATHER_DEPTH`` values 5 and 0 loaded at a core reset
      - ring, R7
@@ -191,6 +198,9 @@ Directed cases
    * - overtake
      - a third query in the lane while the first query's returns are held
      - the lists stay exact, because the lane starts the third query only after the first has finished
+   * - overtake
+     - after a core reset, a 9-row query in each lane with its last row held, then a query of 300 or more survivors behind it in the lane with every return held, so that its row IDs fill both halves of the lane's ID list behind the requests that the 32 credits allow, then the held last rows. The round runs again with a single-row query ahead in every lane, so that the short query takes each of the lane's two registers.
+     - each short query's list within 2,000 cycles of its last row, with no return of the later query sent, because a lane finishes its queries in order and the earlier one needs nothing of the later one. A core reset then drops the long queries.
    * - falling
      - for each query id, 88 rows in lane 0 with no test, the 64 rows of the list returned first and the other 24 after a pause of 200 cycles
      - lane 0's candidates counter grows by at most 88 minus half the rows farther than the 64th
@@ -209,9 +219,18 @@ Directed cases
    * - isolated
      - for 1 to 64 rows in an idle lane 0, every return but the one for the highest slot in use, then two single-row queries, then the held return once the lane has scored every other row (at least 300 cycles later)
      - no list is offered while its return is held, and the lists stay exact
+   * - lists
+     - a 10-row query in each lane, with 8 rows returned one lane after another so that the four lists take the four slots in that order, then one more row of three of them, then a fifth query whose 8 rows need a slot while nothing is in flight, then the last row of the first of the three. The round runs four times, leaving out each list in turn.
+     - the mover evicts the list launched longest ago (Specification, section Merge unit), so the last row's list is still resident and is offered sooner after that row's return than the lone query's list, which waits for a slot to be cleared (32 cycles). A wrong eviction puts a store and a load (67 cycles) ahead of it. The design gives 81 cycles against 115.
+   * - lists
+     - with ``GATHER_DEPTH`` = 0 (256 credits), a falling query with 63 rows at the same offsets in each lane, held until every request is made, while four 9-row queries behind it fill the four slots with a row held each, then returned one lane after another, oldest first, 4 cycles after each request
+     - the four lanes score together and every distance is the nearest yet, so one list takes a candidate every other cycle, and its first batch waits for a swap. The mergers work that backlog off only by chaining the list's sweeps, one every 8 cycles, so its list is offered sooner after its last return than the lone query's. The design gives 81 cycles against 115, and 2.000 cycles per distance.
    * - ranges
      - 128 rows of a ties window in each lane, with an exact test on the attribute's upper half and a range test on its lower half
      - every row passes, so a flipped attribute bit from bit 7 upwards drops a row in any buffer entry
+   * - ranges
+     - one straddle group in lane 0 around each of the rows ``0x100``, ``0x400`` and ``0x2000``, every return held and then sent one at a time in ascending row order, 16 cycles after the one before has been taken
+     - one batch of 8 equal distances filled in row order, so each of the four rows above the carry is compared with each of the four below it in the collector, and the list is exact
    * - core_reset
      - ring reads of ``ERR_QUERY`` and a counter while the core is in reset
      - opcode 3 with the data bytes unchanged, ``ID`` still answered
@@ -283,6 +302,8 @@ The runs print these ``FIGURE`` lines. The sign-off goals take the first three f
      - the same time for a single-survivor query alone in the engine, and for four lane 0 rows returned back to back
    * - ``falling_cycles_per_distance``, ``falling_pass_fraction``
      - the middle-half rate and the candidate fraction of the falling query
+   * - ``one_list_cycles_per_distance``, ``one_list_pass_fraction``
+     - the middle-half rate of the falling query over four lanes in ``+test=lists``, and the candidate fraction from its core reset on
    * - ``bunched_cycles_per_distance``, ``bunched_long_cycles_per_distance``, ``back_to_back_cycles_per_distance``
      - the middle-half rate of those runs
    * - ``reset_to_ready_cycles``
@@ -357,7 +378,7 @@ A few points are not fixed by the interface, and the bench takes them as follows
 Mutants
 -------
 
-The sign-off command's mutant check draws 30 mutants over all modules and 20 more in control logic at each level, and runs all twelve runs on each. A mutant is caught when a run fails or hangs. Some mutants only slow a lane down, so the runs below also hold rate figures to a bound. The workload and bunched bounds lie between the design's rate with returns passing each other in the input buffer and its rate in stream order (Specification, section "Return order and the landing FIFO"), and the workload's goal of 2.0 cycles per distance is judged by the sign-off goal. The two rate workloads are held to the specification's 2.000 at the west port itself, with 0.001 for the returns cut at the window's edges. At commit 39dc7ab the RTL misses that bound in both workloads, for the reasons given in the Design review (S7) and the Specification (section Merge unit), so their run fails on it, and the design column gives its figures.
+The sign-off command's mutant check draws 30 mutants over all modules and 20 more in control logic at each level, and runs all twelve runs on each. A mutant is caught when a run fails or hangs. Some mutants only slow a lane down, so the runs below also hold rate figures to a bound. The workload and bunched bounds lie between the design's rate with returns passing each other in the input buffer and its rate in stream order (Specification, section "Return order and the landing FIFO"), and the workload's goal of 2.0 cycles per distance is judged by the sign-off goal. The two rate workloads are held to the specification's 2.000 at the west port itself, with 0.001 for the returns cut at the window's edges. At commit 39dc7ab the RTL missed that bound in both workloads (2.004 and 2.166), for the reasons given in the Design review (S7) and the Specification (section Merge unit). The design column gives the figures of the RTL with four resident lists at the run's seed (engine_mutants_4).
 
 .. list-table::
    :header-rows: 1
@@ -381,13 +402,15 @@ The sign-off command's mutant check draws 30 mutants over all modules and 20 mor
    * - ``+test=rate_rising``
      - ``RATE`` line, without the window's query beats
      - 2.001
-     - 2.004
+     - 2.0000
      - 2.000 at the west port
    * - ``+test=rate_random``
      - ``RATE`` line, without the window's query beats
      - 2.001
-     - 2.166
+     - 2.0008
      - 2.000 at the west port
+
+Other mutants leave every rate as it is and only delay a list. ``+test=lists`` holds the time from a resident list's last return to its first entry below that of a lone single-row query in the same run, which waits for a slot to be cleared (32 cycles, Specification, section Merge unit), while a list that must first be stored and loaded again waits 67. ``+test=overtake`` requires an earlier query's list within 2,000 cycles of its last row while every return of a later query in its lane is held.
 
 These checks were written for mutants that the rest of the bench misses:
 
@@ -411,45 +434,53 @@ These checks were written for mutants that the rest of the bench misses:
      - four tie rounds in ``+test=falling``. Each uses a ties window in lane 0 whose 64th and 65th keys share one distance, and holds back the group's smallest row that belongs in the list. The list fills without it, so the threshold that reaches the lanes equals the held row's distance, and the lane must still pass the row when it lands after every other row has been scored and merged.
    * - one compare of the fold's merger at distance bit 2 (merge unit)
      - two last-fold rounds in ``+test=falling``. The compare errs only when the batch key and the list key that meet there share their distance down to bit 3, both have bit 2 set, and the list key is the larger. In a ties window whose 8th and 9th keys share such a distance, the run holds back eight rows (the 3rd to 8th keys and the 10th and 11th) until two long queries in lanes 2 and 3 hold both resident lists. The held rows then gather into one full batch in the query's last fold, where the 8th key meets its tie-mate. Earlier folds of a query hide the error, because the next batch sweeps the list again and restores the order.
+   * - key compare against collector entry 2 that takes row ID bits 8 and 9 as equal (merge unit)
+     - the straddle groups of ``+test=ranges``. The compare errs only for two keys of one distance whose row IDs agree from bit 10 up, where the new key is the larger in bits 8 and 9 and the smaller in bits 0 to 7. Row ``0x100`` is then placed below ``0xFE``, and the insertion, whose position is no longer a step, loses row ``0xFF`` and writes ``0x100`` twice.
+   * - eviction that takes slot 3's list for one in use when its query has nothing in flight (merge unit)
+     - the eviction rounds of ``+test=lists``. In the round whose oldest list sits in slot 3, the mover evicts the next oldest instead, which is then stored and loaded again before its last row is merged: 150 cycles from that row's return to the first entry, against 81 and the lone query's 115.
+   * - no chained launch (merge unit, control draw)
+     - the one-list case of ``+test=lists``. Every sweep of the list then waits 16 cycles for its slot, so the mergers take at most 8 keys in 16 cycles, no more than the lanes send, and the backlog that the swap left is still queued at the last return: 153 cycles to the first entry, against 81 and 115. No rate figure of the bench changes.
+   * - pending test of query register 1 that counts half 0 of the ID list whatever query it holds (lane 2, control draw)
+     - the held-later rounds of ``+test=overtake``. The earlier query can end only once half 0 has drained, and half 0 holds row IDs of the later query, whose returns are held, so the earlier list never comes. It had been taken for a test that lets a query end early, which no run reached, but it only delays an end, and a probe beside the unmutated engine saw it reorder the lists of ``+test=rate_rising+rate_random``.
    * - whole-slot search stuck off, and early landing credits lost or delayed (control draw)
      - the rate bounds above. In stream order the workload gave 2.101 without the whole-slot search, and runs of eight gave 3.02 to 3.10 with the early credit choice changed. With returns passing each other in the input buffer the workload gives 2.078 without the whole-slot search, which the bound still fails, but the early credits no longer show in any rate (Design review, V2).
 
 The interface now fixes the answer to a ring read that a core reset meets (Interface, section "Resets"), and ``+test=core_reset`` and ``+test=ring`` check the exact opcode and data three core edges before and two after the ring edge that samples byte 5 (directed cases above). We also placed the reads in copies of the RTL where the core's reset leaves its error flag clear, where the ring's context drops the core's error flag, and where it takes no error at all. All three copies failed both runs at the read two core edges before byte 5. The draw's survivor in the ring node is still not caught, for the reason given below.
 
-The figures of every run are unchanged. The slot case makes ``+test=isolated`` about 7,000 cycles longer, and the tie and last-fold rounds add about 17,000 cycles to ``+test=falling``.
+The figures of every run are unchanged by these cases. The slot case makes ``+test=isolated`` about 7,000 cycles longer, the tie and last-fold rounds add about 17,000 cycles to ``+test=falling``, and ``+test=lists``, the held-later rounds and the straddle groups add 19,374, 6,267 and 827 cycles to their runs, about 2 seconds in all.
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - draw
-     - caught before
-     - caught now
+     - bench of 3dcc536
+     - with these cases
      - needed
    * - lane
      - all modules
-     - 23 of 30
+     - 24 of 30
      - 24 of 30
      - 26
    * - lane
      - control logic
-     - 16 of 20
-     - 19 of 20
+     - 17 of 20
+     - 17 of 20
      - 14
    * - engine
      - all modules
-     - 25 of 30
-     - 27 of 30
+     - 26 of 30
+     - 28 of 30
      - 26
    * - engine
      - control logic
-     - 18 of 20
+     - 16 of 20
      - 18 of 20
      - 14
 
-A draw at the engine level with the new reads in place again catches 27 of 30 and 18 of 20. Both draws were run again on the same RTL and bench, and they gave the same counts and the same survivors. The lane's draw lane_mutants_2 catches 24 of 30 and 19 of 20, and the engine's draw engine_mutants_1 catches 27 of 30 and 18 of 20.
+All the draws are on the RTL of 3dcc536, with the four resident lists, the lane's before and with these cases in lane_mutants_3 and lane_mutants_4 and the engine's with them in engine_mutants_4. The ring-read cases had earlier raised the lane's draw from 23 to 24 of 30 and the engine's from 25 to 27 (lane_mutants_2, engine_mutants_1). The lane's control draw has lost two since then, to compares of the early landing credits (``head_credit`` inverted in the early test, and ``read_ptr[0]`` inverted in the untouched test of ``early_safe``), which no rate shows since returns pass each other (Design review, V2). The engine's four survivors are the ring node's flag, the predicate-done flags, the relay test and the counter bit, for the reasons below. A probe beside the unmutated engine, in a copy of the bench that the repository does not keep, compared the port outputs in every cycle of the twelve runs, payloads while valid, under each of these survivors and under the id list's pending test, before the held-later rounds were added. No output of the four differed, and the pending test reordered the lists of ``+test=rate_rising+rate_random``, which led to the held-later rounds.
 
-The lane's draw over all modules stays below the bar, and no legal input reaches any of its six survivors or the control draw's one. We checked this on the compiled bench of the lane_signoff_5 draw in two ways. Each survivor ran all twelve runs at 30 more seeds (301 to 330), and in all 360 runs its printed output, cycle counts included, was the same as the unmutated lane's. In 72 further runs (every run at its own seed and at seeds 401 to 405) a probe compared every output of all four lanes in every cycle with the unmutated lanes, and no output of any survivor differed. The same probe did see the outputs of a caught mutant change.
+The lane's draw over all modules stays below the bar, and no legal input reaches any of its six survivors or the control draw's bound compare. We checked this on the compiled bench of the lane_signoff_5 draw in two ways. Each survivor ran all twelve runs at 30 more seeds (301 to 330), and in all 360 runs its printed output, cycle counts included, was the same as the unmutated lane's. In 72 further runs (every run at its own seed and at seeds 401 to 405) a probe compared every output of all four lanes in every cycle with the unmutated lanes, and no output of any survivor differed. The same probe did see the outputs of a caught mutant change.
 
 The command replaces a mutant only when its proof shows that no input at the lane's own ports changes an output. Four of the six survivors, and the control draw's, change the lane's outputs for inputs that the top never sends, so no proof can replace them, however long it runs. The other two change no output for any input. The proof's model of one of them shows a change at once, and the proof of the other is cut at the command's limit.
 
@@ -496,8 +527,8 @@ The command gives each proof 20 CPU seconds at the lane. The draw lane_mutants_1
      - the flag is read only for the register that the predicate works on, and the predicate leaves a register once it has finished it
    * - merge collector's blocked test that ignores a granted candidate
      - a full batch can close one cycle earlier, but the granted key is still inserted before the fold reads the batch, so every list stays exact. Only the timing moves, by less than any bound the specification supports (``+test=back_to_back`` gives 2.349 cycles per distance in place of 2.329).
-   * - id list pending test that ignores the half's query (lane 2, control draw)
-     - a query can end early only when its row IDs wait for credits while none of its slots is busy. A run with credits returned at 3% per cycle did not reach that state.
+   * - write-back's relay test stuck off (``read_chained`` stuck at 0 in ``write_valid``, merge unit, control draw)
+     - a relayed sweep then also writes its 8 chunks into the slot, and the chained sweep's 8 writes that follow push them out of the ring again. The slot stays busy from the first launch of the chain to its last write, so neither the fold nor the mover reads it in between, and the list is the same. Only the ring's hole assertion sees it, and the mutant runs leave assertions out.
    * - bit 27 of a lane's candidates counter (control draw)
      - needs 2^27 candidates, far beyond any run
 
@@ -535,7 +566,8 @@ Known weaknesses
 - Shift-mode hold repair at the top is large, because the flow leaves ``scan_en`` free so that shift paths are repaired too (Design review, S15).
 - The bench ends its west streams at entry edge 1 of a core reset, so no run has a beat taken at entry edges 1 to 4 and then discarded.
 - Every run is zero-delay, so no read is placed inside the window in which a ring read that a core reset meets may get either answer, and no run uses a reset pulse shorter than the Interface allows.
-- Two mutants of the new fold survived the top's draw in run so_collect, which passed its bars. With the chained launch switched off (``chain_qid == head_qid`` stuck at 0) every sweep reads the ring and the lists stay exact, so only the rates could show it, and no run holds back_to_back or falling to a bound. With the write-back's relay test switched off (``read_chained`` stuck at 0 in ``write_valid``) a relayed sweep also writes its 8 chunks, and the chained sweep's 8 writes that follow push them out of the ring again, so the lists stay exact. Only the ring's hole assertion sees it, and the mutant runs leave assertions out.
+- The latency bounds of ``+test=lists`` compare with a lone query of the same run, so a change that delays every list alike passes them, and they see a wrong eviction only where it costs a store and a load. The held-later rounds of ``+test=overtake`` allow 2,000 cycles, so they catch a list that waits for a later query's returns but not a shorter delay.
+- The falling query over four lanes gives 2.000 cycles per distance with and without chained sweeps, since a list that is not chained still takes 8 keys in 16 cycles. No rate figure tells the two apart, only the backlog left at the end.
 - No run sees a batch's size, so the rule that a dropped candidate keeps its place in the collector's count (Design review, M4) is not tested.
 
 Four-state reset simulation

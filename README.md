@@ -8,7 +8,7 @@ The picture is the routed top (run `engine_final_5`): four lanes along the north
 
 ## Status
 
-The design is **not signed off**. The RTL was frozen at commit 1d60ce3 with the outline, 616.356 x 315.9 um (194,707 um2), and the changes after freeze, each with its reason from a sign-off report, are listed in the Specification, section Die: the merge collector's compare (529858c), the core reset tree (49d9533), the re-pipelined merge collector and fold (71c0229), the attribute spine stages (68cfd8e), the candidate and gather request buffers' gates (e89cb6d, e4eb5ee) and the landing change for the rate (00349a4, f544a1b). The fifteenth top build below has the ingress that judges a duplicate id and sets its STATUS bit in the cycle after the descriptor's transfer (b659924) and lets 255 duplicates of one id wait for their attribute beats (83f08da). Three changes came after that build: a duplicate that finds 255 waiting retires its id until the next core reset instead of holding `s_vec_tready` (f46ab05), a lane takes a query that misses its rows against its places for such queries, so that all four lanes take a query's beats together (b418d5e), and the merge unit keeps four resident lists instead of two (dd3d68c). They bring the two rate workloads of eight outstanding queries to 2.0000 to 2.0008 cycles per distance. Each change has a bench run that failed on the RTL before it and passes after it (`+test=duplicate`, `+test=held_duplicate`, `+test=rate_rising+rate_random`; engine_ingress_1, engine_ingress_2, engine_rate_3, runs/ingress_rules.rst). The last three have not been synthesized or laid out: they need a new top build, and the merge unit grows by about 5,100 flip-flops (Design review, L5 and L6). The testbench passes all its runs at both levels with over 99% line and branch coverage, and the top's mutant draw passes (26 of 30, control 16 of 20, in a clean-clone run of `.ci/run` at e9fdce6). Its survivors include one of the four resident lists' eviction choice (`slot_spare`) and two of the fold's chained reads, which get better tests next.
+The design is **not signed off**. The RTL was frozen at commit 1d60ce3 with the outline, 616.356 x 315.9 um (194,707 um2), and the changes after freeze, each with its reason from a sign-off report, are listed in the Specification, section Die: the merge collector's compare (529858c), the core reset tree (49d9533), the re-pipelined merge collector and fold (71c0229), the attribute spine stages (68cfd8e), the candidate and gather request buffers' gates (e89cb6d, e4eb5ee) and the landing change for the rate (00349a4, f544a1b). The fifteenth top build below has the ingress that judges a duplicate id and sets its STATUS bit in the cycle after the descriptor's transfer (b659924) and lets 255 duplicates of one id wait for their attribute beats (83f08da). Three changes came after that build: a duplicate that finds 255 waiting retires its id until the next core reset instead of holding `s_vec_tready` (f46ab05), a lane takes a query that misses its rows against its places for such queries, so that all four lanes take a query's beats together (b418d5e), and the merge unit keeps four resident lists instead of two (dd3d68c). They bring the two rate workloads of eight outstanding queries to 2.0000 to 2.0008 cycles per distance. Each change has a bench run that failed on the RTL before it and passes after it (`+test=duplicate`, `+test=held_duplicate`, `+test=rate_rising+rate_random`; engine_ingress_1, engine_ingress_2, engine_rate_3, runs/ingress_rules.rst). The last three have not been synthesized or laid out: they need a new top build, and the merge unit grows by about 5,100 flip-flops (Design review, L5 and L6). The testbench passes all its runs at both levels with over 99% line and branch coverage, and the top's mutant draw passes (28 of 30, control 18 of 20, engine_mutants_4 at 8ee7215).
 
 The lane was rebuilt from an empty build folder on a new machine at 6cd1377, with the same inputs as at 08f5d19 (lane_build_7), and judged by a whole sign-off run with `--record` at a0e8e43 (lane_signoff_7). It gives **SIGNOFF OPEN**: 27 checks pass, among them setup (+2.8 ps at SS), hold (+3.1 ps at FF), slew, clocks, routing, drc, lvs, equivalence, the gate-level runs, IR drop and power (48.9 mW), and only its mutant draw stays open at 24 of 30. Its flow figures equal those of lane_signoff_6 and lane_signoff_5, so the build repeats exactly. It was built again on another new machine at ca8c794 (lane_build_8), and its timing ECO gave the same 907 swaps and report as before.
 
@@ -26,7 +26,7 @@ The kit update's ECO has a routed lane (lane_kit_eco_4 at 53c29bc: 0 banned inst
 | 8 attribute rows per cycle | 8.0 | bench `+test=workload`, `engine_rate_2` | f544a1b |
 | at most 20 cycles, last west beat to the merge unit's input | 20 by count of the RTL's stages, in the bench and by the RTL's assertion (`scripts/latency.py`) | Specification, section Latency; `engine_rate_2` | f544a1b |
 | heap update to every lane's compare within 4 cycles | 4 by count and in the bench (948 updates) | Specification, section Latency; `engine_rate_2` | f544a1b |
-| mutants, 85% of 30 over all modules | lane 24 of 30 (control 19 of 20); top 26 of 30 (control 16 of 20) | `lane_signoff_6`, `engine_ci_1` | ae9884b, e9fdce6 |
+| mutants, 85% of 30 over all modules | lane 24 of 30 (control 17 of 20); top 28 of 30 (control 18 of 20) | `lane_mutants_4`, `engine_mutants_4` | 8ee7215 |
 | planned size, 136,000 cells for the lane and 128,000 for the top | lane 68,108 at synthesis; top 80,780 at synthesis with the rate change's vector buffer (63,934 on the sixth build) | `lane_signoff_6`, `engine_place_18`, `engine_size_1` | ae9884b, 24b304c, eb6a4fe |
 | setup at SS, 943 ps | lane +2.8 ps, kit ECO lane +9.3 ps; top built by `make`, **−138.7 ps** routed (TNS −20.1 ns over 875 endpoints), −31.3 ps on its global route; sixth build −584.9 ps; fifteenth build's tree with the route hook of f797418, −89.9 ps on its global route | `lane_signoff_7`, `lane_kit_signoff_2`, `engine_signoff_3`, `engine_grt_37`, `engine_signoff_2`, `engine_grt_40` | a0e8e43, 6a0f9e4, bf052e6, bf470c3, eb6a4fe, f797418 |
 | hold at FF, 8 ps uncertainty | lane +3.1 ps, kit ECO lane +6.0 ps; top built by `make`, **−51.1 ps** routed (TNS −2.5 ns over 269 endpoints), −10.8 ps on its global route; sixth build −138.0 ps; fifteenth build's tree with the route hook of f797418, −77.1 ps on its global route | `lane_signoff_7`, `lane_kit_signoff_2`, `engine_signoff_3`, `engine_grt_37`, `engine_signoff_2`, `engine_grt_40` | a0e8e43, 6a0f9e4, bf052e6, bf470c3, eb6a4fe, f797418 |
