@@ -91,7 +91,7 @@ A read that a core reset meets is placed from the ring edge that samples its byt
 Runs
 ----
 
-The sign-off command runs the bench once for each entry below, in ``design.json``, and it takes twelve runs at most. A run can therefore hold several tests joined by ``+``, which run one after another with the settings restored and the seed raised by one for each, so a joined test sends the same queries as it does alone at that seed. Each test still runs alone by its own name. The twelve runs take 523,018 cycles, about 40 seconds together on the RTL, where the sign-off command advises at most 40, and most of it goes to the rate workloads, ``+test=falling+isolated`` and ``+test=held_duplicate``.
+The sign-off command runs the bench once for each entry below, in ``design.json``, and it takes twelve runs at most. A run can therefore hold several tests joined by ``+``, which run one after another with the settings restored and the seed raised by one for each, so a joined test sends the same queries as it does alone at that seed. Each test still runs alone by its own name. The twelve runs take 524,619 cycles, about 40 seconds together on the RTL, where the sign-off command advises at most 40, and most of it goes to the rate workloads, ``+test=falling+isolated`` and ``+test=held_duplicate``.
 
 .. list-table::
    :header-rows: 1
@@ -140,7 +140,7 @@ The sign-off command runs the bench once for each entry below, in ``design.json`
      - every register read and written, 15 unmapped addresses, hop counts from 1 to 61 on all four opcodes, packets back to back, every core register during a core reset, three ring reads that a core reset meets, and ``GATHER_DEPTH`` values 5 and 0 loaded at a core reset
      - ring, R7
    * - ``+test=duplicate +seed=13``
-     - 16 duplicates of id 1 waiting for their attribute beats with a legal query of id 2 sent behind them, then ``STATUS`` = ``0x06`` 200 cycles later. Then 24 rounds in which the ``m_res_tlast`` of id 1 and the descriptor of id 2 are taken at one edge behind three null queries, while ``STATUS`` is read over and over and each value must be a set of ids that was outstanding at some edge of its read. Then a duplicate of id 3 taken 1 to 10, 12, 16 and 24 cycles before the ``m_res_tlast`` of the earlier id 3, with a later query of id 3 right after it (cases below).
+     - 16 duplicates of id 1 waiting for their attribute beats with a legal query of id 2 sent behind them, then ``STATUS`` = ``0x06`` 200 cycles later. Then a live query of id 0 and a duplicate of it waiting, with a legal query of id 1 behind them and a second one after its ``m_res_tlast``. Then 24 rounds in which the ``m_res_tlast`` of id 1 and the descriptor of id 2 are taken at one edge behind three null queries, while ``STATUS`` is read over and over and each value must be a set of ids that was outstanding at some edge of its read. Then a duplicate of id 3 taken 1 to 10, 12, 16 and 24 cycles before the ``m_res_tlast`` of the earlier id 3, with a later query of id 3 right after it (cases below).
      - R1
    * - ``+test=held_duplicate +seed=14``
      - queries 1 and 6 over all of lane 0 with about 4,000 survivors each, then 256 duplicates of id 1 over 21 to 601 rows and legal queries 2, 3 and 4, all sent back to back with the attribute stream held, which starts 200 cycles after the last descriptor. The 256th duplicate retires id 1. After the ``m_res_tlast`` of query 1 a query with id 1 is sent with its attribute beats, and a query with id 0 behind it. Then a core reset and a query with id 1 again. The fabric answers every request after 4 to 40 cycles, and the watchdog is cut to 5,000 cycles (cases below).
@@ -255,6 +255,9 @@ Directed cases
    * - duplicate
      - 16 dropped queries of id 1 waiting for their attribute beats and a legal query of id 2 sent behind them
      - ``STATUS`` 200 cycles later is the set of ids whose descriptors were taken (``0x06`` when id 2 was taken), and ``ERR_QUERY`` rises by 16 once the attribute stream runs
+   * - duplicate
+     - a live query of id 0 in lane 0 and a duplicate of id 0 in lane 1, then a legal query of id 1 in lane 2, with the attribute stream held until 40 cycles after the id 1 descriptor. A second query of id 1 in lane 3 is sent after the first one's ``m_res_tlast``.
+     - both id 1 lists exact and ``ERR_QUERY`` up by one. The count of dropped groups of id 0 must not be taken for id 1, or the second query's attribute beats are discarded and its list never comes.
    * - duplicate
      - ``STATUS`` read back to back while the ``m_res_tlast`` of id 1 and the descriptor of id 2 are taken at one edge
      - each read is a set of ids outstanding at some edge between posting the read and its answer
@@ -477,6 +480,8 @@ The figures of every run are unchanged by these cases. The slot case makes ``+te
      - 16 of 20
      - 18 of 20
      - 14
+
+The held round of id 0 and id 1 in ``+test=duplicate`` then caught the steering's survivor, which loads the count of dropped groups of id 1 from id 0, and the engine's draw over all modules rose to 29 of 30 with the control draw at 18 of 20.
 
 All the draws are on the RTL of 3dcc536, with the four resident lists, the lane's before and with these cases in lane_mutants_3 and lane_mutants_4 and the engine's with them in engine_mutants_4. The ring-read cases had earlier raised the lane's draw from 23 to 24 of 30 and the engine's from 25 to 27 (lane_mutants_2, engine_mutants_1). The lane's control draw has lost two since then, to compares of the early landing credits (``head_credit`` inverted in the early test, and ``read_ptr[0]`` inverted in the untouched test of ``early_safe``), which no rate shows since returns pass each other (Design review, V2). The engine's four survivors are the ring node's flag, the predicate-done flags, the relay test and the counter bit, for the reasons below. A probe beside the unmutated engine, in a copy of the bench that the repository does not keep, compared the port outputs in every cycle of the twelve runs, payloads while valid, under each of these survivors and under the id list's pending test, before the held-later rounds were added. No output of the four differed, and the pending test reordered the lists of ``+test=rate_rising+rate_random``, which led to the held-later rounds.
 

@@ -2568,6 +2568,42 @@ module pfs_tb;
       fail($sformatf("ERR_QUERY rose by %0d for 16 duplicates", end_count - start_count));
   endtask
 
+  // A duplicate of id 0 waits behind its live query while a legal query of id 1 is taken, all with the
+  // attribute stream held. The count of dropped groups belongs to id 0 alone, so a second query of
+  // id 1, sent after the first one's tlast, must get its attribute beats.
+  task automatic held_neighbour_case();
+    query_c live;
+    query_c dropped;
+    query_c first;
+    query_c second;
+    logic [31:0] start_count;
+    logic [31:0] end_count;
+
+    read_register(REG_ERR_QUERY, start_count);
+    attr_held = 1'b1;
+    live = stim.lane_query(0, 64, 8, 32);
+    issue_with_id(live, 0, 1'b0);
+    dropped = stim.lane_query(1, 16, 8, 32);
+    issue_with_id(dropped, 0, 1'b1);
+    first = stim.lane_query(2, 64, 8, 32);
+    issue_with_id(first, 1, 1'b0);
+    while (first.desc_cycle == 0)
+      @(core_tick);
+    wait_cycles(40);
+    attr_held = 1'b0;
+
+    while (first.result_index < first.expected.size())
+      @(core_tick);
+    second = stim.lane_query(3, 64, 8, 32);
+    issue_with_id(second, 1, 1'b0);
+    wait_idle();
+    if (second.result_index < second.expected.size())
+      fail("second query of id 1 unfinished after a duplicate of id 0 waited");
+    read_register(REG_ERR_QUERY, end_count);
+    if (end_count - start_count != 1)
+      fail($sformatf("ERR_QUERY rose by %0d for one duplicate of id 0", end_count - start_count));
+  endtask
+
   // The tlast of id 1 and the descriptor of id 2 at one edge, behind three null queries
   task automatic status_round();
     query_c ending;
@@ -2613,6 +2649,7 @@ module pfs_tb;
     attr_gap_pct = 0;
 
     held_status_case();
+    held_neighbour_case();
 
     status_reading = 1'b1;
     reader_done = 1'b0;
