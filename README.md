@@ -8,7 +8,7 @@ The picture is the routed top (run `engine_final_5`): four lanes along the north
 
 ## Status
 
-The design is **not signed off**. The RTL was frozen at commit 1d60ce3 with the outline, 616.356 x 315.9 um (194,707 um2), and the changes after freeze, each with its reason from a sign-off report, are listed in the Specification, section Die: the merge collector's compare (529858c), the core reset tree (49d9533), the re-pipelined merge collector and fold (71c0229), the attribute spine stages (68cfd8e), the candidate and gather request buffers' gates (e89cb6d, e4eb5ee) and the landing change for the rate (00349a4, f544a1b). The fifteenth top build below has the ingress that judges a duplicate id and sets its STATUS bit in the cycle after the descriptor's transfer (b659924) and lets 255 duplicates of one id wait for their attribute beats (83f08da). Three changes came after that build: a duplicate that finds 255 waiting retires its id until the next core reset instead of holding `s_vec_tready` (f46ab05), a lane takes a query that misses its rows against its places for such queries, so that all four lanes take a query's beats together (b418d5e), and the merge unit keeps four resident lists instead of two (dd3d68c). They bring the two rate workloads of eight outstanding queries to 2.0000 to 2.0008 cycles per distance. Each change has a bench run that failed on the RTL before it and passes after it (`+test=duplicate`, `+test=held_duplicate`, `+test=rate_rising+rate_random`; engine_ingress_1, engine_ingress_2, engine_rate_3, runs/ingress_rules.rst). The last three have not been synthesized or laid out: they need a new top build, and the merge unit grows by about 5,100 flip-flops (Design review, L5 and L6). The testbench passes all its runs at both levels with over 99% line and branch coverage, and the top's mutant draw passes (28 of 30, control 18 of 20, in a clean-clone run of `.ci/run` at fdaee1c, engine_ci_2), with four survivors that no legal input reaches (Verification test plan, section Mutants).
+The design is **not signed off**. The RTL was frozen at commit 1d60ce3 with the outline, 616.356 x 315.9 um (194,707 um2), and the changes after freeze, each with its reason from a sign-off report, are listed in the Specification, section Die: the merge collector's compare (529858c), the core reset tree (49d9533), the re-pipelined merge collector and fold (71c0229), the attribute spine stages (68cfd8e), the candidate and gather request buffers' gates (e89cb6d, e4eb5ee) and the landing change for the rate (00349a4, f544a1b). The fifteenth top build below has the ingress that judges a duplicate id and sets its STATUS bit in the cycle after the descriptor's transfer (b659924) and lets 255 duplicates of one id wait for their attribute beats (83f08da). Three changes came after that build: a duplicate that finds 255 waiting retires its id until the next core reset instead of holding `s_vec_tready` (f46ab05), a lane takes a query that misses its rows against its places for such queries, so that all four lanes take a query's beats together (b418d5e), and the merge unit keeps four resident lists instead of two (dd3d68c). They bring the two rate workloads of eight outstanding queries to 2.0000 to 2.0008 cycles per distance. Each change has a bench run that failed on the RTL before it and passes after it (`+test=duplicate`, `+test=held_duplicate`, `+test=rate_rising+rate_random`; engine_ingress_1, engine_ingress_2, engine_rate_3, runs/ingress_rules.rst). The last three are not laid out: the sixteenth build below has them up to its global route, where the merge unit, about 5,100 flip-flops larger, congests its region (Design review, L5 and L6). The testbench passes all its runs at both levels with over 99% line and branch coverage, and the top's mutant draw passes (28 of 30, control 18 of 20, in a clean-clone run of `.ci/run` at fdaee1c, engine_ci_2), with four survivors that no legal input reaches (Verification test plan, section Mutants).
 
 The lane was rebuilt from an empty build folder on a new machine at 6cd1377, with the same inputs as at 08f5d19 (lane_build_7), and judged by a whole sign-off run with `--record` at a0e8e43 (lane_signoff_7). It gives **SIGNOFF OPEN**: 27 checks pass, among them setup (+2.8 ps at SS), hold (+3.1 ps at FF), slew, clocks, routing, drc, lvs, equivalence, the gate-level runs, IR drop and power (48.9 mW), and only its mutant draw stays open at 24 of 30. Its flow figures equal those of lane_signoff_6 and lane_signoff_5, so the build repeats exactly. It was built again on another new machine at ca8c794 (lane_build_8), and its timing ECO gave the same 907 swaps and report as before. The lane's route stage reads flow/common/eco.tcl, which gained the timing ECO's estimate of edited nets at 0932687, so `make` now redoes the lane from its route. A rebuild from its route in a folder of its own (lane_build_9 at c6b4743) wrote the same global route guides as the lane route stage that had started beside engine_route_17, and was stopped after two detailed-route passes, so the lane's views and GDS in use are still those of lane_build_8.
 
