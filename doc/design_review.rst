@@ -466,12 +466,12 @@ The four resident lists (Specification, section Merge unit, and its entry in sec
      - The two slots added to the merge unit hold 4,992 flip-flops, and Yosys counts the unit at 47,063 generic cells against 36,760, so the top's own logic grows to about 94,000 cells and by about 2,500 um² in the spine.
      - minor
      - None. With three slots a copy of the RTL gave 2.018 cycles per distance in ``+test=rate_rising+rate_random`` at seed 15 and 2.005 at seeds 16 to 18. A swap cannot be much shorter, because it moves 128 entries through the two single-port heaps, one entry per word. The size check plans 128,000 cells for the top.
-     - synthesis and placement of the top, not run on this RTL
+     - engine_synthesis_5: 97,414 cells for the top's own logic against 81,940. Open: the global route congests in the merge unit's region (engine_grt_41, overflow 1,036 on its first pass, 965 of it on M6)
    * - L6
      - The fold's input register now selects one of four slots or the write-back register, the write-back drives chunk 7 of four slots, and the mover's pick selects one of four slots, in a unit whose paths missed setup by up to 100.6 ps on the routed top (engine_signoff_3). The mover's path to the heap SRAMs' data pins had missed by 273.8 ps on engine_signoff_2.
      - serious
      - The mover's pick is registered before the SRAM write, the slot tests of the launch and the early close are registered flags, and the eviction choice is registered. Priced as in the Specification's section Stage timing, the new and changed stages take 379 to 586 ps.
-     - open: no timing run of the merge unit alone or of the top on this RTL
+     - engine_place_23 and engine_grt_41: the merge collector reads −38.0 ps placed and −102.7 ps after the route hook, and the worst endpoints lie in the attribute steering when placed and at lane 3's distribution inputs after the hook. Open: no detailed route
 
 Closure classes
 ---------------
