@@ -378,9 +378,20 @@ test:
 	@status=0; \
 	signoff run signoff/pfs_lane.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/pfs_lane.test || status=1; \
 	signoff run signoff/pfs_engine.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/pfs_engine.test || status=1; \
+	$(MAKE) --no-print-directory rate-seeds || status=1; \
 	$(MAKE) --no-print-directory steer-drops steer-drops-broken || status=1; \
 	sh tests/frozen_variant.sh || status=1; \
 	exit $$status
+
+# Rate workloads over many seeds, on the bench that the sign-off run of make test built
+# Four jobs take about 75 s for 24 seeds, and eight only 62 s beside other work, so four are kept.
+RATE_FIRST_SEED ?= 15
+RATE_SEEDS ?= 24
+RATE_JOBS ?= 4
+.PHONY: rate-seeds
+rate-seeds:
+	bash tests/rate/seeds.sh $(BUILD)/signoff/pfs_engine.test/bench/obj/bench $(BUILD)/rate_seeds \
+	  $(RATE_FIRST_SEED) $(RATE_SEEDS) $(RATE_JOBS)
 
 # CI: the lane through global and detailed placement and the top synthesized, then the checks side by side
 # The checks read the legalized lane: before detailed placement, cells still overlap the soft keep-outs

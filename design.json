@@ -54,7 +54,7 @@
       "+test=ring +seed=12",
       "+test=duplicate +seed=13",
       "+test=held_duplicate +seed=14",
-      "+test=rate_rising+rate_random +seed=15"
+      "+test=rate_rising+rate_random+rate_bunched_lane+rate_together +seed=15"
     ]
   },
   "spec": "doc/specification.rst",

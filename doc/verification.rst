@@ -91,7 +91,7 @@ A read that a core reset meets is placed from the ring edge that samples its byt
 Runs
 ----
 
-The sign-off command runs the bench once for each entry below, in ``design.json``, and it takes twelve runs at most. A run can therefore hold several tests joined by ``+``, which run one after another with the settings restored and the seed raised by one for each, so a joined test sends the same queries as it does alone at that seed. Each test still runs alone by its own name. The twelve runs take 524,619 cycles, about 40 seconds together on the RTL, where the sign-off command advises at most 40, and most of it goes to the rate workloads, ``+test=falling+isolated`` and ``+test=held_duplicate``.
+The sign-off command runs the bench once for each entry below, in ``design.json``, and it takes twelve runs at most. A run can therefore hold several tests joined by ``+``, which run one after another with the settings restored and the seed raised by one for each, so a joined test sends the same queries as it does alone at that seed. Each test still runs alone by its own name. The twelve runs take 657,591 cycles, about 55 seconds together on the RTL of e35c106, where the sign-off command advises at most 40, and most of it goes to the four rate workloads (21 seconds), ``+test=falling+isolated`` and ``+test=held_duplicate``.
 
 .. list-table::
    :header-rows: 1
@@ -145,9 +145,18 @@ The sign-off command runs the bench once for each entry below, in ``design.json`
    * - ``+test=held_duplicate +seed=14``
      - queries 1 and 6 over all of lane 0 with about 4,000 survivors each, then 256 duplicates of id 1 over 21 to 601 rows and legal queries 2, 3 and 4, all sent back to back with the attribute stream held, which starts 200 cycles after the last descriptor. The 256th duplicate retires id 1. After the ``m_res_tlast`` of query 1 a query with id 1 is sent with its attribute beats, and a query with id 0 behind it. Then a core reset and a query with id 1 again. The fabric answers every request after 4 to 40 cycles, and the watchdog is cut to 5,000 cycles (cases below).
      - R1
-   * - ``+test=rate_rising+rate_random +seed=15``
-     - eight queries kept outstanding, two in every lane, each over 8,192 rows of its lane with one test passing a quarter of them, on the workload's fabric with ``m_res_tready`` high and no gaps. The rising workload scans rows whose squared norm is 200,000 + 25 *r* with a zero query vector, so the lanes drop nearly every distance once a list is full. The random one uses random vectors. Each prints its rate over 16,000 cycles after the first 6,000 in a ``RATE`` line and as a figure, and fails when the rate with the window's query beats left out is above 2.001 cycles per distance.
-     - R3, rates
+   * - ``+test=rate_rising+rate_random+rate_bunched_lane+rate_together +seed=15``
+     - eight queries kept outstanding, two in every lane, each over 8,192 rows of its lane with one test passing a quarter of them, on the workload's fabric with ``m_res_tready`` high and no gaps. A query that ends is replaced in its own lane, which then has the fewest. The rising workload scans rows whose squared norm is 200,000 + 25 *r* with a zero query vector, so the lanes drop nearly every distance once a list is full. Each workload prints its rate over 40,000 cycles after the first 6,000 (``+rate_window`` sets another length) in ``RATE`` lines and as a figure, and fails when the rate with the window's query beats left out is above 2.001 cycles per distance.
+     - R3, R4, rates
+   * - then ``+test=rate_random``, seed 16
+     - the same with random vectors
+     - R3, S7, rates
+   * - then ``+test=rate_bunched_lane``, seed 17
+     - the rising workload on a fabric that holds one lane's due rows at a time. Each lane in turn has its due rows held for 128 cycles, after which they come back at random with the others' (``+rate_hold`` sets another length, and ``+rate_release`` makes the held rows go first for that many cycles). The held lane's requests pile up in the fabric while its landing FIFO drains, so the run shows whether the engine keeps requesting rows for a lane that already has many on the way. Fails when the rate is above 2.001 with the query beats and the cycles in which the fabric offers nothing while holding due rows left out. Ends with a core reset in place of the last queries.
+     - R4, rates
+   * - then ``+test=rate_together``, seed 18
+     - eight queries of random vectors with no test, so every row of a query survives and its empty list takes every distance until it holds 64 keys. The first two queries of a lane have 256 rows, and each later one is sized from the rows still due to its lane's other query, so that all four lanes end a query and start the next at about the same time, once every 8,192 cycles. Fails when the rate is above 2.001, and prints how far apart the lanes' last returns of each round were. Ends with a core reset in place of the last queries.
+     - S7, rates
 
 Directed cases
 ~~~~~~~~~~~~~~
@@ -311,8 +320,8 @@ The runs print these ``FIGURE`` lines. The sign-off goals take the first three f
      - the middle-half rate of those runs
    * - ``reset_to_ready_cycles``
      - edges from the first edge with ``rst_n`` high to the first edge with a ready high, 4 by the Interface
-   * - ``rising_cycles_per_distance``, ``random_cycles_per_distance``
-     - cycles of the 16,000-cycle window over the returns taken in it. The ``RATE`` line also gives the rate with the window's query beats left out, the cycles in which a return was offered and refused, and the cycles with no return due.
+   * - ``rising_cycles_per_distance``, ``random_cycles_per_distance``, ``bunched_lane_cycles_per_distance``, ``together_cycles_per_distance``
+     - cycles of the 40,000-cycle window over the returns taken in it. The ``RATE`` lines also give the rate with the window's query beats (and the held-lane fabric's own idle cycles) left out, the cycles in which a return was offered and refused, those of them in which the fabric held a due row of another lane, and the cycles with no return due.
    * - ``rising_pass_fraction``, ``random_pass_fraction``
      - candidates over distances of that test alone
    * - ``cycles``, ``queries``
@@ -381,7 +390,7 @@ A few points are not fixed by the interface, and the bench takes them as follows
 Mutants
 -------
 
-The sign-off command's mutant check draws 30 mutants over all modules and 20 more in control logic at each level, and runs all twelve runs on each. A mutant is caught when a run fails or hangs. Some mutants only slow a lane down, so the runs below also hold rate figures to a bound. The workload and bunched bounds lie between the design's rate with returns passing each other in the input buffer and its rate in stream order (Specification, section "Return order and the landing FIFO"), and the workload's goal of 2.0 cycles per distance is judged by the sign-off goal. The two rate workloads are held to the specification's 2.000 at the west port itself, with 0.001 for the returns cut at the window's edges. At commit 39dc7ab the RTL missed that bound in both workloads (2.004 and 2.166), for the reasons given in the Design review (S7) and the Specification (section Merge unit). The design column gives the figures of the RTL with four resident lists at the run's seed (engine_mutants_4).
+The sign-off command's mutant check draws 30 mutants over all modules and 20 more in control logic at each level, and runs all twelve runs on each. A mutant is caught when a run fails or hangs. Some mutants only slow a lane down, so the runs below also hold rate figures to a bound. The workload and bunched bounds lie between the design's rate with returns passing each other in the input buffer and its rate in stream order (Specification, section "Return order and the landing FIFO"), and the workload's goal of 2.0 cycles per distance is judged by the sign-off goal. The rate workloads are held to the specification's 2.000 at the west port itself, with 0.001 for the returns cut at the window's edges. At commit 39dc7ab the RTL missed that bound in both workloads (2.004 and 2.166), for the reasons given in the Design review (S7) and the Specification (section Merge unit). The design column gives the figures of the RTL with four resident lists at the run's seed (engine_mutants_4), and for the held-lane and together workloads those of the RTL of e35c106 over the 40,000-cycle window, which fails both.
 
 .. list-table::
    :header-rows: 1
@@ -411,6 +420,16 @@ The sign-off command's mutant check draws 30 mutants over all modules and 20 mor
      - ``RATE`` line, without the window's query beats
      - 2.001
      - 2.0008
+     - 2.000 at the west port
+   * - ``+test=rate_bunched_lane``
+     - ``RATE`` line, without the query beats and the held cycles
+     - 2.001
+     - 2.0671
+     - 2.000 at the west port
+   * - ``+test=rate_together``
+     - ``RATE`` line, without the window's query beats
+     - 2.001
+     - 2.1078
      - 2.000 at the west port
 
 Other mutants leave every rate as it is and only delay a list. ``+test=lists`` holds the time from a resident list's last return to its first entry below that of a lone single-row query in the same run, which waits for a slot to be cleared (32 cycles, Specification, section Merge unit), while a list that must first be stored and loaded again waits 67. ``+test=overtake`` requires an earlier query's list within 2,000 cycles of its last row while every return of a later query in its lane is held.
@@ -558,6 +577,31 @@ Steering limit
 
 The attribute steering counts the dropped groups that wait for their attribute beats per query id, up to the limit in the Interface (section Outstanding queries), and since the ingress reports a drop through a register, the limit must count a drop still in that register. In ``+test=held_duplicate`` 255 dropped queries of id 1 wait when the 256th duplicate arrives. ``make steer-drops`` tests the steering with the input buffer alone (tests/steer). It takes the limit from the width of the steering's counts, fills one id to it with the last drop in the report register and checks that the id turns full at that drop and not before. It also checks the order of kept and dropped groups and that every beat's lane was in the early mask a cycle before it was sent. With the early mask held at zero the test fails on the first beat. ``make steer-drops-broken`` plants a limit that ignores the register and passes only if the test fails. Both are part of ``make test``.
 
+Rate seeds
+~~~~~~~~~~
+
+One seed says little about a bound that allows about 20 lost cycles in a window, so ``make rate-seeds`` runs ``+test=rate_rising+rate_random`` at the seeds 15 to 38, four runs at a time, on the bench binary that the sign-off run of ``make test`` builds (``build/signoff/pfs_engine.test/bench/obj/bench``). The random workload of a joined run takes the next seed, so it runs at seeds 16 to 39. The script (``tests/rate/seeds.sh``) prints one line for each seed and workload and fails when the binary is missing, a run fails, crashes or runs past 300 seconds, a ``RATE`` line is missing, or a rate without the query beats is above 2.001. It is part of ``make test``, where it adds about 75 seconds (eight jobs took 62 seconds beside other work on the same machine, so four are kept).
+
+On the RTL of e35c106 the sweep fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload
+     - cycles per distance without the query beats
+     - cycles refused in the window
+     - above 2.001
+   * - rising, seeds 15 to 38
+     - 2.0000 to 2.0006
+     - 0 to 11
+     - none
+   * - random, seeds 16 to 39
+     - 2.0000 to 2.0011
+     - 0 to 23, with up to 8 cycles with no return due
+     - seed 34 (2.0011, 23 cycles refused)
+
+Every refused cycle of the sweep came while the fabric held a due row of another lane. The held-lane run shows the same loss in every window (2.0671 at seed 17, with 1,287 returns refused while another lane's row was due), and the together run the second cause, the lanes running out of returns to take while the merge unit swaps lists (2.1078 at seed 18, with 2,041 cycles with no return due).
+
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
@@ -566,7 +610,8 @@ Known weaknesses
 - ``GATHER_DEPTH`` crosses from the ring clock to the core clock as a static value (Design review, S6). No simulation writes it within a ring cycle of the core's reset release.
 - Only id 1 is retired, once, and with all 255 dropped queries still waiting when the 256th duplicate arrives. A duplicate that meets the limit while waiting queries are taking their attribute beats is not tested.
 - ``s_vec_tready`` is checked against a duplicate's hold only while the attribute stream is held and no return is due. After that a hold would show only through the watchdog.
-- Each rate workload is judged at one seed over a window of 16,000 cycles. Run alone at seeds 15 to 18 on the RTL of commit 39dc7ab, the rising workload gave 2.004 to 2.005 and the random one 2.029 to 2.166 without the query beats, all above the bound. The bound allows about 8 cycles in the window in which the port refuses a return or has none due, so a design that meets 2.000 but refuses a return now and then passes with little margin.
+- The sign-off bench judges each rate workload at one seed over a window of 40,000 cycles, and only ``make rate-seeds`` looks at others. The bound allows about 20 cycles in the window in which the port refuses a return or has none due, so a design that meets 2.000 but refuses a return now and then passes with little margin.
+- The together run aligns the lanes by sizing each new query from the returns still due at the port. On the RTL of e35c106 the stalls delay the lanes unevenly, and the lanes' last returns of a round were 76 to 456 cycles apart at seed 18 after the first round (356 in the first). Its first two rounds are short and come before the window.
 - The rate bounds hold across seeds with little margin for the workload. With the compiled bench of engine_rate_1, seeds 301 to 330 gave 2.001 to 2.003 cycles per distance in the workload against its bound of 2.008, and 2.209 to 2.321 in runs of eight against 2.5. In stream order, with the compiled bench of the lane_signoff_5 draw, 4 of the same 30 seeds had failed the earlier bound of 3.0 in runs of eight.
 - Shift-mode hold repair at the top is large, because the flow leaves ``scan_en`` free so that shift paths are repaired too (Design review, S15).
 - The bench ends its west streams at entry edge 1 of a core reset, so no run has a beat taken at entry edges 1 to 4 and then discarded.

@@ -39,6 +39,12 @@ module pfs_tb;
   localparam int ORDER_FIFO = 1;
   localparam int ORDER_BUNCHED = 2;
   localparam int ORDER_ROTATE = 3;
+  localparam int ORDER_HELD_LANE = 4;
+
+  localparam int RATE_RISING = 0;
+  localparam int RATE_RANDOM = 1;
+  localparam int RATE_BUNCHED_LANE = 2;
+  localparam int RATE_TOGETHER = 3;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
@@ -502,6 +508,8 @@ module pfs_tb;
   int bunch_lane;
   int bunch_left;
   int bunch_length;
+  int hold_cycles;
+  int release_cycles;
   bit measure_returns;
   longint return_log [$];
   int overtake_early;
@@ -533,7 +541,9 @@ module pfs_tb;
   bit status_watch;
   bit rate_window;
   int refused_cycles;
+  int refused_other_cycles;
   int dry_cycles;
+  int held_cycles;
   bit status_reading;
   int status_reads;
   bit status_held [logic [7:0]];
@@ -790,13 +800,32 @@ module pfs_tb;
     return 1'b0;
   endfunction
 
+  function automatic bit due_in_other_lane(logic [1:0] lane);
+    foreach (pending[i])
+      if (pending[i].due <= cycle && pending[i].lane != lane)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Held-lane order: each lane in turn has its due rows held for hold_cycles, and then they go first
+  // for release_cycles (none by default, so the lane's rows then come back at random with the rest)
+  function automatic int held_lane();
+    return int'((cycle / longint'(hold_cycles + release_cycles)) % 4);
+  endfunction
+
+  function automatic bit lane_holding(logic [1:0] lane);
+    return return_order == ORDER_HELD_LANE && int'(lane) == held_lane() &&
+           cycle % longint'(hold_cycles + release_cycles) < longint'(hold_cycles);
+  endfunction
+
   function automatic bit pick_return();
     int choices [$];
     int lane_choices [$];
     int choice;
 
     foreach (pending[i])
-      if (pending[i].due <= cycle && pending[i].serial != hold_serial && !held_rows.exists(pending[i].row))
+      if (pending[i].due <= cycle && pending[i].serial != hold_serial && !held_rows.exists(pending[i].row) &&
+          !lane_holding(pending[i].lane))
         choices.push_back(i);
     if (choices.size() == 0)
       return 1'b0;
@@ -822,6 +851,14 @@ module pfs_tb;
             lane_choices.push_back(choices[i]);
       choice = lane_choices[0];
       bunch_lane = int'(pending[choice].lane);
+    end else if (return_order == ORDER_HELD_LANE) begin
+      foreach (choices[i])
+        if (int'(pending[choices[i]].lane) == held_lane())
+          lane_choices.push_back(choices[i]);
+      if (lane_choices.size() > 0)
+        choice = lane_choices[0];
+      else
+        choice = choices[drive_range(0, choices.size() - 1)];
     end
     vec_return = pending[choice];
     pending.delete(choice);
@@ -1116,10 +1153,15 @@ module pfs_tb;
     if (status_watch)
       status_held[busy] = 1'b1;
     if (rate_window) begin
-      if (s_vec_tvalid && !s_vec_tready && vec_kind == VEC_RETURN)
+      if (s_vec_tvalid && !s_vec_tready && vec_kind == VEC_RETURN) begin
         refused_cycles++;
+        if (due_in_other_lane(vec_return.lane))
+          refused_other_cycles++;
+      end
       if (!s_vec_tvalid && !due_return())
         dry_cycles++;
+      if (!s_vec_tvalid && due_return())
+        held_cycles++;
     end
     -> core_tick;
   endtask
@@ -2911,31 +2953,41 @@ module pfs_tb;
     check_core_registers();
   endtask
 
-  // Scan of 8,192 rows in one lane with one test that passes a quarter of them. Rising rows all lie
-  // farther than the ones before, from a zero query vector, so the lanes drop nearly every distance
-  // once the list is full.
-  function automatic query_c rate_query(bit rising, int lane);
+  // Scan of one lane's rows. Rising rows all lie farther than the ones before, from a zero query
+  // vector, so the lanes drop nearly every distance once the list is full. The rising and random
+  // scans pass a quarter of their rows, and the together scan passes every row.
+  function automatic query_c rate_query(int workload, int lane, int rows);
     query_c q;
     int first;
-    first = lane * LANE_ROWS + stim.range(0, LANE_ROWS - 8192);
-    if (rising) begin
-      q = stim.make(stim.family_window(FAMILY_RISING), first, first + 8191);
+    first = lane * LANE_ROWS + stim.range(0, LANE_ROWS - rows);
+    if (workload == RATE_RISING || workload == RATE_BUNCHED_LANE) begin
+      q = stim.make(stim.family_window(FAMILY_RISING), first, first + rows - 1);
       q.vector = '0;
       q.use_test(0, 32'h3, 32'h0, 32'h0);
     end else begin
-      q = stim.make(stim.fresh_window(), first, first + 8191);
-      stim.use_fraction(q, 0, 5 * stim.range(0, 5), 8);
+      q = stim.make(stim.fresh_window(), first, first + rows - 1);
+      if (workload == RATE_RANDOM)
+        stim.use_fraction(q, 0, 5 * stim.range(0, 5), 8);
     end
     return q;
   endfunction
 
-  // Eight queries kept outstanding, two in every lane, on the workload's fabric with no gaps.
-  // The rate is taken over 16,000 cycles after the first 6,000.
-  task automatic run_rate(bit rising);
+  // Eight queries kept outstanding, two in every lane, on the workload's fabric with no gaps. A query
+  // that ends is replaced in its own lane, which then has the fewest. The rate is taken over a window
+  // of +rate_window cycles (40,000 unless given) after the first 6,000.
+  task automatic run_rate(int workload);
+    localparam int TOGETHER_ROWS = 1024;
     query_c running [8];
+    query_c other;
+    int issued [4];
+    longint round_end [int];
+    int round;
+    int rows_left;
     query_c started [$];
+    int window_length;
     longint window_start;
     longint window_end;
+    int rows;
     int distances;
     int query_beats;
     real rate;
@@ -2943,24 +2995,62 @@ module pfs_tb;
     string name;
     longint distances_before;
     longint candidates_before;
+    longint lane_ends [4][$];
+    longint spread;
+    string spreads;
 
+    window_length = 40000;
+    void'($value$plusargs("rate_window=%d", window_length));
+    case (workload)
+      RATE_RISING: name = "rising";
+      RATE_RANDOM: name = "random";
+      RATE_BUNCHED_LANE: name = "bunched_lane";
+      default: name = "together";
+    endcase
     return_gap_pct = 0;
     query_gap_pct = 0;
     attr_gap_pct = 0;
     attr_lead_pct = 50;
+    if (workload == RATE_BUNCHED_LANE) begin
+      return_order = ORDER_HELD_LANE;
+      void'($value$plusargs("rate_hold=%d", hold_cycles));
+      void'($value$plusargs("rate_release=%d", release_cycles));
+    end
     check_core_registers();
     distances_before = distances_total;
     candidates_before = candidates_total;
     measure_returns = 1'b1;
     window_start = cycle + 6000;
-    window_end = window_start + 16000;
+    window_end = window_start + longint'(window_length);
     refused_cycles = 0;
+    refused_other_cycles = 0;
     dry_cycles = 0;
+    held_cycles = 0;
     while (cycle < window_end) begin
       rate_window = cycle >= window_start;
       for (int i = 0; i < 8; i++)
         if (running[i] == null || running[i].result_index >= running[i].expected.size()) begin
-          running[i] = rate_query(rising, i % 4);
+          if (running[i] != null)
+            lane_ends[i % 4].push_back(running[i].last_return_cycle);
+          rows = 8192;
+          if (workload == RATE_TOGETHER) begin
+            // Together scans: every row survives and a lane scores one every 8 cycles, so a new scan is
+            // sized to end when the other lanes' scans of the same round end. The lane first scores
+            // what is left of its other scan. The first lane of a round sets its end, and the first
+            // two rounds are short, so the lanes are in step well before the window.
+            round = issued[i % 4];
+            rows = 256;
+            if (round >= 2) begin
+              other = running[(i + 4) % 8];
+              rows_left = other.waiting.num() + other.returns_due;
+              if (!round_end.exists(round))
+                round_end[round] = cycle + 8 * longint'(rows_left + TOGETHER_ROWS);
+              rows = int'((round_end[round] - cycle) / 8) - rows_left;
+              rows = (rows < 64) ? 64 : (rows > 4 * TOGETHER_ROWS) ? 4 * TOGETHER_ROWS : rows;
+            end
+          end
+          issued[i % 4]++;
+          running[i] = rate_query(workload, i % 4, rows);
           issue(running[i]);
           started.push_back(running[i]);
         end
@@ -2977,19 +3067,47 @@ module pfs_tb;
     foreach (started[i])
       if (started[i].desc_cycle > window_start && started[i].desc_cycle <= window_end)
         query_beats += 3;
+    // Cycles in which the held-lane fabric offers nothing while it holds due rows are its own gaps, and
+    // are left out with the query beats.
     rate = real'(window_end - window_start) / real'(distances);
-    bus_rate = real'(window_end - window_start - query_beats) / real'(distances);
-    name = rising ? "rising" : "random";
-    $display("RATE %s %0.4f cycles per distance, %0.4f without the %0d query beats (%0d distances from cycle %0d to %0d)",
-             name, rate, bus_rate, query_beats, distances, window_start, window_end);
-    $display("RATE %s %0d cycles with a return refused, %0d cycles with no return due", name, refused_cycles, dry_cycles);
+    bus_rate = real'(window_end - window_start - query_beats - held_cycles) / real'(distances);
+    $display("RATE %s %0.4f cycles per distance, %0.4f without the %0d query beats and %0d held cycles (%0d distances from cycle %0d to %0d)",
+             name, rate, bus_rate, query_beats, held_cycles, distances, window_start, window_end);
+    $display("RATE %s %0d cycles with a return refused, %0d of them with a due row of another lane held, %0d cycles with no return due",
+             name, refused_cycles, refused_other_cycles, dry_cycles);
+    if (workload == RATE_TOGETHER) begin
+      spreads = "";
+      for (int r = 0; r < lane_ends[0].size(); r++) begin
+        if (r >= lane_ends[1].size() || r >= lane_ends[2].size() || r >= lane_ends[3].size())
+          break;
+        spread = 0;
+        for (int n = 1; n < 4; n++)
+          for (int m = 0; m < n; m++)
+            if (lane_ends[n][r] - lane_ends[m][r] > spread)
+              spread = lane_ends[n][r] - lane_ends[m][r];
+            else if (lane_ends[m][r] - lane_ends[n][r] > spread)
+              spread = lane_ends[m][r] - lane_ends[n][r];
+        spreads = {spreads, $sformatf(" %0d", spread)};
+      end
+      $display("RATE %s cycles between the first and last lane's last return of each round:%s", name, spreads);
+    end
 
     // Outside its query beats the west port should take a return beat in every cycle. The extra 0.001
     // covers the returns cut at the window's edges.
     if (bus_rate > 2.001)
       fail($sformatf("%s workload: %0.4f cycles per distance without the window's %0d query beats, above the bound of 2.001",
                      name, bus_rate, query_beats));
+
     figure({name, "_cycles_per_distance"}, rate);
+
+    // The directed workloads end with a core reset rather than wait for their last queries, to keep the
+    // run short
+    if (workload == RATE_BUNCHED_LANE || workload == RATE_TOGETHER) begin
+      core_reset(5);
+      wait_idle();
+      check_core_registers();
+      return;
+    end
     wait_idle();
     check_core_registers();
     figure({name, "_pass_fraction"}, real'(candidates_total - candidates_before) / real'(distances_total - distances_before));
@@ -3011,8 +3129,10 @@ module pfs_tb;
       "ring": run_ring();
       "duplicate": run_duplicate();
       "held_duplicate": run_held_duplicate();
-      "rate_rising": run_rate(1'b1);
-      "rate_random": run_rate(1'b0);
+      "rate_rising": run_rate(RATE_RISING);
+      "rate_random": run_rate(RATE_RANDOM);
+      "rate_bunched_lane": run_rate(RATE_BUNCHED_LANE);
+      "rate_together": run_rate(RATE_TOGETHER);
       "lists": run_lists();
       default: fail($sformatf("unknown test %s", name));
     endcase
@@ -3038,6 +3158,8 @@ module pfs_tb;
     bunch_lane = 3;
     bunch_left = 0;
     bunch_length = 3;
+    hold_cycles = 128;
+    release_cycles = 0;
     measure_returns = 1'b0;
     return_log.delete();
     attr_log.delete();
