@@ -12,7 +12,7 @@ A query arrives on the vector stream as a descriptor beat and two vector beats. 
 
 Attribute beats carry 8 rows each and go to the lane that owns their rows. The lane's predicate unit tests every row against the scan range and the enabled range-and-mask tests, and writes one 64-bit pass word per 8 beats into its selection bitmap. Every word of the lane's part of the range is written, so no bit of an earlier query survives. A lane whose rows miss the range takes one of its places for such queries instead of a query register, and ends the query as soon as both vector halves have arrived.
 
-The compactor reads the bitmap, turns set bits into 32-bit row IDs in ascending order and fills one half of the ping-pong ID list while the gather issuer drains the other half. The issuer allocates one of 64 tile-buffer slots for each ID and sends a gather request, tagged with lane and slot. The gather arbiter in the middle of the spine takes the lanes round robin and passes the winner west to the credited gather port.
+The compactor reads the bitmap, turns set bits into 32-bit row IDs in ascending order and fills one half of the ping-pong ID list while the gather issuer drains the other half. The issuer allocates one of 64 tile-buffer slots for each ID and sends a gather request, tagged with lane and slot. The gather arbiter in the middle of the spine takes the lanes round robin, lanes with few beats committed to them first, and passes the winner west to the credited gather port.
 
 A gather return comes back on the vector stream as two 512-bit beats, in any order relative to other returns. The ingress forwards each beat to its lane against that lane's landing credit, and a return that waits in the west input buffer for its own lane lets the returns of other lanes pass. The beat enters the landing FIFO, which writes it into the tile buffer. The difference-square lanes (``DSQ_LANES``, 16) read the slot one 128-bit word at a time against the query register that the slot is tagged with, and an adder tree and accumulator form the 23-bit distance. A distance at most the query's threshold leaves the lane as a candidate.
 
@@ -63,7 +63,7 @@ Units
      - register stages under lanes 1 and 3 that carry the attribute bus to lanes 1 to 3
    * - top
      - gather arbiter
-     - per-lane request buffers, round-robin arbiter, fabric credit counter
+     - per-lane request buffers, committed-beat counters, round-robin arbiter, fabric credit counter
    * - top
      - merge
      - candidate buffers, lane arbiter, four sorted batch collectors behind a take, a compare and a select stage, carry and chunk mergers of 8 keys with four stages each, four resident list slots, two ``fakeram_256x64`` heaps, result reader, threshold register
@@ -274,7 +274,13 @@ For example, lane 2 receives several returns back to back while the other lanes 
 
 Query beats share the bus with returns. The west port and the bus each move one beat per cycle, so while the fabric has returns due, a bus cycle given to a query beat must be matched by a query beat at the port. Otherwise the input buffer gains a beat that it can only lose in a cycle in which the port refuses a return. A query has three beats at the port, and the distribution sends each staged beat to every lane that is ready for it in the same bus cycle. A lane takes a descriptor against a free query register or, when the query misses its rows, against one of its two places for such queries (Interface, section Lane partition ports). The lane that works on a query and the lanes that it misses are therefore ready together, even while the others' registers hold queries of their own, and the three beats reach all four lanes in three bus cycles. Only a query whose range covers several lanes can cost more, when those lanes free a register at different times.
 
-With eight queries outstanding, two on every lane, each over 8,192 rows of one lane with rising norms and a zero query vector (``+test=rate_rising``), the lanes drop almost every distance, the merge unit is idle and the return bus is the only limit. On the bench fabric with no gaps it gives 2.0000 to 2.0003 cycles per distance over seeds 15 to 26 on a 40,000-cycle window, counted without the window's 24 query beats (2.0012 to 2.0015 with them), and 0 to 7 cycles of the window refuse a return. The bench's own 16,000-cycle window gives 2.0000 to 2.0003 at seeds 15 to 22.
+Passing helps only while each lane's returns come at the rate at which the lane lands them, and the gather arbiter sees to that. At the full rate a lane lands one return every 8 cycles, however many it is sent. Taken plain round robin, every lane gets a quarter of the requests, so a lane that ran dry for a while (its returns came late) gets back the same quarter afterwards while it lands no faster. The lanes' backlogs then drift apart like a random walk, until the returns of one lane fill both its landing FIFO and the input buffer and the port refuses returns. The arbiter therefore counts, for each lane, the beats committed to it: two for each request granted, less one for each landing credit that the lane returns. Of the lanes that request, those with the fewest committed beats go first, round robin among equals, so a request still goes out in every cycle with a fabric credit. A lane's count thus follows its landing credits, and its share of the requests in the fabric shrinks while its backlog is high.
+
+The count must include the requests still in the fabric. A flag taken from the ingress's landing credits and held returns alone sees a lane only after its returns have crossed the fabric, when the lane has already won the requests that overload it. With such a flag in place of the count, the bench gave 2.005 cycles per distance for ``+test=workload`` at seed 1 and 2.0028 for ``+test=rate_random`` at seed 15.
+
+The credits reach the arbiter through the register where they enter the spine and one at the arbiter, and the arbiter registers the compares between the counts, so they are one cycle old. A lane can therefore win one request more than it needs, which its count takes back. A credit that finds a count of zero comes from a return that the lane dropped as stale, and is ignored. The counters, the 12 compare flags and the credit register add 48 flip-flops.
+
+With eight queries outstanding, two on every lane, each over 8,192 rows of one lane with rising norms and a zero query vector (``+test=rate_rising``), the lanes drop almost every distance, the merge unit is idle and the return bus is the only limit. On the bench fabric with no gaps over a 40,000-cycle window, counted without the window's 24 query beats, it gives 2.0000 to 2.0002 cycles per distance at seeds 15 to 50 (2.0012 to 2.0014 with them), and 0 to 3 cycles of a window refuse a return. The random workload (``+test=rate_random``) gives 2.0000 to 2.0009 at the same seeds, with 0 to 17 refused cycles and a return due in every cycle. In the refused cycles at seeds 32 and 36 of the random run one lane still has 0 or 1 landing credits while the others have 6 to 8, and no lane waits for room in its candidate FIFO, so what is left comes from fabrics that return several requests of one lane close together. The bench's own 16,000-cycle window gives 2.0000 to 2.0005 for both workloads at seeds 15 to 22, where a window holds about 7,994 distances and one distance more or less at its edges moves the figure by 0.0003.
 
 The reference model runs this schedule with every lane backlogged, one bus beat per cycle and a 5-cycle landing credit loop. Its gather fabric has 32 credits and 16 to 48 cycles of latency and returns the oldest due row, or runs of *n* returns for one lane when bunched by *n*. The bench fabric returns any due row after 4 to 40 cycles and gives a credit back with a chance of 90% in each cycle, as the workload run does. The model counts the distances that the lanes finish, and for the bench fabric also the returns taken at the west port, which is what the bench measures. The last column is the workload run of the bench (seed 1).
 
@@ -890,7 +896,7 @@ The core loads its gather credits from the ring's ``GATHER_DEPTH`` register at i
    * - distribution
      - query credits at ``QUERY_REGS`` and 2 for queries that miss the lane, attribute credits at ``ATTR_DEPTH``, pipeline and attribute spine stages empty
    * - gather arbiter
-     - request buffers empty, their credits at the request buffer depth (the package constant ``GATHER_DEPTH``), fabric credit counter loaded from the ring register ``GATHER_DEPTH`` at release (0 read as 256)
+     - request buffers empty, their credits at the request buffer depth (the package constant ``GATHER_DEPTH``), committed-beat counts zero, fabric credit counter loaded from the ring register ``GATHER_DEPTH`` at release (0 read as 256)
    * - lane
      - query registers free, every slot free and waiting for no row, landing and candidate FIFOs empty, thresholds all ones, counters zero
    * - merge
@@ -980,7 +986,7 @@ The load counts below are those of engine_final_4's netlist, counting the regist
      - 1
    * - ``leaf_rst_n_q[7]``
      - spine middle
-     - the rest of the gather arbiter (request buffers, arbiter, fabric credit counter)
+     - the rest of the gather arbiter (request buffers, committed-beat counters, arbiter, fabric credit counter)
      - 39
      - 17
    * - ``leaf_rst_n_q[8]``
@@ -1024,7 +1030,7 @@ The load counts below are those of engine_final_4's netlist, counting the regist
      - the lane's pin
      - 0
 
-The vector input buffer of 8 beats (section Return order and the landing FIFO) came after engine_final_4. By count of the RTL its leaf resets 21 register bits and forces 8 clock gates, one for each entry, and the landing credit counters (16 bits) moved with the picks to the rest of the ingress on leaf 4, away from the distribution's leaf 5. The retired ids add 8 bits on leaf 4, and the credits and marks for queries that miss a lane add 40 bits on leaf 5.
+The vector input buffer of 8 beats (section Return order and the landing FIFO) came after engine_final_4. By count of the RTL its leaf resets 21 register bits and forces 8 clock gates, one for each entry, and the landing credit counters (16 bits) moved with the picks to the rest of the ingress on leaf 4, away from the distribution's leaf 5. The retired ids add 8 bits on leaf 4, the credits and marks for queries that miss a lane add 40 bits on leaf 5, and the gather arbiter's committed-beat counters, their compare flags and the landing credit register add 48 bits on leaf 7.
 
 Five units take more than one leaf, because parts of them lie apart. The ingress and the attribute steering take a separate reset for their input buffers in the west column, the gather arbiter one for its port register, the port's clock gate and the credit input register, the candidate buffer one for each lane, and the merge unit one for its clock gates apart from its registers.
 

@@ -333,6 +333,7 @@ module pfs_engine
     .gather_slot(gather_slot),
     .gather_row(gather_row),
     .gather_free(gather_free),
+    .land_free(land_free_q),
     .credit_start(credit_start),
     .m_gather_data(m_gather_data),
     .m_gather_valid(m_gather_valid),

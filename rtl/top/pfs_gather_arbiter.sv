@@ -1,7 +1,9 @@
 // Gather request path from the lanes to the west gather port.
 // Each lane's requests wait in their own small buffer, and a round-robin arbiter in the middle of the
-// spine takes one per cycle while the fabric has a credit. The winner then runs west through one more
-// register to the port register.
+// spine takes one per cycle while the fabric has a credit. The arbiter counts each lane's committed beats
+// (two per request granted, less one per landing credit that the lane returns), and of the requesting
+// lanes those with the fewest go first. The winner then runs west through one more register to the port
+// register.
 module pfs_gather_arbiter
   import pfs_pkg::*;
 (
@@ -15,6 +17,7 @@ module pfs_gather_arbiter
   input  logic [NUM_LANES-1:0][SLOT_W-1:0] gather_slot,
   input  logic [NUM_LANES-1:0][ROW_W-1:0] gather_row,
   output logic [NUM_LANES-1:0] gather_free,
+  input  logic [NUM_LANES-1:0] land_free,
 
   input  logic [8:0] credit_start,
 
@@ -79,16 +82,69 @@ module pfs_gather_arbiter
     end
   end
 
+  // Committed beats per lane
+  // Every lane lands at the same rate whatever it is sent, so plain round robin lets the lanes' backlogs
+  // drift apart until one of them fills the input buffer. The compares are one cycle old, so a lane can
+  // win one request more than it needs, which its count then takes back.
+  localparam int COMMITTED_W = $clog2(2 * NUM_SLOTS + 1);
+
+  logic [NUM_LANES-1:0] land_free_q;
+  logic [COMMITTED_W-1:0] committed_q [NUM_LANES];
+  logic [NUM_LANES-1:0][NUM_LANES-1:0] fewer_q;
+  logic [NUM_LANES-1:0] heavy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      land_free_q <= '0;
+    end else begin
+      land_free_q <= land_free;
+    end
+  end
+
+  // A credit with nothing committed comes from a return that the lane dropped as stale, and is ignored.
+  for (genvar n = 0; n < NUM_LANES; n++) begin : g_committed
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        committed_q[n] <= '0;
+      end else if (grant[n]) begin
+        committed_q[n] <= committed_q[n] + COMMITTED_W'(2) - COMMITTED_W'(land_free_q[n]);
+      end else if (land_free_q[n] && committed_q[n] != '0) begin
+        committed_q[n] <= committed_q[n] - COMMITTED_W'(1);
+      end
+    end
+  end
+
+  // fewer_q[n][m]: lane m has fewer beats committed than lane n
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fewer_q <= '0;
+    end else begin
+      for (int n = 0; n < NUM_LANES; n++) begin
+        for (int m = 0; m < NUM_LANES; m++) begin
+          fewer_q[n][m] <= committed_q[m] < committed_q[n];
+        end
+      end
+    end
+  end
+
+  for (genvar n = 0; n < NUM_LANES; n++) begin : g_heavy
+    assign heavy[n] = (fewer_q[n] & head_valid) != '0;
+  end
+
   // Round-robin arbiter
+  // Among the requesting lanes, those with the fewest committed beats go first.
   logic [LANE_W-1:0] round_robin_q;
   logic [LANE_W-1:0] winner;
   logic winner_valid;
+  logic [NUM_LANES-1:0] light;
+
+  assign light = head_valid & ~heavy;
 
   always_comb begin
     winner = round_robin_q;
     winner_valid = 1'b0;
     for (int step = NUM_LANES - 1; step >= 0; step--) begin
-      if (head_valid[round_robin_q + LANE_W'(step)]) begin
+      if (light[round_robin_q + LANE_W'(step)]) begin
         winner = round_robin_q + LANE_W'(step);
         winner_valid = 1'b1;
       end
@@ -156,6 +212,14 @@ module pfs_gather_arbiter
     end else begin
       port_valid_q <= arbiter_valid_q;
     end
+  end
+
+  // A lane wins only while no requesting lane has fewer beats committed
+  assert property (@(posedge clk) disable iff (!rst_n) (grant & heavy) == '0);
+
+  // A lane never has more requests out than it has slots
+  for (genvar n = 0; n < NUM_LANES; n++) begin : g_committed_check
+    assert property (@(posedge clk) disable iff (!rst_n) committed_q[n] <= COMMITTED_W'(2 * NUM_SLOTS));
   end
 
   assign m_gather_valid = port_valid_q;
