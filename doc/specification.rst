@@ -405,7 +405,7 @@ A candidate of a full list whose key is not smaller than the list's 64th key is 
 
 A collector's count is the number of candidates granted into it, and the arbiter sees room while the count is below 8. A dropped candidate keeps its place, so a batch of 8 grants of which 3 are dropped closes with 5 keys. Giving places back would need the select stage's result in the arbiter's room test three cycles after the grant.
 
-A batch is sorted as it fills. It closes at 8 grants, when its query has ended, or early when the mergers would otherwise idle (section Resident lists and the fold). A batch may close while some of its candidates are still in the take, compare or select stage, since the fold neither launches nor discards a batch until none of them is there. That also covers a candidate granted in the cycle of the close. Closed batches wait in closing order. A lane blocked for want of a collector closes one only while no closed batch waits.
+A batch is sorted as it fills. It closes at 8 grants, when its query has ended, or early when the mergers would otherwise idle (section Resident lists and the fold). A batch may close while some of its candidates are still in the take, compare or select stage, since the fold neither launches nor discards a batch until none of them is there. That also covers a candidate granted in the cycle of the close. Closed batches wait in closing order, and the fold takes the oldest one unless it waits for a list swap (section Resident lists and the fold). A lane blocked for want of a collector closes one only while no closed batch waits.
 
 Each collector holds 8 keys and a valid bit for each of them, and its valid entries are always its lowest ones. Entries above them read as empty keys in the take stage's copy and when the fold takes the batch. The valid bits are cleared by a reset and when the fold takes or discards the batch, so the key registers need no reset or clear. A batch is empty when its entry 0 is not valid.
 
@@ -485,18 +485,20 @@ A sweep of the same list can instead start at exactly *s* + 8 as a chained sweep
 
 The fold launches a sweep in cycle *s* − 2 when all of these hold:
 
-- the head of the closed queue is a batch that is not empty, none of its candidates is in the take, compare or select stage, and its list is resident and under no mover job
+- the batch at the front of the closed queue is not empty, none of its candidates is in the take, compare or select stage, and its list is resident and under no mover job
 - the previous sweep reads its last chunk in cycle *s* − 1 or earlier
 - the earlier sweeps of the slot write their last chunk by the end of cycle *s* − 1, or the previous sweep is of the same list and was launched exactly 8 cycles earlier, in which case the new sweep is chained to it
 
-An empty batch at the head is discarded without a sweep, once none of its candidates is in the take, compare or select stage. A batch whose only candidate was granted in the cycle of its close reads as empty until that candidate's select writes it, and a discard before then would lose the key.
+An empty batch at the front is discarded without a sweep, once none of its candidates is in the take, compare or select stage. A batch whose only candidate was granted in the cycle of its close reads as empty until that candidate's select writes it, and a discard before then would lose the key.
 
-A filling batch closes early when no closed batch waits, its list is resident, and one of these holds:
+The front of the queue is normally its oldest batch. While the oldest batch waits for the mover to bring its list in, the front moves to the oldest later batch whose list is resident and which has no older batch of its query in the queue, or to a later empty batch, and stays there until that batch leaves. The mergers then keep folding the other resident lists through a swap of 67 cycles, and the batches of one query still sweep in closing order. For example, with batches of queries 5, 2 and 5 queued in that order and the list of query 5 in the heaps, the batch of query 2 launches during the swap, and the two batches of query 5 follow it in order once the list is in. The oldest batch cannot leave while it waits, so the front is chosen from the queue as it stands. The front index is a register loaded in the cycle before it is used (``front_index``), as the oldest entry of the queue was, so the search stays out of the launch.
+
+A filling batch closes early when its list is resident, no closed batch can take the front (the queue is empty, or its oldest batch waits for a swap with no later batch to go ahead, ``wait_alone``), and one of these holds:
 
 - a sweep of its list launched exactly 4 cycles earlier, so that the batch's last grant is in that cycle and its candidates have left the stages in time for the chained launch 8 cycles after the sweep ahead
 - the last launch was at least 4 cycles earlier and the list's slot writes its last chunk by the end of the cycle 5 cycles later, so that the batch can launch 4 cycles after the close, when its candidates have left the stages and the mergers' input is free
 
-The second rule closes a batch 4 cycles before it can launch, which keeps the mergers busy while candidates of the batch are still in the stages. With a collector granted every other cycle, both rules close the batch with about 4 keys, and the mergers then take a pass in every cycle. Each pass carries its slot, query and pass number through the mergers.
+Closing batches of resident lists during a swap keeps them from holding their collectors until the swap ends, which would leave the other lanes fewer collectors and keep those lists from being evicted. The second rule closes a batch 4 cycles before it can launch, which keeps the mergers busy while candidates of the batch are still in the stages. With a collector granted every other cycle, both rules close the batch with about 4 keys, and the mergers then take a pass in every cycle. Each pass carries its slot, query and pass number through the mergers.
 
 The 64th key leaves the chunk merger with pass 7, and the write-back register holds it in cycle *s* + 15. It becomes the list's 64th key for the drop rule, and the fold's threshold register broadcasts ``{1'b0, distance}`` of it when that distance differs from the list's earlier 64th distance (``last_changes``). A list with fewer than 64 entries has the empty key there and sends nothing. This happens for every sweep, chained or not, because a relayed list is the list after its batch and only improves afterwards. The earlier fold updated the 64th key only when a chunk was written, so the first batch of a chain did not move the threshold.
 
@@ -514,23 +516,23 @@ Lists of other queries wait in the two heap SRAMs, with entry *e* of query *q* i
      - its query has finished (a flush), or its slot is evicted for another list
    * - load a stored list
      - 34
-     - the batch at the head of the closed queue needs a list that the heaps hold
+     - the oldest batch of the closed queue needs a list that the heaps hold
    * - clear a slot
      - 32
      - the head batch belongs to a query whose list is still empty
 
-A flush goes ahead of everything else. For the head batch the mover evicts an idle slot, that is one with no sweep in flight: an empty slot first, then one whose query has nothing in flight, then any other, and within each group the slot launched least recently. It stores the slot's list if there is one and then loads or clears the new one, so a swap of two full lists takes 67 cycles. The choice is registered a cycle ahead of the job, and a swap waits a cycle after the previous job ends, so that the choice sees the slots as that job left them. The store takes each pair from the slot's bottom chunk into a register and writes it in the next cycle, which keeps the slot select out of the path to the SRAM pins. A list under a job is not resident for the fold. The evicted list counts as stored once its last pair is written, so a list whose query finishes during the swap can be sent while the job still fills the slot. Finished lists always leave from the heap SRAMs, so a resident list is stored before it is sent, and a query counts as finished only when none of its sweeps is in flight.
+A flush goes ahead of everything else. For the oldest batch the mover evicts an idle slot, that is one with no sweep in flight, whose query has no batch filling or waiting: an empty slot first, then the slot launched least recently. A list with a batch would be needed again at once, so while every idle slot holds one the swap waits. The oldest batch holds a collector and its list is not resident, so at most three slots hold a list with a batch, and the wait ends with the sweeps in flight. The query flags that the choice reads are a cycle old, so a batch opened in that cycle does not stop a choice already made. It stores the slot's list if there is one and then loads or clears the new one, so a swap of two full lists takes 67 cycles. The choice is registered a cycle ahead of the job, and a swap waits a cycle after the previous job ends, so that the choice sees the slots as that job left them. The store takes each pair from the slot's bottom chunk into a register and writes it in the next cycle, which keeps the slot select out of the path to the SRAM pins. A list under a job is not resident for the fold. The evicted list counts as stored once its last pair is written, so a list whose query finishes during the swap can be sent while the job still fills the slot. Finished lists always leave from the heap SRAMs, so a resident list is stored before it is sent, and a query counts as finished only when none of its sweeps is in flight.
 
 Special cases
 ^^^^^^^^^^^^^
 
 - A batch that closes in the cycle in which a lane is granted into it still takes that candidate, since the launch and the discard wait until the take, compare and select stages hold none of the batch's candidates. The fold then takes the batch with every key in place.
 - The list's 64th key can change while a candidate is between its take and its select. The candidate is judged on the key of its take cycle, which is at least the new one, so the change only keeps more candidates, and the fold pushes them off the list later. A lane's threshold that changes after its compare is handled the same way.
-- The fold frees a collector only when its batch is at the head with no candidate in the three stages, and a clear of the valid bits cannot meet an insertion. A collector allocated in the cycle after it is freed reads as empty in the take stage.
+- The fold frees a collector only when its batch is at the front with no candidate in the three stages, and a clear of the valid bits cannot meet an insertion. A collector allocated in the cycle after it is freed reads as empty in the take stage.
 - After a reset the stage valid bits, the collectors' valid bits and the fold's sweep records are clear. The corrected positions of earlier candidates reach a select only through ``one_ahead`` and ``two_ahead``, which come from the stage valid bits, so they need no reset. Every list is empty and no slot is resident, so the first batch waits for the mover to clear a slot, as before. A reset in the middle of a mover job leaves part of a list in the heaps or in a slot, but nothing reads it, because every slot is cleared or loaded before its next sweep and a heap row is read only after a later store has written it.
 - A slot cannot see a read and a write in the same cycle, because a sweep reads only a slot with no sweep in flight, and a chained sweep reads the write-back register.
 
-The RTL asserts that the corrected position of each select is a step, that ``placed_two`` equals the select result of two cycles earlier, that the valid keys of a collector are ascending after each write, that no collector is freed while one of its candidates is in the stages, that a sweep reading the ring does not read a hole, and that each new chunk is ascending and starts at or above the last key of the chunk before it in its sweep. The last of these checks the list order after every fold, which the bench alone sees only in a query's last fold (Design review, S14).
+The RTL asserts that the corrected position of each select is a step, that ``placed_two`` equals the select result of two cycles earlier, that the valid keys of a collector are ascending after each write, that no collector is freed while one of its candidates is in the stages, that a sweep reading the ring does not read a hole, that each new chunk is ascending and starts at or above the last key of the chunk before it in its sweep, that the front is the oldest batch unless a later one has taken it, and that a later batch leaves the front with no older batch of its query ahead of it. The check on new chunks covers the list order after every fold, which the bench alone sees only in a query's last fold (Design review, S14).
 
 Registers and size
 ^^^^^^^^^^^^^^^^^^
@@ -555,6 +557,8 @@ Registers and size
 The change adds about 2,700 flip-flops and takes about 1,900 select cells out of the slots. The collectors' insertion selects (4 × 312 bits), the masking of empty entries and two more 39-bit compares add about 900 logic cells in place of the shared select and its forward, so the top grows by about 1,700 cells. That is an estimate from the register and select counts, and the top is already over its size bar.
 
 The four slots add two rings of 64 keys (4,992 flip-flops), the mover's store register (87) and the slots' launch order, eviction choice and timer flags (about 60). The fold's input register and the mover's pick select one of four slots where they selected one of two, and chunk 7 of each new slot has its own select. Yosys, flattening the merge unit with its default script, counts 47,063 generic cells with 17,158 flip-flops, against 36,760 with 12,019 for two slots. At first synthesis the flow counted about 1.3 cells for each generic cell of the top, so the top's own logic grows from 80,780 to about 94,000 cells, against the 128,000 that the size check plans, and by about 2,500 um² in the spine (5,139 scan flip-flops of 0.3645 um² and the selects). These are estimates, since the flow has neither synthesized nor placed this RTL.
+
+Taking a later batch ahead of a swap adds the front index and the queue place of a later front (2 bits each) and two flags (``skip_active``, ``wait_alone``), and the eviction rule adds one flag (``victim_valid``), 7 flip-flops in all. The search over the queue compares the query ids of the queued batches pairwise (six 3-bit compares). With the same Yosys script the merge unit counts 47,362 generic cells with 17,165 flip-flops, against 47,063 with 17,158 before, so about 400 cells of the top at the ratio above.
 
 Stage timing
 ^^^^^^^^^^^^
@@ -678,6 +682,8 @@ A stage may use the period less the setup uncertainty (28 ps), the flip-flop's s
 
 Every stage fits the 828 ps. The take stage's 64th-key path is the tightest, with 33 ps to spare when priced and 84 ps as read from engine_signoff_2 (its earlier path to ``pick_under_limit`` up to the output of the query select, since the compare that followed moves to the compare stage). Against the 767 ps it is 28 ps over when priced and 23 ps under as read, and every other stage has at least 74 ps to spare. It is bound by the 269 ps that the head of lane 0's candidate buffer takes to reach the merge unit, like the other paths of the candidate transport, which this change leaves as they are. The estimates hold only if the mapping step keeps each stage near its cell count, which it did not do for the merge unit alone (Design review, S11), so they are checked by placing the merge unit alone and then the top. The new stage registers are clock-gated by their valid bits, except ``placed_one`` and ``placed_two``, and their gate enables join the core reset's family until the reset reaches the gates through local register stages.
 
+The front of the closed queue is a register, so the fold launch starts from a register as it did with the oldest entry, and the search for a later batch ends in that register. Its input adds one select beside the oldest entry's own after the pop. The early close reads ``wait_alone`` from a register beside the queue's count, and the mover's start reads ``victim_valid`` beside the victim, so neither path gains a level of logic. The flow has not synthesized or timed this RTL.
+
 Rates
 ^^^^^
 
@@ -705,9 +711,7 @@ The fold rate is not modelled, and the unit bench that measured the earlier fold
 
 With four slots the lists of the queries that the lanes work on stay resident, and the mover runs only when a query starts or ends. ``+test=rate_rising+rate_random`` keeps eight queries outstanding, two in every lane, each over 8,192 rows of its lane. On random vectors about 14% of the distances pass once the lists are full, and with rising rows almost none. Over the bench's 16,000-cycle window, counted without the window's 12 query beats, the random run gives 2.0000 to 2.0008 cycles per distance and the rising run 2.0000 to 2.0003 at seeds 15 to 22. A window holds about 7,994 distances, so the spread is one or two distances at the window's edges.
 
-Counted over a 40,000-cycle window of the random run at seeds 15 to 20, the mover runs 19 to 24 jobs, a lane waits for a collector in 273 to 1,135 cycles, mostly where all four lanes move to their next queries together, and the lanes' candidate FIFOs absorb that wait, so a return is due in every cycle of the window. What is left is the return bus, as in the rising run (section Return order and the landing FIFO).
-
-All eight lists take candidates at once only while every lane is between two of its queries. Four batches then wait for swaps of 67 cycles, so lanes that pass distances of more than four queries for long are bound by the mover again, at one swapped batch of up to 8 keys per 67 cycles (Design review, findings S7 and L4).
+While lanes overlap the end of one query with the start of the next, more than four lists take candidates, and a new list passes every distance until it holds 64 keys. The mover then swaps lists, 67 cycles each, while the mergers fold the batches of the resident lists, so a swap holds back only the batches whose lists are in the heaps. We counted over a 40,000-cycle window of ``+test=rate_random`` (the bench's window lengthened for the count) at seeds 15 to 38. The mover runs 17 to 24 jobs, no lane stops reading for a full candidate FIFO, and the run gives 2.0000 to 2.0011 cycles per distance without the window's query beats. The one run above 2.001 (seed 34) refuses a return in 23 cycles and has a return due in every cycle, so what is left is the return bus, as in the rising run (section Return order and the landing FIFO). Over seeds 1 to 110 five runs fail the bound of 2.001. At seeds 9, 34 and 66 a return is refused in 19 to 25 cycles, with a return due in every cycle. At seeds 76 and 83 (2.0012 each) no return is due in 17 and 15 cycles, with ``s_attr_ready`` low in each of them and no lane stopped for its candidate FIFO, so the merge unit holds no lane back there. A lane stops for its candidate FIFO in 61 cycles of one window (seed 43, 2.0004).
 
 The four slots leave the other rates as they were with two, with every run passing against the bench's model: ``+test=workload`` 2.001 at seeds 1 to 3, ``+test=bunched`` 2.278, 2.262 and 2.230 and ``+test=back_to_back`` 2.288, 2.250 and 2.248 in ``+test=bunched+back_to_back`` at seeds 10 to 12 (2.931 at seed 11 with two slots), and ``+test=falling`` 3.715, 3.820 and 3.863 at seeds 4 to 6. The falling run has been above its bound of 3.57, given below, since the west input buffer grew (Design review, V3).
 

@@ -54,6 +54,9 @@ module pfs_merge (
   logic [2:0] head_qid;
   logic head_empty;
   logic head_inserting;
+  logic wait_valid;
+  logic [2:0] wait_qid;
+  logic wait_alone;
   logic pop;
   logic consume_valid;
   logic [INDEX_W-1:0] consume_index;
@@ -129,9 +132,10 @@ module pfs_merge (
   end
 
   // Early close
-  // A filling batch closes early while no closed batch waits and the mergers would otherwise
-  // idle on its list: its slot and the mergers' input are free in the next cycle, or a sweep
-  // of its list launched four cycles ago, so that the batch can follow as a chained sweep.
+  // A filling batch closes early while no closed batch can go next and the mergers would
+  // otherwise idle on its list: its slot and the mergers' input are free in the next cycle, or
+  // a sweep of its list launched four cycles ago, so that the batch can follow as a chained
+  // sweep. A queue whose oldest batch waits alone for a swap counts as empty.
   for (genvar i = 0; i < COLLECTORS; i++) begin : g_request
     logic [2:0] qid;
     logic start;
@@ -140,7 +144,7 @@ module pfs_merge (
     assign qid = collector_qid[i];
     assign start = ring_ready[list_slot[qid]] & merger_ready;
     assign follow = chain_window & (chain_qid == qid);
-    assign close_request[i] = ~head_valid & list_resident[qid] & (start | follow);
+    assign close_request[i] = (~head_valid | wait_alone) & list_resident[qid] & (start | follow);
   end
 
   // Collection
@@ -162,6 +166,7 @@ module pfs_merge (
     .start_valid(query_start_valid),
     .start_qid(query_start_qid),
     .limit_keys(limit_keys),
+    .list_resident(list_resident),
     .close_request(close_request),
     .end_valid(end_valid),
     .end_qid(end_qid),
@@ -176,6 +181,9 @@ module pfs_merge (
     .head_qid(head_qid),
     .head_empty(head_empty),
     .head_inserting(head_inserting),
+    .wait_valid(wait_valid),
+    .wait_qid(wait_qid),
+    .wait_alone(wait_alone),
     .pop(pop),
     .consume_valid(consume_valid),
     .consume_index(consume_index),
@@ -335,8 +343,8 @@ module pfs_merge (
     .collector_qid(collector_qid),
     .slot_active(slot_active),
     .slot_qid(slot_qid),
-    .wait_needs_list(head_valid & ~head_empty),
-    .wait_qid(head_qid),
+    .wait_needs_list(wait_valid),
+    .wait_qid(wait_qid),
     .query_ended(query_ended),
     .limit_keys(limit_keys),
     .list_resident(list_resident),

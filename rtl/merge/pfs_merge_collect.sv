@@ -3,7 +3,8 @@
 // lane's end always follows its candidates. The take stage copies the target collector's keys,
 // the compare stage places the key against that copy and against the two candidates ahead of it,
 // and the select stage corrects the position for their insertions and inserts the key, so a
-// batch is sorted as it fills. Closed batches queue in closing order until the fold takes them.
+// batch is sorted as it fills. Closed batches queue in closing order, and the fold takes the
+// oldest, or a later one while the oldest waits for its list to be swapped in.
 module pfs_merge_collect #(
   parameter int WIDTH = 39,
   parameter int COLLECTORS = 4
@@ -22,6 +23,7 @@ module pfs_merge_collect #(
   input  logic start_valid,
   input  logic [2:0] start_qid,
   input  logic [7:0][WIDTH-1:0] limit_keys,
+  input  logic [7:0] list_resident,
   input  logic [COLLECTORS-1:0] close_request,
   output logic end_valid,
   output logic [2:0] end_qid,
@@ -36,6 +38,9 @@ module pfs_merge_collect #(
   output logic [2:0] head_qid,
   output logic head_empty,
   output logic head_inserting,
+  output logic wait_valid,
+  output logic [2:0] wait_qid,
+  output logic wait_alone,
   input  logic pop,
   input  logic consume_valid,
   input  logic [$clog2(COLLECTORS)-1:0] consume_index,
@@ -470,11 +475,19 @@ module pfs_merge_collect #(
   end
 
   // Closed batches in closing order
+  // The fold takes the batch at the front, which is the oldest one unless a later batch is
+  // taken ahead of a swap (below). A pop removes the front from its place in the queue.
   logic [COLLECTORS-1:0][INDEX_W-1:0] order;
   logic [INDEX_W:0] order_count;
   logic [INDEX_W:0] order_left;
+  logic [INDEX_W-1:0] oldest_next;
+  logic skip_active;
+  logic [INDEX_W-1:0] skip_position;
+  logic [INDEX_W-1:0] pop_position;
+  logic [INDEX_W-1:0] front_index;
 
   assign order_left = order_count - {{INDEX_W{1'b0}}, pop};
+  assign pop_position = skip_active ? skip_position : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -488,20 +501,112 @@ module pfs_merge_collect #(
     for (int k = 0; k < COLLECTORS; k++) begin
       if (close_valid && order_left == (INDEX_W+1)'(k)) begin
         order[k] <= close_index;
-      end else if (pop) begin
+      end else if (pop && INDEX_W'(k) >= pop_position) begin
         order[k] <= (k + 1 < COLLECTORS) ? order[(k + 1) % COLLECTORS] : order[k];
       end
     end
   end
 
+  always_comb begin
+    if (close_valid && order_left == '0) begin
+      oldest_next = close_index;
+    end else if (pop && !skip_active) begin
+      oldest_next = order[1 % COLLECTORS];
+    end else begin
+      oldest_next = order[0];
+    end
+  end
+
+  // Batches ahead of a swap
+  // While the oldest batch waits for the mover to bring its list in, the front moves to a
+  // later batch whose list is resident and which has no older batch of its query in the
+  // queue, so the mergers keep folding the other lists through the swap. The front is a
+  // register, so the search stays out of the launch. The oldest batch cannot leave while it
+  // waits, and the later one stays at the front until it leaves or its list stops being
+  // resident. An empty later batch may also go ahead, to be discarded.
+  logic head_waits;
+  logic skip_found;
+  logic [INDEX_W-1:0] skip_found_position;
+  logic skip_take;
+  logic skip_keep;
+
+  assign wait_valid = (order_count != '0) & entry_valid[order[0]][0];
+  assign wait_qid = collector_qid[order[0]];
+  assign head_waits = wait_valid & ~list_resident[wait_qid];
+
+  always_comb begin
+    logic [COLLECTORS-1:0] eligible;
+    logic [2:0] qid;
+    logic follows;
+
+    for (int k = 0; k < COLLECTORS; k++) begin
+      qid = collector_qid[order[k]];
+      follows = 1'b0;
+      for (int j = 0; j < k; j++) begin
+        if (collector_qid[order[j]] == qid) begin
+          follows = 1'b1;
+        end
+      end
+      eligible[k] = (k != 0) && ((INDEX_W+1)'(k) < order_count) && !follows
+                  && (list_resident[qid] || !entry_valid[order[k]][0]);
+    end
+
+    skip_found = 1'b0;
+    skip_found_position = '0;
+    for (int k = COLLECTORS - 1; k > 0; k--) begin
+      if (eligible[k]) begin
+        skip_found = 1'b1;
+        skip_found_position = INDEX_W'(k);
+      end
+    end
+  end
+
+  assign skip_take = ~skip_active & head_waits & skip_found;
+  assign skip_keep = ~pop & (list_resident[head_qid] | head_empty);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skip_active <= 1'b0;
+      wait_alone <= 1'b0;
+    end else begin
+      skip_active <= skip_active ? skip_keep : skip_take;
+      wait_alone <= ~skip_active & head_waits & ~skip_found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (skip_take) begin
+      skip_position <= skip_found_position;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (skip_active) begin
+      front_index <= skip_keep ? front_index : order[0];
+    end else if (skip_take) begin
+      front_index <= order[skip_found_position];
+    end else begin
+      front_index <= oldest_next;
+    end
+  end
+
   assign head_valid = order_count != '0;
-  assign head_index = order[0];
-  assign head_qid = collector_qid[head_index];
-  assign head_empty = ~entry_valid[head_index][0];
+  assign head_index = front_index;
+  assign head_qid = collector_qid[front_index];
+  assign head_empty = ~entry_valid[front_index][0];
 
   // A lane may be granted into a batch in the cycle in which it closes, so the fold waits
   // until none of the batch's candidates is in the stages before it takes or discards it.
-  assign head_inserting = in_stages[head_index];
+  assign head_inserting = in_stages[front_index];
+
+  assert property (@(posedge clk) disable iff (!rst_n) !(order_count != '0 && !skip_active) || front_index == order[0]);
+  assert property (@(posedge clk) disable iff (!rst_n) !(skip_take && pop));
+
+  for (genvar k = 1; k < COLLECTORS; k++) begin : g_skip_order
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !(pop && skip_active && !head_empty && INDEX_W'(k) <= skip_position)
+      || (collector_qid[order[k-1]] != head_qid));
+  end
 
   assign consume_keys = visible_keys[consume_index];
 

@@ -118,10 +118,11 @@ module pfs_merge_query #(
   logic [2:0] flush_qid;
   logic [SLOTS-1:0] slot_idle;
   logic [SLOTS-1:0] slot_spare;
-  logic [SLOTS-1:0][SLOT_W+1:0] slot_rank;
+  logic [SLOTS-1:0][SLOT_W:0] slot_rank;
   logic [SLOTS-1:0] slot_wins;
   logic [SLOT_W-1:0] victim;
   logic [SLOT_W-1:0] victim_q;
+  logic victim_valid;
   logic swap_valid;
 
   always_comb begin
@@ -135,32 +136,32 @@ module pfs_merge_query #(
     end
   end
 
-  // We evict an idle slot, preferring one that holds no list, then one whose query has
-  // nothing in flight, then any other. Within each group the slot launched least recently
-  // goes first, and among empty slots the lowest.
+  // We evict only an idle slot whose query has no batch filling or waiting, an empty slot
+  // first and then the slot launched least recently. A list with a batch would come back with
+  // the next swap, so while every idle slot holds one the swap waits. The head batch holds a
+  // collector and its list is not resident, so at most three slots hold a list with a batch,
+  // and the wait ends with the sweeps in flight.
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     assign slot_idle[s] = ~slot_active[s];
     assign slot_spare[s] = slot_idle[s] & (~owned[s] | ~pending[owner[s]]);
 
     always_comb begin
-      if (!slot_idle[s]) begin
+      if (!slot_spare[s]) begin
         slot_rank[s] = '0;
       end else if (!owned[s]) begin
-        slot_rank[s] = {2'd3, SLOT_W'(SLOTS - 1 - s)};
-      end else if (slot_spare[s]) begin
-        slot_rank[s] = {2'd2, age[s]};
+        slot_rank[s] = {1'b1, SLOT_W'(SLOTS - 1 - s)};
       end else begin
-        slot_rank[s] = {2'd1, age[s]};
+        slot_rank[s] = {1'b0, age[s]};
       end
     end
   end
 
-  // Idle slots never share a rank, so exactly one of them wins.
+  // Spare slots never share a rank, so exactly one of them wins.
   for (genvar s = 0; s < SLOTS; s++) begin : g_win
     always_comb begin
-      slot_wins[s] = slot_idle[s];
+      slot_wins[s] = slot_spare[s];
       for (int t = 0; t < SLOTS; t++) begin
-        if (t != s && slot_rank[t] >= slot_rank[s]) begin
+        if (t != s && slot_spare[t] && slot_rank[t] > slot_rank[s]) begin
           slot_wins[s] = 1'b0;
         end
       end
@@ -176,19 +177,21 @@ module pfs_merge_query #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(slot_wins) && (slot_wins != '0 || slot_idle == '0));
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(slot_wins) && (slot_wins != '0 || slot_spare == '0));
 
   // The victim is chosen a cycle ahead, which keeps the rank compares out of the job's start.
   // A sweep launched into it in between makes it busy, and the job then waits a cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       victim_q <= '0;
+      victim_valid <= 1'b0;
     end else begin
       victim_q <= victim;
+      victim_valid <= |slot_wins;
     end
   end
 
-  assign swap_valid = wait_needs_list & (where[wait_qid] != LIST_RESIDENT) & slot_idle[victim_q];
+  assign swap_valid = wait_needs_list & (where[wait_qid] != LIST_RESIDENT) & victim_valid & slot_idle[victim_q];
 
   // A swap waits a cycle after a job ends, so that its victim is chosen from the slots as that
   // job left them. A victim chosen during a flush still sees the flushed slot holding a list and
