@@ -66,7 +66,7 @@ Units
      - per-lane request buffers, committed-beat counters, round-robin arbiter, fabric credit counter
    * - top
      - merge
-     - candidate buffers, lane arbiter, four sorted batch collectors behind a take, a compare and a select stage, carry and chunk mergers of 8 keys with four stages each, four resident list slots, two ``fakeram_256x64`` heaps, result reader, threshold register
+     - candidate buffers, lane arbiter, six sorted batch collectors behind a take, a compare and a select stage, carry and chunk mergers of 8 keys with four stages each, four resident list slots, two ``fakeram_256x64`` heaps, result reader, threshold register
    * - top
      - result
      - east output register
@@ -409,12 +409,14 @@ A batch is sorted as it fills. It closes at 8 grants, when its query has ended, 
 
 Each collector holds 8 keys and a valid bit for each of them, and its valid entries are always its lowest ones. Entries above them read as empty keys in the take stage's copy and when the fold takes the batch. The valid bits are cleared by a reset and when the fold takes or discards the batch, so the key registers need no reset or clear. A batch is empty when its entry 0 is not valid.
 
+There are six collectors. Four serve the queries that the lanes are working on, and two take the last candidates of the queries that lanes are leaving. Those come a few at a time over several hundred cycles, after a new query has begun in the same lane, and by then their lists are usually out in the heaps. Their batches wait for a swap while the new queries fill batches of their own, so with four collectors the new queries were left without one and the lanes stopped (section Rates).
+
 Candidates ahead in one collector
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The take stage copies the collector's keys from their registers and so misses the two candidates ahead of it when they go to the same collector: the one in the compare stage, and the one in the select stage, which writes at the end of the take cycle. We do not forward keys into the copy, because the select stage's output would then pass through the copy's select in the same cycle, as the forward of the earlier collector did. The compare stage instead also compares the key with the keys of those two candidates, the key in the select stage (``select_key``) and the key selected in the cycle before (``written_key``), and the select stage corrects the position for their insertions, the older one first.
 
-The position *p* has *p*\[*j*\] = 1 when the key is below entry *j*. Because the entries are ascending, *p* is 0 below the insertion point and 1 from there up. When a candidate ahead was inserted with position *q*, the entries from its insertion point have moved up one place and its key stands there, so the corrected position is ``p'[j] = q[j-1] ? p[j-1] : q[j] ? b : p[j]``, where *b* is the compare with that candidate's key and ``q[-1]`` is 0. The select stage keeps its results of the last two cycles (``placed_one``, ``placed_two``). The pair shifts in every cycle and stays out of the valid bits' clock gating, and an empty or dropped select shifts in zero, so ``placed_two`` is always the select result of two cycles earlier. ``one_ahead`` and ``two_ahead`` choose whether each applies. For example, with candidates taken in cycles 0 and 2 only, the select stage is empty in cycle 3, and the candidate of cycle 2 meets its select in cycle 4 with ``placed_one`` zero and ``placed_two`` holding the position of the candidate of cycle 0. A pair that shifted only on valid selects would hold an older candidate's position there. A candidate ahead that went to another collector, or was dropped, changes nothing. The correction works on 8 bits, so the keys go through one select only, in the collector that is written. A compare at each entry of each collector would need no copy and no correction, but 32 comparators in place of the 8 that the copy needs. The compare stage has 11 in all, with the 64th key and the two candidates ahead.
+The position *p* has *p*\[*j*\] = 1 when the key is below entry *j*. Because the entries are ascending, *p* is 0 below the insertion point and 1 from there up. When a candidate ahead was inserted with position *q*, the entries from its insertion point have moved up one place and its key stands there, so the corrected position is ``p'[j] = q[j-1] ? p[j-1] : q[j] ? b : p[j]``, where *b* is the compare with that candidate's key and ``q[-1]`` is 0. The select stage keeps its results of the last two cycles (``placed_one``, ``placed_two``). The pair shifts in every cycle and stays out of the valid bits' clock gating, and an empty or dropped select shifts in zero, so ``placed_two`` is always the select result of two cycles earlier. ``one_ahead`` and ``two_ahead`` choose whether each applies. For example, with candidates taken in cycles 0 and 2 only, the select stage is empty in cycle 3, and the candidate of cycle 2 meets its select in cycle 4 with ``placed_one`` zero and ``placed_two`` holding the position of the candidate of cycle 0. A pair that shifted only on valid selects would hold an older candidate's position there. A candidate ahead that went to another collector, or was dropped, changes nothing. The correction works on 8 bits, so the keys go through one select only, in the collector that is written. A compare at each entry of each collector would need no copy and no correction, but 48 comparators in place of the 8 that the copy needs. The compare stage has 11 in all, with the 64th key and the two candidates ahead.
 
 For example, collector 1 holds 10, 30 and 50, and three candidates of its query are taken in cycles 0, 1 and 2 with keys 40, 20 and 45. Positions are written from entry 0 on the left, and E is an empty entry.
 
@@ -521,7 +523,7 @@ Lists of other queries wait in the two heap SRAMs, with entry *e* of query *q* i
      - 32
      - the head batch belongs to a query whose list is still empty
 
-A flush goes ahead of everything else. For the oldest batch the mover evicts an idle slot, that is one with no sweep in flight, whose query has no batch filling or waiting: an empty slot first, then the slot launched least recently. A list with a batch would be needed again at once, so while every idle slot holds one the swap waits. The oldest batch holds a collector and its list is not resident, so at most three slots hold a list with a batch, and the wait ends with the sweeps in flight. The query flags that the choice reads are a cycle old, so a batch opened in that cycle does not stop a choice already made. It stores the slot's list if there is one and then loads or clears the new one, so a swap of two full lists takes 67 cycles. The choice is registered a cycle ahead of the job, and a swap waits a cycle after the previous job ends, so that the choice sees the slots as that job left them. The store takes each pair from the slot's bottom chunk into a register and writes it in the next cycle, which keeps the slot select out of the path to the SRAM pins. A list under a job is not resident for the fold. The evicted list counts as stored once its last pair is written, so a list whose query finishes during the swap can be sent while the job still fills the slot. Finished lists always leave from the heap SRAMs, so a resident list is stored before it is sent, and a query counts as finished only when none of its sweeps is in flight.
+A flush goes ahead of everything else. For the oldest batch the mover evicts an idle slot, that is one with no sweep in flight, whose query has no batch filling or waiting: an empty slot first, then the slot launched least recently. A list with a batch would be needed again at once, so while every idle slot holds one the swap waits. Every resident list can have a batch while the oldest batch waits, since there are more collectors than slots. The swap then waits until a lane sends no candidate of one of those lists for the length of a sweep, at the latest when the lane ends that query or is itself held for want of a collector. Meanwhile the resident lists' batches close early and fold, so the lanes of the resident lists are not held back. The query flags that the choice reads are a cycle old, so a batch opened in that cycle does not stop a choice already made. It stores the slot's list if there is one and then loads or clears the new one, so a swap of two full lists takes 67 cycles. The choice is registered a cycle ahead of the job, and a swap waits a cycle after the previous job ends, so that the choice sees the slots as that job left them. The store takes each pair from the slot's bottom chunk into a register and writes it in the next cycle, which keeps the slot select out of the path to the SRAM pins. A list under a job is not resident for the fold. The evicted list counts as stored once its last pair is written, so a list whose query finishes during the swap can be sent while the job still fills the slot. Finished lists always leave from the heap SRAMs, so a resident list is stored before it is sent, and a query counts as finished only when none of its sweeps is in flight.
 
 Special cases
 ^^^^^^^^^^^^^
@@ -559,6 +561,8 @@ The change adds about 2,700 flip-flops and takes about 1,900 select cells out of
 The four slots add two rings of 64 keys (4,992 flip-flops), the mover's store register (87) and the slots' launch order, eviction choice and timer flags (about 60). The fold's input register and the mover's pick select one of four slots where they selected one of two, and chunk 7 of each new slot has its own select. Yosys, flattening the merge unit with its default script, counts 47,063 generic cells with 17,158 flip-flops, against 36,760 with 12,019 for two slots. At first synthesis the flow counted about 1.3 cells for each generic cell of the top, so the top's own logic grows from 80,780 to about 94,000 cells, against the 128,000 that the size check plans, and by about 2,500 um² in the spine (5,139 scan flip-flops of 0.3645 um² and the selects). These are estimates, since the flow has neither synthesized nor placed this RTL.
 
 Taking a later batch ahead of a swap adds the front index and the queue place of a later front (2 bits each) and two flags (``skip_active``, ``wait_alone``), and the eviction rule adds one flag (``victim_valid``), 7 flip-flops in all. The search over the queue compares the query ids of the queued batches pairwise (six 3-bit compares). With the same Yosys script the merge unit counts 47,362 generic cells with 17,165 flip-flops, against 47,063 with 17,158 before, so about 400 cells of the top at the ratio above.
+
+The two collectors that were added for the ends of queries bring 675 flip-flops (two sets of 8 keys, their valid bits, counts, query ids and flags, and one more bit in each collector index and queue place). The take stage's copy, the fold's batch load and the front's query select become six-way selects, and the front search compares 15 pairs of query ids in place of 6. Read through the slang front end with assertions ignored, the same script counts 52,935 generic cells with 17,840 flip-flops, against 47,350 with 17,165 for four collectors, so the top grows by about 7,300 cells at the ratio above. These are estimates, since the flow has not synthesized this RTL.
 
 Stage timing
 ^^^^^^^^^^^^
@@ -684,6 +688,8 @@ Every stage fits the 828 ps. The take stage's 64th-key path is the tightest, wit
 
 The front of the closed queue is a register, so the fold launch starts from a register as it did with the oldest entry, and the search for a later batch ends in that register. Its input adds one select beside the oldest entry's own after the pop. The early close reads ``wait_alone`` from a register beside the queue's count, and the mover's start reads ``victim_valid`` beside the victim, so neither path gains a level of logic. The flow has not synthesized or timed this RTL.
 
+Six collectors add one select level to the take stage's copy (about 530 ps priced), to the fold launch through the front's query id and ``entry_valid`` (about 730 ps, inside the 767 ps) and to the batch register load. The arbiter's match of each lane head against the collectors' query ids and counts grows from four to six compares, and it lies on the candidate transport path, which already missed by 369.8 ps on engine_signoff_2. The front search over six queue places ends in ``front_index`` and is not priced. If it does not fit, the eligible bits can be registered a cycle ahead, since the front is only needed while the oldest batch waits for a swap.
+
 Rates
 ^^^^^
 
@@ -712,6 +718,8 @@ The fold rate is not modelled, and the unit bench that measured the earlier fold
 With four slots the lists of the queries that the lanes work on stay resident, and the mover runs only when a query starts or ends. ``+test=rate_rising+rate_random`` keeps eight queries outstanding, two in every lane, each over 8,192 rows of its lane. On random vectors about 14% of the distances pass once the lists are full, and with rising rows almost none. Over the bench's 16,000-cycle window, counted without the window's 12 query beats, the random run gives 2.0000 to 2.0008 cycles per distance and the rising run 2.0000 to 2.0003 at seeds 15 to 22. A window holds about 7,994 distances, so the spread is one or two distances at the window's edges.
 
 While lanes overlap the end of one query with the start of the next, more than four lists take candidates, and a new list passes every distance until it holds 64 keys. The mover then swaps lists, 67 cycles each, while the mergers fold the batches of the resident lists, so a swap holds back only the batches whose lists are in the heaps. We counted over a 40,000-cycle window of ``+test=rate_random`` (the bench's window lengthened for the count) at seeds 15 to 38. The mover runs 17 to 24 jobs, no lane stops reading for a full candidate FIFO, and the run gives 2.0000 to 2.0011 cycles per distance without the window's query beats. The one run above 2.001 (seed 34) refuses a return in 23 cycles and has a return due in every cycle, so what is left is the return bus, as in the rising run (section Return order and the landing FIFO). Over seeds 1 to 110 five runs fail the bound of 2.001. At seeds 9, 34 and 66 a return is refused in 19 to 25 cycles, with a return due in every cycle. At seeds 76 and 83 (2.0012 each) no return is due in 17 and 15 cycles, with ``s_attr_ready`` low in each of them and no lane stopped for its candidate FIFO, so the merge unit holds no lane back there. A lane stops for its candidate FIFO in 61 cycles of one window (seed 43, 2.0004).
+
+``+test=rate_together`` sizes its scans so that all four lanes end a query and start the next one together, on random vectors with every row surviving. Each lane then passes the last few candidates of its old query (up to six at seeds 16, 18, 20 and 25) over several hundred cycles after the first ones of its new query, so eight lists take candidates at once. With four collectors the old queries' batches held collectors while their lists were out, the lanes blocked for want of a collector, and the mover swapped lists back and forth (57 jobs in the window at seed 18, 31 of them loads). Over seeds 15 to 45 of the run alone, the window gave 2.0000 to 2.0574 cycles per distance without its query beats. Of the 31 runs 19 were above 2.001, 18 of them with 151 to 1,115 cycles in which no return was due and one (seed 38, 2.0042) with returns refused. With six collectors every run has a return due in every cycle, and the mover runs 35 jobs at seed 18, one of them a load. The window gives 1.9999 to 2.0023, and two runs stay above 2.001 (2.0023 at seed 34 and 2.0019 at seed 37). In those a return is refused in 46 and 38 cycles with a due row of another lane held, which is the landing stall of section Return order and the landing FIFO and not the merge unit. ``tests/rate/seeds.sh`` over seeds 15 to 38 keeps all 48 rising and random workloads at or below 2.001.
 
 The four slots leave the other rates as they were with two, with every run passing against the bench's model: ``+test=workload`` 2.001 at seeds 1 to 3, ``+test=bunched`` 2.278, 2.262 and 2.230 and ``+test=back_to_back`` 2.288, 2.250 and 2.248 in ``+test=bunched+back_to_back`` at seeds 10 to 12 (2.931 at seed 11 with two slots), and ``+test=falling`` 3.715, 3.820 and 3.863 at seeds 4 to 6. The falling run has been above its bound of 3.57, given below, since the west input buffer grew (Design review, V3).
 

@@ -30,9 +30,10 @@ module pfs_merge (
 
   // A list key is {distance, row[15:0]}, all ones when the entry is empty.
   localparam int KEY_W = pfs_pkg::DIST_W + pfs_pkg::GLOBAL_ROW_W;
-  // Each lane can send candidates of a different query, so we keep a batch open for each of four
-  // queries. Fewer collectors block lanes behind a list swap.
-  localparam int COLLECTORS = 4;
+  // One collector for each lane's query and two more for the last candidates of the queries
+  // that lanes are leaving, whose lists are usually out in the heaps by then. Those batches wait
+  // for a swap, so with fewer collectors they can leave a lane's new query none.
+  localparam int COLLECTORS = 6;
   localparam int INDEX_W = $clog2(COLLECTORS);
   // One resident list for each lane, since a lane works through its queries one after another.
   localparam int SLOTS = 4;

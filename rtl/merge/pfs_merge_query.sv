@@ -138,9 +138,10 @@ module pfs_merge_query #(
 
   // We evict only an idle slot whose query has no batch filling or waiting, an empty slot
   // first and then the slot launched least recently. A list with a batch would come back with
-  // the next swap, so while every idle slot holds one the swap waits. The head batch holds a
-  // collector and its list is not resident, so at most three slots hold a list with a batch,
-  // and the wait ends with the sweeps in flight.
+  // the next swap, so while every idle slot holds one the swap waits. It waits until a lane
+  // stops sending candidates of one of those lists for a sweep's time, at the latest when the
+  // lane ends that query or is itself held for want of a collector, and the resident batches
+  // meanwhile close early and fold.
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     assign slot_idle[s] = ~slot_active[s];
     assign slot_spare[s] = slot_idle[s] & (~owned[s] | ~pending[owner[s]]);
