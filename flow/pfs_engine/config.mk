@@ -52,7 +52,7 @@ export PLACE_DENSITY = 0.40
 # Clock tree
 # The engine builds its tree without the lanes and joins them afterwards (pre_cts.tcl, cts.tcl). The tree's
 # trunk and branch nets route on M5 to M7, where the spine has room left across its width and each layer's
-# resistance is at most that of M5.
+# resistance is at most that of M5. The route stage opens M4 to the clock as well (pre_route.tcl).
 export POST_CTS_TCL = $(PFS_FLOW)/pfs_engine/cts.tcl
 export MIN_CLK_ROUTING_LAYER = M5
 # Hold margin after the tree and on the global route, which covers the 23 ps by which sign-off's hold read worse

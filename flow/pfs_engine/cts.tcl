@@ -102,9 +102,9 @@ foreach side {west east} direction {-1 1} pair {{0 1} {2 3}} {
 
 # Double spacing keeps the branches' coupling down. They keep the layers' own width, because the kit's W.3
 # rules forbid an even multiple of it and its M5 takes rectangles only, which a wide wire's bends broke at 64
-# places (engine_route_13). The tree routes on M5 to M7 with the rest of the clock's trunk nets
-# (MIN_CLK_ROUTING_LAYER).
-create_ndr -name pfs_lane_clock -width {M5 0.024 M6 0.032 M7 0.032} -spacing {M5 0.048 M6 0.064 M7 0.064}
+# places (engine_route_13). The tree routes on M4 to M7 with the rest of the clock (pre_route.tcl).
+create_ndr -name pfs_lane_clock -width {M4 0.024 M5 0.024 M6 0.032 M7 0.032} \
+  -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
 set rule [$block findNonDefaultRule pfs_lane_clock]
 foreach net $lane_tree {
   $net setNonDefaultRule $rule

@@ -1,9 +1,10 @@
 # pfs_engine before global routing: clock nets other than the lane tree lose the tree builder's wider spacing
-# rule, less of M4 to M7 is held back, and every call of the router accepts the overflow that is left
+# rule, less of M4 to M7 is held back, the clock may use M4, and every call of the router accepts the overflow
+# that is left
 
 # Where the west pins and the heap column leave overflow, the global router otherwise drops those rules one net
 # per round of passes, and had not finished after 40 minutes and five rounds. The lane tree keeps its rule, since
-# it runs on M5 to M7 under the lanes' edge, where no overflow is left.
+# it runs under the lanes' edge, where no overflow is left.
 foreach net [[ord::get_db_block] getNets] {
   set rule [$net getNonDefaultRule]
   if {$rule ne "NULL" && [$rule getName] ne "pfs_lane_clock"} {
@@ -54,6 +55,14 @@ if {[dict size $hold_buffers]} {
 # nets there came out about twice their placement estimate. With 10% held back on M4 to M7 the same database
 # routed with no overflow and 10% less wire (engine_grt_24). M2 and M3 keep 25% for pin access.
 set_global_routing_layer_adjustment M4-M7 0.10
+
+# Clock layers
+# On M5 to M7 (MIN_CLK_ROUTING_LAYER) the tree's nets have M6 alone to run east-west, and over the heaps so does
+# every net. The four resident lists' registers take about 720 leaf buffers along the merge unit's region, and
+# the first pass on the sixteenth build's tree overflowed by 1,036, 965 of it on M6, once layers were assigned,
+# with room left in the gcells themselves (engine_grt_41, engine_grt_43). With M4 open to the clock the same tree
+# overflowed by 90 (engine_grt_45, engine_grt_46). The lane tree's rule keeps double spacing on M4 too (cts.tcl).
+set_routing_layers -clock M4-M7
 
 # The flow passes -allow_congestion to its first call only, and the router reads the flag afresh at every call,
 # so the incremental call after repair stopped with GRT-0116.
