@@ -212,4 +212,14 @@ foreach cell [all_registers -edge_triggered] {
   }
 }
 
+# Hold repair limit
+# About 39,000 scan and data inputs start below the hold margin after the tree. From the placement of e35c106
+# the repair fixed them one buffer an input and stopped at its default limit of 20% of the instances (RSZ-0060,
+# engine_cts_25 to 27), where the sixteenth build's placement needed 2,705 buffers. The limit is raised for the
+# top's tree alone.
+rename repair_timing_helper pfs_repair_timing_helper
+proc repair_timing_helper {args} {
+  pfs_repair_timing_helper -max_buffer_percent 40 {*}$args
+}
+
 source $::env(PFS_FLOW)/common/cts.tcl
