@@ -460,18 +460,53 @@ The four resident lists (Specification, section Merge unit, and its entry in sec
    * - L4
      - All eight queries passing at once. Every lane is between its two queries, so eight lists take candidates, four of them resident. Each batch of the other four waits for a swap of 67 cycles, and a lane whose candidate finds no collector waits. In ``+test=rate_random`` this happens where all four lanes move to their next queries together, and a lane waits for a collector in 273 to 1,135 cycles of the 40,000 at seeds 15 to 20.
      - minor
-     - None. A lane scores its queries in order, so eight lists take candidates only across such a boundary, and the lanes' candidate FIFOs absorb the wait, so a return was due in every cycle of those windows. Lanes that pass distances of more than four queries for long are bound by the mover again, at one swapped batch of up to 8 keys per 67 cycles.
-     - ``+test=rate_random``
+     - At first none, since the lanes' candidate FIFOs absorbed the wait at seeds 15 to 20. Longer windows and more seeds showed runs where they did not (findings D2 and D3), which the fold's order, the eviction rule and six collectors now mend.
+     - ``+test=rate_random``, ``+test=rate_together``
    * - L5
      - The two slots added to the merge unit hold 4,992 flip-flops, and Yosys counts the unit at 47,063 generic cells against 36,760, so the top's own logic grows to about 94,000 cells and by about 2,500 um² in the spine.
      - minor
      - None. With three slots a copy of the RTL gave 2.018 cycles per distance in ``+test=rate_rising+rate_random`` at seed 15 and 2.005 at seeds 16 to 18. A swap cannot be much shorter, because it moves 128 entries through the two single-port heaps, one entry per word. The size check plans 128,000 cells for the top.
-     - engine_synthesis_5: 97,414 cells for the top's own logic against 81,940. Open: the global route congests in the merge unit's region (engine_grt_41, overflow 1,036 on its first pass, 965 of it on M6)
+     - engine_synthesis_5: 97,414 cells for the top's own logic against 81,940, and engine_synthesis_7: 104,014 with six collectors (finding D3). The first pass of the global route overflowed in the merge unit's region (engine_grt_41, 1,036, 965 of it on M6) because the clock had only M6 to run east-west there. With M4 open to the clock the same tree routes with an overflow of 90 (engine_grt_46). Open: no top with six collectors has been placed or routed
    * - L6
      - The fold's input register now selects one of four slots or the write-back register, the write-back drives chunk 7 of four slots, and the mover's pick selects one of four slots, in a unit whose paths missed setup by up to 100.6 ps on the routed top (engine_signoff_3). The mover's path to the heap SRAMs' data pins had missed by 273.8 ps on engine_signoff_2.
      - serious
      - The mover's pick is registered before the SRAM write, the slot tests of the launch and the early close are registered flags, and the eviction choice is registered. Priced as in the Specification's section Stage timing, the new and changed stages take 379 to 586 ps.
      - engine_place_23 and engine_grt_41: the merge collector reads −38.0 ps placed and −102.7 ps after the route hook, and the worst endpoints lie in the attribute steering when placed and at lane 3's distribution inputs after the hook. Open: no detailed route
+
+Distance rate across seeds
+--------------------------
+
+The rate workloads had been judged at one seed each over 16,000 cycles. Measured over 40,000 cycles at many seeds, both still crossed the bound of 2.001 cycles per distance at some of them, and two directed runs were written to show each cause on its own (Verification test plan, section Rate seeds). Findings D1 to D4 came from tracing those runs on copies of the RTL with counters that the repository does not keep.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - A lane whose returns come late for a while. The round-robin gather arbiter gives every lane a quarter of the requests whatever it lands, so the lane later gets back more returns than it lands, and the lanes' backlogs drift apart until one lane's returns fill its landing FIFO and the west input buffer. The port then refuses returns while the fabric holds due rows of other lanes. ``+test=rate_random`` gave 2.0011 at seed 34 with 23 such cycles.
+     - serious
+     - The gather arbiter counts the beats committed to each lane, two for each request and less one for each landing credit, and grants the requesting lanes with the fewest first (58c15fd, 48 flip-flops). A flag of landing backlog from the ingress made the rate worse, since it sees a lane only after its requests have crossed the fabric.
+     - ``+test=rate_bunched_lane`` (2.0671 at seed 17 before, 2.0000 after) and ``make rate-seeds``
+   * - D2
+     - The oldest closed batch waits 67 cycles for its list to be swapped in, and every later batch waits behind it, including full batches of resident lists. Resident batches still filling cannot close, and the mover evicts lists whose batches are waiting, which come back with the next swap. At seed 43 of ``+test=rate_random`` the mover ran 13 jobs back to back, and no return was due in 145 cycles (2.0077).
+     - serious
+     - A later batch whose list is resident goes ahead of a waiting one, batches of resident lists close early while the oldest waits alone, and the mover evicts only lists without a batch (a1bc6b9, 7 flip-flops). Each query's batches still sweep in closing order, which the RTL asserts.
+     - ``+test=rate_random`` at seed 43 (2.0004 after), outside the seeds of ``make rate-seeds``. No run of the twelve fails on this rule alone.
+   * - D3
+     - All four lanes change queries together. Each lane passes the last few candidates of its old query for several hundred cycles after the first ones of its new query, and by then the old lists are out in the heaps. Their batches hold collectors while they wait, the new queries find no collector, and the lanes stop requesting. ``+test=rate_together`` gave 2.0704 at seed 18 with D1 and D2 mended.
+     - serious
+     - Six batch collectors in place of four (c4e06f8, 675 flip-flops and about 7,300 cells by Yosys's count), so the two extra ones take the old queries' last batches, which then wait to be stored once when their queries end. With more collectors than slots, the argument that a swap's wait always ends with the sweeps in flight no longer holds. The wait now ends when a lane stops sending one resident list candidates for the length of a sweep, at the latest at that query's end, which is argued in the Specification and seen in every run but not proven.
+     - ``+test=rate_together`` (2.0004 after at seed 18, 1.9999 to 2.0004 at 18 seeds)
+   * - D4
+     - A fabric that holds one lane's due rows much longer than its latency. The rows that the lane had in the fabric when the hold began all fall due together when it ends.
+     - minor
+     - None. Holds of 128 cycles in turn pass, and holds of 256 cycles give 2.0035 to 2.0118 at seeds 21, 25 and 29. Bounding each lane's committed beats would starve a fabric with more credits or longer latency, which the Interface allows.
+     - not covered: ``+test=rate_bunched_lane`` holds for 128 cycles
 
 Closure classes
 ---------------

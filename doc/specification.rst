@@ -280,7 +280,7 @@ The count must include the requests still in the fabric. A flag taken from the i
 
 The credits reach the arbiter through the register where they enter the spine and one at the arbiter, and the arbiter registers the compares between the counts, so they are one cycle old. A lane can therefore win one request more than it needs, which its count takes back. A credit that finds a count of zero comes from a return that the lane dropped as stale, and is ignored. The counters, the 12 compare flags and the credit register add 48 flip-flops.
 
-With eight queries outstanding, two on every lane, each over 8,192 rows of one lane with rising norms and a zero query vector (``+test=rate_rising``), the lanes drop almost every distance, the merge unit is idle and the return bus is the only limit. On the bench fabric with no gaps over a 40,000-cycle window, counted without the window's 24 query beats, it gives 2.0000 to 2.0002 cycles per distance at seeds 15 to 50 (2.0012 to 2.0014 with them), and 0 to 3 cycles of a window refuse a return. The random workload (``+test=rate_random``) gives 2.0000 to 2.0009 at the same seeds, with 0 to 17 refused cycles and a return due in every cycle. In the refused cycles at seeds 32 and 36 of the random run one lane still has 0 or 1 landing credits while the others have 6 to 8, and no lane waits for room in its candidate FIFO, so what is left comes from fabrics that return several requests of one lane close together. The bench's own 16,000-cycle window gives 2.0000 to 2.0005 for both workloads at seeds 15 to 22, where a window holds about 7,994 distances and one distance more or less at its edges moves the figure by 0.0003.
+With eight queries outstanding, two on every lane, each over 8,192 rows of one lane with rising norms and a zero query vector (``+test=rate_rising``), the lanes drop almost every distance, the merge unit is idle and the return bus is the only limit. On the bench fabric with no gaps over a 40,000-cycle window, counted without the window's 24 query beats, it gives 2.0000 to 2.0001 cycles per distance at seeds 1 to 110, with at most one cycle of a window in which a return is refused. The random workload (``+test=rate_random``) gives 2.0000 to 2.0007 at seeds 2 to 111, with up to 14 refused cycles, all while the fabric held a due row of another lane, and up to 14 cycles with no return due, which come from list swaps while lanes change queries (section Merge unit). A fabric that holds one lane's rows much longer than its latency still overruns that lane. With each lane's due rows held for 128 cycles in turn (``+test=rate_bunched_lane``) the port takes a return in every cycle in which one is offered, but with 256 cycles it refuses returns in 70 to 234 cycles of the window and the rate rises to 2.0035 to 2.0118 at seeds 21, 25 and 29, since the rows that the held lane had in the fabric when its hold began all fall due together when it ends.
 
 The reference model runs this schedule with every lane backlogged, one bus beat per cycle and a 5-cycle landing credit loop. Its gather fabric has 32 credits and 16 to 48 cycles of latency and returns the oldest due row, or runs of *n* returns for one lane when bunched by *n*. The bench fabric returns any due row after 4 to 40 cycles and gives a credit back with a chance of 90% in each cycle, as the workload run does. The model counts the distances that the lanes finish, and for the bench fabric also the returns taken at the west port, which is what the bench measures. The last column is the workload run of the bench (seed 1).
 
@@ -715,11 +715,11 @@ The fold rate is not modelled, and the unit bench that measured the earlier fold
      - 0.21 to 0.25
      - 0.5
 
-With four slots the lists of the queries that the lanes work on stay resident, and the mover runs only when a query starts or ends. ``+test=rate_rising+rate_random`` keeps eight queries outstanding, two in every lane, each over 8,192 rows of its lane. On random vectors about 14% of the distances pass once the lists are full, and with rising rows almost none. Over the bench's 16,000-cycle window, counted without the window's 12 query beats, the random run gives 2.0000 to 2.0008 cycles per distance and the rising run 2.0000 to 2.0003 at seeds 15 to 22. A window holds about 7,994 distances, so the spread is one or two distances at the window's edges.
+With four slots the lists of the queries that the lanes work on stay resident, and the mover runs only when a query starts or ends. ``+test=rate_rising+rate_random`` keeps eight queries outstanding, two in every lane, each over 8,192 rows of its lane. On random vectors about 14% of the distances pass once the lists are full, and with rising rows almost none. Their rates over the bench's 40,000-cycle window are given in section Return order and the landing FIFO.
 
-While lanes overlap the end of one query with the start of the next, more than four lists take candidates, and a new list passes every distance until it holds 64 keys. The mover then swaps lists, 67 cycles each, while the mergers fold the batches of the resident lists, so a swap holds back only the batches whose lists are in the heaps. We counted over a 40,000-cycle window of ``+test=rate_random`` (the bench's window lengthened for the count) at seeds 15 to 38. The mover runs 17 to 24 jobs, no lane stops reading for a full candidate FIFO, and the run gives 2.0000 to 2.0011 cycles per distance without the window's query beats. The one run above 2.001 (seed 34) refuses a return in 23 cycles and has a return due in every cycle, so what is left is the return bus, as in the rising run (section Return order and the landing FIFO). Over seeds 1 to 110 five runs fail the bound of 2.001. At seeds 9, 34 and 66 a return is refused in 19 to 25 cycles, with a return due in every cycle. At seeds 76 and 83 (2.0012 each) no return is due in 17 and 15 cycles, with ``s_attr_ready`` low in each of them and no lane stopped for its candidate FIFO, so the merge unit holds no lane back there. A lane stops for its candidate FIFO in 61 cycles of one window (seed 43, 2.0004).
+While lanes overlap the end of one query with the start of the next, more than four lists take candidates, and a new list passes every distance until it holds 64 keys. The mover then swaps lists, 67 cycles each, while the mergers fold the batches of the resident lists, so a swap holds back only the batches whose lists are in the heaps. On the RTL with the round-robin gather arbiter and this rule alone, ``+test=rate_random`` at seed 43 went from 2.0077 to 2.0004 over a 40,000-cycle window, with 145 cycles with no return due before and none after, and the mover ran 2,248 jobs over seeds 1 to 110 against 2,470.
 
-``+test=rate_together`` sizes its scans so that all four lanes end a query and start the next one together, on random vectors with every row surviving. Each lane then passes the last few candidates of its old query (up to six at seeds 16, 18, 20 and 25) over several hundred cycles after the first ones of its new query, so eight lists take candidates at once. With four collectors the old queries' batches held collectors while their lists were out, the lanes blocked for want of a collector, and the mover swapped lists back and forth (57 jobs in the window at seed 18, 31 of them loads). Over seeds 15 to 45 of the run alone, the window gave 2.0000 to 2.0574 cycles per distance without its query beats. Of the 31 runs 19 were above 2.001, 18 of them with 151 to 1,115 cycles in which no return was due and one (seed 38, 2.0042) with returns refused. With six collectors every run has a return due in every cycle, and the mover runs 35 jobs at seed 18, one of them a load. The window gives 1.9999 to 2.0023, and two runs stay above 2.001 (2.0023 at seed 34 and 2.0019 at seed 37). In those a return is refused in 46 and 38 cycles with a due row of another lane held, which is the landing stall of section Return order and the landing FIFO and not the merge unit. ``tests/rate/seeds.sh`` over seeds 15 to 38 keeps all 48 rising and random workloads at or below 2.001.
+``+test=rate_together`` sizes its scans so that all four lanes end a query and start the next one together, on random vectors with every row surviving. Each lane then passes the last few candidates of its old query (up to six at seeds 16, 18, 20 and 25) over several hundred cycles after the first ones of its new query, so eight lists take candidates at once. With four collectors the old queries' batches held collectors while their lists were out, the lanes blocked for want of a collector, and the mover swapped lists back and forth (57 jobs in the window at seed 18, 31 of them loads). With the gather arbiter's rule and four collectors the run gives 2.0704 at seed 18, with 1,358 cycles with no return due. With six collectors the mover runs 35 jobs at seed 18, one of them a load, and the run alone gives 1.9999 to 2.0004 cycles per distance without its query beats at 18 seeds from 15 to 45, with a return due in every cycle and at most 7 refused cycles.
 
 The four slots leave the other rates as they were with two, with every run passing against the bench's model: ``+test=workload`` 2.001 at seeds 1 to 3, ``+test=bunched`` 2.278, 2.262 and 2.230 and ``+test=back_to_back`` 2.288, 2.250 and 2.248 in ``+test=bunched+back_to_back`` at seeds 10 to 12 (2.931 at seed 11 with two slots), and ``+test=falling`` 3.715, 3.820 and 3.863 at seeds 4 to 6. The falling run has been above its bound of 3.57, given below, since the west input buffer grew (Design review, V3).
 
@@ -1324,6 +1324,18 @@ Changes after freeze:
      - merge unit
      - four resident list slots in place of two. The mover registers each stored pair before the SRAM write, the fold's slot tests and the eviction choice are registered a cycle ahead, a swap waits a cycle after a job ends, and an evicted list counts as stored once its last pair is written (section Merge unit)
      - bench run ``+test=rate_random``, in which eight queries outstanding, two in every lane, gave 2.023 to 2.104 cycles per distance over six seeds because the lanes waited for list swaps through the heaps (Design review, finding S7). It now gives 2.005 at each seed, as ``+test=rate_rising`` does
+   * - 58c15fd
+     - gather arbiter
+     - the arbiter counts the beats committed to each lane and grants the requesting lanes with the fewest first (section Return order and the landing FIFO). 48 flip-flops
+     - ``+test=rate_bunched_lane`` at 2.0671 cycles per distance and ``+test=rate_random`` at 2.0011 at seed 34, lost where one lane's returns filled the input buffer while other lanes' rows were due (Design review, finding D1)
+   * - a1bc6b9
+     - merge unit
+     - a later batch whose list is resident goes ahead of a batch that waits for a swap, batches of resident lists close early while the oldest waits alone, and the mover evicts only lists without a batch (section Merge unit). 7 flip-flops
+     - ``+test=rate_random`` at 2.0077 at seed 43, where the mover swapped lists back and forth while the lanes changed queries (Design review, finding D2)
+   * - c4e06f8
+     - merge unit
+     - six batch collectors in place of four (section Merge unit). 675 flip-flops
+     - ``+test=rate_together`` at 2.0704 at seed 18, where the last batches of the queries that lanes were leaving held the collectors (Design review, finding D3)
 
 No top-level signal crosses a lane, and the channels hold only the supply grid. The merge unit holds most of the top's cells in the middle of the spine, where the spine wires pass over it on M4 and M6, so its region is the first place to look for congestion in the top's placement run.
 

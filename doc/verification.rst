@@ -390,7 +390,7 @@ A few points are not fixed by the interface, and the bench takes them as follows
 Mutants
 -------
 
-The sign-off command's mutant check draws 30 mutants over all modules and 20 more in control logic at each level, and runs all twelve runs on each. A mutant is caught when a run fails or hangs. Some mutants only slow a lane down, so the runs below also hold rate figures to a bound. The workload and bunched bounds lie between the design's rate with returns passing each other in the input buffer and its rate in stream order (Specification, section "Return order and the landing FIFO"), and the workload's goal of 2.0 cycles per distance is judged by the sign-off goal. The rate workloads are held to the specification's 2.000 at the west port itself, with 0.001 for the returns cut at the window's edges. At commit 39dc7ab the RTL missed that bound in both workloads (2.004 and 2.166), for the reasons given in the Design review (S7) and the Specification (section Merge unit). The design column gives the figures of the RTL with four resident lists at the run's seed (engine_mutants_4), and for the held-lane and together workloads those of the RTL of e35c106 over the 40,000-cycle window, which fails both.
+The sign-off command's mutant check draws 30 mutants over all modules and 20 more in control logic at each level, and runs all twelve runs on each. A mutant is caught when a run fails or hangs. Some mutants only slow a lane down, so the runs below also hold rate figures to a bound. The workload and bunched bounds lie between the design's rate with returns passing each other in the input buffer and its rate in stream order (Specification, section "Return order and the landing FIFO"), and the workload's goal of 2.0 cycles per distance is judged by the sign-off goal. The rate workloads are held to the specification's 2.000 at the west port itself, with 0.001 for the returns cut at the window's edges. At commit 39dc7ab the RTL missed that bound in both workloads (2.004 and 2.166), for the reasons given in the Design review (S7) and the Specification (section Merge unit). The design column gives the figures of the RTL with four resident lists at the run's seed (engine_mutants_4), and for the held-lane and together workloads those of the RTL with six collectors over the 40,000-cycle window (engine_rate_5), which on the RTL of e35c106 gave 2.0671 and 2.1078.
 
 .. list-table::
    :header-rows: 1
@@ -424,12 +424,12 @@ The sign-off command's mutant check draws 30 mutants over all modules and 20 mor
    * - ``+test=rate_bunched_lane``
      - ``RATE`` line, without the query beats and the held cycles
      - 2.001
-     - 2.0671
+     - 2.0000
      - 2.000 at the west port
    * - ``+test=rate_together``
      - ``RATE`` line, without the window's query beats
      - 2.001
-     - 2.1078
+     - 2.0004
      - 2.000 at the west port
 
 Other mutants leave every rate as it is and only delay a list. ``+test=lists`` holds the time from a resident list's last return to its first entry below that of a lone single-row query in the same run, which waits for a slot to be cleared (32 cycles, Specification, section Merge unit), while a list that must first be stored and loaded again waits 67. ``+test=overtake`` requires an earlier query's list within 2,000 cycles of its last row while every return of a later query in its lane is held.
@@ -602,6 +602,8 @@ On the RTL of e35c106 the sweep fails:
 
 Every refused cycle of the sweep came while the fabric held a due row of another lane. The held-lane run shows the same loss in every window (2.0671 at seed 17, with 1,287 returns refused while another lane's row was due), and the together run the second cause, the lanes running out of returns to take while the merge unit swaps lists (2.1078 at seed 18, with 2,041 cycles with no return due).
 
+With the gather arbiter's committed-beat rule, the merge unit's fold order and eviction rule and six collectors (Design review, D1 to D3), the sweep passes. Run over seeds 1 to 110 with the same script (engine_rate_5), the rising workload gives 2.0000 to 2.0001 with at most one refused cycle, and the random one 2.0000 to 2.0007 at seeds 2 to 111, with at most 14 refused cycles and at most 14 cycles with no return due. The held-lane run gives 2.0000 at seed 17 and the together run 2.0004 at seed 18 in the joined run, and the together run alone gives 1.9999 to 2.0004 at 18 seeds from 15 to 45.
+
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
@@ -610,6 +612,9 @@ Known weaknesses
 - ``GATHER_DEPTH`` crosses from the ring clock to the core clock as a static value (Design review, S6). No simulation writes it within a ring cycle of the core's reset release.
 - Only id 1 is retired, once, and with all 255 dropped queries still waiting when the 256th duplicate arrives. A duplicate that meets the limit while waiting queries are taking their attribute beats is not tested.
 - ``s_vec_tready`` is checked against a duplicate's hold only while the attribute stream is held and no return is due. After that a hold would show only through the watchdog.
+- The held-lane run holds each lane's rows for 128 cycles. With 256 cycles the design fails it (2.0035 to 2.0118 at seeds 21, 25 and 29; Design review, D4), so a fabric that holds one lane's rows far beyond its latency is not covered by the bound.
+- The merge unit's later-batch rule (Design review, D2) has no run of its own among the twelve that fails without it. ``+test=rate_random`` at seed 43 shows it (2.0077 without, 2.0004 with), outside the seeds of ``make rate-seeds``.
+- The twelve runs now take about 60 seconds, over the sign-off command's advice of 40, which slows the mutant draws and the gate-level runs.
 - The sign-off bench judges each rate workload at one seed over a window of 40,000 cycles, and only ``make rate-seeds`` looks at others. The bound allows about 20 cycles in the window in which the port refuses a return or has none due, so a design that meets 2.000 but refuses a return now and then passes with little margin.
 - The together run aligns the lanes by sizing each new query from the returns still due at the port. On the RTL of e35c106 the stalls delay the lanes unevenly, and the lanes' last returns of a round were 76 to 456 cycles apart at seed 18 after the first round (356 in the first). Its first two rounds are short and come before the window.
 - The rate bounds hold across seeds with little margin for the workload. With the compiled bench of engine_rate_1, seeds 301 to 330 gave 2.001 to 2.003 cycles per distance in the workload against its bound of 2.008, and 2.209 to 2.321 in runs of eight against 2.5. In stream order, with the compiled bench of the lane_signoff_5 draw, 4 of the same 30 seeds had failed the earlier bound of 3.0 in runs of eight.

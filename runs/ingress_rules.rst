@@ -137,6 +137,67 @@ steer-drops`` holds the retired bits at zero, no run has two missed queries wait
 lanes a query misses has no check of its own (a copy that took the first lane of every range as missed passed five
 runs), and no run resets the core while the mover works (Design review, Q1, Q3, L1 and L3).
 
+Rates across seeds
+------------------
+
+Over the bench's 16,000-cycle window at seeds 15 to 22 both rate workloads met 2.001, but the window was short and
+the seeds few. The bench now measures 40,000 cycles after the first 6,000, ``make rate-seeds`` runs the rising and
+random workloads at 24 seeds, and two directed runs show each cause alone (0af78fb). On the RTL of e35c106
+(engine_rate_4):
+
+.. code-block:: text
+
+   seed 34 random: 2.0011 cycles per distance without the query beats, 23 cycles refused, 23 with another lane's row due, 0 with no return due: FAIL, above 2.001
+   RATE bunched_lane 2.0802 cycles per distance, 2.0671 without the 24 query beats and 227 held cycles (19229 distances from cycle 8088 to 48088)
+   RATE bunched_lane 1287 cycles with a return refused, 1287 of them with a due row of another lane held, 0 cycles with no return due
+   RATE together 2.1109 cycles per distance, 2.1078 without the 60 query beats and 0 held cycles (18949 distances from cycle 204557 to 244557)
+   RATE together 0 cycles with a return refused, 0 of them with a due row of another lane held, 2041 cycles with no return due
+
+Every refused cycle had one lane at 0 or 1 landing credits and its returns filling the input buffer while the
+fabric held rows of the other lanes, whose counts the round-robin arbiter never looked at. The gather arbiter now
+grants the requesting lanes with the fewest committed beats first (58c15fd). The runs with no return due came from
+the merge unit while lanes changed queries: the oldest batch waited for a swap with every other batch behind it,
+the mover evicted lists whose batches were waiting, and the last batches of the queries that lanes were leaving
+held the collectors. The fold now lets later batches of resident lists go ahead of a swap, the mover evicts only
+lists without a batch (a1bc6b9), and there are six collectors (c4e06f8).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run, cycles per distance without the query beats
+     - e35c106 (engine_rate_4)
+     - 58c15fd, arbiter alone
+     - c4e06f8 (engine_rate_5)
+   * - ``make rate-seeds``, rising, seeds 15 to 38
+     - 2.0000 to 2.0006
+     - 2.0000 to 2.0001
+     - 2.0000 to 2.0001
+   * - ``make rate-seeds``, random, seeds 16 to 39
+     - 2.0000 to 2.0011 (seed 34 fails)
+     - 2.0000 to 2.0119 (seed 28 fails, 235 cycles with no return due)
+     - 2.0000 to 2.0007
+   * - ``+test=rate_bunched_lane``, seed 17
+     - 2.0671
+     - 2.0000
+     - 2.0000
+   * - ``+test=rate_together``, seed 18
+     - 2.1078
+     - 2.0704
+     - 2.0004
+
+At c4e06f8 the sweep over seeds 1 to 110 passes all 220 workloads: rising 2.0000 to 2.0001 with at most one
+refused cycle, random 2.0000 to 2.0007 with at most 14 refused cycles and 14 cycles with no return due. The
+together run alone gives 1.9999 to 2.0004 at 18 seeds from 15 to 45. An earlier form of the arbiter's rule, in
+which lanes above the mean count waited, left 30 and 209 refused cycles over the rising and random sweeps and one
+random run at 2.0012 (seed 81), against 12 and 145 and none. The bench's twelve runs pass and give the other rates
+as before except ``+test=falling``, 3.789 at seed 4 against 3.715, still above the Specification's 3.57 (Design
+review, V3), and the loaded latency figure, 629 cycles against 519, which has no bound.
+
+What failed or was not run: a fabric that holds each lane's rows for 256 cycles still overruns the held lane
+(2.0035 to 2.0118 at seeds 21, 25 and 29), the later-batch rule has no run among the twelve that fails without it,
+and the six collectors' wait for an eviction is argued, not proven (Design review, D2 to D4). The RTL has been
+synthesized (engine_synthesis_7) but not yet placed or timed.
+
 Lane OCV margin
 ---------------
 
