@@ -490,7 +490,7 @@ The rate workloads had been judged at one seed each over 16,000 cycles. Measured
    * - D1
      - A lane whose returns come late for a while. The round-robin gather arbiter gives every lane a quarter of the requests whatever it lands, so the lane later gets back more returns than it lands, and the lanes' backlogs drift apart until one lane's returns fill its landing FIFO and the west input buffer. The port then refuses returns while the fabric holds due rows of other lanes. ``+test=rate_random`` gave 2.0011 at seed 34 with 23 such cycles.
      - serious
-     - The gather arbiter counts the beats committed to each lane, two for each request and less one for each landing credit, and grants the requesting lanes with the fewest first (58c15fd, 48 flip-flops). A flag of landing backlog from the ingress made the rate worse, since it sees a lane only after its requests have crossed the fabric.
+     - The gather arbiter counts the beats committed to each lane, two for each request and less one for each landing credit, and grants the requesting lanes with the fewest first (58c15fd, with the grant order registered since, 52 flip-flops). A flag of landing backlog from the ingress made the rate worse, since it sees a lane only after its requests have crossed the fabric.
      - ``+test=rate_bunched_lane`` (2.0671 at seed 17 before, 2.0000 after) and ``make rate-seeds``
    * - D2
      - The oldest closed batch waits 67 cycles for its list to be swapped in, and every later batch waits behind it, including full batches of resident lists. Resident batches still filling cannot close, and the mover evicts lists whose batches are waiting, which come back with the next swap. At seed 43 of ``+test=rate_random`` the mover ran 13 jobs back to back, and no return was due in 145 cycles (2.0077).

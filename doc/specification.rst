@@ -278,7 +278,7 @@ Passing helps only while each lane's returns come at the rate at which the lane 
 
 The count must include the requests still in the fabric. A flag taken from the ingress's landing credits and held returns alone sees a lane only after its returns have crossed the fabric, when the lane has already won the requests that overload it. With such a flag in place of the count, the bench gave 2.005 cycles per distance for ``+test=workload`` at seed 1 and 2.0028 for ``+test=rate_random`` at seed 15.
 
-The credits reach the arbiter through the register where they enter the spine and one at the arbiter, and the arbiter registers the compares between the counts, so they are one cycle old. A lane can therefore win one request more than it needs, which its count takes back. A credit that finds a count of zero comes from a return that the lane dropped as stale, and is ignored. The counters, the 12 compare flags and the credit register add 48 flip-flops.
+The credits reach the arbiter through the register where they enter the spine and one at the arbiter. The arbiter ranks the lanes by their counts, fewest first and round robin among equal counts, and registers the ranking, so the grant only looks for the first requesting lane in it and the path from the request buffers' heads, which lie beside their lanes, is no longer than a plain round robin's. A grant that compared the counts with the requests in the same cycle missed setup by 298 ps on the placed top (engine_place_26). The ranking is one cycle old, so a lane can win one request more than it needs, which its count then takes back. A credit that finds a count of zero comes from a return that the lane dropped as stale, and is ignored. The counters, the ranking and the credit register add 52 flip-flops.
 
 With eight queries outstanding, two on every lane, each over 8,192 rows of one lane with rising norms and a zero query vector (``+test=rate_rising``), the lanes drop almost every distance, the merge unit is idle and the return bus is the only limit. On the bench fabric with no gaps over a 40,000-cycle window, counted without the window's 24 query beats, it gives 2.0000 to 2.0001 cycles per distance at seeds 1 to 110, with at most one cycle of a window in which a return is refused. The random workload (``+test=rate_random``) gives 2.0000 to 2.0007 at seeds 2 to 111, with up to 14 refused cycles, all while the fabric held a due row of another lane, and up to 14 cycles with no return due, which come from list swaps while lanes change queries (section Merge unit). A fabric that holds one lane's rows much longer than its latency still overruns that lane. With each lane's due rows held for 128 cycles in turn (``+test=rate_bunched_lane``) the port takes a return in every cycle in which one is offered, but with 256 cycles it refuses returns in 70 to 234 cycles of the window and the rate rises to 2.0035 to 2.0118 at seeds 21, 25 and 29, since the rows that the held lane had in the fabric when its hold began all fall due together when it ends.
 
@@ -1042,7 +1042,7 @@ The load counts below are those of engine_final_4's netlist, counting the regist
      - the lane's pin
      - 0
 
-The vector input buffer of 8 beats (section Return order and the landing FIFO) came after engine_final_4. By count of the RTL its leaf resets 21 register bits and forces 8 clock gates, one for each entry, and the landing credit counters (16 bits) moved with the picks to the rest of the ingress on leaf 4, away from the distribution's leaf 5. The retired ids add 8 bits on leaf 4, the credits and marks for queries that miss a lane add 40 bits on leaf 5, and the gather arbiter's committed-beat counters, their compare flags and the landing credit register add 48 bits on leaf 7.
+The vector input buffer of 8 beats (section Return order and the landing FIFO) came after engine_final_4. By count of the RTL its leaf resets 21 register bits and forces 8 clock gates, one for each entry, and the landing credit counters (16 bits) moved with the picks to the rest of the ingress on leaf 4, away from the distribution's leaf 5. The retired ids add 8 bits on leaf 4, the credits and marks for queries that miss a lane add 40 bits on leaf 5, and the gather arbiter's committed-beat counters, its ranking and the landing credit register add 52 bits on leaf 7.
 
 Five units take more than one leaf, because parts of them lie apart. The ingress and the attribute steering take a separate reset for their input buffers in the west column, the gather arbiter one for its port register, the port's clock gate and the credit input register, the candidate buffer one for each lane, and the merge unit one for its clock gates apart from its registers.
 
@@ -1326,7 +1326,7 @@ Changes after freeze:
      - bench run ``+test=rate_random``, in which eight queries outstanding, two in every lane, gave 2.023 to 2.104 cycles per distance over six seeds because the lanes waited for list swaps through the heaps (Design review, finding S7). It now gives 2.005 at each seed, as ``+test=rate_rising`` does
    * - 58c15fd
      - gather arbiter
-     - the arbiter counts the beats committed to each lane and grants the requesting lanes with the fewest first (section Return order and the landing FIFO). 48 flip-flops
+     - the arbiter counts the beats committed to each lane and grants the requesting lanes with the fewest first, from a registered ranking (section Return order and the landing FIFO). 52 flip-flops
      - ``+test=rate_bunched_lane`` at 2.0671 cycles per distance and ``+test=rate_random`` at 2.0011 at seed 34, lost where one lane's returns filled the input buffer while other lanes' rows were due (Design review, finding D1)
    * - a1bc6b9
      - merge unit

@@ -2,8 +2,8 @@
 // Each lane's requests wait in their own small buffer, and a round-robin arbiter in the middle of the
 // spine takes one per cycle while the fabric has a credit. The arbiter counts each lane's committed beats
 // (two per request granted, less one per landing credit that the lane returns), and of the requesting
-// lanes those with the fewest go first. The winner then runs west through one more register to the port
-// register.
+// lanes those with the fewest go first, round robin among equals. The winner then runs west through one
+// more register to the port register.
 module pfs_gather_arbiter
   import pfs_pkg::*;
 (
@@ -84,14 +84,11 @@ module pfs_gather_arbiter
 
   // Committed beats per lane
   // Every lane lands at the same rate whatever it is sent, so plain round robin lets the lanes' backlogs
-  // drift apart until one of them fills the input buffer. The compares are one cycle old, so a lane can
-  // win one request more than it needs, which its count then takes back.
+  // drift apart until one of them fills the input buffer.
   localparam int COMMITTED_W = $clog2(2 * NUM_SLOTS + 1);
 
   logic [NUM_LANES-1:0] land_free_q;
   logic [COMMITTED_W-1:0] committed_q [NUM_LANES];
-  logic [NUM_LANES-1:0][NUM_LANES-1:0] fewer_q;
-  logic [NUM_LANES-1:0] heavy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -114,45 +111,84 @@ module pfs_gather_arbiter
     end
   end
 
-  // fewer_q[n][m]: lane m has fewer beats committed than lane n
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fewer_q <= '0;
-    end else begin
-      for (int n = 0; n < NUM_LANES; n++) begin
-        for (int m = 0; m < NUM_LANES; m++) begin
-          fewer_q[n][m] <= committed_q[m] < committed_q[n];
+  // Grant order
+  // The lanes are ranked by committed beats, fewest first, and lanes with equal counts round robin from
+  // round_robin_q. The ranking is registered, so the grant only looks for the first requesting lane in it,
+  // which keeps the path from the request buffers' heads as short as a plain round robin. The order is one
+  // cycle old, so a lane can win one request more than it needs, which its count then takes back.
+  localparam int KEY_W = COMMITTED_W + LANE_W;
+
+  logic [LANE_W-1:0] round_robin_q;
+  logic [NUM_LANES-1:0][NUM_LANES-1:0] order_q;
+  logic [NUM_LANES-1:0][KEY_W-1:0] order_key;
+  logic [NUM_LANES-1:0][LANE_W-1:0] rank;
+
+  always_comb begin
+    for (int n = 0; n < NUM_LANES; n++) begin
+      order_key[n] = {committed_q[n], LANE_W'(LANE_W'(n) - round_robin_q)};
+    end
+    for (int n = 0; n < NUM_LANES; n++) begin
+      rank[n] = '0;
+      for (int m = 0; m < NUM_LANES; m++) begin
+        if (order_key[m] < order_key[n]) begin
+          rank[n] = rank[n] + LANE_W'(1);
         end
       end
     end
   end
 
-  for (genvar n = 0; n < NUM_LANES; n++) begin : g_heavy
-    assign heavy[n] = (fewer_q[n] & head_valid) != '0;
-  end
-
-  // Round-robin arbiter
-  // Among the requesting lanes, those with the fewest committed beats go first.
-  logic [LANE_W-1:0] round_robin_q;
-  logic [LANE_W-1:0] winner;
-  logic winner_valid;
-  logic [NUM_LANES-1:0] light;
-
-  assign light = head_valid & ~heavy;
-
-  always_comb begin
-    winner = round_robin_q;
-    winner_valid = 1'b0;
-    for (int step = NUM_LANES - 1; step >= 0; step--) begin
-      if (light[round_robin_q + LANE_W'(step)]) begin
-        winner = round_robin_q + LANE_W'(step);
-        winner_valid = 1'b1;
+  // order_q[k][n]: lane n is k-th in the order
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int k = 0; k < NUM_LANES; k++) begin
+        order_q[k] <= NUM_LANES'(1) << k;
+      end
+    end else begin
+      for (int k = 0; k < NUM_LANES; k++) begin
+        for (int n = 0; n < NUM_LANES; n++) begin
+          order_q[k][n] <= rank[n] == LANE_W'(k);
+        end
       end
     end
   end
 
+  // Arbiter
+  logic [NUM_LANES-1:0] ranked_valid;
+  logic [NUM_LANES-1:0] ranked_first;
+  logic [NUM_LANES-1:0] winner_onehot;
+  logic [LANE_W-1:0] winner;
+  logic winner_valid;
+
+  always_comb begin
+    for (int k = 0; k < NUM_LANES; k++) begin
+      ranked_valid[k] = (order_q[k] & head_valid) != '0;
+    end
+    for (int k = 0; k < NUM_LANES; k++) begin
+      ranked_first[k] = ranked_valid[k];
+      for (int j = 0; j < k; j++) begin
+        if (ranked_valid[j]) begin
+          ranked_first[k] = 1'b0;
+        end
+      end
+    end
+    winner_onehot = '0;
+    for (int k = 0; k < NUM_LANES; k++) begin
+      if (ranked_first[k]) begin
+        winner_onehot = winner_onehot | order_q[k];
+      end
+    end
+    winner = '0;
+    for (int n = 0; n < NUM_LANES; n++) begin
+      if (winner_onehot[n]) begin
+        winner = winner | LANE_W'(n);
+      end
+    end
+  end
+
+  assign winner_valid = ranked_valid != '0;
+
   for (genvar n = 0; n < NUM_LANES; n++) begin : g_grant
-    assign grant[n] = winner_valid && credit_available && (winner == LANE_W'(n));
+    assign grant[n] = credit_available && winner_onehot[n];
   end
 
   always_ff @(posedge clk) begin
@@ -214,8 +250,19 @@ module pfs_gather_arbiter
     end
   end
 
-  // A lane wins only while no requesting lane has fewer beats committed
-  assert property (@(posedge clk) disable iff (!rst_n) (grant & heavy) == '0);
+  // A lane wins only while no requesting lane had fewer beats committed in the cycle before
+  for (genvar n = 0; n < NUM_LANES; n++) begin : g_order_check
+    for (genvar m = 0; m < NUM_LANES; m++) begin : g_other
+      assert property (@(posedge clk) disable iff (!rst_n)
+        !(grant[n] && head_valid[m] && $past(rst_n)) || $past(committed_q[m]) >= $past(committed_q[n]));
+    end
+  end
+
+  // The order is a permutation of the lanes
+  for (genvar k = 0; k < NUM_LANES; k++) begin : g_order_rows
+    assert property (@(posedge clk) disable iff (!rst_n) $onehot(order_q[k]));
+  end
+  assert property (@(posedge clk) disable iff (!rst_n) (order_q[0] | order_q[1] | order_q[2] | order_q[3]) == '1);
 
   // A lane never has more requests out than it has slots
   for (genvar n = 0; n < NUM_LANES; n++) begin : g_committed_check
