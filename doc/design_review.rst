@@ -491,7 +491,7 @@ The rate workloads had been judged at one seed each over 16,000 cycles. Measured
      - A lane whose returns come late for a while. The round-robin gather arbiter gives every lane a quarter of the requests whatever it lands, so the lane later gets back more returns than it lands, and the lanes' backlogs drift apart until one lane's returns fill its landing FIFO and the west input buffer. The port then refuses returns while the fabric holds due rows of other lanes. ``+test=rate_random`` gave 2.0011 at seed 34 with 23 such cycles.
      - serious
      - The gather arbiter counts the beats committed to each lane, two for each request and less one for each landing credit, and grants the requesting lanes with the fewest first (58c15fd, with the grant order registered since, 52 flip-flops). A flag of landing backlog from the ingress made the rate worse, since it sees a lane only after its requests have crossed the fabric.
-     - ``+test=rate_bunched_lane`` (2.0671 at seed 17 before, 2.0000 after) and ``make rate-seeds``
+     - ``+test=rate_bunched_lane`` (2.0671 at seed 17 before, 2.0002 after) and ``make rate-seeds``
    * - D2
      - The oldest closed batch waits 67 cycles for its list to be swapped in, and every later batch waits behind it, including full batches of resident lists. Resident batches still filling cannot close, and the mover evicts lists whose batches are waiting, which come back with the next swap. At seed 43 of ``+test=rate_random`` the mover ran 13 jobs back to back, and no return was due in 145 cycles (2.0077).
      - serious
@@ -501,11 +501,11 @@ The rate workloads had been judged at one seed each over 16,000 cycles. Measured
      - All four lanes change queries together. Each lane passes the last few candidates of its old query for several hundred cycles after the first ones of its new query, and by then the old lists are out in the heaps. Their batches hold collectors while they wait, the new queries find no collector, and the lanes stop requesting. ``+test=rate_together`` gave 2.0704 at seed 18 with D1 and D2 mended.
      - serious
      - Six batch collectors in place of four (c4e06f8, 675 flip-flops and about 7,300 cells by Yosys's count), so the two extra ones take the old queries' last batches, which then wait to be stored once when their queries end. With more collectors than slots, the argument that a swap's wait always ends with the sweeps in flight no longer holds. The wait now ends when a lane stops sending one resident list candidates for the length of a sweep, at the latest at that query's end, which is argued in the Specification and seen in every run but not proven.
-     - ``+test=rate_together`` (2.0004 after at seed 18, 1.9999 to 2.0004 at 18 seeds)
+     - ``+test=rate_together`` (2.0004 after at seed 18, 1.9999 to 2.0010 at 18 seeds)
    * - D4
      - A fabric that holds one lane's due rows much longer than its latency. The rows that the lane had in the fabric when the hold began all fall due together when it ends.
      - minor
-     - None. Holds of 128 cycles in turn pass, and holds of 256 cycles give 2.0035 to 2.0118 at seeds 21, 25 and 29. Bounding each lane's committed beats would starve a fabric with more credits or longer latency, which the Interface allows.
+     - None. Holds of 128 cycles in turn pass, and holds of 256 cycles give 2.0005, 2.0005 and 2.0144 at seeds 21, 25 and 29. Bounding each lane's committed beats would starve a fabric with more credits or longer latency, which the Interface allows.
      - not covered: ``+test=rate_bunched_lane`` holds for 128 cycles
 
 Closure classes

@@ -280,7 +280,7 @@ The count must include the requests still in the fabric. A flag taken from the i
 
 The credits reach the arbiter through the register where they enter the spine and one at the arbiter. The arbiter ranks the lanes by their counts, fewest first and round robin among equal counts, and registers the ranking, so the grant only looks for the first requesting lane in it and the path from the request buffers' heads, which lie beside their lanes, is no longer than a plain round robin's. A grant that compared the counts with the requests in the same cycle missed setup by 298 ps on the placed top (engine_place_26). The ranking is one cycle old, so a lane can win one request more than it needs, which its count then takes back. A credit that finds a count of zero comes from a return that the lane dropped as stale, and is ignored. The counters, the ranking and the credit register add 52 flip-flops.
 
-With eight queries outstanding, two on every lane, each over 8,192 rows of one lane with rising norms and a zero query vector (``+test=rate_rising``), the lanes drop almost every distance, the merge unit is idle and the return bus is the only limit. On the bench fabric with no gaps over a 40,000-cycle window, counted without the window's 24 query beats, it gives 2.0000 to 2.0001 cycles per distance at seeds 1 to 110, with at most one cycle of a window in which a return is refused. The random workload (``+test=rate_random``) gives 2.0000 to 2.0007 at seeds 2 to 111, with up to 14 refused cycles, all while the fabric held a due row of another lane, and up to 14 cycles with no return due, which come from list swaps while lanes change queries (section Merge unit). A fabric that holds one lane's rows much longer than its latency still overruns that lane. With each lane's due rows held for 128 cycles in turn (``+test=rate_bunched_lane``) the port takes a return in every cycle in which one is offered, but with 256 cycles it refuses returns in 70 to 234 cycles of the window and the rate rises to 2.0035 to 2.0118 at seeds 21, 25 and 29, since the rows that the held lane had in the fabric when its hold began all fall due together when it ends.
+With eight queries outstanding, two on every lane, each over 8,192 rows of one lane with rising norms and a zero query vector (``+test=rate_rising``), the lanes drop almost every distance, the merge unit is idle and the return bus is the only limit. On the bench fabric with no gaps over a 40,000-cycle window, counted without the window's 24 query beats, it gives 2.0000 to 2.0002 cycles per distance at seeds 1 to 110, with at most four cycles of a window in which a return is refused. The random workload (``+test=rate_random``) gives 2.0000 to 2.0009 at seeds 2 to 111, with up to 17 refused cycles, all while the fabric held a due row of another lane, and up to 14 cycles with no return due, which come from list swaps while lanes change queries (section Merge unit). A fabric that holds one lane's rows much longer than its latency still overruns that lane. With each lane's due rows held for 128 cycles in turn (``+test=rate_bunched_lane``) the port takes a return in every cycle in which one is offered, but with 256 cycles it refuses returns in 9 to 284 cycles of the window and the rate rises to 2.0005, 2.0005 and 2.0144 at seeds 21, 25 and 29, since the rows that the held lane had in the fabric when its hold began all fall due together when it ends.
 
 The reference model runs this schedule with every lane backlogged, one bus beat per cycle and a 5-cycle landing credit loop. Its gather fabric has 32 credits and 16 to 48 cycles of latency and returns the oldest due row, or runs of *n* returns for one lane when bunched by *n*. The bench fabric returns any due row after 4 to 40 cycles and gives a credit back with a chance of 90% in each cycle, as the workload run does. The model counts the distances that the lanes finish, and for the bench fabric also the returns taken at the west port, which is what the bench measures. The last column is the workload run of the bench (seed 1).
 
@@ -719,7 +719,7 @@ With four slots the lists of the queries that the lanes work on stay resident, a
 
 While lanes overlap the end of one query with the start of the next, more than four lists take candidates, and a new list passes every distance until it holds 64 keys. The mover then swaps lists, 67 cycles each, while the mergers fold the batches of the resident lists, so a swap holds back only the batches whose lists are in the heaps. On the RTL with the round-robin gather arbiter and this rule alone, ``+test=rate_random`` at seed 43 went from 2.0077 to 2.0004 over a 40,000-cycle window, with 145 cycles with no return due before and none after, and the mover ran 2,248 jobs over seeds 1 to 110 against 2,470.
 
-``+test=rate_together`` sizes its scans so that all four lanes end a query and start the next one together, on random vectors with every row surviving. Each lane then passes the last few candidates of its old query (up to six at seeds 16, 18, 20 and 25) over several hundred cycles after the first ones of its new query, so eight lists take candidates at once. With four collectors the old queries' batches held collectors while their lists were out, the lanes blocked for want of a collector, and the mover swapped lists back and forth (57 jobs in the window at seed 18, 31 of them loads). With the gather arbiter's rule and four collectors the run gives 2.0704 at seed 18, with 1,358 cycles with no return due. With six collectors the mover runs 35 jobs at seed 18, one of them a load, and the run alone gives 1.9999 to 2.0004 cycles per distance without its query beats at 18 seeds from 15 to 45, with a return due in every cycle and at most 7 refused cycles.
+``+test=rate_together`` sizes its scans so that all four lanes end a query and start the next one together, on random vectors with every row surviving. Each lane then passes the last few candidates of its old query (up to six at seeds 16, 18, 20 and 25) over several hundred cycles after the first ones of its new query, so eight lists take candidates at once. With four collectors the old queries' batches held collectors while their lists were out, the lanes blocked for want of a collector, and the mover swapped lists back and forth (57 jobs in the window at seed 18, 31 of them loads). With the gather arbiter's rule and four collectors the run gives 2.0704 at seed 18, with 1,358 cycles with no return due. With six collectors the mover runs 35 jobs at seed 18, one of them a load, and the run alone gives 1.9999 to 2.0010 cycles per distance without its query beats at 18 seeds from 15 to 45, with a return due in every cycle and at most 20 refused cycles.
 
 The four slots leave the other rates as they were with two, with every run passing against the bench's model: ``+test=workload`` 2.001 at seeds 1 to 3, ``+test=bunched`` 2.278, 2.262 and 2.230 and ``+test=back_to_back`` 2.288, 2.250 and 2.248 in ``+test=bunched+back_to_back`` at seeds 10 to 12 (2.931 at seed 11 with two slots), and ``+test=falling`` 3.715, 3.820 and 3.863 at seeds 4 to 6. The falling run has been above its bound of 3.57, given below, since the west input buffer grew (Design review, V3).
 

@@ -390,7 +390,7 @@ A few points are not fixed by the interface, and the bench takes them as follows
 Mutants
 -------
 
-The sign-off command's mutant check draws 30 mutants over all modules and 20 more in control logic at each level, and runs all twelve runs on each. A mutant is caught when a run fails or hangs. Some mutants only slow a lane down, so the runs below also hold rate figures to a bound. The workload and bunched bounds lie between the design's rate with returns passing each other in the input buffer and its rate in stream order (Specification, section "Return order and the landing FIFO"), and the workload's goal of 2.0 cycles per distance is judged by the sign-off goal. The rate workloads are held to the specification's 2.000 at the west port itself, with 0.001 for the returns cut at the window's edges. At commit 39dc7ab the RTL missed that bound in both workloads (2.004 and 2.166), for the reasons given in the Design review (S7) and the Specification (section Merge unit). The design column gives the figures of the RTL with four resident lists at the run's seed (engine_mutants_4), and for the held-lane and together workloads those of the RTL with six collectors over the 40,000-cycle window (engine_rate_5), which on the RTL of e35c106 gave 2.0671 and 2.1078.
+The sign-off command's mutant check draws 30 mutants over all modules and 20 more in control logic at each level, and runs all twelve runs on each. A mutant is caught when a run fails or hangs. Some mutants only slow a lane down, so the runs below also hold rate figures to a bound. The workload and bunched bounds lie between the design's rate with returns passing each other in the input buffer and its rate in stream order (Specification, section "Return order and the landing FIFO"), and the workload's goal of 2.0 cycles per distance is judged by the sign-off goal. The rate workloads are held to the specification's 2.000 at the west port itself, with 0.001 for the returns cut at the window's edges. At commit 39dc7ab the RTL missed that bound in both workloads (2.004 and 2.166), for the reasons given in the Design review (S7) and the Specification (section Merge unit). The design column gives the figures of the RTL with four resident lists at the run's seed (engine_mutants_4), and for the held-lane and together workloads those of the RTL with six collectors and the arbiter's registered ranking over the 40,000-cycle window (engine_rate_6), which on the RTL of e35c106 gave 2.0671 and 2.1078.
 
 .. list-table::
    :header-rows: 1
@@ -414,7 +414,7 @@ The sign-off command's mutant check draws 30 mutants over all modules and 20 mor
    * - ``+test=rate_rising``
      - ``RATE`` line, without the window's query beats
      - 2.001
-     - 2.0000
+     - 2.0002
      - 2.000 at the west port
    * - ``+test=rate_random``
      - ``RATE`` line, without the window's query beats
@@ -424,7 +424,7 @@ The sign-off command's mutant check draws 30 mutants over all modules and 20 mor
    * - ``+test=rate_bunched_lane``
      - ``RATE`` line, without the query beats and the held cycles
      - 2.001
-     - 2.0000
+     - 2.0002
      - 2.000 at the west port
    * - ``+test=rate_together``
      - ``RATE`` line, without the window's query beats
@@ -602,7 +602,7 @@ On the RTL of e35c106 the sweep fails:
 
 Every refused cycle of the sweep came while the fabric held a due row of another lane. The held-lane run shows the same loss in every window (2.0671 at seed 17, with 1,287 returns refused while another lane's row was due), and the together run the second cause, the lanes running out of returns to take while the merge unit swaps lists (2.1078 at seed 18, with 2,041 cycles with no return due).
 
-With the gather arbiter's committed-beat rule, the merge unit's fold order and eviction rule and six collectors (Design review, D1 to D3), the sweep passes. Run over seeds 1 to 110 with the same script (engine_rate_5), the rising workload gives 2.0000 to 2.0001 with at most one refused cycle, and the random one 2.0000 to 2.0007 at seeds 2 to 111, with at most 14 refused cycles and at most 14 cycles with no return due. The held-lane run gives 2.0000 at seed 17 and the together run 2.0004 at seed 18 in the joined run, and the together run alone gives 1.9999 to 2.0004 at 18 seeds from 15 to 45.
+With the gather arbiter's committed-beat rule, the merge unit's fold order and eviction rule and six collectors (Design review, D1 to D3), the sweep passes. Run over seeds 1 to 110 with the same script on the RTL with the arbiter's registered ranking (engine_rate_6), the rising workload gives 2.0000 to 2.0002 with at most four refused cycles, and the random one 2.0000 to 2.0009 at seeds 2 to 111, with at most 17 refused cycles and at most 14 cycles with no return due. The random workload at seed 34, which the sweep runs, gives 2.0009, so its margin is small. The held-lane run gives 2.0002 at seed 17 and the together run 2.0004 at seed 18 in the joined run, and the together run alone gives 1.9999 to 2.0010 at 18 seeds from 15 to 45.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
@@ -612,7 +612,7 @@ Known weaknesses
 - ``GATHER_DEPTH`` crosses from the ring clock to the core clock as a static value (Design review, S6). No simulation writes it within a ring cycle of the core's reset release.
 - Only id 1 is retired, once, and with all 255 dropped queries still waiting when the 256th duplicate arrives. A duplicate that meets the limit while waiting queries are taking their attribute beats is not tested.
 - ``s_vec_tready`` is checked against a duplicate's hold only while the attribute stream is held and no return is due. After that a hold would show only through the watchdog.
-- The held-lane run holds each lane's rows for 128 cycles. With 256 cycles the design fails it (2.0035 to 2.0118 at seeds 21, 25 and 29; Design review, D4), so a fabric that holds one lane's rows far beyond its latency is not covered by the bound.
+- The held-lane run holds each lane's rows for 128 cycles. With 256 cycles the design fails it at seed 29 (2.0144, against 2.0005 at seeds 21 and 25; Design review, D4), so a fabric that holds one lane's rows far beyond its latency is not covered by the bound.
 - The merge unit's later-batch rule (Design review, D2) has no run of its own among the twelve that fails without it. ``+test=rate_random`` at seed 43 shows it (2.0077 without, 2.0004 with), outside the seeds of ``make rate-seeds``.
 - The twelve runs now take about 60 seconds, over the sign-off command's advice of 40, which slows the mutant draws and the gate-level runs.
 - The sign-off bench judges each rate workload at one seed over a window of 40,000 cycles, and only ``make rate-seeds`` looks at others. The bound allows about 20 cycles in the window in which the port refuses a return or has none due, so a design that meets 2.000 but refuses a return now and then passes with little margin.

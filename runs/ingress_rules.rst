@@ -193,10 +193,17 @@ random run at 2.0012 (seed 81), against 12 and 145 and none. The bench's twelve 
 as before except ``+test=falling``, 3.789 at seed 4 against 3.715, still above the Specification's 3.57 (Design
 review, V3), and the loaded latency figure, 629 cycles against 519, which has no bound.
 
+The placement of that RTL then missed setup by 298 ps in the gather arbiter (engine_place_26), and the arbiter now
+grants from a registered ranking of the lanes (0ce5be1). The ranking is one cycle old, like the compares before it, and
+the figures move a little (engine_rate_6): the sweep over seeds 1 to 110 gives 2.0000 to 2.0002 for rising (at most 4
+refused cycles) and 2.0000 to 2.0009 for random (at most 17 refused and 14 cycles with no return due), with the random
+workload at seed 34, inside the seeds of ``make rate-seeds``, at 2.0009. The held-lane run gives 2.0002 and the together
+run 2.0004 in the joined run, and the together run alone 1.9999 to 2.0010 at the same 18 seeds.
+
 What failed or was not run: a fabric that holds each lane's rows for 256 cycles still overruns the held lane
-(2.0035 to 2.0118 at seeds 21, 25 and 29), the later-batch rule has no run among the twelve that fails without it,
-and the six collectors' wait for an eviction is argued, not proven (Design review, D2 to D4). The RTL has been
-synthesized (engine_synthesis_7) but not yet placed or timed.
+(2.0035 to 2.0118 at seeds 21, 25 and 29 at c4e06f8, and 2.0005, 2.0005 and 2.0144 with the ranking), the later-batch rule has no run among the twelve that fails without it,
+and the six collectors' wait for an eviction is argued, not proven (Design review, D2 to D4). The RTL with the
+ranking has been synthesized (engine_synthesis_8) but not yet timed on routed wires.
 
 Lane OCV margin
 ---------------
