@@ -47,7 +47,7 @@
       "+test=outstanding+overtake +seed=2",
       "+test=falling+isolated +seed=4",
       "+test=core_reset +seed=6",
-      "+test=ring_reset +seed=7",
+      "+test=ring_reset+missed_lane+lone_lane+shared_credits +seed=7",
       "+test=ranges +seed=8",
       "+test=gaps +seed=9",
       "+test=bunched+back_to_back+lists +seed=10",

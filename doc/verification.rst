@@ -91,7 +91,7 @@ A read that a core reset meets is placed from the ring edge that samples its byt
 Runs
 ----
 
-The sign-off command runs the bench once for each entry below, in ``design.json``, and it takes twelve runs at most. A run can therefore hold several tests joined by ``+``, which run one after another with the settings restored and the seed raised by one for each, so a joined test sends the same queries as it does alone at that seed. Each test still runs alone by its own name. The twelve runs take 657,591 cycles, about 55 seconds together on the RTL of e35c106, where the sign-off command advises at most 40, and most of it goes to the four rate workloads (21 seconds), ``+test=falling+isolated`` and ``+test=held_duplicate``.
+The sign-off command runs the bench once for each entry below, in ``design.json``, and it takes twelve runs at most. A run can therefore hold several tests joined by ``+``, which run one after another with the settings restored and the seed raised by one for each, so a joined test sends the same queries as it does alone at that seed. Each test still runs alone by its own name. The twelve runs take 671,979 cycles. The sign-off command gave 51 seconds for them together on the RTL of f6bca86, and 53 seconds for the 657,992 cycles before ``+test=missed_lane``, ``+test=lone_lane`` and ``+test=shared_credits`` joined the ring reset run, where it advises at most 40. Alone, the ring reset run went from 0.7 to 1.9 seconds. Most of it goes to the four rate workloads (21 seconds on the RTL of e35c106), ``+test=falling+isolated`` and ``+test=held_duplicate``.
 
 .. list-table::
    :header-rows: 1
@@ -118,9 +118,18 @@ The sign-off command runs the bench once for each entry below, in ``design.json`
    * - ``+test=core_reset +seed=6``
      - the core reset while a list is part-way out and lane 0 has returns pending, ring reads of core and ring registers during the reset, a stale return and an attribute beat ready for the first cycle after release, a second reset that meets a ring read after its byte 5 and loads ``GATHER_DEPTH`` = 9 with a descriptor as the first access, then a third that meets a ring read before its byte 5, and a return for a slot that was never allocated. Then a reset while a list waits on ``m_res_tready`` with the west ports idle, with the ports checked at edges 1 to 5, and a pulse of 4 core cycles with gathers in flight in every lane, each followed by an access in the first cycle after release
      - R7, R9, S8, S9
-   * - ``+test=ring_reset +seed=7``
+   * - ``+test=ring_reset+missed_lane+lone_lane+shared_credits +seed=7``
      - the ring reset while the core runs at a gather depth of 12 and packets are in flight, a packet sent wholly inside the reset, a ``GATHER_DEPTH`` read in the first cycle after release, then a packet straddling a second release
      - R7
+   * - then ``+test=missed_lane``, seed 8
+     - two queries in lane 3 with every return held, so that both of its query registers are busy, then three queries in lanes 0, 1 and 2 that miss lane 3 and a third query in lane 3 behind them. Prints ``missed_lane_list_cycles`` (case below).
+     - R10
+   * - then ``+test=lone_lane``, seed 9
+     - one query over 4,096 rows of lane 0 with about 512 survivors, alone in the engine, on a fabric that returns every row 96 cycles after its request, in request order. Prints ``lone_lane_cycles_per_distance`` over the middle half of the returns and fails above 8.1.
+     - rates
+   * - then ``+test=shared_credits``, seed 10
+     - lane 0 takes every fabric credit with its returns held, queries in lanes 2 and 3 wait behind it with their returns held too, and then lane 0's returns go back one at a time (case below)
+     - D1
    * - ``+test=ranges +seed=8``
      - scan ranges at their edges, lists of every length, ties at the 64th place, each test alone, unsigned bounds, every attribute bit in every lane, reserved-kind beats, a stale return to an idle lane, and tie groups across carries of the row ID (cases below)
      - R10
@@ -288,6 +297,12 @@ Directed cases
    * - ring
      - writes to ``ID`` and to every core register, and a ``GATHER_DEPTH`` write with a non-zero hop count
      - answered with opcode 2, registers unchanged
+   * - missed_lane
+     - two queries over 256 rows of lane 3 with 2 to 14 survivors each and every return held, then queries over 128 rows of lanes 0, 1 and 2, and one more query over 128 rows of lane 3
+     - the three lists of lanes 0 to 2 within 2,000 cycles of being queued, with no return of lane 3 sent, because lane 3 takes a query that misses it into one of its two places beside its busy registers (Interface, section Lane partition ports). The design gives 662 to 817 cycles at seeds 1 to 16. The last lane 3 query lists only after the held returns.
+   * - shared_credits
+     - a query over 512 rows of lane 0 with 40 or more survivors and every return held, until it holds every fabric credit, then queries over 256 rows of lanes 2 and 3 with 4 to 14 survivors each and every return held. 200 cycles after their attribute beats lane 0's returns are sent.
+     - every request of the lane 2 and lane 3 queries made within 3,000 cycles, although none of their returns comes, because the arbiter grants a requesting lane in every cycle with a fabric credit (Specification, section Return order and the landing FIFO)
 
 Figures
 -------
@@ -324,6 +339,10 @@ The runs print these ``FIGURE`` lines. The sign-off goals take the first three f
      - cycles of the 40,000-cycle window over the returns taken in it. The ``RATE`` lines also give the rate with the window's query beats (and the held-lane fabric's own idle cycles) left out, the cycles in which a return was offered and refused, those of them in which the fabric held a due row of another lane, and the cycles with no return due.
    * - ``rising_pass_fraction``, ``random_pass_fraction``
      - candidates over distances of that test alone
+   * - ``missed_lane_list_cycles``
+     - cycles from queuing the three queries that miss lane 3 to the end of their lists, or 2,000 when they did not all come
+   * - ``lone_lane_cycles_per_distance``
+     - the middle-half rate of the lone lane 0 query, on the fabric of 96 cycles
    * - ``cycles``, ``queries``
      - length of the run and the number of lists checked, once for each run
 
@@ -431,6 +450,11 @@ The sign-off command's mutant check draws 30 mutants over all modules and 20 mor
      - 2.001
      - 2.0004
      - 2.000 at the west port
+   * - ``+test=lone_lane``
+     - ``lone_lane_cycles_per_distance``
+     - 8.1
+     - 8.000
+     - 8 for one lane, with a request granted in every cycle with a fabric credit
 
 Other mutants leave every rate as it is and only delay a list. ``+test=lists`` holds the time from a resident list's last return to its first entry below that of a lone single-row query in the same run, which waits for a slot to be cleared (32 cycles, Specification, section Merge unit), while a list that must first be stored and loaded again waits 67. ``+test=overtake`` requires an earlier query's list within 2,000 cycles of its last row while every return of a later query in its lane is held.
 
@@ -464,8 +488,14 @@ These checks were written for mutants that the rest of the bench misses:
      - the one-list case of ``+test=lists``. Every sweep of the list then waits 16 cycles for its slot, so the mergers take at most 8 keys in 16 cycles, no more than the lanes send, and the backlog that the swap left is still queued at the last return: 153 cycles to the first entry, against 81 and 115. No rate figure of the bench changes.
    * - pending test of query register 1 that counts half 0 of the ID list whatever query it holds (lane 2, control draw)
      - the held-later rounds of ``+test=overtake``. The earlier query can end only once half 0 has drained, and half 0 holds row IDs of the later query, whose returns are held, so the earlier list never comes. It had been taken for a test that lets a query end early, which no run reached, but it only delays an end, and a probe beside the unmutated engine saw it reorder the lists of ``+test=rate_rising+rate_random``.
+   * - ingress's mark of a query that misses lane 3 stuck on (``query_miss_q[3]`` stuck at 1)
+     - ``+test=missed_lane``. The mark goes only to the distribution, which then sends every query to lane 3 against one of its two places for missed queries, while lane 3 itself puts a query that hits it in a register and returns the same credit when it ends. Lane 3 so holds at most two queries of either kind, and a query that misses it waits until one of the two held queries ends. The three lists never come while lane 3's returns are held, and the run fails at 2,000 cycles. Every list stays exact, and no earlier run kept lane 3 busy with two queries while later ones missed it.
+   * - bit 2 of lane 2's count stuck at 0 in the gather arbiter's compare of lane 2 with lane 3 (``committed_q[m] < committed_q[n]`` for *n* = 3, *m* = 2)
+     - ``+test=shared_credits``. Lane 3 then counts as heavier than lane 2 while lane 2's count with bit 2 cleared is below lane 3's, and lane 2 is heavier whenever lane 3's count is below its own. With counts of 4 and 2, or 6 and 4, both lanes are refused while they are the only ones requesting, although a fabric credit is free. As long as returns land, the counts soon change and only the order of grants moves, so no rate bound of the other runs saw it. With lane 2 and lane 3 returns held the counts never change, and the two queries stop after a few requests. A copy in which all sixteen compares drop bit 2 of the left count also refuses a lone lane whose count has bit 2 set, and ``+test=lone_lane`` gives 54.5 cycles per distance on it.
    * - whole-slot search stuck off, and early landing credits lost or delayed (control draw)
      - the rate bounds above. In stream order the workload gave 2.101 without the whole-slot search, and runs of eight gave 3.02 to 3.10 with the early credit choice changed. With returns passing each other in the input buffer the workload gives 2.078 without the whole-slot search, which the bound still fails, but the early credits no longer show in any rate (Design review, V2).
+
+The missed-lane and shared-credit rows answer two survivors of the engine's draw over all modules on the RTL of f6bca86, which caught 26 of 30 and 18 of 20 in control logic. We built the bench with that draw's mutated netlist and ran ``+test=ring_reset+missed_lane+lone_lane+shared_credits`` at seed 7 with each mutant on. The ``query_miss_q[3]`` mutant failed the three lists of ``+test=missed_lane`` at 2,000 cycles, the compare mutant failed ``+test=shared_credits`` (lane 2 made 2 of 5 requests and lane 3 1 of 8, with 29 credits free), and with no mutant on the run passed. ``+test=shared_credits`` alone at seeds 1 to 16 failed at every seed with the compare mutant and passed at every seed without it. The new tests only lengthen one run, so the draw's other mutants should keep their verdicts, which makes 28 of 30, but the draw itself was not run again. Its two other survivors are the ring node's flag and the predicate-done flags, for the reasons below. ``+test=lone_lane`` catches no mutant of the draw. It holds a lone lane to its rate, which no other run measures.
 
 The interface now fixes the answer to a ring read that a core reset meets (Interface, section "Resets"), and ``+test=core_reset`` and ``+test=ring`` check the exact opcode and data three core edges before and two after the ring edge that samples byte 5 (directed cases above). We also placed the reads in copies of the RTL where the core's reset leaves its error flag clear, where the ring's context drops the core's error flag, and where it takes no error at all. All three copies failed both runs at the read two core edges before byte 5. The draw's survivor in the ring node is still not caught, for the reason given below.
 
@@ -614,7 +644,7 @@ Known weaknesses
 - ``s_vec_tready`` is checked against a duplicate's hold only while the attribute stream is held and no return is due. After that a hold would show only through the watchdog.
 - The held-lane run holds each lane's rows for 128 cycles. With 256 cycles the design fails it at seed 29 (2.0144, against 2.0005 at seeds 21 and 25; Design review, D4), so a fabric that holds one lane's rows far beyond its latency is not covered by the bound.
 - The merge unit's later-batch rule (Design review, D2) has no run of its own among the twelve that fails without it. ``+test=rate_random`` at seed 43 shows it (2.0077 without, 2.0004 with), outside the seeds of ``make rate-seeds``.
-- The twelve runs now take about 60 seconds, over the sign-off command's advice of 40, which slows the mutant draws and the gate-level runs.
+- The twelve runs now take about 52 seconds, over the sign-off command's advice of 40, which slows the mutant draws and the gate-level runs.
 - The sign-off bench judges each rate workload at one seed over a window of 40,000 cycles, and only ``make rate-seeds`` looks at others. The bound allows about 20 cycles in the window in which the port refuses a return or has none due, so a design that meets 2.000 but refuses a return now and then passes with little margin.
 - The together run aligns the lanes by sizing each new query from the returns still due at the port. On the RTL of e35c106 the stalls delay the lanes unevenly, and the lanes' last returns of a round were 76 to 456 cycles apart at seed 18 after the first round (356 in the first). Its first two rounds are short and come before the window.
 - The rate bounds hold across seeds with little margin for the workload. With the compiled bench of engine_rate_1, seeds 301 to 330 gave 2.001 to 2.003 cycles per distance in the workload against its bound of 2.008, and 2.209 to 2.321 in runs of eight against 2.5. In stream order, with the compiled bench of the lane_signoff_5 draw, 4 of the same 30 seeds had failed the earlier bound of 3.0 in runs of eight.

@@ -1213,6 +1213,20 @@ module pfs_tb;
     wait_cycles(20);
   endtask
 
+  // Until every list of a set is sent, for at most a number of cycles
+  task automatic wait_lists(input query_c queries [$], input int limit);
+    int start;
+    bit listed;
+
+    start = int'(cycle);
+    do begin
+      @(core_tick);
+      listed = 1'b1;
+      foreach (queries[i])
+        listed &= queries[i].result_index == queries[i].expected.size();
+    end while (!listed && cycle < start + limit);
+  endtask
+
   // Queue a query; the issuer gives it the next free id, or the one asked for
   function automatic void issue(query_c q);
     q.prepare();
@@ -1661,12 +1675,10 @@ module pfs_tb;
   // A core reset then drops the long queries. A lane's queries take its two registers in turn, so
   // with a single-row query ahead of it after the reset, the short query takes the other register.
   task automatic held_later_round(bit shifted);
-    query_c early [4];
+    query_c early [$];
     query_c late [4];
     logic [31:0] last_row [4];
     int first;
-    int start;
-    bit listed;
 
     core_reset(5);
     wait_cycles(10);
@@ -1677,7 +1689,7 @@ module pfs_tb;
     end
     for (int lane = 0; lane < 4; lane++) begin
       first = lane * LANE_ROWS + 16 * stim.range(0, 400);
-      early[lane] = stim.make(stim.fresh_window(), first, first + 8);
+      early.push_back(stim.make(stim.fresh_window(), first, first + 8));
       last_row[lane] = {early[lane].window, 16'(first + 8)};
       held_rows[last_row[lane]] = 1'b1;
       issue(early[lane]);
@@ -1701,13 +1713,7 @@ module pfs_tb;
 
     foreach (last_row[lane])
       held_rows.delete(last_row[lane]);
-    start = int'(cycle);
-    do begin
-      @(core_tick);
-      listed = 1'b1;
-      foreach (early[lane])
-        listed &= early[lane].result_index == early[lane].expected.size();
-    end while (!listed && cycle < start + 2000);
+    wait_lists(early, 2000);
     foreach (early[lane])
       if (early[lane].result_index != early[lane].expected.size())
         fail($sformatf("list of the earlier query in lane %0d not sent within 2,000 cycles of its last row, %s %0d rows",
@@ -2953,6 +2959,135 @@ module pfs_tb;
     check_core_registers();
   endtask
 
+  // Queries that miss lane 3 while both of its query registers hold queries with every return held.
+  // The top sends them to lane 3 against its places for missed queries, so their lists must come without
+  // any return of the held queries. A third query in lane 3 follows them and waits for a register.
+  task automatic run_missed_lane();
+    query_c held [2];
+    query_c missed [$];
+    query_c third;
+    int start;
+
+    return_order = ORDER_RANDOM;
+    latency_min = 4;
+    latency_max = 40;
+    foreach (held[i]) begin
+      do begin
+        held[i] = stim.lane_query(3, 256, 1, 32);
+        held[i].prepare();
+      end while (held[i].survivors < 2 || held[i].survivors > 14);
+      foreach (held[i].waiting[row])
+        held_rows[row] = 1'b1;
+      issue(held[i]);
+    end
+    foreach (held[i])
+      while (held[i].desc_cycle == 0 || held[i].waiting.num() != 0)
+        @(core_tick);
+
+    for (int lane = 0; lane < 3; lane++) begin
+      missed.push_back(stim.lane_query(lane, 128, 8, 32));
+      issue(missed[lane]);
+    end
+    third = stim.lane_query(3, 128, 8, 32);
+    issue(third);
+    start = int'(cycle);
+    wait_lists(missed, 2000);
+    figure("missed_lane_list_cycles", real'(cycle - start));
+    foreach (missed[i])
+      if (missed[i].result_index != missed[i].expected.size())
+        fail($sformatf("list of query %0d in lane %0d not sent within 2,000 cycles while lane 3 holds two queries",
+                       missed[i].serial, i));
+    if (third.result_index != 0)
+      fail($sformatf("list of query %0d sent while both of lane 3's registers were held", third.serial));
+    held_rows.delete();
+    wait_idle();
+    check_core_registers();
+  endtask
+
+  // Lanes 2 and 3 requesting together while the fabric's credits come back one at a time
+  // Lane 0 first takes every credit with its returns held, and queries in lanes 2 and 3 then wait with
+  // their returns held too. Lane 0's returns then go back, and every credit must go to a requesting lane,
+  // so both queries make all of their requests although none of their returns comes.
+  task automatic run_shared_credits();
+    query_c first;
+    query_c pair [2];
+    logic [31:0] pair_rows [$];
+    int start;
+    bit requested;
+
+    return_order = ORDER_RANDOM;
+    latency_min = 4;
+    latency_max = 40;
+    do begin
+      first = stim.lane_query(0, 512, 4, 32);
+      first.prepare();
+    end while (first.survivors < 40);
+    foreach (first.waiting[row])
+      held_rows[row] = 1'b1;
+    issue(first);
+    while (first.desc_cycle == 0 || engine_credits != 0)
+      @(core_tick);
+
+    foreach (pair[i]) begin
+      do begin
+        pair[i] = stim.lane_query(2 + i, 256, 1, 32);
+        pair[i].prepare();
+      end while (pair[i].survivors < 4 || pair[i].survivors > 14);
+      foreach (pair[i].waiting[row]) begin
+        pair_rows.push_back(row);
+        held_rows[row] = 1'b1;
+      end
+      issue(pair[i]);
+    end
+    foreach (pair[i])
+      while (pair[i].desc_cycle == 0 || attr_queue.size() != 0 || attr_query != null)
+        @(core_tick);
+    wait_cycles(200);
+
+    held_rows.delete();
+    foreach (pair_rows[i])
+      held_rows[pair_rows[i]] = 1'b1;
+    start = int'(cycle);
+    do begin
+      @(core_tick);
+      requested = first.returns_due == 0 && first.waiting.num() == 0;
+      foreach (pair[i])
+        requested &= pair[i].waiting.num() == 0;
+    end while (!requested && cycle < start + 3000);
+    foreach (pair[i])
+      if (pair[i].waiting.num() != 0)
+        fail($sformatf("lane %0d made %0d of the %0d requests of query %0d with %0d credits free", 2 + i,
+                       pair[i].survivors - pair[i].waiting.num(), pair[i].survivors, pair[i].serial, engine_credits));
+    held_rows.delete();
+    wait_idle();
+    check_core_registers();
+  endtask
+
+  // One lane alone on a slow fabric
+  // The lane scores a row every 8 cycles once its requests in flight cover the fabric's latency (13 of
+  // the 32 credits here), so the arbiter must grant a lone lane whatever its count of committed beats.
+  // The lane first fills all 64 slots, and its next request waits for a slot, which leaves a gap of
+  // about 130 cycles near the 64th return. The middle half of about 512 returns starts well after it.
+  task automatic run_lone_lane();
+    query_c q;
+    real rate;
+
+    return_order = ORDER_FIFO;
+    latency_min = 96;
+    latency_max = 96;
+    return_gap_pct = 0;
+    measure_returns = 1'b1;
+    q = stim.lane_query(0, 4096, 4, 32);
+    issue(q);
+    wait_idle();
+    measure_returns = 1'b0;
+    rate = middle_rate(return_log);
+    figure("lone_lane_cycles_per_distance", rate);
+    if (rate > 8.1)
+      fail($sformatf("%0.3f cycles per distance in a lone lane, above the bound of 8.1", rate));
+    check_core_registers();
+  endtask
+
   // Scan of one lane's rows. Rising rows all lie farther than the ones before, from a zero query
   // vector, so the lanes drop nearly every distance once the list is full. The rising and random
   // scans pass a quarter of their rows, and the together scan passes every row.
@@ -3134,6 +3269,9 @@ module pfs_tb;
       "rate_bunched_lane": run_rate(RATE_BUNCHED_LANE);
       "rate_together": run_rate(RATE_TOGETHER);
       "lists": run_lists();
+      "missed_lane": run_missed_lane();
+      "lone_lane": run_lone_lane();
+      "shared_credits": run_shared_credits();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
