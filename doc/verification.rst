@@ -491,7 +491,7 @@ These checks were written for mutants that the rest of the bench misses:
    * - ingress's mark of a query that misses lane 3 stuck on (``query_miss_q[3]`` stuck at 1)
      - ``+test=missed_lane``. The mark goes only to the distribution, which then sends every query to lane 3 against one of its two places for missed queries, while lane 3 itself puts a query that hits it in a register and returns the same credit when it ends. Lane 3 so holds at most two queries of either kind, and a query that misses it waits until one of the two held queries ends. The three lists never come while lane 3's returns are held, and the run fails at 2,000 cycles. Every list stays exact, and no earlier run kept lane 3 busy with two queries while later ones missed it.
    * - bit 2 of lane 2's count stuck at 0 in the gather arbiter's compare of lane 2 with lane 3 (``committed_q[m] < committed_q[n]`` for *n* = 3, *m* = 2)
-     - ``+test=shared_credits``. Lane 3 then counts as heavier than lane 2 while lane 2's count with bit 2 cleared is below lane 3's, and lane 2 is heavier whenever lane 3's count is below its own. With counts of 4 and 2, or 6 and 4, both lanes are refused while they are the only ones requesting, although a fabric credit is free. As long as returns land, the counts soon change and only the order of grants moves, so no rate bound of the other runs saw it. With lane 2 and lane 3 returns held the counts never change, and the two queries stop after a few requests. A copy in which all sixteen compares drop bit 2 of the left count also refuses a lone lane whose count has bit 2 set, and ``+test=lone_lane`` gives 54.5 cycles per distance on it.
+     - ``+test=shared_credits``. Lane 3 then counts as heavier than lane 2 while lane 2's count with bit 2 cleared is below lane 3's, and lane 2 is heavier whenever lane 3's count is below its own. With counts of 4 and 2, or 6 and 4, both lanes are refused while they are the only ones requesting, although a fabric credit is free. As long as returns land, the counts soon change and only the order of grants moves, so no rate bound of the other runs saw it. With lane 2 and lane 3 returns held the counts never change, and the two queries stop after a few requests. A copy in which all sixteen compares drop bit 2 of the left count also refuses a lone lane whose count has bit 2 set, and ``+test=lone_lane`` gives 54.5 cycles per distance on it. This compare was in the RTL of f6bca86. Since 0ce5be1 the grant reads a registered ranking of the lanes, which leaves no pair of lanes refused while a credit is free, and the same runs check the ranking.
    * - whole-slot search stuck off, and early landing credits lost or delayed (control draw)
      - the rate bounds above. In stream order the workload gave 2.101 without the whole-slot search, and runs of eight gave 3.02 to 3.10 with the early credit choice changed. With returns passing each other in the input buffer the workload gives 2.078 without the whole-slot search, which the bound still fails, but the early credits no longer show in any rate (Design review, V2).
 
