@@ -113,82 +113,58 @@ module pfs_gather_arbiter
 
   // Grant order
   // The lanes are ranked by committed beats, fewest first, and lanes with equal counts round robin from
-  // round_robin_q. The ranking is registered, so the grant only looks for the first requesting lane in it,
-  // which keeps the path from the request buffers' heads as short as a plain round robin. The order is one
-  // cycle old, so a lane can win one request more than it needs, which its count then takes back.
+  // round_robin_q. The ranking is registered as the set of lanes ahead of each lane, so a lane wins when it
+  // requests and no lane ahead of it does. That keeps the path from the request buffers' heads, which lie
+  // beside their lanes, as short as a plain round robin's. The ranking is one cycle old, so a lane can win
+  // one request more than it needs, which its count then takes back.
   localparam int KEY_W = COMMITTED_W + LANE_W;
 
   logic [LANE_W-1:0] round_robin_q;
-  logic [NUM_LANES-1:0][NUM_LANES-1:0] order_q;
   logic [NUM_LANES-1:0][KEY_W-1:0] order_key;
-  logic [NUM_LANES-1:0][LANE_W-1:0] rank;
+  logic [NUM_LANES-1:0][NUM_LANES-1:0] ahead_q;
 
   always_comb begin
     for (int n = 0; n < NUM_LANES; n++) begin
       order_key[n] = {committed_q[n], LANE_W'(LANE_W'(n) - round_robin_q)};
     end
-    for (int n = 0; n < NUM_LANES; n++) begin
-      rank[n] = '0;
-      for (int m = 0; m < NUM_LANES; m++) begin
-        if (order_key[m] < order_key[n]) begin
-          rank[n] = rank[n] + LANE_W'(1);
-        end
-      end
-    end
   end
 
-  // order_q[k][n]: lane n is k-th in the order
+  // ahead_q[n][m]: lane m is ranked ahead of lane n
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int k = 0; k < NUM_LANES; k++) begin
-        order_q[k] <= NUM_LANES'(1) << k;
+      for (int n = 0; n < NUM_LANES; n++) begin
+        for (int m = 0; m < NUM_LANES; m++) begin
+          ahead_q[n][m] <= m < n;
+        end
       end
     end else begin
-      for (int k = 0; k < NUM_LANES; k++) begin
-        for (int n = 0; n < NUM_LANES; n++) begin
-          order_q[k][n] <= rank[n] == LANE_W'(k);
+      for (int n = 0; n < NUM_LANES; n++) begin
+        for (int m = 0; m < NUM_LANES; m++) begin
+          ahead_q[n][m] <= order_key[m] < order_key[n];
         end
       end
     end
   end
 
   // Arbiter
-  logic [NUM_LANES-1:0] ranked_valid;
-  logic [NUM_LANES-1:0] ranked_first;
-  logic [NUM_LANES-1:0] winner_onehot;
+  logic [NUM_LANES-1:0] win;
   logic [LANE_W-1:0] winner;
-  logic winner_valid;
+  logic [REQUEST_W-1:0] winner_data;
 
-  always_comb begin
-    for (int k = 0; k < NUM_LANES; k++) begin
-      ranked_valid[k] = (order_q[k] & head_valid) != '0;
-    end
-    for (int k = 0; k < NUM_LANES; k++) begin
-      ranked_first[k] = ranked_valid[k];
-      for (int j = 0; j < k; j++) begin
-        if (ranked_valid[j]) begin
-          ranked_first[k] = 1'b0;
-        end
-      end
-    end
-    winner_onehot = '0;
-    for (int k = 0; k < NUM_LANES; k++) begin
-      if (ranked_first[k]) begin
-        winner_onehot = winner_onehot | order_q[k];
-      end
-    end
-    winner = '0;
-    for (int n = 0; n < NUM_LANES; n++) begin
-      if (winner_onehot[n]) begin
-        winner = winner | LANE_W'(n);
-      end
-    end
+  for (genvar n = 0; n < NUM_LANES; n++) begin : g_win
+    assign win[n] = head_valid[n] && (ahead_q[n] & head_valid) == '0;
+    assign grant[n] = credit_available && win[n];
   end
 
-  assign winner_valid = ranked_valid != '0;
-
-  for (genvar n = 0; n < NUM_LANES; n++) begin : g_grant
-    assign grant[n] = credit_available && winner_onehot[n];
+  always_comb begin
+    winner = '0;
+    winner_data = '0;
+    for (int n = 0; n < NUM_LANES; n++) begin
+      if (win[n]) begin
+        winner = winner | LANE_W'(n);
+        winner_data = winner_data | head_data[n];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -213,7 +189,7 @@ module pfs_gather_arbiter
   );
 
   always_ff @(posedge arbiter_clk) begin
-    arbiter_data_q <= {winner, head_data[winner]};
+    arbiter_data_q <= {winner, winner_data};
   end
 
   always_ff @(posedge clk) begin
@@ -258,11 +234,17 @@ module pfs_gather_arbiter
     end
   end
 
-  // The order is a permutation of the lanes
-  for (genvar k = 0; k < NUM_LANES; k++) begin : g_order_rows
-    assert property (@(posedge clk) disable iff (!rst_n) $onehot(order_q[k]));
+  // The ranking is a strict order of the lanes, so exactly one requesting lane wins
+  for (genvar n = 0; n < NUM_LANES; n++) begin : g_ahead_check
+    for (genvar m = 0; m < NUM_LANES; m++) begin : g_other_lane
+      if (m == n) begin : g_self
+        assert property (@(posedge clk) disable iff (!rst_n) !ahead_q[n][n]);
+      end else begin : g_pair
+        assert property (@(posedge clk) disable iff (!rst_n) ahead_q[n][m] != ahead_q[m][n]);
+      end
+    end
   end
-  assert property (@(posedge clk) disable iff (!rst_n) (order_q[0] | order_q[1] | order_q[2] | order_q[3]) == '1);
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(win) && (win != '0 || head_valid == '0));
 
   // A lane never has more requests out than it has slots
   for (genvar n = 0; n < NUM_LANES; n++) begin : g_committed_check
