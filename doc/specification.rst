@@ -278,7 +278,7 @@ Passing helps only while each lane's returns come at the rate at which the lane 
 
 The count must include the requests still in the fabric. A flag taken from the ingress's landing credits and held returns alone sees a lane only after its returns have crossed the fabric, when the lane has already won the requests that overload it. With such a flag in place of the count, the bench gave 2.005 cycles per distance for ``+test=workload`` at seed 1 and 2.0028 for ``+test=rate_random`` at seed 15.
 
-The credits reach the arbiter through the register where they enter the spine and one at the arbiter. The arbiter ranks the lanes by their counts, fewest first and round robin among equal counts, and registers the ranking, so the grant only looks for the first requesting lane in it and the path from the request buffers' heads, which lie beside their lanes, is no longer than a plain round robin's. A grant that compared the counts with the requests in the same cycle missed setup by 298 ps on the placed top (engine_place_26). The ranking is one cycle old, so a lane can win one request more than it needs, which its count then takes back. A credit that finds a count of zero comes from a return that the lane dropped as stale, and is ignored. The counters, the ranking and the credit register add 52 flip-flops.
+The credits reach the arbiter through the register where they enter the spine and one at the arbiter. The arbiter ranks the lanes by their counts, fewest first and round robin among equal counts, and registers for each lane the set of lanes ranked ahead of it. A lane wins when it requests and no lane ahead of it does, and its one-hot win selects the request data, so the path from the request buffers' heads, which lie beside their lanes, is no longer than a plain round robin's. On the placed top, a grant that compared the counts with the requests in the same cycle missed setup by 298 ps (engine_place_26), and one that searched a registered ranking for its first requesting lane by 241 ps (engine_place_27). The ranking is one cycle old, so a lane can win one request more than it needs, which its count then takes back. A credit that finds a count of zero comes from a return that the lane dropped as stale, and is ignored. The counters, the ranking and the credit register add 52 flip-flops.
 
 With eight queries outstanding, two on every lane, each over 8,192 rows of one lane with rising norms and a zero query vector (``+test=rate_rising``), the lanes drop almost every distance, the merge unit is idle and the return bus is the only limit. On the bench fabric with no gaps over a 40,000-cycle window, counted without the window's 24 query beats, it gives 2.0000 to 2.0002 cycles per distance at seeds 1 to 110, with at most four cycles of a window in which a return is refused. The random workload (``+test=rate_random``) gives 2.0000 to 2.0009 at seeds 2 to 111, with up to 17 refused cycles, all while the fabric held a due row of another lane, and up to 14 cycles with no return due, which come from list swaps while lanes change queries (section Merge unit). A fabric that holds one lane's rows much longer than its latency still overruns that lane. With each lane's due rows held for 128 cycles in turn (``+test=rate_bunched_lane``) the port takes a return in every cycle in which one is offered, but with 256 cycles it refuses returns in 9 to 284 cycles of the window and the rate rises to 2.0005, 2.0005 and 2.0144 at seeds 21, 25 and 29, since the rows that the held lane had in the fabric when its hold began all fall due together when it ends.
 
