@@ -562,7 +562,7 @@ The four slots add two rings of 64 keys (4,992 flip-flops), the mover's store re
 
 Taking a later batch ahead of a swap adds the front index and the queue place of a later front (2 bits each) and two flags (``skip_active``, ``wait_alone``), and the eviction rule adds one flag (``victim_valid``), 7 flip-flops in all. The search over the queue compares the query ids of the queued batches pairwise (six 3-bit compares). With the same Yosys script the merge unit counts 47,362 generic cells with 17,165 flip-flops, against 47,063 with 17,158 before, so about 400 cells of the top at the ratio above.
 
-The two collectors that were added for the ends of queries bring 675 flip-flops (two sets of 8 keys, their valid bits, counts, query ids and flags, and one more bit in each collector index and queue place). The take stage's copy, the fold's batch load and the front's query select become six-way selects, and the front search compares 15 pairs of query ids in place of 6. Read through the slang front end with assertions ignored, the same script counts 52,935 generic cells with 17,840 flip-flops, against 47,350 with 17,165 for four collectors, so the top grows by about 7,300 cells at the ratio above. These are estimates, since the flow has not synthesized this RTL.
+The two collectors that were added for the ends of queries bring 675 flip-flops (two sets of 8 keys, their valid bits, counts, query ids and flags, and one more bit in each collector index and queue place). The take stage's copy, the fold's batch load and the front's query select become six-way selects, and the front search compares 15 pairs of query ids in place of 6. Read through the slang front end with assertions ignored, the same script counts 52,935 generic cells with 17,840 flip-flops, against 47,350 with 17,165 for four collectors, so the top grows by about 7,300 cells at the ratio above. The flow's synthesis counted 104,014 cells against the sixteenth build's 97,414 (engine_synthesis_7, engine_synthesis_5), 6,600 more with the gather arbiter's counters.
 
 Stage timing
 ^^^^^^^^^^^^
@@ -686,7 +686,7 @@ A stage may use the period less the setup uncertainty (28 ps), the flip-flop's s
 
 Every stage fits the 828 ps. The take stage's 64th-key path is the tightest, with 33 ps to spare when priced and 84 ps as read from engine_signoff_2 (its earlier path to ``pick_under_limit`` up to the output of the query select, since the compare that followed moves to the compare stage). Against the 767 ps it is 28 ps over when priced and 23 ps under as read, and every other stage has at least 74 ps to spare. It is bound by the 269 ps that the head of lane 0's candidate buffer takes to reach the merge unit, like the other paths of the candidate transport, which this change leaves as they are. The estimates hold only if the mapping step keeps each stage near its cell count, which it did not do for the merge unit alone (Design review, S11), so they are checked by placing the merge unit alone and then the top. The new stage registers are clock-gated by their valid bits, except ``placed_one`` and ``placed_two``, and their gate enables join the core reset's family until the reset reaches the gates through local register stages.
 
-The front of the closed queue is a register, so the fold launch starts from a register as it did with the oldest entry, and the search for a later batch ends in that register. Its input adds one select beside the oldest entry's own after the pop. The early close reads ``wait_alone`` from a register beside the queue's count, and the mover's start reads ``victim_valid`` beside the victim, so neither path gains a level of logic. The flow has not synthesized or timed this RTL.
+The front of the closed queue is a register, so the fold launch starts from a register as it did with the oldest entry, and the search for a later batch ends in that register. Its input adds one select beside the oldest entry's own after the pop. The early close reads ``wait_alone`` from a register beside the queue's count, and the mover's start reads ``victim_valid`` beside the victim, so neither path gains a level of logic. With the six collectors and the gather arbiter's changes the top synthesizes to 103,633 cells (engine_synthesis_9), and on its placement the merge collector's counts are the worst endpoints at −62.0 ps (engine_place_28). It has not been timed on routed wires.
 
 Six collectors add one select level to the take stage's copy (about 530 ps priced), to the fold launch through the front's query id and ``entry_valid`` (about 730 ps, inside the 767 ps) and to the batch register load. The arbiter's match of each lane head against the collectors' query ids and counts grows from four to six compares, and it lies on the candidate transport path, which already missed by 369.8 ps on engine_signoff_2. The front search over six queue places ends in ``front_index`` and is not priced. If it does not fit, the eligible bits can be registered a cycle ahead, since the front is only needed while the oldest batch waits for a swap.
 
