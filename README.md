@@ -83,7 +83,7 @@ The project needs these installed tools, and names no other:
 
 ## Use
 
-`make test` is the test command. It runs the sign-off command's lock, design, bench, coverage and mutant checks at both levels, and the steering's unit test with its failing case. `.ci/run` calls it and then `make ci-flow`, which takes the lane through global placement, synthesizes the top, runs the floorplan check and its failing case, and the early sign-off runs of both levels.
+`make test` is the test command. It runs the sign-off command's lock, design, bench, coverage and mutant checks at both levels, the rate workloads at 24 seeds on the bench that the sign-off run built (`make rate-seeds`, which fails any rate above 2.001), the steering's unit test with its failing case and the frozen-variant check. `.ci/run` calls it and then `make ci-flow`, which takes the lane through global placement, synthesizes the top, runs the floorplan check and its failing case, and the early sign-off runs of both levels.
 
 Each stage of each level has its own target (`make lane-synth`, `lane-floorplan`, `lane-global-place`, `lane-place`, `lane-views`, `engine-synth`, `engine-floorplan`, `engine-place`, and the later stages), and a stage is redone when the content of its inputs changes. `make signoff` rebuilds every level, runs the whole sign-off, which does not pass yet, and then the scan shift and four-state reset simulations and their failing cases (`make scan-shift scan-shift-broken reset-x reset-x-broken`; `NETLIST_STAGE=place` runs them on netlists written from the placed databases). `python3 model/pfs_model.py --self-test` checks the reference model. The build goes to `build/`.
 
@@ -101,4 +101,4 @@ Each stage of each level has its own target (`make lane-synth`, `lane-floorplan`
 | doc/ | specification, interface, review table, test plan, integration notes |
 | model/ | reference model |
 | runs/ | run records, the runs table and layout pictures |
-| tests/ | inputs that the project writes (tests/cases); nothing is taken from elsewhere |
+| tests/ | inputs that the project writes (tests/cases), the unit test of the steering (tests/steer), the scan shift and reset simulations (tests/scan, tests/reset), the rate sweep (tests/rate) and the frozen-variant check; nothing is taken from elsewhere |
