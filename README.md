@@ -20,7 +20,7 @@ A sixteenth top build, with the RTL of c6b4743 (the three changes above) and the
 
 The overflow came from layer assignment, not from full gcells. On M5 to M7 the clock had only M6 to run east-west, and over the heaps, where M1 to M4 are blocked, so did every other net. Routed again alone on the sixteenth build's tree, the global route overflows by 1,122 (1,107 on M6) with the old settings and by 90, in 11 gcells of overflow 1, with M4 open to the clock (engine_grt_43, engine_grt_46; runs/engine_route.rst, section Room for the four resident lists). The route stage now lets the clock use M4 to M7 (087014b). The placement of e35c106 read −32.7 ps (engine_place_24), but its trees stopped in hold repair at the default limit of 20% of the instances after about 24,100 buffers, one buffer an input, where the sixteenth build's placement needs 2,705, and we have not found why (engine_cts_25 to engine_cts_28). The top's tree may now add hold buffers up to 40% of the instances (10b7fe8).
 
-A seventeenth top build with all six RTL changes runs by `make` in the main build folder. Synthesis gave 104,014 cells and 17,892 um² (engine_synthesis_7). Its placement missed setup by 298 ps in the gather arbiter, whose grant compared the committed counts with the requests of the same cycle across the spine (engine_place_26), so the arbiter now grants from a registered ranking (0ce5be1), with every bench run and the sweep over 110 seeds passing. The placement of that RTL still read −241.4 ps there, since finding the first requesting lane of the ranking took six levels of logic between wires that cross the spine (engine_place_27). A lane now wins when it requests and none of the lanes registered as ranked ahead of it does (1ee0ea2), with the same function and every bench figure unchanged. From that RTL synthesis gave 103,633 cells (engine_synthesis_9), and placement reads **−62.0 ps** (TNS −2.5 ns) at the merge collector's counts, 34 ps worse than with four collectors, with 133,040 um² at 70% (engine_place_28; runs/engine_route.rst, section Seventeenth build). Its tree reads −54.6 ps of setup and −121.9 ps of hold after 827 hold buffers, far from the raised limit (engine_cts_30), and a global route alone on it, with the clock on M4 to M7 but without the route stage's hook, overflows by 32 in three gcells of the merge unit's region (engine_grt_47). The route stage and everything after it have not run.
+A seventeenth top build with all six RTL changes runs by `make` in the main build folder. Synthesis gave 104,014 cells and 17,892 um² (engine_synthesis_7). Its placement missed setup by 298 ps in the gather arbiter, whose grant compared the committed counts with the requests of the same cycle across the spine (engine_place_26), so the arbiter now grants from a registered ranking (0ce5be1), with every bench run and the sweep over 110 seeds passing. The placement of that RTL still read −241.4 ps there, since finding the first requesting lane of the ranking took six levels of logic between wires that cross the spine (engine_place_27). A lane now wins when it requests and none of the lanes registered as ranked ahead of it does (1ee0ea2), with the same function and every bench figure unchanged. From that RTL synthesis gave 103,633 cells (engine_synthesis_9), and placement reads **−62.0 ps** (TNS −2.5 ns) at the merge collector's counts, 34 ps worse than with four collectors, with 133,040 um² at 70% (engine_place_28; runs/engine_route.rst, section Seventeenth build). Its tree reads −54.6 ps of setup and −121.9 ps of hold after 827 hold buffers, far from the raised limit (engine_cts_30), and a global route alone on it, with the clock on M4 to M7 but without the route stage's hook, overflows by 32 in three gcells of the merge unit's region (engine_grt_47). The route stage's own first pass overflowed by 56 and read −328.0 ps of setup before its hook, whose setup repair stood at −173.7 ps at the merge collector's counts when the session ended it, without a database (engine_grt_48). The route stage must run again from the tree, and nothing after it has run.
 
 The top built by `make` from an empty build folder at bf470c3 (placement equal to the twelfth build's; the tree copies clock gates ahead of their subtrees' branches, and the route hook gives hold stages to scan, data and lane inputs; runs/engine_route.rst, sections Thirteenth build and Detailed route of the top built by make) is the first top since the sixth build that has been routed in detail. The detailed route (engine_route_13, 3 hours 10 minutes on 11 threads) left **94 violations**: 64 are `Rect Only` on M5 on the lanes' clock nets, whose double-width rule the kit's rectangle-only M5 does not take, and 30 lie in the west port strip, which hold buffers fill to 93%. Its whole sign-off run with `--record` (engine_signoff_3 at bf052e6, on engine_final_5) gives **SIGNOFF FAIL**, with 21 checks passing (among them size, rtl, equivalence, the gate-level runs, crossings, IR drop at 1.53% and power at 270.0 mW): setup **−138.7 ps** at SS over 875 endpoints (TNS −20.1 ns) and hold **−51.1 ps** at FF over 269 endpoints (TNS −2.5 ns), against −584.9 ps and −138.0 ps on the sixth build (engine_signoff_2); 61 slews over the limit at SS against 1,450; 3 clock pins over the clock-slew limit at TT against 215; port skew passes; routing, drc (59 markers of the same two causes) and LVS (6 shorts, the router's) fail on the 94 violations. The setup misses lie in the merge collector and fold, the vector buffer's path into the distribution, lane 3's outputs across the die and the ingress into the query buffer (engine_probe_5). The timing ECO (class 9) has not run on it. The scan shift (11 chains) and the four-state reset simulations pass on its netlist, and their broken copies fail (engine_verif_1).
 
@@ -63,7 +63,7 @@ Closed:
 - The scan shift simulation and the four-state reset simulation (`make scan-shift reset-x`, tests/scan and tests/reset) and their failing cases, run on the final netlists of the top built by `make` (engine_final_5) and the lane's timing ECO (engine_verif_1).
 
 Open:
-- The seventeenth build, with all six RTL changes of the Status, the clock on M4 to M7 and the raised hold repair limit, stands at its tree in the main build folder (placement −62.0 ps at the merge collector's counts, engine_place_28; tree −54.6 ps and −121.9 ps, engine_cts_30; a global route alone overflows by 32, engine_grt_47). Its detailed route (about 3 hours alone on 11 threads), final stage, timing ECO, sign-off, `make measure` and the scan-shift and reset simulations are still to run, and none of the six changes has been timed on routed wires. Why the placement of e35c106 needed ten times the sixteenth build's hold buffers after the tree is not known (engine_cts_25 to engine_cts_28).
+- The seventeenth build, with all six RTL changes of the Status, the clock on M4 to M7 and the raised hold repair limit, stands at its tree in the main build folder (placement −62.0 ps at the merge collector's counts, engine_place_28; tree −54.6 ps and −121.9 ps, engine_cts_30; a global route alone overflows by 32, engine_grt_47; the route stage's hook was ended in its setup repair at −173.7 ps, engine_grt_48). The merge collector's counts, whose lane match now compares six collectors, are the worst setup paths from placement on. Its detailed route (about 3 hours alone on 11 threads), final stage, timing ECO, sign-off, `make measure` and the scan-shift and reset simulations are still to run, and none of the six changes has been timed on routed wires. Why the placement of e35c106 needed ten times the sixteenth build's hold buffers after the tree is not known (engine_cts_25 to engine_cts_28).
 - The top is not laid out with the RTL of the Status above. The fifteenth build, with the ingress mends, the lane OCV margin and both routing fixes, has no routed database. Its global route read −219.2 ps of setup and −67.7 ps of hold after the route hook (engine_grt_38), and its detailed route stopped unconverged at 14,948 violations where hold stages crowd the pin edges of lane 0's distribution inputs and lane 1's attribute inputs (engine_route_15; runs/engine_route.rst, section Detailed route of the fifteenth build). With the route hook of f797418 the same tree reaches its global route at −89.9 ps of setup and −77.1 ps of hold, with 50 congested gcells under lane 1's attribute inputs (engine_grt_40). Its detailed route converged to 754 violations after 12 passes and was stopped (engine_route_17). The final stage, the timing ECO (`make engine-eco`, which has run only as a trial on a global route), sign-off, `make measure` and the simulations have not run on it. The worst hold endpoints there, the query buffer SRAM's write data, got no hook stages; since c6b4743 the hook gives SRAM inputs stages too.
 - The lane's mutant draw, 24 of 30 against 26. No legal input reaches the six survivors (Verification test plan, section Mutants), so this draw cannot reach 26 while the RTL is frozen, and no lane run can pass; the top's levels check, which reads it, stays open with it.
 - The top's timing (classes 5 to 7 and 9). The top built by `make` reads setup −138.7 ps at SS over 875 endpoints and hold −51.1 ps at FF over 269 endpoints on its routed wires (engine_signoff_3), 61 signal slews and 3 clock slews over their limits. Setup misses: the merge collector and fold (441 endpoints, −100.6 ps at worst), the vector buffer into the distribution (250, −55.6 ps), lane 3's outputs across the die into the gather arbiter's buffer and the core registers' read data (83, −138.7 ps), and the ingress into the query buffer (57, −46.0 ps) (engine_probe_5). Hold misses: the top's registers into lane 2's inputs. The timing ECO (`make engine-eco`, class 9) has not run on this database. Known weaknesses of the tree and hook: the BUFx4 balance stages balance at the slow corner and shrink more at the fast one, the hook assumes 35 ps for a hold stage at the slow corner instead of reading it from the timer, and a copied gate's `_root` buffer drives a long wire.
