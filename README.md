@@ -20,7 +20,7 @@ A sixteenth top build, with the RTL of c6b4743 (the three changes above) and the
 
 The overflow came from layer assignment, not from full gcells. On M5 to M7 the clock had only M6 to run east-west, and over the heaps, where M1 to M4 are blocked, so did every other net. Routed again alone on the sixteenth build's tree, the global route overflows by 1,122 (1,107 on M6) with the old settings and by 90, in 11 gcells of overflow 1, with M4 open to the clock (engine_grt_43, engine_grt_46; runs/engine_route.rst, section Room for the four resident lists). The route stage now lets the clock use M4 to M7 (087014b). The placement of e35c106 read −32.7 ps (engine_place_24), but its trees stopped in hold repair at the default limit of 20% of the instances after about 24,100 buffers, one buffer an input, where the sixteenth build's placement needs 2,705, and we have not found why (engine_cts_25 to engine_cts_28). The top's tree may now add hold buffers up to 40% of the instances (10b7fe8).
 
-A seventeenth top build with all six RTL changes runs by `make` in the main build folder. Synthesis gave 104,014 cells and 17,892 um² (engine_synthesis_7). Its placement missed setup by 298 ps in the gather arbiter, whose grant compared the committed counts with the requests of the same cycle across the spine (engine_place_26), so the arbiter now grants from a registered ranking (0ce5be1), with every bench run and the sweep over 110 seeds passing. The placement of that RTL still read −241.4 ps there, since finding the first requesting lane of the ranking took six levels of logic between wires that cross the spine (engine_place_27). A lane now wins when it requests and none of the lanes registered as ranked ahead of it does (1ee0ea2), with the same function and every bench figure unchanged. From that RTL synthesis gave 103,633 cells (engine_synthesis_9), and placement reads **−62.0 ps** (TNS −2.5 ns) at the merge collector's counts, 34 ps worse than with four collectors, with 133,040 um² at 70% (engine_place_28; runs/engine_route.rst, section Seventeenth build). Its tree reads −54.6 ps of setup and −121.9 ps of hold after 827 hold buffers, far from the raised limit (engine_cts_30), and a global route alone on it, with the clock on M4 to M7 but without the route stage's hook, overflows by 32 in three gcells of the merge unit's region (engine_grt_47). The route stage's own first pass overflowed by 56 and read −328.0 ps of setup before its hook, whose setup repair stood at −173.7 ps at the merge collector's counts when the session ended it, without a database (engine_grt_48). The route stage must run again from the tree, and nothing after it has run.
+A seventeenth top build with all six RTL changes runs by `make` in the main build folder. Synthesis gave 104,014 cells and 17,892 um² (engine_synthesis_7). Its placement missed setup by 298 ps in the gather arbiter, whose grant compared the committed counts with the requests of the same cycle across the spine (engine_place_26), so the arbiter now grants from a registered ranking (0ce5be1), with every bench run and the sweep over 110 seeds passing. The placement of that RTL still read −241.4 ps there, since finding the first requesting lane of the ranking took six levels of logic between wires that cross the spine (engine_place_27). A lane now wins when it requests and none of the lanes registered as ranked ahead of it does (1ee0ea2), with the same function and every bench figure unchanged. From that RTL synthesis gave 103,633 cells (engine_synthesis_9), and placement reads **−62.0 ps** (TNS −2.5 ns) at the merge collector's counts, 34 ps worse than with four collectors, with 133,040 um² at 70% (engine_place_28; runs/engine_route.rst, section Seventeenth build). Its tree reads −54.6 ps of setup and −121.9 ps of hold after 827 hold buffers, far from the raised limit (engine_cts_30), and a global route alone on it, with the clock on M4 to M7 but without the route stage's hook, overflows by 32 in three gcells of the merge unit's region (engine_grt_47). The route stage's own first pass overflowed by 56 and read −328.0 ps of setup before its hook, whose setup repair stood at −173.7 ps at the merge collector's counts when the run was stopped, without a database (engine_grt_48). The route stage must run again from the tree, and nothing after it has run.
 
 The top built by `make` from an empty build folder at bf470c3 (placement equal to the twelfth build's; the tree copies clock gates ahead of their subtrees' branches, and the route hook gives hold stages to scan, data and lane inputs; runs/engine_route.rst, sections Thirteenth build and Detailed route of the top built by make) is the first top since the sixth build that has been routed in detail. The detailed route (engine_route_13, 3 hours 10 minutes on 11 threads) left **94 violations**: 64 are `Rect Only` on M5 on the lanes' clock nets, whose double-width rule the kit's rectangle-only M5 does not take, and 30 lie in the west port strip, which hold buffers fill to 93%. Its whole sign-off run with `--record` (engine_signoff_3 at bf052e6, on engine_final_5) gives **SIGNOFF FAIL**, with 21 checks passing (among them size, rtl, equivalence, the gate-level runs, crossings, IR drop at 1.53% and power at 270.0 mW): setup **−138.7 ps** at SS over 875 endpoints (TNS −20.1 ns) and hold **−51.1 ps** at FF over 269 endpoints (TNS −2.5 ns), against −584.9 ps and −138.0 ps on the sixth build (engine_signoff_2); 61 slews over the limit at SS against 1,450; 3 clock pins over the clock-slew limit at TT against 215; port skew passes; routing, drc (59 markers of the same two causes) and LVS (6 shorts, the router's) fail on the 94 violations. The setup misses lie in the merge collector and fold, the vector buffer's path into the distribution, lane 3's outputs across the die and the ingress into the query buffer (engine_probe_5). The timing ECO (class 9) has not run on it. The scan shift (11 chains) and the four-state reset simulations pass on its netlist, and their broken copies fail (engine_verif_1).
 
